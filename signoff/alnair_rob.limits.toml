@@ -85,3 +85,12 @@ min    = 1000
 [[goal]]
 figure = "bench_write_latency_cycles"
 max    = 8
+
+# ---------------------------------------------------------------- outline at RTL freeze
+
+# 52% utilization of the first synthesis, 1.3 times as wide as tall:
+# 201.096 x 155.52 um. Kept through the kit-update ECO.
+[[goal]]
+figure = "die_area_um2"
+min    = 31250
+max    = 31300

@@ -24,16 +24,6 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 #------------------------------------------------------------------------------
-# Outline at RTL freeze
-#------------------------------------------------------------------------------
-
-# 201.096 x 155.52 um, die and core alike, from the first synthesis at 52%
-# utilization.
-[[goal]]
-figure = "die_area_um2"
-max    = 31275
-
-#------------------------------------------------------------------------------
 # Macros
 #------------------------------------------------------------------------------
 
