@@ -14,6 +14,7 @@ proc flow_stage_checks {stage} {
     cts       { check_run {placement power_grid clocked} }
     route     { check_run {placement power_grid clocked routed} }
     final     { check_run {placement power_grid routed} }
+    eco       { check_run {placement power_grid routed} }
     default   { error "pnr_hooks: no checks for stage $stage" }
   }
 }
