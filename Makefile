@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/alnair_rob.toml
 include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/kit.mk
 
 .DEFAULT_GOAL := ci
 
