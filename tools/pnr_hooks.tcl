@@ -15,6 +15,7 @@ proc flow_stage_checks {stage} {
     route     { check_run {placement power_grid clocked routed} }
     final     { check_run {placement power_grid routed} }
     eco       { check_run {placement power_grid routed} }
+    readback  { check_run {} }
     default   { error "pnr_hooks: no checks for stage $stage" }
   }
 }
@@ -46,3 +47,9 @@ check_run -allow {DRT-9890}
 # bounds only on the scan paths between the clocks, which the model then
 # times to the full period, the tighter way.
 check_run -allow {LPN-0006}
+
+# The read-back of the hand-off views compares port slacks that are negative
+# by design (port delays counted from the clock port), and the block's
+# constant address outputs have no arcs in the timing model. The comparison
+# itself fails a port that is timed on one side only.
+check_run -allow {STA-9716:alnair_rob}
