@@ -14,7 +14,7 @@ export FLOW_RESULTS := $(FLOW_DIR)
 export FLOW_HOOKS   := $(PNR_HOOKS)
 export FLOW_EXTRACT := $(PNR_EXTRACT)
 
-.PHONY: synth floorplan place cts route final gds handoff picture layout-picture \
+.PHONY: synth floorplan place cts route final gds handoff picture layout-picture layout-picture-bad \
         check-floorplan check-floorplan-bad equivalence signoff-early macro-libs FORCE
 
 synth:     $(FLOW_DIR)/1_synth.v
@@ -25,7 +25,7 @@ route:     $(FLOW_DIR)/5_route.odb
 final:     $(FLOW_DIR)/6_final.odb
 gds:       $(FLOW_DIR)/6_final.gds
 picture:   $(FLOW_DIR)/3_place.png
-layout-picture: doc/images/alnair_rob_layout.png
+layout-picture: doc/images/alnair_rob_layout.png doc/images/alnair_rob_routed.png
 
 #------------------------------------------------------------------------------
 # Input stamps
@@ -205,19 +205,47 @@ handoff: $(HANDOFF_DIR)/alnair_rob_slow.lib $(HANDOFF_DIR)/alnair_rob_fast.lib $
 #------------------------------------------------------------------------------
 
 # Pictures are drawn by plain OpenROAD, which has none of the stage checks.
+PICTURE_RUN := FLOW_HOOKS= QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+# $(call picture_small,file,limit in bytes)
+picture_small = test $$(stat -c %s $(1)) -lt $(2) || { echo "picture: $(1) is $(2) bytes or more"; rm -f $(1); exit 1; }
 
 $(FLOW_DIR)/3_place.png: $(FLOW_DIR)/3_place.odb flow/picture.tcl
-	FLOW_HOOKS= PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/3_place.picture.log 2>&1
+	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$@ PICTURE_STYLE=units PICTURE_RESOLUTION=0.15 \
+	$(PICTURE_RUN) > $(FLOW_DIR)/3_place.picture.log 2>&1
 
-# The README's picture is kept under 300 KB by a coarse resolution.
-$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
-	FLOW_HOOKS= PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -exit flow/picture.tcl > $(FLOW_DIR)/6_final.picture.log 2>&1
-	@test $$(stat -c %s $@) -lt 300000 || { echo "picture: $@ is 300 KB or more"; rm -f $@; exit 1; }
+# The README's picture and the routed view of the specification
+$(FLOW_DIR)/6_final_units.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_STYLE=units PICTURE_WIDTH=800 \
+	$(PICTURE_RUN) > $(FLOW_DIR)/6_final_units.picture.log 2>&1
+	@$(call picture_small,$@,300000)
 
-doc/images/alnair_rob_layout.png: $(FLOW_DIR)/6_final.png
+$(FLOW_DIR)/6_final_routed.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/6_final.def PICTURE_PNG=$@ PICTURE_STYLE=routed PICTURE_WIDTH=1000 \
+	$(PICTURE_RUN) > $(FLOW_DIR)/6_final_routed.picture.log 2>&1
+	@$(call picture_small,$@,1000000)
+
+doc/images/alnair_rob_layout.png: $(FLOW_DIR)/6_final_units.png
 	cp $< $@
+
+doc/images/alnair_rob_routed.png: $(FLOW_DIR)/6_final_routed.png
+	cp $< $@
+
+# The bad floorplan has no cells of most units, so its unit picture must
+# stop, and a file over the limit must be refused.
+layout-picture-bad:
+	@mkdir -p $(FLOW_DIR)
+	@if PICTURE_DEF=tests/cases/bad_floorplan.def PICTURE_PNG=$(FLOW_DIR)/bad_picture.png PICTURE_STYLE=units \
+	  PICTURE_WIDTH=800 $(PICTURE_RUN) > $(FLOW_DIR)/bad_picture.log 2>&1; then \
+	  echo "layout-picture-bad: the bad floorplan was drawn"; exit 1; fi
+	@grep -q "unit u_egress has no cells" $(FLOW_DIR)/bad_picture.log || \
+	  { echo "layout-picture-bad: no 'has no cells' failure"; cat $(FLOW_DIR)/bad_picture.log; exit 1; }
+	@head -c 300000 /dev/zero > $(FLOW_DIR)/bad_picture_size.png
+	@if ($(call picture_small,$(FLOW_DIR)/bad_picture_size.png,300000)) > $(FLOW_DIR)/bad_picture_size.log 2>&1; then \
+	  echo "layout-picture-bad: a picture of 300 KB passed"; exit 1; fi
+	@grep -q "is 300000 bytes or more" $(FLOW_DIR)/bad_picture_size.log || \
+	  { echo "layout-picture-bad: no size failure"; cat $(FLOW_DIR)/bad_picture_size.log; exit 1; }
+	@echo "layout-picture-bad: the bad floorplan and the oversized picture failed as they should"
 
 #------------------------------------------------------------------------------
 # Floorplan targets
