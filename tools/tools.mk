@@ -59,3 +59,8 @@ default_goal := $(.DEFAULT_GOAL)
 .PHONY: eqcheck
 eqcheck: equivalence
 .DEFAULT_GOAL := $(default_goal)
+
+# The drain unit's surviving mutant against the RTL, from reset.
+# $(call mutant_equiv_run,folder,power-up value of the stuck flag)
+mutant_equiv_run = EQCHECK="$(EQCHECK)" SYNTH="$(SYNTH)" EQCHECK_THREADS=$(EQCHECK_THREADS) \
+                   EQCHECK_WALL_S=$(EQCHECK_WALL_S) bash tools/mutant_equiv.sh $(1) $(2)
