@@ -15,3 +15,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 014,2026-12-22,99d71b9,signoff,47.4,0.0,9.6,0,0,7543.3,51250,make signoff: SIGNOFF PASS with an empty pending list; own checks pass on the routed layout
 015,2026-12-22,fb08eb1,signoff,47.4,0.0,9.6,0,0,7543.3,51250,make signoff from a clean checkout: layout rebuilt bit for bit, SIGNOFF PASS (lock not applicable there), own checks pass
 016,2026-12-22,1fe1db1,signoff --release,47.4,0.0,9.6,0,0,7543.3,51250,release bars on the layout of run 013: SIGNOFF PASS with nothing open; worst paths and hold window recorded as the ECO baseline
+017,2026-12-22,5d58167,equivalence,n/a,n/a,n/a,n/a,n/a,n/a,n/a,drain mutant 102 against the RTL from reset: no answer in 1200 s (control equivalent in 55 s); stays a listed survivor
