@@ -9,10 +9,11 @@ include flow/flow.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/kit.mk
+include scripts/readback.mk
 
 .DEFAULT_GOAL := ci
 
-.PHONY: ci signoff-ci signoff signoff-run
+.PHONY: ci signoff-ci signoff signoff-run signoff-eco-run readback-eco
 
 #------------------------------------------------------------------------------
 # Continuous integration
@@ -20,8 +21,9 @@ include scripts/kit.mk
 
 # Each step runs even when an earlier one failed, and the closing line counts
 # them, so one report shows every miss.
-CI_STEPS := signoff-ci check-floorplan-bad check-design-bad xprop-bad place picture check-floorplan \
-            check-design xprop scan-shift scan-shift-bad equivalence signoff-early
+CI_STEPS := signoff-ci check-floorplan-bad check-design-bad xprop-bad layout-picture-bad check-kit check-kit-bad \
+            place picture check-floorplan check-design xprop scan-shift scan-shift-bad equivalence signoff-early \
+            final check-banned-bad check-macros-bad
 
 ci:
 	@bash scripts/run_steps.sh $(CI_STEPS)
@@ -34,11 +36,23 @@ signoff-ci: macro-libs
 #------------------------------------------------------------------------------
 
 # The whole command on the final layout, then the project's own checks on
-# the same layout. Every step runs, and the closing line counts the misses.
-SIGNOFF_STEPS := signoff-run check-floorplan check-design-final scan-shift-final xprop-final
+# the same layout, and the same for the kit-update ECO. Every step runs, and
+# the closing line counts the misses. SIGNOFF_ARGS=--release adds the
+# release bars to both runs of the command.
+SIGNOFF_ARGS  ?=
+SIGNOFF_STEPS := signoff-run check-floorplan check-design-final scan-shift-final xprop-final readback \
+                 check-kit check-start check-banned check-macros signoff-eco-run check-design-eco \
+                 scan-shift-eco xprop-eco equivalence-eco readback-eco
 
-signoff: macro-libs gds handoff
+signoff: macro-libs gds handoff eco-gds handoff-eco
 	@bash scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff
+
+signoff-eco-run:
+	signoff run signoff/alnair_rob_eco.toml $(SIGNOFF_ARGS) --out build/signoff-eco
+
+readback-eco:
+	@$(MAKE) --no-print-directory readback READBACK_VIEWS=build/handoff-eco READBACK_DEF=build/eco/6_eco.def \
+	  READBACK_KIT=build/kit READBACK_DIR=build/readback-eco

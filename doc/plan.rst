@@ -1254,9 +1254,10 @@ The RTL is frozen at commit 001d660. The first synthesis of the full RTL gave
 5,590 um2 of cells, which set the outline at 201.10 x 155.52 um, 31,274 um2,
 with the core equal to the die. At freeze the synthesized cells take 5,648
 um2, and with the macros the utilization is 52.2% of the core, as measured by
-``scripts/check_floorplan.py`` on run 013. The sign-off configuration holds
-the die area to at most 31,275 um2. A later RTL change needs a reason from a
-report, a review or a failing test, recorded in ``runs/``.
+``scripts/check_floorplan.py`` on run 013. The locked limits hold the die
+area between 31,250 and 31,300 um2, through the kit-update ECO. A later RTL
+change needs a reason from a report, a review or a failing test, recorded in
+``runs/``.
 
 The ports are distributed over the edges as below.
 
@@ -1426,20 +1427,155 @@ scan_out low, and the chains reach the scan ports in layout.
 18. Kit Update and ECO
 ======================
 
-After sign-off on the current kit, a committed script derives the updated kit
-from the installed one. It bans every xp33 cell in the R, L and SL libraries
-and every SLVT flip-flop, writes Liberty and LEF without those cells, and
-raises the capacitance of every routing layer by 10% in the technology LEF
-and the extraction rules. The current-kit implementation does not anticipate
-the update.
+After sign-off on the current kit, ``scripts/derive_kit.py`` derives the
+updated kit from the installed one at build time, into the build folder.
+Nothing of the kit is committed. The derived kit contains the following.
 
-The ECO starts from the signed-off database, with outline, pins and macros
-unchanged. It swaps banned cells to their nearest allowed equivalents, resizes
-and buffers where timing needs it and reroutes the nets that it touches. It
-reports the instances swapped, resized and added, with timing and IR figures
-before and after. Its sign-off configuration keeps the same limits, freezes
-outline, pins and ports, and adds its own target of zero banned instances,
-checked against the ban list.
+* Liberty at SS, TT and FF for the R, L and SL libraries, without every cell
+  of drive xp33 in all three Vt and without every SLVT flip-flop. A
+  flip-flop is a cell whose Liberty has an ``ff`` group, so latches (the
+  scan lockup latches among them) and integrated clock gates stay. Every
+  kept cell group is the kit's text unchanged.
+* The three cell LEFs without those cells.
+* The technology LEF, unchanged. The kit's technology LEF gives no area or
+  edge capacitance for any routing layer, so there is no term to raise.
+* The extraction rules with every routing layer's coupling and fringe
+  capacitance multiplied by 1.1, and every resistance unchanged.
+* The flow's per-layer RC estimates (``setRC.tcl``) with every layer and
+  wire capacitance multiplied by 1.1.
+* The ban list, one cell name a line.
+
+The derivation removes 107 cells, counted by family and Vt in the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 12 18
+
+   * - Family
+     - R
+     - L
+     - SL
+     - Total
+   * - 30 combinational families, xp33 only (INV, NAND2, NAND3, NOR2,
+       NOR3, 11 AOI, 12 OAI, A2O1A1I, O2A1O1I)
+     - 30
+     - 30
+     - 30
+     - 90
+   * - DFFHQN, DFFLQN
+     - 0
+     - 0
+     - 6
+     - 6
+   * - SDFH, SDFL
+     - 0
+     - 0
+     - 8
+     - 8
+   * - DFFHQ, DFFLQ, DFFASRHQN
+     - 0
+     - 0
+     - 3
+     - 3
+   * - Total
+     - 30
+     - 30
+     - 47
+     - 107
+
+``scripts/check_kit.py`` checks the derived views against the kit: every
+banned cell absent from every Liberty and LEF, every other cell present and
+unchanged, every capacitance 1.1 times the kit's and every resistance the
+kit's, and the ban list equal to the rule applied afresh.
+
+18.1 Cells at Sign-off
+----------------------
+
+The dont-use lists of synthesis and layout bar every xp and x1p drive from
+the start. This is the project's own choice: the fractional drives of this
+library are weak and routed poorly at the block's density, so the signed-off
+netlist holds no xp33 cell, and the update's xp33 ban swaps nothing. The
+signed-off netlist of run 013 holds 57,888 instances, 6,624 of them tap
+cells, by Vt as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - Vt
+     - Instances
+     - Share
+   * - R
+     - 49,646
+     - 85.8%
+   * - L
+     - 4,445
+     - 7.7%
+   * - SL
+     - 3,783
+     - 6.5%
+   * - Macros
+     - 14
+     - 0.0%
+
+The largest families are below, all Vt together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Family
+     - Instances
+     - Note
+   * - BUF
+     - 11,016
+     - port, hold and repair buffers and the clock trees
+   * - INV
+     - 10,256
+     -
+   * - SDFH
+     - 9,350
+     - every flip-flop of the scan chains
+   * - AO32
+     - 7,539
+     -
+   * - TAPCELL
+     - 6,624
+     -
+   * - XOR2
+     - 1,901
+     -
+   * - ICG
+     - 673
+     - clock gates
+
+Of the 9,354 flip-flops, 34 are SLVT, and the update removes them: 21
+SDFHx1, 10 SDFHx2 and 2 SDFHx3, and one DFFASRHQNx1
+in the core reset synchronizer. The 457 SLVT clock gates (ICGx1) are not
+flip-flops and stay. Synthesis and repair left no other cell that the update
+bans. ``scripts/cell_mix.py`` computes these figures from the netlist.
+
+18.2 ECO
+--------
+
+The ECO (``flow/eco.tcl``, ``make eco``) reads the signed-off database with
+the derived Liberty and RC estimates. It swaps each banned instance to its
+nearest allowed equivalent: a flip-flop keeps its function and drive and
+takes LVT, or RVT where no LVT cell exists, and any other cell keeps its
+function and Vt and takes the allowed drive nearest its own. It then times
+the routed wires, extracted with the derived rules, in both modes at SS and
+FF, and runs only the repair that a miss calls for: ``repair_design`` for
+slew, capacitance and fanout, setup and hold repair for their own misses.
+Only new and resized cells move, and only the nets whose pins changed are
+routed again. Outline, pins and the fourteen macros stay as signed off.
+
+Its sign-off configuration ``signoff/alnair_rob_eco.toml`` includes the same
+locked limits, names the derived views, and freezes ports, pins, pin order,
+outline, logic, placement and the clock tree against the signed-off DEF. Its
+own target is zero banned instances, which ``scripts/check_banned.py``
+checks against the ban list. ``scripts/check_macros.py`` holds the fourteen
+macros' origins and orientations to the signed-off DEF.
 
 19. Verification
 ================

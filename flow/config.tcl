@@ -152,8 +152,55 @@ set sram_clock_buffer   BUFx4_ASAP7_75t_L
 set hold_margin         10
 
 #------------------------------------------------------------------------------
+# Kit-update ECO
+#------------------------------------------------------------------------------
+
+# The ECO times the routed wires with the derived extraction rules. On the
+# signed-off layout the same extraction gave sign-off's hold slack to within
+# a picosecond, so the ECO repairs only real misses, without margin, and
+# leaves every cell that meets the limits where it is.
+set eco_setup_margin    0
+set eco_hold_margin     0
+
+# The derived kit's views keep the installed kit's file names.
+proc use_derived_kit {kit_dir} {
+  set ::tech_lef  $kit_dir/lef/[file tail $::tech_lef]
+  set ::cell_lefs [lmap lef $::cell_lefs {string cat $kit_dir/lef/ [file tail $lef]}]
+  set ::rc_script $kit_dir/setRC.tcl
+  foreach corner {slow_libs fast_libs} {
+    set derived {}
+    foreach lib [set ::$corner] {
+      if {[string match asap7sc7p5t_* [file tail $lib]]} {
+        set lib $kit_dir/lib/[file tail $lib]
+        if {![file exists $lib]} {
+          error "config: no derived view $lib"
+        }
+      }
+      lappend derived $lib
+    }
+    set ::$corner $derived
+  }
+}
+
+#------------------------------------------------------------------------------
 # Loading a stage after placement
 #------------------------------------------------------------------------------
+
+proc port_buffers {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $::port_buffer} {
+        lappend names [[$iterm getInst] getName]
+      }
+    }
+  }
+  return $names
+}
 
 # Both corners, macros' typical views in each. The SDC is read after the
 # tree with propagated clocks, so that port budgets follow the tree.
@@ -172,19 +219,7 @@ proc load_stage {odb} {
   read_db $odb
 
   # The database does not hold dont_touch, so the port buffers get it again.
-  set port_buffers {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq $::port_buffer} {
-        lappend port_buffers [[$iterm getInst] getName]
-      }
-    }
-  }
-  set_dont_touch [get_cells $port_buffers]
+  set_dont_touch [get_cells [port_buffers]]
   set_dont_touch [get_cells $::reset_bypass_cells]
 
   set ::clock_tree_built [expr {![string match *3_place.odb $odb]}]

@@ -176,29 +176,107 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
 	@grep -E "WARNING|ERROR" $(FLOW_DIR)/6_final.gds.log | sort | uniq -c
 
 #------------------------------------------------------------------------------
+# Kit-update ECO
+#------------------------------------------------------------------------------
+
+# The ECO starts from the signed-off database and the kit that
+# scripts/derive_kit.py derives (scripts/kit.mk). Its stamp hashes the
+# derived files themselves, so a new derivation with equal content redoes
+# nothing.
+ECO_DIR     := build/eco
+KIT_DIR     ?= build/kit
+ECO_SCRIPTS := flow/config.tcl flow/eco.tcl flow/report.tcl $(PNR_HOOKS) $(PNR_EXTRACT)
+KIT_FILES    = $(KIT_DIR)/banned_cells.txt $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules \
+               $(KIT_DIR)/lib/* $(KIT_DIR)/lef/*
+
+.PHONY: eco eco-gds
+
+eco:     $(ECO_DIR)/6_eco.odb $(ECO_DIR)/1_synth.v
+eco-gds: $(ECO_DIR)/6_eco.gds $(ECO_DIR)/1_synth.v
+
+# The synthesized netlist with its banned cells swapped by the ECO's rule,
+# for the ECO sign-off's comparison and gate-level bench, which read the
+# derived kit only.
+$(ECO_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.v scripts/swap_netlist.py kit
+	@mkdir -p $(@D)
+	python3 scripts/swap_netlist.py --banned $(KIT_DIR)/banned_cells.txt \
+	  $(foreach vt,R L SL,--lef $(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $< $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/6_eco.inputs: FORCE $(FLOW_DIR)/6_final.odb $(FAST_MACROS) kit
+	$(call stamp,$(FLOW_DIR)/6_final.odb $(SDC_FUNC) $(SDC_SHIFT) $(ECO_SCRIPTS) tools/tools.mk $(KIT_FILES),$(PNR) $(PNR_THREADS))
+
+$(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.inputs
+	ECO_KIT=$(KIT_DIR) ECO_START=$(FLOW_DIR)/6_final.odb ECO_RESULTS=$(ECO_DIR) \
+	$(call pnr_run,flow/eco.tcl,$(ECO_DIR)/6_eco.log) || { grep -E "ERROR|Error" $(ECO_DIR)/6_eco.log | tail -20; exit 1; }
+	@grep -E "^eco:" $(ECO_DIR)/6_eco.log
+	@cat $(ECO_DIR)/6_eco.changes.txt $(ECO_DIR)/6_eco.summary.txt
+
+$(ECO_DIR)/6_eco.def $(ECO_DIR)/6_eco.v $(ECO_DIR)/6_eco.spef: $(ECO_DIR)/6_eco.odb
+
+# The ECO's GDS is streamed with the derived LEFs, from its own folder.
+ECO_GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+$(ECO_DIR)/klayout.lyt: $(KLAYOUT_TECH) $(ECO_DIR)/6_eco.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(abspath $(ECO_GDS_LEFS)) --reference-dir $(ECO_DIR)
+
+$(ECO_DIR)/6_eco.gds: $(ECO_DIR)/6_eco.odb $(ECO_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=alnair_rob -rd in_def=$(ECO_DIR)/6_eco.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/6_eco.gds.log 2>&1 || { tail -20 $(ECO_DIR)/6_eco.gds.log; exit 1; }
+	@grep -E "WARNING|ERROR" $(ECO_DIR)/6_eco.gds.log | sort | uniq -c
+
+#------------------------------------------------------------------------------
 # Hand-off views
 #------------------------------------------------------------------------------
 
 # The views that chip integration takes: GDS, abstract LEF, a Liberty model
-# at each corner, netlist, SPEF and the functional SDC. The model's SDC is a
-# copy of the functional one without the port drivers.
-HANDOFF_DIR := build/handoff
+# at each corner, netlist, SPEF and the SDC of each mode, for the current
+# kit from the signed-off layout and for the updated kit from the ECO. The
+# models' SDC are copies of the mode's without the port drivers.
+HANDOFF_DIR     := build/handoff
+HANDOFF_ECO_DIR := build/handoff-eco
 
-$(HANDOFF_DIR)/model.sdc: $(SDC_FUNC)
-	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
+.PHONY: handoff-eco
 
-$(HANDOFF_DIR)/alnair_rob_%.lib: $(FLOW_DIR)/6_final.odb $(HANDOFF_DIR)/model.sdc flow/handoff.tcl
-	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/model.sdc \
-	$(call pnr_run,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$*.log) || { grep -E "ERROR|Error" $(HANDOFF_DIR)/handoff_$*.log | tail -20; exit 1; }
+# $(call handoff_rules,folder,layout prefix,derived kit or empty,layout target)
+define handoff_rules
+$(1)/model_%.sdc: constraints/%.sdc
+	@mkdir -p $$(@D)
+	sed '/set_driving_cell/d' $$< > $$@
 
-$(HANDOFF_DIR)/alnair_rob.lef $(HANDOFF_DIR)/alnair_rob.sdc: $(HANDOFF_DIR)/alnair_rob_slow.lib
+$(1)/alnair_rob_%.lib: $(4) $(1)/model_func.sdc flow/handoff.tcl flow/config.tcl
+	HANDOFF_CORNER=$$* HANDOFF_DIR=$(1) HANDOFF_LAYOUT=$(2) HANDOFF_KIT=$(3) HANDOFF_SDC=$(1)/model_func.sdc \
+	$$(call pnr_run,flow/handoff.tcl,$(1)/handoff_$$*.log) || { grep -E "ERROR|Error" $(1)/handoff_$$*.log | tail -20; exit 1; }
 
-handoff: $(HANDOFF_DIR)/alnair_rob_slow.lib $(HANDOFF_DIR)/alnair_rob_fast.lib $(FLOW_DIR)/6_final.gds
+$(1)/alnair_rob.lef $(1)/alnair_rob.sdc: $(1)/alnair_rob_slow.lib
+
+$(1)/alnair_rob_shift.sdc: $(4) $(1)/model_shift.sdc flow/handoff.tcl flow/config.tcl
+	HANDOFF_CORNER=slow HANDOFF_MODE=shift HANDOFF_DIR=$(1) HANDOFF_LAYOUT=$(2) HANDOFF_KIT=$(3) \
+	HANDOFF_SDC=$(1)/model_shift.sdc \
+	$$(call pnr_run,flow/handoff.tcl,$(1)/handoff_shift.log) || { grep -E "ERROR|Error" $(1)/handoff_shift.log | tail -20; exit 1; }
+endef
+
+$(eval $(call handoff_rules,$(HANDOFF_DIR),$(FLOW_DIR)/6_final,,$(FLOW_DIR)/6_final.odb))
+$(eval $(call handoff_rules,$(HANDOFF_ECO_DIR),$(ECO_DIR)/6_eco,$(KIT_DIR),$(ECO_DIR)/6_eco.odb))
+
+handoff: $(HANDOFF_DIR)/alnair_rob_slow.lib $(HANDOFF_DIR)/alnair_rob_fast.lib $(HANDOFF_DIR)/alnair_rob_shift.sdc \
+         $(FLOW_DIR)/6_final.gds
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/alnair_rob.gds
 	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/alnair_rob.v
 	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/alnair_rob.spef
-	@ls $(HANDOFF_DIR)/alnair_rob.*
+	@ls $(HANDOFF_DIR)/alnair_rob*
+
+handoff-eco: $(HANDOFF_ECO_DIR)/alnair_rob_slow.lib $(HANDOFF_ECO_DIR)/alnair_rob_fast.lib \
+             $(HANDOFF_ECO_DIR)/alnair_rob_shift.sdc $(ECO_DIR)/6_eco.gds
+	cp $(ECO_DIR)/6_eco.gds $(HANDOFF_ECO_DIR)/alnair_rob.gds
+	cp $(ECO_DIR)/6_eco.v $(HANDOFF_ECO_DIR)/alnair_rob.v
+	cp $(ECO_DIR)/6_eco.spef $(HANDOFF_ECO_DIR)/alnair_rob.spef
+	@ls $(HANDOFF_ECO_DIR)/alnair_rob*
 
 #------------------------------------------------------------------------------
 # Pictures
@@ -278,6 +356,26 @@ equivalence: $(FLOW_DIR)/3_place.v $(FLOW_DIR)/1_synth.v
 	TOP=alnair_rob CLOCKS="clk_core clk_tx" RESETS="rst_core_n rst_tx_n" HELD_LOW=scan_en SCAN_OUT=scan_out \
 	RTL_FILES="$(RTL_FILES)" LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
 	$(call equivalence_run,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/3_place.v,$(FLOW_DIR)/1_synth.hints)
+
+# The ECO netlist against the RTL, with the derived kit's slow Liberty.
+ECO_SLOW_LIBS := $(foreach lib,$(SLOW_LIBS),$(if $(filter asap7sc7p5t_%,$(notdir $(lib))),$(KIT_DIR)/lib/$(notdir $(lib)),$(lib)))
+
+# Surviving mutant 102 of the drain unit against the RTL, for each power-up
+# value of its stuck flag. It runs outside CI and sign-off (run 017).
+.PHONY: mutant-equiv
+mutant-equiv:
+	for value in 1 0; do \
+	  TOP=alnair_rob CLOCKS="clk_core clk_tx" RESETS="rst_core_n rst_tx_n" HELD_LOW=scan_en \
+	  RTL_FILES="$(RTL_FILES)" LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
+	  SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_SDC=$(SDC_FUNC) \
+	  $(call mutant_equiv_run,build/mutant/equiv/flag$$value,$$value) || exit 1; \
+	done
+
+.PHONY: equivalence-eco
+equivalence-eco: $(ECO_DIR)/6_eco.v $(FLOW_DIR)/1_synth.v
+	TOP=alnair_rob CLOCKS="clk_core clk_tx" RESETS="rst_core_n rst_tx_n" HELD_LOW=scan_en SCAN_OUT=scan_out \
+	RTL_FILES="$(RTL_FILES)" LIBS="$(ECO_SLOW_LIBS) $(MACRO_LIBS)" \
+	$(call equivalence_run,$(ECO_DIR)/equivalence,$(ECO_DIR)/6_eco.v,$(FLOW_DIR)/1_synth.hints)
 
 macro-libs:
 	python3 scripts/macro_liberty.py --out build/macros $(MACRO_LIBS)

@@ -9,6 +9,12 @@ source flow/config.tcl
 # slow corner's clock-to-output and hides hold misses at the top.
 set corner     $::env(HANDOFF_CORNER)
 set handoff    $::env(HANDOFF_DIR)
+set layout     $::env(HANDOFF_LAYOUT)
+
+# Views after the kit-update ECO are written with the derived kit.
+if {[info exists ::env(HANDOFF_KIT)] && $::env(HANDOFF_KIT) ne ""} {
+  use_derived_kit $::env(HANDOFF_KIT)
+}
 set corner_libs [dict get [list slow $slow_libs fast $fast_libs] $corner]
 
 read_lef $tech_lef
@@ -18,7 +24,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib $corner_libs {
   read_liberty $lib
 }
-read_db $results_dir/6_final.odb
+read_db $layout.odb
 
 # The model's constraints leave out the ports' driving cells, which would
 # otherwise count into every arc; the top applies its own drivers.
@@ -26,15 +32,18 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 source $rc_script
-read_spef $results_dir/6_final.spef
+read_spef $layout.spef
 
 #------------------------------------------------------------------------------
 # Views
 #------------------------------------------------------------------------------
 
-write_timing_model -library_name alnair_rob_$corner $handoff/alnair_rob_$corner.lib
-
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/alnair_rob.lef
-  write_sdc -map_hpins $handoff/alnair_rob.sdc
+if {[info exists ::env(HANDOFF_MODE)] && $::env(HANDOFF_MODE) eq "shift"} {
+  write_sdc -map_hpins $handoff/alnair_rob_shift.sdc
+} else {
+  write_timing_model -library_name alnair_rob_$corner $handoff/alnair_rob_$corner.lib
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $handoff/alnair_rob.lef
+    write_sdc -map_hpins $handoff/alnair_rob.sdc
+  }
 }

@@ -4,12 +4,15 @@
 #------------------------------------------------------------------------------
 
 .PHONY: check-design check-design-bad scan-shift scan-shift-bad xprop xprop-bad \
-        check-design-final scan-shift-final xprop-final
+        check-design-final scan-shift-final xprop-final check-design-eco scan-shift-eco xprop-eco
 
 CHECKS_DIR       ?= build/checks
 CHECKS_FINAL_DIR := build/checks-final
 FINAL_DEF        := $(FLOW_DIR)/6_final.def
 FINAL_NETLIST    := $(FLOW_DIR)/6_final.v
+CHECKS_ECO_DIR   := build/checks-eco
+ECO_DEF          := $(ECO_DIR)/6_eco.def
+ECO_NETLIST      := $(ECO_DIR)/6_eco.v
 
 # The layout under check. The targets do not rebuild it, so that a check never
 # starts a layout run; a missing file fails the check.
@@ -41,6 +44,9 @@ check-design:
 
 check-design-final:
 	@$(MAKE) --no-print-directory check-design CHECK_DEF=$(FINAL_DEF) CHECKS_DIR=$(CHECKS_FINAL_DIR)
+
+check-design-eco:
+	@$(MAKE) --no-print-directory check-design CHECK_DEF=$(ECO_DEF) CHECKS_DIR=$(CHECKS_ECO_DIR)
 
 # Every check must fail on the bad case.
 check-design-bad:
@@ -101,6 +107,10 @@ scan-shift-final:
 	@$(MAKE) --no-print-directory scan-shift CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST=$(FINAL_NETLIST) \
 	  CHECKS_DIR=$(CHECKS_FINAL_DIR)
 
+scan-shift-eco:
+	@$(MAKE) --no-print-directory scan-shift CHECK_DEF=$(ECO_DEF) CHECK_NETLIST=$(ECO_NETLIST) \
+	  CHECKS_DIR=$(CHECKS_ECO_DIR)
+
 .PHONY: scan-shift-cut
 scan-shift-cut:
 	$(call scan_shift_run,$(CHECKS_DIR)/scan_bad,$(CHECKS_DIR)/scan_bad/netlist.v,$(CHECKS_DIR)/scan/chains.txt)
@@ -137,6 +147,11 @@ xprop-final:
 	@mkdir -p $(CHECKS_FINAL_DIR)/xprop_netlist
 	$(call map_to_rvt,$(FINAL_NETLIST),$(CHECKS_FINAL_DIR)/xprop_netlist/netlist.v)
 	$(call xprop_run,$(CHECKS_FINAL_DIR)/xprop_netlist,$(CHECKS_FINAL_DIR)/xprop_netlist/netlist.v $(XPROP_CELLS),+define+XPROP_STITCHED)
+
+xprop-eco:
+	@mkdir -p $(CHECKS_ECO_DIR)/xprop_netlist
+	$(call map_to_rvt,$(ECO_NETLIST),$(CHECKS_ECO_DIR)/xprop_netlist/netlist.v)
+	$(call xprop_run,$(CHECKS_ECO_DIR)/xprop_netlist,$(CHECKS_ECO_DIR)/xprop_netlist/netlist.v $(XPROP_CELLS),+define+XPROP_STITCHED)
 
 # A copy of the RTL in which the event output register has no reset must fail.
 xprop-bad:

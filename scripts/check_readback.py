@@ -1,0 +1,436 @@
+#!/usr/bin/env python3
+#------------------------------------------------------------------------------
+# check_readback.py
+# Top level of the hand-off views, and its comparison
+#------------------------------------------------------------------------------
+
+import argparse
+import collections
+import fractions
+import pathlib
+import re
+import sys
+
+CORNERS = ("slow", "fast")
+CHECKS = (("setup", 0), ("hold", 1))
+TOP = "alnair_rob_top"
+BLOCK = "alnair_rob"
+
+# The views of the signed-off layout and of the kit-update ECO agree with
+# their flat layouts within 2.5 ps, but for four header inputs whose setup
+# the model reads up to 6.9 ps (SS) and 4.4 ps (FF) pessimistic. The
+# tolerance leaves room for those, and stays below what a lost derate costs
+# the outputs (17 to 31 ps at SS).
+TOLERANCE_PS = 10.0
+
+# The database's name for the DEF status FIXED
+FIXED = "FIRM"
+
+DEF_TRANSFORMS = {
+    "N": lambda x, y: (x, y),
+    "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x),
+    "FE": lambda x, y: (-y, -x),
+}
+
+
+class ReadError(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        return pathlib.Path(path).read_text()
+    except OSError as error:
+        raise ReadError(f"cannot read {path}: {error.strerror}")
+
+
+#------------------------------------------------------------------------------
+# Top level
+#------------------------------------------------------------------------------
+
+def block_ports(netlist):
+    """Direction, range and name of each port, from the module header."""
+    declaration = re.compile(r"\s*(input|output|inout)\s*(\[\s*\d+\s*:\s*\d+\s*\])?\s*([^;]+);")
+    ports = []
+    try:
+        with open(netlist) as lines:
+            for line in lines:
+                match = declaration.match(line)
+                if match:
+                    span = (match.group(2) or "").replace(" ", "")
+                    ports += [(match.group(1), span, name.strip()) for name in match.group(3).split(",")]
+                elif ports and line.strip():
+                    break
+    except OSError as error:
+        raise ReadError(f"cannot read {netlist}: {error.strerror}")
+    if not ports:
+        raise ReadError(f"{netlist}: no port declarations")
+    return ports
+
+
+def sdc_statements(text):
+    for line in text.replace("\\\n", " ").splitlines():
+        line = " ".join(line.split())
+        if line and not line.startswith("#"):
+            yield line
+
+
+def top_constraints(block_sdc, functional_sdc):
+    """The block's constraints for the top, port delays without reference pins.
+
+    A reference pin names a register inside the block, which the top cannot
+    see. The global derates stay, since the model's clock-to-output arcs are
+    written without them."""
+    reference = re.compile(r"-reference_pin\s+\[get_pins\s+\{[^}]*\}\]\s*")
+    inner = re.compile(r"\[(get_pins|get_cells|get_nets|get_lib_cells)\b")
+    lines = []
+    for statement in sdc_statements(read_text(block_sdc)):
+        if statement.startswith("current_design"):
+            continue
+        statement = reference.sub("", statement)
+        if inner.search(statement):
+            # The macros' own derates act inside the model.
+            if statement.startswith("set_timing_derate") and "get_lib_cells" in statement:
+                continue
+            raise ReadError(f"{block_sdc}: names an object inside the block: {statement[:120]}")
+        lines.append(statement)
+
+    # The views carry no port drivers, so the top takes the functional ones.
+    lines += [s for s in sdc_statements(read_text(functional_sdc)) if s.startswith("set_driving_cell")]
+    return "\n".join(lines) + "\n"
+
+
+def write_top(args):
+    views = pathlib.Path(args.views)
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    ports = block_ports(views / f"{BLOCK}.v")
+
+    verilog = [f"module {TOP} ("]
+    verilog.append(",\n".join(f"  {name}" for _, _, name in ports) + ");")
+    verilog += [f"  {direction} {span + ' ' if span else ''}{name};" for direction, span, name in ports]
+    verilog.append(f"\n  {BLOCK} u_rob (")
+    verilog.append(",\n".join(f"    .{name}({name})" for _, _, name in ports) + ");")
+    verilog.append("endmodule")
+    (out / f"{TOP}.v").write_text("\n".join(verilog) + "\n")
+
+    (out / f"{TOP}.sdc").write_text(top_constraints(views / f"{BLOCK}.sdc", args.functional_sdc))
+    print(f"readback: {TOP} with {len(ports)} ports of {BLOCK} from {views}")
+
+
+#------------------------------------------------------------------------------
+# Readers
+#------------------------------------------------------------------------------
+
+def port_clocks(sdc):
+    """Clock sources, and the clock of each port's delay."""
+    sources, clocks = set(), {}
+    ports = re.compile(r"\[get_ports\s+\{([^}]*)\}\]\s*$")
+    for statement in sdc_statements(read_text(sdc)):
+        named = ports.search(statement)
+        if statement.startswith("create_clock") and named:
+            sources.update(named.group(1).split())
+        elif statement.startswith(("set_input_delay", "set_output_delay")):
+            if not named:
+                raise ReadError(f"{sdc}: unparsed port delay '{statement[:80]}'")
+            clock = re.search(r"-clock\s+\[get_clocks\s+\{([^}]*)\}\]", statement)
+            for name in named.group(1).split():
+                clocks.setdefault(name, clock.group(1) if clock else "no clock")
+    return sources, clocks
+
+
+def slack(value, path, number):
+    if value == "INF":
+        return None
+    try:
+        return float(value)
+    except ValueError:
+        raise ReadError(f"{path}:{number}: slack '{value}' is no number")
+
+
+def read_session(path, single=()):
+    """Lines written by flow/readback.tcl, by kind; the kinds in single once each."""
+    found = collections.defaultdict(list)
+    fields = {"units": 2, "core": 5, "grid": 5, "block": 9, "pin": 7, "port": 5, "latency_free": 5}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        kind = words[0]
+        if kind == "legal":
+            found[kind].append(words[1:])
+        elif fields.get(kind) == len(words):
+            found[kind].append(words[1:])
+        else:
+            raise ReadError(f"{path}:{number}: unknown line '{line[:80]}'")
+    for kind in single:
+        if len(found[kind]) != 1:
+            raise ReadError(f"{path}: {len(found[kind])} '{kind}' lines where one was expected")
+    timing = {}
+    for number, (name, direction, setup, hold) in enumerate(found["port"], 1):
+        timing[name] = (direction, slack(setup, path, number), slack(hold, path, number))
+    return found, timing
+
+
+def def_pins(path):
+    """Die origin, DEF units and pin shapes of a DEF, read up to END PINS."""
+    units = die = None
+    statements, in_pins = [], False
+    try:
+        with open(path) as lines:
+            for line in lines:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "UNITS":
+                    units = int(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+                    die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+                elif words[0] == "PINS":
+                    in_pins = True
+                elif words[:2] == ["END", "PINS"]:
+                    break
+                elif in_pins:
+                    statements.append(line)
+            else:
+                raise ReadError(f"{path}: no END PINS")
+    except OSError as error:
+        raise ReadError(f"cannot read {path}: {error.strerror}")
+    if units is None or die is None:
+        raise ReadError(f"{path}: no UNITS or DIEAREA ahead of PINS")
+
+    pins = collections.defaultdict(collections.Counter)
+    for statement in " ".join(statements).split(";"):
+        words = statement.replace("(", " ").replace(")", " ").split()
+        if not words:
+            continue
+        if words[0] != "-":
+            raise ReadError(f"{path}: unparsed pin statement '{statement.strip()[:80]}'")
+        name, shapes, at = words[1], [], 2
+        while at < len(words):
+            word = words[at]
+            if word == "LAYER":
+                layer, at = words[at + 1], at + 2
+                while not re.fullmatch(r"-?\d+", words[at]):
+                    if words[at] not in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                        raise ReadError(f"{path}: pin {name}: unparsed layer option '{words[at]}'")
+                    at += 2
+                shapes.append((layer, *map(int, words[at:at + 4])))
+                at += 4
+            elif word in ("PLACED", "FIXED", "COVER"):
+                x, y, orient = int(words[at + 1]), int(words[at + 2]), words[at + 3]
+                for layer, *box in shapes:
+                    (x1, y1), (x2, y2) = (DEF_TRANSFORMS[orient](*corner) for corner in (box[:2], box[2:]))
+                    pins[name][(layer, min(x1, x2) + x - die[0], min(y1, y2) + y - die[1],
+                                max(x1, x2) + x - die[0], max(y1, y2) + y - die[1])] += 1
+                shapes, at = [], at + 4
+            elif word in ("POLYGON", "VIA"):
+                raise ReadError(f"{path}: pin {name}: {word} shapes are not read")
+            else:
+                at += 1
+        if shapes:
+            raise ReadError(f"{path}: pin {name}: shapes without a placement")
+    return units, die, pins
+
+
+#------------------------------------------------------------------------------
+# Checks
+#------------------------------------------------------------------------------
+
+class Result:
+    def __init__(self):
+        self.failures = []
+
+    def fail(self, text):
+        self.failures.append(text)
+        print(f"FAIL {text}")
+
+
+def check_block(found, die_size, corner, result):
+    units = int(found["units"][0][0])
+    core = list(map(int, found["core"][0]))
+    grid_x, grid_y, site_width, row_height = map(int, found["grid"][0])
+    inst, master, status, orient, *box = found["block"][0]
+    box = list(map(int, box))
+    faults = []
+    if status != FIXED:
+        faults.append(f"status {status}, not FIXED")
+    if orient != "R0":
+        faults.append(f"orientation {orient}")
+    if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+        faults.append("outside the core")
+    if (box[0] - grid_x) % site_width or (box[1] - grid_y) % row_height:
+        faults.append("off the site grid")
+    if (fractions.Fraction(box[2] - box[0], units), fractions.Fraction(box[3] - box[1], units)) != die_size:
+        faults.append("size differs from the layout's die")
+    if found["legal"][0][0] != "yes":
+        faults.append("check_placement: " + " ".join(found["legal"][0][1:]))
+    if faults:
+        result.fail(f"placement {corner}: {inst} ({master}): " + "; ".join(faults))
+    else:
+        print(f"placement {corner}: {inst} ({master}) FIXED at ({box[0] / units:g}, {box[1] / units:g}) um, "
+              f"inside the core, on the site grid, legal")
+
+
+def shown(shapes, units):
+    return ", ".join(f"{layer} ({', '.join(f'{float(value / units):g}' for value in box)})"
+                     for layer, *box in shapes) or "none"
+
+
+def check_pins(found, def_units, def_shapes, result):
+    units = int(found["units"][0][0])
+    scale = fractions.Fraction(def_units, units)
+    abstract = collections.defaultdict(collections.Counter)
+    for name, layer, *box in found["pin"]:
+        abstract[name][(layer, *(int(value) * scale for value in box))] += 1
+
+    only_abstract = sorted(set(abstract) - set(def_shapes))
+    only_def = sorted(set(def_shapes) - set(abstract))
+    differ = sorted(name for name in set(abstract) & set(def_shapes) if abstract[name] != def_shapes[name])
+    for name in only_abstract:
+        result.fail(f"pins: {name} only in the abstract")
+    for name in only_def:
+        result.fail(f"pins: {name} only in the DEF")
+    for name in differ:
+        extra = sorted((abstract[name] - def_shapes[name]).elements())[:2]
+        missing = sorted((def_shapes[name] - abstract[name]).elements())[:2]
+        result.fail(f"pins: {name} shapes differ, abstract {shown(extra, def_units)} "
+                    f"against DEF {shown(missing, def_units)}")
+    shapes = sum(sum(counter.values()) for counter in def_shapes.values())
+    if not (only_abstract or only_def or differ):
+        print(f"pins: {len(abstract)} pins with {shapes} shapes, equal in the abstract and the DEF")
+
+
+def bus_ranges(names):
+    """Port names with runs of bus bits joined, as in cp_dst[63:52]."""
+    buses, single = collections.defaultdict(set), []
+    for name in names:
+        match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+        if match:
+            buses[match.group(1)].add(int(match.group(2)))
+        else:
+            single.append(name)
+    words = sorted(single)
+    for bus in sorted(buses):
+        bits = sorted(buses[bus], reverse=True)
+        runs = [[bits[0]]]
+        for bit in bits[1:]:
+            if bit == runs[-1][-1] - 1:
+                runs[-1].append(bit)
+            else:
+                runs.append([bit])
+        words += [f"{bus}[{run[0]}:{run[-1]}]" if len(run) > 1 else f"{bus}[{run[0]}]" for run in runs]
+    return ", ".join(words) or "none"
+
+
+def compare_timing(top, flat, sources, clocks, result):
+    rows, untimed, clock_ports, untimed_names = [], collections.Counter(), set(), set()
+    for corner in CORNERS:
+        for name in sorted(set(top[corner]) ^ set(flat[corner])):
+            side = "the top" if name in top[corner] else "the flat layout"
+            result.fail(f"timing {corner}: {name} is a port of {side} only")
+        groups = collections.defaultdict(list)
+        for name in sorted(set(top[corner]) & set(flat[corner])):
+            direction = top[corner][name][0]
+            if name in sources:
+                clock_ports.add(name)
+                continue
+            group = f"{clocks.get(name, 'no clock')} {direction}s"
+            for check, index in CHECKS:
+                model, layout = top[corner][name][1 + index], flat[corner][name][1 + index]
+                if model is None and layout is None:
+                    untimed[(group, corner, check)] += 1
+                    untimed_names.add(name)
+                elif model is None or layout is None:
+                    side = "the top" if layout is None else "the flat layout"
+                    result.fail(f"timing {corner}: {name} {check} is timed at {side} only")
+                else:
+                    groups[(group, check)].append((name, model, layout))
+                    if abs(model - layout) > TOLERANCE_PS:
+                        result.fail(f"timing {corner}: {name} {check} model {model:.1f} flat {layout:.1f} ps, "
+                                    f"{model - layout:+.1f} ps")
+        order = [check for check, _ in CHECKS]
+        for (group, check), ports in sorted(groups.items(), key=lambda item: (item[0][0], order.index(item[0][1]))):
+            name, model, layout = max(ports, key=lambda port: abs(port[1] - port[2]))
+            faults = sum(abs(port[1] - port[2]) > TOLERANCE_PS for port in ports)
+            rows.append((group, corner, check, str(len(ports)), str(untimed[(group, corner, check)]),
+                         f"{min(p[1] for p in ports):.1f}", f"{min(p[2] for p in ports):.1f}",
+                         f"{model - layout:+.1f}", name, "FAIL" if faults else "pass"))
+
+    header = ("port group", "corner", "check", "ports", "untimed", "model ps", "flat ps", "worst diff ps",
+              "at port", "result")
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    print()
+    for row in [header] + rows:
+        print("  ".join(word.ljust(width) if column in (0, 1, 2, 8, 9) else word.rjust(width)
+                        for column, (word, width) in enumerate(zip(row, widths))).rstrip())
+    print()
+    print(f"timing: tolerance {TOLERANCE_PS:g} ps; clock ports {', '.join(sorted(clock_ports))} not compared")
+    print(f"timing: untimed on both sides in some check: {bus_ranges(untimed_names)}")
+
+
+def compare(args):
+    result = Result()
+    folder = pathlib.Path(args.dir)
+    top, flat, found, latency_free = {}, {}, {}, []
+    for corner in CORNERS:
+        found[corner], top[corner] = read_session(folder / f"top_{corner}.txt",
+                                                  ("units", "core", "grid", "block", "legal"))
+        flat_found, flat[corner] = read_session(folder / f"flat_{corner}.txt")
+        latency_free += sorted({(corner, *line) for line in flat_found["latency_free"]})
+    def_units, die, def_shapes = def_pins(args.def_file)
+    sources, clocks = port_clocks(folder / f"{TOP}.sdc")
+
+    print(f"readback: views {args.views}, layout {args.def_file}")
+    print(f"readback: flat figures from a flat session a corner ({args.flat_source}). Sign-off's sta.tsv is "
+          f"not used: it keeps only the worst path of each endpoint, which gives no figure for an input port, "
+          f"and counts port delays from a register inside the block")
+    print("readback: port delays count from the clock edge at the clock port on both sides, where sign-off counts "
+          "them from the mean clock arrival, so the slacks below lie about one clock latency from sign-off's")
+    for corner, name, side, register, latency in latency_free:
+        print(f"latency-free bound {corner}: {name} {side} through {register}, "
+              f"flat figure given {float(latency):.1f} ps of clock latency")
+    die_size = (fractions.Fraction(die[2] - die[0], def_units), fractions.Fraction(die[3] - die[1], def_units))
+    for corner in CORNERS:
+        check_block(found[corner], die_size, corner, result)
+    check_pins(found["slow"], def_units, def_shapes, result)
+    compare_timing(top, flat, sources, clocks, result)
+
+    if result.failures:
+        print(f"readback: FAIL ({len(result.failures)} faults)")
+        return 1
+    print("readback: PASS")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Top level of the hand-off views and its comparison with the layout.")
+    commands = parser.add_subparsers(dest="command", required=True)
+    top = commands.add_parser("top", help="write the top's Verilog and constraints")
+    top.add_argument("--views", required=True, help="folder of the hand-off views")
+    top.add_argument("--functional-sdc", required=True, help="SDC whose port drivers the top takes")
+    top.add_argument("--out", required=True, help="folder for the top's files")
+    check = commands.add_parser("compare", help="compare the top's sessions with the flat ones and the DEF")
+    check.add_argument("--dir", required=True, help="folder of the sessions' outputs")
+    check.add_argument("--views", required=True, help="folder of the hand-off views, for the log")
+    check.add_argument("--def", dest="def_file", required=True, help="DEF of the layout")
+    check.add_argument("--flat-source", required=True, help="database and parasitics of the flat sessions")
+    args = parser.parse_args()
+    try:
+        if args.command == "top":
+            write_top(args)
+            return 0
+        return compare(args)
+    except (ReadError, KeyError, IndexError, ValueError) as error:
+        print(f"readback: cannot run: {error}")
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())
