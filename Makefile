@@ -41,8 +41,8 @@ signoff-ci: macro-libs
 # release bars to both runs of the command.
 SIGNOFF_ARGS  ?=
 SIGNOFF_STEPS := signoff-run check-floorplan check-design-final scan-shift-final xprop-final readback \
-                 check-kit check-start check-banned check-macros signoff-eco-run check-design-eco \
-                 scan-shift-eco xprop-eco equivalence-eco readback-eco
+                 readback-bad check-kit check-start check-start-bad check-banned check-macros signoff-eco-run \
+                 check-design-eco scan-shift-eco xprop-eco equivalence-eco readback-eco
 
 signoff: macro-libs gds handoff eco-gds handoff-eco
 	@bash scripts/run_steps.sh $(SIGNOFF_STEPS)
