@@ -1241,6 +1241,17 @@ the 52-bit address adders and the 256-bit run search.
 16. Floorplan
 =============
 
+The routed layout of run 013 is shown below, with every signal wire on M1 to
+M7 drawn faintly, so that brightness shows the wiring density. The macros,
+the two pass-through fences and the channels between facing macros show
+through. ``flow/picture.tcl`` draws it, and the README carries the same
+layout with the cells coloured by unit.
+
+.. figure:: images/alnair_rob_routed.png
+   :width: 100%
+
+   Routed layout of run 013 (201.10 x 155.52 um), signal wiring only.
+
 16.1 Outline
 ------------
 

@@ -1,0 +1,824 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst
+.. Alnair-ROB data for chip integration
+.. ---------------------------------------------------------------------------
+
+============================
+Alnair-ROB Integration Notes
+============================
+
+Alnair-ROB (top module ``alnair_rob``) is the receive ordering and
+reorder-buffer block of one port of a 400GbE RoCEv2 NIC, in ASAP7. It is one
+flat level of 51,250 instances as routed in run 013, against the 48,000 of
+the plan, with 14 SRAM macros. The receive path runs on clk_core at 1.1 GHz,
+and the transmit path's 576-bit pass-through bus crosses the block from north
+to south on its own clock, clk_tx, at 1.0 GHz. The layout of run 013 is
+signed off on the current ASAP7 kit, and ``make signoff`` passed on the same
+layout in run 014.
+
+The kit-update ECO of run 018 (no xp33 cells, no SLVT flip-flops, 10% more
+routing-layer capacitance) is signed off on the updated kit. It keeps the
+outline, pins and ports, and has a second set of views (section 9.2). The port formats and handshakes
+are given in the Alnair-ROB interface specification, and the budgets are
+derived in the Alnair-ROB specification, section 15.
+
+Coordinates are in um from the south-west corner of the die, and each figure
+carries the number of the run that measured it.
+
+1. Outline and Pins
+===================
+
+1.1 Outline
+-----------
+
+The outline and the layers in use are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Value
+   * - Die
+     - (0, 0) to (201.096, 155.52), 31,274.4 um2
+   * - Core
+     - equal to the die
+   * - Rows
+     - 576 rows of 0.27 um on site asap7sc7p5t (0.054 um), row 0 in N at
+       y = 0, row 575 in FS
+   * - Header-band macros
+     - six fakeram_256x128 (16.72 x 84.0 um), flush with the south edge
+       between x = 19.98 and 164.03
+   * - Payload-band macros
+     - eight fakeregfile_128x64 (8.36 x 33.6 um) at y = 103.68
+   * - Signal layers
+     - M2 to M7, with M1 for pin access
+   * - Supply layers
+     - M1, M2, M5, M8 and M9
+   * - Abstract obstructions
+     - M1 to M9 over the whole outline, from y = −0.023 to 155.543
+
+Since the abstract obstructs every metal layer, the top cannot route over
+the block. The outline, pins and ports are frozen through the ECO.
+
+1.2 Pin edges
+-------------
+
+Every pin lies on the die boundary. West and east pins alternate between M4
+(0.084 x 0.024 um) and M6 (0.069 x 0.032 um). North and south pins are on
+M7 (0.032 x 0.070 um). The bus groups sit on the edges below, with the span
+of their pin centres in the final layout of run 013.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 12 32
+
+   * - Edge
+     - Ports
+     - Layers
+     - Span of pin centres
+   * - west
+     - ``hdr_*``
+     - M4, M6
+     - y = 66.73 to 77.97
+   * - west
+     - ``scan_in[15:0]``
+     - M4, M6
+     - y = 78.06 to 95.24
+   * - west
+     - ``rx_*``
+     - M4, M6
+     - y = 95.38 to 137.74
+   * - east
+     - ``wcmd_*``, ``cp_*``, ``evt_*``
+     - M4, M6
+     - y = 26.51 to 78.00
+   * - east
+     - ``scan_out[15:0]``
+     - M4, M6
+     - y = 80.84 to 83.92
+   * - east
+     - ``wdat_*``
+     - M4, M6
+     - y = 95.38 to 150.44
+   * - north
+     - ``txp_in_data[511:0]``, ``txp_in_ctrl[63:0]``
+     - M7
+     - x = 8.272 to 192.912
+   * - south
+     - ``txp_out_data[511:0]``, ``txp_out_ctrl[63:0]``
+     - M7
+     - x = 8.272 to 192.912
+
+The clock, reset and scan control pins are placed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - Port
+     - Edge
+     - Layer
+     - Pin centre
+   * - clk_core
+     - west
+     - M6
+     - y = 78.992
+   * - scan_en
+     - west
+     - M4
+     - y = 84.588
+   * - scan_mode
+     - west
+     - M6
+     - y = 95.248
+   * - rst_core_n
+     - west
+     - M4
+     - y = 95.340
+   * - clk_tx
+     - north
+     - M7
+     - x = 100.432
+   * - rst_tx_n
+     - north
+     - M7
+     - x = 100.752
+
+1.3 Pass-through bit order
+--------------------------
+
+Bus bit i is ``txp_*_data[i]`` for i below 512 and ``txp_*_ctrl[i − 512]``
+above. The north pin and the south pin of a bit share one x, bit 0 westmost,
+at a pitch of 0.320 um (five M7 tracks of 0.064 um), so that every bit runs
+straight down. clk_tx and rst_tx_n take the two slots between bits 287 and
+288. The positions are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Bus bits
+     - x of bit i
+     - Span
+   * - 0 to 287 (data)
+     - 8.272 + 0.32 i
+     - 8.272 to 100.112
+   * - 288 to 511 (data)
+     - 8.912 + 0.32 i
+     - 101.072 to 172.432
+   * - 512 to 575 (ctrl 0 to 63)
+     - 8.912 + 0.32 i
+     - 172.752 to 192.912
+
+The neighbours on the transmit path must use the same order. The floorplan
+check found every pin on its edge and the bits in order on run 013.
+
+2. Supply
+=========
+
+2.1 Grid
+--------
+
+The block's grid is made of the layers below. Its supply nets are VDD and
+VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 12 46
+
+   * - Layer
+     - Width
+     - Pitch per net
+     - Direction
+     - Position and joints
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - horizontal
+     - rails on the row boundaries, VSS at y = 0, joined to each other and
+       to M5 at every crossing
+   * - M5
+     - 0.120 um
+     - 2.7 um
+     - vertical
+     - VDD and VSS straps 0.072 um apart, offset 2.58 um, joined to M8 with
+       two rows of cuts
+   * - M8
+     - 1.6 um
+     - 10.8 um
+     - horizontal
+     - VSS at y = 2.7 + 10.8 k, VDD at y = 8.1 + 10.8 k, edge to edge
+   * - M9
+     - 1.6 um
+     - 5.4 um
+     - vertical
+     - VSS at x = 1.35 + 5.4 k, VDD at x = 4.05 + 5.4 k, 37 of each, full
+       height
+   * - M5 over macros
+     - 0.216 um
+     - 4.32 um
+     - vertical
+     - joined to the macros' M4 stripes and to M8, at least 1.5 um inside
+       the pin edge
+
+2.2 Edges
+---------
+
+Die and core coincide, so the rails of rows 0 and 575 are centred on the
+south and north edges and half of each lies outside the outline. Both are
+VSS. The metal that reaches past the outline in the final DEF of run 013 is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 30 14 32
+
+   * - Edge
+     - Net
+     - Shapes
+     - Beyond the edge
+     - Where
+   * - north
+     - VSS
+     - M1 and M2 rail
+     - 0.009 um
+     - full width
+   * - north
+     - VSS
+     - via landings of the M2 to M5 stacks on M3, M4 and M5
+     - 0.017, 0.012 and 0.023 um
+     - at each VSS M5 strap, every 2.7 um
+   * - south
+     - VSS
+     - M1 and M2 rail
+     - 0.009 um
+     - x = 0 to 18.90, 37.80 to 46.44, 82.30 to 101.74, 137.59 to 146.23
+       and 165.13 to 201.10, outside the macros
+   * - south
+     - VSS
+     - via landings on M3, M4 and M5
+     - 0.017, 0.012 and 0.023 um
+     - at each VSS M5 strap on those rail segments
+   * - north, south
+     - VDD, VSS
+     - M9 strap ends
+     - 0.009 um
+     - each strap
+   * - west, east
+     - VDD, VSS
+     - M1 and M2 rail ends, M8 strap ends
+     - none, flush
+     - each row boundary, every 5.4 um on M8
+
+A neighbour that abuts the north or south edge must either meet the VSS rail
+with a VSS rail of its own on the same line, or keep metal of any other net
+on M1 to M5 and M9 at least the overhang above plus the kit's spacing for
+that layer away from the edge. The abstract's obstructions reach 0.023 um
+past both edges and cover the overhang. On the west and east edges the rails
+end flush, VSS on even row boundaries and VDD on odd ones. A neighbour whose
+rows continue on the same 0.27 um grid and orientation meets matching rails,
+and any other must keep its M1, M2 and M8 metal the kit's spacing away.
+
+2.3 Connection to the chip grid
+-------------------------------
+
+The chip grid connects on M9, from above the straps, and the IR figure of
+section 3 feeds the block there only. The abstract also lists supply pin
+shapes on M1 and M2 (rail ends, west and east), on M8 (strap ends, west and
+east) and on M5 (macro straps at the south edge). These are the grid's ends
+at the boundary, and no analysis in the repository feeds the block through
+them.
+
+3. Bumps and IR Drop
+====================
+
+The static IR figure assumes the package bumps below. The sign-off
+configuration takes a bump of each rail about every 50 um, with the VSS
+bumps east of the VDD ones, each on a 16 um pad. A pad feeds the three M9
+straps of its net beneath it at three points each (y = centre − 6, centre and
+centre + 6 um), which gives nine feed points a pad and 108 a rail. The pad
+centres are kept on the M9 strap grid, so in x the pitch is 48.6 um and VSS
+sits 24.3 um east of VDD.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Rail
+     - Pad centres, x
+     - Pad centres, y
+   * - VDD
+     - 14.85, 63.45, 112.05, 160.65
+     - 27.76, 77.76, 127.76
+   * - VSS
+     - 39.15, 87.75, 136.35, 184.95
+     - 27.76, 77.76, 127.76
+
+The analysis is static, with ideal supplies of 0.7 V at the feed points and
+the power of section 4. The limit is 3% per rail. Its results are given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Run
+     - Rail
+     - Worst drop
+   * - 013
+     - worst of both
+     - 2.44%, 17.1 mV
+   * - 014
+     - VDD
+     - 2.27%, 15.9 mV at (200.64, 130.41)
+   * - 014
+     - VSS
+     - 2.44%, 17.1 mV at (0.57, 105.84)
+
+The figure holds only for this bump pattern. A package with other bump
+positions, pitch or pad size needs the analysis again, with the feed points
+moved in the sign-off configuration.
+
+4. Power
+========
+
+The power figures below come from the sign-off power check on the routed
+layout, in func mode at the TT corner. They cover the long-packet phase of
+the workload test, from 4,045 to 6,880 ns, in which the pass-through and
+payload flops toggle every cycle. The activity comes from a simulation
+without cell delays, so glitch power is not included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 10 34
+
+   * - Figure
+     - Value
+     - Run
+     - Basis
+   * - Total
+     - 68.4 mW
+     - 013
+     - estimate, includes the macros
+   * - Macros
+     - 26.1 mW
+     - 013
+     - estimate, see below
+   * - Clock network
+     - 5.7 mW
+     - 014
+     - cells
+   * - Registers
+     - 12.8 mW
+     - 014
+     - cells
+   * - Combinational logic
+     - 23.8 mW
+     - 014
+     - cells
+   * - Leakage
+     - 0.062 mW
+     - 014
+     - standard cells only
+   * - Energy over the window
+     - 194 nJ in 2,835 ns
+     - 014
+     - estimate, includes the macros
+
+The four groups from the clock network to the macros add up to the total.
+The SRAM Liberty views of the kit are typical only, and sign-off reads copies
+of them without internal and leakage power. The macro power is therefore the
+specification's figure of 2.5 mW per 256x128 macro and 1.2 mW per 128x64
+macro, 24.6 mW in all, plus 1.5 mW of switching on the nets that the FIFO
+macros' read data drives, which the report books to the macros. The total,
+the macro figure, the energy and the IR drop of section 3 rest on that figure
+and are estimates. The macros' own leakage is not known apart from it. Power
+at the SS and FF corners is not in the repository.
+
+5. Clocks
+=========
+
+The two clocks are listed below. In func they are asynchronous, and no
+functional signal crosses between them. In shift the tester drives both at
+100 MHz in phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 22 14 24
+
+   * - Clock
+     - Pin
+     - func period
+     - shift period
+     - Domain
+   * - clk_core
+     - west, y = 78.992, M6
+     - 0.909 ns (1.1 GHz)
+     - 10 ns
+     - all but the pass-through
+   * - clk_tx
+     - north, x = 100.432, M7
+     - 1.0 ns (1.0 GHz)
+     - 10 ns
+     - the two pass-through stages
+
+The uncertainty is 30 ps for setup and 8 ps for hold in both modes. The
+block's trees start at the clock pins. The final stage report of the run 013
+layout gives the insertion delays below, from the clock pin to the register
+clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 22 12 12 16
+
+   * - Corner
+     - Clock
+     - Clock pins
+     - Latency (ps)
+     - Mean (ps)
+     - Skew (ps)
+     - Port registers spread (ps)
+   * - SS
+     - clk_core
+     - 16,282
+     - 248.8 to 276.4
+     - 256.4
+     - 27.6
+     - 10.4
+   * - SS
+     - clk_tx
+     - 2,303
+     - 150.7 to 166.0
+     - 157.6
+     - 15.3
+     - 8.4
+   * - FF
+     - clk_core
+     - 16,282
+     - 149.0 to 168.2
+     - 154.1
+     - 19.1
+     - 5.1
+   * - FF
+     - clk_tx
+     - 2,303
+     - 86.9 to 101.0
+     - 94.5
+     - 14.1
+     - 7.5
+
+The sign-off clock check of run 014, with its own extraction, puts the mean
+arrival at the port registers a little later, as below. Its port skew is at
+most 8.7 ps in func, and its clock slew at most 34.1 ps at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - clk_core mean (ps)
+     - clk_tx mean (ps)
+   * - SS
+     - 274.8
+     - 169.4
+   * - TT
+     - 204.8
+     - 126.0
+   * - FF
+     - 165.0
+     - 101.5
+
+The port budgets of section 8 count from the mean clock arrival at the
+block's port registers, not from the clock pin. The top's tree must
+therefore clock the neighbours' port registers at that arrival, which means
+balancing the block's insertion delay at each corner. An early or late
+arrival at a neighbour moves directly into the budget of its interface. The
+Liberty models of section 9 carry the insertion delay in their port arcs
+(clk_core to ``wdat_data[0]`` takes about 400 ps at SS), so a top-level
+analysis with propagated clocks accounts for it. In shift both clocks are
+timed in phase at the block's pins, and the skew that the top may add
+between the two pins is not given in the repository.
+
+6. Resets
+=========
+
+Both resets are asynchronous and active low. Each enters a two-stage
+synchronizer in its own clock domain, with asynchronous assertion and
+synchronized release, and the release needs no timing relation from the top.
+The steps are given below, with edge 1 the first edge of the domain's clock
+at which the pin is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - Step
+     - rst_core_n (west, clk_core)
+     - rst_tx_n (north, clk_tx)
+   * - Assertion
+     - ``rx_tready``, ``hdr_ready``, ``wcmd_valid``, ``wdat_valid``,
+       ``cp_valid`` and ``evt_valid`` fall with the pin, other clk_core state
+       is reset by the second edge
+     - both stages load zero at every edge, ``txp_out`` is zero from the
+       second edge at the latest
+   * - Pin low
+     - at least four clk_core edges with clk_core running
+     - at least four clk_tx edges with clk_tx running
+   * - Release
+     - synchronizer released at edge 2
+     - synchronizer released at edge 2
+   * - After release
+     - init sweep at edges 3 to 258, ``rx_tready`` high after edge 259,
+       ``hdr_ready`` after an odd edge from 259 on
+     - first ``txp_in`` value taken at edge 3, ``txp_out`` follows
+       ``txp_in`` from edge 4
+   * - Reset alone
+     - abandons every packet, command and job in flight, pass-through keeps
+       running
+     - every clk_core port unaffected
+
+The testbench measured 259 edges from the release of rst_core_n to
+``rx_tready`` in run 013. rst_core_n must also reset the parser's side of
+``rx`` and ``hdr``, the DMA engine's side of ``wcmd``, ``wdat`` and ``cp``,
+and the event receiver's side of ``evt`` (interface specification, section
+4). Neither specification requires an order between the two resets. Each may
+be asserted and released alone, with its own clock running.
+
+The path from each reset pin to its synchronizer is bounded to 0.9 ns in
+func, without clock latency, and has no hold check. In shift, scan_mode
+bypasses both synchronizers, so the pins reset the logic directly and the
+tester must hold them steady (the project's shift test holds both high).
+
+7. Scan
+=======
+
+The scan ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 22 44
+
+   * - Port
+     - Dir
+     - Bits
+     - Edge
+     - Use
+   * - scan_en
+     - in
+     - 1
+     - west
+     - shift enable, 0 in func, also the SE of the 673 clock gates
+   * - scan_mode
+     - in
+     - 1
+     - west
+     - test mode, 0 in func, bypasses the reset synchronizers
+   * - scan_in
+     - in
+     - 16
+     - west
+     - chain inputs
+   * - scan_out
+     - out
+     - 16
+     - east
+     - chain outputs, not defined in func
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains were stitched
+by location after placement, with the clk_tx flops first, so that only one
+chain passes between the domains. The chains of the routed layout are listed
+below, from the own checks on run 013.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 50 22
+
+   * - Chains
+     - Flops each
+     - Clock
+     - Inverting
+   * - 0
+     - 585
+     - clk_tx (pass-through flops only)
+     - yes
+   * - 1
+     - 585
+     - clk_tx, then clk_core through the lockup latch ``scan_lockup_1_0``
+       (DLLx1, on the launching clock)
+     - yes
+   * - 2 to 5
+     - 585
+     - clk_core
+     - yes
+   * - 6 to 15
+     - 584
+     - clk_core
+     - no
+
+The chains hold 9,350 SDFH flops. An inverting chain has an odd number of
+inversions, so its output is the complement of the bit shifted in a chain
+length earlier. The four reset synchronizer flops are outside the chains.
+
+In shift the tester must hold scan_en and scan_mode at 1, drive clk_core and
+clk_tx at 100 MHz in phase, and keep both reset pins steady. Inputs and
+outputs are timed at 30% of the 10 ns period. The shift simulation of the
+routed netlist passed on all 16 chains in run 014. In func, scan_en and
+scan_mode must be 0, and ``scan_out[i]`` follows the last register of chain
+i, so it is unknown after reset and must not be used. A capture mode
+(scan_en low with scan_mode high) is neither constrained nor checked, and
+no test patterns or coverage figures exist in the repository.
+
+8. Port Timing
+==============
+
+The constraints budget the ports as below. Delays count from the mean clock
+arrival at the block's port registers (section 5). Every input, clocks
+included, is taken as driven by a BUFx2_ASAP7_75t_R, and every output is
+loaded with 10 fF. The derates are ±5% on cells and nets and ±10% on the SRAM
+macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 22 22
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - clk_core inputs (``rx_*``, ``hdr_*``, ``wcmd_ready``, ``wdat_ready``,
+       ``cp_ready``, ``evt_ready``, ``scan_in``)
+     - clk_core
+     - 360 ps, 0
+     -
+   * - clk_core outputs (``rx_tready``, ``hdr_ready``, ``wcmd_*``,
+       ``wdat_*``, ``cp_*``, ``evt_*``, ``scan_out``)
+     - clk_core
+     -
+     - 450 ps, 0
+   * - ``txp_in_*``
+     - clk_tx
+     - 450 ps, 0
+     -
+   * - ``txp_out_*``
+     - clk_tx
+     -
+     - 450 ps, 0
+   * - rst_core_n, rst_tx_n
+     - none
+     - 0.9 ns maximum delay from the pin, no hold check
+     -
+   * - every port, shift mode
+     - both
+     - 3,000 ps, 0
+     - 3,000 ps, 0
+
+A neighbour that drives a clk_core input thus has 360 ps from its clock to
+the block's pin, its clock-to-output and the wire included. One that
+receives a clk_core output has 450 ps from the block's pin to its own
+capture, setup included. The same holds with 450 ps both ways on the
+pass-through. Note that the west edge carries the outputs ``rx_tready`` and
+``hdr_ready``, and the east edge the ready inputs. With these budgets the
+block signed off with the slacks below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Check
+     - Corner
+     - Worst slack
+     - Run
+   * - func setup
+     - SS
+     - +47.4 ps
+     - 013
+   * - func hold
+     - FF
+     - +9.6 ps
+     - 013
+   * - shift setup
+     - SS
+     - +3,547 ps
+     - 014
+   * - shift hold
+     - FF
+     - +9.6 ps
+     - 014
+
+9. Views
+========
+
+9.1 Current kit
+---------------
+
+``make handoff`` writes the views below into ``build/handoff/`` from the
+final layout of run 013. They are for the current ASAP7 kit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - View
+     - File
+     - Content
+   * - Layout
+     - ``alnair_rob.gds``
+     - the merged final GDS with the kit's standard cells, the 14 SRAM
+       macros as empty cells, since the kit has no layout for them
+   * - Abstract
+     - ``alnair_rob.lef``
+     - size, signal and supply pins, obstructions on M1 to M9
+   * - Netlist
+     - ``alnair_rob.v``
+     - routed netlist with the scan chains, clock trees and port buffers
+   * - Parasitics
+     - ``alnair_rob.spef``
+     - extraction of the routed layout, one set of RC rules for every
+       corner
+   * - Timing at SS
+     - ``alnair_rob_slow.lib``
+     - SS, 0.63 V, 100 C, with the macros' typical views
+   * - Timing at FF
+     - ``alnair_rob_fast.lib``
+     - FF, 0.77 V, 0 C, with the macros' typical views
+   * - Constraints, func
+     - ``alnair_rob.sdc``, ``model_func.sdc``
+     - the func SDC without the port drivers, from which the models were
+       built, once as written back with propagated clocks and once as read
+   * - Constraints, shift
+     - ``alnair_rob_shift.sdc``, ``model_shift.sdc``
+     - the shift SDC without the port drivers, written back and as read
+
+Each Liberty model was built in a session of its own corner. The models
+leave out the path exceptions given with ``-to`` (the scan bounds between
+the two clocks and their hold false paths), so they can be tighter than the
+block's SDC on those paths. ``make signoff`` builds the views and reads them
+back at a small top level (``make readback``): the block is placed there
+from its abstract, its pins equal the layout's, and every port's worst setup
+and hold slack to or from registers at SS and FF lies within 10 ps of a flat
+session on the layout. The read-back counts port delays from the clock
+port, and it finds that the models fold the register's clock latency into
+the bounds set with ``set_max_delay -ignore_clock_latency`` (the resets and
+the scan crossings), so a top that bounds those ports must allow for about
+150 to 260 ps of latency at SS.
+
+9.2 Updated kit
+---------------
+
+``make handoff-eco`` writes the same set of views into
+``build/handoff-eco/`` from the ECO database of run 018 and the kit that
+``scripts/derive_kit.py`` derives (no xp33 cell, no SLVT flip-flop, 10% more
+routing capacitance). The ECO's views are for the updated kit, and the views
+of section 9.1 are for the current kit, so the two sets must not be mixed.
+The ECO keeps the outline, the pins, the ports and the fourteen macros, so
+sections 1, 2, 6 and 7 hold for both kits, and the abstracts of the two sets
+have the same pins. ``make signoff`` reads the updated kit's views back in
+the same way as the current ones.
+
+The figures that change with the kit are given below, from the sign-off
+reports of run 016 (current kit) and run 018 (updated kit).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Current kit
+     - Updated kit
+     - Unit
+   * - Setup slack, func, SS
+     - +47.4
+     - +30.7
+     - ps
+   * - Hold slack, func and shift, FF
+     - +9.6
+     - +9.8
+     - ps
+   * - Static IR drop, VDD
+     - 2.27
+     - 2.31
+     - %
+   * - Static IR drop, VSS
+     - 2.44
+     - 2.50
+     - %
+   * - Total power at TT, workload window
+     - 68.43
+     - 69.67
+     - mW
+   * - Leakage power at TT
+     - 0.062
+     - 0.061
+     - mW
+   * - Mean clock insertion at SS, clk_core and clk_tx
+     - 256.4 and 157.6
+     - 264.3 and 162.5
+     - ps
+   * - SLVT share of instances
+     - 7.4
+     - 7.3
+     - %
+
+The power, IR and macro figures of both kits rest on the SRAMs' typical-only
+views and the specification's macro power, and are estimates.
