@@ -357,7 +357,9 @@ equivalence: $(FLOW_DIR)/3_place.v $(FLOW_DIR)/1_synth.v
 	RTL_FILES="$(RTL_FILES)" LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
 	$(call equivalence_run,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/3_place.v,$(FLOW_DIR)/1_synth.hints)
 
-# The ECO netlist against the RTL, with the derived kit's slow Liberty.
+# The ECO netlist against the RTL, with the derived kit's slow Liberty. The
+# equivalence tool runs in its own folder and takes no path through a link,
+# so the derived files are named by their real paths.
 ECO_SLOW_LIBS := $(foreach lib,$(SLOW_LIBS),$(if $(filter asap7sc7p5t_%,$(notdir $(lib))),$(KIT_DIR)/lib/$(notdir $(lib)),$(lib)))
 
 # Surviving mutant 102 of the drain unit against the RTL, for each power-up
@@ -374,7 +376,7 @@ mutant-equiv:
 .PHONY: equivalence-eco
 equivalence-eco: $(ECO_DIR)/6_eco.v $(FLOW_DIR)/1_synth.v
 	TOP=alnair_rob CLOCKS="clk_core clk_tx" RESETS="rst_core_n rst_tx_n" HELD_LOW=scan_en SCAN_OUT=scan_out \
-	RTL_FILES="$(RTL_FILES)" LIBS="$(ECO_SLOW_LIBS) $(MACRO_LIBS)" \
+	RTL_FILES="$(RTL_FILES)" LIBS="$$(realpath $(ECO_SLOW_LIBS)) $(MACRO_LIBS)" \
 	$(call equivalence_run,$(ECO_DIR)/equivalence,$(ECO_DIR)/6_eco.v,$(FLOW_DIR)/1_synth.hints)
 
 macro-libs:
