@@ -17,3 +17,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 016,2026-12-22,1fe1db1,signoff --release,47.4,0.0,9.6,0,0,7543.3,51250,release bars on the layout of run 013: SIGNOFF PASS with nothing open; worst paths and hold window recorded as the ECO baseline
 017,2026-12-22,5d58167,equivalence,n/a,n/a,n/a,n/a,n/a,n/a,n/a,drain mutant 102 against the RTL from reset: no answer in 1200 s (control equivalent in 55 s); stays a listed survivor
 018,2026-12-22,054568c,eco signoff,30.7,0.0,9.8,0,0,7543.3,51250,kit-update ECO: 34 SLVT flip-flops to LVT and one port buffer resized for slew; SIGNOFF PASS on the derived kit; IR 2.50%; recorded in runs/signoff.csv
+019,2026-12-22,8112d85,make signoff --release,30.7,0.0,9.6,0,0,7543.3,51250,release 1.0 from a clean checkout: both configurations SIGNOFF PASS with the release bars (current kit +47.4/+9.6 ps, ECO +30.7/+9.8 ps); both layouts rebuilt byte for byte; 18 own steps pass
