@@ -761,7 +761,10 @@ session on the layout. The read-back counts port delays from the clock
 port, and it finds that the models fold the register's clock latency into
 the bounds set with ``set_max_delay -ignore_clock_latency`` (the resets and
 the scan crossings), so a top that bounds those ports must allow for about
-150 to 260 ps of latency at SS.
+150 to 260 ps of latency at SS. The read-back reads the abstract, both
+models, the func SDC and the netlist's ports. The GDS and the SPEF are
+copies of the files that sign-off and the read-back's flat session read from
+the layout, and the shift SDC is read back by nothing, so it is unchecked.
 
 9.2 Updated kit
 ---------------

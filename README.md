@@ -103,6 +103,12 @@ team needs beside them. The ECO and derivation scripts (`flow/eco.tcl`,
 | Parasitics | `alnair_rob.spef` |
 | Constraints, func and shift | `alnair_rob.sdc`, `alnair_rob_shift.sdc` |
 
+`make readback` reads the abstract, both timing models, the func SDC and the
+netlist's ports back at a small top level. The GDS and the SPEF are copies
+of the files that the sign-off command and the read-back's flat session read
+from the layout, and are not read back at a top level themselves. The shift
+SDC is read back by nothing and stays unchecked.
+
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
