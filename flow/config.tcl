@@ -80,6 +80,14 @@ set aspect_ratio        1.3
 # Macro rows and channels, in um. y positions of the macros are kept on
 # multiples of 2.16 um, which puts their M4 pins on M4 tracks and on rows.
 set macro_y_grid        2.16
+
+# The core is inset from the die by whole rows, so that the outermost rails,
+# their via landings and the strap ends stay inside the die. The south inset
+# is one macro grid step, since the header-band macros sit flush with the
+# core's south edge and must stay on the grid. West and east need none: the
+# rails and straps end flush there.
+set core_inset_south    2.16
+set core_inset_north    0.27
 set ram_channel         10.80
 set context_channel     21.60
 set ram_pair_gap        0.216
@@ -94,12 +102,7 @@ set fence_min_rows      6
 set fence_density       0.58
 
 # Pins
-set pin_layers_sides    {M4 M6}
-set pin_layer_tx        M7
-set pin_track_tx        0.064
-set pin_offset_tx       0.016
-set pin_corner_keepout  5.0
-set pin_middle_margin   6.0
+set pin_table           flow/pins.txt
 
 # Rows and taps
 set tap_distance        25

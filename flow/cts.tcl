@@ -35,6 +35,34 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_pins] SRAM clock pins set aside"
 
 #------------------------------------------------------------------------------
+# Clock port buffers
+#------------------------------------------------------------------------------
+
+# Each clock port gets a buffer beside its pin, like every other port, and
+# the tree starts from it. Left to itself, the tree builder put the root of
+# clk_core 33 um from the pin, and the port drove that wire.
+source flow/by_pin.tcl
+by_pin_sites
+set clock_buffer [[ord::get_db] findMaster $clock_root_buffer]
+foreach clock_port {clk_core clk_tx} {
+  set bterm  [$block findBTerm $clock_port]
+  set net    [$bterm getNet]
+  set buffer [odb::dbInst_create $block $clock_buffer clkport_$clock_port]
+  set tree   [odb::dbNet_create $block clkport_${clock_port}_net]
+  $tree setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tree
+  set distance [place_by_pin $bterm $buffer ""]
+  puts [format "cts: %s buffered by %s, %.3f um from its pin" $clock_port [$buffer getName] \
+    [expr {$distance / double([$block getDefUnits])}]]
+}
+global_connect
+
+#------------------------------------------------------------------------------
 # Trees
 #------------------------------------------------------------------------------
 

@@ -69,19 +69,22 @@ proc macro_size {inst} {
 # Outline
 #------------------------------------------------------------------------------
 
-# Core = (cell area + macro area) / utilization, 1.3 times as wide as tall.
-# The height is kept on the macro grid, so that macros can sit flush with
-# both the south and the north edge.
-set core_area   [expr {($synth_cell_area + $macro_area) / $target_utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $macro_y_grid]
-set core_width  [snap [expr {$core_area / $core_height}] $site_width]
+# Outline = (cell area + macro area) / utilization, 1.3 times as wide as
+# tall, frozen with the RTL. The height is kept on the macro grid. The core
+# spans the die's width and is inset at the north and south.
+set die_area    [expr {($synth_cell_area + $macro_area) / $target_utilization}]
+set die_height  [snap [expr {sqrt($die_area / $aspect_ratio)}] $macro_y_grid]
+set die_width   [snap [expr {$die_area / $die_height}] $site_width]
+set core_width  $die_width
+set core_low    $core_inset_south
+set core_high   [expr {$die_height - $core_inset_north}]
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $synth_cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.3f x %.2f um, core y %.2f to %.2f um" \
+  $synth_cell_area $macro_area $die_width $die_height $core_low $core_high]
 
 initialize_floorplan -site $site \
-  -die_area  [list 0 0 $core_width $core_height] \
-  -core_area [list 0 0 $core_width $core_height]
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $core_low $core_width $core_high]
 source $tracks_script
 
 #------------------------------------------------------------------------------
@@ -127,14 +130,14 @@ set x [snap_down [expr {($core_width - $ram_row_width) * $ram_row_west_share}] $
 set ram_channels {}
 foreach pair $ram_pairs channel $ram_pair_channels {
   lassign $pair west east
-  place_macro -macro_name [$west getName] -location [list $x 0] -orientation MY -exact
+  place_macro -macro_name [$west getName] -location [list $x $core_low] -orientation MY -exact
   set channel_left [expr {$x + $ram_width}]
   set x [snap_up [expr {$channel_left + $channel}] $site_width]
-  place_macro -macro_name [$east getName] -location [list $x 0] -orientation R0 -exact
-  lappend ram_channels [list $channel_left 0 $x $ram_height]
+  place_macro -macro_name [$east getName] -location [list $x $core_low] -orientation R0 -exact
+  lappend ram_channels [list $channel_left $core_low $x [expr {$core_low + $ram_height}]]
   set x [snap_up [expr {$x + $ram_width + $ram_pair_gap}] $site_width]
 }
-set ram_top $ram_height
+set ram_top [expr {$core_low + $ram_height}]
 
 #------------------------------------------------------------------------------
 # Pass-through cells
@@ -249,14 +252,16 @@ source flow/scan_swap.tcl
 # Pass-through fences
 #------------------------------------------------------------------------------
 
-# Each fence spans the die width and holds its stage at fence_density, with
-# room for the port buffer that placement puts in front of every bit.
-proc fence_rows {cells} {
+# Each fence spans the die width and holds its stage at fence_density.
+# Stage 1 also holds the port buffer in front of every bit, below its pin on
+# the north edge. Stage 2's port buffers sit by their pins on the south edge,
+# outside the fence.
+proc fence_rows {cells buffers} {
   upvar #0 core_width core_width row_height row_height port_buffer port_buffer
   upvar #0 fence_density fence_density fence_min_rows fence_min_rows
   set dbu    [[ord::get_db_block] getDefUnits]
   set buffer [[ord::get_db] findMaster $port_buffer]
-  set area   [expr {576 * [$buffer getWidth] * [$buffer getHeight] / double($dbu * $dbu)}]
+  set area   [expr {$buffers * [$buffer getWidth] * [$buffer getHeight] / double($dbu * $dbu)}]
   foreach cell $cells {
     set master [[[ord::get_db_block] findInst $cell] getMaster]
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -280,15 +285,15 @@ proc make_fence {name cells y_low y_high} {
   puts [format "floorplan: fence %s, %d cells, y %.2f to %.2f" $name [llength $cells] $y_low $y_high]
 }
 
-set stage1_rows [fence_rows $stage1]
-set stage2_rows [fence_rows $stage2]
+set stage1_rows [fence_rows $stage1 576]
+set stage2_rows [fence_rows $stage2 0]
 
 # Stage 1 runs along the north edge, stage 2 along the top of the macro row,
 # one halo above it.
-set stage1_low  [expr {$core_height - $stage1_rows * $row_height}]
+set stage1_low  [expr {$core_high - $stage1_rows * $row_height}]
 set stage2_low  [expr {$macro_y_grid * ceil(($ram_top + $macro_halo) / $macro_y_grid)}]
 set stage2_high [expr {$stage2_low + $stage2_rows * $row_height}]
-make_fence passthru_stage1 $stage1 $stage1_low $core_height
+make_fence passthru_stage1 $stage1 $stage1_low $core_high
 make_fence passthru_stage2 $stage2 $stage2_low $stage2_high
 
 #------------------------------------------------------------------------------
@@ -363,49 +368,33 @@ foreach inst [concat $rams $fifos] {
 # Pins
 #------------------------------------------------------------------------------
 
-# North and south: pass-through bit i at the same x on both edges, bit 0
-# westmost, data then control, with clk_tx and rst_tx_n in the middle.
-set north {}
-for {set i 0} {$i < 512} {incr i} { lappend north "txp_in_data\[$i\]" }
-for {set i 0} {$i < 64}  {incr i} { lappend north "txp_in_ctrl\[$i\]" }
-set north [linsert $north 288 clk_tx rst_tx_n]
-set slots [llength $north]
-set pitch [expr {$pin_track_tx * floor(($core_width - 2 * $pin_corner_keepout) / $slots / $pin_track_tx)}]
-if {$pitch < 2 * $pin_track_tx} {
-  error "floorplan: [format %.2f $core_width] um leave no room for $slots pins on each of the north and south edges"
-}
-set x_first [expr {$pin_offset_tx + $pin_track_tx * round(($core_width - ($slots - 1) * $pitch) / 2 / $pin_track_tx)}]
-set slot 0
-foreach pin $north {
-  set x [expr {$x_first + $slot * $pitch}]
-  place_pin -pin_name $pin -layer $pin_layer_tx -location [list $x $core_height] -force_to_die_boundary
-  if {[string match {txp_in_*} $pin]} {
-    regsub {^txp_in_} $pin txp_out_ south
-    place_pin -pin_name $south -layer $pin_layer_tx -location [list $x 0] -force_to_die_boundary
+# The pins are frozen at release 1.0: every signal pin is drawn from the
+# table, with its layer, status and rectangle, so that moving the core or
+# the macros cannot move a pin.
+set pin_count 0
+set pin_file [open $pin_table]
+while {[gets $pin_file line] >= 0} {
+  if {[string match {#*} $line] || [string trim $line] eq ""} {
+    continue
   }
-  incr slot
+  lassign $line name layer_name status x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$bterm eq "NULL" || $layer eq "NULL"} {
+    error "floorplan: pin table names port $name on $layer_name, which the design or the kit lacks"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+  incr pin_count
 }
-
-# West and east: header band pins below the macro row top, payload band
-# pins above the stage 2 fence, clock, reset and scan between them.
-set middle_low  [expr {$ram_top - $pin_middle_margin}]
-set middle_high [expr {$stage2_high + $pin_middle_margin}]
-set low_edge    $pin_corner_keepout
-set high_edge   [expr {$core_height - $pin_corner_keepout}]
-
-set_io_pin_constraint -region left:$low_edge-$middle_low \
-  -pin_names [get_ports {hdr_*}]
-set_io_pin_constraint -region left:$middle_low-$middle_high \
-  -pin_names [get_ports {clk_core rst_core_n scan_en scan_mode scan_in[*]}]
-set_io_pin_constraint -region left:$middle_high-$high_edge \
-  -pin_names [get_ports {rx_*}]
-set_io_pin_constraint -region right:$low_edge-$middle_low \
-  -pin_names [get_ports {wcmd_* cp_* evt_*}]
-set_io_pin_constraint -region right:$middle_low-$middle_high \
-  -pin_names [get_ports {scan_out[*]}]
-set_io_pin_constraint -region right:$middle_high-$high_edge \
-  -pin_names [get_ports {wdat_*}]
-place_pins -hor_layers $pin_layers_sides -ver_layers $pin_layer_tx
+close $pin_file
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    error "floorplan: port [$bterm getName] has no row in the pin table"
+  }
+}
+puts "floorplan: $pin_count pins from $pin_table"
 
 #------------------------------------------------------------------------------
 # Rows, taps and power grid

@@ -76,7 +76,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
 # Floorplan, scan flops and power grid
 #------------------------------------------------------------------------------
 
-FLOORPLAN_SCRIPTS := flow/config.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(PNR_HOOKS)
+FLOORPLAN_SCRIPTS := flow/config.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.txt $(PNR_HOOKS)
 
 $(FLOW_DIR)/2_floorplan.inputs: FORCE $(FLOW_DIR)/1_synth.v
 	$(call stamp,$(FLOW_DIR)/1_synth.v $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) tools/tools.mk,$(PNR) $(PNR_THREADS))
@@ -89,7 +89,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.inputs
 # Placement
 #------------------------------------------------------------------------------
 
-PLACE_SCRIPTS := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(PNR_HOOKS)
+PLACE_SCRIPTS := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl flow/by_pin.tcl flow/report.tcl $(PNR_HOOKS)
 
 $(FLOW_DIR)/3_place.inputs: FORCE $(FLOW_DIR)/2_floorplan.odb
 	$(call stamp,$(FLOW_DIR)/2_floorplan.odb $(SDC_FUNC) $(PLACE_SCRIPTS) tools/tools.mk,$(PNR) $(PNR_THREADS))
@@ -104,7 +104,7 @@ $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
 # Clock trees
 #------------------------------------------------------------------------------
 
-CTS_SCRIPTS := flow/config.tcl flow/cts.tcl flow/report.tcl $(PNR_HOOKS)
+CTS_SCRIPTS := flow/config.tcl flow/cts.tcl flow/by_pin.tcl flow/report.tcl $(PNR_HOOKS)
 FAST_MACROS := $(FLOW_DIR)/macros/fakeram_256x128_fast.lib $(FLOW_DIR)/macros/fakeregfile_128x64_fast.lib
 
 # The fast corner reads the macros' typical views under a library name of

@@ -56,10 +56,10 @@ source flow/scan_stitch.tcl
 buffer_ports -buffer_cell $port_buffer
 
 # Port buffers stay through placement and repair, which would otherwise drop
-# some of them. The buffers of the pass-through ports join their stage's fence.
+# some of them. The buffers of the txp_in ports join the stage 1 fence.
 set stage1 [[$block findRegion passthru_stage1] getGroups]
-set stage2 [[$block findRegion passthru_stage2] getGroups]
 set port_buffers {}
+set port_pairs   {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial]} {
@@ -72,16 +72,51 @@ foreach bterm [$block getBTerms] {
       continue
     }
     lappend port_buffers [$inst getName]
+    lappend port_pairs [list $bterm $inst]
     if {[string match {txp_in_*} $name]} {
       $stage1 addInst $inst
-    } elseif {[string match {txp_out_*} $name]} {
-      $stage2 addInst $inst
     }
   }
 }
 set_dont_touch [get_cells $port_buffers]
 set_dont_touch [get_cells $reset_bypass_cells]
 puts "place: [llength $port_buffers] port buffers kept"
+
+#------------------------------------------------------------------------------
+# Port buffers by their pins
+#------------------------------------------------------------------------------
+
+# Each buffer is fixed on the free site nearest its pin before global
+# placement. The buffers of txp_in pins stay in the stage 1 fence, all others
+# outside both fences. The pins are taken south to north, west to east.
+source flow/by_pin.tcl
+by_pin_sites
+
+set placed_pins {}
+foreach pair $port_pairs {
+  lassign $pair bterm inst
+  set box [$bterm getBBox]
+  lappend placed_pins [list [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}] $bterm $inst]
+}
+set placed_pins [lsort -integer -index 0 [lsort -integer -index 1 $placed_pins]]
+
+set port_report [open $results_dir/3_place.port_buffers.txt w]
+puts $port_report [format "%-24s %-28s %-6s %9s" port buffer edge distance]
+set worst_by_edge {}
+foreach entry $placed_pins {
+  lassign $entry pin_y pin_x bterm inst
+  set fence    [expr {[string match {txp_in_*} [$bterm getName]] ? "passthru_stage1" : ""}]
+  set distance [expr {[place_by_pin $bterm $inst $fence] / double([$block getDefUnits])}]
+  set edge     [pin_edge $bterm]
+  puts $port_report [format "%-24s %-28s %-6s %9.3f" [$bterm getName] [$inst getName] $edge $distance]
+  if {![dict exists $worst_by_edge $edge] || $distance > [lindex [dict get $worst_by_edge $edge] 0]} {
+    dict set worst_by_edge $edge [list $distance [$bterm getName]]
+  }
+}
+close $port_report
+dict for {edge worst} $worst_by_edge {
+  puts [format "place: port buffers on the %s edge, worst %.3f um (%s)" $edge {*}$worst]
+}
 
 #------------------------------------------------------------------------------
 # Global placement
