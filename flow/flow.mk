@@ -346,6 +346,48 @@ check-floorplan-bad:
 	done
 	@echo "check-floorplan-bad: the bad floorplan failed as it should"
 
+# On a routed layout the check also holds every shape of the DEF inside the
+# die and each port buffer beside its pin, and where the views are built,
+# the GDS and the abstract too. CI builds neither.
+TECH_LEF           := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+FLOORPLAN_BOUNDARY := --boundary --tech-lef $(TECH_LEF) --far-ports flow/far_ports.txt
+FLOORPLAN_DEF      ?= $(FLOW_DIR)/6_final.def
+FLOORPLAN_VIEWS    ?=
+
+.PHONY: check-floorplan-final check-floorplan-signoff check-floorplan-eco check-boundary-bad
+
+check-floorplan-final:
+	$(CHECK_FLOORPLAN) --synth-units $(FLOW_DIR)/synth_units.txt $(FLOORPLAN_BOUNDARY) $(FLOORPLAN_VIEWS) $(FLOORPLAN_DEF)
+
+check-floorplan-signoff:
+	@$(MAKE) --no-print-directory check-floorplan-final \
+	  FLOORPLAN_VIEWS="--gds $(FLOW_DIR)/6_final.gds --abstract $(HANDOFF_DIR)/alnair_rob.lef"
+
+check-floorplan-eco:
+	@$(MAKE) --no-print-directory check-floorplan-final FLOORPLAN_DEF=$(ECO_DIR)/6_eco.def \
+	  FLOORPLAN_VIEWS="--gds $(ECO_DIR)/6_eco.gds --abstract $(HANDOFF_ECO_DIR)/alnair_rob.lef"
+
+# A small layout with a rail past the die, a far port buffer and a stale
+# exception, an abstract with an obstruction past its outline and a GDS with
+# a shape past the die must each fail.
+BOUNDARY_BAD_DIR := $(FLOW_DIR)/bad_boundary
+BOUNDARY_LEFS    := $(TECH_LEF) $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+check-boundary-bad:
+	@rm -rf $(BOUNDARY_BAD_DIR)
+	python3 tests/cases/bad_boundary.py $(BOUNDARY_BAD_DIR) $(addprefix --lef ,$(BOUNDARY_LEFS))
+	@if python3 scripts/check_boundary.py --def $(BOUNDARY_BAD_DIR)/bad_boundary.def $(addprefix --lef ,$(BOUNDARY_LEFS)) \
+	  --gds $(BOUNDARY_BAD_DIR)/bad_boundary.gds --abstract $(BOUNDARY_BAD_DIR)/bad_boundary.lef \
+	  --far-ports $(BOUNDARY_BAD_DIR)/bad_boundary_far_ports.txt > $(BOUNDARY_BAD_DIR)/check.log 2>&1; then \
+	  cat $(BOUNDARY_BAD_DIR)/check.log; echo "check-boundary-bad: the bad layout passed"; exit 1; fi
+	@for miss in "boundary def: M1.SPNET" "boundary gds: 20/0" "boundary abstract: M2" "port buffer: far_in " \
+	  "port buffer: near_out is listed"; do \
+	  grep -q "^MISS  $$miss" $(BOUNDARY_BAD_DIR)/check.log || \
+	    { cat $(BOUNDARY_BAD_DIR)/check.log; echo "check-boundary-bad: no '$$miss' failure"; exit 1; }; \
+	done
+	@grep "^MISS" $(BOUNDARY_BAD_DIR)/check.log
+	@echo "check-boundary-bad: the bad layout failed as it should"
+
 #------------------------------------------------------------------------------
 # Equivalence and early sign-off
 #------------------------------------------------------------------------------

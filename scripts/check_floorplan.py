@@ -5,12 +5,16 @@
 #------------------------------------------------------------------------------
 """Hold a placed DEF and the layout settings to the floorplan targets:
 utilization at freeze, keep-outs and fences, pin sides and the pass-through
-bit order, macro orientation and edges, and routing layers. Every miss is
-printed, and the exit status is 1 if there is any."""
+bit order, macro orientation and edges, the core's inset, and routing
+layers. On a routed layout, --boundary adds the die boundary of
+check_boundary.py. Every miss is printed, and the exit status is 1 if there
+is any."""
 
 import argparse
 import re
 import sys
+
+import check_boundary as boundary
 
 # Edge of each port, by name
 PIN_EDGES = [
@@ -23,6 +27,7 @@ SUPPLY_NETS = {"VDD", "VSS"}
 MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY"}
 PASS_THROUGH_BITS = [("data", 512), ("ctrl", 64)]
 FENCES = ("passthru_stage1", "passthru_stage2")
+ROW_HEIGHT = 0.270
 
 
 class Report:
@@ -85,6 +90,12 @@ def read_def(path):
 
     rows = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M)
     design["rows"] = [(int(x) / units, int(y) / units, int(n) * int(sx) / units) for x, y, n, _, sx, _ in rows]
+    if design["rows"]:
+        design["core"] = (min(x for x, _, _ in design["rows"]), min(y for _, y, _ in design["rows"]),
+                          max(x + width for x, _, width in design["rows"]),
+                          max(y for _, y, _ in design["rows"]) + ROW_HEIGHT)
+    else:
+        design["core"] = design["die"]
 
     components = []
     body = section(text, "COMPONENTS") or ""
@@ -202,8 +213,10 @@ def overlaps(a, b):
 
 def check_utilization(design, settings, sizes, classes, synth_area, report):
     x1, y1, x2, y2 = design["die"]
-    core_area = sum(width * 0.270 for _, _, width in design["rows"])
-    core_box = (x2 - x1) * (y2 - y1)
+    core_area = sum(width * ROW_HEIGHT for _, _, width in design["rows"])
+    die_box = (x2 - x1) * (y2 - y1)
+    cx1, cy1, cx2, cy2 = design["core"]
+    core_box = (cx2 - cx1) * (cy2 - cy1)
     macro_area = 0.0
     cell_area = 0.0
     for component in design["components"]:
@@ -213,22 +226,35 @@ def check_utilization(design, settings, sizes, classes, synth_area, report):
         width, height = sizes[component["master"]]
         if classes.get(component["master"], "").startswith("BLOCK"):
             macro_area += width * height
-        else:
+        elif not component["master"].startswith(("FILLER", "DECAP")):
             cell_area += width * height
     target = float(settings["target_utilization"])
-    freeze = (synth_area + macro_area) / core_box
-    report.note(f"core {x2 - x1:.2f} x {y2 - y1:.2f} um = {core_box:.0f} um2 (rows {core_area:.0f} um2)")
-    report.note(f"utilization at freeze (synthesis cells {synth_area:.0f} um2 + macros {macro_area:.0f} um2): {100 * freeze:.1f}%")
-    report.note(f"utilization as placed (cells, taps, buffers and macros): {100 * (cell_area + macro_area) / core_box:.1f}%")
+    # The target holds at RTL freeze, on the die that it sized.
+    freeze = (synth_area + macro_area) / die_box
+    report.note(f"die {x2 - x1:.3f} x {y2 - y1:.2f} um = {die_box:.0f} um2")
+    report.note(f"core {cx2 - cx1:.3f} x {cy2 - cy1:.2f} um from y {cy1:.2f} = {core_box:.0f} um2 (rows {core_area:.0f} um2)")
+    report.note(f"utilization at freeze (synthesis cells {synth_area:.0f} um2 + macros {macro_area:.0f} um2): "
+                f"{100 * freeze:.1f}% of the die, {100 * (synth_area + macro_area) / core_box:.1f}% of the core")
+    report.note(f"utilization as placed (cells, taps, buffers and macros): {100 * (cell_area + macro_area) / core_box:.1f}% of the core")
     if abs(freeze - target) > 0.01:
         report.miss(f"utilization at freeze is {100 * freeze:.1f}%, the target is {100 * target:.0f}% +-1")
+
+    # Core inset by whole rows at the north and south, none at the west and east
+    insets = {"south": (cy1 - y1, float(settings["core_inset_south"])),
+              "north": (y2 - cy2, float(settings["core_inset_north"])),
+              "west": (cx1 - x1, 0.0), "east": (x2 - cx2, 0.0)}
+    for side, (inset, planned) in insets.items():
+        if abs(inset - planned) > 1e-6:
+            report.miss(f"core inset: {inset:.3f} um at the {side} edge, planned {planned:.3f} um")
+        elif abs(inset / ROW_HEIGHT - round(inset / ROW_HEIGHT)) > 1e-6:
+            report.miss(f"core inset: {inset:.3f} um at the {side} edge is not a whole number of rows")
     ratio = (x2 - x1) / (y2 - y1)
     if abs(ratio - float(settings["aspect_ratio"])) > 0.02:
         report.miss(f"width over height is {ratio:.3f}, the target is {settings['aspect_ratio']}")
 
 
 def check_macros(design, settings, sizes, classes, report):
-    die = design["die"]
+    die = design["core"]
     halo = float(settings["macro_halo"])
     macros = []
     for component in design["components"]:
@@ -246,7 +272,7 @@ def check_macros(design, settings, sizes, classes, report):
             width, height = height, width
         box = (component["x"], component["y"], component["x"] + width, component["y"] + height)
         if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3]:
-            report.miss(f"macro {name} lies outside the die")
+            report.miss(f"macro {name} lies outside the core")
         for side, gap in (("west", box[0] - die[0]), ("south", box[1] - die[1]),
                           ("east", die[2] - box[2]), ("north", die[3] - box[3])):
             if 0 < gap < halo + 1e-6:
@@ -259,7 +285,7 @@ def check_macros(design, settings, sizes, classes, report):
             if any(c["name"] == name and c["master"] == "fakeram_256x128" for c in design["components"])]
     for name, box in rams:
         if abs(box[1] - die[1]) > 1e-6:
-            report.miss(f"macro {name} of the header band is not flush with the south edge")
+            report.miss(f"macro {name} of the header band is not flush with the core's south edge")
     report.note(f"{len(macros)} macros, orientations {sorted(set(c['orient'] for c in design['components'] if classes.get(c['master'], '').startswith('BLOCK')))}")
     return macros
 
@@ -302,8 +328,8 @@ def check_keepouts(design, settings, sizes, classes, macros, report):
             report.miss(f"no soft blockage in the channel between {west} and {east}")
     report.note(f"{len(soft)} soft blockages, {len(channels)} pin channels")
 
-    # Pass-through fences
-    die = design["die"]
+    # Pass-through fences, across the core
+    die = design["core"]
     for fence in FENCES:
         region = design["regions"].get(fence)
         if not region:
@@ -313,7 +339,7 @@ def check_keepouts(design, settings, sizes, classes, macros, report):
             report.miss(f"region {fence} is of type {region['type']}, not a fence")
         x1, y1, x2, y2 = region["boxes"][0]
         if x1 > die[0] + 1e-6 or x2 < die[2] - 1e-6:
-            report.miss(f"fence {fence} does not span the die width")
+            report.miss(f"fence {fence} does not span the core width")
         group = design["groups"].get(fence)
         members = set(group["members"]) if group else set()
         placed = {c["name"]: c for c in design["components"]}
@@ -326,7 +352,7 @@ def check_keepouts(design, settings, sizes, classes, macros, report):
         report.note(f"fence {fence}: y {y1:.2f} to {y2:.2f} um, {len(members)} cells, {len(registers)} registers")
     if all(f in design["regions"] for f in FENCES):
         if design["regions"][FENCES[0]]["boxes"][0][3] < die[3] - 1e-6:
-            report.miss("fence passthru_stage1 does not run along the north edge")
+            report.miss("fence passthru_stage1 does not run along the core's north edge")
         ram_top = max((box[3] for _, box in macros if box[1] <= die[1] + 1e-6), default=None)
         low = design["regions"][FENCES[1]]["boxes"][0][1]
         if ram_top is None or not (ram_top <= low <= ram_top + float(settings["macro_y_grid"]) + float(settings["macro_halo"])):
@@ -421,7 +447,17 @@ def main():
     area = parser.add_mutually_exclusive_group(required=True)
     area.add_argument("--synth-units", help="cell counts of the synthesis, whose total gives the cell area")
     area.add_argument("--synth-area", type=float, help="standard-cell area of the synthesis, um2")
+    edge = parser.add_argument_group("die boundary, on the final layout")
+    edge.add_argument("--boundary", action="store_true",
+                      help="hold every shape of the DEF, with its cells' LEF geometry, inside the die, and each "
+                           "port buffer beside its pin")
+    edge.add_argument("--tech-lef", help="technology LEF, for the DEF's vias and layers")
+    edge.add_argument("--gds", help="GDS of the same layout")
+    edge.add_argument("--abstract", help="abstract LEF of the block")
+    edge.add_argument("--far-ports", help="ports allowed far from their buffer or without one")
     args = parser.parse_args()
+    if args.boundary and not args.tech_lef:
+        parser.error("--boundary needs --tech-lef")
 
     report = Report()
     settings = read_settings(args.config)
@@ -441,6 +477,14 @@ def main():
     check_keepouts(design, settings, sizes, classes, macros, report)
     check_pins(design, report)
     check_layers(design, settings, report)
+    if args.boundary:
+        lefs = [args.tech_lef] + args.lef
+        die = boundary.check_def_shapes(args.def_file, lefs, report)
+        boundary.check_port_buffers(args.def_file, lefs, report, far_ports=args.far_ports)
+        if args.gds:
+            boundary.check_gds(args.gds, die or design["die"], report)
+        if args.abstract:
+            boundary.check_abstract(args.abstract, die or design["die"], report)
 
     if report.misses:
         print(f"check_floorplan: FAIL, {len(report.misses)} misses")
