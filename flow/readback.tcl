@@ -1,6 +1,6 @@
 #------------------------------------------------------------------------------
 # readback.tcl
-# Hand-off views read back at a small top level
+# Hand-off views read back, at a small top level and flat
 #------------------------------------------------------------------------------
 
 source flow/config.tcl
@@ -15,6 +15,13 @@ set step        $::env(READBACK_STEP)
 set corner      $::env(READBACK_CORNER)
 set corner_libs [dict get [list slow $slow_libs fast $fast_libs] $corner]
 set report      [open $::env(READBACK_OUT) w]
+
+# The macros have a typical view only. The shift sessions read it under its
+# own library name at both corners, because the hand-off SDC names that
+# library in its derates. The renamed copies serve sessions of both corners.
+if {[string match shift_* $step]} {
+  set corner_libs [concat [lrange $corner_libs 0 end-2] [lrange $slow_libs end-1 end]]
+}
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -97,7 +104,7 @@ if {$step eq "top"} {
       [get_property $port slack_max] [get_property $port slack_min]"
   }
 
-} else {
+} elseif {$step eq "flat"} {
 
   #----------------------------------------------------------------------------
   # Flat layout
@@ -166,6 +173,118 @@ if {$step eq "top"} {
     puts $report "port [get_full_name $port] [get_property $port direction]\
       [port_slack $port max] [port_slack $port min]"
   }
+
+} else {
+
+  #----------------------------------------------------------------------------
+  # Shift mode, flat
+  #----------------------------------------------------------------------------
+
+  if {$step eq "shift_views"} {
+    set views $::env(READBACK_VIEWS)
+
+    # The tap cells in the netlist have no timing view, so a stub gives them
+    # one and the netlist links. Its units and thresholds only satisfy the
+    # reader.
+    set db     [ord::get_db]
+    set master [$db findMaster $tap_cell]
+    set dbu    [[$db getTech] getDbUnitsPerMicron]
+    set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set stub   [file rootname $::env(READBACK_OUT)]_physical.lib
+    set file   [open $stub w]
+    puts $file "library (physical_only) {
+  delay_model : table_lookup;
+  time_unit : \"1ps\";
+  voltage_unit : \"1V\";
+  capacitive_load_unit (1, ff);
+  nom_voltage : 0.7;
+  input_threshold_pct_rise : 50;
+  input_threshold_pct_fall : 50;
+  output_threshold_pct_rise : 50;
+  output_threshold_pct_fall : 50;
+  slew_lower_threshold_pct_rise : 10;
+  slew_lower_threshold_pct_fall : 10;
+  slew_upper_threshold_pct_rise : 90;
+  slew_upper_threshold_pct_fall : 90;
+  cell ($tap_cell) {
+    area : $area;
+  }
+}"
+    close $file
+    read_liberty $stub
+
+    read_verilog $views/alnair_rob.v
+    link_design alnair_rob
+    read_sdc $views/alnair_rob_shift.sdc
+
+    # The hand-off SDC carries no port drivers, so the session takes those of
+    # the shift constraints, as the top does for the functional mode.
+    read_sdc $::env(READBACK_SHIFT_DRIVERS)
+    read_spef $views/alnair_rob.spef
+
+  } else {
+    read_db $::env(READBACK_ODB)
+
+    # Port delays count from the register nearest the tree's mean arrival,
+    # as in the hand-off SDC, which was written the same way from this
+    # layout at the slow corner.
+    set ::clock_tree_built 1
+    read_sdc $shift_sdc
+    set_propagated_clock [all_clocks]
+    read_spef $::env(READBACK_SPEF)
+    write_sdc -map_hpins [file rootname $::env(READBACK_OUT)].sdc
+  }
+
+  # Clocks
+  foreach clock [all_clocks] {
+    set waveform [join [lmap edge [$clock waveform] {format %.3f [expr {$edge * 1e12}]}] ,]
+    set sources  [join [lmap source [get_property $clock sources] {get_full_name $source}] ,]
+    puts $report "clock [get_name $clock] [get_property $clock period] $waveform $sources [$clock is_propagated]"
+  }
+
+  # Constants set and propagated
+  set constants 0
+  foreach pin [concat [lmap port [get_ports *] {sta::get_port_pin $port}] [get_pins -hierarchical *]] {
+    set case  [sta::pin_case_logic_value $pin]
+    set logic [sta::pin_logic_value $pin]
+    if {$case ne "X" || $logic ne "X"} {
+      puts $report "case [get_full_name $pin] $case $logic"
+    }
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr constants
+    }
+  }
+  puts $report "constants $constants"
+
+  # Both sides are the flat block, and the shift constraints bound no path
+  # with -ignore_clock_latency, so the ports' own slacks compare as they are.
+  foreach port [get_ports *] {
+    if {[get_property $port direction] ni {input output}} {
+      continue
+    }
+    puts $report "port [get_full_name $port] [get_property $port direction]\
+      [get_property $port slack_max] [get_property $port slack_min]"
+  }
+
+  # Register to register, by capturing clock
+  set launch [all_registers -clock_pins]
+  foreach clock [all_clocks] {
+    set capture [all_registers -clock $clock -data_pins]
+    foreach {check side} {setup max hold min} {
+      set worst INF
+      set ends  {- -}
+      foreach end [find_timing_paths -from $launch -to $capture -path_delay $side \
+                     -group_path_count 1 -endpoint_path_count 1] {
+        set slack [expr {[$end slack] * 1e12}]
+        if {$worst eq "INF" || $slack < $worst} {
+          set worst $slack
+          set ends  [list [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]]]
+        }
+      }
+      puts $report "register [get_name $clock] $check $worst [join $ends]"
+    }
+  }
+  puts $report end
 }
 
 close $report

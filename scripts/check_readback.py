@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 #------------------------------------------------------------------------------
 # check_readback.py
-# Top level of the hand-off views, and its comparison
+# Hand-off views read back, and their comparison
 #------------------------------------------------------------------------------
 
 import argparse
@@ -20,7 +20,10 @@ BLOCK = "alnair_rob"
 # their flat layouts within 2.5 ps, but for four header inputs whose setup
 # the model reads up to 6.9 ps (SS) and 4.4 ps (FF) pessimistic. The
 # tolerance leaves room for those, and stays below what a lost derate costs
-# the outputs (17 to 31 ps at SS).
+# the outputs (17 to 31 ps at SS). The shift SDC reads back exactly at SS.
+# At FF the clk_core ports differ by up to 8.1 ps, because the hand-off SDC
+# counts their delays from the register nearest the mean clock arrival at SS,
+# where the reference takes the one nearest at FF.
 TOLERANCE_PS = 10.0
 
 # The database's name for the DEF status FIXED
@@ -122,6 +125,11 @@ def write_top(args):
     (out / f"{TOP}.sdc").write_text(top_constraints(views / f"{BLOCK}.sdc", args.functional_sdc))
     print(f"readback: {TOP} with {len(ports)} ports of {BLOCK} from {views}")
 
+    drivers = [s for s in sdc_statements(read_text(args.shift_sdc)) if s.startswith("set_driving_cell")]
+    if not drivers:
+        raise ReadError(f"{args.shift_sdc}: no port drivers")
+    (out / f"{BLOCK}_shift_drivers.sdc").write_text("\n".join(drivers) + "\n")
+
 
 #------------------------------------------------------------------------------
 # Readers
@@ -156,7 +164,8 @@ def slack(value, path, number):
 def read_session(path, single=()):
     """Lines written by flow/readback.tcl, by kind; the kinds in single once each."""
     found = collections.defaultdict(list)
-    fields = {"units": 2, "core": 5, "grid": 5, "block": 9, "pin": 7, "port": 5, "latency_free": 5}
+    fields = {"units": 2, "core": 5, "grid": 5, "block": 9, "pin": 7, "port": 5, "latency_free": 5,
+              "clock": 6, "case": 4, "constants": 2, "register": 6, "end": 1}
     for number, line in enumerate(read_text(path).splitlines(), 1):
         words = line.split()
         if not words:
@@ -329,6 +338,15 @@ def bus_ranges(names):
     return ", ".join(words) or "none"
 
 
+def print_table(header, rows):
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    print()
+    for row in [header] + rows:
+        print("  ".join(word.ljust(width) if column in (0, 1, 2, 8, 9) else word.rjust(width)
+                        for column, (word, width) in enumerate(zip(row, widths))).rstrip())
+    print()
+
+
 def compare_timing(top, flat, sources, clocks, result):
     rows, untimed, clock_ports, untimed_names = [], collections.Counter(), set(), set()
     for corner in CORNERS:
@@ -363,16 +381,181 @@ def compare_timing(top, flat, sources, clocks, result):
                          f"{min(p[1] for p in ports):.1f}", f"{min(p[2] for p in ports):.1f}",
                          f"{model - layout:+.1f}", name, "FAIL" if faults else "pass"))
 
-    header = ("port group", "corner", "check", "ports", "untimed", "model ps", "flat ps", "worst diff ps",
-              "at port", "result")
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-    print()
-    for row in [header] + rows:
-        print("  ".join(word.ljust(width) if column in (0, 1, 2, 8, 9) else word.rjust(width)
-                        for column, (word, width) in enumerate(zip(row, widths))).rstrip())
-    print()
+    print_table(("port group", "corner", "check", "ports", "untimed", "model ps", "flat ps", "worst diff ps",
+                 "at port", "result"), rows)
     print(f"timing: tolerance {TOLERANCE_PS:g} ps; clock ports {', '.join(sorted(clock_ports))} not compared")
     print(f"timing: untimed on both sides in some check: {bus_ranges(untimed_names)}")
+
+
+#------------------------------------------------------------------------------
+# Shift mode
+#------------------------------------------------------------------------------
+
+SHIFT_SIDES = (("shift_views", "hand-off"), ("shift_layout", "reference"))
+
+
+def log_messages(log):
+    try:
+        lines = pathlib.Path(log).read_text(errors="replace").splitlines()
+    except OSError as error:
+        return [f"cannot read {log}: {error.strerror}"]
+    return [line.strip()[:200] for line in lines if re.search(r"ERROR|WARNING|Error", line)]
+
+
+def read_shift(folder, corner, result):
+    """Both shift sessions of a corner, or None where one did not read cleanly.
+
+    The hand-off session must also leave no warning in its log, since a
+    dropped constraint may only warn."""
+    sessions = []
+    for step, side in SHIFT_SIDES:
+        path = folder / f"{step}_{corner}.txt"
+        messages = log_messages(folder / f"{step}_{corner}.log")
+        finished = path.exists() and read_text(path).splitlines()[-1:] == ["end"]
+        shown = " | ".join(messages[:3]) or "no message in the log"
+        fault = None
+        if any(f"{BLOCK}_shift.sdc" in message for message in messages):
+            fault = f"the hand-off SDC does not read cleanly: {shown}"
+        elif not finished:
+            fault = f"the {side} session stopped: {shown}"
+        elif side == "hand-off" and messages:
+            fault = f"the hand-off views read with messages: {shown}"
+        if fault:
+            result.fail(f"shift {corner}: {fault}")
+            return None
+        sessions.append(read_session(path, ("constants", "end")))
+    return sessions
+
+
+def reference_pins(sdc):
+    """Register clock pins from which each clock's port delays count."""
+    pins = collections.defaultdict(set)
+    reference = re.compile(r"-clock\s+\[get_clocks\s+\{([^}]*)\}\].*-reference_pin\s+\[get_pins\s+\{([^}]*)\}\]")
+    for statement in sdc_statements(read_text(sdc)):
+        match = reference.search(statement)
+        if match:
+            pins[match.group(1)].add(match.group(2))
+    return pins
+
+
+def compare_constraints(corner, views, layout, result):
+    """Clocks and constants of the two sessions; True where they agree."""
+    faults = len(result.failures)
+    clocks = []
+    for found in (views, layout):
+        clocks.append({name: (float(period), [float(edge) for edge in waveform.split(",")], set(sources.split(",")),
+                              propagated) for name, period, waveform, sources, propagated in found["clock"]})
+    for name in sorted(set(clocks[0]) ^ set(clocks[1])):
+        side = "the hand-off SDC" if name in clocks[0] else "the reference"
+        result.fail(f"shift {corner}: clock {name} only in {side}")
+    for name in sorted(set(clocks[0]) & set(clocks[1])):
+        (period, waveform, sources, propagated), (period_ref, waveform_ref, sources_ref, propagated_ref) = \
+            clocks[0][name], clocks[1][name]
+        if abs(period - period_ref) > 1e-3:
+            result.fail(f"shift {corner}: clock {name} period {period:g} ps, reference {period_ref:g} ps")
+        if len(waveform) != len(waveform_ref) or any(abs(a - b) > 1e-3 for a, b in zip(waveform, waveform_ref)):
+            result.fail(f"shift {corner}: clock {name} waveform {{{' '.join(f'{edge:g}' for edge in waveform)}}} ps, "
+                        f"reference {{{' '.join(f'{edge:g}' for edge in waveform_ref)}}} ps")
+        if sources != sources_ref:
+            result.fail(f"shift {corner}: clock {name} sources {', '.join(sorted(sources))}, "
+                        f"reference {', '.join(sorted(sources_ref))}")
+        if propagated != propagated_ref:
+            result.fail(f"shift {corner}: clock {name} propagated {propagated}, reference {propagated_ref}")
+
+    def shown(value):
+        if value is None:
+            return "none"
+        return value[0] if value[0] != "X" else f"logic {value[1]}"
+
+    cases = [{pin: (case, logic) for pin, case, logic in found["case"]} for found in (views, layout)]
+    for pin in sorted(set(cases[0]) | set(cases[1])):
+        if cases[0].get(pin) != cases[1].get(pin):
+            result.fail(f"shift {corner}: case analysis on {pin}: hand-off {shown(cases[0].get(pin))}, "
+                        f"reference {shown(cases[1].get(pin))}")
+    constants = [found["constants"][0][0] for found in (views, layout)]
+    if len(result.failures) == faults and constants[0] != constants[1]:
+        result.fail(f"shift {corner}: constants reach {constants[0]} pins, {constants[1]} in the reference")
+    if len(result.failures) == faults:
+        print(f"shift {corner}: clocks {', '.join(sorted(clocks[0]))} and case analysis on "
+              f"{', '.join(sorted(cases[0])) or 'no pin'} equal, constants on {constants[0]} pins")
+    return len(result.failures) == faults
+
+
+def compare_shift(folder, views, result):
+    handoff_pins = reference_pins(pathlib.Path(views) / f"{BLOCK}_shift.sdc")
+    rows, untimed_names, worst = [], set(), []
+    order = [check for check, _ in CHECKS]
+    for corner in CORNERS:
+        sessions = read_shift(folder, corner, result)
+        if sessions is None:
+            continue
+        (views_found, views_timing), (layout_found, layout_timing) = sessions
+        reference_sdc = folder / f"shift_layout_{corner}.sdc"
+        layout_pins = reference_pins(reference_sdc)
+        for clock in sorted(set(handoff_pins) | set(layout_pins)):
+            handoff, layout = ", ".join(sorted(handoff_pins[clock])), ", ".join(sorted(layout_pins[clock]))
+            if handoff == layout:
+                print(f"shift {corner}: {clock} port delays count from {handoff or 'the clock port'} on both sides")
+            else:
+                print(f"shift {corner}: {clock} port delays count from {handoff or 'the clock port'} in the "
+                      f"hand-off SDC and from {layout or 'the clock port'} in the reference")
+        agree = compare_constraints(corner, views_found, layout_found, result)
+
+        sources, clocks = port_clocks(reference_sdc)
+        items, faults, untimed = [], [], collections.Counter()
+        for name in sorted(set(views_timing) ^ set(layout_timing)):
+            side = "the hand-off netlist" if name in views_timing else "the layout"
+            result.fail(f"shift {corner}: {name} is a port of {side} only")
+        for name in sorted(set(views_timing) & set(layout_timing)):
+            direction = views_timing[name][0]
+            group = "clock ports" if name in sources else f"{clocks.get(name, 'no clock')} {direction}s"
+            for check, index in CHECKS:
+                items.append((group, check, name, views_timing[name][1 + index], layout_timing[name][1 + index]))
+        registers = [{(clock, check): (slack(value, clock, 0), endpoint) for clock, check, value, endpoint, _ in
+                      found["register"]} for found in (views_found, layout_found)]
+        for (clock, check) in sorted(set(registers[0]) | set(registers[1])):
+            (handoff, endpoint), (layout, _) = (side.get((clock, check), (None, "-")) for side in registers)
+            items.append((f"{clock} registers", check, endpoint, handoff, layout))
+
+        groups = collections.defaultdict(list)
+        for group, check, name, handoff, layout in items:
+            if handoff is None and layout is None:
+                untimed[(group, check)] += 1
+                untimed_names.add(name)
+            elif handoff is None or layout is None:
+                side = "the reference" if handoff is None else "the hand-off"
+                faults.append(f"shift {corner}: {name} {check} is timed in {side} only")
+            else:
+                groups[(group, check)].append((name, handoff, layout))
+                if abs(handoff - layout) > TOLERANCE_PS:
+                    faults.append(f"shift {corner}: {name} {check} hand-off {handoff:.1f} reference {layout:.1f} ps, "
+                                  f"{handoff - layout:+.1f} ps")
+        if agree:
+            for fault in faults:
+                result.fail(fault)
+        else:
+            print(f"shift {corner}: timing not judged, since the constraints differ "
+                  f"({len(faults)} checks beyond {TOLERANCE_PS:g} ps)")
+
+        compared = [(abs(h - l), h - l, name, check) for (_, check), ends in groups.items() for name, h, l in ends]
+        if compared and max(compared)[0] == 0:
+            worst.append(f"shift {corner}: no difference in any of {len(compared)} checks")
+        elif compared:
+            _, difference, name, check = max(compared)
+            worst.append(f"shift {corner}: worst difference {difference:+.1f} ps, {name} {check}")
+        for (group, check), ends in sorted(groups.items(), key=lambda item: (item[0][0], order.index(item[0][1]))):
+            name, handoff, layout = max(ends, key=lambda end: abs(end[1] - end[2]))
+            over = sum(abs(end[1] - end[2]) > TOLERANCE_PS for end in ends)
+            rows.append((group, corner, check, str(len(ends)), str(untimed[(group, check)]),
+                         f"{min(end[1] for end in ends):.1f}", f"{min(end[2] for end in ends):.1f}",
+                         f"{handoff - layout:+.1f}", name, ("FAIL" if over else "pass") if agree else "not judged"))
+
+    if rows:
+        print_table(("shift group", "corner", "check", "ends", "untimed", "hand-off ps", "reference ps",
+                     "worst diff ps", "at", "result"), rows)
+    for line in worst:
+        print(line)
+    print(f"shift: tolerance {TOLERANCE_PS:g} ps; untimed on both sides in some check: {bus_ranges(untimed_names)}")
 
 
 def compare(args):
@@ -402,6 +585,10 @@ def compare(args):
     check_pins(found["slow"], def_units, def_shapes, result)
     compare_timing(top, flat, sources, clocks, result)
 
+    print(f"readback: shift mode from the hand-off netlist, SPEF and shift SDC, against {args.shift_source}, "
+          f"one corner a session")
+    compare_shift(folder, args.views, result)
+
     if result.failures:
         print(f"readback: FAIL ({len(result.failures)} faults)")
         return 1
@@ -412,15 +599,17 @@ def compare(args):
 def main():
     parser = argparse.ArgumentParser(description="Top level of the hand-off views and its comparison with the layout.")
     commands = parser.add_subparsers(dest="command", required=True)
-    top = commands.add_parser("top", help="write the top's Verilog and constraints")
+    top = commands.add_parser("top", help="write the top's Verilog and constraints, and the shift drivers")
     top.add_argument("--views", required=True, help="folder of the hand-off views")
     top.add_argument("--functional-sdc", required=True, help="SDC whose port drivers the top takes")
+    top.add_argument("--shift-sdc", required=True, help="SDC whose port drivers the shift sessions take")
     top.add_argument("--out", required=True, help="folder for the top's files")
     check = commands.add_parser("compare", help="compare the top's sessions with the flat ones and the DEF")
     check.add_argument("--dir", required=True, help="folder of the sessions' outputs")
     check.add_argument("--views", required=True, help="folder of the hand-off views, for the log")
     check.add_argument("--def", dest="def_file", required=True, help="DEF of the layout")
     check.add_argument("--flat-source", required=True, help="database and parasitics of the flat sessions")
+    check.add_argument("--shift-source", required=True, help="database, parasitics and SDC of the shift reference")
     args = parser.parse_args()
     try:
         if args.command == "top":

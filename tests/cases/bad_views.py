@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 #------------------------------------------------------------------------------
 # bad_views.py
-# Copies the hand-off views with one pin moved, one arc slowed
+# Copies the hand-off views with three planted faults
 #------------------------------------------------------------------------------
 
 import argparse
@@ -53,17 +53,26 @@ def slow_arc(text, pin):
     return text[:start + first] + group + text[start + last:]
 
 
+def drop_case(text, port):
+    """Removes the case analysis on one port from the shift SDC."""
+    text, count = re.subn(rf"^set_case_analysis \S+ \[get_ports \{{{re.escape(port)}\}}\]\n", "", text, flags=re.M)
+    if count != 1:
+        sys.exit(f"bad_views: {count} case analysis lines on {port} where one was expected")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a bad copy of the hand-off views.")
     parser.add_argument("--views", required=True, help="folder of the good views")
     parser.add_argument("--out", required=True, help="folder for the bad copy")
     parser.add_argument("--pin", required=True, help="pin of the abstract to move")
     parser.add_argument("--arc", required=True, help="output of the slow model whose arc is slowed")
+    parser.add_argument("--constant", required=True, help="port whose case analysis the shift SDC loses")
     args = parser.parse_args()
 
     views, out = pathlib.Path(args.views), pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    for name in (f"{BLOCK}.v", f"{BLOCK}.sdc", f"{BLOCK}_fast.lib"):
+    for name in (f"{BLOCK}.v", f"{BLOCK}.sdc", f"{BLOCK}.spef", f"{BLOCK}_fast.lib"):
         link = out / name
         if link.is_symlink() or link.exists():
             link.unlink()
@@ -71,8 +80,11 @@ def main():
 
     (out / f"{BLOCK}.lef").write_text(move_pin((views / f"{BLOCK}.lef").read_text(), args.pin))
     (out / f"{BLOCK}_slow.lib").write_text(slow_arc((views / f"{BLOCK}_slow.lib").read_text(), args.arc))
-    print(f"bad_views: {out} with pin {args.pin} moved by {PIN_SHIFT_UM} um and the slow "
-          f"clock-to-{args.arc} arc scaled by {ARC_SCALE}")
+    shift_sdc = f"{BLOCK}_shift.sdc"
+    (out / shift_sdc).write_text(drop_case((views / shift_sdc).read_text(), args.constant))
+    print(f"bad_views: {out} with pin {args.pin} moved by {PIN_SHIFT_UM} um, the slow "
+          f"clock-to-{args.arc} arc scaled by {ARC_SCALE} and the shift SDC's case analysis on "
+          f"{args.constant} dropped")
 
 
 if __name__ == "__main__":
