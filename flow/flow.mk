@@ -255,16 +255,17 @@ $(1)/alnair_rob_%.lib: $(4) $(1)/model_func.sdc flow/handoff.tcl flow/config.tcl
 
 $(1)/alnair_rob.lef $(1)/alnair_rob.sdc: $(1)/alnair_rob_slow.lib
 
-$(1)/alnair_rob_shift.sdc: $(4) $(1)/model_shift.sdc flow/handoff.tcl flow/config.tcl
-	HANDOFF_CORNER=slow HANDOFF_MODE=shift HANDOFF_DIR=$(1) HANDOFF_LAYOUT=$(2) HANDOFF_KIT=$(3) \
+$(1)/alnair_rob_shift_%.sdc: $(4) $(1)/model_shift.sdc flow/handoff.tcl flow/config.tcl
+	HANDOFF_CORNER=$$* HANDOFF_MODE=shift HANDOFF_DIR=$(1) HANDOFF_LAYOUT=$(2) HANDOFF_KIT=$(3) \
 	HANDOFF_SDC=$(1)/model_shift.sdc \
-	$$(call pnr_run,flow/handoff.tcl,$(1)/handoff_shift.log) || { grep -E "ERROR|Error" $(1)/handoff_shift.log | tail -20; exit 1; }
+	$$(call pnr_run,flow/handoff.tcl,$(1)/handoff_shift_$$*.log) || { grep -E "ERROR|Error" $(1)/handoff_shift_$$*.log | tail -20; exit 1; }
 endef
 
 $(eval $(call handoff_rules,$(HANDOFF_DIR),$(FLOW_DIR)/6_final,,$(FLOW_DIR)/6_final.odb))
 $(eval $(call handoff_rules,$(HANDOFF_ECO_DIR),$(ECO_DIR)/6_eco,$(KIT_DIR),$(ECO_DIR)/6_eco.odb))
 
-handoff: $(HANDOFF_DIR)/alnair_rob_slow.lib $(HANDOFF_DIR)/alnair_rob_fast.lib $(HANDOFF_DIR)/alnair_rob_shift.sdc \
+handoff: $(HANDOFF_DIR)/alnair_rob_slow.lib $(HANDOFF_DIR)/alnair_rob_fast.lib \
+         $(HANDOFF_DIR)/alnair_rob_shift_slow.sdc $(HANDOFF_DIR)/alnair_rob_shift_fast.sdc \
          $(FLOW_DIR)/6_final.gds
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/alnair_rob.gds
 	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/alnair_rob.v
@@ -272,7 +273,8 @@ handoff: $(HANDOFF_DIR)/alnair_rob_slow.lib $(HANDOFF_DIR)/alnair_rob_fast.lib $
 	@ls $(HANDOFF_DIR)/alnair_rob*
 
 handoff-eco: $(HANDOFF_ECO_DIR)/alnair_rob_slow.lib $(HANDOFF_ECO_DIR)/alnair_rob_fast.lib \
-             $(HANDOFF_ECO_DIR)/alnair_rob_shift.sdc $(ECO_DIR)/6_eco.gds
+             $(HANDOFF_ECO_DIR)/alnair_rob_shift_slow.sdc $(HANDOFF_ECO_DIR)/alnair_rob_shift_fast.sdc \
+             $(ECO_DIR)/6_eco.gds
 	cp $(ECO_DIR)/6_eco.gds $(HANDOFF_ECO_DIR)/alnair_rob.gds
 	cp $(ECO_DIR)/6_eco.v $(HANDOFF_ECO_DIR)/alnair_rob.v
 	cp $(ECO_DIR)/6_eco.spef $(HANDOFF_ECO_DIR)/alnair_rob.spef
@@ -398,6 +400,13 @@ equivalence: $(FLOW_DIR)/3_place.v $(FLOW_DIR)/1_synth.v
 	TOP=alnair_rob CLOCKS="clk_core clk_tx" RESETS="rst_core_n rst_tx_n" HELD_LOW=scan_en SCAN_OUT=scan_out \
 	RTL_FILES="$(RTL_FILES)" LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
 	$(call equivalence_run,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/3_place.v,$(FLOW_DIR)/1_synth.hints)
+
+# The routed netlist of the current kit against the RTL, in sign-off
+.PHONY: equivalence-final
+equivalence-final: $(FLOW_DIR)/6_final.v $(FLOW_DIR)/1_synth.v
+	TOP=alnair_rob CLOCKS="clk_core clk_tx" RESETS="rst_core_n rst_tx_n" HELD_LOW=scan_en SCAN_OUT=scan_out \
+	RTL_FILES="$(RTL_FILES)" LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	$(call equivalence_run,$(FLOW_DIR)/equivalence-final,$(FLOW_DIR)/6_final.v,$(FLOW_DIR)/1_synth.hints)
 
 # The ECO netlist against the RTL, with the derived kit's slow Liberty. The
 # equivalence tool runs in its own folder and takes no path through a link,

@@ -17,6 +17,12 @@ if {[info exists ::env(HANDOFF_KIT)] && $::env(HANDOFF_KIT) ne ""} {
 }
 set corner_libs [dict get [list slow $slow_libs fast $fast_libs] $corner]
 
+# The shift SDC names the macros' library in its derates, so both corners
+# read the macros' typical views under the kit's own library names.
+if {[info exists ::env(HANDOFF_MODE)] && $::env(HANDOFF_MODE) eq "shift"} {
+  set corner_libs [concat [lrange $corner_libs 0 end-2] [lrange $slow_libs end-1 end]]
+}
+
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -38,8 +44,10 @@ read_spef $layout.spef
 # Views
 #------------------------------------------------------------------------------
 
+# The shift SDC is written at each corner, since its port delays count from
+# the register nearest that corner's mean clock arrival.
 if {[info exists ::env(HANDOFF_MODE)] && $::env(HANDOFF_MODE) eq "shift"} {
-  write_sdc -map_hpins $handoff/alnair_rob_shift.sdc
+  write_sdc -map_hpins $handoff/alnair_rob_shift_$corner.sdc
 } else {
   write_timing_model -library_name alnair_rob_$corner $handoff/alnair_rob_$corner.lib
   if {$corner eq "slow"} {

@@ -215,7 +215,7 @@ if {$step eq "top"} {
 
     read_verilog $views/alnair_rob.v
     link_design alnair_rob
-    read_sdc $views/alnair_rob_shift.sdc
+    read_sdc $views/alnair_rob_shift_$corner.sdc
 
     # The hand-off SDC carries no port drivers, so the session takes those of
     # the shift constraints, as the top does for the functional mode.

@@ -20,10 +20,10 @@ BLOCK = "alnair_rob"
 # their flat layouts within 2.5 ps, but for four header inputs whose setup
 # the model reads up to 6.9 ps (SS) and 4.4 ps (FF) pessimistic. The
 # tolerance leaves room for those, and stays below what a lost derate costs
-# the outputs (17 to 31 ps at SS). The shift SDC reads back exactly at SS.
-# At FF the clk_core ports differ by up to 8.1 ps, because the hand-off SDC
-# counts their delays from the register nearest the mean clock arrival at SS,
-# where the reference takes the one nearest at FF.
+# the outputs (17 to 31 ps at SS). The shift SDC is written at each corner,
+# since its port delays count from the register nearest that corner's mean
+# clock arrival, and reads back exactly at both. One SDC from SS put the
+# clk_core outputs up to 16 ps off at FF.
 TOLERANCE_PS = 10.0
 
 # The database's name for the DEF status FIXED
@@ -414,7 +414,7 @@ def read_shift(folder, corner, result):
         finished = path.exists() and read_text(path).splitlines()[-1:] == ["end"]
         shown = " | ".join(messages[:3]) or "no message in the log"
         fault = None
-        if any(f"{BLOCK}_shift.sdc" in message for message in messages):
+        if any(f"{BLOCK}_shift_{corner}.sdc" in message for message in messages):
             fault = f"the hand-off SDC does not read cleanly: {shown}"
         elif not finished:
             fault = f"the {side} session stopped: {shown}"
@@ -482,10 +482,10 @@ def compare_constraints(corner, views, layout, result):
 
 
 def compare_shift(folder, views, result):
-    handoff_pins = reference_pins(pathlib.Path(views) / f"{BLOCK}_shift.sdc")
     rows, untimed_names, worst = [], set(), []
     order = [check for check, _ in CHECKS]
     for corner in CORNERS:
+        handoff_pins = reference_pins(pathlib.Path(views) / f"{BLOCK}_shift_{corner}.sdc")
         sessions = read_shift(folder, corner, result)
         if sessions is None:
             continue

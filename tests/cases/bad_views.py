@@ -80,8 +80,9 @@ def main():
 
     (out / f"{BLOCK}.lef").write_text(move_pin((views / f"{BLOCK}.lef").read_text(), args.pin))
     (out / f"{BLOCK}_slow.lib").write_text(slow_arc((views / f"{BLOCK}_slow.lib").read_text(), args.arc))
-    shift_sdc = f"{BLOCK}_shift.sdc"
-    (out / shift_sdc).write_text(drop_case((views / shift_sdc).read_text(), args.constant))
+    for corner in ("slow", "fast"):
+        shift_sdc = f"{BLOCK}_shift_{corner}.sdc"
+        (out / shift_sdc).write_text(drop_case((views / shift_sdc).read_text(), args.constant))
     print(f"bad_views: {out} with pin {args.pin} moved by {PIN_SHIFT_UM} um, the slow "
           f"clock-to-{args.arc} arc scaled by {ARC_SCALE} and the shift SDC's case analysis on "
           f"{args.constant} dropped")
