@@ -29,7 +29,8 @@ and G) were found by reasoning while the specification and the RTL were
 written. Two layout cases (H and I) came from the first whole sign-off run
 and changed the floorplan and the reset synchronizer. The plan and the
 specification carry every fix below, and the RTL carries the fixes of F, G
-and I.
+and I. Case J was found in release 1.0 when its hand-off views were read as
+the chip team receives them, and changed the floorplan of release 1.1.
 
 3. Findings
 ===========
@@ -269,3 +270,14 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - The bypass is built from kept library cells (an inverter and an
        AO22), which case analysis cuts in functional mode.
      - run 012: crossings check.
+   * - J
+     - Die and core coincided, so the VSS rails of the first and last rows,
+       the via landings of the M2 to M5 stacks on M3 to M5 and the M9 strap
+       ends lay up to 0.023 um beyond the die, and the abstract's
+       obstructions reached past its SIZE box to cover them (release 1.0).
+     - serious
+     - The core is inset from the die by eight rows at the south and one at
+       the north, and the macros move up by the south inset. The die and
+       every pin stay as released.
+     - the floorplan check's boundary test (``check-floorplan-signoff``,
+       ``check-floorplan-eco``) and run 020.

@@ -118,24 +118,34 @@ check-macros-bad:
 #------------------------------------------------------------------------------
 
 # The frozen start must equal the signed-off DEF but for the swapped masters.
-# The bad case is the ECO's result, whose repair resized a cell that the ban
-# list does not hold.
+# The ECO's own DEF is held to the same rule, since the sign-off command
+# cannot judge this ECO's frozen items (signoff/pending). The bad case is a
+# copy of the signed-off DEF with the swaps, one buffer resized and another
+# moved by a site.
 START_DEF   ?= build/eco/6_eco.start.def
 CHECK_START := python3 scripts/check_start.py --banned $(KIT_BANNED) $(FLOW_DIR)/6_final.def
+
+.PHONY: check-eco-frozen
 
 check-start: $(KIT_SUMMARY)
 	@mkdir -p $(KIT_QA_DIR)
 	@$(CHECK_START) $(START_DEF) > $(KIT_QA_DIR)/check_start.log 2>&1; status=$$?; \
 	  cat $(KIT_QA_DIR)/check_start.log; exit $$status
 
+check-eco-frozen: $(KIT_SUMMARY)
+	@mkdir -p $(KIT_QA_DIR)
+	@$(CHECK_START) $(ECO_DIR)/6_eco.def > $(KIT_QA_DIR)/check_eco_frozen.log 2>&1; status=$$?; \
+	  cat $(KIT_QA_DIR)/check_eco_frozen.log; exit $$status
+
 check-start-bad: $(KIT_SUMMARY)
 	@mkdir -p $(KIT_QA_DIR)
-	@if $(CHECK_START) build/eco/6_eco.def > $(KIT_QA_DIR)/start_bad.log 2>&1; then \
-	  cat $(KIT_QA_DIR)/start_bad.log; echo "check-start-bad: the repaired layout passed"; exit 1; fi
-	@grep -Eq "^start_layout .* [1-9][0-9]* other differences +FAIL" $(KIT_QA_DIR)/start_bad.log || \
-	  { cat $(KIT_QA_DIR)/start_bad.log; echo "check-start-bad: no difference found"; exit 1; }
+	python3 tests/cases/bad_start.py --banned $(KIT_BANNED) $(FLOW_DIR)/6_final.def $(KIT_QA_DIR)/bad_start.def
+	@if $(CHECK_START) $(KIT_QA_DIR)/bad_start.def > $(KIT_QA_DIR)/start_bad.log 2>&1; then \
+	  cat $(KIT_QA_DIR)/start_bad.log; echo "check-start-bad: the changed layout passed"; exit 1; fi
+	@grep -Eq "^start_layout .* 2 other differences +FAIL" $(KIT_QA_DIR)/start_bad.log || \
+	  { cat $(KIT_QA_DIR)/start_bad.log; echo "check-start-bad: not exactly the two changes found"; exit 1; }
 	@head -3 $(KIT_QA_DIR)/start_bad.log
-	@echo "check-start-bad: the repaired layout failed as it should"
+	@echo "check-start-bad: the changed layout failed as it should"
 
 #------------------------------------------------------------------------------
 # Cell mix of the signed-off netlist
