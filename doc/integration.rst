@@ -9,16 +9,20 @@ Alnair-ROB Integration Notes
 
 Alnair-ROB (top module ``alnair_rob``) is the receive ordering and
 reorder-buffer block of one port of a 400GbE RoCEv2 NIC, in ASAP7. It is one
-flat level of 51,250 instances as routed in run 013, against the 48,000 of
+flat level of 52,300 instances as routed in run 021, against the 48,000 of
 the plan, with 14 SRAM macros. The receive path runs on clk_core at 1.1 GHz,
 and the transmit path's 576-bit pass-through bus crosses the block from north
-to south on its own clock, clk_tx, at 1.0 GHz. The layout of run 013 is
-signed off on the current ASAP7 kit, and ``make signoff`` passed on the same
-layout in run 014.
+to south on its own clock, clk_tx, at 1.0 GHz. The layout of run 021 (release
+1.1) is signed off on the current ASAP7 kit, and ``make signoff`` passed on
+the same layout in run 023. Its die and pins are those of release 1.0, and
+its core is inset from the die, so that nothing of the block lies outside
+its outline (section 2.2).
 
-The kit-update ECO of run 018 (no xp33 cells, no SLVT flip-flops, 10% more
-routing-layer capacitance) is signed off on the updated kit. It keeps the
-outline, pins and ports, and has a second set of views (section 9.2). The port formats and handshakes
+The kit-update ECO of run 022 (no xp33 cells, no SLVT flip-flops, 10% more
+routing-layer capacitance) passes every sign-off check on the updated kit but
+the frozen check, which the sign-off command cannot judge on this ECO and an
+own check replaces (section 9.2). It keeps the outline, pins and ports, and
+has a second set of views. The port formats and handshakes
 are given in the Alnair-ROB interface specification, and the budgets are
 derived in the Alnair-ROB specification, section 15.
 
@@ -42,21 +46,22 @@ The outline and the layers in use are listed below.
    * - Die
      - (0, 0) to (201.096, 155.52), 31,274.4 um2
    * - Core
-     - equal to the die
+     - (0, 2.16) to (201.096, 155.25), inset by 8 rows at the south and 1
+       row at the north
    * - Rows
-     - 576 rows of 0.27 um on site asap7sc7p5t (0.054 um), row 0 in N at
-       y = 0, row 575 in FS
+     - 567 rows of 0.27 um on site asap7sc7p5t (0.054 um), row 0 in N at
+       y = 2.16, row 566 in N at y = 154.98
    * - Header-band macros
-     - six fakeram_256x128 (16.72 x 84.0 um), flush with the south edge
-       between x = 19.98 and 164.03
+     - six fakeram_256x128 (16.72 x 84.0 um) at y = 2.16, flush with the
+       core's south edge, between x = 19.98 and 164.03
    * - Payload-band macros
-     - eight fakeregfile_128x64 (8.36 x 33.6 um) at y = 103.68
+     - eight fakeregfile_128x64 (8.36 x 33.6 um) at y = 105.84
    * - Signal layers
      - M2 to M7, with M1 for pin access
    * - Supply layers
      - M1, M2, M5, M8 and M9
    * - Abstract obstructions
-     - M1 to M9 over the whole outline, from y = −0.023 to 155.543
+     - M1 to M9 over the whole outline, inside the SIZE box
 
 Since the abstract obstructs every metal layer, the top cannot route over
 the block. The outline, pins and ports are frozen through the ECO.
@@ -67,7 +72,8 @@ the block. The outline, pins and ports are frozen through the ECO.
 Every pin lies on the die boundary. West and east pins alternate between M4
 (0.084 x 0.024 um) and M6 (0.069 x 0.032 um). North and south pins are on
 M7 (0.032 x 0.070 um). The bus groups sit on the edges below, with the span
-of their pin centres in the final layout of run 013.
+of their pin centres in the final layout of run 013, which release 1.1 (run
+021) keeps pin for pin.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +178,7 @@ straight down. clk_tx and rst_tx_n take the two slots between bits 287 and
      - 172.752 to 192.912
 
 The neighbours on the transmit path must use the same order. The floorplan
-check found every pin on its edge and the bits in order on run 013.
+check found every pin on its edge and the bits in order on runs 013 and 021.
 
 2. Supply
 =========
@@ -196,8 +202,8 @@ VSS.
      - 0.018 um
      - 0.54 um
      - horizontal
-     - rails on the row boundaries, VSS at y = 0, joined to each other and
-       to M5 at every crossing
+     - rails on the row boundaries, VSS at y = 2.16 and VDD at y = 155.25,
+       joined to each other and to M5 at every crossing
    * - M5
      - 0.120 um
      - 2.7 um
@@ -208,13 +214,14 @@ VSS.
      - 1.6 um
      - 10.8 um
      - horizontal
-     - VSS at y = 2.7 + 10.8 k, VDD at y = 8.1 + 10.8 k, edge to edge
+     - VSS at y = 4.86 + 10.8 k, VDD at y = 10.26 + 10.8 k, 14 of each,
+       edge to edge
    * - M9
      - 1.6 um
      - 5.4 um
      - vertical
-     - VSS at x = 1.35 + 5.4 k, VDD at x = 4.05 + 5.4 k, 37 of each, full
-       height
+     - VSS at x = 1.35 + 5.4 k, VDD at x = 4.05 + 5.4 k, 37 of each, from
+       y = 2.151 to 155.259
    * - M5 over macros
      - 0.216 um
      - 4.32 um
@@ -225,68 +232,48 @@ VSS.
 2.2 Edges
 ---------
 
-Die and core coincide, so the rails of rows 0 and 575 are centred on the
-south and north edges and half of each lies outside the outline. Both are
-VSS. The metal that reaches past the outline in the final DEF of run 013 is
+The core is inset from the die by 2.16 um at the south and 0.27 um at the
+north, and spans the die's width. No shape of the final DEF, with the LEF
+geometry of its cells, and no shape of the GDS lies outside the die, and the
+abstract's pins and obstructions lie inside its SIZE box, which equals the
+die. The floorplan check holds all three on every sign-off run
+(``check-floorplan-signoff`` and ``check-floorplan-eco``). What each edge holds is
 listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 30 14 32
+   :widths: 14 86
 
    * - Edge
-     - Net
-     - Shapes
-     - Beyond the edge
-     - Where
-   * - north
-     - VSS
-     - M1 and M2 rail
-     - 0.009 um
-     - full width
-   * - north
-     - VSS
-     - via landings of the M2 to M5 stacks on M3, M4 and M5
-     - 0.017, 0.012 and 0.023 um
-     - at each VSS M5 strap, every 2.7 um
+     - Metal at or near the edge
    * - south
-     - VSS
-     - M1 and M2 rail
-     - 0.009 um
-     - x = 0 to 18.90, 37.80 to 46.44, 82.30 to 101.74, 137.59 to 146.23
-       and 165.13 to 201.10, outside the macros
-   * - south
-     - VSS
-     - via landings on M3, M4 and M5
-     - 0.017, 0.012 and 0.023 um
-     - at each VSS M5 strap on those rail segments
-   * - north, south
-     - VDD, VSS
-     - M9 strap ends
-     - 0.009 um
-     - each strap
+     - the txp_out pins on M7 at the die edge, and their wires up to the
+       core. The first VSS rail is at y = 2.16 and the header-band macros'
+       bottom edge at y = 2.16, so below y = 2.16 there is only signal wiring
+       to the pins.
+   * - north
+     - the txp_in, clk_tx and rst_tx_n pins on M7 at the die edge, and the
+       last VDD rail at y = 155.25, 0.27 um inside it. The M9 straps end at
+       y = 155.259.
    * - west, east
-     - VDD, VSS
-     - M1 and M2 rail ends, M8 strap ends
-     - none, flush
-     - each row boundary, every 5.4 um on M8
+     - the side pins on M4 and M6 at the die edge, and the M1 and M2 rails
+       and the M8 straps, which end flush with the edge, VSS on even row
+       boundaries from y = 2.16 and VDD on odd ones
 
-A neighbour that abuts the north or south edge must either meet the VSS rail
-with a VSS rail of its own on the same line, or keep metal of any other net
-on M1 to M5 and M9 at least the overhang above plus the kit's spacing for
-that layer away from the edge. The abstract's obstructions reach 0.023 um
-past both edges and cover the overhang. On the west and east edges the rails
-end flush, VSS on even row boundaries and VDD on odd ones. A neighbour whose
-rows continue on the same 0.27 um grid and orientation meets matching rails,
-and any other must keep its M1, M2 and M8 metal the kit's spacing away.
+A neighbour abutting the north or south edge needs only the kit's spacing
+from the block's pins and wires there. On the west and east edges the rails
+end flush, and a neighbour whose rows continue on the same 0.27 um grid and
+orientation meets matching rails, with VSS on the row boundaries at
+y = 2.16 + 0.54 k. Any other neighbour must keep its M1, M2 and M8 metal the
+kit's spacing away.
 
 2.3 Connection to the chip grid
 -------------------------------
 
 The chip grid connects on M9, from above the straps, and the IR figure of
 section 3 feeds the block there only. The abstract also lists supply pin
-shapes on M1 and M2 (rail ends, west and east), on M8 (strap ends, west and
-east) and on M5 (macro straps at the south edge). These are the grid's ends
+shapes on M1 and M2 (rail ends, west and east) and on M8 (strap ends, west
+and east). These are the grid's ends
 at the boundary, and no analysis in the repository feeds the block through
 them.
 
@@ -326,15 +313,12 @@ below.
    * - Run
      - Rail
      - Worst drop
-   * - 013
-     - worst of both
-     - 2.44%, 17.1 mV
-   * - 014
+   * - 021
      - VDD
-     - 2.27%, 15.9 mV at (200.64, 130.41)
-   * - 014
+     - 2.40%, 16.8 mV at (200.85, 133.65)
+   * - 021
      - VSS
-     - 2.44%, 17.1 mV at (0.57, 105.84)
+     - 2.77%, 19.4 mV at (0.24, 117.18)
 
 The figure holds only for this bump pattern. A package with other bump
 positions, pitch or pad size needs the analysis again, with the feed points
@@ -358,32 +342,32 @@ without cell delays, so glitch power is not included.
      - Run
      - Basis
    * - Total
-     - 68.4 mW
-     - 013
+     - 69.8 mW
+     - 021
      - estimate, includes the macros
    * - Macros
      - 26.1 mW
-     - 013
+     - 021
      - estimate, see below
    * - Clock network
-     - 5.7 mW
-     - 014
+     - 5.5 mW
+     - 021
      - cells
    * - Registers
-     - 12.8 mW
-     - 014
+     - 13.1 mW
+     - 021
      - cells
    * - Combinational logic
-     - 23.8 mW
-     - 014
+     - 25.1 mW
+     - 021
      - cells
    * - Leakage
-     - 0.062 mW
-     - 014
+     - 0.042 mW
+     - 021
      - standard cells only
    * - Energy over the window
-     - 194 nJ in 2,835 ns
-     - 014
+     - 198 nJ in 2,835 ns
+     - 021
      - estimate, includes the macros
 
 The four groups from the clock network to the macros add up to the total.
@@ -424,9 +408,9 @@ functional signal crosses between them. In shift the tester drives both at
      - the two pass-through stages
 
 The uncertainty is 30 ps for setup and 8 ps for hold in both modes. The
-block's trees start at the clock pins. The final stage report of the run 013
-layout gives the insertion delays below, from the clock pin to the register
-clock pins.
+block's trees start at a buffer beside each clock pin. The final stage
+report of the run 021 layout gives the insertion delays below, from the
+clock pin to the register clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -442,35 +426,37 @@ clock pins.
    * - SS
      - clk_core
      - 16,282
-     - 248.8 to 276.4
-     - 256.4
-     - 27.6
-     - 10.4
+     - 298.8 to 338.9
+     - 311.0
+     - 40.0
+     - 12.2
    * - SS
      - clk_tx
      - 2,303
-     - 150.7 to 166.0
-     - 157.6
-     - 15.3
-     - 8.4
+     - 179.1 to 185.4
+     - 181.7
+     - 6.4
+     - 3.7
    * - FF
      - clk_core
      - 16,282
-     - 149.0 to 168.2
-     - 154.1
-     - 19.1
-     - 5.1
+     - 178.4 to 207.6
+     - 184.7
+     - 29.2
+     - 8.1
    * - FF
      - clk_tx
      - 2,303
-     - 86.9 to 101.0
-     - 94.5
-     - 14.1
-     - 7.5
+     - 106.1 to 110.4
+     - 108.0
+     - 4.3
+     - 2.3
 
-The sign-off clock check of run 014, with its own extraction, puts the mean
+The sign-off clock check of run 021, with its own extraction, puts the mean
 arrival at the port registers a little later, as below. Its port skew is at
-most 8.7 ps in func, and its clock slew at most 34.1 ps at TT.
+most 11.9 ps, and its clock slew at most 37.8 ps at TT. The clk_core tree is
+61 ps longer at SS than in release 1.0, so a top balanced to release 1.0
+must be balanced again.
 
 .. list-table::
    :header-rows: 1
@@ -480,14 +466,14 @@ most 8.7 ps in func, and its clock slew at most 34.1 ps at TT.
      - clk_core mean (ps)
      - clk_tx mean (ps)
    * - SS
-     - 274.8
-     - 169.4
+     - 336.1
+     - 195.1
    * - TT
-     - 204.8
-     - 126.0
+     - 249.6
+     - 144.6
    * - FF
-     - 165.0
-     - 101.5
+     - 200.7
+     - 115.9
 
 The port budgets of section 8 count from the mean clock arrival at the
 block's port registers, not from the clock pin. The top's tree must
@@ -495,7 +481,7 @@ therefore clock the neighbours' port registers at that arrival, which means
 balancing the block's insertion delay at each corner. An early or late
 arrival at a neighbour moves directly into the budget of its interface. The
 Liberty models of section 9 carry the insertion delay in their port arcs
-(clk_core to ``wdat_data[0]`` takes about 400 ps at SS), so a top-level
+(clk_core to ``wdat_data[0]`` takes about 460 ps at SS), so a top-level
 analysis with propagated clocks accounts for it. In shift both clocks are
 timed in phase at the block's pins, and the skew that the top may add
 between the two pins is not given in the repository.
@@ -588,7 +574,7 @@ The scan ports are listed below.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains were stitched
 by location after placement, with the clk_tx flops first, so that only one
 chain passes between the domains. The chains of the routed layout are listed
-below, from the own checks on run 013.
+below, from the own checks on run 023.
 
 .. list-table::
    :header-rows: 1
@@ -623,7 +609,7 @@ length earlier. The four reset synchronizer flops are outside the chains.
 In shift the tester must hold scan_en and scan_mode at 1, drive clk_core and
 clk_tx at 100 MHz in phase, and keep both reset pins steady. Inputs and
 outputs are timed at 30% of the 10 ns period. The shift simulation of the
-routed netlist passed on all 16 chains in run 014. In func, scan_en and
+routed netlist passed on all 16 chains in run 023. In func, scan_en and
 scan_mode must be 0, and ``scan_out[i]`` follows the last register of chain
 i, so it is unknown after reset and must not be used. A capture mode
 (scan_en low with scan_mode high) is neither constrained nor checked, and
@@ -713,7 +699,7 @@ block signed off with the slacks below.
 ---------------
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the
-final layout of run 013. They are for the current ASAP7 kit.
+final layout of run 021. They are for the current ASAP7 kit.
 
 .. list-table::
    :header-rows: 1
@@ -728,7 +714,8 @@ final layout of run 013. They are for the current ASAP7 kit.
        macros as empty cells, since the kit has no layout for them
    * - Abstract
      - ``alnair_rob.lef``
-     - size, signal and supply pins, obstructions on M1 to M9
+     - size equal to the die, signal and supply pins, obstructions on M1 to
+       M9, all inside the size
    * - Netlist
      - ``alnair_rob.v``
      - routed netlist with the scan chains, clock trees and port buffers
@@ -747,8 +734,10 @@ final layout of run 013. They are for the current ASAP7 kit.
      - the func SDC without the port drivers, from which the models were
        built, once as written back with propagated clocks and once as read
    * - Constraints, shift
-     - ``alnair_rob_shift.sdc``, ``model_shift.sdc``
-     - the shift SDC without the port drivers, written back and as read
+     - ``alnair_rob_shift_slow.sdc``, ``alnair_rob_shift_fast.sdc``,
+       ``model_shift.sdc``
+     - the shift SDC without the port drivers, written back at SS and at FF
+       and as read
 
 Each Liberty model was built in a session of its own corner. The models
 leave out the path exceptions given with ``-to`` (the scan bounds between
@@ -761,16 +750,26 @@ session on the layout. The read-back counts port delays from the clock
 port, and it finds that the models fold the register's clock latency into
 the bounds set with ``set_max_delay -ignore_clock_latency`` (the resets and
 the scan crossings), so a top that bounds those ports must allow for about
-150 to 260 ps of latency at SS. The read-back reads the abstract, both
-models, the func SDC and the netlist's ports. The GDS and the SPEF are
-copies of the files that sign-off and the read-back's flat session read from
-the layout, and the shift SDC is read back by nothing, so it is unchecked.
+150 to 260 ps of latency at SS.
+
+The shift SDC counts each clock's port delays from the register nearest the
+mean clock arrival at the corner at which it was written, so a top must use
+``alnair_rob_shift_slow.sdc`` at SS and ``alnair_rob_shift_fast.sdc`` at FF.
+One SDC from SS put the clk_core outputs up to 16 ps off at FF. The
+read-back runs each in flat timing with the hand-off netlist and SPEF, and
+holds it to the layout with the project's shift SDC: it must read cleanly,
+its clocks and case analysis must be equal, and every port's slack and each
+clock's worst register-to-register slack must lie within 10 ps. Both corners
+agreed exactly in run 023. The read-back reads the abstract, both models,
+both SDC files of each mode, the netlist and the SPEF. The GDS is a copy of
+the file that sign-off reads, and the floorplan check holds it, with the
+abstract, inside the die.
 
 9.2 Updated kit
 ---------------
 
 ``make handoff-eco`` writes the same set of views into
-``build/handoff-eco/`` from the ECO database of run 018 and the kit that
+``build/handoff-eco/`` from the ECO database of run 022 and the kit that
 ``scripts/derive_kit.py`` derives (no xp33 cell, no SLVT flip-flop, 10% more
 routing capacitance). The ECO's views are for the updated kit, and the views
 of section 9.1 are for the current kit, so the two sets must not be mixed.
@@ -780,7 +779,7 @@ have the same pins. ``make signoff`` reads the updated kit's views back in
 the same way as the current ones.
 
 The figures that change with the kit are given below, from the sign-off
-reports of run 016 (current kit) and run 018 (updated kit).
+reports of run 021 (current kit) and run 022 (updated kit).
 
 .. list-table::
    :header-rows: 1
@@ -791,36 +790,36 @@ reports of run 016 (current kit) and run 018 (updated kit).
      - Updated kit
      - Unit
    * - Setup slack, func, SS
-     - +47.4
-     - +30.7
+     - +40.0
+     - +14.2
      - ps
    * - Hold slack, func and shift, FF
-     - +9.6
-     - +9.8
+     - +7.4
+     - +8.2
      - ps
    * - Static IR drop, VDD
-     - 2.27
-     - 2.31
+     - 2.40
+     - 2.43
      - %
    * - Static IR drop, VSS
-     - 2.44
-     - 2.50
+     - 2.77
+     - 2.86
      - %
    * - Total power at TT, workload window
-     - 68.43
-     - 69.67
+     - 69.85
+     - 71.20
      - mW
    * - Leakage power at TT
-     - 0.062
-     - 0.061
+     - 0.042
+     - 0.042
      - mW
    * - Mean clock insertion at SS, clk_core and clk_tx
-     - 256.4 and 157.6
-     - 264.3 and 162.5
+     - 311.0 and 181.7
+     - 319.8 and 186.7
      - ps
    * - SLVT share of instances
-     - 7.4
-     - 7.3
+     - 3.2
+     - 3.1
      - %
 
 The power, IR and macro figures of both kits rest on the SRAMs' typical-only

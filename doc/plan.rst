@@ -1241,7 +1241,7 @@ the 52-bit address adders and the 256-bit run search.
 16. Floorplan
 =============
 
-The routed layout of run 013 is shown below, with every signal wire on M1 to
+The routed layout of run 021 is shown below, with every signal wire on M1 to
 M7 drawn faintly, so that brightness shows the wiring density. The macros,
 the two pass-through fences and the channels between facing macros show
 through. ``flow/picture.tcl`` draws it, and the README carries the same
@@ -1250,25 +1250,56 @@ layout with the cells coloured by unit.
 .. figure:: images/alnair_rob_routed.png
    :width: 100%
 
-   Routed layout of run 013 (201.10 x 155.52 um), signal wiring only.
+   Routed layout of run 021 (201.10 x 155.52 um), signal wiring only.
 
 16.1 Outline
 ------------
 
 The outline is set from the first synthesis and frozen at RTL freeze, when it
-joins the limits as a goal on die area. The core area is (cell area + macro
+joins the limits as a goal on die area. The die area is (cell area + macro
 area) / 0.52 and the width is 1.3 times the height. With the estimate of about
 8,000 um2 of cells and the 10,674 um2 of the fourteen macros this gives about
 35,900 um2, or 216 x 166 um.
 
 The RTL is frozen at commit 001d660. The first synthesis of the full RTL gave
-5,590 um2 of cells, which set the outline at 201.10 x 155.52 um, 31,274 um2,
-with the core equal to the die. At freeze the synthesized cells take 5,648
-um2, and with the macros the utilization is 52.2% of the core, as measured by
-``scripts/check_floorplan.py`` on run 013. The locked limits hold the die
-area between 31,250 and 31,300 um2, through the kit-update ECO. A later RTL
-change needs a reason from a report, a review or a failing test, recorded in
-``runs/``.
+5,590 um2 of cells, which set the die at 201.096 x 155.52 um, 31,274 um2. The
+locked limits hold the die area between 31,250 and 31,300 um2, through the
+kit-update ECO. A later RTL change needs a reason from a report, a review or
+a failing test, recorded in ``runs/``.
+
+The core spans the die's width and is inset by whole rows from its south and
+north edges, so that no shape of the block lies outside the die. A row's rail
+is centred on the row boundary, so with the core equal to the die the outer
+half of the first and last rails, the via landings of their M2 to M5 stacks
+and the M9 strap ends stood up to 0.023 um beyond it (release 1.0). The inset
+is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Edge
+     - Inset
+     - Reason
+   * - south
+     - 2.16 um, 8 rows
+     - The header-band macros sit flush with the core's south edge, and their
+       y must stay on the macro grid of 2.16 um, the least common multiple of
+       the row height (0.27 um) and the M4 pitch (0.048 um), to keep their M4
+       pins on tracks.
+   * - north
+     - 0.27 um, 1 row
+     - One row holds the last rail and its via landings inside the die.
+   * - west, east
+     - none
+     - The rails and the M8 straps end flush with the core edge there, and
+       no shape reaches past it.
+
+The core is therefore 201.096 x 153.09 um from y = 2.16 um, 30,786 um2 in 567
+rows. At freeze the synthesized cells take 5,648 um2, and with the 10,674 um2
+of the macros they fill 52.2% of the die, which is the freeze target, and
+53.0% of the core (``scripts/check_floorplan.py`` on run 021). The pins are
+those of release 1.0, read from ``flow/pins.txt``.
 
 The ports are distributed over the edges as below.
 
@@ -1328,7 +1359,9 @@ east, as below.
 Macros are placed in R0 or MY only, so that the pin edges of each pair face
 the shared channel. No macro is rotated by 90 degrees, since the pins are on
 M4. Macros sit flush with the core edge where they meet it, so that no short
-row loses its taps. Halos and soft blockages keep logic out of the channel
+row loses its taps. The header-band macros stand at y = 2.16 um on the core's
+south edge, and the payload-band macros at y = 105.84 um, both 2.16 um above
+their place in release 1.0. Halos and soft blockages keep logic out of the channel
 mouths.
 
 Each bitmap pair holds one half of both banks. The two macros of a half share
@@ -1350,11 +1383,14 @@ may cross the macros on M5 to M7 above their M4 blockage.
 16.3 Pass-through fences
 ------------------------
 
-The pass-through is placed in two fenced bands of six rows (1.62 um) that span
-the die width. Stage 1 lies along the north edge and stage 2 along the top of
+The pass-through is placed in two fenced bands of at least six rows (1.62 um)
+that span the core width. Stage 1 lies along the north edge and stage 2 along the top of
 the south macro row. One stage of 576 SDFHx1 flops of 1.35 um needs 778 um of
 row, which is 3.6 rows of a 216 um die, so six rows leave 40% for the clock
-tree leaves and hold buffers. The bus is routed on M5 and M7, so it crosses the
+tree leaves and hold buffers. Stage 1 also holds the 576 txp_in port buffers
+and takes 10 rows (y = 152.55 to 155.25 um). Stage 2 holds its own cells alone
+in 10 rows (y = 88.56 to 91.26 um), since the txp_out buffers stand by their
+pins on the south edge. The bus is routed on M5 and M7, so it crosses the
 receive path and the ICRC fan-in, which use the horizontal layers and M3,
 without turning. The last hop to the south pins runs over the macros on M7.
 
@@ -1408,14 +1444,51 @@ but power lies above M7.
 The static IR drop must stay within 3% per rail with the pass-through and
 payload flops toggling every cycle. The block is one level, so the whole limit
 belongs to its own grid. With the package's bumps taken every 50 um for each
-rail, the grid above drops 2.44% at worst (run 013). With the M5 straps at
+rail, the grid above drops 2.40% on VDD and 2.77% on VSS at worst (run 021),
+both at port buffers on the west and east edges, outside the first M5 strap. With the M5 straps at
 twice the pitch it dropped 3.45%, almost all of it in the payload band, along
 the rails to the nearest M5 stack (run 012).
 
-16.5 Clock trees
+16.5 Port buffers
+-----------------
+
+Every port has a buffer on the free site nearest its pin, by the Manhattan
+distance between the pin's centre and the cell's centre. The buffers are
+fixed before global placement, the txp_in buffers inside the stage 1 fence
+and all others outside both fences, and each clock port gets its buffer
+beside its pin before its tree is built. The bar is 10 um. The worst
+distances of run 021 are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Edge
+     - Worst
+     - Port
+   * - west
+     - 1.57 um
+     - clk_core
+   * - east
+     - 1.62 um
+     - ``wdat_data[189]``
+   * - north
+     - 3.44 um
+     - clk_tx, whose buffer stands below the stage 1 fence
+   * - south
+     - 21.76 um
+     - ``txp_out_data[171]``
+
+The 196 txp_out pins that lie below a header-band macro, or below the
+0.236 um gap between two of them, have no row within 10 um, and their buffers
+stand up to 21.8 um away in the nearest channel or beside the macro row.
+``flow/far_ports.txt`` names them, with the 36 address bits that are tied low
+and ``rx_tkeep[0]``, which nothing reads, and which have no buffer.
+
+16.6 Clock trees
 ----------------
 
-The clk_core tree starts at the west-edge clock pin. The SRAM clock pins are
+The clk_core tree starts at the buffer beside the west-edge clock pin. The SRAM clock pins are
 hung on the register tree after it is built. The registers on every port path
 are balanced to within 30 ps of their mean arrival. The clk_tx tree feeds the
 two pass-through bands from the north-edge pin.
@@ -1507,7 +1580,7 @@ The dont-use lists of synthesis and layout bar every xp and x1p drive from
 the start. This is the project's own choice: the fractional drives of this
 library are weak and routed poorly at the block's density, so the signed-off
 netlist holds no xp33 cell, and the update's xp33 ban swaps nothing. The
-signed-off netlist of run 013 holds 57,888 instances, 6,624 of them tap
+signed-off netlist of run 021 holds 58,884 instances, 6,570 of them tap
 cells, by Vt as below.
 
 .. list-table::
@@ -1518,14 +1591,14 @@ cells, by Vt as below.
      - Instances
      - Share
    * - R
-     - 49,646
-     - 85.8%
+     - 51,579
+     - 87.6%
    * - L
-     - 4,445
-     - 7.7%
+     - 5,628
+     - 9.6%
    * - SL
-     - 3,783
-     - 6.5%
+     - 1,663
+     - 2.8%
    * - Macros
      - 14
      - 0.0%
@@ -1540,22 +1613,22 @@ The largest families are below, all Vt together.
      - Instances
      - Note
    * - BUF
-     - 11,016
+     - 11,700
      - port, hold and repair buffers and the clock trees
    * - INV
-     - 10,256
+     - 10,586
      -
    * - SDFH
      - 9,350
      - every flip-flop of the scan chains
    * - AO32
-     - 7,539
+     - 7,290
      -
    * - TAPCELL
-     - 6,624
+     - 6,570
      -
    * - XOR2
-     - 1,901
+     - 1,963
      -
    * - ICG
      - 673
@@ -1563,7 +1636,7 @@ The largest families are below, all Vt together.
 
 Of the 9,354 flip-flops, 34 are SLVT, and the update removes them: 21
 SDFHx1, 10 SDFHx2 and 2 SDFHx3, and one DFFASRHQNx1
-in the core reset synchronizer. The 457 SLVT clock gates (ICGx1) are not
+in the core reset synchronizer. The 454 SLVT clock gates (ICGx1) are not
 flip-flops and stay. Synthesis and repair left no other cell that the update
 bans. ``scripts/cell_mix.py`` computes these figures from the netlist.
 
@@ -1583,7 +1656,12 @@ routed again. Outline, pins and the fourteen macros stay as signed off.
 
 Its sign-off configuration ``signoff/alnair_rob_eco.toml`` includes the same
 locked limits, names the derived views, and freezes ports, pins, pin order,
-outline, logic, placement and the clock tree against the signed-off DEF. Its
+outline, logic, placement and the clock tree against the signed-off DEF with
+the banned masters swapped, which the sign-off command can read with the
+derived LEFs. When the swap is the whole ECO, as on the layout of release
+1.1 (run 022), that start is the ECO's DEF itself, which the command
+refuses, and ``check-eco-frozen`` holds the ECO's DEF to the signed-off DEF
+instead: the two may differ in the swapped masters alone. Its
 own target is zero banned instances, which ``scripts/check_banned.py``
 checks against the ban list. ``scripts/check_macros.py`` holds the fourteen
 macros' origins and orientations to the signed-off DEF.

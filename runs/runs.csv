@@ -18,3 +18,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 017,2026-12-22,5d58167,equivalence,n/a,n/a,n/a,n/a,n/a,n/a,n/a,drain mutant 102 against the RTL from reset: no answer in 1200 s (control equivalent in 55 s); stays a listed survivor
 018,2026-12-22,054568c,eco signoff,30.7,0.0,9.8,0,0,7543.3,51250,kit-update ECO: 34 SLVT flip-flops to LVT and one port buffer resized for slew; SIGNOFF PASS on the derived kit; IR 2.50%; recorded in runs/signoff.csv
 019,2026-12-22,8112d85,make signoff --release,30.7,0.0,9.6,0,0,7543.3,51250,release 1.0 from a clean checkout: both configurations SIGNOFF PASS with the release bars (current kit +47.4/+9.6 ps, ECO +30.7/+9.8 ps); both layouts rebuilt byte for byte; 18 own steps pass
+020,2026-12-22,0ed2c99,signoff --release,50.0,0.0,2.3,0,0,7558.4,n/a,core inset 2.16 um south and 0.27 um north with port buffers beside their pins (working tree before 1df527c); SIGNOFF PASS; clock roots 34 and 68 um from their pins; led to clock port buffers
+021,2026-12-22,8e4f51b,signoff --record,40.0,0.0,7.4,0,0,7616.2,52300,layout of 1df527c with clock port buffers; --release failed on the record alone (power +2.1%); recorded run SIGNOFF PASS; IR 2.40/2.77%; clk_core insertion +61 ps at SS
+022,2026-12-22,8e4f51b,eco signoff --record,14.2,0.0,8.2,0,0,7616.2,52300,kit-update ECO on run 021: 34 SLVT flip-flops swapped and nothing else; SIGNOFF OPEN on frozen alone (start equals final; tool row); check-eco-frozen passes
+023,2026-12-22,3593908,make signoff --release,40.0,0.0,7.4,0,0,7616.2,52300,release 1.1 from a clean checkout: current kit SIGNOFF PASS with the release bars; ECO configuration SIGNOFF FAIL on frozen alone (tool row under the release bars) with check-eco-frozen passing; both layouts rebuilt byte for byte; 22 of 23 steps pass

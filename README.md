@@ -10,37 +10,49 @@ DMA copy engine as copy commands. The block is flat, about 48,000 instances
 with fourteen SRAM macros, and carries the transmit path's 576-bit
 pass-through bus on its own clock.
 
-![Routed layout of run 013, cells coloured by unit](doc/images/alnair_rob_layout.png)
+![Routed layout of run 021, cells coloured by unit](doc/images/alnair_rob_layout.png)
 
-The picture shows the routed layout of run 013, drawn by `flow/picture.tcl`
+The picture shows the routed layout of run 021, drawn by `flow/picture.tcl`
 with the standard cells coloured by unit (legend below the die). The eight
 FIFO macros of the payload band stand in the north half, and the six 256x128
 macros of the header band along the south edge, in three facing pairs (low
 bitmap halves, context, high bitmap halves). The grey bands along the north
 edge and across the middle are the two pass-through fences, and the hatched
-strips are the channels between facing macros. Wiring, supply, fill and tap
-cells are left out. The specification's floorplan section shows the same
+strips are the channels between facing macros. The port buffers stand in
+grey along the edges beside their pins. Wiring, supply, fill and tap cells
+are left out. The specification's floorplan section shows the same
 layout with its signal wiring.
 
 ## Status
 
-**Release 1.0** is commit 8112d85. From a clean checkout of that
-commit, `make signoff SIGNOFF_ARGS=--release` (run 019) rebuilt the
-current-kit layout, derived the updated kit, ran the kit-update ECO, built
-both sets of hand-off views, and ended in **SIGNOFF PASS** for both
-configurations with the release bars, with every own check passing. The
-RTL is frozen at commit 001d660, with the die and core at 201.10 x 155.52 um
-(31,274 um2, inside the locked 31,250 to 31,300 um2) and 52.2% utilization
-at freeze.
+**Release 1.1** is commit 3593908. Its floorplan insets the core from the
+die by eight rows at the south and one at the north, so that no shape of the
+block lies outside the die, and places every port buffer beside its pin. The
+die (201.096 x 155.52 um, 31,274 um2), every pin and the frozen RTL (commit
+001d660) are those of release 1.0. From a clean checkout of that commit, with
+an empty build folder and home folder, `make signoff SIGNOFF_ARGS=--release`
+(run 023, 36 minutes) rebuilt the current-kit layout, derived the
+updated kit, ran the kit-update ECO and built both sets of hand-off views. The
+current-kit configuration ended in **SIGNOFF PASS** with the release bars.
+The ECO configuration passed every check but one, the frozen check, which the
+sign-off command cannot judge on this ECO and which therefore stays open
+(below), so under the release bars its verdict is not a pass. Every own check
+passed, `check-eco-frozen` among them.
 
-The current-kit configuration (`signoff/alnair_rob.toml`) judges the
-layout of run 013, which every later run has rebuilt byte for byte. The ECO
-configuration (`signoff/alnair_rob_eco.toml`) judges the same layout after
-the kit-update ECO of run 018 on the derived kit: 34 SLVT flip-flops swapped
-to LVT and one port buffer resized in place for slew, with outline, pins,
-ports, placement, clock tree and macros frozen. The table holds each target
-against the measured figure of each configuration. The command's figures
-stand in `runs/signoff.csv`.
+The two releases are summarized below.
+
+| Release | Commit | Run | Current kit | After the ECO | Change |
+|---|---|---|---|---|---|
+| 1.0 | 8112d85 | 019 | SIGNOFF PASS, setup +47.4 ps, hold +9.6 ps | SIGNOFF PASS, setup +30.7 ps, hold +9.8 ps | first release |
+| 1.1 | 3593908 | 023 | SIGNOFF PASS, setup +40.0 ps, hold +7.4 ps | frozen open (tool), setup +14.2 ps, hold +8.2 ps | core inset, port buffers beside their pins, shift SDC at each corner |
+
+The current-kit configuration (`signoff/alnair_rob.toml`) judges the layout
+of run 021, which run 023 rebuilt byte for byte. The ECO configuration
+(`signoff/alnair_rob_eco.toml`) judges the same layout after the kit-update
+ECO of run 022 on the derived kit: the 34 SLVT flip-flops swapped to LVT,
+with nothing else changed, since no net missed a limit after the swap. The
+table holds each target against the measured figure of each configuration in
+run 023. The command's figures stand in `runs/signoff.csv`.
 
 | Target | Goal | Current kit | After the ECO |
 |---|---|---|---|
@@ -50,45 +62,68 @@ stand in `runs/signoff.csv`.
 | Header to write command | at most 8 cycles | 7 | 7 |
 | Coverage, lines and branches | at least 90% | 99.8% and 99.5% | 99.8% and 99.5% |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Setup slack, func at SS | at least 0 | +47.4 ps | +30.7 ps |
-| Hold slack, func and shift at FF | at least 0 | +9.6 ps | +9.8 ps |
-| Instances | about 48,000 | 51,250 routed (+6.8%) | 51,250 (+6.8%) |
+| Setup slack, func at SS | at least 0 | +40.0 ps | +14.2 ps |
+| Hold slack, func and shift at FF | at least 0 | +7.4 ps | +8.2 ps |
+| Instances | about 48,000 | 52,300 routed (+9.0%) | 52,300 (+9.0%) |
 | Banned instances (xp33, SLVT flip-flops) | 0 after the ECO | 34 SLVT flip-flops | 0 |
-| SLVT share | at most 32% | 7.4% | 7.3% |
-| Static IR drop per rail | at most 3% | 2.27% VDD, 2.44% VSS | 2.31% VDD, 2.50% VSS |
-| Total power at TT, workload window | (estimate) | 68.4 mW | 69.7 mW |
+| SLVT share | at most 32% | 3.2% | 3.1% |
+| Static IR drop per rail | at most 3% | 2.40% VDD, 2.77% VSS | 2.43% VDD, 2.86% VSS |
+| Total power at TT, workload window | (estimate) | 69.8 mW | 71.2 mW |
 | Router violations, DRC, LVS | clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean |
-| Utilization at freeze | 52% | 52.2% | (frozen) |
-| Outline | width 1.3 x height | 201.10 x 155.52 um, die and core | unchanged |
+| Utilization at freeze | 52% | 52.2% of the die, 53.0% of the core | (frozen) |
+| Outline | width 1.3 x height | die 201.10 x 155.52 um, core inset 2.16 um at the south and 0.27 um at the north | unchanged |
+| Shapes outside the die | none | none in the DEF, GDS or abstract | none |
+| Port buffer to pin | within 10 um, or listed | worst 3.4 um; 196 listed south pins below macros, up to 21.8 um | unchanged |
 | Scan chains | 16, balanced | 16 of 584 to 585 flops, shift clean | the same |
 | Control outputs after reset | never unknown | known in every cycle | known in every cycle |
-| Pin edges, bit order, macro orientation | as planned | every pin on its edge, 14 macros R0 or MY | pins, pin order and macros unchanged |
-| Hand-off views read back | within 10 ps of flat | pins equal, worst 6.6 ps | pins equal, worst 6.9 ps |
+| Pin edges, bit order, macro orientation | as planned | every pin on its edge and where release 1.0 put it, 14 macros R0 or MY | pins, pin order and macros unchanged |
+| Hand-off views read back | within 10 ps of flat | pins equal, models within 8.9 ps, shift SDC exact | pins equal, models within 9.4 ps, shift SDC exact |
 
-The current-kit figures come from run 016 (`--release` on the layout of run
-013, commit 1fe1db1) and the ECO figures from run 018 (commit 054568c); the
-own checks' figures and the read-back come from run 019 (commit
-8112d85), which repeated both. Power and IR include the
+Every figure of the table comes from run 023 at commit 3593908, which
+repeated the sign-off figures of runs 021 and 022. Power and IR include the
 specification's macro power on the SRAMs' typical-only views, so they are
-estimates.
+estimates. Timing, IR drop and clock insertion moved against release 1.0, as
+runs 021 and 022 explain: the clk_core tree came out three levels deeper
+(61 ps more insertion at SS), and the port buffers that now stand at the
+west and east edges hold the worst drop points.
+
+The frozen check of the ECO configuration stands in `signoff/pending` with
+a `tool:` reason. This ECO swaps the 34 flip-flops and needs nothing else, so
+its start (the signed-off DEF with those masters swapped, which the command
+can read with the derived kit) is byte for byte the ECO's final DEF, and the
+command refuses a start that is the final layout itself. It can read neither
+the signed-off DEF nor the signed-off database with the derived kit. The own
+check `check-eco-frozen` stands in for it, and shows that the ECO's DEF
+equals the signed-off DEF but for the 34 swapped masters.
+
+The command's comparison of the routed netlist with the RTL (its `rtl`
+check) leaves 128 of its 31,650 compare points on 20,000 random cycles
+rather than a proof, and its note names them: the ICRC's first-stage
+partial registers (`u_ingress.u_icrc.stage1_partial`), listed in
+`build/signoff/rtl/points.txt`.
+The project's own equivalence runs prove the whole netlist from reset in
+functional mode (scan_en held low): `equivalence-final` on the routed
+netlist of the current kit and `equivalence-eco` on the ECO's netlist, both
+found equivalent in run 023.
 
 What is closed: the specification and interface, the review table, both
 protocol models, the full RTL (frozen), the testbench with its figures,
 coverage and mutants, the constraints of both modes, the layout to GDS with
 sixteen stitched scan chains and both clock trees, the whole sign-off
-command on it, the derived kit with its QA, the ECO with its sign-off, and
-both sets of hand-off views with their read-back. What is open: the
-window-128 count (estimated, not synthesized; specification, section 13.4),
-and mutant 102 of the drain unit, which no test can reach and which the
-equivalence tool could neither prove nor refute in 1200 s (run 017,
-`tb/README.rst`). The sign-off macro power of 26.1 mW is the locked 24.6 mW
-plus 1.5 mW of switching power on the nets that the FIFO macros' read data
-drives, which the power report books to the driving macro (run 013).
+command on it, the derived kit with its QA, the ECO with its sign-off but
+for the frozen item, and both sets of hand-off views with their read-back.
+What is open: the ECO's frozen item (tool), the window-128 count
+(estimated, not synthesized; specification, section 13.4), and mutant 102
+of the drain unit, which no test can reach and which the equivalence tool
+could neither prove nor refute in 1200 s (run 017, `tb/README.rst`). The
+sign-off macro power of 26.1 mW is the locked 24.6 mW plus 1.5 mW of
+switching power on the nets that the FIFO macros' read data drives, which
+the power report books to the driving macro (run 013).
 
 ## Hand-off views
 
 `make handoff` writes the current kit's views into `build/handoff/` from the
-layout of run 013, and `make handoff-eco` the updated kit's into
+layout of run 021, and `make handoff-eco` the updated kit's into
 `build/handoff-eco/` from the ECO's layout and the derived kit. Both folders
 hold the same files, listed below. `doc/integration.rst` says what the chip
 team needs beside them. The ECO and derivation scripts (`flow/eco.tcl`,
@@ -101,13 +136,14 @@ team needs beside them. The ECO and derivation scripts (`flow/eco.tcl`,
 | Abstract | `alnair_rob.lef` |
 | Timing models at SS and FF | `alnair_rob_slow.lib`, `alnair_rob_fast.lib` |
 | Parasitics | `alnair_rob.spef` |
-| Constraints, func and shift | `alnair_rob.sdc`, `alnair_rob_shift.sdc` |
+| Constraints, func | `alnair_rob.sdc` |
+| Constraints, shift, at SS and FF | `alnair_rob_shift_slow.sdc`, `alnair_rob_shift_fast.sdc` |
 
 `make readback` reads the abstract, both timing models, the func SDC and the
-netlist's ports back at a small top level. The GDS and the SPEF are copies
-of the files that the sign-off command and the read-back's flat session read
-from the layout, and are not read back at a top level themselves. The shift
-SDC is read back by nothing and stays unchecked.
+netlist's ports back at a small top level, and each shift SDC with the
+netlist and the SPEF in flat timing at its corner. The GDS is a copy of the
+file that the sign-off command reads, and the floorplan check holds it and
+the abstract inside the die. The abstract's SIZE box equals the die.
 
 ## Building and testing
 
@@ -117,8 +153,9 @@ the derived kit's QA, then the flow through placement with its stage checks,
 the floorplan, design, four-state and scan shift checks on the placed
 layout, equivalence of the placed netlist with the RTL, the sign-off
 command's early run on the placed layout, and the flow to the final stage
-for the bad cases of the banned-cell and macro checks. It prints one line per step and closes with the count of steps
-passed and failed. `.ci/run` installs what it needs and calls it.
+for the floorplan check with its die-boundary test on the final DEF and the
+bad cases of the boundary, banned-cell and macro checks. It prints one line
+per step and closes with the count of steps passed and failed. `.ci/run` installs what it needs and calls it.
 
 | Target | Does |
 |---|---|
@@ -126,6 +163,7 @@ passed and failed. `.ci/run` installs what it needs and calls it.
 | `make model` | the two protocol models (installs rumur when missing) |
 | `make synth floorplan place cts route final gds` | the flow stages, each redone only when its inputs change |
 | `make check-floorplan` | the placed layout against the floorplan targets |
+| `make check-floorplan-final` | the routed layout against them, with every shape inside the die and every port buffer beside its pin |
 | `make equivalence` | the placed netlist against the RTL |
 | `make kit` | the updated kit derived from the installed one, in `build/kit/` |
 | `make eco` | the kit-update ECO on the signed-off database, in `build/eco/` |
