@@ -59,6 +59,24 @@ sign-off reports of run 019 (release 1.0, the same layout as runs 013 and
    wire length           um    609816  618433  +8616
    wire capacitance      pF    102.41  105.90  +3.49
 
+Worst slack of each mode and corner, in ps, from the same reports:
+
+.. code-block:: text
+
+   check  mode   corner release 1.0  run 021   change
+   setup  func   SS        47.4      40.0     -7.5
+   setup  func   TT       201.4     196.0     -5.4
+   setup  func   FF       254.3     253.6     -0.7
+   setup  shift  SS      3546.9    3519.0    -27.9
+   setup  shift  TT      3684.6    3662.3    -22.4
+   setup  shift  FF      3755.8    3742.5    -13.4
+   hold   func   SS        29.9      28.9     -1.0
+   hold   func   TT        17.1      18.7     +1.6
+   hold   func   FF         9.6       7.4     -2.2
+   hold   shift  SS        29.9      28.9     -1.0
+   hold   shift  TT        17.1      18.0     +0.9
+   hold   shift  FF         9.6       7.4     -2.2
+
 The clock figures below come from the sign-off clock check (mean arrival at
 the registers, SS) and from the final stage report (``6_final.clocks.txt``,
 latency range and skew at SS).
@@ -131,7 +149,29 @@ and on the paths from the edge buffers inward), 0.7% more cell area and 1.4%
 more wire. Total power rose by 1.42 mW, in switching power on that wire.
 Leakage fell by a third with the SLVT share.
 
-3. Worst endpoints
+3. Port buffers
+===============
+
+The placement's report (``build/flow/3_place.port_buffers.txt``) gives the
+worst pin-to-buffer distance of each edge, measured between the centres of
+pin and cell.
+
+.. code-block:: text
+
+   place: port buffers on the south edge, worst 21.755 um (txp_out_data[171])
+   place: port buffers on the east edge, worst 1.623 um (wdat_data[189])
+   place: port buffers on the west edge, worst 1.360 um (rx_tdata[498])
+   place: port buffers on the north edge, worst 3.085 um (rst_tx_n)
+
+On the final DEF the clock roots beside the pins add clk_core (1.57 um, west)
+and clk_tx (3.44 um, north, below the stage 1 fence, whose rows hold only
+pass-through cells). The 196 south pins whose buffers stand more than 10 um
+away all lie below a header-band macro, or below the 0.236 um gap between
+two of them, where there are no rows. Their buffers stand in the nearest
+channel or beside the macro row, at 10.0 to 21.8 um. ``flow/far_ports.txt``
+names each of them with its macro, and the 37 ports that have no buffer.
+
+4. Worst endpoints
 ==================
 
 The tables were written by ``scripts/worst_paths.py`` from this run's timing
@@ -172,7 +212,7 @@ facts. Release 1.0's are in run 016. Slacks are in ps.
 The worst hold endpoints are scan inputs (SI), as in release 1.0, and are
 timed in func too.
 
-4. Not checked
+5. Not checked
 ==============
 
 The rerun of the release bars on this layout is part of run 023, from a
