@@ -280,4 +280,4 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
        the north, and the macros move up by the south inset. The die and
        every pin stay as released.
      - the floorplan check's boundary test (``check-floorplan-signoff``,
-       ``check-floorplan-eco``) and run 020.
+       ``check-floorplan-eco``) and runs 021 and 023.
