@@ -41,9 +41,9 @@ signoff-ci: macro-libs
 # release bars to both runs of the command.
 SIGNOFF_ARGS  ?=
 SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-signoff check-boundary-bad check-design-final \
-                 scan-shift-final xprop-final equivalence-final readback readback-bad check-kit check-start \
-                 check-start-bad check-eco-frozen check-banned check-macros signoff-eco-run check-floorplan-eco \
-                 check-design-eco scan-shift-eco xprop-eco equivalence-eco readback-eco
+                 scan-shift-final xprop-final equivalence-final readback readback-bad check-kit check-banned \
+                 check-macros signoff-eco-run check-floorplan-eco check-design-eco scan-shift-eco xprop-eco \
+                 equivalence-eco readback-eco
 
 signoff: macro-libs gds handoff eco-gds handoff-eco
 	@bash scripts/run_steps.sh $(SIGNOFF_STEPS)

@@ -29,6 +29,15 @@ if {[llength $banned] == 0} {
 }
 
 load_stage $start_odb
+
+# The derived Liberty marks the banned cells dont_use, and the list is set
+# again here, so that a Liberty without the mark cannot let the repair pick one.
+foreach name $banned {
+  if {[get_lib_cells -quiet */$name] eq ""} {
+    error "eco: banned cell $name is not in the derived Liberty"
+  }
+}
+set_dont_use $banned
 add_shift_mode
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -105,11 +114,6 @@ foreach inst [$block getInsts] {
 }
 close $swaps
 puts "eco: swapped $swapped_flops flip-flops and $swapped_other xp33 cells"
-
-# The signed-off layout with only the swaps applied. Sign-off freezes the
-# ECO against it, since the start must be read with the derived LEFs, which
-# have no banned cell.
-write_def $eco_dir/6_eco.start.def
 
 #------------------------------------------------------------------------------
 # Timing after the swap
@@ -275,6 +279,18 @@ puts $log [format "%-12s %8d" resized [llength $resized]]
 puts $log [format "%-12s %8d" removed [llength $removed]]
 close $log
 check_placement -verbose
+
+# No banned master after the swap and the repair
+set left {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $banned} {
+    lappend left [$inst getName]
+  }
+}
+puts "eco: banned instances left [llength $left]"
+if {[llength $left] > 0} {
+  error "eco: banned masters left on [lrange $left 0 9]"
+}
 
 #------------------------------------------------------------------------------
 # Results

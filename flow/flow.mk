@@ -191,17 +191,8 @@ KIT_FILES    = $(KIT_DIR)/banned_cells.txt $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_p
 
 .PHONY: eco eco-gds
 
-eco:     $(ECO_DIR)/6_eco.odb $(ECO_DIR)/1_synth.v
-eco-gds: $(ECO_DIR)/6_eco.gds $(ECO_DIR)/1_synth.v
-
-# The synthesized netlist with its banned cells swapped by the ECO's rule,
-# for the ECO sign-off's comparison and gate-level bench, which read the
-# derived kit only.
-$(ECO_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.v scripts/swap_netlist.py kit
-	@mkdir -p $(@D)
-	python3 scripts/swap_netlist.py --banned $(KIT_DIR)/banned_cells.txt \
-	  $(foreach vt,R L SL,--lef $(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $< $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+eco:     $(ECO_DIR)/6_eco.odb
+eco-gds: $(ECO_DIR)/6_eco.gds
 
 $(ECO_DIR)/6_eco.inputs: FORCE $(FLOW_DIR)/6_final.odb $(FAST_MACROS) kit
 	$(call stamp,$(FLOW_DIR)/6_final.odb $(SDC_FUNC) $(SDC_SHIFT) $(ECO_SCRIPTS) tools/tools.mk $(KIT_FILES),$(PNR) $(PNR_THREADS))

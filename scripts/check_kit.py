@@ -73,6 +73,8 @@ def close_to(derived, kit):
 
 CELL_HEAD = re.compile(r"^\s*cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)\s*\{")
 FF_GROUP = re.compile(r"^\s*ff\s*\(", re.M)
+DONT_USE = re.compile(r'^\s*dont_use\s*:\s*"?(\w+)"?\s*;?\s*$')
+DONT_USE_LINE = re.compile(r'^[ \t]*dont_use\s*:\s*"?true"?\s*;?[ \t]*\n', re.M)
 
 
 def brace_change(line, state):
@@ -150,24 +152,48 @@ def split_lef(text, name):
     return cells, rest
 
 
+def dont_use(text):
+    """The cell-level dont_use value of one cell's text, or None."""
+    depth = 0
+    state = [None]
+    value = None
+    for line in text.splitlines():
+        if depth == 1 and state[0] is None:
+            match = DONT_USE.match(line)
+            if match:
+                value = match[1] == "true"
+        depth += brace_change(line, state)
+    return value
+
+
+def without_dont_use(text):
+    return DONT_USE_LINE.sub("", text, count=1)
+
+
 def compare_view(pair):
     kind, kit_path, derived_path = pair
     split = split_liberty if kind == "liberty" else split_lef
     kit_cells, kit_rest = split(read_text(kit_path), kit_path.name)
     derived_cells, derived_rest = split(read_text(derived_path), derived_path.name)
     flops = set()
-    if kind == "liberty" and "_SLVT_" in kit_path.name:
-        flops = {name for name, text in kit_cells.items() if FF_GROUP.search(text)}
+    kit_dont_use = {}
+    derived_dont_use = {}
+    if kind == "liberty":
+        if "_SLVT_" in kit_path.name:
+            flops = {name for name, text in kit_cells.items() if FF_GROUP.search(text)}
+        kit_dont_use = {name: dont_use(text) for name, text in kit_cells.items()}
+        derived_dont_use = {name: dont_use(text) for name, text in derived_cells.items()}
     if kind == "lef":
         # Blank lines between macros are not part of a cell view.
         kit_rest = re.sub(r"\n\n+", "\n\n", kit_rest)
         derived_rest = re.sub(r"\n\n+", "\n\n", derived_rest)
-    changed = sorted(name for name in derived_cells if name in kit_cells and derived_cells[name] != kit_cells[name])
     return {
         "file": kit_path.name,
-        "kit": set(kit_cells),
-        "derived": set(derived_cells),
-        "changed": changed,
+        "kind": kind,
+        "kit_cells": kit_cells,
+        "derived_cells": derived_cells,
+        "kit_dont_use": kit_dont_use,
+        "derived_dont_use": derived_dont_use,
         "rest_same": kit_rest == derived_rest,
         "flops": flops,
     }
@@ -180,7 +206,7 @@ def check_views(report, platform, kit):
         views = list(pool.map(compare_view, pairs))
 
     # Ban rule, recomputed
-    names = set().union(*(view["kit"] for view in views))
+    names = set().union(*(set(view["kit_cells"]) for view in views))
     rule = {name for name in names if re.search(r"xp33_ASAP7_75t_(R|L|SL)$", name)}
     rule |= set().union(*(view["flops"] for view in views))
     listed_text = read_text(kit / "banned_cells.txt")
@@ -190,27 +216,56 @@ def check_views(report, platform, kit):
     if listed != sorted(set(listed)) or listed_text != "".join(f"{name}\n" for name in listed):
         problems.append("the list is not one name a line, sorted and unique")
     report.line("ban_list", f"{len(listed)} listed, {len(rule)} by the rule", not problems, problems)
+    banned = rule | set(listed)
 
+    # Don't-use marks
+    libraries = [view for view in views if view["kind"] == "liberty"]
+    unmarked = []
+    marked = []
+    checked = 0
+    for view in libraries:
+        for name in sorted(view["kit_cells"]):
+            if name not in view["derived_cells"]:
+                if name in banned:
+                    checked += 1
+                    unmarked.append(f"{view['file']}: {name} missing")
+                continue
+            value = view["derived_dont_use"][name]
+            if name in banned:
+                checked += 1
+                if value is not True:
+                    unmarked.append(f"{view['file']}: {name} lacks dont_use")
+            elif value != view["kit_dont_use"][name]:
+                change = "marked dont_use" if value else "dont_use changed from the kit"
+                marked.append(f"{view['file']}: {name} {change}")
+    report.line("liberty_banned", f"{checked} banned cell views, {len(unmarked)} not dont_use",
+                not unmarked, unmarked)
+    report.line("liberty_others", f"allowed cells with a new dont_use: {len(marked)}", not marked, marked)
+
+    # Every cell of the kit kept, as the kit's text
     for kind in ("liberty", "lef"):
-        group = [view for view in views if view["file"].endswith(".lef") == (kind == "lef")]
-        kept_problems = []
-        banned_problems = []
+        group = [view for view in views if view["kind"] == kind]
+        problems = []
         compared = 0
         for view in group:
-            for name in sorted(view["derived"] & rule):
-                banned_problems.append(f"{view['file']}: {name} kept")
-            for name in sorted(view["kit"] - rule - view["derived"]):
-                kept_problems.append(f"{view['file']}: {name} missing")
-            for name in sorted(view["derived"] - view["kit"]):
-                kept_problems.append(f"{view['file']}: {name} is not in the kit")
-            for name in view["changed"]:
-                kept_problems.append(f"{view['file']}: {name} differs from the kit")
+            kit_cells = view["kit_cells"]
+            derived_cells = view["derived_cells"]
+            for name in sorted(set(kit_cells) - set(derived_cells)):
+                problems.append(f"{view['file']}: {name} missing")
+            for name in sorted(set(derived_cells) - set(kit_cells)):
+                problems.append(f"{view['file']}: {name} is not in the kit")
+            for name in sorted(set(kit_cells) & set(derived_cells)):
+                compared += 1
+                derived_text = derived_cells[name]
+                kit_text = kit_cells[name]
+                if kind == "liberty":
+                    derived_text = without_dont_use(derived_text)
+                    kit_text = without_dont_use(kit_text)
+                if derived_text != kit_text:
+                    problems.append(f"{view['file']}: {name} differs from the kit")
             if not view["rest_same"]:
-                kept_problems.append(f"{view['file']}: text outside the cells differs from the kit")
-            compared += len(view["kit"] - rule)
-        report.line(f"{kind}_banned", f"{len(group)} files, banned cells kept: {len(banned_problems)}",
-                    not banned_problems, banned_problems)
-        report.line(f"{kind}_kept", f"{compared} cell views compared", not kept_problems, kept_problems)
+                problems.append(f"{view['file']}: text outside the cells differs from the kit")
+        report.line(f"{kind}_kept", f"{len(group)} files, {compared} cell views compared", not problems, problems)
 
 
 #------------------------------------------------------------------------------

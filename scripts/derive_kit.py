@@ -132,12 +132,23 @@ def banned_in_liberty(cells, slvt):
     return banned
 
 
-def remove_spans(text, spans):
+DONT_USE = re.compile(r"^[ \t]*dont_use\s*:", re.M)
+
+
+def mark_dont_use(text, cells, names, path):
+    """Text with a dont_use attribute first in each named cell."""
     pieces = []
     position = 0
-    for start, end in sorted(spans):
-        pieces.append(text[position:start])
-        position = end
+    for name, start, end, _ in cells:
+        if name not in names:
+            continue
+        head_end = text.index("\n", start) + 1
+        if DONT_USE.search(text, head_end, end):
+            raise DeriveError(f"{path.name}: cell {name} already has a dont_use attribute")
+        indent = re.match(r"[ \t]*", text[start:head_end])[0]
+        pieces.append(text[position:head_end])
+        pieces.append(f"{indent}  dont_use : true ;\n")
+        position = head_end
     pieces.append(text[position:])
     return "".join(pieces)
 
@@ -164,13 +175,12 @@ def derive_liberty(platform, out):
                 for name, _, _, _ in cells:
                     if split_name(name)[2] != tag:
                         raise DeriveError(f"{source.name}: cell {name} is not a {vt} cell")
-                removed = banned_in_liberty(cells, vt == "SLVT")
+                marked = banned_in_liberty(cells, vt == "SLVT")
                 if vt == "SLVT":
                     flops[corner, group] = {name for name, _, _, groups in cells if "ff" in groups}
-                banned |= removed
-                spans = [(start, end) for name, start, end, _ in cells if name in removed]
-                write_text(out / "lib" / source.name, remove_spans(text, spans))
-                rows.append((source.name, len(cells) - len(removed), len(removed)))
+                banned |= marked
+                write_text(out / "lib" / source.name, mark_dont_use(text, cells, marked, source))
+                rows.append((source.name, len(cells), len(marked)))
 
     # Same flip-flops at every corner
     for group, _ in LIB_GROUPS:
@@ -188,39 +198,25 @@ def derive_cell_lef(platform, out, banned):
     rows = []
     for _, tag in VTS:
         source = platform / CELL_LEF.format(tag)
-        lines = read_text(source).splitlines(keepends=True)
-        kept = []
+        text = read_text(source)
         names = []
-        macro = None
-        skip_blank = False
-        for line in lines:
+        for line in text.splitlines():
             words = line.split()
-            if macro is None and words[:1] == ["MACRO"]:
+            if words[:1] == ["MACRO"]:
                 if len(words) != 2:
                     raise DeriveError(f"{source.name}: MACRO line not understood: {line.strip()}")
-                macro = words[1]
-                names.append(macro)
-            if macro is None:
-                if not (skip_blank and not line.strip()):
-                    kept.append(line)
-                skip_blank = False
-                continue
-            if macro not in banned:
-                kept.append(line)
-            if words == ["END", macro]:
-                skip_blank = macro in banned
-                macro = None
-        if macro is not None:
-            raise DeriveError(f"{source.name}: MACRO {macro} has no END")
+                names.append(words[1])
         for name in names:
             if split_name(name)[2] != tag:
                 raise DeriveError(f"{source.name}: macro {name} is not a {tag} cell")
+            if text.count(f"\nEND {name}\n") != 1:
+                raise DeriveError(f"{source.name}: MACRO {name} has no single END")
         expected = {name for name in banned if split_name(name)[2] == tag}
         missing = expected - set(names)
         if missing:
             raise DeriveError(f"{source.name}: banned cells without a MACRO: {' '.join(sorted(missing))}")
-        write_text(out / source.relative_to(platform), "".join(kept))
-        rows.append((source.name, len(names) - len(expected), len(expected)))
+        write_text(out / source.relative_to(platform), text)
+        rows.append((source.name, len(names), len(expected)))
     return rows
 
 
@@ -358,10 +354,13 @@ def derive_set_rc(platform, out):
 def summary(platform, banned, liberty_rows, lef_rows, tech_terms, rules, set_rc):
     lines = [f"Kit update derived from {platform}", ""]
 
-    lines += ["1. Cells removed", "",
-              "Cells of drive xp33 are removed at all three Vt, and so are the SLVT",
+    lines += ["1. Banned cells", "",
+              "Cells of drive xp33 are banned at all three Vt, and so are the SLVT",
               "cells whose Liberty has an ff group (the flip-flops). Latches, among",
-              "them the scan lockup latches, and integrated clock gates stay.", ""]
+              "them the scan lockup latches, and integrated clock gates stay allowed.",
+              "A banned cell keeps its LEF macro and Liberty cell, and is marked",
+              "dont_use in every Liberty file, so that a layout built before the",
+              "update still reads with the updated kit.", ""]
     table = {}
     for name in banned:
         family, _, vt = split_name(name)
@@ -379,11 +378,13 @@ def summary(platform, banned, liberty_rows, lef_rows, tech_terms, rules, set_rc)
 
     lines += ["", "2. Cell views", "",
               "Liberty files keep the kit's file names, and the .lib.gz files are",
-              "gzip-compressed. Every kept cell group is the kit's text unchanged.", ""]
+              "gzip-compressed. Every cell group is the kit's text, with one",
+              "dont_use line added after the header of each banned cell. The cell",
+              "LEFs are the kit's files unchanged.", ""]
     width = max(len(name) for name, _, _ in liberty_rows + lef_rows)
-    lines.append(f"{'File':<{width}}{'Kept':>7}{'Removed':>9}")
-    for name, kept, removed in liberty_rows + lef_rows:
-        lines.append(f"{name:<{width}}{kept:>7}{removed:>9}")
+    lines.append(f"{'File':<{width}}{'Cells':>7}{'Banned':>8}")
+    for name, cells, banned_cells in liberty_rows + lef_rows:
+        lines.append(f"{name:<{width}}{cells:>7}{banned_cells:>8}")
 
     lines += ["", "3. Capacitance", "",
               "Every capacitance below is 1.1 times the kit's value, written exactly.",

@@ -3,8 +3,7 @@
 # Kit update views, their QA and ECO checks
 #------------------------------------------------------------------------------
 
-.PHONY: kit check-kit check-kit-bad check-banned check-banned-bad check-macros check-macros-bad cell-mix \
-        check-start check-start-bad
+.PHONY: kit check-kit check-kit-bad check-banned check-banned-bad check-macros check-macros-bad cell-mix
 
 KIT_DIR    := build/kit
 KIT_QA_DIR := build/kit-qa
@@ -48,18 +47,21 @@ check-kit: $(KIT_SUMMARY)
 	@$(CHECK_KIT) $(KIT_DIR) > $(KIT_QA_DIR)/check_kit.log 2>&1; status=$$?; \
 	  cat $(KIT_QA_DIR)/check_kit.log; exit $$status
 
-# A copy of the derived kit with a banned cell kept, a capacitance left
-# unscaled, a resistance scaled and a banned cell left off the list.
+# A copy of the derived kit with a banned cell left without dont_use, an
+# allowed cell marked dont_use, a banned cell deleted from a LEF, a
+# capacitance left unscaled, a resistance scaled and a banned cell left off
+# the list.
 check-kit-bad: $(KIT_SUMMARY)
 	@mkdir -p $(KIT_QA_DIR)
 	python3 tests/cases/bad_kit.py $(PLATFORM_DIR) $(KIT_DIR) $(KIT_QA_DIR)/bad
 	@if $(CHECK_KIT) $(KIT_QA_DIR)/bad > $(KIT_QA_DIR)/bad_kit.log 2>&1; then \
 	  cat $(KIT_QA_DIR)/bad_kit.log; echo "check-kit-bad: the bad kit passed"; exit 1; fi
-	@for check in ban_list liberty_banned rules_capacitance setrc_resistance; do \
+	@for check in ban_list liberty_banned liberty_others lef_kept rules_capacitance setrc_resistance; do \
 	  grep -Eq "^$$check .*FAIL" $(KIT_QA_DIR)/bad_kit.log || \
 	    { cat $(KIT_QA_DIR)/bad_kit.log; echo "check-kit-bad: no '$$check' failure"; exit 1; }; \
 	done
-	@for fault in "missing from the list: SDFHx1_ASAP7_75t_SL" "INVxp33_ASAP7_75t_R kept" \
+	@for fault in "missing from the list: SDFHx1_ASAP7_75t_SL" "INVxp33_ASAP7_75t_R lacks dont_use" \
+	              "INVx1_ASAP7_75t_L marked dont_use" "asap7sc7p5t_28_SL_1x_220121a.lef: NAND2xp33_ASAP7_75t_SL missing" \
 	              "(Metal 1 OVER 0): coupling" "(M3): resistance"; do \
 	  grep -Fq "$$fault" $(KIT_QA_DIR)/bad_kit.log || \
 	    { cat $(KIT_QA_DIR)/bad_kit.log; echo "check-kit-bad: '$$fault' not reported"; exit 1; }; \
@@ -112,40 +114,6 @@ check-macros-bad:
 	done
 	@cat $(KIT_QA_DIR)/macros_bad.log
 	@echo "check-macros-bad: the moved and the flipped macro were found as they should"
-
-#------------------------------------------------------------------------------
-# Start of the ECO's sign-off
-#------------------------------------------------------------------------------
-
-# The frozen start must equal the signed-off DEF but for the swapped masters.
-# The ECO's own DEF is held to the same rule, since the sign-off command
-# cannot judge this ECO's frozen items (signoff/pending). The bad case is a
-# copy of the signed-off DEF with the swaps, one buffer resized and another
-# moved by a site.
-START_DEF   ?= build/eco/6_eco.start.def
-CHECK_START := python3 scripts/check_start.py --banned $(KIT_BANNED) $(FLOW_DIR)/6_final.def
-
-.PHONY: check-eco-frozen
-
-check-start: $(KIT_SUMMARY)
-	@mkdir -p $(KIT_QA_DIR)
-	@$(CHECK_START) $(START_DEF) > $(KIT_QA_DIR)/check_start.log 2>&1; status=$$?; \
-	  cat $(KIT_QA_DIR)/check_start.log; exit $$status
-
-check-eco-frozen: $(KIT_SUMMARY)
-	@mkdir -p $(KIT_QA_DIR)
-	@$(CHECK_START) $(ECO_DIR)/6_eco.def > $(KIT_QA_DIR)/check_eco_frozen.log 2>&1; status=$$?; \
-	  cat $(KIT_QA_DIR)/check_eco_frozen.log; exit $$status
-
-check-start-bad: $(KIT_SUMMARY)
-	@mkdir -p $(KIT_QA_DIR)
-	python3 tests/cases/bad_start.py --banned $(KIT_BANNED) $(FLOW_DIR)/6_final.def $(KIT_QA_DIR)/bad_start.def
-	@if $(CHECK_START) $(KIT_QA_DIR)/bad_start.def > $(KIT_QA_DIR)/start_bad.log 2>&1; then \
-	  cat $(KIT_QA_DIR)/start_bad.log; echo "check-start-bad: the changed layout passed"; exit 1; fi
-	@grep -Eq "^start_layout .* 2 other differences +FAIL" $(KIT_QA_DIR)/start_bad.log || \
-	  { cat $(KIT_QA_DIR)/start_bad.log; echo "check-start-bad: not exactly the two changes found"; exit 1; }
-	@head -3 $(KIT_QA_DIR)/start_bad.log
-	@echo "check-start-bad: the changed layout failed as it should"
 
 #------------------------------------------------------------------------------
 # Cell mix of the signed-off netlist

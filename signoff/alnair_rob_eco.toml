@@ -6,11 +6,10 @@
 include = "signoff/alnair_rob.limits.toml"
 design  = "design.json"
 
-# The synthesized netlist is the frozen RTL's, with its SLVT flip-flops
-# swapped by the ECO's rule (scripts/swap_netlist.py), since the derived
-# Liberty has no cell for them.
+# The synthesized netlist is the signed-off layout's own. The derived
+# Liberty keeps its SLVT flip-flops, marked dont_use.
 [files]
-synth = "build/eco/1_synth.v"
+synth = "build/flow/1_synth.v"
 def   = "build/eco/6_eco.def"
 gds   = "build/eco/6_eco.gds"
 
@@ -19,7 +18,8 @@ gds   = "build/eco/6_eco.gds"
 #------------------------------------------------------------------------------
 
 # scripts/derive_kit.py writes these views from the installed kit at build
-# time: no xp33 cell, no SLVT flip-flop, routing capacitance raised by 10%.
+# time. They keep every cell, mark the xp33 cells and the SLVT flip-flops
+# dont_use, and raise the routing capacitance by 10%.
 [platform]
 lef = [
   "build/kit/lef/asap7_tech_1x_201209.lef",
@@ -49,11 +49,10 @@ rcx  = "build/kit/rcx_patterns.rules"
 
 # The ECO repairs cells on the signed-off layout, so its ports, pins,
 # outline, placement, clock tree and logic stay as they were. The start is
-# the signed-off DEF with the banned cells swapped, since the derived LEFs
-# that read it have no banned cell. scripts/check_start.py shows that it
-# differs from the signed-off DEF in those masters alone.
+# the signed-off DEF as its own sign-off judged it, read with the derived
+# LEFs, which still hold the banned cells.
 [frozen]
-start = "build/eco/6_eco.start.def"
+start = "build/flow/6_final.def"
 keep  = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
 
 #------------------------------------------------------------------------------

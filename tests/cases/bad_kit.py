@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 #------------------------------------------------------------------------------
 # bad_kit.py
-# Writes a derived kit with four known faults
+# Writes a derived kit with six known faults
 #------------------------------------------------------------------------------
 
+import gzip
+import re
 import shutil
 import sys
 from decimal import Decimal
@@ -14,11 +16,47 @@ if bad.exists():
     shutil.rmtree(bad)
 shutil.copytree(kit, bad)
 
-# Banned cell kept
-# The kit's INVBUF RVT TT library holds one banned cell, INVxp33, so its copy
-# keeps exactly that one.
-library = "lib/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz"
-shutil.copyfile(platform / "lib/NLDM" / Path(library).name, bad / library)
+
+def read_liberty(path):
+    return gzip.decompress(path.read_bytes()).decode("latin-1")
+
+
+def write_liberty(path, text):
+    path.write_bytes(gzip.compress(text.encode("latin-1"), mtime=0))
+
+
+def cell_header(text, name):
+    match = re.search(rf"^[ \t]*cell \({name}\) {{\n", text, re.M)
+    if not match:
+        sys.exit(f"bad_kit: no cell {name}")
+    return match
+
+
+# Banned cell without dont_use
+library = bad / "lib/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz"
+text = read_liberty(library)
+header = cell_header(text, "INVxp33_ASAP7_75t_R")
+mark = re.compile(r"[ \t]*dont_use : true ;\n").match(text, header.end())
+if not mark:
+    sys.exit("bad_kit: INVxp33_ASAP7_75t_R has no dont_use line to drop")
+write_liberty(library, text[:mark.start()] + text[mark.end():])
+print(f"bad_kit: INVxp33_ASAP7_75t_R left without dont_use in {library.name}")
+
+# Allowed cell marked dont_use
+library = bad / "lib/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz"
+text = read_liberty(library)
+header = cell_header(text, "INVx1_ASAP7_75t_L")
+write_liberty(library, text[:header.end()] + "    dont_use : true ;\n" + text[header.end():])
+print(f"bad_kit: INVx1_ASAP7_75t_L marked dont_use in {library.name}")
+
+# Banned cell deleted from a LEF
+lef = bad / "lef/asap7sc7p5t_28_SL_1x_220121a.lef"
+text, count = re.subn(r"^MACRO NAND2xp33_ASAP7_75t_SL\n.*?^END NAND2xp33_ASAP7_75t_SL\n\n?", "",
+                      lef.read_text(), flags=re.M | re.S)
+if count != 1:
+    sys.exit("bad_kit: no NAND2xp33_ASAP7_75t_SL macro to delete")
+lef.write_text(text)
+print(f"bad_kit: NAND2xp33_ASAP7_75t_SL deleted from {lef.name}")
 
 # Capacitance left unscaled
 kit_rules = (platform / "rcx_patterns.rules").read_text().splitlines(keepends=True)
@@ -48,4 +86,3 @@ banned = (bad / "banned_cells.txt").read_text().split()
 banned.remove("SDFHx1_ASAP7_75t_SL")
 (bad / "banned_cells.txt").write_text("".join(f"{name}\n" for name in banned))
 print("bad_kit: SDFHx1_ASAP7_75t_SL left off banned_cells.txt")
-print(f"bad_kit: INVxp33_ASAP7_75t_R kept in {library}")
