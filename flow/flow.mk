@@ -167,13 +167,17 @@ $(FLOW_DIR)/klayout.lyt: $(KLAYOUT_TECH)
 
 # The GDS and the pictures depend on the database that writes their DEF,
 # since make does not look again at a file that a rule without a recipe
-# names, and would keep an old GDS.
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
+# names, and would keep an old GDS. The merge stamps its output with the time
+# of writing, so the file is written again without the stamps, and a rebuild
+# of the same DEF gives the same file.
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt scripts/resave_gds.py
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=alnair_rob -rd in_def=$(FLOW_DIR)/6_final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/6_final.stream.gds \
 	  -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/6_final.gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final.gds.log; exit 1; }
 	@grep -E "WARNING|ERROR" $(FLOW_DIR)/6_final.gds.log | sort | uniq -c
+	python3 scripts/resave_gds.py $(FLOW_DIR)/6_final.stream.gds $@
+	@rm $(FLOW_DIR)/6_final.stream.gds
 
 #------------------------------------------------------------------------------
 # Kit-update ECO
@@ -214,19 +218,21 @@ $(ECO_DIR)/klayout.lyt: $(KLAYOUT_TECH) $(ECO_DIR)/6_eco.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(abspath $(ECO_GDS_LEFS)) --reference-dir $(ECO_DIR)
 
-$(ECO_DIR)/6_eco.gds: $(ECO_DIR)/6_eco.odb $(ECO_DIR)/klayout.lyt
+$(ECO_DIR)/6_eco.gds: $(ECO_DIR)/6_eco.odb $(ECO_DIR)/klayout.lyt scripts/resave_gds.py
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=alnair_rob -rd in_def=$(ECO_DIR)/6_eco.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(ECO_DIR)/6_eco.stream.gds \
 	  -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/6_eco.gds.log 2>&1 || { tail -20 $(ECO_DIR)/6_eco.gds.log; exit 1; }
 	@grep -E "WARNING|ERROR" $(ECO_DIR)/6_eco.gds.log | sort | uniq -c
+	python3 scripts/resave_gds.py $(ECO_DIR)/6_eco.stream.gds $@
+	@rm $(ECO_DIR)/6_eco.stream.gds
 
 #------------------------------------------------------------------------------
 # Hand-off views
 #------------------------------------------------------------------------------
 
-# The views that chip integration takes: GDS, abstract LEF, a Liberty model
-# at each corner, netlist, SPEF and the SDC of each mode, for the current
+# The views that chip integration takes: GDS, abstract LEF, netlist, SPEF,
+# and a Liberty model and the SDC of each mode at each corner, for the current
 # kit from the signed-off layout and for the updated kit from the ECO. The
 # models' SDC are copies of the mode's without the port drivers.
 HANDOFF_DIR     := build/handoff
@@ -244,7 +250,8 @@ $(1)/alnair_rob_%.lib: $(4) $(1)/model_func.sdc flow/handoff.tcl flow/config.tcl
 	HANDOFF_CORNER=$$* HANDOFF_DIR=$(1) HANDOFF_LAYOUT=$(2) HANDOFF_KIT=$(3) HANDOFF_SDC=$(1)/model_func.sdc \
 	$$(call pnr_run,flow/handoff.tcl,$(1)/handoff_$$*.log) || { grep -E "ERROR|Error" $(1)/handoff_$$*.log | tail -20; exit 1; }
 
-$(1)/alnair_rob.lef $(1)/alnair_rob.sdc: $(1)/alnair_rob_slow.lib
+$(1)/alnair_rob.lef $(1)/alnair_rob.v $(1)/alnair_rob_func_slow.sdc: $(1)/alnair_rob_slow.lib
+$(1)/alnair_rob_func_fast.sdc: $(1)/alnair_rob_fast.lib
 
 $(1)/alnair_rob_shift_%.sdc: $(4) $(1)/model_shift.sdc flow/handoff.tcl flow/config.tcl
 	HANDOFF_CORNER=$$* HANDOFF_MODE=shift HANDOFF_DIR=$(1) HANDOFF_LAYOUT=$(2) HANDOFF_KIT=$(3) \
@@ -255,19 +262,21 @@ endef
 $(eval $(call handoff_rules,$(HANDOFF_DIR),$(FLOW_DIR)/6_final,,$(FLOW_DIR)/6_final.odb))
 $(eval $(call handoff_rules,$(HANDOFF_ECO_DIR),$(ECO_DIR)/6_eco,$(KIT_DIR),$(ECO_DIR)/6_eco.odb))
 
-handoff: $(HANDOFF_DIR)/alnair_rob_slow.lib $(HANDOFF_DIR)/alnair_rob_fast.lib \
-         $(HANDOFF_DIR)/alnair_rob_shift_slow.sdc $(HANDOFF_DIR)/alnair_rob_shift_fast.sdc \
-         $(FLOW_DIR)/6_final.gds
+# $(call handoff_views,folder)
+handoff_views = $(foreach corner,slow fast,$(1)/alnair_rob_$(corner).lib $(1)/alnair_rob_func_$(corner).sdc \
+                  $(1)/alnair_rob_shift_$(corner).sdc) $(1)/alnair_rob.lef $(1)/alnair_rob.v
+
+# Earlier hand-offs held one func SDC, alnair_rob.sdc, written at SS only. It
+# is removed so that no top takes it at FF.
+handoff: $(call handoff_views,$(HANDOFF_DIR)) $(FLOW_DIR)/6_final.gds
+	rm -f $(HANDOFF_DIR)/alnair_rob.sdc
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/alnair_rob.gds
-	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/alnair_rob.v
 	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/alnair_rob.spef
 	@ls $(HANDOFF_DIR)/alnair_rob*
 
-handoff-eco: $(HANDOFF_ECO_DIR)/alnair_rob_slow.lib $(HANDOFF_ECO_DIR)/alnair_rob_fast.lib \
-             $(HANDOFF_ECO_DIR)/alnair_rob_shift_slow.sdc $(HANDOFF_ECO_DIR)/alnair_rob_shift_fast.sdc \
-             $(ECO_DIR)/6_eco.gds
+handoff-eco: $(call handoff_views,$(HANDOFF_ECO_DIR)) $(ECO_DIR)/6_eco.gds
+	rm -f $(HANDOFF_ECO_DIR)/alnair_rob.sdc
 	cp $(ECO_DIR)/6_eco.gds $(HANDOFF_ECO_DIR)/alnair_rob.gds
-	cp $(ECO_DIR)/6_eco.v $(HANDOFF_ECO_DIR)/alnair_rob.v
 	cp $(ECO_DIR)/6_eco.spef $(HANDOFF_ECO_DIR)/alnair_rob.spef
 	@ls $(HANDOFF_ECO_DIR)/alnair_rob*
 

@@ -1,6 +1,6 @@
 #------------------------------------------------------------------------------
 # handoff.tcl
-# Timing model, abstract and constraints for integration
+# Timing model, abstract, netlist and constraints for integration
 #------------------------------------------------------------------------------
 
 source flow/config.tcl
@@ -10,18 +10,17 @@ source flow/config.tcl
 set corner     $::env(HANDOFF_CORNER)
 set handoff    $::env(HANDOFF_DIR)
 set layout     $::env(HANDOFF_LAYOUT)
+set mode       [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
 
 # Views after the kit-update ECO are written with the derived kit.
 if {[info exists ::env(HANDOFF_KIT)] && $::env(HANDOFF_KIT) ne ""} {
   use_derived_kit $::env(HANDOFF_KIT)
 }
-set corner_libs [dict get [list slow $slow_libs fast $fast_libs] $corner]
 
-# The shift SDC names the macros' library in its derates, so both corners
-# read the macros' typical views under the kit's own library names.
-if {[info exists ::env(HANDOFF_MODE)] && $::env(HANDOFF_MODE) eq "shift"} {
-  set corner_libs [concat [lrange $corner_libs 0 end-2] [lrange $slow_libs end-1 end]]
-}
+# The SDC names the macros' library in its derates, so both corners read the
+# macros' typical views under the kit's own library names.
+set corner_libs [dict get [list slow $slow_libs fast $fast_libs] $corner]
+set corner_libs [concat [lrange $corner_libs 0 end-2] [lrange $slow_libs end-1 end]]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -44,14 +43,27 @@ read_spef $layout.spef
 # Views
 #------------------------------------------------------------------------------
 
-# The shift SDC is written at each corner, since its port delays count from
-# the register nearest that corner's mean clock arrival.
-if {[info exists ::env(HANDOFF_MODE)] && $::env(HANDOFF_MODE) eq "shift"} {
-  write_sdc -map_hpins $handoff/alnair_rob_shift_$corner.sdc
-} else {
+# The SDC of each mode is written at each corner, since its port delays count
+# from the register nearest that corner's mean clock arrival.
+write_sdc -map_hpins $handoff/alnair_rob_${mode}_$corner.sdc
+
+if {$mode eq "func"} {
   write_timing_model -library_name alnair_rob_$corner $handoff/alnair_rob_$corner.lib
-  if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $handoff/alnair_rob.lef
-    write_sdc -map_hpins $handoff/alnair_rob.sdc
+}
+
+if {$mode eq "func" && $corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $handoff/alnair_rob.lef
+
+  # Taps, fill and decap have no timing view, so the netlist leaves them out,
+  # as a timing netlist does.
+  set physical_only {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set type [$master getType]
+      if {$type in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* $type]} {
+        lappend physical_only [$master getName]
+      }
+    }
   }
+  write_verilog -remove_cells $physical_only $handoff/alnair_rob.v
 }

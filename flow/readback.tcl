@@ -16,10 +16,10 @@ set corner      $::env(READBACK_CORNER)
 set corner_libs [dict get [list slow $slow_libs fast $fast_libs] $corner]
 set report      [open $::env(READBACK_OUT) w]
 
-# The macros have a typical view only. The shift sessions read it under its
-# own library name at both corners, because the hand-off SDC names that
-# library in its derates. The renamed copies serve sessions of both corners.
-if {[string match shift_* $step]} {
+# The macros have a typical view only. The sessions of a mode's SDC read it
+# under its own library name at both corners, because the hand-off SDC names
+# that library in its derates.
+if {$step ni {top flat}} {
   set corner_libs [concat [lrange $corner_libs 0 end-2] [lrange $slow_libs end-1 end]]
 }
 
@@ -177,49 +177,23 @@ if {$step eq "top"} {
 } else {
 
   #----------------------------------------------------------------------------
-  # Shift mode, flat
+  # SDC of a mode, flat
   #----------------------------------------------------------------------------
 
-  if {$step eq "shift_views"} {
+  set mode [lindex [split $step _] 0]
+
+  if {[string match *_views $step]} {
     set views $::env(READBACK_VIEWS)
 
-    # The tap cells in the netlist have no timing view, so a stub gives them
-    # one and the netlist links. Its units and thresholds only satisfy the
-    # reader.
-    set db     [ord::get_db]
-    set master [$db findMaster $tap_cell]
-    set dbu    [[$db getTech] getDbUnitsPerMicron]
-    set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    set stub   [file rootname $::env(READBACK_OUT)]_physical.lib
-    set file   [open $stub w]
-    puts $file "library (physical_only) {
-  delay_model : table_lookup;
-  time_unit : \"1ps\";
-  voltage_unit : \"1V\";
-  capacitive_load_unit (1, ff);
-  nom_voltage : 0.7;
-  input_threshold_pct_rise : 50;
-  input_threshold_pct_fall : 50;
-  output_threshold_pct_rise : 50;
-  output_threshold_pct_fall : 50;
-  slew_lower_threshold_pct_rise : 10;
-  slew_lower_threshold_pct_fall : 10;
-  slew_upper_threshold_pct_rise : 90;
-  slew_upper_threshold_pct_fall : 90;
-  cell ($tap_cell) {
-    area : $area;
-  }
-}"
-    close $file
-    read_liberty $stub
-
+    # The netlist must link on the kit's timing views alone, so a tap or fill
+    # cell left in it fails the link, and the comparison names it.
     read_verilog $views/alnair_rob.v
     link_design alnair_rob
-    read_sdc $views/alnair_rob_shift_$corner.sdc
+    read_sdc $views/alnair_rob_${mode}_$corner.sdc
 
     # The hand-off SDC carries no port drivers, so the session takes those of
-    # the shift constraints, as the top does for the functional mode.
-    read_sdc $::env(READBACK_SHIFT_DRIVERS)
+    # the mode's constraints, as the top does.
+    read_sdc $::env(READBACK_DRIVERS)
     read_spef $views/alnair_rob.spef
 
   } else {
@@ -227,9 +201,9 @@ if {$step eq "top"} {
 
     # Port delays count from the register nearest the tree's mean arrival,
     # as in the hand-off SDC, which was written the same way from this
-    # layout at the slow corner.
+    # layout at the same corner.
     set ::clock_tree_built 1
-    read_sdc $shift_sdc
+    read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
     set_propagated_clock [all_clocks]
     read_spef $::env(READBACK_SPEF)
     write_sdc -map_hpins [file rootname $::env(READBACK_OUT)].sdc
@@ -256,8 +230,9 @@ if {$step eq "top"} {
   }
   puts $report "constants $constants"
 
-  # Both sides are the flat block, and the shift constraints bound no path
-  # with -ignore_clock_latency, so the ports' own slacks compare as they are.
+  # Both sides are the flat block with the same bounds, those given with
+  # -ignore_clock_latency among them, so the ports' own slacks compare as
+  # they are.
   foreach port [get_ports *] {
     if {[get_property $port direction] ni {input output}} {
       continue

@@ -20,10 +20,10 @@ BLOCK = "alnair_rob"
 # their flat layouts within 2.5 ps, but for four header inputs whose setup
 # the model reads up to 6.9 ps (SS) and 4.4 ps (FF) pessimistic. The
 # tolerance leaves room for those, and stays below what a lost derate costs
-# the outputs (17 to 31 ps at SS). The shift SDC is written at each corner,
-# since its port delays count from the register nearest that corner's mean
-# clock arrival, and reads back exactly at both. One SDC from SS put the
-# clk_core outputs up to 16 ps off at FF.
+# the outputs (17 to 31 ps at SS). The SDC of each mode is written at each
+# corner, since its port delays count from the register nearest that corner's
+# mean clock arrival, and reads back exactly at both. One SDC from SS put
+# clk_core outputs up to 16 ps off at FF, in either mode.
 TOLERANCE_PS = 10.0
 
 # The database's name for the DEF status FIXED
@@ -122,13 +122,16 @@ def write_top(args):
     verilog.append("endmodule")
     (out / f"{TOP}.v").write_text("\n".join(verilog) + "\n")
 
-    (out / f"{TOP}.sdc").write_text(top_constraints(views / f"{BLOCK}.sdc", args.functional_sdc))
+    for corner in CORNERS:
+        (out / f"{TOP}_{corner}.sdc").write_text(top_constraints(views / f"{BLOCK}_func_{corner}.sdc",
+                                                                 args.functional_sdc))
     print(f"readback: {TOP} with {len(ports)} ports of {BLOCK} from {views}")
 
-    drivers = [s for s in sdc_statements(read_text(args.shift_sdc)) if s.startswith("set_driving_cell")]
-    if not drivers:
-        raise ReadError(f"{args.shift_sdc}: no port drivers")
-    (out / f"{BLOCK}_shift_drivers.sdc").write_text("\n".join(drivers) + "\n")
+    for mode, sdc in (("func", args.functional_sdc), ("shift", args.shift_sdc)):
+        drivers = [s for s in sdc_statements(read_text(sdc)) if s.startswith("set_driving_cell")]
+        if not drivers:
+            raise ReadError(f"{sdc}: no port drivers")
+        (out / f"{BLOCK}_{mode}_drivers.sdc").write_text("\n".join(drivers) + "\n")
 
 
 #------------------------------------------------------------------------------
@@ -388,10 +391,10 @@ def compare_timing(top, flat, sources, clocks, result):
 
 
 #------------------------------------------------------------------------------
-# Shift mode
+# SDC of each mode
 #------------------------------------------------------------------------------
 
-SHIFT_SIDES = (("shift_views", "hand-off"), ("shift_layout", "reference"))
+MODES = ("func", "shift")
 
 
 def log_messages(log):
@@ -402,26 +405,29 @@ def log_messages(log):
     return [line.strip()[:200] for line in lines if re.search(r"ERROR|WARNING|Error", line)]
 
 
-def read_shift(folder, corner, result):
-    """Both shift sessions of a corner, or None where one did not read cleanly.
+def read_mode(folder, mode, corner, result):
+    """Both sessions of a mode and corner, or None where one did not read cleanly.
 
     The hand-off session must also leave no warning in its log, since a
     dropped constraint may only warn."""
     sessions = []
-    for step, side in SHIFT_SIDES:
+    for step, side in ((f"{mode}_views", "hand-off"), (f"{mode}_layout", "reference")):
         path = folder / f"{step}_{corner}.txt"
         messages = log_messages(folder / f"{step}_{corner}.log")
         finished = path.exists() and read_text(path).splitlines()[-1:] == ["end"]
         shown = " | ".join(messages[:3]) or "no message in the log"
+        untimed = sorted(set(re.findall(r"master (\S+) has no liberty cell", "\n".join(messages))))
         fault = None
-        if any(f"{BLOCK}_shift_{corner}.sdc" in message for message in messages):
+        if side == "hand-off" and untimed:
+            fault = f"the hand-off netlist holds {', '.join(untimed)}, which has no timing view"
+        elif any(f"{BLOCK}_{mode}_{corner}.sdc" in message for message in messages):
             fault = f"the hand-off SDC does not read cleanly: {shown}"
         elif not finished:
             fault = f"the {side} session stopped: {shown}"
         elif side == "hand-off" and messages:
             fault = f"the hand-off views read with messages: {shown}"
         if fault:
-            result.fail(f"shift {corner}: {fault}")
+            result.fail(f"{mode} {corner}: {fault}")
             return None
         sessions.append(read_session(path, ("constants", "end")))
     return sessions
@@ -438,7 +444,7 @@ def reference_pins(sdc):
     return pins
 
 
-def compare_constraints(corner, views, layout, result):
+def compare_constraints(mode, corner, views, layout, result):
     """Clocks and constants of the two sessions; True where they agree."""
     faults = len(result.failures)
     clocks = []
@@ -447,20 +453,20 @@ def compare_constraints(corner, views, layout, result):
                               propagated) for name, period, waveform, sources, propagated in found["clock"]})
     for name in sorted(set(clocks[0]) ^ set(clocks[1])):
         side = "the hand-off SDC" if name in clocks[0] else "the reference"
-        result.fail(f"shift {corner}: clock {name} only in {side}")
+        result.fail(f"{mode} {corner}: clock {name} only in {side}")
     for name in sorted(set(clocks[0]) & set(clocks[1])):
         (period, waveform, sources, propagated), (period_ref, waveform_ref, sources_ref, propagated_ref) = \
             clocks[0][name], clocks[1][name]
         if abs(period - period_ref) > 1e-3:
-            result.fail(f"shift {corner}: clock {name} period {period:g} ps, reference {period_ref:g} ps")
+            result.fail(f"{mode} {corner}: clock {name} period {period:g} ps, reference {period_ref:g} ps")
         if len(waveform) != len(waveform_ref) or any(abs(a - b) > 1e-3 for a, b in zip(waveform, waveform_ref)):
-            result.fail(f"shift {corner}: clock {name} waveform {{{' '.join(f'{edge:g}' for edge in waveform)}}} ps, "
+            result.fail(f"{mode} {corner}: clock {name} waveform {{{' '.join(f'{edge:g}' for edge in waveform)}}} ps, "
                         f"reference {{{' '.join(f'{edge:g}' for edge in waveform_ref)}}} ps")
         if sources != sources_ref:
-            result.fail(f"shift {corner}: clock {name} sources {', '.join(sorted(sources))}, "
+            result.fail(f"{mode} {corner}: clock {name} sources {', '.join(sorted(sources))}, "
                         f"reference {', '.join(sorted(sources_ref))}")
         if propagated != propagated_ref:
-            result.fail(f"shift {corner}: clock {name} propagated {propagated}, reference {propagated_ref}")
+            result.fail(f"{mode} {corner}: clock {name} propagated {propagated}, reference {propagated_ref}")
 
     def shown(value):
         if value is None:
@@ -470,42 +476,42 @@ def compare_constraints(corner, views, layout, result):
     cases = [{pin: (case, logic) for pin, case, logic in found["case"]} for found in (views, layout)]
     for pin in sorted(set(cases[0]) | set(cases[1])):
         if cases[0].get(pin) != cases[1].get(pin):
-            result.fail(f"shift {corner}: case analysis on {pin}: hand-off {shown(cases[0].get(pin))}, "
+            result.fail(f"{mode} {corner}: case analysis on {pin}: hand-off {shown(cases[0].get(pin))}, "
                         f"reference {shown(cases[1].get(pin))}")
     constants = [found["constants"][0][0] for found in (views, layout)]
     if len(result.failures) == faults and constants[0] != constants[1]:
-        result.fail(f"shift {corner}: constants reach {constants[0]} pins, {constants[1]} in the reference")
+        result.fail(f"{mode} {corner}: constants reach {constants[0]} pins, {constants[1]} in the reference")
     if len(result.failures) == faults:
-        print(f"shift {corner}: clocks {', '.join(sorted(clocks[0]))} and case analysis on "
+        print(f"{mode} {corner}: clocks {', '.join(sorted(clocks[0]))} and case analysis on "
               f"{', '.join(sorted(cases[0])) or 'no pin'} equal, constants on {constants[0]} pins")
     return len(result.failures) == faults
 
 
-def compare_shift(folder, views, result):
+def compare_mode(folder, views, mode, result):
     rows, untimed_names, worst = [], set(), []
     order = [check for check, _ in CHECKS]
     for corner in CORNERS:
-        handoff_pins = reference_pins(pathlib.Path(views) / f"{BLOCK}_shift_{corner}.sdc")
-        sessions = read_shift(folder, corner, result)
+        handoff_pins = reference_pins(pathlib.Path(views) / f"{BLOCK}_{mode}_{corner}.sdc")
+        sessions = read_mode(folder, mode, corner, result)
         if sessions is None:
             continue
         (views_found, views_timing), (layout_found, layout_timing) = sessions
-        reference_sdc = folder / f"shift_layout_{corner}.sdc"
+        reference_sdc = folder / f"{mode}_layout_{corner}.sdc"
         layout_pins = reference_pins(reference_sdc)
         for clock in sorted(set(handoff_pins) | set(layout_pins)):
             handoff, layout = ", ".join(sorted(handoff_pins[clock])), ", ".join(sorted(layout_pins[clock]))
             if handoff == layout:
-                print(f"shift {corner}: {clock} port delays count from {handoff or 'the clock port'} on both sides")
+                print(f"{mode} {corner}: {clock} port delays count from {handoff or 'the clock port'} on both sides")
             else:
-                print(f"shift {corner}: {clock} port delays count from {handoff or 'the clock port'} in the "
+                print(f"{mode} {corner}: {clock} port delays count from {handoff or 'the clock port'} in the "
                       f"hand-off SDC and from {layout or 'the clock port'} in the reference")
-        agree = compare_constraints(corner, views_found, layout_found, result)
+        agree = compare_constraints(mode, corner, views_found, layout_found, result)
 
         sources, clocks = port_clocks(reference_sdc)
         items, faults, untimed = [], [], collections.Counter()
         for name in sorted(set(views_timing) ^ set(layout_timing)):
             side = "the hand-off netlist" if name in views_timing else "the layout"
-            result.fail(f"shift {corner}: {name} is a port of {side} only")
+            result.fail(f"{mode} {corner}: {name} is a port of {side} only")
         for name in sorted(set(views_timing) & set(layout_timing)):
             direction = views_timing[name][0]
             group = "clock ports" if name in sources else f"{clocks.get(name, 'no clock')} {direction}s"
@@ -524,25 +530,25 @@ def compare_shift(folder, views, result):
                 untimed_names.add(name)
             elif handoff is None or layout is None:
                 side = "the reference" if handoff is None else "the hand-off"
-                faults.append(f"shift {corner}: {name} {check} is timed in {side} only")
+                faults.append(f"{mode} {corner}: {name} {check} is timed in {side} only")
             else:
                 groups[(group, check)].append((name, handoff, layout))
                 if abs(handoff - layout) > TOLERANCE_PS:
-                    faults.append(f"shift {corner}: {name} {check} hand-off {handoff:.1f} reference {layout:.1f} ps, "
+                    faults.append(f"{mode} {corner}: {name} {check} hand-off {handoff:.1f} reference {layout:.1f} ps, "
                                   f"{handoff - layout:+.1f} ps")
         if agree:
             for fault in faults:
                 result.fail(fault)
         else:
-            print(f"shift {corner}: timing not judged, since the constraints differ "
+            print(f"{mode} {corner}: timing not judged, since the constraints differ "
                   f"({len(faults)} checks beyond {TOLERANCE_PS:g} ps)")
 
         compared = [(abs(h - l), h - l, name, check) for (_, check), ends in groups.items() for name, h, l in ends]
         if compared and max(compared)[0] == 0:
-            worst.append(f"shift {corner}: no difference in any of {len(compared)} checks")
+            worst.append(f"{mode} {corner}: no difference in any of {len(compared)} checks")
         elif compared:
             _, difference, name, check = max(compared)
-            worst.append(f"shift {corner}: worst difference {difference:+.1f} ps, {name} {check}")
+            worst.append(f"{mode} {corner}: worst difference {difference:+.1f} ps, {name} {check}")
         for (group, check), ends in sorted(groups.items(), key=lambda item: (item[0][0], order.index(item[0][1]))):
             name, handoff, layout = max(ends, key=lambda end: abs(end[1] - end[2]))
             over = sum(abs(end[1] - end[2]) > TOLERANCE_PS for end in ends)
@@ -551,11 +557,11 @@ def compare_shift(folder, views, result):
                          f"{handoff - layout:+.1f}", name, ("FAIL" if over else "pass") if agree else "not judged"))
 
     if rows:
-        print_table(("shift group", "corner", "check", "ends", "untimed", "hand-off ps", "reference ps",
+        print_table((f"{mode} group", "corner", "check", "ends", "untimed", "hand-off ps", "reference ps",
                      "worst diff ps", "at", "result"), rows)
     for line in worst:
         print(line)
-    print(f"shift: tolerance {TOLERANCE_PS:g} ps; untimed on both sides in some check: {bus_ranges(untimed_names)}")
+    print(f"{mode}: tolerance {TOLERANCE_PS:g} ps; untimed on both sides in some check: {bus_ranges(untimed_names)}")
 
 
 def compare(args):
@@ -568,7 +574,7 @@ def compare(args):
         flat_found, flat[corner] = read_session(folder / f"flat_{corner}.txt")
         latency_free += sorted({(corner, *line) for line in flat_found["latency_free"]})
     def_units, die, def_shapes = def_pins(args.def_file)
-    sources, clocks = port_clocks(folder / f"{TOP}.sdc")
+    sources, clocks = port_clocks(folder / f"{TOP}_slow.sdc")
 
     print(f"readback: views {args.views}, layout {args.def_file}")
     print(f"readback: flat figures from a flat session a corner ({args.flat_source}). Sign-off's sta.tsv is "
@@ -585,9 +591,10 @@ def compare(args):
     check_pins(found["slow"], def_units, def_shapes, result)
     compare_timing(top, flat, sources, clocks, result)
 
-    print(f"readback: shift mode from the hand-off netlist, SPEF and shift SDC, against {args.shift_source}, "
-          f"one corner a session")
-    compare_shift(folder, args.views, result)
+    for mode, source in zip(MODES, (args.flat_source, args.shift_source)):
+        print(f"readback: {mode} mode from the hand-off netlist, SPEF and {mode} SDC of each corner, against "
+              f"{source}, one corner a session")
+        compare_mode(folder, args.views, mode, result)
 
     if result.failures:
         print(f"readback: FAIL ({len(result.failures)} faults)")
@@ -599,16 +606,16 @@ def compare(args):
 def main():
     parser = argparse.ArgumentParser(description="Top level of the hand-off views and its comparison with the layout.")
     commands = parser.add_subparsers(dest="command", required=True)
-    top = commands.add_parser("top", help="write the top's Verilog and constraints, and the shift drivers")
+    top = commands.add_parser("top", help="write the top's Verilog and constraints, and each mode's drivers")
     top.add_argument("--views", required=True, help="folder of the hand-off views")
-    top.add_argument("--functional-sdc", required=True, help="SDC whose port drivers the top takes")
+    top.add_argument("--functional-sdc", required=True, help="SDC whose port drivers the top and func sessions take")
     top.add_argument("--shift-sdc", required=True, help="SDC whose port drivers the shift sessions take")
     top.add_argument("--out", required=True, help="folder for the top's files")
     check = commands.add_parser("compare", help="compare the top's sessions with the flat ones and the DEF")
     check.add_argument("--dir", required=True, help="folder of the sessions' outputs")
     check.add_argument("--views", required=True, help="folder of the hand-off views, for the log")
     check.add_argument("--def", dest="def_file", required=True, help="DEF of the layout")
-    check.add_argument("--flat-source", required=True, help="database and parasitics of the flat sessions")
+    check.add_argument("--flat-source", required=True, help="database, parasitics and SDC of the flat and func sessions")
     check.add_argument("--shift-source", required=True, help="database, parasitics and SDC of the shift reference")
     args = parser.parse_args()
     try:

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 #------------------------------------------------------------------------------
 # bad_views.py
-# Copies the hand-off views with three planted faults
+# Copies the hand-off views with planted faults
 #------------------------------------------------------------------------------
 
 import argparse
@@ -14,6 +14,9 @@ BLOCK = "alnair_rob"
 # Three M4 tracks, so the pin stays on the edge and on its grid
 PIN_SHIFT_UM = 0.144
 ARC_SCALE = 1.2
+
+# Twice the read-back's tolerance
+DELAY_SHIFT_PS = 20.0
 
 
 def move_pin(text, pin):
@@ -61,31 +64,64 @@ def drop_case(text, port):
     return text
 
 
+def shift_delay(text, port):
+    """Makes the port's maximum delay in the func SDC later."""
+    def later(match):
+        return f"{match.group(1)}{float(match.group(2)) + DELAY_SHIFT_PS:.4f}{match.group(3)}"
+
+    text, count = re.subn(rf"^(set_(?:input|output)_delay )([\d.]+)( .* -max .*\[get_ports \{{{re.escape(port)}\}}\])$",
+                          later, text, flags=re.M)
+    if count != 1:
+        sys.exit(f"bad_views: {count} maximum delays on {port} where one was expected")
+    return text
+
+
+def add_cell(text, master):
+    """Puts one instance of a cell without a timing view into the netlist."""
+    end = text.rindex("endmodule")
+    return text[:end] + f" {master} bad_view_cell ();\n" + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write a bad copy of the hand-off views.")
     parser.add_argument("--views", required=True, help="folder of the good views")
     parser.add_argument("--out", required=True, help="folder for the bad copy")
-    parser.add_argument("--pin", required=True, help="pin of the abstract to move")
-    parser.add_argument("--arc", required=True, help="output of the slow model whose arc is slowed")
-    parser.add_argument("--constant", required=True, help="port whose case analysis the shift SDC loses")
+    parser.add_argument("--pin", help="pin of the abstract to move")
+    parser.add_argument("--arc", help="output of the slow model whose arc is slowed")
+    parser.add_argument("--constant", help="port whose case analysis the shift SDC loses")
+    parser.add_argument("--delay", help="port whose maximum delay the func SDC makes later")
+    parser.add_argument("--cell", help="cell without a timing view that the netlist gains")
     args = parser.parse_args()
 
     views, out = pathlib.Path(args.views), pathlib.Path(args.out)
-    out.mkdir(parents=True, exist_ok=True)
-    for name in (f"{BLOCK}.v", f"{BLOCK}.sdc", f"{BLOCK}.spef", f"{BLOCK}_fast.lib"):
-        link = out / name
-        if link.is_symlink() or link.exists():
-            link.unlink()
-        link.symlink_to((views / name).resolve())
-
-    (out / f"{BLOCK}.lef").write_text(move_pin((views / f"{BLOCK}.lef").read_text(), args.pin))
-    (out / f"{BLOCK}_slow.lib").write_text(slow_arc((views / f"{BLOCK}_slow.lib").read_text(), args.arc))
+    faults = {
+        f"{BLOCK}.lef": (args.pin, move_pin, f"pin {args.pin} moved by {PIN_SHIFT_UM} um"),
+        f"{BLOCK}_slow.lib": (args.arc, slow_arc, f"the slow clock-to-{args.arc} arc scaled by {ARC_SCALE}"),
+        f"{BLOCK}.v": (args.cell, add_cell, f"an instance of {args.cell} in the netlist"),
+    }
     for corner in ("slow", "fast"):
-        shift_sdc = f"{BLOCK}_shift_{corner}.sdc"
-        (out / shift_sdc).write_text(drop_case((views / shift_sdc).read_text(), args.constant))
-    print(f"bad_views: {out} with pin {args.pin} moved by {PIN_SHIFT_UM} um, the slow "
-          f"clock-to-{args.arc} arc scaled by {ARC_SCALE} and the shift SDC's case analysis on "
-          f"{args.constant} dropped")
+        faults[f"{BLOCK}_shift_{corner}.sdc"] = (args.constant, drop_case,
+                                                 f"the {corner} shift SDC's case analysis on {args.constant} dropped")
+        faults[f"{BLOCK}_func_{corner}.sdc"] = (args.delay, shift_delay,
+                                                f"the {corner} func SDC's maximum delay on {args.delay} "
+                                                f"{DELAY_SHIFT_PS:g} ps later")
+    if not any(value for value, _, _ in faults.values()):
+        sys.exit("bad_views: no fault named")
+
+    out.mkdir(parents=True, exist_ok=True)
+    names = [f"{BLOCK}.spef", f"{BLOCK}_fast.lib"] + list(faults)
+    planted = []
+    for name in names:
+        target = out / name
+        if target.is_symlink() or target.exists():
+            target.unlink()
+        value, plant, text = faults.get(name, (None, None, None))
+        if value:
+            target.write_text(plant((views / name).read_text(), value))
+            planted.append(text)
+        else:
+            target.symlink_to((views / name).resolve())
+    print(f"bad_views: {out} with " + ", ".join(planted))
 
 
 if __name__ == "__main__":
