@@ -116,6 +116,7 @@ set m5_strap_width      0.120
 set m5_strap_spacing    0.072
 set m5_strap_pitch      2.700
 set m5_strap_offset     2.580
+set edge_strap_inset    0.222
 set strap_width         1.600
 set strap_pitch         5.400
 set strap_offset_m9     1.350
@@ -145,8 +146,13 @@ set setup_margin        0
 #------------------------------------------------------------------------------
 
 # M5 has 19 ohm/um against the platform's estimate of 51 for clock wires.
+# The port buffer drives the trunk from the die edge to the root of the
+# tree near the centre, and the root drives the first branches across the
+# core. With BUFx12 cells there the tree builder added a stage of buffers
+# with a fanout of one below the root.
 set clock_wire_layer    M5
-set clock_root_buffer   BUFx12_ASAP7_75t_L
+set clock_port_buffer   BUFx16f_ASAP7_75t_L
+set clock_root_buffer   BUFx24_ASAP7_75t_L
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew      20
 set clock_max_slew      50

@@ -11,6 +11,19 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
 #------------------------------------------------------------------------------
+# Straps over the edge columns
+#------------------------------------------------------------------------------
+
+# The grid is built again, with a pair of M5 straps over each edge column
+# of port buffers. Built with the floorplan, the pairs took routing room
+# along both edges in the placer's estimate, which moved the whole placement
+# and added 1,600 repair cells (run 024).
+pdngen -ripup
+pdngen -reset
+set edge_pairs 1
+source flow/pdn.tcl
+
+#------------------------------------------------------------------------------
 # SRAM clock pins
 #------------------------------------------------------------------------------
 
@@ -40,10 +53,12 @@ puts "cts: [llength $sram_pins] SRAM clock pins set aside"
 
 # Each clock port gets a buffer beside its pin, like every other port, and
 # the tree starts from it. Left to itself, the tree builder put the root of
-# clk_core 33 um from the pin, and the port drove that wire.
+# clk_core 33 um from the pin, and the port drove that wire. The net from the
+# pin to the buffer is kept as it is, or the tree builder puts a root buffer
+# of its own on it, one more level in series at the pin.
 source flow/by_pin.tcl
 by_pin_sites
-set clock_buffer [[ord::get_db] findMaster $clock_root_buffer]
+set clock_buffer [[ord::get_db] findMaster $clock_port_buffer]
 foreach clock_port {clk_core clk_tx} {
   set bterm  [$block findBTerm $clock_port]
   set net    [$bterm getNet]
@@ -59,6 +74,7 @@ foreach clock_port {clk_core clk_tx} {
   set distance [place_by_pin $bterm $buffer ""]
   puts [format "cts: %s buffered by %s, %.3f um from its pin" $clock_port [$buffer getName] \
     [expr {$distance / double([$block getDefUnits])}]]
+  set_dont_touch [get_nets [$net getName]]
 }
 global_connect
 

@@ -31,6 +31,22 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_sp
 add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $m8_strap_pitch -offset $m8_strap_offset
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset $strap_offset_m9
 
+# The port buffers in the first and last site columns lie outside the
+# regular M5 straps and switch every cycle, so a pair of straps over each
+# of those columns feeds them once the cells are placed (flow/cts.tcl). The
+# offsets place strap centres, and each pair keeps the same gap to its
+# edge, which clears the pins' M4 and M6.
+if {[info exists edge_pairs] && $edge_pairs} {
+  set core_box    [[ord::get_db_block] getCoreArea]
+  set core_width  [expr {([$core_box xMax] - [$core_box xMin]) / double([[ord::get_db_block] getDefUnits])}]
+  set west_offset [expr {$edge_strap_inset + $m5_strap_width / 2}]
+  set east_offset [expr {$core_width - $edge_strap_inset - 1.5 * $m5_strap_width - $m5_strap_spacing}]
+  foreach edge_offset [list $west_offset $east_offset] {
+    add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+      -pitch $m5_strap_pitch -offset $edge_offset -number_of_straps 1
+  }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -max_rows 2 -cut_pitch $upper_cut_pitch
