@@ -311,6 +311,18 @@ doc/images/alnair_rob_layout.png: $(FLOW_DIR)/6_final_units.png
 doc/images/alnair_rob_routed.png: $(FLOW_DIR)/6_final_routed.png
 	cp $< $@
 
+# Clock trees by level below their ports, drawn over the die
+.PHONY: tree-picture
+tree-picture: doc/images/clk_core_tree.svg doc/images/clk_tx_tree.svg
+
+$(FLOW_DIR)/4_cts.levels.txt: $(FLOW_DIR)/4_cts.odb flow/tree_levels.tcl flow/report.tcl
+	TREE_ODB=$(FLOW_DIR)/4_cts.odb TREE_OUT=$@ \
+	$(call pnr_run,flow/tree_levels.tcl,$(FLOW_DIR)/4_cts.levels.log) || { tail -20 $(FLOW_DIR)/4_cts.levels.log; exit 1; }
+
+doc/images/%_tree.svg: $(FLOW_DIR)/4_cts.levels.txt $(FLOW_DIR)/6_final.odb scripts/tree_picture.py
+	python3 scripts/tree_picture.py $(FLOW_DIR)/4_cts.levels.txt $(FLOW_DIR)/6_final.def $@ --clock $* \
+	  --title "$(TREE_TITLE)" --source "the clock tree stage of $(FLOW_DIR)"
+
 # The bad floorplan has no cells of most units, so its unit picture must
 # stop, and a file over the limit must be refused.
 layout-picture-bad:

@@ -238,3 +238,48 @@ proc report_clocks {prefix} {
   puts "report: [file tail $prefix]"
   puts [exec cat $prefix.txt]
 }
+
+# Every buffer and clock gate of each clock's tree by its level below the
+# port, with its place and driver, and the sinks counted by level.
+proc report_tree_levels {prefix} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set out   [open $prefix.txt w]
+  puts $out "# clock level kind instance master x_um y_um driver fanout"
+  foreach clock_port {clk_core clk_tx} {
+    set net  [[$block findBTerm $clock_port] getNet]
+    set todo [list [list $net 0 $clock_port]]
+    set sinks {}
+    while {[llength $todo]} {
+      set todo [lassign $todo entry]
+      lassign $entry net level driver
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set output ""
+        if {[string match BUF* $master]} {
+          set output [$inst findITerm Y]
+        } elseif {[string match ICG* $master]} {
+          set output [$inst findITerm GCLK]
+        }
+        if {$output eq "" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+          dict incr sinks $level
+          continue
+        }
+        set kind [expr {[string match ICG* $master] ? "gate" : "buffer"}]
+        lassign [$inst getLocation] x y
+        puts $out [format "%s %d %s %s %s %.3f %.3f %s %d" $clock_port $level $kind [$inst getName] $master \
+          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $driver \
+          [expr {[llength [[$output getNet] getITerms]] - 1}]]
+        lappend todo [list [$output getNet] [expr {$level + 1}] [$inst getName]]
+      }
+    }
+    dict for {level count} $sinks {
+      puts $out [format "%s %d sinks %d" $clock_port $level $count]
+    }
+  }
+  close $out
+}
