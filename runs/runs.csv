@@ -9,16 +9,20 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 008,2026-12-22,189fe63,place,35.3,0.0,16.9,0.100,n/a,6871.6,43711,port buffers kept; equivalence proved; check_floorplan passes; signoff --early partial
 009,2026-12-22,1164ef6,cts,18.3,0.0,10.0,n/a,n/a,7441.0,49482,SRAM clock pins on own buffers below the register tree; clk_core skew 19.1 ps and port spread 8.7 ps at SS (86.2 and 70.1 on leaf nets); hold at FF
 010,2026-12-22,1164ef6,route,-43.7,-3029.6,10.8,225,1178,7750.8,52756,M6 adjustment 0.1 from the congestion map (2840 to 248 tracks over adjusted capacity); setup at global route after repair; bitmap read into the rotation fails; router stops after 3 rounds
-011,2026-12-22,03d3511,signoff,26.2,0.0,8.8,n/a,103,7779.9,53421,first whole sign-off run: function, timing and clocks pass; routing 1201 violations, IR 27.9%, LVS 120 shorts, shift removal -16 ps
+011,2026-12-22,03d3511,signoff,26.2,0.0,8.8,n/a,103,7779.9,53421,"first whole sign-off run: function, timing and clocks pass; routing 1201 violations, IR 27.9%, LVS 120 shorts, shift removal -16 ps"
 012,2026-12-22,b99d7f5,signoff,47.9,0.0,9.0,8,0,7558.4,51501,bitmap pairs by half; rails to M9 through M5 straps; M5 kept off macro pin edges; reset bypass from kept cells; shift-mode hold repair; router and DRC clean; IR 3.45% VDD and 3.42% VSS
 013,2026-12-22,9275067,signoff,47.4,0.0,9.6,0,0,7543.3,51250,M5 strap pitch 2.7 um; IR 2.44%; every check passes but the stale pending rows; recorded in runs/signoff.csv
 014,2026-12-22,99d71b9,signoff,47.4,0.0,9.6,0,0,7543.3,51250,make signoff: SIGNOFF PASS with an empty pending list; own checks pass on the routed layout
-015,2026-12-22,fb08eb1,signoff,47.4,0.0,9.6,0,0,7543.3,51250,make signoff from a clean checkout: layout rebuilt bit for bit, SIGNOFF PASS (lock not applicable there), own checks pass
+015,2026-12-22,fb08eb1,signoff,47.4,0.0,9.6,0,0,7543.3,51250,"make signoff from a clean checkout: layout rebuilt bit for bit, SIGNOFF PASS (lock not applicable there), own checks pass"
 016,2026-12-22,1fe1db1,signoff --release,47.4,0.0,9.6,0,0,7543.3,51250,release bars on the layout of run 013: SIGNOFF PASS with nothing open; worst paths and hold window recorded as the ECO baseline
 017,2026-12-22,5d58167,equivalence,n/a,n/a,n/a,n/a,n/a,n/a,n/a,drain mutant 102 against the RTL from reset: no answer in 1200 s (control equivalent in 55 s); stays a listed survivor
 018,2026-12-22,054568c,eco signoff,30.7,0.0,9.8,0,0,7543.3,51250,kit-update ECO: 34 SLVT flip-flops to LVT and one port buffer resized for slew; SIGNOFF PASS on the derived kit; IR 2.50%; recorded in runs/signoff.csv
-019,2026-12-22,8112d85,make signoff --release,30.7,0.0,9.6,0,0,7543.3,51250,release 1.0 from a clean checkout: both configurations SIGNOFF PASS with the release bars (current kit +47.4/+9.6 ps, ECO +30.7/+9.8 ps); both layouts rebuilt byte for byte; 18 own steps pass
+019,2026-12-22,8112d85,make signoff --release,30.7,0.0,9.6,0,0,7543.3,51250,"release 1.0 from a clean checkout: both configurations SIGNOFF PASS with the release bars (current kit +47.4/+9.6 ps, ECO +30.7/+9.8 ps); both layouts rebuilt byte for byte; 18 own steps pass"
 020,2026-12-22,0ed2c99,signoff --release,50.0,0.0,2.3,0,0,7558.4,n/a,core inset 2.16 um south and 0.27 um north with port buffers beside their pins (working tree before 1df527c); SIGNOFF PASS; clock roots 34 and 68 um from their pins; led to clock port buffers
 021,2026-12-22,8e4f51b,signoff --record,40.0,0.0,7.4,0,0,7616.2,52300,layout of 1df527c with clock port buffers; --release failed on the record alone (power +2.1%); recorded run SIGNOFF PASS; IR 2.40/2.77%; clk_core insertion +61 ps at SS
 022,2026-12-22,8e4f51b,eco signoff --record,14.2,0.0,8.2,0,0,7616.2,52300,kit-update ECO on run 021: 34 SLVT flip-flops swapped and nothing else; SIGNOFF OPEN on frozen alone (start equals final; tool row); check-eco-frozen passes
 023,2026-12-22,3593908,make signoff --release,40.0,0.0,7.4,0,0,7616.2,52300,release 1.1 from a clean checkout: current kit SIGNOFF PASS with the release bars; ECO configuration SIGNOFF FAIL on frozen alone (tool row under the release bars) with check-eco-frozen passing; both layouts rebuilt byte for byte; 22 of 23 steps pass
+024,2026-12-22,94fb9e1,eco signoff --release,14.2,0.0,8.2,0,0,7616.2,52300,derived kit keeps the banned cells as dont_use and the frozen start is the signed-off DEF; ECO of release 1.1 byte-identical to run 022; frozen passes (34 resized); SIGNOFF PASS with the release bars
+025,2026-12-22,46f05eb,flow to final,38.2,0.0,10.3,0,0,n/a,51630,clock trees from the port buffers without a second root and BUFx16f/BUFx24: clk_core 7 levels 293-307 ps and clk_tx 4 levels; M5 pairs over the edge columns added after placement (in the floorplan they moved the placement: 53906 instances and check-design failed; at 0.102 um the router left 206 violations)
+026,2026-12-22,beb30ab,signoff --record,57.7,0.0,9.0,0,0,7615.0,51630,current kit with the new trees and edge pairs: SIGNOFF PASS; IR 2.14/2.31%; recorded in runs/signoff.csv
+027,2026-12-22,beb30ab,eco signoff --record,31.2,0.0,8.8,0,0,7615.0,51630,kit-update ECO on run 026: 34 SLVT flip-flops swapped and nothing else; frozen against the signed-off DEF passes; SIGNOFF PASS; IR 2.17/2.38%; recorded

@@ -31,7 +31,8 @@ def sha256(path):
 #------------------------------------------------------------------------------
 
 def write(args):
-    lines = [f"# {key} {getattr(args, key)}" for key in HEADER]
+    lines = ["# Written by scripts/layout_hashes.py (make layout-hashes) from the build."]
+    lines += [f"# {key} {getattr(args, key)}" for key in HEADER]
     for path in args.files:
         try:
             lines.append(f"{sha256(path)}  {path}")

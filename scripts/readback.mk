@@ -156,7 +156,7 @@ check-layout-hashes-bad:
 	  > $(LAYOUT_HASHES_BAD_DIR)/bad.log 2>&1; then \
 	  cat $(LAYOUT_HASHES_BAD_DIR)/bad.log; echo "check-layout-hashes-bad: the bad list passed"; exit 1; fi
 	@for miss in "hash $(firstword $(LAYOUT_STAND_INS)):" "missing $(lastword $(LAYOUT_STAND_INS)): not in the list" \
-	  "unparsed line 6:"; do \
+	  "unparsed line 7:"; do \
 	  grep -q "^FAIL $$miss" $(LAYOUT_HASHES_BAD_DIR)/bad.log || \
 	    { cat $(LAYOUT_HASHES_BAD_DIR)/bad.log; echo "check-layout-hashes-bad: no '$$miss' failure"; exit 1; }; \
 	done
