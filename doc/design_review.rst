@@ -31,6 +31,9 @@ and changed the floorplan and the reset synchronizer. The plan and the
 specification carry every fix below, and the RTL carries the fixes of F, G
 and I. Case J was found in release 1.0 when its hand-off views were read as
 the chip team receives them, and changed the floorplan of release 1.1.
+Cases K to M were left by release 1.1 and were traced to their causes for
+release 1.2: K in the kit derivation, L in the clock trees and M in the
+power grid.
 
 3. Findings
 ===========
@@ -281,3 +284,36 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
        every pin stay as released.
      - the floorplan check's boundary test (``check-floorplan-signoff``,
        ``check-floorplan-eco``) and runs 021 and 023.
+   * - K
+     - The derived kit deleted the banned cells, so the sign-off command,
+       which reads the ECO's frozen start with the derived kit, could not
+       read the signed-off DEF. The ECO was frozen against an edited start,
+       the signed-off DEF with its 34 flip-flops swapped, which on the layout
+       of release 1.1 is the ECO's own DEF, and the command refused it
+       (runs 022 and 023).
+     - serious
+     - The derivation marks the banned cells dont_use and keeps their views,
+       as a kit update does, and the ECO is frozen against the signed-off DEF
+       itself (run 024).
+     - the ECO configuration's frozen check in the release run (run 028),
+       ``check-kit`` and ``check-kit-bad``.
+   * - L
+     - The clk_core tree had ten levels and about 60 ps more insertion than
+       in release 1.0, which took the ECO's setup margin from +30.7 to
+       +14.2 ps (run 021). The tree builder put a root buffer of its own in
+       series with each clock port buffer, and built the first branches
+       below a BUFx12 root through a stage of fanout one.
+     - minor
+     - The net from each clock pin to its port buffer is kept, the port
+       buffer is a BUFx16f and the tree's root a BUFx24: seven levels for
+       clk_core and four for clk_tx (run 025).
+     - the tree builder's report and the level listing of run 025, and the
+       clocks and slack checks of both configurations (runs 026 to 028).
+   * - M
+     - The port buffers of the west and east edge columns stood outside the
+       first and last M5 straps and switched every cycle, and held the worst
+       static drop (VSS 2.86% after the ECO, run 022, against a limit of 3%).
+     - minor
+     - A pair of M5 straps runs over each edge column, added when the grid
+       is built again after placement (run 025).
+     - the IR check of both configurations (runs 026 to 028).

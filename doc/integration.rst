@@ -9,22 +9,22 @@ Alnair-ROB Integration Notes
 
 Alnair-ROB (top module ``alnair_rob``) is the receive ordering and
 reorder-buffer block of one port of a 400GbE RoCEv2 NIC, in ASAP7. It is one
-flat level of 52,300 instances as routed in run 021, against the 48,000 of
+flat level of 51,630 instances as routed in run 026, against the 48,000 of
 the plan, with 14 SRAM macros. The receive path runs on clk_core at 1.1 GHz,
 and the transmit path's 576-bit pass-through bus crosses the block from north
-to south on its own clock, clk_tx, at 1.0 GHz. The layout of run 021 (release
-1.1) is signed off on the current ASAP7 kit, and ``make signoff`` passed on
-the same layout in run 023. Its die and pins are those of release 1.0, and
-its core is inset from the die, so that nothing of the block lies outside
-its outline (section 2.2).
+to south on its own clock, clk_tx, at 1.0 GHz. The layout of run 026 (release
+1.2) is signed off on the current ASAP7 kit, and ``make signoff`` with the
+release bars passed on the same layout in run 028. Its die, pins and
+placement are those of release 1.1, and its core is inset from the die, so
+that nothing of the block lies outside its outline (section 2.2).
 
-The kit-update ECO of run 022 (no xp33 cells, no SLVT flip-flops, 10% more
-routing-layer capacitance) passes every sign-off check on the updated kit but
-the frozen check, which the sign-off command cannot judge on this ECO and an
-own check replaces (section 9.2). It keeps the outline, pins and ports, and
-has a second set of views. The port formats and handshakes
-are given in the Alnair-ROB interface specification, and the budgets are
-derived in the Alnair-ROB specification, section 15.
+The kit-update ECO of run 027 (xp33 cells and SLVT flip-flops banned, 10%
+more routing-layer capacitance) passes every sign-off check on the updated
+kit, the frozen check against the signed-off layout among them (section
+9.2). It keeps the outline, pins, ports, placement and clock trees, and has a
+second set of views. The port formats and handshakes are given in the
+Alnair-ROB interface specification, and the budgets are derived in the
+Alnair-ROB specification, section 15.
 
 Coordinates are in um from the south-west corner of the die, and each figure
 carries the number of the run that measured it.
@@ -210,6 +210,13 @@ VSS.
      - vertical
      - VDD and VSS straps 0.072 um apart, offset 2.58 um, joined to M8 with
        two rows of cuts
+   * - M5 at the edges
+     - 0.120 um
+     - one pair an edge
+     - vertical
+     - VSS at x = 0.282 and 200.622 um, VDD at x = 0.474 and 200.814 um
+       (centres), over the port buffers of the edge columns, joined like the
+       straps above
    * - M8
      - 1.6 um
      - 10.8 um
@@ -256,9 +263,10 @@ listed below.
        last VDD rail at y = 155.25, 0.27 um inside it. The M9 straps end at
        y = 155.259.
    * - west, east
-     - the side pins on M4 and M6 at the die edge, and the M1 and M2 rails
-       and the M8 straps, which end flush with the edge, VSS on even row
-       boundaries from y = 2.16 and VDD on odd ones
+     - the side pins on M4 and M6 at the die edge, the M1 and M2 rails and
+       the M8 straps, which end flush with the edge, VSS on even row
+       boundaries from y = 2.16 and VDD on odd ones, and a pair of M5
+       straps whose outer strap ends 0.222 um inside the edge
 
 A neighbour abutting the north or south edge needs only the kit's spacing
 from the block's pins and wires there. On the west and east edges the rails
@@ -313,12 +321,18 @@ below.
    * - Run
      - Rail
      - Worst drop
-   * - 021
+   * - 026, current kit
      - VDD
-     - 2.40%, 16.8 mV at (200.85, 133.65)
-   * - 021
+     - 2.14%, 15.0 mV at (200.58, 133.65)
+   * - 026, current kit
      - VSS
-     - 2.77%, 19.4 mV at (0.24, 117.18)
+     - 2.31%, 16.2 mV at (1.38, 117.18)
+   * - 027, updated kit
+     - VDD
+     - 2.17%, 15.2 mV at (200.58, 133.65)
+   * - 027, updated kit
+     - VSS
+     - 2.38%, 16.6 mV at (1.05, 117.18)
 
 The figure holds only for this bump pattern. A package with other bump
 positions, pitch or pad size needs the analysis again, with the feed points
@@ -342,32 +356,32 @@ without cell delays, so glitch power is not included.
      - Run
      - Basis
    * - Total
-     - 69.8 mW
-     - 021
+     - 69.7 mW
+     - 026
      - estimate, includes the macros
    * - Macros
      - 26.1 mW
-     - 021
+     - 026
      - estimate, see below
    * - Clock network
-     - 5.5 mW
-     - 021
+     - 6.0 mW
+     - 026
      - cells
    * - Registers
-     - 13.1 mW
-     - 021
+     - 13.2 mW
+     - 026
      - cells
    * - Combinational logic
-     - 25.1 mW
-     - 021
+     - 24.4 mW
+     - 026
      - cells
    * - Leakage
-     - 0.042 mW
-     - 021
+     - 0.050 mW
+     - 026
      - standard cells only
    * - Energy over the window
      - 198 nJ in 2,835 ns
-     - 021
+     - 026
      - estimate, includes the macros
 
 The four groups from the clock network to the macros add up to the total.
@@ -407,10 +421,12 @@ functional signal crosses between them. In shift the tester drives both at
      - 10 ns
      - the two pass-through stages
 
-The uncertainty is 30 ps for setup and 8 ps for hold in both modes. The
-block's trees start at a buffer beside each clock pin. The final stage
-report of the run 021 layout gives the insertion delays below, from the
-clock pin to the register clock pins.
+The uncertainty is 30 ps for setup and 8 ps for hold in both modes. Each
+clock pin drives a BUFx16f beside it, with nothing else on the pin's net, and
+that buffer drives the trunk to the tree's root near the centre of the
+sinks. clk_core has seven levels from the pin to its registers and clk_tx
+four. The final stage report of the run 026 layout gives the insertion
+delays below, from the clock pin to the register clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -426,54 +442,63 @@ clock pin to the register clock pins.
    * - SS
      - clk_core
      - 16,282
-     - 298.8 to 338.9
-     - 311.0
-     - 40.0
-     - 12.2
+     - 245.5 to 273.3
+     - 255.2
+     - 27.8
+     - 9.7
    * - SS
      - clk_tx
      - 2,303
-     - 179.1 to 185.4
-     - 181.7
-     - 6.4
-     - 3.7
+     - 158.6 to 172.5
+     - 165.8
+     - 13.9
+     - 7.2
    * - FF
      - clk_core
      - 16,282
-     - 178.4 to 207.6
-     - 184.7
-     - 29.2
-     - 8.1
+     - 153.4 to 170.2
+     - 159.2
+     - 16.8
+     - 5.8
    * - FF
      - clk_tx
      - 2,303
-     - 106.1 to 110.4
-     - 108.0
-     - 4.3
-     - 2.3
+     - 99.1 to 112.3
+     - 105.9
+     - 13.1
+     - 6.7
 
-The sign-off clock check of run 021, with its own extraction, puts the mean
-arrival at the port registers a little later, as below. Its port skew is at
-most 11.9 ps, and its clock slew at most 37.8 ps at TT. The clk_core tree is
-61 ps longer at SS than in release 1.0, so a top balanced to release 1.0
-must be balanced again.
+The sign-off clock check, with its own extraction, puts the mean arrival at
+the port registers a little later, as below. The updated kit's figures come
+from the ECO's sign-off (run 027). The current kit's port skew is at most
+10.9 ps, and its clock slew at most 34.7 ps at TT. The clk_core tree is 59 ps
+shorter at SS than in release 1.1 and 2 ps longer than in release 1.0, so a
+top balanced to release 1.1 must be balanced again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 14 22 22 21 21
 
    * - Corner
-     - clk_core mean (ps)
-     - clk_tx mean (ps)
+     - clk_core mean, current kit (ps)
+     - clk_tx mean, current kit (ps)
+     - clk_core mean, updated kit (ps)
+     - clk_tx mean, updated kit (ps)
    * - SS
-     - 336.1
-     - 195.1
+     - 276.8
+     - 180.9
+     - 284.1
+     - 186.4
    * - TT
-     - 249.6
-     - 144.6
+     - 210.4
+     - 139.0
+     - 215.9
+     - 143.5
    * - FF
-     - 200.7
-     - 115.9
+     - 172.1
+     - 115.1
+     - 176.7
+     - 118.8
 
 The port budgets of section 8 count from the mean clock arrival at the
 block's port registers, not from the clock pin. The top's tree must
@@ -574,7 +599,7 @@ The scan ports are listed below.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains were stitched
 by location after placement, with the clk_tx flops first, so that only one
 chain passes between the domains. The chains of the routed layout are listed
-below, from the own checks on run 023.
+below, from the own checks on run 028.
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +634,7 @@ length earlier. The four reset synchronizer flops are outside the chains.
 In shift the tester must hold scan_en and scan_mode at 1, drive clk_core and
 clk_tx at 100 MHz in phase, and keep both reset pins steady. Inputs and
 outputs are timed at 30% of the 10 ns period. The shift simulation of the
-routed netlist passed on all 16 chains in run 023. In func, scan_en and
+routed netlist passed on all 16 chains in run 028. In func, scan_en and
 scan_mode must be 0, and ``scan_out[i]`` follows the last register of chain
 i, so it is unknown after reset and must not be used. A capture mode
 (scan_en low with scan_mode high) is neither constrained nor checked, and
@@ -699,7 +724,7 @@ block signed off with the slacks below.
 ---------------
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the
-final layout of run 021. They are for the current ASAP7 kit.
+final layout of run 026. They are for the current ASAP7 kit.
 
 .. list-table::
    :header-rows: 1
@@ -711,14 +736,16 @@ final layout of run 021. They are for the current ASAP7 kit.
    * - Layout
      - ``alnair_rob.gds``
      - the merged final GDS with the kit's standard cells, the 14 SRAM
-       macros as empty cells, since the kit has no layout for them
+       macros as empty cells, since the kit has no layout for them, written
+       without time stamps
    * - Abstract
      - ``alnair_rob.lef``
      - size equal to the die, signal and supply pins, obstructions on M1 to
        M9, all inside the size
    * - Netlist
      - ``alnair_rob.v``
-     - routed netlist with the scan chains, clock trees and port buffers
+     - routed netlist with the scan chains, clock trees and port buffers,
+       without the 6,570 tap cells and the fill and decap cells
    * - Parasitics
      - ``alnair_rob.spef``
      - extraction of the routed layout, one set of RC rules for every
@@ -730,14 +757,21 @@ final layout of run 021. They are for the current ASAP7 kit.
      - ``alnair_rob_fast.lib``
      - FF, 0.77 V, 0 C, with the macros' typical views
    * - Constraints, func
-     - ``alnair_rob.sdc``, ``model_func.sdc``
-     - the func SDC without the port drivers, from which the models were
-       built, once as written back with propagated clocks and once as read
+     - ``alnair_rob_func_slow.sdc``, ``alnair_rob_func_fast.sdc``,
+       ``model_func.sdc``
+     - the func SDC without the port drivers, written back at SS and at FF
+       with propagated clocks, and as read
    * - Constraints, shift
      - ``alnair_rob_shift_slow.sdc``, ``alnair_rob_shift_fast.sdc``,
        ``model_shift.sdc``
      - the shift SDC without the port drivers, written back at SS and at FF
        and as read
+
+The netlist is a timing netlist. The tap, fill and decap cells carry no
+logic and have no timing view, so they are left out of it, and the GDS,
+the DEF of the layout and the abstract hold them. A top that needs the
+block's physical cells (for its own LVS, for example) must take them from
+the GDS.
 
 Each Liberty model was built in a session of its own corner. The models
 leave out the path exceptions given with ``-to`` (the scan bounds between
@@ -752,34 +786,37 @@ the bounds set with ``set_max_delay -ignore_clock_latency`` (the resets and
 the scan crossings), so a top that bounds those ports must allow for about
 150 to 260 ps of latency at SS.
 
-The shift SDC counts each clock's port delays from the register nearest the
-mean clock arrival at the corner at which it was written, so a top must use
-``alnair_rob_shift_slow.sdc`` at SS and ``alnair_rob_shift_fast.sdc`` at FF.
-One SDC from SS put the clk_core outputs up to 16 ps off at FF. The
-read-back runs each in flat timing with the hand-off netlist and SPEF, and
-holds it to the layout with the project's shift SDC: it must read cleanly,
-its clocks and case analysis must be equal, and every port's slack and each
-clock's worst register-to-register slack must lie within 10 ps. Both corners
-agreed exactly in run 023. The read-back reads the abstract, both models,
-both SDC files of each mode, the netlist and the SPEF. The GDS is a copy of
-the file that sign-off reads, and the floorplan check holds it, with the
-abstract, inside the die.
+Each SDC counts its clocks' port delays from the register nearest the mean
+clock arrival at the corner at which it was written, so a top must use the
+``_slow`` files at SS and the ``_fast`` files at FF, in both modes. One
+func SDC written at SS put ``scan_out[4]`` to ``scan_out[6]`` up to 15.9 ps
+off at FF, and one shift SDC up to 16 ps. The read-back runs each SDC in
+flat timing with the hand-off netlist and SPEF at its corner, and holds it
+to the layout with the project's own SDC of that mode: it must read
+cleanly, its clocks and case analysis must be equal, and every port's slack
+and each clock's worst register-to-register slack must lie within 10 ps.
+The netlist must link with no cell that lacks a timing view. The read-back
+reads the abstract, both models, the SDC of both modes at both corners, the
+netlist and the SPEF. The GDS is a copy of the file that sign-off reads, and
+the floorplan check holds it, with the abstract, inside the die. Its
+SHA-256, with the DEF's, is listed in ``runs/layout_hashes.txt``.
 
 9.2 Updated kit
 ---------------
 
 ``make handoff-eco`` writes the same set of views into
-``build/handoff-eco/`` from the ECO database of run 022 and the kit that
-``scripts/derive_kit.py`` derives (no xp33 cell, no SLVT flip-flop, 10% more
-routing capacitance). The ECO's views are for the updated kit, and the views
-of section 9.1 are for the current kit, so the two sets must not be mixed.
-The ECO keeps the outline, the pins, the ports and the fourteen macros, so
-sections 1, 2, 6 and 7 hold for both kits, and the abstracts of the two sets
-have the same pins. ``make signoff`` reads the updated kit's views back in
-the same way as the current ones.
+``build/handoff-eco/`` from the ECO database of run 027 and the kit that
+``scripts/derive_kit.py`` derives (xp33 cells and SLVT flip-flops kept but
+marked ``dont_use``, 10% more routing capacitance). The ECO's views are for
+the updated kit, and the views of section 9.1 are for the current kit, so
+the two sets must not be mixed. The ECO keeps the outline, the pins, the
+ports, the placement, the clock trees and the fourteen macros, so sections
+1, 2, 6 and 7 hold for both kits, and the abstracts of the two sets have the
+same pins. The ECO's netlist holds no banned cell. ``make signoff`` reads
+the updated kit's views back in the same way as the current ones.
 
 The figures that change with the kit are given below, from the sign-off
-reports of run 021 (current kit) and run 022 (updated kit).
+reports of run 026 (current kit) and run 027 (updated kit).
 
 .. list-table::
    :header-rows: 1
@@ -790,36 +827,36 @@ reports of run 021 (current kit) and run 022 (updated kit).
      - Updated kit
      - Unit
    * - Setup slack, func, SS
-     - +40.0
-     - +14.2
+     - +57.7
+     - +31.2
      - ps
    * - Hold slack, func and shift, FF
-     - +7.4
-     - +8.2
+     - +9.0
+     - +8.8
      - ps
    * - Static IR drop, VDD
-     - 2.40
-     - 2.43
+     - 2.14
+     - 2.17
      - %
    * - Static IR drop, VSS
-     - 2.77
-     - 2.86
+     - 2.31
+     - 2.38
      - %
    * - Total power at TT, workload window
-     - 69.85
-     - 71.20
+     - 69.72
+     - 71.03
      - mW
    * - Leakage power at TT
-     - 0.042
-     - 0.042
+     - 0.050
+     - 0.049
      - mW
-   * - Mean clock insertion at SS, clk_core and clk_tx
-     - 311.0 and 181.7
-     - 319.8 and 186.7
+   * - Mean clock arrival at SS, clk_core and clk_tx
+     - 276.8 and 180.9
+     - 284.1 and 186.4
      - ps
    * - SLVT share of instances
-     - 3.2
-     - 3.1
+     - 4.8
+     - 4.7
      - %
 
 The power, IR and macro figures of both kits rest on the SRAMs' typical-only

@@ -1241,7 +1241,7 @@ the 52-bit address adders and the 256-bit run search.
 16. Floorplan
 =============
 
-The routed layout of run 021 is shown below, with every signal wire on M1 to
+The routed layout of run 026 is shown below, with every signal wire on M1 to
 M7 drawn faintly, so that brightness shows the wiring density. The macros,
 the two pass-through fences and the channels between facing macros show
 through. ``flow/picture.tcl`` draws it, and the README carries the same
@@ -1250,7 +1250,7 @@ layout with the cells coloured by unit.
 .. figure:: images/alnair_rob_routed.png
    :width: 100%
 
-   Routed layout of run 021 (201.10 x 155.52 um), signal wiring only.
+   Routed layout of run 026 (201.10 x 155.52 um), signal wiring only.
 
 16.1 Outline
 ------------
@@ -1298,7 +1298,7 @@ is given below.
 The core is therefore 201.096 x 153.09 um from y = 2.16 um, 30,786 um2 in 567
 rows. At freeze the synthesized cells take 5,648 um2, and with the 10,674 um2
 of the macros they fill 52.2% of the die, which is the freeze target, and
-53.0% of the core (``scripts/check_floorplan.py`` on run 021). The pins are
+53.0% of the core (``scripts/check_floorplan.py`` on run 026). The pins are
 those of release 1.0, read from ``flow/pins.txt``.
 
 The ports are distributed over the edges as below.
@@ -1430,6 +1430,16 @@ M9 straps. The straps are listed below.
      - vertical
      - the block's supply pins
 
+The port buffers of the west and east edge columns stand outside the first and
+last regular M5 straps (x = 2.58 and 199.87 um) and switch every cycle of the
+workload window. A pair of M5 straps of the same width and spacing runs over
+each edge column, its outer strap 0.222 um inside the die edge, which keeps
+the strap stacks' M4 and M6 pads clear of the pins (at 0.102 um the router
+left 206 violations at the west pins). The pairs are added when the grid is
+built again at the start of the clock tree stage, because in the floorplan
+they took routing room along the edges in the placer's estimate and moved
+the whole placement (run 025).
+
 The rails reach the mesh through the M5 straps, whose stacks need pads only on
 M3 and M4. Stacks from every rail straight to M9 put a pad on every layer from
 M3 to M8 at the M9 pitch, and took about half the M4 and M6 tracks across each
@@ -1444,10 +1454,12 @@ but power lies above M7.
 The static IR drop must stay within 3% per rail with the pass-through and
 payload flops toggling every cycle. The block is one level, so the whole limit
 belongs to its own grid. With the package's bumps taken every 50 um for each
-rail, the grid above drops 2.40% on VDD and 2.77% on VSS at worst (run 021),
-both at port buffers on the west and east edges, outside the first M5 strap. With the M5 straps at
-twice the pitch it dropped 3.45%, almost all of it in the payload band, along
-the rails to the nearest M5 stack (run 012).
+rail, the grid above drops 2.14% on VDD and 2.31% on VSS at worst (run 026),
+and 2.17% and 2.38% after the kit-update ECO (run 027), near the east and
+west edges. Without the edge pairs the worst points were port buffers
+outside the first and last strap (2.40% and 2.77%, run 021). With the M5
+straps at twice the pitch it dropped 3.45%, almost all of it in the payload
+band, along the rails to the nearest M5 stack (run 012).
 
 16.5 Port buffers
 -----------------
@@ -1457,7 +1469,7 @@ distance between the pin's centre and the cell's centre. The buffers are
 fixed before global placement, the txp_in buffers inside the stage 1 fence
 and all others outside both fences, and each clock port gets its buffer
 beside its pin before its tree is built. The bar is 10 um. The worst
-distances of run 021 are given below.
+distances of run 026 are given below.
 
 .. list-table::
    :header-rows: 1
@@ -1467,13 +1479,13 @@ distances of run 021 are given below.
      - Worst
      - Port
    * - west
-     - 1.57 um
-     - clk_core
+     - 1.36 um
+     - ``rx_tdata[498]``
    * - east
      - 1.62 um
      - ``wdat_data[189]``
    * - north
-     - 3.44 um
+     - 3.40 um
      - clk_tx, whose buffer stands below the stage 1 fence
    * - south
      - 21.76 um
@@ -1488,10 +1500,44 @@ and ``rx_tkeep[0]``, which nothing reads, and which have no buffer.
 16.6 Clock trees
 ----------------
 
-The clk_core tree starts at the buffer beside the west-edge clock pin. The SRAM clock pins are
-hung on the register tree after it is built. The registers on every port path
-are balanced to within 30 ps of their mean arrival. The clk_tx tree feeds the
-two pass-through bands from the north-edge pin.
+Each clock pin drives a port buffer beside it (BUFx16f), and the net from the
+pin to that buffer is kept as it is, since the tree builder would otherwise
+put a root buffer of its own in series there. The port buffer drives a trunk
+to the tree's root (BUFx24) near the centre of the sinks, and the tree is
+built with BUFx4, BUFx8 and BUFx12 below it, at most 50 ps of slew at the
+registers and 20 ps of skew. With BUFx12 cells at the port and the root, the
+first branches came out with a stage of fanout one, and clk_core had ten
+levels (run 025). The SRAM clock pins are hung on the register tree after it
+is built, each macro on a buffer of its own at the depth of the registers.
+The registers on every port path are balanced to within 30 ps of their mean
+arrival. The clk_tx tree feeds the two pass-through bands from the
+north-edge pin.
+
+The trees of the signed-off layout are listed below, from the tree builder's
+report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 28 14 14
+
+   * - Clock
+     - Sinks
+     - Levels
+     - Latency at SS (ps)
+     - Skew (ps)
+     - Run
+   * - clk_core
+     - 8,200
+     - 7
+     - 293.1 to 306.7
+     - 13.6
+     - 026
+   * - clk_tx
+     - 1,155
+     - 4
+     - 180.0 to 185.2
+     - 5.2
+     - 026
 
 Cells of all three Vt may be used, with SLVT at most 32% of the instances.
 
@@ -1515,12 +1561,13 @@ After sign-off on the current kit, ``scripts/derive_kit.py`` derives the
 updated kit from the installed one at build time, into the build folder.
 Nothing of the kit is committed. The derived kit contains the following.
 
-* Liberty at SS, TT and FF for the R, L and SL libraries, without every cell
-  of drive xp33 in all three Vt and without every SLVT flip-flop. A
-  flip-flop is a cell whose Liberty has an ``ff`` group, so latches (the
-  scan lockup latches among them) and integrated clock gates stay. Every
-  kept cell group is the kit's text unchanged.
-* The three cell LEFs without those cells.
+* Liberty at SS, TT and FF for the R, L and SL libraries, with every cell of
+  drive xp33 in all three Vt and every SLVT flip-flop marked
+  ``dont_use``. A flip-flop is a cell whose Liberty has an ``ff`` group, so
+  latches (the scan lockup latches among them) and integrated clock gates
+  are not banned. Every cell group is otherwise the kit's text unchanged.
+* The three cell LEFs, unchanged. The banned cells keep their views, as in a
+  kit update, so that a database built before the update still reads.
 * The technology LEF, unchanged. The kit's technology LEF gives no area or
   edge capacitance for any routing layer, so there is no term to raise.
 * The extraction rules with every routing layer's coupling and fringe
@@ -1529,7 +1576,7 @@ Nothing of the kit is committed. The derived kit contains the following.
   wire capacitance multiplied by 1.1.
 * The ban list, one cell name a line.
 
-The derivation removes 107 cells, counted by family and Vt in the table
+The derivation bans 107 cells, counted by family and Vt in the table
 below.
 
 .. list-table::
@@ -1569,9 +1616,10 @@ below.
      - 107
 
 ``scripts/check_kit.py`` checks the derived views against the kit: every
-banned cell absent from every Liberty and LEF, every other cell present and
-unchanged, every capacitance 1.1 times the kit's and every resistance the
-kit's, and the ban list equal to the rule applied afresh.
+cell of the kit present in every derived Liberty and LEF, every banned cell
+``dont_use`` in every Liberty file, no other cell's mark changed, the cells
+otherwise unchanged, every capacitance 1.1 times the kit's and every
+resistance the kit's, and the ban list equal to the rule applied afresh.
 
 18.1 Cells at Sign-off
 ----------------------
@@ -1580,7 +1628,7 @@ The dont-use lists of synthesis and layout bar every xp and x1p drive from
 the start. This is the project's own choice: the fractional drives of this
 library are weak and routed poorly at the block's density, so the signed-off
 netlist holds no xp33 cell, and the update's xp33 ban swaps nothing. The
-signed-off netlist of run 021 holds 58,884 instances, 6,570 of them tap
+signed-off netlist of run 026 holds 58,214 instances, 6,570 of them tap
 cells, by Vt as below.
 
 .. list-table::
@@ -1591,14 +1639,14 @@ cells, by Vt as below.
      - Instances
      - Share
    * - R
-     - 51,579
-     - 87.6%
+     - 50,954
+     - 87.5%
    * - L
-     - 5,628
-     - 9.6%
+     - 4,781
+     - 8.2%
    * - SL
-     - 1,663
-     - 2.8%
+     - 2,465
+     - 4.2%
    * - Macros
      - 14
      - 0.0%
@@ -1613,30 +1661,30 @@ The largest families are below, all Vt together.
      - Instances
      - Note
    * - BUF
-     - 11,700
+     - 11,108
      - port, hold and repair buffers and the clock trees
    * - INV
-     - 10,586
+     - 10,486
      -
    * - SDFH
      - 9,350
      - every flip-flop of the scan chains
    * - AO32
-     - 7,290
+     - 7,074
      -
    * - TAPCELL
      - 6,570
      -
    * - XOR2
-     - 1,963
+     - 1,982
      -
    * - ICG
      - 673
      - clock gates
 
-Of the 9,354 flip-flops, 34 are SLVT, and the update removes them: 21
+Of the 9,354 flip-flops, 34 are SLVT, and the update bans them: 21
 SDFHx1, 10 SDFHx2 and 2 SDFHx3, and one DFFASRHQNx1
-in the core reset synchronizer. The 454 SLVT clock gates (ICGx1) are not
+in the core reset synchronizer. The 465 SLVT clock gates (ICGx1) are not
 flip-flops and stay. Synthesis and repair left no other cell that the update
 bans. ``scripts/cell_mix.py`` computes these figures from the netlist.
 
@@ -1656,12 +1704,10 @@ routed again. Outline, pins and the fourteen macros stay as signed off.
 
 Its sign-off configuration ``signoff/alnair_rob_eco.toml`` includes the same
 locked limits, names the derived views, and freezes ports, pins, pin order,
-outline, logic, placement and the clock tree against the signed-off DEF with
-the banned masters swapped, which the sign-off command can read with the
-derived LEFs. When the swap is the whole ECO, as on the layout of release
-1.1 (run 022), that start is the ECO's DEF itself, which the command
-refuses, and ``check-eco-frozen`` holds the ECO's DEF to the signed-off DEF
-instead: the two may differ in the swapped masters alone. Its
+outline, logic, placement and the clock tree against the signed-off DEF
+itself, which the sign-off command reads with the derived LEFs because they
+keep the banned cells. The frozen check then counts the swapped cells as
+resized, and any cell that the repair adds, removes or moves. Its
 own target is zero banned instances, which ``scripts/check_banned.py``
 checks against the ban list. ``scripts/check_macros.py`` holds the fourteen
 macros' origins and orientations to the signed-off DEF.

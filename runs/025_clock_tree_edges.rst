@@ -163,8 +163,11 @@ The flow to GDS on this change repeated the chosen trial exactly.
    hold_ps.fast            10.3
    instances              51630 (+7.6% of 48000)               PASS
 
-The sign-off command's layout and timing groups (placement to ir, slack,
-corners, electrical) passed on this layout. Its static drop is 2.14% on VDD
+The sign-off command, run on this layout with its layout and timing checks
+alone (placement, macros, grid, routing, power, ir, corners, parasitics,
+slack, clocks, electrical, sdc, constrained, exceptions and record), passed
+all 15, and the record check found the figures of release 1.1 within its
+bars (setup +57.7 ps against +40.0 ps, hold +9.0 ps). Its static drop is 2.14% on VDD
 (at the port buffer ``output2321``, x = 200.583 um, y = 133.65 um) and 2.31%
 on VSS (at ``hold15781``, x = 1.377 um, y = 117.18 um), against 2.40% and
 2.77% in release 1.1 and 2.27% and 2.44% in release 1.0. Run 026 signs the
@@ -178,6 +181,6 @@ the levels, fanouts and latencies above. It changed with small changes of
 the placement (the runs with the pairs in the floorplan gave eight and nine
 levels with the settings that give seven here), so a later change of the
 placement must look at the tree again. The trials were not repeated on the
-ECO, which keeps the tree. The IR figures in section 3 come from a partial
-run of the command (``--only`` with the layout and timing groups) in a
-separate work tree, whose report folder was not kept.
+ECO, which keeps the tree. The figures in section 3 come from that partial run
+(``SIGNOFF PARTIAL``) in a separate work tree, whose report folder was not
+kept; run 026 repeated them in a whole run.

@@ -3,9 +3,9 @@
 .. Current-kit sign-off of the rebuilt clock trees
 .. ---------------------------------------------------------------------------
 
-==============================================
+==========================================
 Run 026: current-kit sign-off, release 1.2
-==============================================
+==========================================
 
 The current-kit layout was rebuilt at commit beb30ab with the clock trees
 and edge straps of run 025, the GDS written without time stamps, and the

@@ -3,9 +3,9 @@
 .. Kit-update ECO of release 1.2 and its sign-off
 .. ---------------------------------------------------------------------------
 
-============================================
+=============================================
 Run 027: kit-update ECO sign-off, release 1.2
-============================================
+=============================================
 
 The ECO ran on the signed-off database of run 026 with the kit derived as in
 run 024 (banned cells kept and marked dont_use). It swapped the 34 SLVT

@@ -26,3 +26,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 025,2026-12-22,46f05eb,flow to final,38.2,0.0,10.3,0,0,n/a,51630,clock trees from the port buffers without a second root and BUFx16f/BUFx24: clk_core 7 levels 293-307 ps and clk_tx 4 levels; M5 pairs over the edge columns added after placement (in the floorplan they moved the placement: 53906 instances and check-design failed; at 0.102 um the router left 206 violations)
 026,2026-12-22,beb30ab,signoff --record,57.7,0.0,9.0,0,0,7615.0,51630,current kit with the new trees and edge pairs: SIGNOFF PASS; IR 2.14/2.31%; recorded in runs/signoff.csv
 027,2026-12-22,beb30ab,eco signoff --record,31.2,0.0,8.8,0,0,7615.0,51630,kit-update ECO on run 026: 34 SLVT flip-flops swapped and nothing else; frozen against the signed-off DEF passes; SIGNOFF PASS; IR 2.17/2.38%; recorded
+028,2026-12-23,199bd11,make signoff --release,31.2,0.0,8.8,0,0,7615.0,51630,release 1.2 from a clean checkout: both configurations SIGNOFF PASS with the release bars (current kit +57.7/+9.0 ps; ECO +31.2/+8.8 ps with frozen passing); DEF and GDS of both layouts equal to runs/layout_hashes.txt; 22 of 22 steps pass

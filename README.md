@@ -10,9 +10,9 @@ DMA copy engine as copy commands. The block is flat, about 48,000 instances
 with fourteen SRAM macros, and carries the transmit path's 576-bit
 pass-through bus on its own clock.
 
-![Routed layout of run 021, cells coloured by unit](doc/images/alnair_rob_layout.png)
+![Routed layout of run 026, cells coloured by unit](doc/images/alnair_rob_layout.png)
 
-The picture shows the routed layout of run 021, drawn by `flow/picture.tcl`
+The picture shows the routed layout of run 026, drawn by `flow/picture.tcl`
 with the standard cells coloured by unit (legend below the die). The eight
 FIFO macros of the payload band stand in the north half, and the six 256x128
 macros of the header band along the south edge, in three facing pairs (low
@@ -21,38 +21,46 @@ edge and across the middle are the two pass-through fences, and the hatched
 strips are the channels between facing macros. The port buffers stand in
 grey along the edges beside their pins. Wiring, supply, fill and tap cells
 are left out. The specification's floorplan section shows the same
-layout with its signal wiring.
+layout with its signal wiring, and `doc/images/clk_core_tree.svg` the
+clk_core tree by level.
 
 ## Status
 
-**Release 1.1** is commit 3593908. Its floorplan insets the core from the
-die by eight rows at the south and one at the north, so that no shape of the
-block lies outside the die, and places every port buffer beside its pin. The
-die (201.096 x 155.52 um, 31,274 um2), every pin and the frozen RTL (commit
-001d660) are those of release 1.0. From a clean checkout of that commit, with
-an empty build folder and home folder, `make signoff SIGNOFF_ARGS=--release`
-(run 023, 36 minutes) rebuilt the current-kit layout, derived the
-updated kit, ran the kit-update ECO and built both sets of hand-off views. The
-current-kit configuration ended in **SIGNOFF PASS** with the release bars.
-The ECO configuration passed every check but one, the frozen check, which the
-sign-off command cannot judge on this ECO and which therefore stays open
-(below), so under the release bars its verdict is not a pass. Every own check
-passed, `check-eco-frozen` among them.
+**Release 1.2** is commit 199bd11. It keeps the die (201.096 x 155.52 um,
+31,274 um2), every pin, the placement and the frozen RTL (commit 001d660)
+of release 1.1. The derived kit keeps the banned
+cells and marks them dont_use, as a kit update does, so the ECO is frozen
+against the signed-off layout itself and its sign-off passes whole. The
+clock trees start from their port buffers without a second root of the tree
+builder's and with a stronger port buffer and root, which gives clk_core
+seven levels and clk_tx four, as in release 1.0. A pair of M5 straps runs
+over each edge column of port buffers. The func SDC is now written at each
+corner like the shift SDC, the hand-off netlist leaves out the tap and fill
+cells, and the GDS is written without time stamps. From a clean checkout of
+that commit,
+with an empty build folder and home folder, `make signoff
+SIGNOFF_ARGS=--release` (run 028, 39 minutes) rebuilt the
+current-kit layout, derived the updated kit, ran the kit-update ECO and
+built both sets of hand-off views. Both configurations ended in **SIGNOFF
+PASS** with the release bars, every own check passed, and the DEF and GDS
+of both layouts equal the hashes of runs 026 and 027 in
+`runs/layout_hashes.txt`.
 
-The two releases are summarized below.
+The three releases are summarized below.
 
 | Release | Commit | Run | Current kit | After the ECO | Change |
 |---|---|---|---|---|---|
 | 1.0 | 8112d85 | 019 | SIGNOFF PASS, setup +47.4 ps, hold +9.6 ps | SIGNOFF PASS, setup +30.7 ps, hold +9.8 ps | first release |
 | 1.1 | 3593908 | 023 | SIGNOFF PASS, setup +40.0 ps, hold +7.4 ps | frozen open (tool), setup +14.2 ps, hold +8.2 ps | core inset, port buffers beside their pins, shift SDC at each corner |
+| 1.2 | 199bd11 | 028 | SIGNOFF PASS, setup +57.7 ps, hold +9.0 ps | SIGNOFF PASS, setup +31.2 ps, hold +8.8 ps | banned cells kept as dont_use and ECO frozen against the signed-off layout, clock trees of seven and four levels, M5 straps over the edge columns, func SDC at each corner, GDS without time stamps |
 
 The current-kit configuration (`signoff/alnair_rob.toml`) judges the layout
-of run 021, which run 023 rebuilt byte for byte. The ECO configuration
+of run 026, which run 028 rebuilt byte for byte. The ECO configuration
 (`signoff/alnair_rob_eco.toml`) judges the same layout after the kit-update
-ECO of run 022 on the derived kit: the 34 SLVT flip-flops swapped to LVT,
+ECO of run 027 on the derived kit: the 34 SLVT flip-flops swapped to LVT,
 with nothing else changed, since no net missed a limit after the swap. The
 table holds each target against the measured figure of each configuration in
-run 023. The command's figures stand in `runs/signoff.csv`.
+run 028. The command's figures stand in `runs/signoff.csv`.
 
 | Target | Goal | Current kit | After the ECO |
 |---|---|---|---|
@@ -62,13 +70,15 @@ run 023. The command's figures stand in `runs/signoff.csv`.
 | Header to write command | at most 8 cycles | 7 | 7 |
 | Coverage, lines and branches | at least 90% | 99.8% and 99.5% | 99.8% and 99.5% |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Setup slack, func at SS | at least 0 | +40.0 ps | +14.2 ps |
-| Hold slack, func and shift at FF | at least 0 | +7.4 ps | +8.2 ps |
-| Instances | about 48,000 | 52,300 routed (+9.0%) | 52,300 (+9.0%) |
+| Setup slack, func at SS | at least 0 | +57.7 ps | +31.2 ps |
+| Hold slack, func and shift at FF | at least 0 | +9.0 ps | +8.8 ps |
+| Instances | about 48,000 | 51,630 routed (+7.6%) | 51,630 (+7.6%) |
 | Banned instances (xp33, SLVT flip-flops) | 0 after the ECO | 34 SLVT flip-flops | 0 |
-| SLVT share | at most 32% | 3.2% | 3.1% |
-| Static IR drop per rail | at most 3% | 2.40% VDD, 2.77% VSS | 2.43% VDD, 2.86% VSS |
-| Total power at TT, workload window | (estimate) | 69.8 mW | 71.2 mW |
+| SLVT share | at most 32% | 4.8% | 4.7% |
+| Static IR drop per rail | at most 3% | 2.14% VDD, 2.31% VSS | 2.17% VDD, 2.38% VSS |
+| Total power at TT, workload window | (estimate) | 69.7 mW | 71.0 mW |
+| Clock trees | as release 1.0 | clk_core 7 levels, clk_tx 4, mean arrival 276.8 and 180.9 ps at SS | unchanged, 284.1 and 186.4 ps at SS |
+| Frozen against the signed-off layout | nothing but the ECO's cells | (start) | 34 cells resized, none added, removed or moved |
 | Router violations, DRC, LVS | clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean |
 | Utilization at freeze | 52% | 52.2% of the die, 53.0% of the core | (frozen) |
 | Outline | width 1.3 x height | die 201.10 x 155.52 um, core inset 2.16 um at the south and 0.27 um at the north | unchanged |
@@ -77,24 +87,16 @@ run 023. The command's figures stand in `runs/signoff.csv`.
 | Scan chains | 16, balanced | 16 of 584 to 585 flops, shift clean | the same |
 | Control outputs after reset | never unknown | known in every cycle | known in every cycle |
 | Pin edges, bit order, macro orientation | as planned | every pin on its edge and where release 1.0 put it, 14 macros R0 or MY | pins, pin order and macros unchanged |
-| Hand-off views read back | within 10 ps of flat | pins equal, models within 8.9 ps, shift SDC exact | pins equal, models within 9.4 ps, shift SDC exact |
+| Hand-off views read back | within 10 ps of flat | pins equal, models within 8.9 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.4 ps, func and shift SDC exact at SS and FF |
+| Layout rebuilt | byte for byte | DEF and GDS equal to run 026 | DEF and GDS equal to run 027 |
 
-Every figure of the table comes from run 023 at commit 3593908, which
-repeated the sign-off figures of runs 021 and 022. Power and IR include the
+Every figure of the table comes from run 028 at commit 199bd11, which
+repeated the sign-off figures of runs 026 and 027. Power and IR include the
 specification's macro power on the SRAMs' typical-only views, so they are
-estimates. Timing, IR drop and clock insertion moved against release 1.0, as
-runs 021 and 022 explain: the clk_core tree came out three levels deeper
-(61 ps more insertion at SS), and the port buffers that now stand at the
-west and east edges hold the worst drop points.
-
-The frozen check of the ECO configuration stands in `signoff/pending` with
-a `tool:` reason. This ECO swaps the 34 flip-flops and needs nothing else, so
-its start (the signed-off DEF with those masters swapped, which the command
-can read with the derived kit) is byte for byte the ECO's final DEF, and the
-command refuses a start that is the final layout itself. It can read neither
-the signed-off DEF nor the signed-off database with the derived kit. The own
-check `check-eco-frozen` stands in for it, and shows that the ECO's DEF
-equals the signed-off DEF but for the 34 swapped masters.
+estimates. Runs 024 to 027 explain what moved against release 1.1: the
+clk_core tree is 59 ps shorter at the mean at SS, which gave back 17 ps of
+setup in both configurations, and the edge pairs took the worst drop points
+below release 1.0's.
 
 The command's comparison of the routed netlist with the RTL (its `rtl`
 check) leaves 128 of its 31,650 compare points on 20,000 random cycles
@@ -104,26 +106,25 @@ partial registers (`u_ingress.u_icrc.stage1_partial`), listed in
 The project's own equivalence runs prove the whole netlist from reset in
 functional mode (scan_en held low): `equivalence-final` on the routed
 netlist of the current kit and `equivalence-eco` on the ECO's netlist, both
-found equivalent in run 023.
+found equivalent in run 028.
 
 What is closed: the specification and interface, the review table, both
 protocol models, the full RTL (frozen), the testbench with its figures,
 coverage and mutants, the constraints of both modes, the layout to GDS with
 sixteen stitched scan chains and both clock trees, the whole sign-off
-command on it, the derived kit with its QA, the ECO with its sign-off but
-for the frozen item, and both sets of hand-off views with their read-back.
-What is open: the ECO's frozen item (tool), the window-128 count
-(estimated, not synthesized; specification, section 13.4), and mutant 102
-of the drain unit, which no test can reach and which the equivalence tool
-could neither prove nor refute in 1200 s (run 017, `tb/README.rst`). The
-sign-off macro power of 26.1 mW is the locked 24.6 mW plus 1.5 mW of
-switching power on the nets that the FIFO macros' read data drives, which
-the power report books to the driving macro (run 013).
+command on it, the derived kit with its QA, the ECO with its whole sign-off,
+and both sets of hand-off views with their read-back. What is open: the
+window-128 count (estimated, not synthesized; specification, section 13.4),
+and mutant 102 of the drain unit, which no test can reach and which the
+equivalence tool could neither prove nor refute in 1200 s (run 017,
+`tb/README.rst`). The sign-off macro power of 26.1 mW is the locked 24.6 mW
+plus 1.5 mW of switching power on the nets that the FIFO macros' read data
+drives, which the power report books to the driving macro (run 013).
 
 ## Hand-off views
 
 `make handoff` writes the current kit's views into `build/handoff/` from the
-layout of run 021, and `make handoff-eco` the updated kit's into
+signed-off layout, and `make handoff-eco` the updated kit's into
 `build/handoff-eco/` from the ECO's layout and the derived kit. Both folders
 hold the same files, listed below. `doc/integration.rst` says what the chip
 team needs beside them. The ECO and derivation scripts (`flow/eco.tcl`,
@@ -131,19 +132,24 @@ team needs beside them. The ECO and derivation scripts (`flow/eco.tcl`,
 
 | View | File |
 |---|---|
-| GDS | `alnair_rob.gds` (the SRAMs as empty cells) |
-| Netlist | `alnair_rob.v` |
+| GDS | `alnair_rob.gds` (the SRAMs as empty cells, no time stamps) |
+| Netlist | `alnair_rob.v` (without tap and fill cells) |
 | Abstract | `alnair_rob.lef` |
 | Timing models at SS and FF | `alnair_rob_slow.lib`, `alnair_rob_fast.lib` |
 | Parasitics | `alnair_rob.spef` |
-| Constraints, func | `alnair_rob.sdc` |
+| Constraints, func, at SS and FF | `alnair_rob_func_slow.sdc`, `alnair_rob_func_fast.sdc` |
 | Constraints, shift, at SS and FF | `alnair_rob_shift_slow.sdc`, `alnair_rob_shift_fast.sdc` |
 
-`make readback` reads the abstract, both timing models, the func SDC and the
-netlist's ports back at a small top level, and each shift SDC with the
-netlist and the SPEF in flat timing at its corner. The GDS is a copy of the
-file that the sign-off command reads, and the floorplan check holds it and
-the abstract inside the die. The abstract's SIZE box equals the die.
+Each SDC counts its port delays from the register nearest the mean clock
+arrival at its own corner, so each is for its corner only. `make readback`
+reads the abstract, both timing models and the func SDC of each corner back
+at a small top level, and each SDC with the netlist and the SPEF in flat
+timing at its corner, against the project's own constraints. The netlist
+leaves out the tap and fill cells, as a timing netlist does, and the
+read-back fails on any cell without a timing view. The GDS is written again
+without time stamps, so a rebuild of the same layout gives the same file,
+and the floorplan check holds it and the abstract inside the die. The
+abstract's SIZE box equals the die.
 
 ## Building and testing
 
@@ -154,7 +160,7 @@ the floorplan, design, four-state and scan shift checks on the placed
 layout, equivalence of the placed netlist with the RTL, the sign-off
 command's early run on the placed layout, and the flow to the final stage
 for the floorplan check with its die-boundary test on the final DEF and the
-bad cases of the boundary, banned-cell and macro checks. It prints one line
+bad cases of the boundary, banned-cell, macro and layout hash checks. It prints one line
 per step and closes with the count of steps passed and failed. `.ci/run` installs what it needs and calls it.
 
 | Target | Does |
@@ -169,7 +175,9 @@ per step and closes with the count of steps passed and failed. `.ci/run` install
 | `make eco` | the kit-update ECO on the signed-off database, in `build/eco/` |
 | `make handoff` | the current kit's views in `build/handoff/` |
 | `make handoff-eco` | the updated kit's views in `build/handoff-eco/` |
-| `make readback` | the views read back at a small top level |
+| `make readback` | the views read back at a small top level and in flat timing |
+| `make tree-picture` | the clock trees by level, drawn over the die (`doc/images/clk_core_tree.svg`, `clk_tx_tree.svg`) |
+| `make layout-hashes` | the SHA-256 list of both layouts' DEF and GDS (`runs/layout_hashes.txt`), which `make signoff` checks |
 | `make signoff` | both configurations from the layout to GDS, their views, the whole sign-off command on each, and every own check; `SIGNOFF_ARGS=--release` adds the release bars |
 
 The own checks are described in `tests/README.rst`.
