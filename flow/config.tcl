@@ -142,6 +142,36 @@ set reset_bypass_cells  {u_core_reset_sync.u_mode u_core_reset_sync.u_bypass u_t
 set setup_margin        0
 
 #------------------------------------------------------------------------------
+# Spare cells
+#------------------------------------------------------------------------------
+
+# A wire out to a spare and back, each hop driven by an x1 gate at SS with
+# the updated kit's capacitance and 5% OCV, fits the ECO's setup margin up
+# to 11.29 um, and every logic cell must have a spare of each role within
+# that reach. The sites stand on a checkerboard lattice, which reaches every
+# row within its pitch and leaves room for legalization and the cluster's
+# own extent.
+set spare_pitch         8.64
+set spare_reach         11.29
+set spare_fix_gates     40
+set spare_fix_flops     4
+set spare_tie           TIELOx1_ASAP7_75t_R
+set spare_ties          1
+set spare_cluster {
+  nand2  NAND2x1_ASAP7_75t_R   1
+  nor2   NOR2x1_ASAP7_75t_R    1
+  inv    INVx1_ASAP7_75t_R     1
+  aoi21  AOI21x1_ASAP7_75t_R   1
+  oai21  OAI21x1_ASAP7_75t_R   1
+  xor2   XOR2x1_ASAP7_75t_R    1
+  xnor2  XNOR2x1_ASAP7_75t_R   1
+  mux2   AO22x1_ASAP7_75t_R    1
+  buf2   BUFx2_ASAP7_75t_R     1
+  buf4   BUFx4_ASAP7_75t_R     1
+  dff    DFFHQNx1_ASAP7_75t_R  1
+}
+
+#------------------------------------------------------------------------------
 # Clock trees
 #------------------------------------------------------------------------------
 
@@ -227,11 +257,19 @@ proc load_stage {odb} {
   }
   read_db $odb
 
-  # The database does not hold dont_touch, so the port buffers get it again.
+  # The database does not hold dont_touch, so the port buffers and the
+  # spares get it again.
   set_dont_touch [get_cells [port_buffers]]
   set_dont_touch [get_cells $::reset_bypass_cells]
+  set spares [get_cells -quiet spare_*]
+  if {![llength $spares]} {
+    error "load_stage: $odb holds no spare cells"
+  }
+  set_dont_touch $spares
+  set_dont_touch [get_nets spare_*_tie_*_net]
 
   set ::clock_tree_built [expr {![string match *3_place.odb $odb]}]
+
   read_sdc -mode func $::func_sdc
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -251,4 +289,33 @@ proc add_shift_mode {} {
   read_sdc -mode shift $::shift_sdc
   set_propagated_clock [all_clocks]
   set_mode func
+}
+
+# Spare list of the hand-off: instance, master, lower-left corner in um and
+# the region of the cluster's site
+proc write_spare_list {path} {
+  set sites [open $::results_dir/spare_sites.txt]
+  set regions [dict create]
+  foreach line [split [read $sites] \n] {
+    if {[string trim $line] ne "" && ![string match #* [string trim $line]]} {
+      dict set regions [format %03d [lindex $line 0]] [lindex $line 3]
+    }
+  }
+  close $sites
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set out [open $path w]
+  puts $out [format "%-24s %-24s %9s %9s  %s" instance master x y region]
+  set count 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    puts $out [format "%-24s %-24s %9.3f %9.3f  %s" [$inst getName] [[$inst getMaster] getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [dict get $regions $cluster]]
+    incr count
+  }
+  close $out
+  puts "spares: $count cells listed in $path"
 }

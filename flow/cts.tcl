@@ -56,6 +56,12 @@ puts "cts: [llength $sram_pins] SRAM clock pins set aside"
 # clk_core 33 um from the pin, and the port drove that wire. The net from the
 # pin to the buffer is kept as it is, or the tree builder puts a root buffer
 # of its own on it, one more level in series at the pin.
+# The spare flip-flops are sinks like the registers. They are free of
+# dont_touch until the tree stands, since their clock pins move to the port
+# buffer's net and the tree builder stops on a sink that is dont_touch.
+set spare_flops [get_cells spare_*_dff_*]
+unset_dont_touch $spare_flops
+
 source flow/by_pin.tcl
 by_pin_sites
 set clock_buffer [[ord::get_db] findMaster $clock_port_buffer]
@@ -88,6 +94,8 @@ clock_tree_synthesis \
   -no_inverters \
   -max_skew $clock_max_skew \
   -max_slew $clock_max_slew
+
+set_dont_touch $spare_flops
 
 #------------------------------------------------------------------------------
 # SRAM clock pins on the register tree

@@ -303,6 +303,7 @@ if {[info commands flow_stage_checks] ne ""} {
 write_db      $eco_dir/6_eco.odb
 write_def     $eco_dir/6_eco.def
 write_verilog -remove_cells $fill_cells $eco_dir/6_eco.v
+write_spare_list $eco_dir/6_eco.spares.txt
 
 if {[info exists ::env(FLOW_EXTRACT)]} {
   flow_extract $rcx_rules

@@ -37,6 +37,7 @@ if {[info commands flow_stage_checks] ne ""} {
 write_db      $results_dir/6_final.odb
 write_def     $results_dir/6_final.def
 write_verilog -remove_cells $fill_cells $results_dir/6_final.v
+write_spare_list $results_dir/6_final.spares.txt
 
 #------------------------------------------------------------------------------
 # Extracted timing

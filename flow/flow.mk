@@ -89,10 +89,17 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.inputs
 # Placement
 #------------------------------------------------------------------------------
 
-PLACE_SCRIPTS := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl flow/by_pin.tcl flow/report.tcl $(PNR_HOOKS)
+PLACE_SCRIPTS := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl flow/by_pin.tcl flow/spares.tcl \
+                 flow/report.tcl $(PNR_HOOKS)
+MACRO_LEFS    := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
-$(FLOW_DIR)/3_place.inputs: FORCE $(FLOW_DIR)/2_floorplan.odb
-	$(call stamp,$(FLOW_DIR)/2_floorplan.odb $(SDC_FUNC) $(PLACE_SCRIPTS) tools/tools.mk,$(PNR) $(PNR_THREADS))
+# Spare cluster sites, from the floorplan's macros, fences and rows
+$(FLOW_DIR)/spare_sites.txt: $(FLOW_DIR)/2_floorplan.odb scripts/spare_plan.py flow/config.tcl
+	python3 scripts/spare_plan.py $(FLOW_DIR)/2_floorplan.def --config flow/config.tcl \
+	  $(addprefix --lef ,$(MACRO_LEFS)) --out $@
+
+$(FLOW_DIR)/3_place.inputs: FORCE $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/spare_sites.txt
+	$(call stamp,$(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/spare_sites.txt $(SDC_FUNC) $(PLACE_SCRIPTS) tools/tools.mk,$(PNR) $(PNR_THREADS))
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.inputs
 	$(call pnr_run,flow/place.tcl,$(FLOW_DIR)/3_place.log) || { grep -E "ERROR|Error" $(FLOW_DIR)/3_place.log | tail -20; exit 1; }
@@ -150,7 +157,7 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs
 	$(call pnr_run,flow/final.tcl,$(FLOW_DIR)/6_final.log) || { grep -E "ERROR|Error" $(FLOW_DIR)/6_final.log | tail -20; exit 1; }
 	@cat $(FLOW_DIR)/6_final.summary.txt $(FLOW_DIR)/6_final.clocks.txt
 
-$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spares.txt: $(FLOW_DIR)/6_final.odb
 
 # KLayout reads the DEF with the kit's LEFs, named relative to the DEF's
 # folder, and puts the cells' GDS under it. The macros have no layout in the
@@ -199,7 +206,7 @@ eco:     $(ECO_DIR)/6_eco.odb
 eco-gds: $(ECO_DIR)/6_eco.gds
 
 $(ECO_DIR)/6_eco.inputs: FORCE $(FLOW_DIR)/6_final.odb $(FAST_MACROS) kit
-	$(call stamp,$(FLOW_DIR)/6_final.odb $(SDC_FUNC) $(SDC_SHIFT) $(ECO_SCRIPTS) tools/tools.mk $(KIT_FILES),$(PNR) $(PNR_THREADS))
+	$(call stamp,$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/spare_sites.txt $(SDC_FUNC) $(SDC_SHIFT) $(ECO_SCRIPTS) tools/tools.mk $(KIT_FILES),$(PNR) $(PNR_THREADS))
 
 $(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.inputs
 	ECO_KIT=$(KIT_DIR) ECO_START=$(FLOW_DIR)/6_final.odb ECO_RESULTS=$(ECO_DIR) \
@@ -207,7 +214,7 @@ $(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.inputs
 	@grep -E "^eco:" $(ECO_DIR)/6_eco.log
 	@cat $(ECO_DIR)/6_eco.changes.txt $(ECO_DIR)/6_eco.summary.txt
 
-$(ECO_DIR)/6_eco.def $(ECO_DIR)/6_eco.v $(ECO_DIR)/6_eco.spef: $(ECO_DIR)/6_eco.odb
+$(ECO_DIR)/6_eco.def $(ECO_DIR)/6_eco.v $(ECO_DIR)/6_eco.spef $(ECO_DIR)/6_eco.spares.txt: $(ECO_DIR)/6_eco.odb
 
 # The ECO's GDS is streamed with the derived LEFs, from its own folder.
 ECO_GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -272,12 +279,14 @@ handoff: $(call handoff_views,$(HANDOFF_DIR)) $(FLOW_DIR)/6_final.gds
 	rm -f $(HANDOFF_DIR)/alnair_rob.sdc
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/alnair_rob.gds
 	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/alnair_rob.spef
+	cp $(FLOW_DIR)/6_final.spares.txt $(HANDOFF_DIR)/alnair_rob_spares.txt
 	@ls $(HANDOFF_DIR)/alnair_rob*
 
 handoff-eco: $(call handoff_views,$(HANDOFF_ECO_DIR)) $(ECO_DIR)/6_eco.gds
 	rm -f $(HANDOFF_ECO_DIR)/alnair_rob.sdc
 	cp $(ECO_DIR)/6_eco.gds $(HANDOFF_ECO_DIR)/alnair_rob.gds
 	cp $(ECO_DIR)/6_eco.spef $(HANDOFF_ECO_DIR)/alnair_rob.spef
+	cp $(ECO_DIR)/6_eco.spares.txt $(HANDOFF_ECO_DIR)/alnair_rob_spares.txt
 	@ls $(HANDOFF_ECO_DIR)/alnair_rob*
 
 #------------------------------------------------------------------------------
@@ -360,6 +369,21 @@ check-floorplan-bad:
 	done
 	@echo "check-floorplan-bad: the bad floorplan failed as it should"
 
+# A placed layout that lost a spare cluster, has an untied spare input and
+# a resized spare must fail on each.
+check-spares-bad: $(FLOW_DIR)/3_place.def
+	python3 tests/cases/bad_spares.py $< $(FLOW_DIR)/bad_spares.def
+	@if $(CHECK_FLOORPLAN) --synth-units $(FLOW_DIR)/synth_units.txt $(FLOW_DIR)/bad_spares.def \
+	  > $(FLOW_DIR)/bad_spares.log 2>&1; then \
+	  cat $(FLOW_DIR)/bad_spares.log; echo "check-spares-bad: the bad spares passed"; exit 1; fi
+	@for miss in "spare cluster 010 at .* is missing" "spare input spare_020_nand2_0/A is untied" \
+	  "spare spare_030_xor2_0 is XOR2x2_ASAP7_75t_R" "spares in [a-z_0-9]+: [0-9]+ clusters, planned"; do \
+	  grep -Eq "^MISS  $$miss" $(FLOW_DIR)/bad_spares.log || \
+	    { cat $(FLOW_DIR)/bad_spares.log; echo "check-spares-bad: no '$$miss' failure"; exit 1; }; \
+	done
+	@grep "^MISS" $(FLOW_DIR)/bad_spares.log
+	@echo "check-spares-bad: the bad spares failed as they should"
+
 # On a routed layout the check also holds every shape of the DEF inside the
 # die and each port buffer beside its pin, and where the views are built,
 # the GDS and the abstract too. CI builds neither.
@@ -368,18 +392,20 @@ FLOORPLAN_BOUNDARY := --boundary --tech-lef $(TECH_LEF) --far-ports flow/far_por
 FLOORPLAN_DEF      ?= $(FLOW_DIR)/6_final.def
 FLOORPLAN_VIEWS    ?=
 
-.PHONY: check-floorplan-final check-floorplan-signoff check-floorplan-eco check-boundary-bad
+.PHONY: check-floorplan-final check-floorplan-signoff check-floorplan-eco check-boundary-bad check-spares-bad
 
 check-floorplan-final:
 	$(CHECK_FLOORPLAN) --synth-units $(FLOW_DIR)/synth_units.txt $(FLOORPLAN_BOUNDARY) $(FLOORPLAN_VIEWS) $(FLOORPLAN_DEF)
 
 check-floorplan-signoff:
 	@$(MAKE) --no-print-directory check-floorplan-final \
-	  FLOORPLAN_VIEWS="--gds $(FLOW_DIR)/6_final.gds --abstract $(HANDOFF_DIR)/alnair_rob.lef"
+	  FLOORPLAN_VIEWS="--gds $(FLOW_DIR)/6_final.gds --abstract $(HANDOFF_DIR)/alnair_rob.lef \
+	  --spare-list $(HANDOFF_DIR)/alnair_rob_spares.txt"
 
 check-floorplan-eco:
 	@$(MAKE) --no-print-directory check-floorplan-final FLOORPLAN_DEF=$(ECO_DIR)/6_eco.def \
-	  FLOORPLAN_VIEWS="--gds $(ECO_DIR)/6_eco.gds --abstract $(HANDOFF_ECO_DIR)/alnair_rob.lef"
+	  FLOORPLAN_VIEWS="--gds $(ECO_DIR)/6_eco.gds --abstract $(HANDOFF_ECO_DIR)/alnair_rob.lef \
+	  --spare-list $(HANDOFF_ECO_DIR)/alnair_rob_spares.txt"
 
 # A small layout with a rail past the die, a far port buffer and a stale
 # exception, an abstract with an obstruction past its outline and a GDS with

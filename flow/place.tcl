@@ -125,6 +125,12 @@ dict for {edge worst} $worst_by_edge {
 global_connect
 global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
 
+#------------------------------------------------------------------------------
+# Spare cells
+#------------------------------------------------------------------------------
+
+source flow/spares.tcl
+
 estimate_parasitics -placement
 repair_design
 
@@ -135,6 +141,14 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 #------------------------------------------------------------------------------
 
 detailed_placement
+
+# The spares keep their legal places from here on.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
