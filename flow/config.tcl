@@ -186,6 +186,8 @@ set clock_root_buffer   BUFx24_ASAP7_75t_L
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew      20
 set clock_max_slew      50
+set clock_cluster_size  30
+set clock_cluster_reach 100
 set sram_clock_pins     {clk rclk wclk}
 set sram_clock_buffer   BUFx4_ASAP7_75t_L
 set hold_margin         10

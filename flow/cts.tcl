@@ -93,7 +93,10 @@ clock_tree_synthesis \
   -buf_list $clock_buffers \
   -no_inverters \
   -max_skew $clock_max_skew \
-  -max_slew $clock_max_slew
+  -max_slew $clock_max_slew \
+  -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_reach
 
 set_dont_touch $spare_flops
 
