@@ -22,8 +22,8 @@ include scripts/readback.mk
 # Each step runs even when an earlier one failed, and the closing line counts
 # them, so one report shows every miss.
 CI_STEPS := signoff-ci check-floorplan-bad check-design-bad xprop-bad layout-picture-bad check-kit check-kit-bad \
-            check-layout-hashes-bad place picture check-floorplan check-design xprop scan-shift scan-shift-bad \
-            equivalence signoff-early final check-floorplan-final check-boundary-bad check-banned-bad check-macros-bad
+            check-layout-hashes-bad place picture check-floorplan check-spares-bad check-design xprop scan-shift \
+            scan-shift-bad equivalence signoff-early final check-floorplan-final check-boundary-bad check-banned-bad check-macros-bad
 
 ci:
 	@bash scripts/run_steps.sh $(CI_STEPS)
@@ -40,8 +40,8 @@ signoff-ci: macro-libs
 # the closing line counts the misses. SIGNOFF_ARGS=--release adds the
 # release bars to both runs of the command.
 SIGNOFF_ARGS  ?=
-SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-signoff check-boundary-bad check-design-final \
-                 scan-shift-final xprop-final equivalence-final readback readback-bad check-kit check-banned \
+SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-signoff check-spares-bad check-boundary-bad \
+                 check-design-final scan-shift-final xprop-final equivalence-final readback readback-bad check-kit check-banned \
                  check-macros signoff-eco-run check-floorplan-eco check-design-eco scan-shift-eco xprop-eco \
                  equivalence-eco readback-eco check-layout-hashes check-layout-hashes-bad
 

@@ -18,6 +18,7 @@ SLVT_LIMIT = 0.32
 CHAINS = 16
 SYNCHRONIZERS = ("u_core_reset_sync", "u_tx_reset_sync")
 CLOCK_PORTS = ("clk_core", "clk_tx")
+SPARE = re.compile(r"spare_\d+_")
 
 
 class ReadError(Exception):
@@ -190,6 +191,7 @@ def is_lockup(master):
 
 def check_cells(components, classes, report):
     cells = []
+    spares = []
     unplaced = 0
     for name, component in components.items():
         kind = classes.get(component["master"])
@@ -199,7 +201,10 @@ def check_cells(components, classes, report):
             continue
         if not component["placed"]:
             unplaced += 1
-        cells.append(component["master"])
+        if SPARE.match(name):
+            spares.append(component["master"])
+        else:
+            cells.append(component["master"])
 
     count = len(cells)
     offset = count / PLANNED_INSTANCES - 1
@@ -207,9 +212,16 @@ def check_cells(components, classes, report):
                 abs(offset) <= INSTANCE_TOLERANCE and unplaced == 0,
                 f"{unplaced} unplaced" if unplaced else "")
 
-    slvt = sum(1 for master in cells if master.endswith("_SL"))
-    share = slvt / count if count else 1.0
-    report.line("slvt_share", f"{share:.1%} ({slvt} of {count})", count > 0 and share <= SLVT_LIMIT)
+    # Spares are counted apart from the function's instances, and the
+    # floorplan check holds them to their plan.
+    report.line("spares", f"{len(spares)} ({len(spares) / (count + len(spares)):.1%} of {count + len(spares)})"
+                if count + len(spares) else "0", len(spares) > 0,
+                "" if spares else "no spare cells")
+
+    slvt = sum(1 for master in cells + spares if master.endswith("_SL"))
+    total = count + len(spares)
+    share = slvt / total if total else 1.0
+    report.line("slvt_share", f"{share:.1%} ({slvt} of {total})", total > 0 and share <= SLVT_LIMIT)
 
 
 def trace_chains(netlist, report):

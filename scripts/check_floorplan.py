@@ -15,6 +15,7 @@ import re
 import sys
 
 import check_boundary as boundary
+import spare_plan
 
 # Edge of each port, by name
 PIN_EDGES = [
@@ -73,6 +74,31 @@ def read_lef_sizes(paths):
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = None
     return sizes, classes
+
+
+def read_lef_pins(paths):
+    """Direction of each signal pin, by master."""
+    directions = {}
+    for path in paths:
+        macro = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                directions[macro] = {}
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[0] == "DIRECTION":
+                directions[macro][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == macro:
+                    macro = None
+    return directions
 
 
 def section(text, name):
@@ -189,12 +215,16 @@ def read_def(path):
 
     nets = section(text, "NETS") or ""
     design["net_layers"] = {}
+    design["net_pins"] = {}
     for entry in nets.split(";"):
         match = re.search(r"-\s+(\S+)", entry)
         if match:
             layers = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(M\d+)", entry))
             if layers:
                 design["net_layers"][match.group(1)] = layers
+            connections = re.split(r"\s\+\s", entry[match.end():] + " ", maxsplit=1)[0]
+            design["net_pins"][match.group(1).replace("\\", "")] = [
+                (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
     return design
 
 
@@ -436,6 +466,231 @@ def check_layers(design, settings, report):
 
 
 #------------------------------------------------------------------------------
+# Spare cells
+#------------------------------------------------------------------------------
+
+SPARE_NAME = re.compile(r"spare_(\d+)_([a-z0-9]+)_(\d+)$")
+TIE_MASTERS = ("TIELO", "TIEHI")
+SCAN_PORTS = re.compile(r"scan_(in|out|en)\b")
+
+
+def read_spare_list(path):
+    listed = {}
+    for line in open(path):
+        words = line.split()
+        if not words or words[0] == "instance":
+            continue
+        if len(words) != 5:
+            raise ValueError(f"spare list line not understood: {line.strip()}")
+        listed[words[0]] = (words[1], float(words[2]), float(words[3]), words[4])
+    return listed
+
+
+def check_spares(design, config, sizes, classes, directions, spare_list, report):
+    """Hold the spare clusters to the plan: one complete cluster at each
+    planned site and in its region, masters as planned, every input tied,
+    no output loaded, nothing on a chain, and every logic cell within reach
+    of a cluster."""
+    settings = spare_plan.read_plan_settings(config)
+    floorplan = spare_plan.Floorplan(design, sizes, classes, settings)
+    sites, _ = spare_plan.plan_sites(floorplan)
+    planned = {f"{index:03d}": (x, y, region) for index, x, y, region in sites}
+    roles = {role: (master, count) for role, master, count in settings["mix"]}
+    roles["tie"] = (settings["spare_tie"], int(settings["spare_ties"]))
+    reach = float(settings["spare_reach"])
+
+    # Spare instances by cluster and role
+    clusters = {}
+    components = {c["name"]: c for c in design["components"]}
+    for name, component in components.items():
+        match = SPARE_NAME.fullmatch(name)
+        if name.startswith("spare_") and not match:
+            report.miss(f"spare {name} does not follow the plan's names")
+            continue
+        if match:
+            clusters.setdefault(match.group(1), {}).setdefault(match.group(2), []).append(component)
+
+    found_regions = {}
+    centres = []
+    for cluster in sorted(set(planned) | set(clusters)):
+        if cluster not in planned:
+            report.miss(f"spare cluster {cluster} is not in the plan")
+            continue
+        site_x, site_y, region = planned[cluster]
+        members = clusters.get(cluster)
+        if not members:
+            report.miss(f"spare cluster {cluster} at ({site_x:.2f}, {site_y:.2f}) in {region} is missing")
+            continue
+        for role, (master, count) in roles.items():
+            have = members.get(role, [])
+            if len(have) != count:
+                report.miss(f"spare cluster {cluster} holds {len(have)} {role} cells, planned {count}")
+            for component in have:
+                if component["master"] != master:
+                    report.miss(f"spare {component['name']} is {component['master']}, planned {master}")
+                if component["status"] != "FIXED":
+                    report.miss(f"spare {component['name']} is {component['status']}, not FIXED")
+        for role in members:
+            if role not in roles:
+                report.miss(f"spare cluster {cluster} holds cells of role {role}, which the plan does not name")
+        cells = [(c["x"] + sizes[c["master"]][0] / 2, c["y"] + sizes[c["master"]][1] / 2, role)
+                 for role, group in members.items() for c in group if c["x"] is not None]
+        if not cells:
+            continue
+        x = sum(cell[0] for cell in cells) / len(cells)
+        y = sum(cell[1] for cell in cells) / len(cells)
+        centres.append((x, y, cluster, cells))
+        found = floorplan.region(x, y)
+        if found != region:
+            report.miss(f"spare cluster {cluster} stands in {found}, planned {region}")
+        found_regions[found] = found_regions.get(found, 0) + 1
+
+    # Count by region and by master
+    planned_regions = {}
+    for x, y, region in planned.values():
+        planned_regions[region] = planned_regions.get(region, 0) + 1
+    for region in sorted(set(planned_regions) | set(found_regions)):
+        line = f"spares in {region}: {found_regions.get(region, 0)} clusters, planned {planned_regions.get(region, 0)}"
+        if found_regions.get(region, 0) != planned_regions.get(region, 0):
+            report.miss(line)
+        else:
+            report.note(line)
+    masters = {}
+    for component in components.values():
+        if SPARE_NAME.fullmatch(component["name"]):
+            masters[component["master"]] = masters.get(component["master"], 0) + 1
+    for master, count in sorted({m: c * len(planned) for m, c in
+                                 [(settings["spare_tie"], int(settings["spare_ties"]))] +
+                                 [(m, c) for _, m, c in settings["mix"]]}.items()):
+        found = masters.pop(master, 0)
+        line = f"spare {master}: {found}, planned {count}"
+        if found != count:
+            report.miss(line)
+        else:
+            report.note(line)
+    for master, count in masters.items():
+        report.miss(f"spare {master}: {count}, which the plan does not name")
+
+    # Ties, open outputs and chains
+    pins = {}
+    for net, connections in design["net_pins"].items():
+        for inst, pin in connections:
+            pins.setdefault(inst, {})[pin] = net
+    untied = loaded = chained = 0
+    for name, component in components.items():
+        match = SPARE_NAME.fullmatch(name)
+        if not match:
+            continue
+        role = match.group(2)
+        for pin, direction in directions.get(component["master"], {}).items():
+            if pin in ("VDD", "VSS"):
+                continue
+            net = pins.get(name, {}).get(pin)
+            others = [(inst, other) for inst, other in design["net_pins"].get(net, []) if (inst, other) != (name, pin)]
+            if any(other == "SI" or (inst == "PIN" and SCAN_PORTS.match(other)) for inst, other in others):
+                chained += 1
+                report.miss(f"spare pin {name}/{pin} is on scan net {net}")
+            if direction == "OUTPUT":
+                if role == "tie":
+                    foreign = [f"{inst}/{other}" for inst, other in others if not SPARE_NAME.fullmatch(inst)]
+                    if foreign:
+                        loaded += 1
+                        report.miss(f"spare tie {name} drives {foreign[0]}, which is no spare")
+                elif others:
+                    loaded += 1
+                    report.miss(f"spare output {name}/{pin} is loaded by {others[0][0]}/{others[0][1]}")
+                continue
+            if role == "dff" and pin == "CLK":
+                drivers = [inst for inst, other in others
+                           if inst != "PIN" and directions.get(components[inst]["master"], {}).get(other) == "OUTPUT"]
+                if net is None or any(components[d]["master"].startswith(TIE_MASTERS) for d in drivers):
+                    report.miss(f"spare flop {name} takes no clock")
+                continue
+            drivers = [inst for inst, other in others if inst != "PIN"
+                       and directions.get(components[inst]["master"], {}).get(other) == "OUTPUT"]
+            if net is None or len(drivers) != 1 or not components[drivers[0]]["master"].startswith(TIE_MASTERS):
+                untied += 1
+                if untied <= 10:
+                    report.miss(f"spare input {name}/{pin} is untied (net {net})")
+    if untied > 10:
+        report.miss(f"{untied} spare inputs in all are untied")
+    report.note(f"spare pins: {untied} inputs untied, {loaded} outputs loaded, {chained} on scan nets")
+
+    # Reach of every logic cell to the nearest spare of each role, and the
+    # clusters wholly in reach of each unit
+    buckets = {}
+    size = reach
+    for x, y, cluster, cells in centres:
+        buckets.setdefault((int(x // size), int(y // size)), []).append((cluster, cells))
+    logic_roles = [role for role, _, _ in settings["mix"]]
+    worst = (0.0, None, None)
+    units = {}
+    logic = 0
+    spare_area = cell_area = 0.0
+    for name, component in components.items():
+        kind = classes.get(component["master"], "")
+        if (kind.startswith("BLOCK") or "WELLTAP" in kind or "SPACER" in kind or "ENDCAP" in kind
+                or component["x"] is None or component["master"].startswith(("FILLER", "DECAP"))):
+            continue
+        width, height = sizes[component["master"]]
+        if SPARE_NAME.fullmatch(name):
+            spare_area += width * height
+            continue
+        cell_area += width * height
+        logic += 1
+        x, y = component["x"] + width / 2, component["y"] + height / 2
+        bx, by = int(x // size), int(y // size)
+        around = [(cluster, cells) for i in (-1, 0, 1) for j in (-1, 0, 1)
+                  for cluster, cells in buckets.get((bx + i, by + j), [])]
+        near = [(max(abs(x - cx) + abs(y - cy) for cx, cy, _ in cells), cluster) for cluster, cells in around]
+        for role in logic_roles:
+            distance = min((abs(x - cx) + abs(y - cy) for _, cells in around for cx, cy, cell_role in cells
+                            if cell_role == role), default=float("inf"))
+            if distance > worst[0]:
+                worst = (distance, name, role)
+        unit = name.split(".")[0] if name.startswith("u_") and "." in name else None
+        if unit and not unit.endswith("_reset_sync"):
+            units.setdefault(unit, set()).update(cluster for d, cluster in near if d <= reach)
+    line = f"spare reach: worst {worst[0]:.2f} um from {worst[1]} to its nearest {worst[2]} spare, limit {reach:.2f} um"
+    if worst[0] > reach:
+        report.miss(line)
+    else:
+        report.note(line)
+    gates = sum(count for role, master, count in settings["mix"] if role != "dff")
+    flops = sum(count for role, master, count in settings["mix"] if role == "dff")
+    needed = max(-(-int(settings["spare_fix_gates"]) // gates), -(-int(settings["spare_fix_flops"]) // flops))
+    for unit, near in sorted(units.items()):
+        line = f"spares in reach of {unit}: {len(near)} clusters, {needed} hold a fix"
+        if len(near) < needed:
+            report.miss(line)
+    report.note(f"spares in reach of each unit: {min(len(n) for n in units.values()) if units else 0} clusters at "
+                f"least, {needed} hold a fix of {settings['spare_fix_gates']} gates and {settings['spare_fix_flops']} flip-flops")
+
+    spares = sum(1 for name in components if SPARE_NAME.fullmatch(name))
+    report.note(f"spares: {len(centres)} clusters, {spares} cells, {spare_area:.1f} um2; "
+                f"{100 * spares / max(logic + spares, 1):.1f}% of {logic + spares} instances and "
+                f"{100 * spare_area / max(cell_area + spare_area, 1):.1f}% of {cell_area + spare_area:.0f} um2 of standard cells")
+
+    # The hand-off list against the layout
+    if spare_list:
+        listed = read_spare_list(spare_list)
+        for name, component in components.items():
+            if not SPARE_NAME.fullmatch(name):
+                continue
+            entry = listed.pop(name, None)
+            cluster = SPARE_NAME.fullmatch(name).group(1)
+            expected = (component["master"], component["x"], component["y"], planned.get(cluster, (0, 0, None))[2])
+            if entry is None:
+                report.miss(f"spare list: {name} is not listed")
+            elif (entry[0], entry[3]) != (expected[0], expected[3]) or \
+                    abs(entry[1] - expected[1]) > 1e-3 or abs(entry[2] - expected[2]) > 1e-3:
+                report.miss(f"spare list: {name} is listed as {entry}, the layout has {expected}")
+        for name in listed:
+            report.miss(f"spare list: {name} is listed but not in the layout")
+        report.note(f"spare list {spare_list} read")
+
+
+#------------------------------------------------------------------------------
 # Main
 #------------------------------------------------------------------------------
 
@@ -455,6 +710,7 @@ def main():
     edge.add_argument("--gds", help="GDS of the same layout")
     edge.add_argument("--abstract", help="abstract LEF of the block")
     edge.add_argument("--far-ports", help="ports allowed far from their buffer or without one")
+    parser.add_argument("--spare-list", help="hand-off list of the spare cells, held to the layout")
     args = parser.parse_args()
     if args.boundary and not args.tech_lef:
         parser.error("--boundary needs --tech-lef")
@@ -477,6 +733,7 @@ def main():
     check_keepouts(design, settings, sizes, classes, macros, report)
     check_pins(design, report)
     check_layers(design, settings, report)
+    check_spares(design, args.config, sizes, classes, read_lef_pins(args.lef), args.spare_list, report)
     if args.boundary:
         lefs = [args.tech_lef] + args.lef
         die = boundary.check_def_shapes(args.def_file, lefs, report)

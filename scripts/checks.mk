@@ -54,7 +54,7 @@ check-design-bad:
 	python3 tests/cases/bad_design.py $(CHECKS_DIR)/bad_design.def
 	@if $(CHECK_DESIGN) $(CHECKS_DIR)/bad_design.def > $(CHECKS_DIR)/bad_design.log 2>&1; then \
 	  cat $(CHECKS_DIR)/bad_design.log; echo "check-design-bad: the bad design passed"; exit 1; fi
-	@for check in instances slvt_share chains chain_balance chain_coverage scan_enable synchronizers lockups; do \
+	@for check in instances spares slvt_share chains chain_balance chain_coverage scan_enable synchronizers lockups; do \
 	  grep -Eq "^$$check .*FAIL" $(CHECKS_DIR)/bad_design.log || \
 	    { cat $(CHECKS_DIR)/bad_design.log; echo "check-design-bad: no '$$check' failure"; exit 1; }; \
 	done
