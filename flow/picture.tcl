@@ -71,6 +71,7 @@ set units {
   u_config                             blue       u_config
   u_pool                               brown      u_pool
   {u_core_reset_sync u_tx_reset_sync}  lime       {reset synchronizers}
+  spare                                purple     {spare cells}
 }
 
 # The GUI draws obstructions half as bright again as their layer, so the
@@ -170,6 +171,9 @@ set draw {
       }
       set name   [$inst getName]
       set prefix [lindex [split $name .] 0]
+      if {[string match spare_* $name]} {
+        set prefix spare
+      }
       if {[dict exists $group_of $prefix]} {
         gui::highlight_inst $name [dict get $group_of $prefix]
         dict incr count $prefix
