@@ -27,3 +27,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 026,2026-12-22,beb30ab,signoff --record,57.7,0.0,9.0,0,0,7615.0,51630,current kit with the new trees and edge pairs: SIGNOFF PASS; IR 2.14/2.31%; recorded in runs/signoff.csv
 027,2026-12-22,beb30ab,eco signoff --record,31.2,0.0,8.8,0,0,7615.0,51630,kit-update ECO on run 026: 34 SLVT flip-flops swapped and nothing else; frozen against the signed-off DEF passes; SIGNOFF PASS; IR 2.17/2.38%; recorded
 028,2026-12-23,199bd11,make signoff --release,31.2,0.0,8.8,0,0,7615.0,51630,release 1.2 from a clean checkout: both configurations SIGNOFF PASS with the release bars (current kit +57.7/+9.0 ps; ECO +31.2/+8.8 ps with frozen passing); DEF and GDS of both layouts equal to runs/layout_hashes.txt; 22 of 22 steps pass
+029,2026-12-23,fd27643,signoff,n/a,n/a,n/a,0,0,n/a,52801,"first spare plan: 16-cell clusters on a 10.8 um lattice (145 then 154 clusters); clk_core 7 levels; function instances 52801, one over the 10% target (hold buffers 6364 to 7862); legalization moved cluster centres up to 1.52 um; sign-off of the 145-cluster layout passed all but the record; working tree before 263c68f"
+030,2026-12-23,fd27643,cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"tree trials with spares: 9 clk_core levels at a 10.26 um lattice (extra top level of fanout-one buffers); max_skew, buffer distance, balance_levels and tied spare clocks did not help; sink clusters of 30 within 100 um gave 7 levels; working tree before 2e10544"
+031,2026-12-23,591b59e,signoff,35.9,0.0,7.5,0,0,8011.7,52747,"reviewed spare plan: 227 clusters of 12 cells on an 8.64 um lattice, 2724 cells, 327.7 um2; reach 11.21 um worst against 11.29; clk_core 7 levels with sink clusters; all sign-off checks but the record pass; hold margin 6 ps trial gave 51786 instances but +16.8 ps setup in the flow and was not kept"
+032,2026-12-23,591b59e,flow to final,24.4,0.0,7.8,0,0,n/a,52047,"edge M5 pairs in the floorplan's grid with spares: clk_core 8 levels and 2 ps less setup in the flow; pairs stay in the clock tree stage; not signed off"
+033,2026-12-23,591b59e,signoff --record,35.9,0.0,7.5,0,0,8011.7,52747,"current kit with spares: SIGNOFF PASS; IR 2.15/2.27%; power 70.33 mW; clk_core 7 levels 274.8-304.2 ps, clk_tx 4; recorded in runs/signoff.csv"
+034,2026-12-23,591b59e,eco signoff --record,12.5,0.0,7.5,0,0,8011.6,52747,"kit-update ECO on run 033: 34 SLVT flip-flops swapped, 1 cell resized for setup, spares unchanged; frozen passes; SIGNOFF PASS; IR 2.19/2.34%; recorded"

@@ -8,19 +8,19 @@ alnair_rob,bench_long_phase_end_ns,6880
 alnair_rob,bench_long_phase_start_ns,4045
 alnair_rob,bench_qp_headers_per_kcycle,250
 alnair_rob,bench_write_latency_cycles,7
-alnair_rob,cell_area_um2,7615.05
+alnair_rob,cell_area_um2,8011.7
 alnair_rob,core_area_um2,30785.8
 alnair_rob,die_area_um2,31274.4
 alnair_rob,excepted_endpoints,24
 alnair_rob,exceptions,9
-alnair_rob,hold_slack_ns,0.009009
+alnair_rob,hold_slack_ns,0.007542
 alnair_rob,max_delays_ns,0.9
 alnair_rob,period_ns,0.909
-alnair_rob,power_mw,69.715
-alnair_rob,setup_slack_ns,0.057677
+alnair_rob,power_mw,70.3316
+alnair_rob,setup_slack_ns,0.035886
 alnair_rob,synth_cells,36327
 alnair_rob,timed_endpoints,44602
-alnair_rob,wire_length_um,613826
+alnair_rob,wire_length_um,626807
 alnair_rob_eco,bench_beats_per_kcycle,1000
 alnair_rob_eco,bench_core_reset_release_cycles,259
 alnair_rob_eco,bench_cycles,7963
@@ -30,16 +30,16 @@ alnair_rob_eco,bench_long_phase_end_ns,6880
 alnair_rob_eco,bench_long_phase_start_ns,4045
 alnair_rob_eco,bench_qp_headers_per_kcycle,250
 alnair_rob_eco,bench_write_latency_cycles,7
-alnair_rob_eco,cell_area_um2,7615.05
+alnair_rob_eco,cell_area_um2,8011.58
 alnair_rob_eco,core_area_um2,30785.8
 alnair_rob_eco,die_area_um2,31274.4
 alnair_rob_eco,excepted_endpoints,24
 alnair_rob_eco,exceptions,9
-alnair_rob_eco,hold_slack_ns,0.008821
+alnair_rob_eco,hold_slack_ns,0.007463
 alnair_rob_eco,max_delays_ns,0.9
 alnair_rob_eco,period_ns,0.909
-alnair_rob_eco,power_mw,71.031
-alnair_rob_eco,setup_slack_ns,0.031243
+alnair_rob_eco,power_mw,71.6902
+alnair_rob_eco,setup_slack_ns,0.012505
 alnair_rob_eco,synth_cells,36327
 alnair_rob_eco,timed_endpoints,44602
-alnair_rob_eco,wire_length_um,613826
+alnair_rob_eco,wire_length_um,626806
