@@ -34,6 +34,9 @@ the chip team receives them, and changed the floorplan of release 1.1.
 Cases K to M were left by release 1.1 and were traced to their causes for
 release 1.2: K in the kit derivation, L in the clock trees and M in the
 power grid.
+The spare cells of release 1.3 (specification, section 16.7) were
+reviewed the same way by a reader who had only the requirements and the
+specification, and cases N to S are that reading's findings.
 
 3. Findings
 ===========
@@ -317,3 +320,69 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - A pair of M5 straps runs over each edge column, added when the grid
        is built again after placement (run 025).
      - the IR check of both configurations (runs 026 to 028).
+   * - N
+     - The reach spends the whole setup margin of the updated kit (31.2 ps,
+       run 028) on wire, so nothing is left for the spare gates of a fix.
+       One NAND2x1 inserted on the worst path adds 23.2 ps with OCV at no
+       wire at all, and 66 ps at the full reach.
+     - serious
+     - None in the layout. The specification states that the reach covers
+       the wire alone and that a fix's gates take their delay from the slack
+       of the paths that it changes, about 23 ps a level, so a fix cannot
+       add a level on the paths within about 54 ps of the updated kit's
+       limit.
+     - the specification, section 16.7. A fix is timed by its own sign-off
+       run.
+   * - O
+     - The reach was derived from a slope of 6.5 ps/fF taken from the wrong
+       segment of the table, and without the flip-flop's output slope
+       (9.1 ps/fF), the spare's input pin, slew growth and the 5% OCV, so it
+       was overstated at 12.2 um.
+     - minor
+     - The reach is derived from the Liberty tables at the added load, into
+       a 0.92 fF load, with the 5% OCV: 11.29 um for two hops driven by
+       NAND2x1, the weakest spare gate. A hop driven by a flip-flop reaches
+       9.2 um, so a spare flip-flop's output goes further through the
+       cluster's BUFx4. The tapped net's own driver is still taken at the x1
+       gate's slope, and a register output tapped over the full reach costs
+       about 5 ps more.
+     - ``check-floorplan-signoff`` and ``check-floorplan-eco`` (worst
+       11.21 um, runs 031 to 034).
+   * - P
+     - A fix of four flip-flops needs four clusters of one flip-flop each,
+       but neighbouring lattice points stood 2P = 20.5 um apart. Within
+       12.2 um of a place, two thirds of the core saw one cluster and 4% saw
+       four.
+     - serious
+     - Clusters are smaller (12 cells) and closer (P = 8.64 um, 227
+       clusters), and every unit has at least 20 clusters within reach of
+       its cells. At one place one or two clusters are in reach, and a fix
+       of four flip-flops takes some from clusters up to about 17 um away,
+       through their BUFx4. Four clusters within reach of every place would
+       need P of at most 5.6 um and about 600 clusters.
+     - ``check-floorplan-signoff`` (clusters in reach of each unit, run 031).
+   * - Q
+     - The reach was measured to a cluster's centre, while the cell that a
+       fix uses can stand 3.2 um from it.
+     - minor
+     - The floorplan check measures from every logic cell to the nearest
+       spare of each role.
+     - ``check-floorplan-signoff`` and ``check-spares-bad`` (runs 031 to 034).
+   * - R
+     - A spare DFFHQNx1 has no scan input, so a fix that uses one leaves it
+       outside the chains, and its hold requirement at FF (10 to 14 ps at
+       small slews in the Liberty tables) is well above the scan flop's at
+       D (up to 7 ps).
+     - minor
+     - None. The plan takes no master on the layout's dont-use list, which
+       bars the scan flops. A fix uses at most 4 of 9,354 flip-flops, which
+       stay outside the scan test, and its hold is judged by its own
+       sign-off run.
+     - the specification, section 16.7.
+   * - S
+     - The plan did not state the spares as shares of the instances and of
+       the standard-cell area.
+     - minor
+     - Stated in the specification, section 16.7, from the routed layout.
+     - ``check-floorplan-signoff`` (the spares line, run 031).
+

@@ -9,16 +9,18 @@ Alnair-ROB Integration Notes
 
 Alnair-ROB (top module ``alnair_rob``) is the receive ordering and
 reorder-buffer block of one port of a 400GbE RoCEv2 NIC, in ASAP7. It is one
-flat level of 51,630 instances as routed in run 026, against the 48,000 of
+flat level of 52,747 instances of the function and 2,724 spare cells as
+routed in run 033, against the 48,000 of
 the plan, with 14 SRAM macros. The receive path runs on clk_core at 1.1 GHz,
 and the transmit path's 576-bit pass-through bus crosses the block from north
-to south on its own clock, clk_tx, at 1.0 GHz. The layout of run 026 (release
-1.2) is signed off on the current ASAP7 kit, and ``make signoff`` with the
-release bars passed on the same layout in run 028. Its die, pins and
-placement are those of release 1.1, and its core is inset from the die, so
-that nothing of the block lies outside its outline (section 2.2).
+to south on its own clock, clk_tx, at 1.0 GHz. The layout of run 033 (release
+1.3) is signed off on the current ASAP7 kit, and ``make signoff`` with the
+release bars passed on the same layout in run 035. Its die, pins and macro
+placement are those of release 1.2, its cells are placed anew around the
+spare cells of section 10, and its core is inset from the die, so that
+nothing of the block lies outside its outline (section 2.2).
 
-The kit-update ECO of run 027 (xp33 cells and SLVT flip-flops banned, 10%
+The kit-update ECO of run 034 (xp33 cells and SLVT flip-flops banned, 10%
 more routing-layer capacitance) passes every sign-off check on the updated
 kit, the frozen check against the signed-off layout among them (section
 9.2). It keeps the outline, pins, ports, placement and clock trees, and has a
@@ -321,18 +323,18 @@ below.
    * - Run
      - Rail
      - Worst drop
-   * - 026, current kit
+   * - 033, current kit
      - VDD
-     - 2.14%, 15.0 mV at (200.58, 133.65)
-   * - 026, current kit
+     - 2.15%, 15.1 mV at (200.58, 133.65)
+   * - 033, current kit
      - VSS
-     - 2.31%, 16.2 mV at (1.38, 117.18)
-   * - 027, updated kit
+     - 2.27%, 15.9 mV at (1.05, 117.18)
+   * - 034, updated kit
      - VDD
-     - 2.17%, 15.2 mV at (200.58, 133.65)
-   * - 027, updated kit
+     - 2.19%, 15.3 mV at (200.58, 133.65)
+   * - 034, updated kit
      - VSS
-     - 2.38%, 16.6 mV at (1.05, 117.18)
+     - 2.34%, 16.4 mV at (1.05, 117.18)
 
 The figure holds only for this bump pattern. A package with other bump
 positions, pitch or pad size needs the analysis again, with the feed points
@@ -356,32 +358,32 @@ without cell delays, so glitch power is not included.
      - Run
      - Basis
    * - Total
-     - 69.7 mW
-     - 026
+     - 70.3 mW
+     - 033
      - estimate, includes the macros
    * - Macros
      - 26.1 mW
-     - 026
+     - 033
      - estimate, see below
    * - Clock network
-     - 6.0 mW
-     - 026
+     - 5.8 mW
+     - 033
      - cells
    * - Registers
-     - 13.2 mW
-     - 026
-     - cells
+     - 13.6 mW
+     - 033
+     - cells, the spare flip-flops' clock pins among them
    * - Combinational logic
-     - 24.4 mW
-     - 026
+     - 24.9 mW
+     - 033
      - cells
    * - Leakage
-     - 0.050 mW
-     - 026
-     - standard cells only
+     - 0.070 mW
+     - 033
+     - standard cells only, spares included
    * - Energy over the window
-     - 198 nJ in 2,835 ns
-     - 026
+     - 199 nJ in 2,835 ns
+     - 033
      - estimate, includes the macros
 
 The four groups from the clock network to the macros add up to the total.
@@ -425,7 +427,7 @@ The uncertainty is 30 ps for setup and 8 ps for hold in both modes. Each
 clock pin drives a BUFx16f beside it, with nothing else on the pin's net, and
 that buffer drives the trunk to the tree's root near the centre of the
 sinks. clk_core has seven levels from the pin to its registers and clk_tx
-four. The final stage report of the run 026 layout gives the insertion
+four. The final stage report of the run 033 layout gives the insertion
 delays below, from the clock pin to the register clock pins.
 
 .. list-table::
@@ -442,38 +444,38 @@ delays below, from the clock pin to the register clock pins.
    * - SS
      - clk_core
      - 16,282
-     - 245.5 to 273.3
-     - 255.2
-     - 27.8
-     - 9.7
+     - 234.6 to 262.8
+     - 248.2
+     - 28.2
+     - 11.3
    * - SS
      - clk_tx
      - 2,303
-     - 158.6 to 172.5
-     - 165.8
-     - 13.9
-     - 7.2
+     - 147.3 to 157.6
+     - 153.6
+     - 10.2
+     - 6.3
    * - FF
      - clk_core
      - 16,282
-     - 153.4 to 170.2
-     - 159.2
-     - 16.8
-     - 5.8
+     - 146.2 to 170.6
+     - 156.8
+     - 24.4
+     - 9.9
    * - FF
      - clk_tx
      - 2,303
-     - 99.1 to 112.3
-     - 105.9
-     - 13.1
-     - 6.7
+     - 90.0 to 96.0
+     - 93.1
+     - 6.0
+     - 3.2
 
 The sign-off clock check, with its own extraction, puts the mean arrival at
 the port registers a little later, as below. The updated kit's figures come
-from the ECO's sign-off (run 027). The current kit's port skew is at most
-10.9 ps, and its clock slew at most 34.7 ps at TT. The clk_core tree is 59 ps
-shorter at SS than in release 1.1 and 2 ps longer than in release 1.0, so a
-top balanced to release 1.1 must be balanced again.
+from the ECO's sign-off (run 034). The current kit's port skew is at most
+16.2 ps, and its clock slew at most 34.9 ps at TT. The clk_core tree's mean
+arrival at SS is 8.8 ps earlier than in release 1.2 and clk_tx's 15.4 ps
+earlier, so a top balanced to release 1.2 must be balanced again.
 
 .. list-table::
    :header-rows: 1
@@ -485,20 +487,20 @@ top balanced to release 1.1 must be balanced again.
      - clk_core mean, updated kit (ps)
      - clk_tx mean, updated kit (ps)
    * - SS
-     - 276.8
-     - 180.9
-     - 284.1
-     - 186.4
+     - 268.0
+     - 165.5
+     - 275.7
+     - 170.2
    * - TT
-     - 210.4
-     - 139.0
-     - 215.9
-     - 143.5
+     - 204.7
+     - 123.9
+     - 210.6
+     - 127.5
    * - FF
-     - 172.1
-     - 115.1
-     - 176.7
-     - 118.8
+     - 168.7
+     - 100.1
+     - 173.6
+     - 102.9
 
 The port budgets of section 8 count from the mean clock arrival at the
 block's port registers, not from the clock pin. The top's tree must
@@ -599,7 +601,7 @@ The scan ports are listed below.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains were stitched
 by location after placement, with the clk_tx flops first, so that only one
 chain passes between the domains. The chains of the routed layout are listed
-below, from the own checks on run 028.
+below, from the own checks on run 035. No spare is in a chain.
 
 .. list-table::
    :header-rows: 1
@@ -634,7 +636,7 @@ length earlier. The four reset synchronizer flops are outside the chains.
 In shift the tester must hold scan_en and scan_mode at 1, drive clk_core and
 clk_tx at 100 MHz in phase, and keep both reset pins steady. Inputs and
 outputs are timed at 30% of the 10 ns period. The shift simulation of the
-routed netlist passed on all 16 chains in run 028. In func, scan_en and
+routed netlist passed on all 16 chains in run 035. In func, scan_en and
 scan_mode must be 0, and ``scan_out[i]`` follows the last register of chain
 i, so it is unknown after reset and must not be used. A capture mode
 (scan_en low with scan_mode high) is neither constrained nor checked, and
@@ -724,7 +726,7 @@ block signed off with the slacks below.
 ---------------
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the
-final layout of run 026. They are for the current ASAP7 kit.
+final layout of run 033. They are for the current ASAP7 kit.
 
 .. list-table::
    :header-rows: 1
@@ -805,7 +807,7 @@ SHA-256, with the DEF's, is listed in ``runs/layout_hashes.txt``.
 ---------------
 
 ``make handoff-eco`` writes the same set of views into
-``build/handoff-eco/`` from the ECO database of run 027 and the kit that
+``build/handoff-eco/`` from the ECO database of run 034 and the kit that
 ``scripts/derive_kit.py`` derives (xp33 cells and SLVT flip-flops kept but
 marked ``dont_use``, 10% more routing capacitance). The ECO's views are for
 the updated kit, and the views of section 9.1 are for the current kit, so
@@ -816,7 +818,7 @@ same pins. The ECO's netlist holds no banned cell. ``make signoff`` reads
 the updated kit's views back in the same way as the current ones.
 
 The figures that change with the kit are given below, from the sign-off
-reports of run 026 (current kit) and run 027 (updated kit).
+reports of run 033 (current kit) and run 034 (updated kit).
 
 .. list-table::
    :header-rows: 1
@@ -827,37 +829,83 @@ reports of run 026 (current kit) and run 027 (updated kit).
      - Updated kit
      - Unit
    * - Setup slack, func, SS
-     - +57.7
-     - +31.2
+     - +35.9
+     - +12.5
      - ps
    * - Hold slack, func and shift, FF
-     - +9.0
-     - +8.8
+     - +7.5
+     - +7.5
      - ps
    * - Static IR drop, VDD
-     - 2.14
-     - 2.17
+     - 2.15
+     - 2.19
      - %
    * - Static IR drop, VSS
-     - 2.31
-     - 2.38
+     - 2.27
+     - 2.34
      - %
    * - Total power at TT, workload window
-     - 69.72
-     - 71.03
+     - 70.33
+     - 71.69
      - mW
    * - Leakage power at TT
-     - 0.050
-     - 0.049
+     - 0.070
+     - 0.069
      - mW
    * - Mean clock arrival at SS, clk_core and clk_tx
-     - 276.8 and 180.9
-     - 284.1 and 186.4
+     - 268.0 and 165.5
+     - 275.7 and 170.2
      - ps
    * - SLVT share of instances
-     - 4.8
-     - 4.7
+     - 7.0
+     - 7.0
      - %
 
 The power, IR and macro figures of both kits rest on the SRAMs' typical-only
 views and the specification's macro power, and are estimates.
+
+10. Spare Cells
+===============
+
+The block carries 227 clusters of spare cells in its base layers for a
+metal-only functional change, placed as the specification's section 16.7
+plans them. Each cluster holds one each of NAND2x1, NOR2x1, INVx1, AOI21x1,
+OAI21x1, XOR2x1, XNOR2x1, AO22x1 (the mux), BUFx2, BUFx4 and DFFHQNx1, all
+RVT, and one TIELOx1 that ties every input low. Every output is open, no
+spare is in a scan chain, and the spare flip-flops are sinks of the clk_core
+tree. Every logic cell has a spare of each kind within 11.29 um. The
+clusters stand in every region of the core outside the macros and the two
+pass-through fences, at the same places in both kits, since the kit-update
+ECO leaves every spare as it is.
+
+``make handoff`` and ``make handoff-eco`` write the spare list of each kit,
+``alnair_rob_spares.txt``, one line a cell, as below. Coordinates are the
+lower-left corner of the cell in um from the die's south-west corner, and
+the cells are fixed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Column
+     - Content
+   * - instance
+     - ``spare_NNN_ROLE_0``, where NNN is the cluster and ROLE one of nand2,
+       nor2, inv, aoi21, oai21, xor2, xnor2, mux2, buf2, buf4, dff and tie
+   * - master
+     - the cell's master
+   * - x, y
+     - lower-left corner, um
+   * - region
+     - header_west, header_channel_1 to 3, header_east, payload_west,
+       payload_middle or payload_east
+
+A metal-only change may use the signal layers of the block, M2 to M7 with
+the vias V1 to V6, and M1 only for access to the cells' pins, as the router
+does. It cuts a spare input from its tie net and connects it, and
+connects a spare output, which is open. A spare flip-flop takes its clock
+from the tree already, and its reset goes through a spare gate, as the
+registers take theirs. The base layers (wells, implants, Active, Gate and
+V0), the cells' own M1, the M1 and M2 rails, the M5 straps and everything on
+V7, M8, V8 and M9, which carry only the supply, stay as they are. The spares
+add no pin, so the abstract and the pin list hold for a changed layout.

@@ -1241,7 +1241,7 @@ the 52-bit address adders and the 256-bit run search.
 16. Floorplan
 =============
 
-The routed layout of run 026 is shown below, with every signal wire on M1 to
+The routed layout of run 033 is shown below, with every signal wire on M1 to
 M7 drawn faintly, so that brightness shows the wiring density. The macros,
 the two pass-through fences and the channels between facing macros show
 through. ``flow/picture.tcl`` draws it, and the README carries the same
@@ -1250,7 +1250,7 @@ layout with the cells coloured by unit.
 .. figure:: images/alnair_rob_routed.png
    :width: 100%
 
-   Routed layout of run 026 (201.10 x 155.52 um), signal wiring only.
+   Routed layout of run 033 (201.10 x 155.52 um), signal wiring only.
 
 16.1 Outline
 ------------
@@ -1298,7 +1298,7 @@ is given below.
 The core is therefore 201.096 x 153.09 um from y = 2.16 um, 30,786 um2 in 567
 rows. At freeze the synthesized cells take 5,648 um2, and with the 10,674 um2
 of the macros they fill 52.2% of the die, which is the freeze target, and
-53.0% of the core (``scripts/check_floorplan.py`` on run 026). The pins are
+53.0% of the core (``scripts/check_floorplan.py`` on run 033). The pins are
 those of release 1.0, read from ``flow/pins.txt``.
 
 The ports are distributed over the edges as below.
@@ -1438,7 +1438,10 @@ the strap stacks' M4 and M6 pads clear of the pins (at 0.102 um the router
 left 206 violations at the west pins). The pairs are added when the grid is
 built again at the start of the clock tree stage, because in the floorplan
 they took routing room along the edges in the placer's estimate and moved
-the whole placement (run 025).
+the whole placement (run 025). With the spare cells they were tried once
+more in the floorplan's grid (run 032). That placement gave clk_core eight
+levels against the seven of the clock tree stage's grid, and 2 ps less
+setup slack in the flow, so the pairs stay in the clock tree stage.
 
 The rails reach the mesh through the M5 straps, whose stacks need pads only on
 M3 and M4. Stacks from every rail straight to M9 put a pad on every layer from
@@ -1454,8 +1457,8 @@ but power lies above M7.
 The static IR drop must stay within 3% per rail with the pass-through and
 payload flops toggling every cycle. The block is one level, so the whole limit
 belongs to its own grid. With the package's bumps taken every 50 um for each
-rail, the grid above drops 2.14% on VDD and 2.31% on VSS at worst (run 026),
-and 2.17% and 2.38% after the kit-update ECO (run 027), near the east and
+rail, the grid above drops 2.15% on VDD and 2.27% on VSS at worst (run 033),
+and 2.19% and 2.34% after the kit-update ECO (run 034), near the east and
 west edges. Without the edge pairs the worst points were port buffers
 outside the first and last strap (2.40% and 2.77%, run 021). With the M5
 straps at twice the pitch it dropped 3.45%, almost all of it in the payload
@@ -1469,7 +1472,7 @@ distance between the pin's centre and the cell's centre. The buffers are
 fixed before global placement, the txp_in buffers inside the stage 1 fence
 and all others outside both fences, and each clock port gets its buffer
 beside its pin before its tree is built. The bar is 10 um. The worst
-distances of run 026 are given below.
+distances of run 033, to the first cell on the port's net, are given below.
 
 .. list-table::
    :header-rows: 1
@@ -1479,14 +1482,14 @@ distances of run 026 are given below.
      - Worst
      - Port
    * - west
-     - 1.36 um
-     - ``rx_tdata[498]``
+     - 1.52 um
+     - ``rx_tdata[33]``
    * - east
      - 1.62 um
      - ``wdat_data[189]``
    * - north
-     - 3.40 um
-     - clk_tx, whose buffer stands below the stage 1 fence
+     - 4.29 um
+     - ``txp_in_data[207]``, whose first cell is a hold buffer
    * - south
      - 21.76 um
      - ``txp_out_data[171]``
@@ -1507,7 +1510,11 @@ to the tree's root (BUFx24) near the centre of the sinks, and the tree is
 built with BUFx4, BUFx8 and BUFx12 below it, at most 50 ps of slew at the
 registers and 20 ps of skew. With BUFx12 cells at the port and the root, the
 first branches came out with a stage of fanout one, and clk_core had ten
-levels (run 025). The SRAM clock pins are hung on the register tree after it
+levels (run 025). The tree's leaves are clusters of up to 30 sinks within
+100 um. Without them, the placement with the spare cells gave clk_core nine
+levels, through an extra level of the tree's top whose first branches were
+six buffers of fanout one below the root, and a level more at the leaves
+(run 030). The SRAM clock pins are hung on the register tree after it
 is built, each macro on a buffer of its own at the depth of the registers.
 The registers on every port path are balanced to within 30 ps of their mean
 arrival. The clk_tx tree feeds the two pass-through bands from the
@@ -1527,19 +1534,188 @@ report.
      - Skew (ps)
      - Run
    * - clk_core
-     - 8,200
+     - 8,427
      - 7
-     - 293.1 to 306.7
-     - 13.6
-     - 026
+     - 274.8 to 304.2
+     - 29.5
+     - 033
    * - clk_tx
      - 1,155
      - 4
-     - 180.0 to 185.2
-     - 5.2
-     - 026
+     - 176.4 to 178.9
+     - 2.5
+     - 033
+
+The clk_core sinks include the 227 spare flip-flops. The tree builder counts
+its skew with the spares, and keeps back 47 ps of its limit for legalizing
+and routing. Release 1.2 had 8,200 sinks, 293.1 to 306.7 ps and 13.6 ps of
+skew on clk_core, and 180.0 to 185.2 ps on clk_tx (run 026).
 
 Cells of all three Vt may be used, with SLVT at most 32% of the instances.
+
+16.7 Spare Cells
+----------------
+
+The block carries clusters of spare cells in its base layers, so that a
+functional fix found after the base layers are released can be made in
+metal. The plan is sized for a fix of up to about 40 gates and 4 flip-flops
+inside one unit's region, such as a changed drop rule in the pool arbiter or
+a new configuration bit and the logic that it gates.
+
+Each cluster holds one cell of each role below, all RVT, 12 instances and
+1.44 um2. Every master is allowed in both kits: none has an xp33 drive, the
+flip-flop is not SLVT, and none is on the layout's dont-use list (xp and x1p
+drives, SDF, DHL, DLL and the larger ICG cells), so the kit-update ECO leaves
+every spare as it is. The kit has no two-input mux cell, so a mux is an
+AO22x1 with the cluster's inverter on its select. The design's registers
+take their reset synchronously through their D logic, so the spare
+flip-flop is a plain DFFHQNx1 and takes the reset through a spare gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Role
+     - Master
+     - Use
+   * - nand2, nor2
+     - NAND2x1_ASAP7_75t_R, NOR2x1_ASAP7_75t_R
+     - random logic
+   * - inv
+     - INVx1_ASAP7_75t_R
+     - inversion, mux select
+   * - aoi21, oai21
+     - AOI21x1_ASAP7_75t_R, OAI21x1_ASAP7_75t_R
+     - conditions of a rule
+   * - xor2, xnor2
+     - XOR2x1_ASAP7_75t_R, XNOR2x1_ASAP7_75t_R
+     - compares and parity
+   * - mux2
+     - AO22x1_ASAP7_75t_R
+     - two-input mux with an inverted select
+   * - buf2, buf4
+     - BUFx2_ASAP7_75t_R, BUFx4_ASAP7_75t_R
+     - a longer hop, and the output of a spare flip-flop
+   * - dff
+     - DFFHQNx1_ASAP7_75t_R
+     - state, a sink of the clk_core tree
+   * - tie
+     - TIELOx1_ASAP7_75t_R
+     - the cluster's 22 inputs
+
+A cluster holds 10 gates and a flip-flop, so four clusters hold a fix of 40
+gates and 4 flip-flops.
+
+The reach of a cluster follows from the wire that a fix adds. A fix joins a
+spare by a hop out from the net that it taps and a hop back to the load,
+each up to the reach L. Each hop is taken as driven by an x1 gate at SS,
+whose delay rises by 6.56 ps/fF over the added load (NAND2x1, the weakest
+spare gate, at 20 ps input slew, from the Liberty tables), on wire with the
+updated kit's signal estimate of 0.191 fF/um and 32.3 ohm/um, into a load of
+0.92 fF, with the 5% OCV of sign-off. The two hops then add 31.2 ps at
+L = 11.29 um, the updated kit's setup margin (run 028). Every logic cell must
+have a spare of each role within 11.29 um (Manhattan). A hop driven by a
+flip-flop (9.7 ps/fF) reaches only 9.2 um with a gate hop, so a spare
+flip-flop's output that goes further is taken through the cluster's BUFx4
+(1.9 ps/fF). The tapped net's own driver is taken at the x1 gate's slope. A
+register output (9.7 ps/fF) tapped over the full reach costs about 5 ps
+more.
+
+The reach covers only the wire. The spare gates of a fix add their own
+delay, about 23 ps a level at SS with OCV, which must come from the slack of
+the paths that the fix changes. A level with the full reach of wire takes
+about 54 ps, so a fix cannot add a level on the paths within that of the
+updated kit's limit.
+
+The spares themselves took the updated kit's setup margin from +31.2 ps to
++12.5 ps (run 034), since the logic moved around them. At that margin two
+hops reach 4.6 um, so on a path within about 30 ps of the updated kit's
+limit a fix must use a spare nearer than the reach, or re-drive through the
+cluster's BUFx4.
+
+The sites are derived from the floorplan alone (``scripts/spare_plan.py``).
+A checkerboard lattice of pitch P covers every point of the rows within P.
+A lattice point on a macro, in its halo or in a fence moves to the nearest
+legal point within P/2, and clusters are then added, each where it covers the
+most, until every row point outside the macros is within P. P = 8.64 um (32
+rows) leaves 2.56 um of the reach for the cluster's own extent and its move
+in legalization, and the floorplan check measures the reach on the final
+layout (worst 11.21 um, run 031). The plan gives 227 clusters, 149 on the lattice and 78
+added along the macros and the die edges, by region as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Region
+     - Logic
+     - Clusters
+   * - header_west
+     - hdr registers at the west edge
+     - 21
+   * - header_channel_1
+     - between the low bitmap halves
+     - 13
+   * - header_channel_2
+     - the context channel, classifier and bitmap word logic
+     - 21
+   * - header_channel_3
+     - between the high bitmap halves
+     - 16
+   * - header_east
+     - drain, pool, events and command registers at the east edge
+     - 32
+   * - payload_west
+     - rx registers at the west edge
+     - 24
+   * - payload_middle
+     - ICRC, FIFO channels and realignment, above and below the FIFO row
+     - 77
+   * - payload_east
+     - wdat registers at the east edge
+     - 23
+   * - Total
+     -
+     - 227
+
+The spares are 2,724 instances and 328 um2, 4.9% of the 55,471 instances
+and 4.1% of the 8,012 um2 of standard cells of the routed layout with
+spares (run 031), or 5.3% and 5.8% of the 51,630 instances and 5,648 um2 of
+synthesized cells of the function. Neighbouring lattice points
+stand 2P = 17.3 um apart, so one place in the rows has one or two clusters
+within reach, and a fix that needs four flip-flops at one place draws them
+from clusters up to about 2P away, through the BUFx4 of each. Within reach of
+the cells of every unit stand far more than four clusters (the floorplan
+check counts them).
+
+No cluster stands in a pass-through fence. The fences are exclusive regions
+of the pass-through pipeline, which has no logic between its register
+stages. The ten rows of the stage 2 fence lie within reach of the clusters
+on both sides, and those of the stage 1 fence, which runs along the north
+edge, within reach of the clusters below it.
+
+Every input of a spare is tied low through the cluster's tie cell and every
+output is left open. The spares are ``dont_touch`` at every stage, so
+repair and resizing leave them, and every spare is fixed in place once
+legalized, so the tree builder, repair and the router's legalization do not
+move it. The spare flip-flops are sinks of the clk_core tree, with D tied
+low, so that a fix uses them without a new clock wire and with the skew of
+the registers around them. They are free of ``dont_touch`` while the tree
+builder runs, since it stops on a sink that carries it. No spare is in a
+scan chain, which remain 16 balanced chains. The spare flip-flop has no
+scan input, and the layout's dont-use list bars the scan flops, so a
+flip-flop that a fix uses stays outside the chains and is not covered by the
+scan test. No spare flip-flop is on clk_tx. A fix in that domain would take
+its clock from a leaf of the clk_tx tree in the nearest fence.
+
+The spares are inserted after global placement (``flow/spares.tcl``) and
+legalized with the design. The final stage of both kits writes the spare
+list (instance, master, x and y of the lower-left corner in um, region), and
+``scripts/check_floorplan.py`` holds the final DEF to this plan: the
+clusters by master and by region, every input tied, no output loaded, no
+spare resized, moved off its region, removed or in a chain, every logic cell
+within reach of every cell of its nearest cluster, four clusters in reach of
+each unit's cells, and the list equal to the layout.
 
 17. Scan
 ========
@@ -1628,8 +1804,8 @@ The dont-use lists of synthesis and layout bar every xp and x1p drive from
 the start. This is the project's own choice: the fractional drives of this
 library are weak and routed poorly at the block's density, so the signed-off
 netlist holds no xp33 cell, and the update's xp33 ban swaps nothing. The
-signed-off netlist of run 026 holds 58,214 instances, 6,570 of them tap
-cells, by Vt as below.
+signed-off netlist of run 033 holds 62,055 instances, 6,570 of them tap
+cells and 2,724 spares, by Vt as below.
 
 .. list-table::
    :header-rows: 1
@@ -1639,14 +1815,14 @@ cells, by Vt as below.
      - Instances
      - Share
    * - R
-     - 50,954
-     - 87.5%
+     - 53,764
+     - 86.6%
    * - L
-     - 4,781
-     - 8.2%
+     - 4,379
+     - 7.1%
    * - SL
-     - 2,465
-     - 4.2%
+     - 3,898
+     - 6.3%
    * - Macros
      - 14
      - 0.0%
@@ -1661,31 +1837,31 @@ The largest families are below, all Vt together.
      - Instances
      - Note
    * - BUF
-     - 11,108
-     - port, hold and repair buffers and the clock trees
+     - 12,647
+     - port, hold and repair buffers, the clock trees and 454 spares
    * - INV
-     - 10,486
-     -
+     - 10,774
+     - 227 spares among them
    * - SDFH
      - 9,350
      - every flip-flop of the scan chains
    * - AO32
-     - 7,074
+     - 7,143
      -
    * - TAPCELL
      - 6,570
      -
    * - XOR2
-     - 1,982
-     -
+     - 2,207
+     - 227 spares among them
    * - ICG
      - 673
      - clock gates
 
-Of the 9,354 flip-flops, 34 are SLVT, and the update bans them: 21
-SDFHx1, 10 SDFHx2 and 2 SDFHx3, and one DFFASRHQNx1
-in the core reset synchronizer. The 465 SLVT clock gates (ICGx1) are not
-flip-flops and stay. Synthesis and repair left no other cell that the update
+Of the 9,581 flip-flops, 227 of them spare DFFHQNx1 of RVT, 34 are SLVT,
+and the update bans them: 21 SDFHx1, 10 SDFHx2 and 2 SDFHx3, and one
+DFFASRHQNx1 in the core reset synchronizer. The 379 SLVT clock gates
+(ICGx1) are not flip-flops and stay. No spare is of a banned master. Synthesis and repair left no other cell that the update
 bans. ``scripts/cell_mix.py`` computes these figures from the netlist.
 
 18.2 ECO
@@ -1701,6 +1877,12 @@ FF, and runs only the repair that a miss calls for: ``repair_design`` for
 slew, capacitance and fanout, setup and hold repair for their own misses.
 Only new and resized cells move, and only the nets whose pins changed are
 routed again. Outline, pins and the fourteen macros stay as signed off.
+
+The ECO leaves every spare as it is. No spare master is banned, so the swap
+passes them by, the spares are ``dont_touch``, so repair neither resizes
+nor removes them, and they are fixed, so legalization leaves them in place.
+The ECO writes the spare list of the updated kit, and the floorplan check
+holds the ECO's DEF to the spare plan in the same way as the signed-off one.
 
 Its sign-off configuration ``signoff/alnair_rob_eco.toml`` includes the same
 locked limits, names the derived views, and freezes ports, pins, pin order,
@@ -1780,4 +1962,6 @@ settings alone move the count by half. The project's own scripts check the
 rest: the instance count against 48,000, utilization at freeze, the SLVT
 share, the pin edges and bit order, macro orientation and keep-outs, the scan
 chains through a shift simulation, a four-state simulation in which no control
-output is unknown after reset, and the banned cells after the ECO.
+output is unknown after reset, the banned cells after the ECO, and the spare
+cells against the plan of section 16.7 in both kits. The instance count
+judges the function's cells alone, and the spares are counted apart.
