@@ -1640,8 +1640,8 @@ legal point within P/2, and clusters are then added, each where it covers the
 most, until every row point outside the macros is within P. P = 8.64 um (32
 rows) leaves 2.56 um of the reach for the cluster's own extent and its move
 in legalization, and the floorplan check measures the reach on the final
-layout (worst 11.21 um, run 031). The plan gives 227 clusters, 149 on the lattice and 78
-added along the macros and the die edges, by region as below.
+layout (worst 11.21 um, run 033). The plan gives 227 clusters, 149 on the
+lattice and 78 added along the macros and the die edges, by region as below.
 
 .. list-table::
    :header-rows: 1
@@ -1680,9 +1680,9 @@ added along the macros and the die edges, by region as below.
 
 The spares are 2,724 instances and 328 um2, 4.9% of the 55,471 instances
 and 4.1% of the 8,012 um2 of standard cells of the routed layout with
-spares (run 031), or 5.3% and 5.8% of the 51,630 instances and 5,648 um2 of
-synthesized cells of the function. Neighbouring lattice points
-stand 2P = 17.3 um apart, so one place in the rows has one or two clusters
+spares (run 033), or 5.2% of the function's 52,747 instances and 5.8% of
+the 5,648 um2 of its synthesized cells. Neighbouring lattice points stand
+2P = 17.3 um apart, so one place in the rows has one or two clusters
 within reach, and a fix that needs four flip-flops at one place draws them
 from clusters up to about 2P away, through the BUFx4 of each. Within reach of
 the cells of every unit stand far more than four clusters (the floorplan
@@ -1714,8 +1714,8 @@ list (instance, master, x and y of the lower-left corner in um, region), and
 ``scripts/check_floorplan.py`` holds the final DEF to this plan: the
 clusters by master and by region, every input tied, no output loaded, no
 spare resized, moved off its region, removed or in a chain, every logic cell
-within reach of every cell of its nearest cluster, four clusters in reach of
-each unit's cells, and the list equal to the layout.
+within reach of a spare of each role, four clusters in reach of each unit's
+cells, and the list equal to the layout.
 
 17. Scan
 ========

@@ -47,8 +47,35 @@ the floorplan check held the ECO's DEF to the spare plan.
 1. Before and after
 ===================
 
-The table below was written by ``scripts/compare_signoff.py`` from the
-sign-off reports of the ECO in run 028 (release 1.2) and of this run.
+The ECO against the signed-off layout that it starts from, from the
+sign-off reports of run 033 (current kit) and of this run (updated kit):
+
+.. code-block:: text
+
+   figure                unit  before  after   change
+   setup WNS, func, SS   ps    35.9    12.5    -23.4
+   setup TNS, func, SS   ps    0.0     0.0     +0.0
+   setup WNS, shift, SS  ps    3538.9  3528.4  -10.6
+   setup TNS, shift, SS  ps    0.0     0.0     +0.0
+   hold WNS, func, FF    ps    7.5     7.5     -0.1
+   hold TNS, func, FF    ps    0.0     0.0     +0.0
+   hold WNS, shift, FF   ps    7.5     7.5     -0.1
+   hold TNS, shift, FF   ps    0.0     0.0     +0.0
+   IR drop, VDD          %     2.15    2.19    +0.03
+   IR drop, VDD          mV    15.1    15.3    +0.2
+   IR drop, VSS          %     2.27    2.34    +0.07
+   IR drop, VSS          mV    15.9    16.4    +0.5
+   total power           mW    70.33   71.69   +1.36
+   leakage power         mW    0.070   0.069   -0.001
+   macro power           mW    26.15   26.29   +0.14
+   cell area             um2   8011.7  8011.6  -0.1
+   placed cells                55471   55471   +0
+   wire length           um    626807  626806  -1
+   wire capacitance      pF    107.16  117.88  +10.72
+
+Against release 1.2, the table below was written by
+``scripts/compare_signoff.py`` from the sign-off reports of the ECO in run
+028 and of this run.
 
 .. code-block:: text
 

@@ -33,3 +33,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 032,2026-12-23,591b59e,flow to final,24.4,0.0,7.8,0,0,n/a,52047,"edge M5 pairs in the floorplan's grid with spares: clk_core 8 levels and 2 ps less setup in the flow; pairs stay in the clock tree stage; not signed off"
 033,2026-12-23,591b59e,signoff --record,35.9,0.0,7.5,0,0,8011.7,52747,"current kit with spares: SIGNOFF PASS; IR 2.15/2.27%; power 70.33 mW; clk_core 7 levels 274.8-304.2 ps, clk_tx 4; recorded in runs/signoff.csv"
 034,2026-12-23,591b59e,eco signoff --record,12.5,0.0,7.5,0,0,8011.6,52747,"kit-update ECO on run 033: 34 SLVT flip-flops swapped, 1 cell resized for setup, spares unchanged; frozen passes; SIGNOFF PASS; IR 2.19/2.34%; recorded"
+035,2026-12-23,04b0ea6,make signoff --release,12.5,0.0,7.5,0,0,8011.6,52747,"release 1.3 from a clean checkout: both configurations SIGNOFF PASS with the release bars (current kit +35.9/+7.5 ps; ECO +12.5/+7.5 ps with frozen passing); 227 spare clusters; DEF and GDS of both layouts equal to runs/layout_hashes.txt; 23 of 23 steps pass"

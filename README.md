@@ -10,57 +10,52 @@ DMA copy engine as copy commands. The block is flat, about 48,000 instances
 with fourteen SRAM macros, and carries the transmit path's 576-bit
 pass-through bus on its own clock.
 
-![Routed layout of run 026, cells coloured by unit](doc/images/alnair_rob_layout.png)
+![Routed layout of run 033, cells coloured by unit](doc/images/alnair_rob_layout.png)
 
-The picture shows the routed layout of run 026, drawn by `flow/picture.tcl`
+The picture shows the routed layout of run 033, drawn by `flow/picture.tcl`
 with the standard cells coloured by unit (legend below the die). The eight
 FIFO macros of the payload band stand in the north half, and the six 256x128
 macros of the header band along the south edge, in three facing pairs (low
 bitmap halves, context, high bitmap halves). The grey bands along the north
 edge and across the middle are the two pass-through fences, and the hatched
 strips are the channels between facing macros. The port buffers stand in
-grey along the edges beside their pins. Wiring, supply, fill and tap cells
-are left out. The specification's floorplan section shows the same
-layout with its signal wiring, and `doc/images/clk_core_tree.svg` the
-clk_core tree by level.
+grey along the edges beside their pins, and the 227 clusters of spare cells
+in purple on their lattice. Wiring, supply, fill and tap cells are left out.
+The specification's floorplan section shows the same layout with its signal
+wiring, and `doc/images/clk_core_tree.svg` the clk_core tree by level.
 
 ## Status
 
-**Release 1.2** is commit 199bd11. It keeps the die (201.096 x 155.52 um,
-31,274 um2), every pin, the placement and the frozen RTL (commit 001d660)
-of release 1.1. The derived kit keeps the banned
-cells and marks them dont_use, as a kit update does, so the ECO is frozen
-against the signed-off layout itself and its sign-off passes whole. The
-clock trees start from their port buffers without a second root of the tree
-builder's and with a stronger port buffer and root, which gives clk_core
-seven levels and clk_tx four, as in release 1.0. A pair of M5 straps runs
-over each edge column of port buffers. The func SDC is now written at each
-corner like the shift SDC, the hand-off netlist leaves out the tap and fill
-cells, and the GDS is written without time stamps. From a clean checkout of
-that commit,
-with an empty build folder and home folder, `make signoff
-SIGNOFF_ARGS=--release` (run 028, 39 minutes) rebuilt the
-current-kit layout, derived the updated kit, ran the kit-update ECO and
-built both sets of hand-off views. Both configurations ended in **SIGNOFF
-PASS** with the release bars, every own check passed, and the DEF and GDS
-of both layouts equal the hashes of runs 026 and 027 in
-`runs/layout_hashes.txt`.
+**Release 1.3** is commit 04b0ea6. It adds 227 clusters of spare cells
+to the base layers for a metal-only functional change (specification,
+section 16.7), and keeps the die (201.096 x 155.52 um, 31,274 um2), every
+pin and the pin order, the macro placement and the frozen RTL (commit
+001d660) of release 1.2. The placement is new, since the spares stand
+across the whole core. The clock trees are built on clusters of sinks,
+which keeps clk_core at seven levels and clk_tx at four. From a clean
+checkout of that commit, with an empty build folder and home folder, `make
+signoff SIGNOFF_ARGS=--release` (run 035) rebuilt the current-kit layout,
+derived the updated kit, ran the kit-update ECO and built both sets of
+hand-off views. Both configurations ended in **SIGNOFF PASS** with the
+release bars, every own check passed, and the DEF and GDS of both layouts
+equal the hashes of runs 033 and 034 in `runs/layout_hashes.txt`.
 
-The three releases are summarized below.
+The four releases are summarized below.
 
 | Release | Commit | Run | Current kit | After the ECO | Change |
 |---|---|---|---|---|---|
 | 1.0 | 8112d85 | 019 | SIGNOFF PASS, setup +47.4 ps, hold +9.6 ps | SIGNOFF PASS, setup +30.7 ps, hold +9.8 ps | first release |
 | 1.1 | 3593908 | 023 | SIGNOFF PASS, setup +40.0 ps, hold +7.4 ps | frozen open (tool), setup +14.2 ps, hold +8.2 ps | core inset, port buffers beside their pins, shift SDC at each corner |
 | 1.2 | 199bd11 | 028 | SIGNOFF PASS, setup +57.7 ps, hold +9.0 ps | SIGNOFF PASS, setup +31.2 ps, hold +8.8 ps | banned cells kept as dont_use and ECO frozen against the signed-off layout, clock trees of seven and four levels, M5 straps over the edge columns, func SDC at each corner, GDS without time stamps |
+| 1.3 | 04b0ea6 | 035 | SIGNOFF PASS, setup +35.9 ps, hold +7.5 ps | SIGNOFF PASS, setup +12.5 ps, hold +7.5 ps | 227 spare clusters (2,724 cells) with their list and check, clock trees on clusters of sinks |
 
 The current-kit configuration (`signoff/alnair_rob.toml`) judges the layout
-of run 026, which run 028 rebuilt byte for byte. The ECO configuration
+of run 033, which run 035 rebuilt byte for byte. The ECO configuration
 (`signoff/alnair_rob_eco.toml`) judges the same layout after the kit-update
-ECO of run 027 on the derived kit: the 34 SLVT flip-flops swapped to LVT,
-with nothing else changed, since no net missed a limit after the swap. The
-table holds each target against the measured figure of each configuration in
-run 028. The command's figures stand in `runs/signoff.csv`.
+ECO of run 034 on the derived kit: the 34 SLVT flip-flops swapped to LVT and
+one cell resized for setup, with every spare as it was. The table holds each
+target against the measured figure of each configuration in run 035. The
+command's figures stand in `runs/signoff.csv`.
 
 | Target | Goal | Current kit | After the ECO |
 |---|---|---|---|
@@ -70,33 +65,38 @@ run 028. The command's figures stand in `runs/signoff.csv`.
 | Header to write command | at most 8 cycles | 7 | 7 |
 | Coverage, lines and branches | at least 90% | 99.8% and 99.5% | 99.8% and 99.5% |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Setup slack, func at SS | at least 0 | +57.7 ps | +31.2 ps |
-| Hold slack, func and shift at FF | at least 0 | +9.0 ps | +8.8 ps |
-| Instances | about 48,000 | 51,630 routed (+7.6%) | 51,630 (+7.6%) |
+| Setup slack, func at SS | at least 0 | +35.9 ps | +12.5 ps |
+| Hold slack, func and shift at FF | at least 0 | +7.5 ps | +7.5 ps |
+| Instances of the function | about 48,000 | 52,747 routed (+9.9%) | 52,747 (+9.9%) |
+| Spare cells | 40 gates and 4 flip-flops within reach of every unit | 227 clusters, 2,724 cells, 4.9% of 55,471 instances and 4.1% of the standard-cell area; a spare of each kind within 11.29 um of every logic cell (worst 11.21 um) | the same cells, unchanged |
+| Utilization with spares | (reported) | 60.7% of the core, 59.7% of the die | unchanged |
 | Banned instances (xp33, SLVT flip-flops) | 0 after the ECO | 34 SLVT flip-flops | 0 |
-| SLVT share | at most 32% | 4.8% | 4.7% |
-| Static IR drop per rail | at most 3% | 2.14% VDD, 2.31% VSS | 2.17% VDD, 2.38% VSS |
-| Total power at TT, workload window | (estimate) | 69.7 mW | 71.0 mW |
-| Clock trees | as release 1.0 | clk_core 7 levels, clk_tx 4, mean arrival 276.8 and 180.9 ps at SS | unchanged, 284.1 and 186.4 ps at SS |
-| Frozen against the signed-off layout | nothing but the ECO's cells | (start) | 34 cells resized, none added, removed or moved |
+| SLVT share | at most 32% | 7.0% | 7.0% |
+| Static IR drop per rail | at most 3% | 2.15% VDD, 2.27% VSS | 2.19% VDD, 2.34% VSS |
+| Total power at TT, workload window | (estimate) | 70.3 mW | 71.7 mW |
+| Clock trees | as release 1.2 | clk_core 7 levels, clk_tx 4, mean arrival 268.0 and 165.5 ps at SS | unchanged, 275.7 and 170.2 ps at SS |
+| Frozen against the signed-off layout | nothing but the ECO's cells | (start) | 34 cells swapped and 1 resized, none added, removed or moved |
 | Router violations, DRC, LVS | clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean |
 | Utilization at freeze | 52% | 52.2% of the die, 53.0% of the core | (frozen) |
 | Outline | width 1.3 x height | die 201.10 x 155.52 um, core inset 2.16 um at the south and 0.27 um at the north | unchanged |
 | Shapes outside the die | none | none in the DEF, GDS or abstract | none |
-| Port buffer to pin | within 10 um, or listed | worst 3.4 um; 196 listed south pins below macros, up to 21.8 um | unchanged |
-| Scan chains | 16, balanced | 16 of 584 to 585 flops, shift clean | the same |
+| Port buffer to pin | within 10 um, or listed | worst 4.3 um; 196 listed south pins below macros, up to 21.8 um | unchanged |
+| Scan chains | 16, balanced | 16 of 584 to 585 flops, shift clean, no spare in a chain | the same |
 | Control outputs after reset | never unknown | known in every cycle | known in every cycle |
 | Pin edges, bit order, macro orientation | as planned | every pin on its edge and where release 1.0 put it, 14 macros R0 or MY | pins, pin order and macros unchanged |
-| Hand-off views read back | within 10 ps of flat | pins equal, models within 8.9 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.4 ps, func and shift SDC exact at SS and FF |
-| Layout rebuilt | byte for byte | DEF and GDS equal to run 026 | DEF and GDS equal to run 027 |
+| Hand-off views read back | within 10 ps of flat | pins equal, models within 8.9 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF |
+| Layout rebuilt | byte for byte | DEF and GDS equal to run 033 | DEF and GDS equal to run 034 |
 
-Every figure of the table comes from run 028 at commit 199bd11, which
-repeated the sign-off figures of runs 026 and 027. Power and IR include the
+Every figure of the table comes from run 035 at commit 04b0ea6, which
+repeated the sign-off figures of runs 033 and 034. Power and IR include the
 specification's macro power on the SRAMs' typical-only views, so they are
-estimates. Runs 024 to 027 explain what moved against release 1.1: the
-clk_core tree is 59 ps shorter at the mean at SS, which gave back 17 ps of
-setup in both configurations, and the edge pairs took the worst drop points
-below release 1.0's.
+estimates. Runs 029 to 034 explain what moved against release 1.2. The
+logic moved around the spares, which cost 21.8 ps of setup on the current
+kit and 18.7 ps after the ECO, and the function gained 1,117 hold and
+repair cells, which leaves its instance count 53 below the target's 10%.
+The spare reach was derived from the ECO's margin of release 1.2 (+31.2
+ps), and at this release's +12.5 ps two hops of wire reach only 4.6 um on
+the worst path (runs 031 and 034).
 
 The command's comparison of the routed netlist with the RTL (its `rtl`
 check) leaves 128 of its 31,650 compare points on 20,000 random cycles
@@ -106,14 +106,18 @@ partial registers (`u_ingress.u_icrc.stage1_partial`), listed in
 The project's own equivalence runs prove the whole netlist from reset in
 functional mode (scan_en held low): `equivalence-final` on the routed
 netlist of the current kit and `equivalence-eco` on the ECO's netlist, both
-found equivalent in run 028.
+found equivalent in run 035. The 227 spare flip-flops, which no RTL
+register matches, have their D tied and no load, and every comparison
+passes with them in the netlist (the `rtl` check counts the 9,354 registers
+of the function).
 
 What is closed: the specification and interface, the review table, both
 protocol models, the full RTL (frozen), the testbench with its figures,
 coverage and mutants, the constraints of both modes, the layout to GDS with
 sixteen stitched scan chains and both clock trees, the whole sign-off
 command on it, the derived kit with its QA, the ECO with its whole sign-off,
-and both sets of hand-off views with their read-back. What is open: the
+the spare cells with their list and check in both kits, and both sets of
+hand-off views with their read-back. What is open: the
 window-128 count (estimated, not synthesized; specification, section 13.4),
 and mutant 102 of the drain unit, which no test can reach and which the
 equivalence tool could neither prove nor refute in 1200 s (run 017,
@@ -139,6 +143,7 @@ team needs beside them. The ECO and derivation scripts (`flow/eco.tcl`,
 | Parasitics | `alnair_rob.spef` |
 | Constraints, func, at SS and FF | `alnair_rob_func_slow.sdc`, `alnair_rob_func_fast.sdc` |
 | Constraints, shift, at SS and FF | `alnair_rob_shift_slow.sdc`, `alnair_rob_shift_fast.sdc` |
+| Spare cells | `alnair_rob_spares.txt` (instance, master, x, y, region) |
 
 Each SDC counts its port delays from the register nearest the mean clock
 arrival at its own corner, so each is for its corner only. `make readback`
@@ -156,8 +161,8 @@ abstract's SIZE box equals the die.
 The test command is `make ci`. It runs the sign-off command's lock, design,
 bench, coverage and mutant checks, the bad cases of the project's own checks,
 the derived kit's QA, then the flow through placement with its stage checks,
-the floorplan, design, four-state and scan shift checks on the placed
-layout, equivalence of the placed netlist with the RTL, the sign-off
+the floorplan check with the spare plan and its bad case, the design,
+four-state and scan shift checks on the placed layout, equivalence of the placed netlist with the RTL, the sign-off
 command's early run on the placed layout, and the flow to the final stage
 for the floorplan check with its die-boundary test on the final DEF and the
 bad cases of the boundary, banned-cell, macro and layout hash checks. It prints one line
