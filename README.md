@@ -174,6 +174,7 @@ per step and closes with the count of steps passed and failed. `.ci/run` install
 | `make model` | the two protocol models (installs rumur when missing) |
 | `make synth floorplan place cts route final gds` | the flow stages, each redone only when its inputs change |
 | `make check-floorplan` | the placed layout against the floorplan targets |
+| `make check-spares-bad` | the floorplan check on a placed layout with a spare cluster lost, an input untied and a spare resized, which must fail |
 | `make check-floorplan-final` | the routed layout against them, with every shape inside the die and every port buffer beside its pin |
 | `make equivalence` | the placed netlist against the RTL |
 | `make kit` | the updated kit derived from the installed one, in `build/kit/` |
