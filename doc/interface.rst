@@ -659,7 +659,19 @@ The limit registers of the pool are listed below. LIM_WRITE loads data bits
      - SHARE
      - 16
      - 64
-     - staged count at which a QP is refused above the high-water mark
+     - staged count at which a QP is refused above the high-water mark, and
+       at any occupancy while HARD_SHARE is set
+   * - 3
+     - POOL_MODE
+     - 1
+     - 0
+     - bit 0 HARD_SHARE: the share rule applies at every occupancy, not only
+       from HIGH_WATER; bits 15:1 read zero and ignore writes
+
+A limit command with an index of 4 or above gets CFG_BAD and changes nothing.
+POOL_MODE is new in release 1.4 and exists only in the layout that carries
+that change (the updated-kit layout); in release 1.3, index 3 gets CFG_BAD.
+With HARD_SHARE clear, its reset value, the block behaves as release 1.3.
 
 6.3 Per-QP words
 ----------------

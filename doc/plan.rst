@@ -414,11 +414,18 @@ section 10. Changes that fall on the same edge are summed.
 
 The occupancy is therefore the sum of the staged counts plus the slots of copy
 commands not yet returned. A packet that would be staged is refused with
-NAK_POOL when the occupancy has reached POOL_SIZE, or when it has reached
-HIGH_WATER and the QP's staged count has reached SHARE. In-order packets never
-take a slot and are never refused by the pool. The pool decision of an access
-sees the staging and context writes of every earlier access. A LIM_WRITE
-lands at r + 2. The adjustment of a CTX_WRITE lands at r + 3, too late for
+NAK_POOL when the occupancy has reached POOL_SIZE, or when the QP's staged
+count has reached SHARE and either the occupancy has reached HIGH_WATER or
+HARD_SHARE (bit 0 of POOL_MODE) is set. With HARD_SHARE clear, the default, a
+QP's share is enforced only in the crowded regime at or above HIGH_WATER, and
+a few QPs that each stage most of their window can take the pool to the
+high-water mark between them. With HARD_SHARE set, no QP stages more than
+SHARE packets at any occupancy; the POOL_SIZE rule is unchanged. POOL_MODE is
+new in release 1.4, made in metal through spare cells (section 18.3); the
+release 1.3 layouts have no such register. In-order packets never take a slot
+and are never refused by the pool. The pool decision of an access
+sees the staging and context writes of every earlier access. A LIM_WRITE,
+POOL_MODE included, lands at r + 2. The adjustment of a CTX_WRITE lands at r + 3, too late for
 the pool decision of an access read in the next slot. Only a command can be
 read there, because configuration holds ``hdr_ready`` low, and commands make
 no pool decision. The limit registers and their reset values are given
@@ -532,8 +539,9 @@ The opcodes are listed below.
      - CFG_BAD
 
 Bitmap half 0 is bits 127:0 and half 1 is bits 255:128. A bitmap command with
-an index above 1, or a limit command with an index above 2, gets CFG_BAD and
-changes nothing. Context commands and NOP ignore the index, and limit commands
+an index above 1, or a limit command with an index above 3, gets CFG_BAD and
+changes nothing. Limit register 3 is POOL_MODE, whose bits 15:1 read zero and
+ignore writes (interface specification, section 6.2). Context commands and NOP ignore the index, and limit commands
 ignore the QPN. BMP_WRITE changes neither the staged count nor the pool.
 
 9. Events
