@@ -9,14 +9,17 @@
 # The kit's LEF has no antenna rules, so no stage names the antenna check.
 proc flow_stage_checks {stage} {
   switch $stage {
-    floorplan { check_run {power_grid clocked timed} }
-    place     { check_run {placement power_grid clocked timed} }
-    cts       { check_run {placement power_grid clocked} }
-    route     { check_run {placement power_grid clocked routed} }
-    final     { check_run {placement power_grid routed} }
-    eco       { check_run {placement power_grid routed} }
-    readback  { check_run {} }
-    default   { error "pnr_hooks: no checks for stage $stage" }
+    floorplan   { check_run {power_grid clocked timed} }
+    place       { check_run {placement power_grid clocked timed} }
+    cts         { check_run {placement power_grid clocked} }
+    route       { check_run {placement power_grid clocked routed} }
+    final       { check_run {placement power_grid routed} }
+    eco         { check_run {placement power_grid routed} }
+    metal_edit  { check_run {placement power_grid} }
+    metal_route { check_run {routed} }
+    metal_final { check_run {placement power_grid routed} }
+    readback    { check_run {} }
+    default     { error "pnr_hooks: no checks for stage $stage" }
   }
 }
 
@@ -53,3 +56,12 @@ check_run -allow {LPN-0006}
 # constant address outputs have no arcs in the timing model. The comparison
 # itself fails a port that is timed on one side only.
 check_run -allow {STA-9716:alnair_rob}
+
+# Messages that a stage may let pass, named before its commands run. The
+# metal-only route reads no timing, so global routing warns that it has none.
+proc flow_stage_allow {stage} {
+  switch $stage {
+    metal_route { check_run -allow {GRT-0300 GRT-0301} }
+    default     { error "pnr_hooks: no allowances for stage $stage" }
+  }
+}
