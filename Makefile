@@ -6,10 +6,12 @@
 SIGNOFF_CONFIG := signoff/alnair_rob.toml
 
 include flow/flow.mk
+include flow/metal_eco.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/kit.mk
 include scripts/readback.mk
+include scripts/masks.mk
 
 .DEFAULT_GOAL := ci
 

@@ -7,8 +7,9 @@
 utilization at freeze, keep-outs and fences, pin sides and the pass-through
 bit order, macro orientation and edges, the core's inset, and routing
 layers. On a routed layout, --boundary adds the die boundary of
-check_boundary.py. Every miss is printed, and the exit status is 1 if there
-is any."""
+check_boundary.py. After a metal-only change, --eco-record holds the spares
+that the change used to its record. Every miss is printed, and the exit
+status is 1 if there is any."""
 
 import argparse
 import re
@@ -151,11 +152,13 @@ def read_def(path):
             continue
         layers = re.findall(r"\+\s+LAYER\s+(\S+)", entry)
         place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        direction = re.search(r"\+\s+DIRECTION\s+(\S+)", entry)
         name = match.group(1).replace("\\", "")
         pins[name] = {
             "net": match.group(2),
             "layers": layers,
             "special": "+ SPECIAL" in entry,
+            "direction": direction.group(1) if direction else None,
             "x": int(place.group(2)) / units if place else None,
             "y": int(place.group(3)) / units if place else None,
         }
@@ -216,9 +219,12 @@ def read_def(path):
     nets = section(text, "NETS") or ""
     design["net_layers"] = {}
     design["net_pins"] = {}
+    design["clock_nets"] = set()
     for entry in nets.split(";"):
         match = re.search(r"-\s+(\S+)", entry)
         if match:
+            if re.search(r"\+\s+USE\s+CLOCK\b", entry):
+                design["clock_nets"].add(match.group(1).replace("\\", ""))
             layers = set(re.findall(r"(?:ROUTED|NEW|FIXED)\s+(M\d+)", entry))
             if layers:
                 design["net_layers"][match.group(1)] = layers
@@ -475,18 +481,57 @@ SCAN_PORTS = re.compile(r"scan_(in|out|en)\b")
 
 
 def read_spare_list(path):
+    """Spares by name, and the use column of a list written after a
+    metal-only change."""
     listed = {}
+    uses = {}
     for line in open(path):
         words = line.split()
         if not words or words[0] == "instance":
             continue
-        if len(words) != 5:
+        if len(words) not in (5, 6):
             raise ValueError(f"spare list line not understood: {line.strip()}")
         listed[words[0]] = (words[1], float(words[2]), float(words[3]), words[4])
-    return listed
+        if len(words) == 6:
+            uses[words[0]] = words[5]
+    if uses and len(uses) != len(listed):
+        raise ValueError(f"spare list {path} gives a use for {len(uses)} of {len(listed)} spares")
+    return listed, uses
 
 
-def check_spares(design, config, sizes, classes, directions, spare_list, report):
+def read_eco_record(path, report):
+    """Used spares of the ECO record: master, function and the net of each
+    pin. A line that is not understood is a miss."""
+    used = {}
+    header = True
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if header and words[0] == "instance":
+            header = False
+            continue
+        header = False
+        pins = {}
+        fault = None if len(words) >= 4 else "too few fields"
+        for word in words[3:]:
+            pin, _, net = word.partition("=")
+            if not pin or not net:
+                fault = f"{word} is no pin=net"
+            elif pin in pins:
+                fault = f"pin {pin} is listed twice"
+            pins[pin] = net.replace("\\", "")
+        if fault:
+            report.miss(f"ECO record line {number} not understood ({fault}): {line.strip()}")
+            continue
+        name = words[0].replace("\\", "")
+        if name in used:
+            report.miss(f"ECO record lists {name} twice")
+        used[name] = {"master": words[1], "function": words[2], "pins": pins}
+    return used
+
+
+def check_spares(design, config, sizes, classes, directions, spare_list, report, eco_record=None, reference=None):
     """Hold the spare clusters to the plan: one complete cluster at each
     planned site and in its region, masters as planned, every input tied,
     no output loaded, nothing on a chain, and every logic cell within reach
@@ -576,10 +621,11 @@ def check_spares(design, config, sizes, classes, directions, spare_list, report)
     for net, connections in design["net_pins"].items():
         for inst, pin in connections:
             pins.setdefault(inst, {})[pin] = net
+    used = read_eco_record(eco_record, report) if eco_record else {}
     untied = loaded = chained = 0
     for name, component in components.items():
         match = SPARE_NAME.fullmatch(name)
-        if not match:
+        if not match or name in used:
             continue
         role = match.group(2)
         for pin, direction in directions.get(component["master"], {}).items():
@@ -615,6 +661,8 @@ def check_spares(design, config, sizes, classes, directions, spare_list, report)
     if untied > 10:
         report.miss(f"{untied} spare inputs in all are untied")
     report.note(f"spare pins: {untied} inputs untied, {loaded} outputs loaded, {chained} on scan nets")
+    if eco_record:
+        check_used_spares(design, components, directions, pins, used, reference, report)
 
     # Reach of every logic cell to the nearest spare of each role, and the
     # clusters wholly in reach of each unit
@@ -673,7 +721,14 @@ def check_spares(design, config, sizes, classes, directions, spare_list, report)
 
     # The hand-off list against the layout
     if spare_list:
-        listed = read_spare_list(spare_list)
+        listed, uses = read_spare_list(spare_list)
+        if eco_record and not uses:
+            report.miss(f"spare list {spare_list} has no use column, which the ECO record needs")
+        for name, use in sorted(uses.items()):
+            expected = used[name]["function"] if name in used else "free"
+            if use != expected:
+                source = "the ECO record gives" if eco_record else "without an ECO record every spare is"
+                report.miss(f"spare list: {name} is listed for use {use}, {source} {expected}")
         for name, component in components.items():
             if not SPARE_NAME.fullmatch(name):
                 continue
@@ -688,6 +743,99 @@ def check_spares(design, config, sizes, classes, directions, spare_list, report)
         for name in listed:
             report.miss(f"spare list: {name} is listed but not in the layout")
         report.note(f"spare list {spare_list} read")
+
+
+def check_used_spares(design, components, directions, pins, used, reference, report):
+    """Each spare of the ECO record in its place, with its pins on the
+    record's nets: inputs driven by a logic cell or port and off the tie nets,
+    outputs loaded, and a flop's clock on the tree net that it had."""
+    reference_pins = {}
+    reference_components = {}
+    if reference:
+        before = read_def(reference)
+        reference_components = {c["name"]: c for c in before["components"] if SPARE_NAME.fullmatch(c["name"])}
+        for net, connections in before["net_pins"].items():
+            for inst, pin in connections:
+                if inst in reference_components:
+                    reference_pins.setdefault(inst, {})[pin] = net
+
+    def driver(inst, pin):
+        if inst == "PIN":
+            return design["pins"].get(pin.replace("\\", ""), {}).get("direction") == "INPUT"
+        return directions.get(components[inst]["master"], {}).get(pin) == "OUTPUT"
+
+    def load(inst, pin):
+        if inst == "PIN":
+            return design["pins"].get(pin.replace("\\", ""), {}).get("direction") == "OUTPUT"
+        return directions.get(components[inst]["master"], {}).get(pin) == "INPUT"
+
+    gates = flops = 0
+    for name, entry in sorted(used.items()):
+        match = SPARE_NAME.fullmatch(name)
+        component = components.get(name)
+        if not match:
+            report.miss(f"ECO record names {name}, which is no spare")
+            continue
+        if component is None:
+            report.miss(f"used spare {name} of the ECO record is not in the layout")
+            continue
+        role = match.group(2)
+        if role == "dff":
+            flops += 1
+        else:
+            gates += 1
+        master = component["master"]
+        if master != entry["master"]:
+            report.miss(f"used spare {name} is {master}, the ECO record gives {entry['master']}")
+        before = reference_components.get(name)
+        if reference and before is None:
+            report.miss(f"used spare {name} is not in the layout before the change")
+        elif before and (before["master"], before["x"], before["y"], before["orient"]) != \
+                (master, component["x"], component["y"], component["orient"]):
+            report.miss(f"used spare {name} is {master} at ({component['x']}, {component['y']}) "
+                        f"{component['orient']}, before the change {before['master']} at "
+                        f"({before['x']}, {before['y']}) {before['orient']}")
+
+        signal_pins = {pin: direction for pin, direction in directions.get(master, {}).items()
+                       if pin not in ("VDD", "VSS")}
+        for pin in sorted(set(entry["pins"]) - set(signal_pins)):
+            report.miss(f"ECO record gives net {entry['pins'][pin]} to pin {name}/{pin}, which {master} does not have")
+        for pin, direction in sorted(signal_pins.items()):
+            net = pins.get(name, {}).get(pin)
+            listed = entry["pins"].get(pin)
+            if listed is None:
+                report.miss(f"ECO record gives no net for pin {name}/{pin}")
+            elif net != listed:
+                report.miss(f"used spare pin {name}/{pin} is on net {net or '(none)'}, the ECO record gives {listed}")
+            others = [(inst, other) for inst, other in design["net_pins"].get(net, []) if (inst, other) != (name, pin)]
+            if direction == "OUTPUT":
+                if net is None or not any(load(inst, other) for inst, other in others):
+                    report.miss(f"used spare output {name}/{pin} is open (net {net or '(none)'})")
+                if any(other == "SI" or (inst == "PIN" and SCAN_PORTS.match(other)) for inst, other in others):
+                    report.miss(f"used spare output {name}/{pin} is on scan net {net}")
+                continue
+            drivers = [inst for inst, other in others if driver(inst, other)]
+            if role == "dff" and pin == "CLK":
+                had = reference_pins.get(name, {}).get(pin)
+                if net not in design["clock_nets"] or any(
+                        inst != "PIN" and components[inst]["master"].startswith(TIE_MASTERS) for inst in drivers):
+                    report.miss(f"used spare flop {name} takes its clock from {net or '(none)'}, "
+                                f"which is no clock tree net")
+                if reference and net != had:
+                    report.miss(f"used spare flop {name} takes its clock from {net or '(none)'}, "
+                                f"before the change from {had or '(none)'}")
+                continue
+            ties = [inst for inst in drivers if inst != "PIN" and components[inst]["master"].startswith(TIE_MASTERS)]
+            if ties:
+                still = "still " if SPARE_NAME.fullmatch(ties[0]) else ""
+                report.miss(f"used spare input {name}/{pin} is {still}on tie net {net}")
+            elif net is None or not drivers:
+                report.miss(f"used spare input {name}/{pin} is floating (net {net or '(none)'})")
+            elif len(drivers) > 1:
+                report.miss(f"used spare input {name}/{pin} is on net {net} with {len(drivers)} drivers")
+
+    spares = sum(1 for name in components if SPARE_NAME.fullmatch(name))
+    report.note(f"spares used: {gates + flops} (gates {gates}, flip-flops {flops}), free: {spares - gates - flops}")
 
 
 #------------------------------------------------------------------------------
@@ -711,9 +859,14 @@ def main():
     edge.add_argument("--abstract", help="abstract LEF of the block")
     edge.add_argument("--far-ports", help="ports allowed far from their buffer or without one")
     parser.add_argument("--spare-list", help="hand-off list of the spare cells, held to the layout")
+    used = parser.add_argument_group("spares used by a metal-only change")
+    used.add_argument("--eco-record", help="spare table of the ECO record: instance master function pin=net ...")
+    used.add_argument("--reference-def", help="DEF before the change, whose spare places and flop clocks must hold")
     args = parser.parse_args()
     if args.boundary and not args.tech_lef:
         parser.error("--boundary needs --tech-lef")
+    if args.reference_def and not args.eco_record:
+        parser.error("--reference-def needs --eco-record")
 
     report = Report()
     settings = read_settings(args.config)
@@ -733,7 +886,8 @@ def main():
     check_keepouts(design, settings, sizes, classes, macros, report)
     check_pins(design, report)
     check_layers(design, settings, report)
-    check_spares(design, args.config, sizes, classes, read_lef_pins(args.lef), args.spare_list, report)
+    check_spares(design, args.config, sizes, classes, read_lef_pins(args.lef), args.spare_list, report,
+                 eco_record=args.eco_record, reference=args.reference_def)
     if args.boundary:
         lefs = [args.tech_lef] + args.lef
         die = boundary.check_def_shapes(args.def_file, lefs, report)
