@@ -20,12 +20,33 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # units: cells coloured by unit, macros, fences and channels, no wiring
 # routed: every signal wire over the macros and fences, no cells
+# change: the spares that a metal-only change uses and its nets, over the
+# cells and wiring around them
 set style routed
 if {[info exists ::env(PICTURE_STYLE)]} {
   set style $::env(PICTURE_STYLE)
 }
-if {$style ni {units routed}} {
-  error "picture: PICTURE_STYLE must be units or routed, not '$style'"
+if {$style ni {units routed change}} {
+  error "picture: PICTURE_STYLE must be units, routed or change, not '$style'"
+}
+
+# Used spares and touched nets of a change, from its record
+set used_spares {}
+set change_nets {}
+if {$style eq "change"} {
+  set file [open $::env(PICTURE_USED)]
+  foreach line [split [read $file] \n] {
+    if {[string match spare_* [lindex $line 0]]} {
+      lappend used_spares [lindex $line 0]
+    }
+  }
+  close $file
+  set file [open $::env(PICTURE_NETS)]
+  set change_nets [split [string trim [read $file]] \n]
+  close $file
+  if {![llength $used_spares] || ![llength $change_nets]} {
+    error "picture: the change names no used spare or no net"
+  }
 }
 
 # Die and image
@@ -48,6 +69,29 @@ if {[info exists ::env(PICTURE_WIDTH)]} {
   set width [expr {round($span / 0.15)}]
 }
 set resolution [expr {$span / $width}]
+
+# A change is drawn over the box of its cells and wires, with a margin.
+if {$style eq "change"} {
+  set box {}
+  foreach name $change_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "picture: no net $name in $::env(PICTURE_DEF)"
+    }
+    foreach iterm [$net getITerms] {
+      lappend box [[$iterm getInst] getBBox]
+    }
+  }
+  foreach name $used_spares {
+    lappend box [[$block findInst $name] getBBox]
+  }
+  set die_left  [expr {max($die_left,  [tcl::mathfunc::min {*}[lmap b $box {$b xMin}]] / double($dbu) - 6)}]
+  set die_right [expr {min($die_right, [tcl::mathfunc::max {*}[lmap b $box {$b xMax}]] / double($dbu) + 6)}]
+  set die_low   [expr {max($die_low,   [tcl::mathfunc::min {*}[lmap b $box {$b yMin}]] / double($dbu) - 6)}]
+  set die_high  [expr {min($die_high,  [tcl::mathfunc::max {*}[lmap b $box {$b yMax}]] / double($dbu) + 6)}]
+  set span [expr {$die_right - $die_left + 2 * $margin}]
+  set resolution [expr {$span / $width}]
+}
 
 #------------------------------------------------------------------------------
 # Units and legend
@@ -127,7 +171,15 @@ if {$style eq "units"} {
       lappend hidden Layers/$layer
     }
   }
-} else {
+} elseif {$style eq "change"} {
+  lappend hidden Nets/Signal Nets/Clock Nets/Reset {Nets/Tie off} Nets/Scan Nets/Analog \
+    Misc/Instances/Pins Blockages/Placement
+  foreach layer $layers {
+    if {$layer ne "M4"} {
+      lappend hidden Layers/$layer
+    }
+  }
+} elseif {$style eq "routed"} {
   lappend hidden {Instances/StdCells/Buffers/Inverters/Timing opt.} \
     Instances/StdCells/Buffers/Inverters/Netlist \
     Instances/StdCells/Combinational Instances/StdCells/Sequential \
@@ -203,6 +255,25 @@ set draw {
         -color #d8d8d8 -size 11 $text
       incr index
     }
+  } elseif {$style eq "change"} {
+    # Only the change's wiring, over the cells: the used spares red, the
+    # change's nets yellow, the free spares purple. The legend stands in the
+    # caption, since the zoomed area has no free margin for it.
+    gui::set_display_controls Layers/M4 color $macro_layer
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string match spare_* $name] && $name ni $used_spares} {
+        gui::highlight_inst $name [lsearch -exact $highlight_colors purple]
+      }
+    }
+    foreach name $used_spares {
+      gui::highlight_inst $name [lsearch -exact $highlight_colors red]
+    }
+    foreach name $change_nets {
+      gui::highlight_net $name [lsearch -exact $highlight_colors yellow]
+    }
+    puts "picture: [llength $used_spares] used spares, [llength $change_nets] nets"
+
   } else {
     # Faint white wiring, so that brightness shows the wiring density and
     # the macros and fences show through. A colour per layer would double
@@ -244,7 +315,7 @@ if {[llength $values] != 3 * $columns * $rows} {
 }
 
 # Scanlines, each led by filter type 0
-set indexed [expr {$style eq "units"}]
+set indexed [expr {$style in {units change}}]
 set scanlines {}
 set row {}
 foreach {red green blue} $values {

@@ -115,13 +115,14 @@ readback-bad:
 # Layout hashes
 #------------------------------------------------------------------------------
 
-# The release holds the DEF and GDS of both layouts to the hashes that the
+# The release holds the DEF and GDS of the three layouts to the hashes that the
 # list records for its run. Whoever records a release writes the list from
 # the build with make layout-hashes LAYOUT_RUN=024
 # LAYOUT_GENERATOR="make signoff SIGNOFF_ARGS=--release at commit <hash>".
 LAYOUT_HASHES     ?= runs/layout_hashes.txt
 LAYOUT_HASHES_DIR ?= build/checks/layout-hashes
-LAYOUT_FILES      := $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(ECO_DIR)/6_eco.def $(ECO_DIR)/6_eco.gds
+LAYOUT_FILES      := $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(ECO_DIR)/6_eco.def $(ECO_DIR)/6_eco.gds \
+                     $(METAL_DIR)/6_metal.def $(METAL_DIR)/6_metal.gds
 LAYOUT_HASH       := python3 scripts/layout_hashes.py
 
 check-layout-hashes:
@@ -134,7 +135,7 @@ layout-hashes:
 	  { echo "layout-hashes: LAYOUT_RUN and LAYOUT_GENERATOR must name the run and what built it"; exit 1; }
 	$(LAYOUT_HASH) write --list $(LAYOUT_HASHES) --run "$(LAYOUT_RUN)" --generator "$(LAYOUT_GENERATOR)" $(LAYOUT_FILES)
 
-# Small stand-ins for the four layout files, so that the bad case runs
+# Small stand-ins for the six layout files, so that the bad case runs
 # without a layout. The list written from them must pass, and a copy with the
 # first hash changed, the last entry left out and a line cut off must fail on
 # exactly those three.
