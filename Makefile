@@ -11,6 +11,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/kit.mk
 include scripts/readback.mk
+include scripts/bench.mk
 include scripts/masks.mk
 
 .DEFAULT_GOAL := ci
