@@ -4,13 +4,17 @@
 # the updated-kit layout
 #------------------------------------------------------------------------------
 
-# The changed RTL is the frozen RTL in rtl/ with rtl/changes/hard_share.patch
-# applied, and nothing else. The release 1.3 layouts keep building from the
-# frozen units alone.
+# The changed RTL is the frozen RTL in rtl/ with eco/hard_share.patch
+# applied, and nothing else, and the changed design's testbench is tb/ with
+# eco/hard_share_tb.patch. Both copies stand under build/metal_eco, and the
+# release 1.3 layouts and bench keep building from rtl/ and tb/ alone.
 METAL_DIR       := build/metal_eco
 METAL_RTL_DIR   := $(METAL_DIR)/rtl
-METAL_PATCH     := rtl/changes/hard_share.patch
+METAL_TB_DIR    := $(METAL_DIR)/tb
+METAL_PATCH     := eco/hard_share.patch
+METAL_TB_PATCH  := eco/hard_share_tb.patch
 METAL_RTL_FILES := $(patsubst rtl/%,$(METAL_RTL_DIR)/%,$(RTL_FILES))
+TB_FILES        := $(sort $(wildcard tb/*.sv))
 
 .PHONY: metal-rtl metal-synth
 
@@ -18,15 +22,22 @@ metal-rtl:   $(METAL_RTL_DIR)/applied
 metal-synth: $(METAL_DIR)/1_synth.v
 
 $(METAL_RTL_DIR)/applied.inputs: FORCE
-	$(call stamp,$(RTL_FILES) $(METAL_PATCH),)
+	$(call stamp,$(RTL_FILES) $(METAL_PATCH) $(TB_FILES) $(METAL_TB_PATCH),)
+
+# $(call apply_copy,source files,patch,folder)
+define apply_copy
+	rm -rf $(3)
+	mkdir -p $(3)/copy/$(firstword $(subst /, ,$(firstword $(1))))
+	cp $(1) $(3)/copy/$(firstword $(subst /, ,$(firstword $(1))))/
+	patch -p1 --no-backup-if-mismatch -d $(3)/copy < $(2)
+	mv $(3)/copy/*/* $(3)/ && rm -r $(3)/copy
+endef
 
 $(METAL_RTL_DIR)/applied: $(METAL_RTL_DIR)/applied.inputs
-	rm -rf $(METAL_RTL_DIR)/rtl $(METAL_RTL_DIR)/*.sv
-	mkdir -p $(METAL_RTL_DIR)/rtl
-	cp $(RTL_FILES) $(METAL_RTL_DIR)/rtl/
-	patch -p1 --no-backup-if-mismatch -d $(METAL_RTL_DIR) < $(METAL_PATCH)
-	mv $(METAL_RTL_DIR)/rtl/*.sv $(METAL_RTL_DIR)/ && rmdir $(METAL_RTL_DIR)/rtl
-	cd $(METAL_RTL_DIR) && sha256sum *.sv > applied
+	$(call apply_copy,$(RTL_FILES),$(METAL_PATCH),$(METAL_RTL_DIR))
+	$(call apply_copy,$(TB_FILES),$(METAL_TB_PATCH),$(METAL_TB_DIR))
+	cd $(METAL_DIR) && sha256sum rtl/*.sv tb/*.sv > rtl/applied.new
+	mv $(METAL_RTL_DIR)/applied.new $@
 
 $(METAL_RTL_FILES): $(METAL_RTL_DIR)/applied
 

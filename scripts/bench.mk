@@ -17,8 +17,8 @@ GATESIM_BAD_DIR     := build/checks-metal/gatesim_bad
 # The bench as design_metal_eco.json's bench gives it, with the define that
 # gives the model POOL_MODE, and the runs of release 1.4 alone. Each run
 # gets the core period last, as sign-off's runs do.
-GATESIM_TB          := tb/rob_tb_pkg.sv tb/rob_parser_model.sv tb/rob_dma_model.sv tb/rob_event_model.sv \
-                       tb/rob_passthru_model.sv tb/alnair_rob_tb.sv
+GATESIM_TB          := $(addprefix $(METAL_TB_DIR)/,rob_tb_pkg.sv rob_parser_model.sv rob_dma_model.sv rob_event_model.sv \
+                       rob_passthru_model.sv alnair_rob_tb.sv)
 GATESIM_DEFINES     := +define+ROB_POOL_MODE
 GATESIM_RUNS        := hardshare poolmode
 GATESIM_PERIOD      := +period_ns=0.909

@@ -8,7 +8,7 @@ include = "signoff/alnair_rob.limits.toml"
 design  = "design_metal_eco.json"
 
 # The design is the changed RTL (the frozen units with
-# rtl/changes/hard_share.patch), and the synthesized netlist is that RTL's,
+# eco/hard_share.patch), and the synthesized netlist is that RTL's,
 # built with the frozen one's script and settings.
 [files]
 synth = "build/metal_eco/1_synth.v"
@@ -219,7 +219,7 @@ sources.VSS = [
 # Faults in the new logic
 #------------------------------------------------------------------------------
 
-# Each patch edits the change itself (rtl/changes/hard_share.patch), and
+# Each patch edits the change itself (eco/hard_share.patch), and
 # 'make metal-rtl' builds the changed RTL from it in the copy. The runs of
 # release 1.4 (hardshare and poolmode) must catch each one.
 [[fault]]

@@ -162,26 +162,6 @@ module rob_model_selftest;
     model.execute(8'h09, 8'd0, 7, '0);
     check(last_code() == EVT_CFG_BAD, "unknown opcode is CFG_BAD");
 
-    // Limit 3: POOL_MODE with ROB_POOL_MODE, else a bad index (release 1.3)
-    model.execute(OP_LIM_WRITE, 8'd3, 0, 128'hFFFF);
-    check(last_code() == (POOL_MODE ? EVT_CFG_ACK : EVT_CFG_BAD), "limit 3 write");
-    model.execute(OP_LIM_WRITE, 8'd4, 0, 128'd0);
-    check(last_code() == EVT_CFG_BAD, "limit 4 write is CFG_BAD");
-    model.replies.delete();
-    model.execute(OP_LIM_READ, 8'd3, 0, '0);
-    check(POOL_MODE ? model.replies[0].word == event_word(EVT_CFG_DATA, OP_LIM_READ, 8'd3, 0, 128'd1)
-                    : last_code() == EVT_CFG_BAD, "limit 3 reads bit 0 alone");
-
-    // HARD_SHARE: the share rule below the high-water mark
-    model.clear();
-    model.limit[2] = 16'd2;
-    load(22, 1, 0, 64'h0008_0000_4000_0000);
-    model.replies.delete();
-    model.execute(OP_LIM_WRITE, 8'd3, 0, 128'd1);
-    for (int psn = 1; psn <= 3; psn++)
-      offer(packet_at(22, psn, 8));
-    check(model.occupancy == (POOL_MODE ? 2 : 3), "HARD_SHARE stops QP 22 at its share of two");
-
     if (failures == 0)
       $display("SELFTEST PASS");
     else

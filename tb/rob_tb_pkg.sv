@@ -42,21 +42,6 @@ package rob_tb_pkg;
   localparam logic [15:0] HIGH_WATER_RESET = 16'd3072;
   localparam logic [15:0] SHARE_RESET      = 16'd64;
 
-  // Release 1.4 adds limit register 3, POOL_MODE, whose bit 0 is HARD_SHARE.
-  // The model has it only when the bench is built with ROB_POOL_MODE, which
-  // the changed design's bench gives; without it the model is release 1.3,
-  // where index 3 is a bad command.
-`ifdef ROB_POOL_MODE
-  localparam bit          POOL_MODE        = 1'b1;
-  localparam int          LIMIT_COUNT      = 4;
-`else
-  localparam bit          POOL_MODE        = 1'b0;
-  localparam int          LIMIT_COUNT      = 3;
-`endif
-  localparam logic [7:0]  LIMIT_POOL_MODE  = 8'd3;
-  localparam logic [15:0] POOL_MODE_RESET  = 16'd0;
-  localparam logic [15:0] POOL_MODE_BITS   = 16'h0001;
-
   typedef struct packed {
     logic [51:0] place;
     logic [39:0] ring;
@@ -561,7 +546,7 @@ package rob_tb_pkg;
     rob_context_t contexts [QP_COUNT];
     logic [255:0] bitmap [QP_COUNT];
     rob_packet    staged [int];
-    logic [15:0]  limit [LIMIT_COUNT];
+    logic [15:0]  limit [3];
     int           occupancy;
     rob_job       jobs[$];
     rob_fence     fences[$];
@@ -603,8 +588,6 @@ package rob_tb_pkg;
       limit[0]  = POOL_SIZE_RESET;
       limit[1]  = HIGH_WATER_RESET;
       limit[2]  = SHARE_RESET;
-      if (POOL_MODE)
-        limit[LIMIT_COUNT - 1] = POOL_MODE_RESET;
       occupancy = 0;
       jobs.delete();
       fences.delete();
@@ -697,14 +680,8 @@ package rob_tb_pkg;
       write_data.push_back(write);
     endfunction
 
-    // HARD_SHARE (POOL_MODE bit 0) applies the share rule at any occupancy
-    function bit hard_share();
-      return POOL_MODE && limit[LIMIT_COUNT - 1][0];
-    endfunction
-
     function bit pool_drops(int level, int qp_staged);
-      return level >= int'(limit[0]) ||
-             ((level >= int'(limit[1]) || hard_share()) && qp_staged >= int'(limit[2]));
+      return level >= int'(limit[0]) || (level >= int'(limit[1]) && qp_staged >= int'(limit[2]));
     endfunction
 
     function void classify(rob_packet packet);
@@ -971,15 +948,13 @@ package rob_tb_pkg;
           end
         end
         OP_LIM_WRITE: begin
-          if (index >= LIMIT_COUNT)
+          if (index > 2)
             code = EVT_CFG_BAD;
-          else if (index == LIMIT_POOL_MODE)
-            limit[index] = data[15:0] & POOL_MODE_BITS;
           else
             limit[index] = data[15:0];
         end
         OP_LIM_READ: begin
-          if (index >= LIMIT_COUNT)
+          if (index > 2)
             code = EVT_CFG_BAD;
           else begin
             code = EVT_CFG_DATA;
