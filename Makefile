@@ -39,16 +39,19 @@ signoff-ci: macro-libs
 #------------------------------------------------------------------------------
 
 # The whole command on the final layout, then the project's own checks on
-# the same layout, and the same for the kit-update ECO. Every step runs, and
-# the closing line counts the misses. SIGNOFF_ARGS=--release adds the
-# release bars to both runs of the command.
+# the same layout, and the same for the kit-update ECO and for the
+# metal-only change of release 1.4. Every step runs, and the closing line
+# counts the misses. SIGNOFF_ARGS=--release adds the release bars to each
+# run of the command.
 SIGNOFF_ARGS  ?=
 SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-signoff check-spares-bad check-boundary-bad \
                  check-design-final scan-shift-final xprop-final equivalence-final readback readback-bad check-kit check-banned \
                  check-macros signoff-eco-run check-floorplan-eco check-design-eco scan-shift-eco xprop-eco \
-                 equivalence-eco readback-eco check-layout-hashes check-layout-hashes-bad
+                 equivalence-eco readback-eco signoff-metal-run metal-plan-bad metal-record-bad check-floorplan-metal check-used-spares-bad \
+                 check-design-metal scan-shift-metal xprop-metal equivalence-metal equivalence-metal-bad gatesim-metal \
+                 gatesim-metal-bad check-masks check-masks-bad readback-metal check-layout-hashes check-layout-hashes-bad
 
-signoff: macro-libs gds handoff eco-gds handoff-eco
+signoff: macro-libs gds handoff eco-gds handoff-eco metal-synth metal-gds handoff-metal
 	@bash scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 signoff-run:

@@ -65,6 +65,7 @@ METAL_CHANGE := flow/hard_share.eco
 METAL_ENV     = METAL_KIT=$(KIT_DIR) METAL_START=$(ECO_DIR)/6_eco.odb METAL_SPEF=$(ECO_DIR)/6_eco.spef \
                 METAL_EDITS=$(METAL_DIR)/6_metal.edits.txt METAL_RESULTS=$(METAL_DIR)
 SPARE_FIX     = $(shell sed -n 's/^set spare_fix_\(gates\|flops\) *\([0-9]*\).*/\2/p' flow/config.tcl)
+SPARE_REACH   = $(shell sed -n 's/^set spare_reach *//p' flow/config.tcl)
 
 .PHONY: metal-plan metal-eco metal-gds handoff-metal
 
@@ -79,7 +80,7 @@ $(METAL_DIR)/6_metal.plan.inputs: FORCE $(ECO_DIR)/6_eco.odb
 $(METAL_DIR)/6_metal.edits.txt: $(METAL_DIR)/6_metal.plan.inputs
 	python3 scripts/eco_plan.py $(METAL_CHANGE) --netlist $(ECO_DIR)/6_eco.v --def $(ECO_DIR)/6_eco.def \
 	  --spares $(ECO_DIR)/6_eco.spares.txt --max-gates $(word 1,$(SPARE_FIX)) --max-flops $(word 2,$(SPARE_FIX)) \
-	  --plan $(METAL_DIR)/6_metal.plan.txt --edits $@ --nets $(METAL_DIR)/6_metal.nets.txt
+	  --reach $(SPARE_REACH) --plan $(METAL_DIR)/6_metal.plan.txt --edits $@ --nets $(METAL_DIR)/6_metal.nets.txt
 
 # A change whose point names another driver, and one with more gates than
 # the spare plan allows, must each stop the planner.
@@ -92,14 +93,14 @@ metal-plan-bad: $(METAL_DIR)/6_metal.plan.inputs
 	  limit=$(word 1,$(SPARE_FIX)); change=$(METAL_DIR)/plan-bad/driver.eco; \
 	  if [ $$case = gates ]; then limit=8; change=$(METAL_CHANGE); fi; \
 	  if python3 scripts/eco_plan.py $$change --netlist $(ECO_DIR)/6_eco.v --def $(ECO_DIR)/6_eco.def \
-	    --spares $(ECO_DIR)/6_eco.spares.txt --max-gates $$limit --max-flops $(word 2,$(SPARE_FIX)) \
+	    --spares $(ECO_DIR)/6_eco.spares.txt --max-gates $$limit --max-flops $(word 2,$(SPARE_FIX)) --reach $(SPARE_REACH) \
 	    --plan $(METAL_DIR)/plan-bad/$$case.plan.txt --edits $(METAL_DIR)/plan-bad/$$case.edits.txt \
 	    --nets $(METAL_DIR)/plan-bad/$$case.nets.txt > $(METAL_DIR)/plan-bad/$$case.log 2>&1; then \
 	    cat $(METAL_DIR)/plan-bad/$$case.log; echo "metal-plan-bad: the $$case case was planned"; exit 1; fi; \
 	done
 	@grep -q "point index1: net _4391_ is driven by _6248_" $(METAL_DIR)/plan-bad/driver.log || \
 	  { cat $(METAL_DIR)/plan-bad/driver.log; echo "metal-plan-bad: no driver failure"; exit 1; }
-	@grep -q "9 gates and 1 flip-flops, over the plan's 8 and 4" $(METAL_DIR)/plan-bad/gates.log || \
+	@grep -Eq "[0-9]+ gates and 1 flip-flops, over the plan's 8 and 4" $(METAL_DIR)/plan-bad/gates.log || \
 	  { cat $(METAL_DIR)/plan-bad/gates.log; echo "metal-plan-bad: no gate count failure"; exit 1; }
 	@cat $(METAL_DIR)/plan-bad/driver.log $(METAL_DIR)/plan-bad/gates.log
 	@echo "metal-plan-bad: the bad changes stopped the planner as they should"
@@ -131,10 +132,37 @@ $(METAL_DIR)/6_metal.odb: $(METAL_DIR)/6_metal.inputs
 	  { grep -E "ERROR|Error" $(METAL_DIR)/6_metal.import.log | tail -20; exit 1; }
 	$(METAL_ENV) $(call pnr_run,flow/metal_final.tcl,$(METAL_DIR)/6_metal.final.log) || \
 	  { grep -E "ERROR|Error" $(METAL_DIR)/6_metal.final.log | tail -20; exit 1; }
-	@cat $(METAL_DIR)/6_metal.wires.txt $(METAL_DIR)/6_metal.summary.txt
+	python3 scripts/eco_record.py --before-def $(ECO_DIR)/6_eco.def --after-def $(METAL_DIR)/6_metal.def \
+	  --used $(METAL_DIR)/6_metal.used.txt --wires-before $(METAL_DIR)/6_metal.wires_before.txt \
+	  --wires $(METAL_DIR)/6_metal.wires.txt --plan $(METAL_DIR)/6_metal.plan.txt \
+	  --plan-timing $(METAL_DIR)/6_metal.plan_timing.txt --timing $(METAL_DIR)/6_metal.timing.txt \
+	  --before-summary $(ECO_DIR)/6_eco.summary.txt --after-summary $(METAL_DIR)/6_metal.summary.txt \
+	  --reach $(SPARE_REACH) --out $(METAL_DIR)/6_metal.record.txt
 
 $(METAL_DIR)/6_metal.def $(METAL_DIR)/6_metal.v $(METAL_DIR)/6_metal.spef $(METAL_DIR)/6_metal.spares.txt \
 $(METAL_DIR)/6_metal.used.txt: $(METAL_DIR)/6_metal.odb
+
+# The record's bad case: the changed DEF with one cell moved by one site
+# must fail the record.
+.PHONY: metal-record-bad
+metal-record-bad: $(METAL_DIR)/6_metal.odb
+	@mkdir -p $(METAL_DIR)/record-bad
+	awk '/^COMPONENTS/ { inside = 1 } \
+	  inside && !done && match($$0, /PLACED \( [0-9]+ /) { \
+	    x = substr($$0, RSTART + 9, RLENGTH - 10); \
+	    $$0 = substr($$0, 1, RSTART + 8) (x + 54) substr($$0, RSTART + RLENGTH - 1); done = 1 } { print }' \
+	  $(METAL_DIR)/6_metal.def > $(METAL_DIR)/record-bad/moved.def
+	@! cmp -s $(METAL_DIR)/6_metal.def $(METAL_DIR)/record-bad/moved.def || { echo "metal-record-bad: no cell was moved"; exit 1; }
+	@if python3 scripts/eco_record.py --before-def $(ECO_DIR)/6_eco.def --after-def $(METAL_DIR)/record-bad/moved.def \
+	  --used $(METAL_DIR)/6_metal.used.txt --wires-before $(METAL_DIR)/6_metal.wires_before.txt \
+	  --wires $(METAL_DIR)/6_metal.wires.txt --plan $(METAL_DIR)/6_metal.plan.txt \
+	  --plan-timing $(METAL_DIR)/6_metal.plan_timing.txt --timing $(METAL_DIR)/6_metal.timing.txt \
+	  --before-summary $(ECO_DIR)/6_eco.summary.txt --after-summary $(METAL_DIR)/6_metal.summary.txt \
+	  --reach $(SPARE_REACH) --out $(METAL_DIR)/record-bad/record.txt; then \
+	  echo "metal-record-bad: the moved cell passed the record"; exit 1; fi
+	@grep -E "^MISS  1 cells moved" $(METAL_DIR)/record-bad/record.txt || \
+	  { cat $(METAL_DIR)/record-bad/record.txt; echo "metal-record-bad: no moved cell in the record"; exit 1; }
+	@echo "metal-record-bad: the moved cell failed the record as it should"
 
 # The GDS is streamed with the derived LEFs, from the change's own folder.
 $(METAL_DIR)/klayout.lyt: $(KLAYOUT_TECH) $(METAL_DIR)/6_metal.odb
@@ -170,10 +198,10 @@ equivalence-metal: $(METAL_DIR)/6_metal.named.v $(METAL_DIR)/1_synth.v
 	RTL_FILES="$(METAL_RTL_FILES)" LIBS="$$(realpath $(ECO_SLOW_LIBS)) $(MACRO_LIBS)" \
 	$(call equivalence_run,$(METAL_DIR)/equivalence,$(METAL_DIR)/6_metal.named.v,$(METAL_DIR)/1_synth.hints)
 
-equivalence-metal-bad: $(METAL_DIR)/6_metal.v $(FLOW_DIR)/1_synth.v
+equivalence-metal-bad: $(METAL_DIR)/6_metal.named.v $(METAL_DIR)/1_synth.v
 	@if TOP=alnair_rob CLOCKS="clk_core clk_tx" RESETS="rst_core_n rst_tx_n" HELD_LOW=scan_en SCAN_OUT=scan_out \
 	  RTL_FILES="$(RTL_FILES)" LIBS="$$(realpath $(ECO_SLOW_LIBS)) $(MACRO_LIBS)" \
-	  $(call equivalence_run,$(METAL_DIR)/equivalence-bad,$(METAL_DIR)/6_metal.v,$(FLOW_DIR)/1_synth.hints) \
+	  $(call equivalence_run,$(METAL_DIR)/equivalence-bad,$(METAL_DIR)/6_metal.named.v,$(METAL_DIR)/1_synth.hints) \
 	  > $(METAL_DIR)/equivalence-bad.log 2>&1; then \
 	  cat $(METAL_DIR)/equivalence-bad.log; echo "equivalence-metal-bad: the changed layout equals the frozen RTL"; exit 1; fi
 	@cat $(METAL_DIR)/equivalence-bad.log

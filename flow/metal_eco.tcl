@@ -43,13 +43,26 @@ if {![llength $edits]} {
   error "metal_eco: $edits_file holds no edit"
 }
 
-# Pins whose path changes: every pin that moves, and the output of each new
-# gate, which its paths pass
+# Pins whose path changes: every pin that moves, the driver of every net
+# that gains a load, whose other paths see the added wire, and the output of
+# each new gate, which its paths pass
 set probe_pins {}
 foreach edit $edits {
   lassign $edit inst_name pin_name net_name
   if {![dict exists $spares $inst_name]} {
     lappend probe_pins $inst_name/$pin_name
+    continue
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [string match spare_*_tie_*_net $net_name]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set pin [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    if {$pin ni $probe_pins} {
+      lappend probe_pins $pin
+    }
   }
 }
 
@@ -163,19 +176,30 @@ dict for {inst_name gate} $spares {
 report_probes $timing planned $probe_pins
 close $timing
 
+set probes [open $metal_dir/6_metal.probes.txt w]
+puts $probes [join $probe_pins \n]
+close $probes
+
 #------------------------------------------------------------------------------
 # Results
 #------------------------------------------------------------------------------
 
 # Every touched net loses its wires, and only these nets are routed again.
+set dbu [$block getDefUnits]
 set names [open $metal_dir/6_metal.touched.txt w]
+set wires [open $metal_dir/6_metal.wires_before.txt w]
+puts $wires [format "%-28s %10s" net wire_um]
 foreach name [lsort [dict keys $touched]] {
   set net [dict get $touched $name]
   if {[$net getWire] ne "NULL"} {
+    puts $wires [format "%-28s %10.2f" $name [expr {[[$net getWire] getLength] / double($dbu)}]]
     odb::dbWire_destroy [$net getWire]
+  } else {
+    puts $wires [format "%-28s %10s" $name none]
   }
   puts $names $name
 }
+close $wires
 close $names
 puts "metal_eco: [llength $edits] joins on [dict size $spares] spares, [dict size $touched] nets to route"
 

@@ -46,16 +46,10 @@ report_clocks $metal_dir/6_metal.clocks
 #------------------------------------------------------------------------------
 
 set functions [dict create]
-set moved {}
 set handle [open $edits_file]
 foreach line [split [read $handle] \n] {
   switch [lindex $line 0] {
     spare   { dict set functions [lindex $line 1] [lindex $line 2] }
-    connect {
-      if {![string match spare_* [lindex $line 1]]} {
-        lappend moved [lindex $line 1]/[lindex $line 2]
-      }
-    }
     tie     { dict set functions [lindex $line 1] tie_low }
   }
 }
@@ -76,17 +70,9 @@ foreach name [lsort [dict keys $functions]] {
 }
 close $used
 
-set probe_pins $moved
-dict for {name function} $functions {
-  if {[string match tie_* $function]} {
-    continue
-  }
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend probe_pins $name/[[$iterm getMTerm] getName]
-    }
-  }
-}
+set handle [open $metal_dir/6_metal.probes.txt]
+set probe_pins [split [string trim [read $handle]] \n]
+close $handle
 
 set timing [open $metal_dir/6_metal.timing.txt w]
 puts $timing [format "%-10s %-46s %-11s %-4s %9s  %s" parasitics pin corner kind slack_ps path]

@@ -131,7 +131,7 @@ def centroid(places):
     return (sum(place[0] for place in places) / len(places), sum(place[1] for place in places) / len(places))
 
 
-def plan(points, gates, moves, registers, cells, drivers, loads, locations, spares):
+def plan(points, gates, moves, registers, cells, drivers, loads, locations, spares, reach):
     lines = []
 
     # Points as the change names them
@@ -159,17 +159,22 @@ def plan(points, gates, moves, registers, cells, drivers, loads, locations, spar
             return token
         raise ValueError(f"pin value {token} is neither a point nor a new net")
 
-    # Fixed places each gate is drawn to: the drivers of its points and the
-    # cells whose pins move onto its output
+    # Fixed places each gate is drawn to: the drivers of its points. A gate
+    # whose output takes a moved pin stands beside that pin's cell alone, so
+    # that the old path it joins gains the gate's delay but no new wire.
     fixed = {}
+    sinks = set()
     for gate in gates:
         places = []
-        for token in gate["pins"].values():
-            if token in points:
-                places.append(locations[points[token]["driver"]])
         for move in moves:
             if move["to"] in gate["pins"].values():
                 places.append(locations[move["inst"]])
+        if places:
+            sinks.add(gate["name"])
+        else:
+            for token in gate["pins"].values():
+                if token in points:
+                    places.append(locations[points[token]["driver"]])
         fixed[gate["name"]] = places
 
     free = {name: spare for name, spare in spares.items() if spare["use"] == "free"}
@@ -199,6 +204,8 @@ def plan(points, gates, moves, registers, cells, drivers, loads, locations, spar
         for gate in order:
             places = list(fixed[gate["name"]])
             for other in gates:
+                if gate["name"] in sinks:
+                    break
                 if other is not gate and set(other["pins"].values()) & set(gate["pins"].values()):
                     places.append(place[other["name"]])
             target = centroid(places)
@@ -211,6 +218,35 @@ def plan(points, gates, moves, registers, cells, drivers, loads, locations, spar
             del free[name]
         if not changed:
             break
+
+    # A point whose driver stands further from its new load than the spare
+    # reach is re-driven by a spare BUFx4 beside that driver, so that the
+    # net's other paths see one short stub. The old net of a moved pin keeps
+    # its wire and needs none.
+    redriven = {}
+    for gate in list(gates):
+        outputs = [token for pin, token in gate["pins"].items() if pin in OUTPUTS]
+        old_paths = {move["from"] for move in moves if move["to"] in outputs}
+        for pin, token in list(gate["pins"].items()):
+            if pin in OUTPUTS or token not in points or token in old_paths:
+                continue
+            driver = locations[points[token]["driver"]]
+            if distance(driver, place[gate["name"]]) <= reach:
+                continue
+            if token not in redriven:
+                candidates = [(distance(driver, (spare["x"], spare["y"])), name) for name, spare in free.items()
+                              if spare["role"] == "buf4"]
+                if not candidates:
+                    raise ValueError(f"no free spare BUFx4 to re-drive {token}")
+                gap, name = min(candidates)
+                buffer = {"name": f"redrive_{token}", "role": "buf4", "pins": {"A": token, "Y": f"eco_{token}_buf"}}
+                gates.append(buffer)
+                chosen[buffer["name"]] = name
+                place[buffer["name"]] = (free[name]["x"], free[name]["y"])
+                fixed[buffer["name"]] = [driver]
+                del free[name]
+                redriven[token] = buffer
+            gate["pins"][pin] = redriven[token]["pins"]["Y"]
 
     ties = {}
     for move in moves:
@@ -305,6 +341,7 @@ def main():
     parser.add_argument("--spares", required=True)
     parser.add_argument("--max-gates", type=int, required=True)
     parser.add_argument("--max-flops", type=int, required=True)
+    parser.add_argument("--reach", type=float, required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--edits", required=True)
     parser.add_argument("--nets", required=True)
@@ -320,7 +357,8 @@ def main():
         if missing:
             raise ValueError(f"no place in the DEF for {' '.join(missing[:5])}")
         spares = read_spares(args.spares)
-        lines, edits, nets = plan(points, gates, moves, registers, cells, drivers, loads, locations, spares)
+        lines, edits, nets = plan(points, gates, moves, registers, cells, drivers, loads, locations, spares,
+                                  args.reach)
     except (ValueError, OSError, KeyError) as error:
         print(f"eco_plan: {error}", file=sys.stderr)
         return 1
