@@ -36,7 +36,10 @@ release 1.2: K in the kit derivation, L in the clock trees and M in the
 power grid.
 The spare cells of release 1.3 (specification, section 16.7) were
 reviewed the same way by a reader who had only the requirements and the
-specification, and cases N to S are that reading's findings.
+specification, and cases N to S are that reading's findings. The
+hard-share change of release 1.4 (specification, section 18.3) and its plan
+were given to one more reader with only the requirements, the specification
+and the plan, and cases T to AE are that reading's findings.
 
 3. Findings
 ===========
@@ -385,4 +388,119 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - minor
      - Stated in the specification, section 16.7, from the routed layout.
      - ``check-floorplan-signoff`` (the spares line, run 031).
-
+   * - T
+     - The plan named the occupancy arm that crowded_mode joins "high_water[15]
+       and not occupancy[15]", the sense of occupancy below HIGH_WATER, so
+       the gates as documented could not refuse at low occupancy.
+     - serious
+     - The arm is occupancy[15] and not high_water[15] (its inputs are the
+       QN of high_water[15] and the inverted QN of occupancy[15]), and the
+       name in the change and the specification is corrected. The gates
+       were right.
+     - ``equivalence-metal`` and sign-off's equiv and rtl checks on the
+       changed layout, test=hardshare (runs 037 and 038).
+   * - U
+     - Tying the OR5 input changes its output for every load, and a bitmap
+       decode that relied on it would accept index 3.
+     - serious
+     - The OR5 drives a single INV into the command-kind decode, and the
+       bitmap commands take their index test from another OR5 (index bits
+       7 to 1), as the specification now states.
+     - ``equivalence-metal``, test=poolmode (bad indexes of both limit
+       opcodes), runs 037 and 038.
+   * - V
+     - Synthesis may have used index 3 as a don't-care in the write enables
+       of POOL_SIZE, HIGH_WATER and SHARE or in the event-body mux, so that
+       LIM_WRITE 3 also writes SHARE or LIM_READ 3 returns SHARE's bits.
+     - serious
+     - None needed: both decode both index bits in full, which the
+       equivalence of the whole netlist with the changed RTL proves.
+     - ``equivalence-metal``, test=poolmode (the other limits unchanged by
+       POOL_MODE writes, bits 15:1 read zero), runs 037 and 038.
+   * - W
+     - read3 takes its range from the LIM_READ decode, which might come
+       from the opcode alone, so a LIM_READ of index 7 with HARD_SHARE set
+       would put a one in a CFG_BAD body.
+     - serious
+     - None needed: the kind register holds CFG_BAD for that command, and
+       the decode point is the kind (not LIM_READ in Classify).
+     - ``equivalence-metal``, test=poolmode (LIM_READ at 4 to 7, 131 and
+       255 with HARD_SHARE set), runs 037 and 038.
+   * - X
+     - The planner timed only the moved pins and the new gates, while a tap
+       of up to 40 um lands on every other path of the tapped net. The tap
+       on class_context[0] cost its other paths 71 ps and the tap on the
+       pool's OR4 85 ps.
+     - serious
+     - A point whose driver stands further than the spare reach from its
+       new load is re-driven by a spare BUFx4 beside the driver (five
+       buffers), which brought the two costs to 26 and 19 ps. The planner
+       and the record time every tapped net's driver before and after.
+     - ``build/metal_eco/6_metal.record.txt`` and sign-off's slack check
+       (runs 037 and 038).
+   * - Y
+     - The plan named no test of release 1.4, and the bench of release 1.3
+       expects CFG_BAD at index 3.
+     - serious
+     - ``eco/hard_share_tb.patch`` gives the changed design's bench a model
+       with limit register 3 and two runs, and the release 1.3 bench stays
+       as it is. Five planted faults in the change are each caught.
+     - test=hardshare, test=poolmode, sign-off's bench, gatesim and faults
+       checks, ``gatesim-metal`` (runs 037 and 038).
+   * - Z
+     - The plan named no sign-off configuration or hand-off for the changed
+       layout, and its record held no IR figure.
+     - serious
+     - ``signoff/alnair_rob_metal_eco.toml`` with the locked limits, the
+       derived kit and a frozen table against run 034's DEF, and the views
+       of ``make handoff-metal`` (integration notes, section 11). IR before
+       and after stands in the README and the integration notes from the
+       sign-off reports.
+     - runs 037 and 038.
+   * - AA
+     - The flip-flop count was 24 pins where the listed pins add to 21, the
+       pins of index3_n and read3 are untestable too, and the unknown
+       register in capture hides faults of the occupancy arm.
+     - minor
+     - Recounted (38 pins with the re-drive buffers) and the masking
+       stated in the specification, section 17. Holding the register clear
+       in scan mode needs scan_mode in its reset, which the RTL lacks, so
+       it is not done.
+     - the specification, section 17.
+   * - AB
+     - The spare choice put body0 36 um from the event-body register, on the
+       old path, and the flip-flop's QN net runs 11.7 um, past the 9.2 um
+       that the spare plan allows a flip-flop's hop.
+     - minor
+     - A gate whose output takes a moved pin now stands beside that pin's
+       cell (body0 2 um from the register), which gave 49 ps back on that
+       path. The QN net is left: its paths keep over 290 ps of setup.
+     - the record and sign-off's slack check (runs 037 and 038).
+   * - AC
+     - The floorplan check's spare rules did not say how used spares are
+       judged, and a change leaves fewer free spares in reach.
+     - minor
+     - ``--eco-record`` holds used spares to the record and free ones to
+       the plan. The reach is still measured to every spare, used ones
+       included, so the free reach after the change is not reported.
+     - ``check-floorplan-metal`` and ``check-used-spares-bad`` (runs 037
+       and 038).
+   * - AD
+     - Texts left over: release 1.3 behaviour claimed with HARD_SHARE clear
+       although index 3 now answers, HIGH_WATER's use, "no QP stages more
+       than SHARE", POOL_MODE's width in LIM_WRITE, and how software tells
+       the releases apart.
+     - minor
+     - Corrected in the specification (sections 7 and 8.2) and the
+       interface specification (section 6.2), with SHARE 0 and SHARE of 256
+       or more stated.
+     - the specifications.
+   * - AE
+     - The requirements put an ECO's RTL or test change in eco/, and the
+       points name objects of one netlist, so a rebuilt netlist that differs
+       would stop the planner.
+     - minor
+     - Both patches stand in eco/. The planner stops with the point that
+       differs, and the release holds run 034's layout to its hash, so a
+       netlist that differs is seen before the change.
+     - ``metal-plan-bad`` and ``check-layout-hashes`` (run 038).

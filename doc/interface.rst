@@ -654,7 +654,7 @@ The limit registers of the pool are listed below. LIM_WRITE loads data bits
      - HIGH_WATER
      - 16
      - 3,072
-     - occupancy from which the share rule applies
+     - occupancy from which the share rule applies while HARD_SHARE is clear
    * - 2
      - SHARE
      - 16
@@ -670,8 +670,10 @@ The limit registers of the pool are listed below. LIM_WRITE loads data bits
 
 A limit command with an index of 4 or above gets CFG_BAD and changes nothing.
 POOL_MODE is new in release 1.4 and exists only in the layout that carries
-that change (the updated-kit layout); in release 1.3, index 3 gets CFG_BAD.
-With HARD_SHARE clear, its reset value, the block behaves as release 1.3.
+that change (the updated-kit layout). In release 1.3, index 3 gets CFG_BAD,
+so software can tell the releases apart by a LIM_READ of index 3. With
+HARD_SHARE clear, its reset value, the block behaves as release 1.3, except
+that limit commands at index 3 get CFG_ACK and CFG_DATA.
 
 6.3 Per-QP words
 ----------------

@@ -419,9 +419,15 @@ count has reached SHARE and either the occupancy has reached HIGH_WATER or
 HARD_SHARE (bit 0 of POOL_MODE) is set. With HARD_SHARE clear, the default, a
 QP's share is enforced only in the crowded regime at or above HIGH_WATER, and
 a few QPs that each stage most of their window can take the pool to the
-high-water mark between them. With HARD_SHARE set, no QP stages more than
-SHARE packets at any occupancy; the POOL_SIZE rule is unchanged. POOL_MODE is
-new in release 1.4, made in metal through spare cells (section 18.3); the
+high-water mark between them. With HARD_SHARE set, a QP whose staged count
+has reached SHARE stages no further packet at any occupancy, and the
+POOL_SIZE rule is unchanged. A QP that already holds more (staged before the
+mode was set or SHARE lowered, or written by CTX_WRITE) keeps its packets
+until they are copied. SHARE 0 with HARD_SHARE set refuses every out-of-order
+packet, and a SHARE of 256 or more never binds. The mode is a choice of the
+configuring software beyond the pool rule of the requirements, which refuses
+only when the pool is nearly full, so it resets clear. POOL_MODE is new in
+release 1.4, made in metal through spare cells (section 18.3), and the
 release 1.3 layouts have no such register. In-order packets never take a slot
 and are never refused by the pool. The pool decision of an access
 sees the staging and context writes of every earlier access. A LIM_WRITE,
@@ -527,7 +533,7 @@ The opcodes are listed below.
      - CFG_DATA with half index
    * - 0x05
      - LIM_WRITE
-     - limit register index := data[15:0]
+     - limit register index := data[15:0] (POOL_MODE keeps bit 0)
      - CFG_ACK
    * - 0x06
      - LIM_READ
@@ -1738,6 +1744,25 @@ synchronizer's first stage. Clock gates (ICGx1) are inferred or instantiated
 on every register group that has an enable, with SE on scan_en. The RTL ties
 scan_out low, and the chains reach the scan ports in layout.
 
+The HARD_SHARE register of release 1.4 (section 18.3) is a spare DFFHQNx1,
+which has no scan twin, so it is on no chain, and shift and capture can
+neither set nor read it. Its stuck-at faults are then not observed by scan,
+and neither are those of the logic that only it reads or whose effect only it
+passes on. These are the pins of write3, write3_n, mode_next_n, mode_d, the
+flip-flop (CLK, D, QN), hard_share_p, index3_n and read3, the five re-drive
+buffers, the HARD_SHARE inputs of crowded_mode (B1, B2) and both inputs of
+body0's read arm (A1, A2), which the register gates. That is 38 pins, or 76
+stuck-at faults. In capture the
+register holds whatever it last loaded, so a test-pattern generator takes it
+as unknown unless the core reset is held through the test. An unknown
+HARD_SHARE also hides the stuck-at-1 faults of the occupancy arm that
+crowded_mode joins (the AND2 of occupancy[15] and high_water[15]) whenever
+that arm is low. Holding the register clear in scan mode would need
+``scan_mode`` in its reset, which the RTL does not have, so the change leaves
+it as is. No test-pattern generation was run on either release, so these
+counts come from the netlist's structure alone, and the register's function
+is covered by the testbench runs of section 19.2.
+
 18. Kit Update and ECO
 ======================
 
@@ -1902,6 +1927,293 @@ own target is zero banned instances, which ``scripts/check_banned.py``
 checks against the ban list. ``scripts/check_macros.py`` holds the fourteen
 macros' origins and orientations to the signed-off DEF.
 
+18.3 Metal-Only Change
+----------------------
+
+Release 1.4 adds limit register 3, POOL_MODE (sections 7 and 8.2), in metal
+only, on the updated-kit layout of run 034, whose base layers are taken as
+released. Cells, places, die, pins, pin order, macros and the clock tree stay
+as run 034 left them, and the current-kit layout and the kit-update ECO stay
+at release 1.3. The changed RTL is the frozen RTL with
+``eco/hard_share.patch``, which carries its reason, and the changed design's
+testbench is the frozen one with ``eco/hard_share_tb.patch``. ``make
+metal-rtl`` applies both to copies under ``build/metal_eco``, and ``make
+metal-synth`` synthesizes the changed RTL with the frozen design's script and
+settings. The change has its own sign-off configuration,
+``signoff/alnair_rob_metal_eco.toml``, with the locked limits and the derived
+kit of section 18.2, and its own hand-off views (integration notes, section
+11).
+
+The change needs the gates below, written against the run-034 netlist in
+``flow/hard_share.eco``. They form the write enable of index 3 from the
+class registers, the new flip-flop with its synchronous reset, the OR of
+HARD_SHARE into the occupancy side of the drop rule, the read of bit 0 at
+index 3, and the wider limit-index decode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Gate
+     - Role
+     - Function
+   * - index3_n
+     - NAND2
+     - not (class index bits 1 and 0)
+   * - write3
+     - NOR2
+     - LIM_WRITE in Classify at index 3
+   * - write3_n
+     - INV
+     - its complement, for the hold arm of the mux
+   * - mode_next_n
+     - AO22
+     - next HARD_SHARE, inverted: data bit 0 on a write, else the register
+   * - mode_d
+     - NOR2
+     - the same, true, forced low by the core reset
+   * - hard_share
+     - DFF
+     - the HARD_SHARE register on clk_core, its output inverted (QN)
+   * - hard_share_p
+     - INV
+     - HARD_SHARE, true
+   * - crowded_mode
+     - AO22
+     - (occupancy[15] and not high_water[15]) or HARD_SHARE, the most
+       significant arm of the occupancy compare
+   * - read3
+     - NOR2
+     - LIM_READ in Classify at index 3
+   * - body0
+     - AO22
+     - event body bit 0 as before, or HARD_SHARE on a read of index 3
+
+The points that the gates join are nets of the netlist, each checked by the
+planner against its driving instance and master, so that the change cannot
+land on another netlist. Synthesis folded the drop rule into the
+classifier. The compare ``occupancy >= HIGH_WATER`` ends in the two inputs of
+an OA21 whose third input is the share compare, so crowded_mode replaces its
+most significant arm and the share compare, which follows the context read,
+gains no gate. The limit-index decode needs no gate: the index test of both
+limit opcodes ends in one OR5, which drives a single inverter into the
+command-kind decode and whose one input is ``index[1] and index[0]``, and
+tying that input low turns ``index <= 2`` into ``index <= 3``. The bitmap
+commands take their index test from another OR5 (index bits 7 to 1). The pool's write enables and the event-body mux decode both index bits
+in full, so none of them relied on index 3 never occurring. The equivalence
+runs below prove all of this for the whole netlist.
+
+``scripts/eco_plan.py`` takes each gate onto the free spare of its role
+nearest the cells that it joins, the gates with most fixed neighbours first,
+and moves each gate again towards the gates it shares nets with until no
+spare is nearer. A gate whose output takes a moved pin stands beside that
+pin's cell, so that the old path it joins keeps its wire. Where a point's
+driver stands further from its new load than the spare reach of section
+16.7, a spare BUFx4 beside that driver re-drives the point, and the net's
+other paths see only a short stub. The plan then needs the fourteen gates,
+one flip-flop and one tie below, of the spare plan's 40 gates and 4
+flip-flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 12 12 32
+
+   * - Gate
+     - Spare
+     - x (um)
+     - y (um)
+     - Region
+   * - index3_n
+     - spare_077_nand2_0
+     - 137.70
+     - 66.15
+     - header_channel_3
+   * - write3
+     - spare_077_nor2_0
+     - 137.70
+     - 67.50
+     - header_channel_3
+   * - write3_n
+     - spare_068_inv_0
+     - 141.53
+     - 58.05
+     - header_channel_3
+   * - mode_next_n
+     - spare_058_mux2_0
+     - 138.46
+     - 49.68
+     - header_channel_3
+   * - mode_d
+     - spare_058_nor2_0
+     - 137.70
+     - 50.22
+     - header_channel_3
+   * - hard_share
+     - spare_058_dff_0
+     - 138.94
+     - 49.68
+     - header_channel_3
+   * - hard_share_p
+     - spare_049_inv_0
+     - 141.53
+     - 40.77
+     - header_channel_3
+   * - crowded_mode
+     - spare_039_mux2_0
+     - 138.46
+     - 32.13
+     - header_channel_3
+   * - read3
+     - spare_071_nor2_0
+     - 143.53
+     - 61.56
+     - header_channel_3
+   * - body0
+     - spare_021_mux2_0
+     - 168.70
+     - 15.12
+     - header_east
+   * - re-drive of class_index[0]
+     - spare_132_buf4_0
+     - 134.24
+     - 101.25
+     - payload_middle
+   * - re-drive of not limit_write
+     - spare_122_buf4_0
+     - 143.26
+     - 93.69
+     - payload_middle
+   * - re-drive of not limit_wdata[0]
+     - spare_020_buf4_0
+     - 138.56
+     - 14.31
+     - header_channel_3
+   * - re-drive of the core reset
+     - spare_071_buf4_0
+     - 145.42
+     - 61.29
+     - header_channel_3
+   * - re-drive of not LIM_READ
+     - spare_116_buf4_0
+     - 143.05
+     - 92.07
+     - payload_middle
+   * - tie of the decode
+     - spare_121_tie_0
+     - 193.05
+     - 92.88
+     - payload_east
+
+The change touches 36 nets: 15 new ones, the nine points (five of them
+now loaded by a re-drive buffer alone, and the OR5's old input left with
+only its driver), the tie nets of the eleven clusters whose spares it uses,
+which lose those inputs, and the tie net of cluster 121, which gains the OR5
+input. The control signals that the change joins lie between x 133 and
+195 um and y 14 and 101 um, so several new nets run longer than the spare
+reach, up to 73 um (``eco_read3``). The reach bounds the distance of every
+logic cell to its nearest spare, not the span of a change whose signals come
+from three units, and the re-drive buffers keep those lengths off the
+existing paths.
+
+The planner's timing is the slack through each moved pin, each point's
+driver and each new gate, at SS and FF in both modes, before the joins on
+run 034's routed wires, and after the joins on the placement estimate. The
+functional mode's figures for the changed paths are below, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 12 12 12
+
+   * - Path through
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - OA21 arm (drop rule), today
+     - 517.5
+     - 158.3
+     - 684.7
+     - 79.1
+   * - OA21 arm, planned
+     - 375.3
+     - 193.3
+     - 623.8
+     - 96.0
+   * - D of event_body[0], today
+     - 188.0
+     - 124.0
+     - 512.2
+     - 48.1
+   * - D of event_body[0], planned
+     - 139.3
+     - 129.8
+     - 478.7
+     - 46.4
+   * - D of the new flip-flop, planned
+     - 314.0
+     - 103.5
+     - 576.4
+     - 43.6
+   * - class_context[0], today
+     - 88.4
+     - 112.6
+     - 437.3
+     - 58.1
+   * - class_context[0], planned
+     - 79.8
+     - 103.4
+     - 397.2
+     - 43.6
+   * - not limit_write (u_pool OR4), today
+     - 152.6
+     - 253.2
+     - 526.4
+     - 124.5
+   * - not limit_write, planned
+     - 146.3
+     - 239.9
+     - 497.6
+     - 107.6
+
+The drop rule loses 142 ps of its 517 ps margin, since HARD_SHARE reaches it
+from a register over 56 um of wire, and keeps the share compare as it was.
+The read of bit 0 costs 49 ps at SS. Every path through the change keeps over
+75 ps of setup at SS and over 40 ps of hold at FF, so no further buffer is
+needed. The OR5 input is tied after the change and carries no path. Before
+the re-drive buffers, the tap on ``class_context[0]`` alone cost its other
+paths 71 ps and the tap on the OR4 85 ps, which the buffers brought to 26 and
+19 ps.
+
+The stage (``flow/metal_eco.tcl``, ``make metal-eco``) reads run 034's
+routed database, joins the spares' pins as the plan gives them, frees them
+from their tie nets and destroys the wires of the 36 touched nets. Because
+the router also moves neighbouring wires and clock trunks when it repairs
+its markers, every other net is then made a special net with its wires and
+vias as special shapes (``scripts/hold_nets.py``), and the router routes only
+the touched nets, on M1 to M7 with the signal layers of section 16.
+The routed nets are spliced back into the joined DEF, so every other net
+keeps its wiring byte for byte. The final session extracts the layout with
+the derived rules and writes the DEF, GDS, netlist, parasitics, the spare
+list with its use column and the record of the change
+(``build/metal_eco/6_metal.record.txt``), which ``scripts/eco_record.py``
+writes: each used spare with its function and pins, each touched net with its
+wire before and after, the slack through every probe before, planned and
+after, and the stage's setup and hold before and after. It fails if any cell
+was added, removed, resized or moved. No cell is. A hold or setup repair
+would use spares only, and none was needed.
+
+``equivalence-metal`` proves the changed layout's netlist equal to the
+changed RTL from reset in functional mode, with the spare flip-flop named
+as its RTL register (``scripts/name_registers.py``), and its bad case
+compares the same netlist with the frozen RTL, which must fail.
+``check-masks`` compares the GDS with run 034's layer by layer
+(``scripts/check_masks.py``), and any base layer or grid layer that differs
+fails it. ``check-floorplan-metal`` holds the unused spares to the plan of
+section 16.7 and the used ones to the record.
+
+The new flip-flop is a spare DFFHQNx1, which has no scan twin, so it is not
+on a scan chain (section 17).
+
 19. Verification
 ================
 
@@ -1918,14 +2230,19 @@ slot-pipeline model runs the stages of section 10 cycle by cycle, with the
 SRAM, the update register, the bypass, the drain queue and configuration
 accesses, and with only the stall at acceptance. It checks that every access
 sees every earlier access of its QP, that no slot is overwritten before its
-copy, and the latency bound.
+copy, and the latency bound. Neither model has the HARD_SHARE mode of
+release 1.4, which the testbench alone checks.
 
 19.2 Testbench
 --------------
 
 The self-checking top-level testbench is written from this specification and
 the interface specification. It has at most twelve runs, which take under
-40 s together. Its reference model predicts every write
+40 s together. The changed design of release 1.4 (section 18.3) takes the
+same bench with ``eco/hard_share_tb.patch``, whose reference model has limit
+register 3 and whose two added runs test HARD_SHARE clear and set, index 3
+written and read, index 4 and above still bad, the reset value and the mode
+changed in traffic. Its reference model predicts every write
 command, copy command and event, and its DMA model checks at the end that host
 memory holds every delivered payload at its placement. The parser model keeps
 exactly four descriptors. The workload run offers four phases with every
