@@ -69,6 +69,18 @@ yaml_map() {
 # Keys that the synthesis hints ask of the job, such as clock_gates
 needs=$(sed -n 's/^# the job needs //p' "$work/in/hints/hints.lec")
 
+# EQUIV_PAIRED=1 compares the registers pair by pair from any state (mode
+# strict), in place of a comparison from the reset. The job then names no
+# reset, and an x of the reference takes no value that serves.
+claim="mode: reset
+reset: $(VALUE=0 yaml_map $RESETS)
+reset_cycles: 4
+golden_x: $golden_x"
+if [ "${EQUIV_PAIRED:-0}" = 1 ]; then
+  claim="mode: strict
+golden_x: free"
+fi
+
 # The designs are compared from a reset of both domains, which synthesis
 # needs named: without it the netlist may start in a state that the RTL lacks.
 cat > "$work/job.yaml" <<YAML
@@ -78,10 +90,7 @@ input_paths:
 verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [$(IFS=,; echo "${yaml_libs[*]}")]
-mode: reset
-reset: $(VALUE=0 yaml_map $RESETS)
-reset_cycles: 4
-golden_x: $golden_x
+$claim
 coarse_cells: true
 clock: $(yaml_list $CLOCKS)
 control_rule: off
@@ -98,6 +107,31 @@ cd "$work"
 status=0
 $EQCHECK --config job.yaml > run.log 2>&1 || status=$?
 tail -5 run.log
+
+# The points that the run found to differ, by the reference's register
+# names, and the registers that found no partner, in points.txt: one
+# 'differs NAME[BIT]' or 'unpaired SIDE NAME' a line.
+python3 - eqcheck.log in/ref.v points.txt <<'PY'
+import re, sys
+log = open(sys.argv[1]).read()
+ref = open(sys.argv[2]).read()
+lines = []
+for match in re.finditer(r"points that differ[^:]*\(\d+\): (.*)", log):
+    for point in match.group(1).split(", "):
+        cell = re.match(r"(\S+?)(\[\d+\])?:data$", point.strip())
+        if not cell:
+            sys.exit("eqcheck.sh: point not understood: " + point)
+        body = re.search(r"\) %s \((.*?)\);" % re.escape(cell.group(1)), ref, re.S)
+        q = body and re.search(r"\.Q\(\\?(\S+?)\s*\)", body.group(1))
+        if not q:
+            sys.exit("eqcheck.sh: no register %s in the reference" % cell.group(1))
+        lines.append("differs %s%s" % (q.group(1), cell.group(2) or ""))
+for match in re.finditer(r"registers without partner \(none found\): (.*)", log):
+    for item in match.group(1).split(", "):
+        side, name = item.strip().split(" ", 1)
+        lines.append("unpaired %s %s" % (side, name))
+open(sys.argv[3], "w").write("".join(line + "\n" for line in lines))
+PY
 cd "$root"
 case $status in
   0) echo "eqcheck: equivalent" ;;
