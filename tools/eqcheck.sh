@@ -23,12 +23,9 @@ for lib in $LIBS; do
   yaml_libs+=("'$lib'")
 done
 
-# Reference from the RTL, without the scan outputs, which the layout rewires
-$SYNTH ref --top "$TOP" "${lib_args[@]}" --remove-port "$SCAN_OUT" \
-  --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL_FILES > "$work/ref.log" 2>&1
-
-# Netlist copy without the scan outputs
-python3 - "$netlist" "$work/in/net.v" "$SCAN_OUT" <<'PY'
+# Netlist copy without the scan outputs: $(call without_scan_out,in,out)
+without_scan_out() {
+  python3 - "$1" "$2" "$SCAN_OUT" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 head, body = text.split(";", 1)
@@ -40,8 +37,25 @@ if count != 1 or re.search(r"\b%s\b" % port, head):
     sys.exit("eqcheck.sh: the netlist's port %s was not removed" % port)
 open(sys.argv[2], "w").write(head + ";" + body)
 PY
+}
 
-cp -r "$hints" "$work/in/hints"
+# Reference from the RTL, without the scan outputs, which the layout rewires,
+# or, with REF_NETLIST, that netlist without them (the macros then come from
+# the libraries alone, and no hint is read)
+if [ -n "${REF_NETLIST:-}" ]; then
+  without_scan_out "$REF_NETLIST" "$work/in/ref.v"
+  echo "/* the reference is the netlist $REF_NETLIST: no boxes */" > "$work/in/ref.v.boxes"
+  : > "$work/in/ref.findings"
+else
+  $SYNTH ref --top "$TOP" "${lib_args[@]}" --remove-port "$SCAN_OUT" \
+    --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL_FILES > "$work/ref.log" 2>&1
+fi
+
+without_scan_out "$netlist" "$work/in/net.v"
+
+if [ -z "${REF_NETLIST:-}" ]; then
+  cp -r "$hints" "$work/in/hints"
+fi
 
 # An x in the reference (an index past the end, an x constant) may take any
 # value in the netlist; without one the check stays strict.
@@ -67,17 +81,27 @@ yaml_map() {
 }
 
 # Keys that the synthesis hints ask of the job, such as clock_gates
-needs=$(sed -n 's/^# the job needs //p' "$work/in/hints/hints.lec")
+needs=""
+hint_line="hints: ['in/hints']"
+coarse_line="coarse_cells: true"
+if [ -n "${REF_NETLIST:-}" ]; then
+  hint_line=""
+  coarse_line=""
+else
+  needs=$(sed -n 's/^# the job needs //p' "$work/in/hints/hints.lec")
+fi
 
-# EQUIV_PAIRED=1 compares the registers pair by pair from any state (mode
-# strict), in place of a comparison from the reset. The job then names no
-# reset, and an x of the reference takes no value that serves.
+# EQUIV_PAIRED=1 compares the registers one to one by name from any state
+# (mode strict, registers paired), in place of a comparison from the reset.
+# The job then names no reset, and an x of the reference takes no value
+# that serves.
 claim="mode: reset
 reset: $(VALUE=0 yaml_map $RESETS)
 reset_cycles: 4
 golden_x: $golden_x"
 if [ "${EQUIV_PAIRED:-0}" = 1 ]; then
   claim="mode: strict
+registers: paired
 golden_x: free"
 fi
 
@@ -91,11 +115,11 @@ verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: [$(IFS=,; echo "${yaml_libs[*]}")]
 $claim
-coarse_cells: true
+$coarse_line
 clock: $(yaml_list $CLOCKS)
 control_rule: off
 constants: $(VALUE=0 yaml_map $HELD_LOW)
-hints: ['in/hints']
+$hint_line
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: $EQCHECK_THREADS
@@ -108,34 +132,27 @@ status=0
 $EQCHECK --config job.yaml > run.log 2>&1 || status=$?
 tail -5 run.log
 
-# The points that the run found to differ, by the reference's register
-# names, and the registers that found no partner, in points.txt: one
-# 'differs NAME[BIT]' or 'unpaired SIDE NAME' a line.
-python3 - eqcheck.log in/ref.v points.txt <<'PY'
-import re, sys
-log = open(sys.argv[1]).read()
-ref = open(sys.argv[2]).read()
-lines = []
-for match in re.finditer(r"points that differ[^:]*\(\d+\): (.*)", log):
-    for point in match.group(1).split(", "):
-        cell = re.match(r"(\S+?)(\[\d+\])?:data$", point.strip())
-        if not cell:
-            sys.exit("eqcheck.sh: point not understood: " + point)
-        body = re.search(r"\) %s \((.*?)\);" % re.escape(cell.group(1)), ref, re.S)
-        q = body and re.search(r"\.Q\(\\?(\S+?)\s*\)", body.group(1))
-        if not q:
-            sys.exit("eqcheck.sh: no register %s in the reference" % cell.group(1))
-        lines.append("differs %s%s" % (q.group(1), cell.group(2) or ""))
-for match in re.finditer(r"registers without partner \(none found\): (.*)", log):
-    for item in match.group(1).split(", "):
-        side, name = item.strip().split(" ", 1)
-        lines.append("unpaired %s %s" % (side, name))
-open(sys.argv[3], "w").write("".join(line + "\n" for line in lines))
+# The points that the run found to differ, in points.txt: one 'differs
+# NAME' a line with the reference's name of each, and 'truncated' when the
+# report lists only some of them.
+python3 - report.json points.txt <<'PY'
+import json, sys
+try:
+    report = json.load(open(sys.argv[1]))
+    comparison = report["comparison"]
+    lines = ["differs %s" % difference["golden"] for difference in comparison["differences"]]
+    if comparison["differences_truncated"]:
+        lines.append("truncated")
+except (OSError, ValueError, KeyError, TypeError) as error:
+    sys.exit("eqcheck.sh: no list of differences in the report: %s" % error)
+open(sys.argv[2], "w").write("".join(line + "\n" for line in lines))
 PY
 cd "$root"
+# verdict.txt holds the answer in the project's words: equal, differ, open
+# (no answer) or refused.
 case $status in
-  0) echo "eqcheck: equivalent" ;;
-  1) echo "eqcheck: NOT equivalent"; exit 1 ;;
-  2) echo "eqcheck: no answer, which counts as a failure"; exit 1 ;;
-  *) echo "eqcheck: refused or could not run (exit $status)"; exit 1 ;;
+  0) echo equal > "$work/verdict.txt"; echo "eqcheck: equivalent" ;;
+  1) echo differ > "$work/verdict.txt"; echo "eqcheck: NOT equivalent"; exit 1 ;;
+  2) echo open > "$work/verdict.txt"; echo "eqcheck: no answer, which counts as a failure"; exit 1 ;;
+  *) echo refused > "$work/verdict.txt"; echo "eqcheck: refused or could not run (exit $status)"; exit 1 ;;
 esac
