@@ -16,7 +16,7 @@ include scripts/masks.mk
 
 .DEFAULT_GOAL := ci
 
-.PHONY: ci signoff-ci signoff signoff-run signoff-eco-run readback-eco
+.PHONY: ci signoff-ci signoff-metal-ci signoff signoff-run signoff-eco-run readback-eco
 
 #------------------------------------------------------------------------------
 # Continuous integration
@@ -24,7 +24,7 @@ include scripts/masks.mk
 
 # Each step runs even when an earlier one failed, and the closing line counts
 # them, so one report shows every miss.
-CI_STEPS := signoff-ci check-floorplan-bad check-design-bad xprop-bad layout-picture-bad check-kit check-kit-bad \
+CI_STEPS := signoff-ci signoff-metal-ci check-floorplan-bad check-design-bad xprop-bad layout-picture-bad check-kit check-kit-bad \
             check-layout-hashes-bad place picture check-floorplan check-spares-bad check-design xprop scan-shift \
             scan-shift-bad equivalence signoff-early final check-floorplan-final check-boundary-bad check-banned-bad check-macros-bad
 
@@ -33,6 +33,10 @@ ci:
 
 signoff-ci: macro-libs
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
+# The changed RTL of release 1.4 and its bench, with the runs of the change
+signoff-metal-ci: macro-libs metal-rtl
+	signoff run signoff/alnair_rob_metal_eco.toml --only lock,design,bench --out build/signoff-metal-ci
 
 #------------------------------------------------------------------------------
 # Sign-off

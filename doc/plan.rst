@@ -2116,9 +2116,10 @@ from three units, and the re-drive buffers keep those lengths off the
 existing paths.
 
 The planner's timing is the slack through each moved pin, each point's
-driver and each new gate, at SS and FF in both modes, before the joins on
-run 034's routed wires, and after the joins on the placement estimate. The
-functional mode's figures for the changed paths are below, in ps.
+driver and each new gate, at SS and FF in both modes: before the joins on
+run 034's routed wires, after the joins on the placement estimate, and on
+the routed and extracted change (the record of run 037). The functional
+mode's figures for the changed paths are below, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -2134,55 +2135,141 @@ functional mode's figures for the changed paths are below, in ps.
      - 158.3
      - 684.7
      - 79.1
-   * - OA21 arm, planned
+   * - OA21 arm (drop rule), planned
      - 375.3
      - 193.3
      - 623.8
      - 96.0
-   * - D of event_body[0], today
+   * - OA21 arm (drop rule), routed, run 037
+     - 362.2
+     - 186.5
+     - 623.2
+     - 92.2
+   * - D of event_body[0] (read of bit 0), today
      - 188.0
      - 124.0
      - 512.2
      - 48.1
-   * - D of event_body[0], planned
+   * - D of event_body[0] (read of bit 0), planned
      - 139.3
      - 129.8
      - 478.7
      - 46.4
+   * - D of event_body[0] (read of bit 0), routed, run 037
+     - 104.9
+     - 154.8
+     - 478.8
+     - 60.2
    * - D of the new flip-flop, planned
      - 314.0
-     - 103.5
-     - 576.4
-     - 43.6
-   * - class_context[0], today
+     - 114.4
+     - 599.2
+     - 50.9
+   * - D of the new flip-flop, routed, run 037
+     - 291.4
+     - 125.9
+     - 585.5
+     - 52.6
+   * - class_context[0] (limit data bit 0), today
      - 88.4
      - 112.6
      - 437.3
      - 58.1
-   * - class_context[0], planned
+   * - class_context[0] (limit data bit 0), planned
      - 79.8
-     - 103.4
-     - 397.2
-     - 43.6
+     - 114.4
+     - 414.3
+     - 50.9
+   * - class_context[0] (limit data bit 0), routed, run 037
+     - 61.9
+     - 136.5
+     - 424.3
+     - 67.7
    * - not limit_write (u_pool OR4), today
      - 152.6
      - 253.2
      - 526.4
      - 124.5
-   * - not limit_write, planned
+   * - not limit_write (u_pool OR4), planned
      - 146.3
-     - 239.9
-     - 497.6
-     - 107.6
+     - 235.4
+     - 522.6
+     - 112.6
+   * - not limit_write (u_pool OR4), routed, run 037
+     - 133.4
+     - 263.1
+     - 517.3
+     - 129.1
+   * - class index bit 1 (INV), today
+     - 219.0
+     - 305.0
+     - 533.6
+     - 155.6
+   * - class index bit 1 (INV), planned
+     - 185.0
+     - 317.1
+     - 519.1
+     - 151.4
+   * - class index bit 1 (INV), routed, run 037
+     - 157.3
+     - 322.9
+     - 512.3
+     - 163.3
+   * - class index bit 0 (buffer), today
+     - 156.5
+     - 171.9
+     - 511.9
+     - 83.9
+   * - class index bit 0 (buffer), planned
+     - 165.2
+     - 167.5
+     - 507.8
+     - 79.0
+   * - class index bit 0 (buffer), routed, run 037
+     - 123.4
+     - 179.3
+     - 492.7
+     - 87.9
+   * - not LIM_READ in Classify, today
+     - 145.3
+     - 205.3
+     - 511.4
+     - 80.2
+   * - not LIM_READ in Classify, planned
+     - 144.2
+     - 203.5
+     - 511.9
+     - 75.7
+   * - not LIM_READ in Classify, routed, run 037
+     - 104.9
+     - 222.1
+     - 493.9
+     - 87.3
+   * - core reset (buffer), today
+     - 273.0
+     - 369.0
+     - 570.7
+     - 182.0
+   * - core reset (buffer), planned
+     - 248.4
+     - 281.4
+     - 546.2
+     - 147.0
+   * - core reset (buffer), routed, run 037
+     - 253.9
+     - 270.2
+     - 561.1
+     - 133.6
 
-The drop rule loses 142 ps of its 517 ps margin, since HARD_SHARE reaches it
-from a register over 56 um of wire, and keeps the share compare as it was.
-The read of bit 0 costs 49 ps at SS. Every path through the change keeps over
-75 ps of setup at SS and over 40 ps of hold at FF, so no further buffer is
-needed. The OR5 input is tied after the change and carries no path. Before
-the re-drive buffers, the tap on ``class_context[0]`` alone cost its other
-paths 71 ps and the tap on the OR4 85 ps, which the buffers brought to 26 and
-19 ps.
+The drop rule loses 155 ps of its 517 ps margin once routed, since
+HARD_SHARE reaches it from a register over 58 um of wire, and the share
+compare keeps its path as it was. The read of bit 0 costs 83 ps at SS,
+34 ps more than planned, on the route of its old input into body0. Every
+path through the change keeps over 60 ps of setup at SS and over 50 ps of
+hold at FF, so no further buffer is needed. The OR5 input is tied after the
+change and carries no path. Before the re-drive buffers, the tap on
+``class_context[0]`` alone cost its other paths 71 ps and the tap on the OR4
+85 ps (run 036), which the buffers brought to 26 and 19 ps (run 037).
 
 The stage (``flow/metal_eco.tcl``, ``make metal-eco``) reads run 034's
 routed database, joins the spares' pins as the plan gives them, frees them
@@ -2205,7 +2292,25 @@ would use spares only, and none was needed.
 ``equivalence-metal`` proves the changed layout's netlist equal to the
 changed RTL from reset in functional mode, with the spare flip-flop named
 as its RTL register (``scripts/name_registers.py``), and its bad case
-compares the same netlist with the frozen RTL, which must fail.
+compares the same netlist with the frozen RTL, which must fail at the new
+points. From the reset that comparison gives no answer: a command reaches
+the classifier only after its packet passes the ICRC (section 8.1), and no
+relation between the registers was found within 1200 s. The bad case
+therefore takes as reference run 034's netlist, which ``equivalence-eco``
+proves equal to the frozen RTL from reset, and compares the registers one
+to one by name, the spare flip-flop with its unused self in run 034. It
+must end with a difference, list every point that differs, and each must be
+the change's: the spare flip-flop that holds POOL_MODE, the command-kind
+register ``u_classifier.access_kind`` (index 3 is CFG_BAD in the frozen
+RTL), the drop rule's register ``class_pool_drop`` and the two registers
+that a drop steers (``class_stage``, ``bitmap_op[0]``), and bit 0 of the
+event body (the read of index 3). Run 037 found these nine points and no
+other. With run 034's netlist in place of the changed one, the comparison
+finds them equal and the check fails, as it must. Compared with the frozen
+RTL itself pair by pair, the run names the command-kind register as the
+only point that differs, but ends without a verdict, because the new
+register has no partner there; and with the changed RTL the same pairing
+goes astray on 7,737 points, so that form is not used.
 ``check-masks`` compares the GDS with run 034's layer by layer
 (``scripts/check_masks.py``), and any base layer or grid layer that differs
 fails it. ``check-floorplan-metal`` holds the unused spares to the plan of

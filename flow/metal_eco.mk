@@ -18,10 +18,10 @@ TB_FILES        := $(sort $(wildcard tb/*.sv))
 
 .PHONY: metal-rtl metal-synth
 
-metal-rtl:   $(METAL_RTL_DIR)/applied
+metal-rtl:   $(METAL_DIR)/applied
 metal-synth: $(METAL_DIR)/1_synth.v
 
-$(METAL_RTL_DIR)/applied.inputs: FORCE
+$(METAL_DIR)/applied.inputs: FORCE
 	$(call stamp,$(RTL_FILES) $(METAL_PATCH) $(TB_FILES) $(METAL_TB_PATCH),)
 
 # $(call apply_copy,source files,patch,folder)
@@ -33,17 +33,17 @@ define apply_copy
 	mv $(3)/copy/*/* $(3)/ && rm -r $(3)/copy
 endef
 
-$(METAL_RTL_DIR)/applied: $(METAL_RTL_DIR)/applied.inputs
+$(METAL_DIR)/applied: $(METAL_DIR)/applied.inputs
 	$(call apply_copy,$(RTL_FILES),$(METAL_PATCH),$(METAL_RTL_DIR))
 	$(call apply_copy,$(TB_FILES),$(METAL_TB_PATCH),$(METAL_TB_DIR))
-	cd $(METAL_DIR) && sha256sum rtl/*.sv tb/*.sv > rtl/applied.new
-	mv $(METAL_RTL_DIR)/applied.new $@
+	cd $(METAL_DIR) && sha256sum rtl/*.sv tb/*.sv > applied.new
+	mv $(METAL_DIR)/applied.new $@
 
-$(METAL_RTL_FILES): $(METAL_RTL_DIR)/applied
+$(METAL_RTL_FILES): $(METAL_DIR)/applied
 
 # Synthesis of the changed RTL, with the script and settings of the frozen
 # one. Sign-off's equivalence checks compare the changed layout with it.
-$(METAL_DIR)/1_synth.inputs: FORCE $(METAL_RTL_DIR)/applied
+$(METAL_DIR)/1_synth.inputs: FORCE $(METAL_DIR)/applied
 	$(call stamp,$(METAL_RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_THREADS) $(SYNTH))
 
 $(METAL_DIR)/1_synth.v: $(METAL_DIR)/1_synth.inputs
@@ -198,14 +198,41 @@ equivalence-metal: $(METAL_DIR)/6_metal.named.v $(METAL_DIR)/1_synth.v
 	RTL_FILES="$(METAL_RTL_FILES)" LIBS="$$(realpath $(ECO_SLOW_LIBS)) $(MACRO_LIBS)" \
 	$(call equivalence_run,$(METAL_DIR)/equivalence,$(METAL_DIR)/6_metal.named.v,$(METAL_DIR)/1_synth.hints)
 
-equivalence-metal-bad: $(METAL_DIR)/6_metal.named.v $(METAL_DIR)/1_synth.v
-	@if TOP=alnair_rob CLOCKS="clk_core clk_tx" RESETS="rst_core_n rst_tx_n" HELD_LOW=scan_en SCAN_OUT=scan_out \
-	  RTL_FILES="$(RTL_FILES)" LIBS="$$(realpath $(ECO_SLOW_LIBS)) $(MACRO_LIBS)" \
-	  $(call equivalence_run,$(METAL_DIR)/equivalence-bad,$(METAL_DIR)/6_metal.named.v,$(METAL_DIR)/1_synth.hints) \
-	  > $(METAL_DIR)/equivalence-bad.log 2>&1; then \
-	  cat $(METAL_DIR)/equivalence-bad.log; echo "equivalence-metal-bad: the changed layout equals the frozen RTL"; exit 1; fi
-	@cat $(METAL_DIR)/equivalence-bad.log
-	@echo "equivalence-metal-bad: the changed layout differs from the frozen RTL as it should"
+# The bad case: the changed layout's netlist against the frozen RTL must
+# fail, at the new points alone. From the reset the comparison with the
+# frozen RTL gives no answer (a command reaches the classifier only after
+# its packet passes the ICRC, Alnair-ROB Specification, section 8.1), so the
+# reference is run 034's netlist, which equivalence-eco proves equal to the
+# frozen RTL, and the registers are compared one to one by name, the spare
+# flip-flop with its unused self. The run must find a difference, list every
+# point that differs, and each must be the change's: the spare flip-flop
+# that holds POOL_MODE, the command-kind register (index 3 is CFG_BAD in the
+# frozen RTL, section 8.2), the drop rule's register and the two that a
+# drop steers (class_stage, bitmap_op[0]), and the event body's bit 0 (the
+# read of index 3). EQUIV_BAD_NETLIST names the netlist under test; run
+# 034's own netlist there must fail this check.
+EQUIV_BAD_NETLIST ?= $(METAL_DIR)/6_metal.v
+EQUIV_BAD_DIR     ?= $(METAL_DIR)/equivalence-bad
+EQUIV_BAD_POINTS  := u_classifier\.(access_kind\[[0-3]\]|class_pool_drop|class_stage|bitmap_op\[0\]|event_body\[0\])
+
+equivalence-metal-bad: $(METAL_DIR)/6_metal.v $(METAL_DIR)/6_metal.used.txt $(ECO_NETLIST)
+	@flop=$$(awk '$$3 == "hard_share" { print $$1 }' $(METAL_DIR)/6_metal.used.txt); \
+	test -n "$$flop" || { echo "equivalence-metal-bad: no POOL_MODE flip-flop in the record"; exit 1; }; \
+	if EQUIV_PAIRED=1 REF_NETLIST=$(ECO_NETLIST) TOP=alnair_rob CLOCKS="clk_core clk_tx" RESETS="rst_core_n rst_tx_n" \
+	  HELD_LOW=scan_en SCAN_OUT=scan_out LIBS="$$(realpath $(ECO_SLOW_LIBS)) $(MACRO_LIBS)" \
+	  $(call equivalence_run,$(EQUIV_BAD_DIR),$(EQUIV_BAD_NETLIST),none) > $(EQUIV_BAD_DIR).log 2>&1; then \
+	  cat $(EQUIV_BAD_DIR).log; echo "equivalence-metal-bad: the changed layout equals the frozen one"; exit 1; fi; \
+	cat $(EQUIV_BAD_DIR).log; \
+	test "$$(cat $(EQUIV_BAD_DIR)/verdict.txt 2>/dev/null)" = differ || \
+	  { echo "equivalence-metal-bad: no difference was shown, the verdict is '$$(cat $(EQUIV_BAD_DIR)/verdict.txt 2>/dev/null)'"; exit 1; }; \
+	echo "points that differ:"; cat $(EQUIV_BAD_DIR)/points.txt; \
+	! grep -q "^truncated" $(EQUIV_BAD_DIR)/points.txt || { echo "equivalence-metal-bad: the list of points is cut short"; exit 1; }; \
+	! grep -Ev "^differs ($$flop|"'($(EQUIV_BAD_POINTS))\$$[A-Z0-9_]+'"):data$$" $(EQUIV_BAD_DIR)/points.txt || \
+	  { echo "equivalence-metal-bad: a point outside the change differs"; exit 1; }; \
+	for point in "$$flop:" "u_classifier\.access_kind\[" "u_classifier\.class_pool_drop" "u_classifier\.event_body\[0\]"; do \
+	  grep -q "^differs $$point" $(EQUIV_BAD_DIR)/points.txt || { echo "equivalence-metal-bad: no difference at $$point"; exit 1; }; \
+	done
+	@echo "equivalence-metal-bad: the changed layout differs from the frozen one at the change's points alone, as it should"
 
 #------------------------------------------------------------------------------
 # Hand-off views of the changed layout

@@ -45,6 +45,26 @@ def tns(folder, mode, corner, side):
     return total * 1000
 
 
+# Worst slack of one side, from the timing facts
+def worst(folder, mode, corner, side):
+    path = os.path.join(folder, "timing", mode, corner, "sta.tsv")
+    if not os.path.isfile(path):
+        fail("%s is missing" % path)
+    values = [float(line.split("\t")[2]) for line in open(path)
+              if line.startswith("worst\t") and line.split("\t")[1] == side]
+    if len(values) != 1:
+        fail("%s holds %d worst %s rows, not one" % (path, len(values), side))
+    return values[0] * 1000
+
+
+def corners(folder, mode):
+    path = os.path.join(folder, "timing", mode)
+    if not os.path.isdir(path):
+        fail("%s is missing" % path)
+    order = {"SS": 0, "TT": 1, "FF": 2}
+    return sorted(os.listdir(path), key=lambda name: (order.get(name, 9), name))
+
+
 def drops(report):
     result = {}
     for item in report["checks"]["ir"]["items"]:
@@ -71,15 +91,23 @@ def main():
         change = second - first
         rows.append((label, unit, "%.*f" % (digits, first), "%.*f" % (digits, second), "%+.*f" % (digits, change)))
 
-    for mode, corner in (("func", "SS"), ("shift", "SS")):
-        name = "setup_slack_%s_%s_ns" % (mode, corner)
-        add("setup WNS, %s, %s" % (mode, corner), "ps", figure(before, name) * 1000, figure(after, name) * 1000)
-        add("setup TNS, %s, %s" % (mode, corner), "ps", tns(args.before, mode, corner, "max"),
-            tns(args.after, mode, corner, "max"))
+    # Setup and hold of every mode at every corner that both runs timed;
+    # the sign-off figures of setup at SS and hold at FF must agree with
+    # the timing facts that the rows come from.
     for mode in ("func", "shift"):
-        name = "hold_slack_%s_FF_ns" % mode
-        add("hold WNS, %s, FF" % mode, "ps", figure(before, name) * 1000, figure(after, name) * 1000)
-        add("hold TNS, %s, FF" % mode, "ps", tns(args.before, mode, "FF", "min"), tns(args.after, mode, "FF", "min"))
+        if corners(args.before, mode) != corners(args.after, mode):
+            fail("the runs timed mode %s at different corners" % mode)
+        for corner in corners(args.after, mode):
+            for side, label in (("max", "setup"), ("min", "hold")):
+                first = worst(args.before, mode, corner, side)
+                second = worst(args.after, mode, corner, side)
+                name = "%s_slack_%s_%s_ns" % (label, mode, corner)
+                for report, value in ((before, first), (after, second)):
+                    if name in report["figures"] and abs(report["figures"][name] * 1000 - value) > 0.05:
+                        fail("%s: figure %s differs from the timing facts" % (report["name"], name))
+                add("%s WNS, %s, %s" % (label, mode, corner), "ps", first, second)
+                add("%s TNS, %s, %s" % (label, mode, corner), "ps", tns(args.before, mode, corner, side),
+                    tns(args.after, mode, corner, side))
     first = drops(before)
     second = drops(after)
     for rail in ("VDD", "VSS"):
