@@ -24,7 +24,10 @@ The kit-update ECO of run 034 (xp33 cells and SLVT flip-flops banned, 10%
 more routing-layer capacitance) passes every sign-off check on the updated
 kit, the frozen check against the signed-off layout among them (section
 9.2). It keeps the outline, pins, ports, placement and clock trees, and has a
-second set of views. The port formats and handshakes are given in the
+second set of views. Release 1.4 changes that updated-kit layout in metal
+only, through the spare cells, to add the POOL_MODE register (section 11):
+the changed layout of run 037 is the one that goes forward, with a third set
+of views, and the two layouts of release 1.3 stay as they are. The port formats and handshakes are given in the
 Alnair-ROB interface specification, and the budgets are derived in the
 Alnair-ROB specification, section 15.
 
@@ -879,7 +882,9 @@ pass-through fences, at the same places in both kits, since the kit-update
 ECO leaves every spare as it is.
 
 ``make handoff`` and ``make handoff-eco`` write the spare list of each kit,
-``alnair_rob_spares.txt``, one line a cell, as below. Coordinates are the
+``alnair_rob_spares.txt``, one line a cell, as below, and ``make
+handoff-metal`` that of the changed layout of release 1.4, which marks the
+spares that the change used (section 11). Coordinates are the
 lower-left corner of the cell in um from the die's south-west corner, and
 the cells are fixed there.
 
@@ -899,6 +904,9 @@ the cells are fixed there.
    * - region
      - header_west, header_channel_1 to 3, header_east, payload_west,
        payload_middle or payload_east
+   * - use
+     - in the changed layout's list only (section 11): ``free``, or the
+       function that the metal-only change gave the cell
 
 A metal-only change may use the signal layers of the block, M2 to M7 with
 the vias V1 to V6, and M1 only for access to the cells' pins, as the router
@@ -909,3 +917,400 @@ registers take theirs. The base layers (wells, implants, Active, Gate and
 V0), the cells' own M1, the M1 and M2 rails, the M5 straps and everything on
 V7, M8, V8 and M9, which carry only the supply, stay as they are. The spares
 add no pin, so the abstract and the pin list hold for a changed layout.
+
+11. Release 1.4: Metal-Only Change
+==================================
+
+11.1 Layouts
+------------
+
+Release 1.4 adds limit register 3, POOL_MODE, whose bit 0 HARD_SHARE applies
+the pool's share rule at every occupancy (Alnair-ROB Specification, sections
+7, 8.2 and 18.3). It is made in metal only, through the spare cells of
+section 10, on the updated-kit layout of run 034, whose base layers are
+taken as released. That layout, changed, is the one that goes forward, and
+its views are those of ``make handoff-metal`` in ``build/handoff-metal/``.
+The current-kit layout of run 033 (section 9.1) and the kit-update ECO of
+run 034 (section 9.2) stay at release 1.3 and carry no POOL_MODE.
+
+The change keeps the die, every pin and the pin order, the fourteen macros,
+every cell and its place, and the clock trees of run 034. Sections 1, 2, 5,
+6 and 8 therefore hold for the changed layout as they stand, and its
+abstract is pin for pin that of run 034. Run 037 signed the changed layout
+off on the updated kit, with the frozen check against run 034's DEF
+passing.
+
+11.2 Register map
+-----------------
+
+The limit registers are reached by LIM_WRITE and LIM_READ (Alnair-ROB
+Interface Specification, section 6.2). In the changed layout they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 10 58
+
+   * - Index
+     - Name
+     - Bits
+     - Reset
+     - Use
+   * - 0
+     - POOL_SIZE
+     - 16
+     - 4,096
+     - occupancy at which every packet that would be staged is refused
+   * - 1
+     - HIGH_WATER
+     - 16
+     - 3,072
+     - occupancy from which the share rule applies while HARD_SHARE is clear
+   * - 2
+     - SHARE
+     - 16
+     - 64
+     - staged count at which a QP is refused above HIGH_WATER, and at any
+       occupancy while HARD_SHARE is set
+   * - 3
+     - POOL_MODE
+     - 1
+     - 0
+     - bit 0 HARD_SHARE; bits 15:1 read zero and ignore writes
+
+Index 4 and above get CFG_BAD and change nothing, as index 3 does in release
+1.3, so software tells the releases apart by a LIM_READ of index 3. With
+HARD_SHARE clear, its reset value, the block behaves as release 1.3 apart
+from the answer at index 3.
+
+11.3 Masks
+----------
+
+``make check-masks`` compares the changed GDS with run 034's, layer by
+layer (``scripts/check_masks.py``): every cell placement is the same, and
+only routing layers differ. The layers that differ, from run 037's layout,
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Layer
+     - GDS
+     - Shapes before
+     - Shapes after
+     - Area that differs, um2
+   * - M1 drawing (pin access)
+     - 19/0
+     - 1,701,182
+     - 1,701,202
+     - 0.0000
+   * - M2 drawing
+     - 20/0
+     - 700,274
+     - 700,411
+     - 1.2676
+   * - V1 drawing
+     - 21/0
+     - 2,235,150
+     - 2,235,170
+     - 0.0603
+   * - V2 drawing
+     - 25/0
+     - 287,978
+     - 288,044
+     - 0.0687
+   * - M3 drawing
+     - 30/0
+     - 549,183
+     - 549,372
+     - 2.6974
+   * - V3 drawing
+     - 35/0
+     - 137,412
+     - 137,471
+     - 0.0315
+   * - M4 drawing
+     - 40/0
+     - 274,088
+     - 274,245
+     - 1.2239
+   * - V4 drawing
+     - 45/0
+     - 110,716
+     - 110,757
+     - 0.0282
+   * - M5 drawing
+     - 50/0
+     - 198,435
+     - 198,541
+     - 4.5036
+   * - V5 drawing
+     - 55/0
+     - 40,291
+     - 40,309
+     - 0.0200
+   * - M6 drawing
+     - 60/0
+     - 97,533
+     - 97,576
+     - 3.0446
+   * - V6 drawing
+     - 65/0
+     - 28,203
+     - 28,213
+     - 0.0102
+   * - M7 drawing
+     - 70/0
+     - 40,339
+     - 40,354
+     - 0.7172
+
+No base layer differs: wells, fins, Gate, GCut, Active, the implants and
+threshold layers, LIG, LISD, V0, SDT and the cell boundaries are equal shape
+for shape, as are the pin and label layers and V7, M8, V8 and M9, which
+carry the supply. The new M1 shapes are pin access on cells' own pins; they
+cover no area that was not already M1. A mask set for release 1.4 therefore
+takes the base masks of the updated-kit layout and new masks for M1 to M7
+and V1 to V6.
+
+11.4 Spares used and left
+-------------------------
+
+The change used 16 of the 2,724 spare cells: 15 carry its logic and one tie
+cell gives a constant low for a cut input. They stand in clusters 020 to 132,
+in header_channel_3, header_east, payload_middle and payload_east. The
+changed layout's spare list marks each with its function in the ``use``
+column; every other spare is ``free``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 16 40
+
+   * - Instance
+     - Master
+     - At (um)
+     - Function
+   * - spare_077_nand2_0
+     - NAND2x1
+     - 137.70, 66.15
+     - index3_n
+   * - spare_077_nor2_0
+     - NOR2x1
+     - 137.70, 67.50
+     - write3
+   * - spare_068_inv_0
+     - INVx1
+     - 141.53, 58.05
+     - write3_n
+   * - spare_058_mux2_0
+     - AO22x1
+     - 138.46, 49.68
+     - mode_next_n
+   * - spare_058_nor2_0
+     - NOR2x1
+     - 137.70, 50.22
+     - mode_d
+   * - spare_058_dff_0
+     - DFFHQNx1
+     - 138.94, 49.68
+     - hard_share, the POOL_MODE register
+   * - spare_049_inv_0
+     - INVx1
+     - 141.53, 40.77
+     - hard_share_p
+   * - spare_039_mux2_0
+     - AO22x1
+     - 138.46, 32.13
+     - crowded_mode
+   * - spare_071_nor2_0
+     - NOR2x1
+     - 143.53, 61.56
+     - read3
+   * - spare_021_mux2_0
+     - AO22x1
+     - 168.70, 15.12
+     - body0
+   * - spare_020_buf4_0
+     - BUFx4
+     - 138.56, 14.31
+     - re-drive of limit data bit 0
+   * - spare_071_buf4_0
+     - BUFx4
+     - 145.42, 61.29
+     - re-drive of the core reset
+   * - spare_116_buf4_0
+     - BUFx4
+     - 143.05, 92.07
+     - re-drive of the LIM_READ decode
+   * - spare_122_buf4_0
+     - BUFx4
+     - 143.26, 93.69
+     - re-drive of the limit write decode
+   * - spare_132_buf4_0
+     - BUFx4
+     - 134.24, 101.25
+     - re-drive of class index bit 0
+   * - spare_121_tie_0
+     - TIELOx1
+     - 193.05, 92.88
+     - constant low for the cut input of the index decode
+
+Left for later changes are 2,708 spares: 227 each of AOI21, OAI21, XOR2,
+XNOR2 and BUFx2, 226 DFFHQNx1 and 226 NAND2x1, 225 INVx1, 224 each of NOR2
+and AO22, 222 BUFx4 and 226 tie cells. Clusters 020, 039, 049, 058, 068, 071 and 077 in
+header_channel_3 have given up one to three cells each. The floorplan check
+measures the spare reach to every spare, used ones included, so the reach
+that the free spares leave is not measured or reported.
+
+11.5 Views
+----------
+
+``make handoff-metal`` writes the views of the changed layout into
+``build/handoff-metal/``: the same files as sections 9.1 and 9.2 list, for
+the updated kit, and the spare list with its ``use`` column. The views are
+for the updated kit and must not be mixed with those of section 9.1.
+``make signoff`` reads them back as it reads the others (``make
+readback-metal``): on the layout of run 037 the abstract's 2,825 pins with 5,225 shapes
+equal the DEF's, both models lie within 9.5 ps of flat timing at SS and FF,
+and the func and shift SDC of each corner read back with no difference in
+any of their 5,567 and 5,572 checks.
+
+11.6 Figures before and after
+-----------------------------
+
+The changed layout against run 034's, from the sign-off reports of the
+kit-update ECO (run 034, judged again on its unchanged layout in this
+release's session with the same figures) and of the changed layout (run
+037), as ``scripts/compare_signoff.py`` writes them. Setup and hold are the
+worst slack of each mode at each corner.
+
+.. code-block:: text
+
+   figure                unit  before  after   change
+   setup WNS, func, SS   ps    12.5    12.5    +0.0
+   setup TNS, func, SS   ps    0.0     0.0     +0.0
+   hold WNS, func, SS    ps    27.3    27.3    +0.0
+   hold TNS, func, SS    ps    0.0     0.0     +0.0
+   setup WNS, func, TT   ps    183.8   183.8   -0.0
+   setup TNS, func, TT   ps    0.0     0.0     +0.0
+   hold WNS, func, TT    ps    16.1    16.1    +0.0
+   hold TNS, func, TT    ps    0.0     0.0     +0.0
+   setup WNS, func, FF   ps    250.5   249.6   -0.9
+   setup TNS, func, FF   ps    0.0     0.0     +0.0
+   hold WNS, func, FF    ps    7.5     7.4     -0.1
+   hold TNS, func, FF    ps    0.0     0.0     +0.0
+   setup WNS, shift, SS  ps    3528.4  3528.4  +0.0
+   setup TNS, shift, SS  ps    0.0     0.0     +0.0
+   hold WNS, shift, SS   ps    27.3    27.3    +0.0
+   hold TNS, shift, SS   ps    0.0     0.0     +0.0
+   setup WNS, shift, TT  ps    3668.5  3668.5  -0.0
+   setup TNS, shift, TT  ps    0.0     0.0     +0.0
+   hold WNS, shift, TT   ps    16.1    16.1    +0.0
+   hold TNS, shift, TT   ps    0.0     0.0     +0.0
+   setup WNS, shift, FF  ps    3743.9  3743.9  -0.0
+   setup TNS, shift, FF  ps    0.0     0.0     +0.0
+   hold WNS, shift, FF   ps    7.5     7.4     -0.1
+   hold TNS, shift, FF   ps    0.0     0.0     +0.0
+   IR drop, VDD          %     2.19    2.19    +0.00
+   IR drop, VDD          mV    15.3    15.3    +0.0
+   IR drop, VSS          %     2.34    2.34    +0.00
+   IR drop, VSS          mV    16.4    16.4    +0.0
+   total power           mW    71.69   71.69   +0.00
+   leakage power         mW    0.069   0.069   -0.000
+   macro power           mW    26.29   26.29   +0.00
+   cell area             um2   8011.6  8011.6  +0.0
+   placed cells                55471   55471   +0
+   wire length           um    626806  627211  +405
+   wire capacitance      pF    117.88  118.00  +0.12
+
+The change moves no figure of the block by more than 1 ps: the new paths
+keep their margins (section 11.7), the 405 um of new wire add 0.12 pF, and
+the total power rises by 0.003 mW in the workload window. The instances stay as
+they were, 55,471 placed cells: 52,747 of the function, 16 spares that the
+change used and 2,708 spares left free. The power and IR figures rest on
+the SRAMs' typical-only views and the specification's macro power, as
+before, and are estimates.
+
+11.7 New paths
+--------------
+
+The slack through each pin that the change joins or adds, from the change's
+record (``build/metal_eco/6_metal.record.txt``, run 037): before the change
+on run 034's routed wires, and after it on the changed layout's extraction,
+in the layout flow's timing in the functional mode, in ps. Sign-off's own
+timing of the whole block is that of section 11.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Path through
+     - SS setup, before / after
+     - SS hold, before / after
+     - FF setup, before / after
+     - FF hold, before / after
+   * - drop rule (occupancy arm with HARD_SHARE)
+     - 517.5 / 362.2
+     - 158.3 / 186.5
+     - 684.7 / 623.2
+     - 79.1 / 92.2
+   * - event body bit 0 (read of index 3)
+     - 188.0 / 104.9
+     - 124.0 / 154.8
+     - 512.2 / 478.8
+     - 48.1 / 60.2
+   * - D of the POOL_MODE flip-flop
+     - new / 291.4
+     - new / 125.9
+     - new / 585.5
+     - new / 52.6
+   * - limit data bit 0 (class_context[0])
+     - 88.4 / 61.9
+     - 112.6 / 136.5
+     - 437.3 / 424.3
+     - 58.1 / 67.7
+   * - limit write decode (pool OR4)
+     - 152.6 / 133.4
+     - 253.2 / 263.1
+     - 526.4 / 517.3
+     - 124.5 / 129.1
+   * - class index bit 1
+     - 219.0 / 157.3
+     - 305.0 / 322.9
+     - 533.6 / 512.3
+     - 155.6 / 163.3
+   * - class index bit 0
+     - 156.5 / 123.4
+     - 171.9 / 179.3
+     - 511.9 / 492.7
+     - 83.9 / 87.9
+   * - LIM_READ decode
+     - 145.3 / 104.9
+     - 205.3 / 222.1
+     - 511.4 / 493.9
+     - 80.2 / 87.3
+   * - core reset into the new flip-flop
+     - 273.0 / 253.9
+     - 369.0 / 270.2
+     - 570.7 / 561.1
+     - 182.0 / 133.6
+
+The new wire runs up to 71.6 um on a single net (``eco_read3``), against
+the spare reach of 11.29 um, because the signals that the change joins come
+from three units, over about 60 um by 90 um of the core. This is the first measured
+figure for the reach that release 1.2's margin gave: a change across units
+needs re-drive buffers at its sources, and five spare BUFx4 served here.
+
+11.8 Scan
+---------
+
+The POOL_MODE flip-flop is a spare DFFHQNx1, which has no scan twin, so it
+is on no chain, and the chains of section 7 are unchanged. Shift and capture
+can neither set nor read it. The stuck-at faults of the 38 pins of the new
+logic that only it reads or passes on, 76 faults, are not observed by scan,
+and while it holds a one or is unknown it also hides the stuck-at-1 faults of the
+occupancy arm that the drop rule joins (Alnair-ROB Specification, section
+17). In capture it holds its last value, so a test program must hold the
+core reset through the test or take it as unknown. No test-pattern
+generation was run on either release; the counts come from the netlist's
+structure.

@@ -34,3 +34,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 033,2026-12-23,591b59e,signoff --record,35.9,0.0,7.5,0,0,8011.7,52747,"current kit with spares: SIGNOFF PASS; IR 2.15/2.27%; power 70.33 mW; clk_core 7 levels 274.8-304.2 ps, clk_tx 4; recorded in runs/signoff.csv"
 034,2026-12-23,591b59e,eco signoff --record,12.5,0.0,7.5,0,0,8011.6,52747,"kit-update ECO on run 033: 34 SLVT flip-flops swapped, 1 cell resized for setup, spares unchanged; frozen passes; SIGNOFF PASS; IR 2.19/2.34%; recorded"
 035,2026-12-23,04b0ea6,make signoff --release,12.5,0.0,7.5,0,0,8011.6,52747,"release 1.3 from a clean checkout: both configurations SIGNOFF PASS with the release bars (current kit +35.9/+7.5 ps; ECO +12.5/+7.5 ps with frozen passing); 227 spare clusters; DEF and GDS of both layouts equal to runs/layout_hashes.txt; 23 of 23 steps pass"
+036,2026-12-23,39de087,metal signoff,n/a,n/a,n/a,0,0,n/a,52747,"first plan of the hard-share change in metal on run 034 (10 gates and the spare flip-flop, no re-drive): every sign-off check but the record passed; the taps cost their nets' other paths 71 and 85 ps; re-drive buffers decided; reports not kept"
+037,2026-12-23,d322400,metal signoff --record,12.5,0.0,7.4,0,0,8011.6,52747,"hard share in metal through 16 spares (5 re-drive BUFx4) on run 034: no cell added, removed, resized or moved, 36 nets routed; frozen, equiv and rtl pass; SIGNOFF PASS; IR 2.19/2.34%; 71.69 mW; 13 routing layers differ from run 034, no base layer; recorded"

@@ -43,3 +43,25 @@ alnair_rob_eco,setup_slack_ns,0.012505
 alnair_rob_eco,synth_cells,36327
 alnair_rob_eco,timed_endpoints,44602
 alnair_rob_eco,wire_length_um,626806
+alnair_rob_metal_eco,bench_beats_per_kcycle,1000
+alnair_rob_metal_eco,bench_core_reset_release_cycles,259
+alnair_rob_metal_eco,bench_cycles,7963
+alnair_rob_metal_eco,bench_event_latency_cycles,7
+alnair_rob_metal_eco,bench_headers_per_kcycle,500
+alnair_rob_metal_eco,bench_long_phase_end_ns,6880
+alnair_rob_metal_eco,bench_long_phase_start_ns,4045
+alnair_rob_metal_eco,bench_qp_headers_per_kcycle,250
+alnair_rob_metal_eco,bench_write_latency_cycles,7
+alnair_rob_metal_eco,cell_area_um2,8011.58
+alnair_rob_metal_eco,core_area_um2,30785.8
+alnair_rob_metal_eco,die_area_um2,31274.4
+alnair_rob_metal_eco,excepted_endpoints,24
+alnair_rob_metal_eco,exceptions,9
+alnair_rob_metal_eco,hold_slack_ns,0.007376
+alnair_rob_metal_eco,max_delays_ns,0.9
+alnair_rob_metal_eco,period_ns,0.909
+alnair_rob_metal_eco,power_mw,71.693
+alnair_rob_metal_eco,setup_slack_ns,0.012505
+alnair_rob_metal_eco,synth_cells,36312
+alnair_rob_metal_eco,timed_endpoints,44604
+alnair_rob_metal_eco,wire_length_um,627211

@@ -26,21 +26,34 @@ wiring, and `doc/images/clk_core_tree.svg` the clk_core tree by level.
 
 ## Status
 
-**Release 1.3** is commit 04b0ea6. It adds 227 clusters of spare cells
-to the base layers for a metal-only functional change (specification,
-section 16.7), and keeps the die (201.096 x 155.52 um, 31,274 um2), every
-pin and the pin order, the macro placement and the frozen RTL (commit
-001d660) of release 1.2. The placement is new, since the spares stand
-across the whole core. The clock trees are built on clusters of sinks,
-which keeps clk_core at seven levels and clk_tx at four. From a clean
-checkout of that commit, with an empty build folder and home folder, `make
-signoff SIGNOFF_ARGS=--release` (run 035) rebuilt the current-kit layout,
-derived the updated kit, ran the kit-update ECO and built both sets of
-hand-off views. Both configurations ended in **SIGNOFF PASS** with the
-release bars, every own check passed, and the DEF and GDS of both layouts
-equal the hashes of runs 033 and 034 in `runs/layout_hashes.txt`.
+**Release 1.4** is the commit that run 038 checked out. It adds limit register 3, POOL_MODE,
+whose bit 0 HARD_SHARE applies the pool's share rule at every occupancy
+(specification, sections 7 and 8.2), and makes that change in metal only,
+through 16 of the 2,724 spare cells, on the updated-kit layout of run 034
+(specification, section 18.3). That changed layout carries release 1.4 and
+is the one that goes forward. The current-kit layout of run 033 and the
+kit-update ECO of run 034 stay at release 1.3, with no POOL_MODE, and still
+build byte for byte from the frozen RTL (commit 001d660). The changed RTL
+is the frozen RTL with `eco/hard_share.patch`, and its bench the frozen
+bench with `eco/hard_share_tb.patch`; make applies both to copies under
+`build/metal_eco`. From a clean checkout of the release commit, with an
+empty build folder and home folder, `make signoff SIGNOFF_ARGS=--release`
+(run 038) rebuilt all three layouts and their views, and each of the three
+configurations ended in **SIGNOFF PASS** with the release bars. Every own
+check passed, and the DEF and GDS of all three layouts equal the hashes in
+`runs/layout_hashes.txt` (runs 033, 034 and 037).
 
-The four releases are summarized below.
+![The metal-only change of run 037, used spares and their new wires marked](doc/images/alnair_rob_metal_change.png)
+
+The picture shows the part of the changed layout of run 037 that the change
+touches, drawn by `flow/picture.tcl` (style `change`): the 16 used spares
+in red, their new wires in yellow, free spares in purple, the macros in
+blue and the other cells in grey. The used spares stand in the channel
+between the header band's third pair of macros and beside it, and the
+longest new nets run north to the payload band, where the decode signals
+are re-driven.
+
+The five releases are summarized below.
 
 | Release | Commit | Run | Current kit | After the ECO | Change |
 |---|---|---|---|---|---|
@@ -48,55 +61,78 @@ The four releases are summarized below.
 | 1.1 | 3593908 | 023 | SIGNOFF PASS, setup +40.0 ps, hold +7.4 ps | frozen open (tool), setup +14.2 ps, hold +8.2 ps | core inset, port buffers beside their pins, shift SDC at each corner |
 | 1.2 | 199bd11 | 028 | SIGNOFF PASS, setup +57.7 ps, hold +9.0 ps | SIGNOFF PASS, setup +31.2 ps, hold +8.8 ps | banned cells kept as dont_use and ECO frozen against the signed-off layout, clock trees of seven and four levels, M5 straps over the edge columns, func SDC at each corner, GDS without time stamps |
 | 1.3 | 04b0ea6 | 035 | SIGNOFF PASS, setup +35.9 ps, hold +7.5 ps | SIGNOFF PASS, setup +12.5 ps, hold +7.5 ps | 227 spare clusters (2,724 cells) with their list and check, clock trees on clusters of sinks |
+| 1.4 | (run 038) | 038 | as 1.3, SIGNOFF PASS, setup +35.9 ps, hold +7.5 ps | as 1.3, SIGNOFF PASS, setup +12.5 ps, hold +7.5 ps | POOL_MODE (hard share) in metal on the updated-kit layout: SIGNOFF PASS, setup +12.5 ps, hold +7.4 ps, 16 spares used, 13 routing layers changed, no base layer |
 
-The current-kit configuration (`signoff/alnair_rob.toml`) judges the layout
-of run 033, which run 035 rebuilt byte for byte. The ECO configuration
-(`signoff/alnair_rob_eco.toml`) judges the same layout after the kit-update
-ECO of run 034 on the derived kit: the 34 SLVT flip-flops swapped to LVT and
-one cell resized for setup, with every spare as it was. The table holds each
-target against the measured figure of each configuration in run 035. The
-command's figures stand in `runs/signoff.csv`.
+Three configurations judge the three layouts. `signoff/alnair_rob.toml`
+judges the current-kit layout of run 033, and `signoff/alnair_rob_eco.toml`
+the kit-update ECO of run 034 on the derived kit. The third,
+`signoff/alnair_rob_metal_eco.toml`, judges the changed layout of run 037 on
+the derived kit, against the changed RTL and its synthesis, with its frozen
+check against run 034's DEF (ports, pins, pin order, outline, placement,
+clock tree and base layers kept; V7, M8, V8 and M9 held unchanged). The
+table holds each target against the measured figure of each configuration
+in run 038. The command's figures stand in `runs/signoff.csv`.
 
-| Target | Goal | Current kit | After the ECO |
-|---|---|---|---|
-| Headers per 1,000 cycles, many QPs | at least 500 | 500 | 500 |
-| Headers per 1,000 cycles, one QP | at least 250 | 250 | 250 |
-| Beats per 1,000 cycles, long packets | at least 1000 | 1000 | 1000 |
-| Header to write command | at most 8 cycles | 7 | 7 |
-| Coverage, lines and branches | at least 90% | 99.8% and 99.5% | 99.8% and 99.5% |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Setup slack, func at SS | at least 0 | +35.9 ps | +12.5 ps |
-| Hold slack, func and shift at FF | at least 0 | +7.5 ps | +7.5 ps |
-| Instances of the function | about 48,000 | 52,747 routed (+9.9%) | 52,747 (+9.9%) |
-| Spare cells | 40 gates and 4 flip-flops within reach of every unit | 227 clusters, 2,724 cells, 4.9% of 55,471 instances and 4.1% of the standard-cell area; a spare of each kind within 11.29 um of every logic cell (worst 11.21 um) | the same cells, unchanged |
-| Utilization with spares | (reported) | 60.7% of the core, 59.7% of the die | unchanged |
-| Banned instances (xp33, SLVT flip-flops) | 0 after the ECO | 34 SLVT flip-flops | 0 |
-| SLVT share | at most 32% | 7.0% | 7.0% |
-| Static IR drop per rail | at most 3% | 2.15% VDD, 2.27% VSS | 2.19% VDD, 2.34% VSS |
-| Total power at TT, workload window | (estimate) | 70.3 mW | 71.7 mW |
-| Clock trees | as release 1.2 | clk_core 7 levels, clk_tx 4, mean arrival 268.0 and 165.5 ps at SS | unchanged, 275.7 and 170.2 ps at SS |
-| Frozen against the signed-off layout | nothing but the ECO's cells | (start) | 34 cells swapped and 1 resized, none added, removed or moved |
-| Router violations, DRC, LVS | clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean |
-| Utilization at freeze | 52% | 52.2% of the die, 53.0% of the core | (frozen) |
-| Outline | width 1.3 x height | die 201.10 x 155.52 um, core inset 2.16 um at the south and 0.27 um at the north | unchanged |
-| Shapes outside the die | none | none in the DEF, GDS or abstract | none |
-| Port buffer to pin | within 10 um, or listed | worst 4.3 um; 196 listed south pins below macros, up to 21.8 um | unchanged |
-| Scan chains | 16, balanced | 16 of 584 to 585 flops, shift clean, no spare in a chain | the same |
-| Control outputs after reset | never unknown | known in every cycle | known in every cycle |
-| Pin edges, bit order, macro orientation | as planned | every pin on its edge and where release 1.0 put it, 14 macros R0 or MY | pins, pin order and macros unchanged |
-| Hand-off views read back | within 10 ps of flat | pins equal, models within 8.9 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF |
-| Layout rebuilt | byte for byte | DEF and GDS equal to run 033 | DEF and GDS equal to run 034 |
+| Target | Goal | Current kit | After the ECO | Metal change (1.4) |
+|---|---|---|---|---|
+| Headers per 1,000 cycles, many QPs | at least 500 | 500 | 500 | 500 |
+| Headers per 1,000 cycles, one QP | at least 250 | 250 | 250 | 250 |
+| Beats per 1,000 cycles, long packets | at least 1000 | 1000 | 1000 | 1000 |
+| Header to write command | at most 8 cycles | 7 | 7 | 7 |
+| Coverage, lines and branches | at least 90% | 99.8% and 99.5% | 99.8% and 99.5% | 99.9% and 99.8% (with the two runs of the change) |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20; faults in the new logic 5 of 5 |
+| Setup slack, func at SS | at least 0 | +35.9 ps | +12.5 ps | +12.5 ps |
+| Hold slack, func and shift at FF | at least 0 | +7.5 ps | +7.5 ps | +7.4 ps |
+| Instances of the function | about 48,000 | 52,747 routed (+9.9%) | 52,747 (+9.9%) | 52,747 (+9.9%), the change on spares |
+| Spare cells | 40 gates and 4 flip-flops within reach of every unit | 227 clusters, 2,724 cells, 4.9% of 55,471 instances and 4.1% of the standard-cell area; a spare of each kind within 11.29 um of every logic cell (worst 11.21 um) | the same cells, unchanged | 16 used (10 gates, 5 BUFx4, 1 flip-flop; 1 tie), 2,708 free |
+| Utilization with spares | (reported) | 60.7% of the core, 59.7% of the die | unchanged | unchanged |
+| Banned instances (xp33, SLVT flip-flops) | 0 after the ECO | 34 SLVT flip-flops | 0 | 0 |
+| SLVT share | at most 32% | 7.0% | 7.0% | 7.0% |
+| Static IR drop per rail | at most 3% | 2.15% VDD, 2.27% VSS | 2.19% VDD, 2.34% VSS | 2.19% VDD, 2.34% VSS |
+| Total power at TT, workload window | (estimate) | 70.3 mW | 71.7 mW | 71.7 mW |
+| Clock trees | as release 1.2 | clk_core 7 levels, clk_tx 4, mean arrival 268.0 and 165.5 ps at SS | unchanged, 275.7 and 170.2 ps at SS | unchanged, 275.7 and 170.2 ps at SS |
+| Frozen against the signed-off layout | nothing but the ECO's cells | (start) | 34 cells swapped and 1 resized, none added, removed or moved | against run 034: no cell added, removed, resized or moved, 36 nets routed again |
+| Mask layers against run 034 | routing layers only | (start) | (start) | M1 (pin access) to M7 and V1 to V6 differ; no base layer, no V7 to M9 |
+| Router violations, DRC, LVS | clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean |
+| Utilization at freeze | 52% | 52.2% of the die, 53.0% of the core | (frozen) | (frozen) |
+| Outline | width 1.3 x height | die 201.10 x 155.52 um, core inset 2.16 um at the south and 0.27 um at the north | unchanged | unchanged |
+| Shapes outside the die | none | none in the DEF, GDS or abstract | none | none |
+| Port buffer to pin | within 10 um, or listed | worst 4.3 um; 196 listed south pins below macros, up to 21.8 um | unchanged | unchanged |
+| Scan chains | 16, balanced | 16 of 584 to 585 flops, shift clean, no spare in a chain | the same | the same; the POOL_MODE flip-flop is on no chain |
+| Control outputs after reset | never unknown | known in every cycle | known in every cycle | known in every cycle |
+| Pin edges, bit order, macro orientation | as planned | every pin on its edge and where release 1.0 put it, 14 macros R0 or MY | pins, pin order and macros unchanged | unchanged |
+| Hand-off views read back | within 10 ps of flat | pins equal, models within 8.9 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF |
+| Layout rebuilt | byte for byte | DEF and GDS equal to run 033 | DEF and GDS equal to run 034 | DEF and GDS equal to run 037 |
 
-Every figure of the table comes from run 035 at commit 04b0ea6, which
-repeated the sign-off figures of runs 033 and 034. Power and IR include the
-specification's macro power on the SRAMs' typical-only views, so they are
-estimates. Runs 029 to 034 explain what moved against release 1.2. The
+Every figure of the table comes from run 038 at the release commit, which
+repeated the sign-off figures of runs 033, 034 and 037. Power and IR
+include the specification's macro power on the SRAMs' typical-only views,
+so they are estimates.
+
+Runs 029 to 034 explain what moved in release 1.3 against release 1.2. The
 logic moved around the spares, which cost 21.8 ps of setup on the current
-kit and 18.7 ps after the ECO, and the function gained 1,117 hold and
-repair cells, which leaves its instance count 53 below the target's 10%.
-The spare reach was derived from the ECO's margin of release 1.2 (+31.2
-ps), and at this release's +12.5 ps two hops of wire reach only 4.6 um on
-the worst path (runs 031 and 034).
+kit and 18.7 ps after the ECO, and the function gained 1,117 hold and repair
+cells, which leaves its instance count 53 below the target's 10%. The spare
+reach was derived from the ECO's margin of release 1.2 (+31.2 ps), and at
+release 1.3's +12.5 ps two hops of wire reach only 4.6 um on the worst path
+(runs 031 and 034).
+
+The change needed ten gates, one flip-flop and five re-drive buffers, of
+the spare plan's 40 gates and 4 flip-flops. It moved no sign-off figure by
+more than 1 ps, and every path through it keeps over 60 ps of setup at SS
+and 50 ps of hold at FF in the layout flow's timing (integration notes,
+section 11.7). Its nets run up to 71.6 um, against the spare reach of 11.29
+um: that reach bounds the distance from any logic cell to its nearest
+spare, and a change whose signals come from three units needs re-drive
+buffers at its sources, which is the first measured figure for the reach
+that release 1.2's margin gave. The POOL_MODE flip-flop is a spare without
+a scan twin, so its 38 pins of new logic, 76 stuck-at faults, are not
+observed by scan (specification, section 17). The own equivalence run
+proves the changed netlist equal to the changed RTL from reset. Its bad
+case compares the changed netlist one to one with run 034's netlist, which
+`equivalence-eco` proves equal to the frozen RTL, and must find the nine
+points of the change and no other: the comparison with the frozen RTL
+itself gave no answer from reset, and no verdict pair by pair (run 037).
 
 The command's comparison of the routed netlist with the RTL (its `rtl`
 check) leaves 128 of its 31,650 compare points on 20,000 random cycles
@@ -105,34 +141,46 @@ partial registers (`u_ingress.u_icrc.stage1_partial`), listed in
 `build/signoff/rtl/points.txt`.
 The project's own equivalence runs prove the whole netlist from reset in
 functional mode (scan_en held low): `equivalence-final` on the routed
-netlist of the current kit and `equivalence-eco` on the ECO's netlist, both
-found equivalent in run 035. The 227 spare flip-flops, which no RTL
-register matches, have their D tied and no load, and every comparison
-passes with them in the netlist (the `rtl` check counts the 9,354 registers
-of the function).
+netlist of the current kit, `equivalence-eco` on the ECO's netlist and
+`equivalence-metal` on the changed netlist, all found equivalent in run
+038. The spare flip-flops, which no RTL register matches, have their D
+tied and no load, and every comparison passes with them in the netlist;
+in the changed netlist the used one is named as the RTL's POOL_MODE
+register.
 
 What is closed: the specification and interface, the review table, both
-protocol models, the full RTL (frozen), the testbench with its figures,
-coverage and mutants, the constraints of both modes, the layout to GDS with
-sixteen stitched scan chains and both clock trees, the whole sign-off
-command on it, the derived kit with its QA, the ECO with its whole sign-off,
-the spare cells with their list and check in both kits, and both sets of
-hand-off views with their read-back. What is open: the
-window-128 count (estimated, not synthesized; specification, section 13.4),
-and mutant 102 of the drain unit, which no test can reach and which the
-equivalence tool could neither prove nor refute in 1200 s (run 017,
-`tb/README.rst`). The sign-off macro power of 26.1 mW is the locked 24.6 mW
-plus 1.5 mW of switching power on the nets that the FIFO macros' read data
-drives, which the power report books to the driving macro (run 013).
+protocol models, the full RTL (frozen) and the change as a patch on it, the
+testbench with its figures, coverage and mutants, the constraints of both
+modes, the layout to GDS with sixteen stitched scan chains and both clock
+trees, the whole sign-off command on it, the derived kit with its QA, the
+ECO with its whole sign-off, the spare cells with their list and check in
+every layout, the metal-only change with its plan, record, mask check and
+whole sign-off, and three sets of hand-off views with their read-back.
+What is open: the window-128 count (estimated, not synthesized;
+specification, section 13.4), and mutant 102 of the drain unit, which no
+test can reach and which the equivalence tool could neither prove nor
+refute in 1200 s (run 017, `tb/README.rst`). The sign-off macro power of
+26.1 mW is the locked 24.6 mW plus 1.5 mW of switching power on the nets
+that the FIFO macros' read data drives, which the power report books to the
+driving macro (run 013); the changed layout's 26.3 mW is the same on the
+updated kit. The function's instance count stands 53 below the target's
+10%, and the spare reach was derived from release 1.2's margin; the change
+gives the first measured figure for it (above). The POOL_MODE register is
+not scannable, and the free spares' reach after the change is not measured.
 
 ## Hand-off views
 
 `make handoff` writes the current kit's views into `build/handoff/` from the
-signed-off layout, and `make handoff-eco` the updated kit's into
-`build/handoff-eco/` from the ECO's layout and the derived kit. Both folders
-hold the same files, listed below. `doc/integration.rst` says what the chip
-team needs beside them. The ECO and derivation scripts (`flow/eco.tcl`,
-`scripts/derive_kit.py`) ship in the repository.
+signed-off layout, `make handoff-eco` the updated kit's into
+`build/handoff-eco/` from the ECO's layout and the derived kit, and `make
+handoff-metal` those of release 1.4's changed layout into
+`build/handoff-metal/`, for the updated kit. The three folders hold the same
+files, listed below; the changed layout's spare list adds a `use` column.
+`doc/integration.rst` says what the chip team needs beside them (section 11
+for release 1.4: the register map, the masks that change and the spares used
+and left). The ECO, derivation and change scripts (`flow/eco.tcl`,
+`scripts/derive_kit.py`, `flow/metal_eco.tcl`, `scripts/eco_plan.py`) ship in
+the repository.
 
 | View | File |
 |---|---|
@@ -143,7 +191,7 @@ team needs beside them. The ECO and derivation scripts (`flow/eco.tcl`,
 | Parasitics | `alnair_rob.spef` |
 | Constraints, func, at SS and FF | `alnair_rob_func_slow.sdc`, `alnair_rob_func_fast.sdc` |
 | Constraints, shift, at SS and FF | `alnair_rob_shift_slow.sdc`, `alnair_rob_shift_fast.sdc` |
-| Spare cells | `alnair_rob_spares.txt` (instance, master, x, y, region) |
+| Spare cells | `alnair_rob_spares.txt` (instance, master, x, y, region; in the changed layout's list also use: `free` or the function given) |
 
 Each SDC counts its port delays from the register nearest the mean clock
 arrival at its own corner, so each is for its corner only. `make readback`
@@ -159,7 +207,8 @@ abstract's SIZE box equals the die.
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
-bench, coverage and mutant checks, the bad cases of the project's own checks,
+bench, coverage and mutant checks, its lock, design and bench checks on the
+changed RTL of release 1.4, the bad cases of the project's own checks,
 the derived kit's QA, then the flow through placement with its stage checks,
 the floorplan check with the spare plan and its bad case, the design,
 four-state and scan shift checks on the placed layout, equivalence of the placed netlist with the RTL, the sign-off
@@ -183,8 +232,16 @@ per step and closes with the count of steps passed and failed. `.ci/run` install
 | `make handoff-eco` | the updated kit's views in `build/handoff-eco/` |
 | `make readback` | the views read back at a small top level and in flat timing |
 | `make tree-picture` | the clock trees by level, drawn over the die (`doc/images/clk_core_tree.svg`, `clk_tx_tree.svg`) |
-| `make layout-hashes` | the SHA-256 list of both layouts' DEF and GDS (`runs/layout_hashes.txt`), which `make signoff` checks |
-| `make signoff` | both configurations from the layout to GDS, their views, the whole sign-off command on each, and every own check; `SIGNOFF_ARGS=--release` adds the release bars |
+| `make metal-rtl` | the changed RTL and bench of release 1.4, the frozen files with `eco/hard_share.patch` and `eco/hard_share_tb.patch`, in `build/metal_eco/` |
+| `make metal-synth` | synthesis of the changed RTL with the frozen design's script and settings |
+| `make metal-plan` | the plan of the change: gates, spares, nets and planned timing (`build/metal_eco/6_metal.plan.txt`) |
+| `make metal-eco metal-gds` | the metal-only change on run 034's routed database, its record, DEF, GDS and netlist |
+| `make handoff-metal` | the changed layout's views in `build/handoff-metal/` |
+| `make equivalence-metal equivalence-metal-bad` | the changed netlist against the changed RTL, and its bad case, which must differ from run 034's netlist at the change's points alone |
+| `make check-masks` | the changed GDS against run 034's, layer by layer; only routing layers may differ |
+| `make gatesim-metal` | the release 1.4 runs on the changed routed netlist, four-state |
+| `make layout-hashes` | the SHA-256 list of the three layouts' DEF and GDS (`runs/layout_hashes.txt`), which `make signoff` checks |
+| `make signoff` | the three configurations from the layout to GDS, their views, the whole sign-off command on each, and every own check; `SIGNOFF_ARGS=--release` adds the release bars |
 
 The own checks are described in `tests/README.rst`.
 
@@ -202,11 +259,12 @@ a `SIGNOFF PASS` from the sign-off command counts as signed off.
 | `rtl/` | the RTL, one module per file |
 | `models/` | simulation models of the macros and the clock-gate cell |
 | `tb/` | the self-checking testbench and its reference model |
+| `eco/` | the release 1.4 change as patches on the frozen RTL and bench, with its reason |
 | `model/` | the protocol models |
 | `constraints/` | the SDC of the func and shift modes |
 | `flow/` | the layout scripts and settings |
 | `scripts/` | the project's own checks and flow utilities |
 | `tools/` | the tool bindings and their versions |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the three sign-off configurations and the locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | inputs that the project's own checks must reject |
