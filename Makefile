@@ -34,8 +34,9 @@ ci:
 signoff-ci: macro-libs
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
-# The changed RTL of release 1.4 and its bench, with the runs of the change
-signoff-metal-ci: macro-libs metal-rtl
+# The changed RTL of release 1.4 and its bench, with the runs of the change,
+# on the derived kit that its configuration names
+signoff-metal-ci: macro-libs kit metal-rtl
 	signoff run signoff/alnair_rob_metal_eco.toml --only lock,design,bench --out build/signoff-metal-ci
 
 #------------------------------------------------------------------------------

@@ -252,7 +252,25 @@ handoff-metal: $(call handoff_views,$(HANDOFF_METAL_DIR)) $(METAL_DIR)/6_metal.g
 # Own checks of the changed layout
 #------------------------------------------------------------------------------
 
-.PHONY: signoff-metal-run check-floorplan-metal check-design-metal scan-shift-metal xprop-metal readback-metal
+.PHONY: signoff-metal-suite13 signoff-metal-run check-floorplan-metal check-design-metal scan-shift-metal xprop-metal readback-metal
+
+# The existing suite alone on the changed RTL: the bench of
+# design_metal_eco.json without the two runs of release 1.4, so that its
+# throughput, latency, coverage and mutant figures compare with the frozen
+# design's. The derived design file and configuration stand under
+# build/metal_eco/suite13, written here from the committed ones.
+SUITE13_DIR := $(METAL_DIR)/suite13
+
+signoff-metal-suite13: metal-rtl macro-libs
+	@mkdir -p $(SUITE13_DIR)
+	python3 -c 'import json, sys; d = json.load(open("design_metal_eco.json")); \
+	  d["bench"]["plusargs"] = [p for p in d["bench"]["plusargs"] if p not in ("+test=hardshare", "+test=poolmode")]; \
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $(SUITE13_DIR)/design.json
+	sed 's|^design  = "design_metal_eco.json"|design  = "$(SUITE13_DIR)/design.json"|' signoff/alnair_rob_metal_eco.toml \
+	  > $(SUITE13_DIR)/alnair_rob_metal_eco.toml
+	@grep -q '^design  = "$(SUITE13_DIR)/design.json"' $(SUITE13_DIR)/alnair_rob_metal_eco.toml || \
+	  { echo "signoff-metal-suite13: the design line was not replaced"; exit 1; }
+	signoff run $(SUITE13_DIR)/alnair_rob_metal_eco.toml --only design,bench,coverage,mutants --out build/signoff-metal-suite13
 
 signoff-metal-run:
 	signoff run signoff/alnair_rob_metal_eco.toml $(SIGNOFF_ARGS) --out build/signoff-metal

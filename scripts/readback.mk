@@ -135,7 +135,7 @@ layout-hashes:
 	  { echo "layout-hashes: LAYOUT_RUN and LAYOUT_GENERATOR must name the run and what built it"; exit 1; }
 	$(LAYOUT_HASH) write --list $(LAYOUT_HASHES) --run "$(LAYOUT_RUN)" --generator "$(LAYOUT_GENERATOR)" $(LAYOUT_FILES)
 
-# Small stand-ins for the six layout files, so that the bad case runs
+# Small stand-ins for the layout files, so that the bad case runs
 # without a layout. The list written from them must pass, and a copy with the
 # first hash changed, the last entry left out and a line cut off must fail on
 # exactly those three.
@@ -157,7 +157,7 @@ check-layout-hashes-bad:
 	  > $(LAYOUT_HASHES_BAD_DIR)/bad.log 2>&1; then \
 	  cat $(LAYOUT_HASHES_BAD_DIR)/bad.log; echo "check-layout-hashes-bad: the bad list passed"; exit 1; fi
 	@for miss in "hash $(firstword $(LAYOUT_STAND_INS)):" "missing $(lastword $(LAYOUT_STAND_INS)): not in the list" \
-	  "unparsed line 7:"; do \
+	  "unparsed line $$(( $(words $(LAYOUT_FILES)) + 3 )):"; do \
 	  grep -q "^FAIL $$miss" $(LAYOUT_HASHES_BAD_DIR)/bad.log || \
 	    { cat $(LAYOUT_HASHES_BAD_DIR)/bad.log; echo "check-layout-hashes-bad: no '$$miss' failure"; exit 1; }; \
 	done
