@@ -52,7 +52,7 @@ SIGNOFF_ARGS  ?=
 SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-signoff check-spares-bad check-boundary-bad \
                  check-design-final scan-shift-final xprop-final equivalence-final readback readback-bad check-kit check-banned \
                  check-macros signoff-eco-run check-floorplan-eco check-design-eco scan-shift-eco xprop-eco \
-                 equivalence-eco readback-eco signoff-metal-run metal-plan-bad metal-record-bad check-floorplan-metal check-used-spares-bad \
+                 equivalence-eco readback-eco signoff-metal-run signoff-metal-suite13 metal-plan-bad metal-record-bad check-floorplan-metal check-used-spares-bad \
                  check-design-metal scan-shift-metal xprop-metal equivalence-metal equivalence-metal-bad gatesim-metal \
                  gatesim-metal-bad check-masks check-masks-bad readback-metal check-layout-hashes check-layout-hashes-bad
 
