@@ -879,7 +879,8 @@ spare is in a scan chain, and the spare flip-flops are sinks of the clk_core
 tree. Every logic cell has a spare of each kind within 11.29 um. The
 clusters stand in every region of the core outside the macros and the two
 pass-through fences, at the same places in both kits, since the kit-update
-ECO leaves every spare as it is.
+ECO leaves every spare as it is. The metal-only change of release 1.4 used
+16 of them (section 11.4) and moved none.
 
 ``make handoff`` and ``make handoff-eco`` write the spare list of each kit,
 ``alnair_rob_spares.txt``, one line a cell, as below, and ``make

@@ -240,6 +240,7 @@ per step and closes with the count of steps passed and failed. `.ci/run` install
 | `make equivalence-metal equivalence-metal-bad` | the changed netlist against the changed RTL, and its bad case, which must differ from run 034's netlist at the change's points alone |
 | `make check-masks` | the changed GDS against run 034's, layer by layer; only routing layers may differ |
 | `make gatesim-metal` | the release 1.4 runs on the changed routed netlist, four-state |
+| `make signoff-metal-suite13` | the sign-off command's design, bench, coverage and mutant checks on the changed RTL with the release 1.3 suite alone, whose figures release 1.4 must repeat |
 | `make layout-hashes` | the SHA-256 list of the three layouts' DEF and GDS (`runs/layout_hashes.txt`), which `make signoff` checks |
 | `make signoff` | the three configurations from the layout to GDS, their views, the whole sign-off command on each, and every own check; `SIGNOFF_ARGS=--release` adds the release bars |
 
