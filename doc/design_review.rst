@@ -398,7 +398,7 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
        name in the change and the specification is corrected. The gates
        were right.
      - ``equivalence-metal`` and sign-off's equiv and rtl checks on the
-       changed layout, test=hardshare (runs 037 and 038).
+       changed layout, test=hardshare (runs 037 and 039).
    * - U
      - Tying the OR5 input changes its output for every load, and a bitmap
        decode that relied on it would accept index 3.
@@ -407,7 +407,7 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
        bitmap commands take their index test from another OR5 (index bits
        7 to 1), as the specification now states.
      - ``equivalence-metal``, test=poolmode (bad indexes of both limit
-       opcodes), runs 037 and 038.
+       opcodes), runs 037 and 039.
    * - V
      - Synthesis may have used index 3 as a don't-care in the write enables
        of POOL_SIZE, HIGH_WATER and SHARE or in the event-body mux, so that
@@ -416,7 +416,7 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - None needed: both decode both index bits in full, which the
        equivalence of the whole netlist with the changed RTL proves.
      - ``equivalence-metal``, test=poolmode (the other limits unchanged by
-       POOL_MODE writes, bits 15:1 read zero), runs 037 and 038.
+       POOL_MODE writes, bits 15:1 read zero), runs 037 and 039.
    * - W
      - read3 takes its range from the LIM_READ decode, which might come
        from the opcode alone, so a LIM_READ of index 7 with HARD_SHARE set
@@ -425,7 +425,7 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - None needed: the kind register holds CFG_BAD for that command, and
        the decode point is the kind (not LIM_READ in Classify).
      - ``equivalence-metal``, test=poolmode (LIM_READ at 4 to 7, 131 and
-       255 with HARD_SHARE set), runs 037 and 038.
+       255 with HARD_SHARE set), runs 037 and 039.
    * - X
      - The planner timed only the moved pins and the new gates, while a tap
        of up to 40 um lands on every other path of the tapped net. The tap
@@ -437,7 +437,7 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
        buffers), which brought the two costs to 26 and 19 ps. The planner
        and the record time every tapped net's driver before and after.
      - ``build/metal_eco/6_metal.record.txt`` and sign-off's slack check
-       (runs 037 and 038).
+       (runs 037 and 039).
    * - Y
      - The plan named no test of release 1.4, and the bench of release 1.3
        expects CFG_BAD at index 3.
@@ -446,7 +446,7 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
        with limit register 3 and two runs, and the release 1.3 bench stays
        as it is. Five planted faults in the change are each caught.
      - test=hardshare, test=poolmode, sign-off's bench, gatesim and faults
-       checks, ``gatesim-metal`` (runs 037 and 038).
+       checks, ``gatesim-metal`` (runs 037 and 039).
    * - Z
      - The plan named no sign-off configuration or hand-off for the changed
        layout, and its record held no IR figure.
@@ -456,7 +456,7 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
        of ``make handoff-metal`` (integration notes, section 11). IR before
        and after stands in the README and the integration notes from the
        sign-off reports.
-     - runs 037 and 038.
+     - runs 037 and 039.
    * - AA
      - The flip-flop count was 24 pins where the listed pins add to 21, the
        pins of index3_n and read3 are untestable too, and the unknown
@@ -475,7 +475,7 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - A gate whose output takes a moved pin now stands beside that pin's
        cell (body0 2 um from the register), which gave 49 ps back on that
        path. The QN net is left: its paths keep over 290 ps of setup.
-     - the record and sign-off's slack check (runs 037 and 038).
+     - the record and sign-off's slack check (runs 037 and 039).
    * - AC
      - The floorplan check's spare rules did not say how used spares are
        judged, and a change leaves fewer free spares in reach.
@@ -484,7 +484,7 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
        the plan. The reach is still measured to every spare, used ones
        included, so the free reach after the change is not reported.
      - ``check-floorplan-metal`` and ``check-used-spares-bad`` (runs 037
-       and 038).
+       and 039).
    * - AD
      - Texts left over: release 1.3 behaviour claimed with HARD_SHARE clear
        although index 3 now answers, HIGH_WATER's use, "no QP stages more
@@ -503,4 +503,4 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - Both patches stand in eco/. The planner stops with the point that
        differs, and the release holds run 034's layout to its hash, so a
        netlist that differs is seen before the change.
-     - ``metal-plan-bad`` and ``check-layout-hashes`` (run 038).
+     - ``metal-plan-bad`` and ``check-layout-hashes`` (run 039).

@@ -36,3 +36,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 035,2026-12-23,04b0ea6,make signoff --release,12.5,0.0,7.5,0,0,8011.6,52747,"release 1.3 from a clean checkout: both configurations SIGNOFF PASS with the release bars (current kit +35.9/+7.5 ps; ECO +12.5/+7.5 ps with frozen passing); 227 spare clusters; DEF and GDS of both layouts equal to runs/layout_hashes.txt; 23 of 23 steps pass"
 036,2026-12-23,39de087,metal signoff,n/a,n/a,n/a,0,0,n/a,52747,"first plan of the hard-share change in metal on run 034 (10 gates and the spare flip-flop, no re-drive): every sign-off check but the record passed; the taps cost their nets' other paths 71 and 85 ps; re-drive buffers decided; reports not kept"
 037,2026-12-23,d322400,metal signoff --record,12.5,0.0,7.4,0,0,8011.6,52747,"hard share in metal through 16 spares (5 re-drive BUFx4) on run 034: no cell added, removed, resized or moved, 36 nets routed; frozen, equiv and rtl pass; SIGNOFF PASS; IR 2.19/2.34%; 71.69 mW; 13 routing layers differ from run 034, no base layer; recorded"
+038,2026-12-23,7812f0b,make signoff --release,12.5,0.0,7.4,0,0,8011.6,52747,"release 1.4 attempt from a clean checkout: all three configurations SIGNOFF PASS with the release bars, all six layout files equal to the list; check-layout-hashes-bad failed on its own expectation (cut line 7 with four files, 9 with six); 37 of 38 steps; fixed and run again as 039"
+039,2026-12-23,119ad32,make signoff --release,12.5,0.0,7.4,0,0,8011.6,52747,"release 1.4 from a clean checkout: all three configurations SIGNOFF PASS with the release bars (current kit +35.9/+7.5 ps, ECO +12.5/+7.5 ps, metal change +12.5/+7.4 ps with frozen passing); DEF and GDS of the three layouts equal to runs/layout_hashes.txt; 39 of 39 steps pass; frozen suite on the changed RTL repeats release 1.3's figures"

@@ -26,7 +26,7 @@ wiring, and `doc/images/clk_core_tree.svg` the clk_core tree by level.
 
 ## Status
 
-**Release 1.4** is the commit that run 038 checked out. It adds limit register 3, POOL_MODE,
+**Release 1.4** is commit 119ad32. It adds limit register 3, POOL_MODE,
 whose bit 0 HARD_SHARE applies the pool's share rule at every occupancy
 (specification, sections 7 and 8.2), and makes that change in metal only,
 through 16 of the 2,724 spare cells, on the updated-kit layout of run 034
@@ -38,7 +38,7 @@ is the frozen RTL with `eco/hard_share.patch`, and its bench the frozen
 bench with `eco/hard_share_tb.patch`; make applies both to copies under
 `build/metal_eco`. From a clean checkout of the release commit, with an
 empty build folder and home folder, `make signoff SIGNOFF_ARGS=--release`
-(run 038) rebuilt all three layouts and their views, and each of the three
+(run 039) rebuilt all three layouts and their views, and each of the three
 configurations ended in **SIGNOFF PASS** with the release bars. Every own
 check passed, and the DEF and GDS of all three layouts equal the hashes in
 `runs/layout_hashes.txt` (runs 033, 034 and 037).
@@ -61,7 +61,7 @@ The five releases are summarized below.
 | 1.1 | 3593908 | 023 | SIGNOFF PASS, setup +40.0 ps, hold +7.4 ps | frozen open (tool), setup +14.2 ps, hold +8.2 ps | core inset, port buffers beside their pins, shift SDC at each corner |
 | 1.2 | 199bd11 | 028 | SIGNOFF PASS, setup +57.7 ps, hold +9.0 ps | SIGNOFF PASS, setup +31.2 ps, hold +8.8 ps | banned cells kept as dont_use and ECO frozen against the signed-off layout, clock trees of seven and four levels, M5 straps over the edge columns, func SDC at each corner, GDS without time stamps |
 | 1.3 | 04b0ea6 | 035 | SIGNOFF PASS, setup +35.9 ps, hold +7.5 ps | SIGNOFF PASS, setup +12.5 ps, hold +7.5 ps | 227 spare clusters (2,724 cells) with their list and check, clock trees on clusters of sinks |
-| 1.4 | (run 038) | 038 | as 1.3, SIGNOFF PASS, setup +35.9 ps, hold +7.5 ps | as 1.3, SIGNOFF PASS, setup +12.5 ps, hold +7.5 ps | POOL_MODE (hard share) in metal on the updated-kit layout: SIGNOFF PASS, setup +12.5 ps, hold +7.4 ps, 16 spares used, 13 routing layers changed, no base layer |
+| 1.4 | 119ad32 | 039 | as 1.3, SIGNOFF PASS, setup +35.9 ps, hold +7.5 ps | as 1.3, SIGNOFF PASS, setup +12.5 ps, hold +7.5 ps | POOL_MODE (hard share) in metal on the updated-kit layout: SIGNOFF PASS, setup +12.5 ps, hold +7.4 ps, 16 spares used, 13 routing layers changed, no base layer |
 
 Three configurations judge the three layouts. `signoff/alnair_rob.toml`
 judges the current-kit layout of run 033, and `signoff/alnair_rob_eco.toml`
@@ -71,7 +71,7 @@ the derived kit, against the changed RTL and its synthesis, with its frozen
 check against run 034's DEF (ports, pins, pin order, outline, placement,
 clock tree and base layers kept; V7, M8, V8 and M9 held unchanged). The
 table holds each target against the measured figure of each configuration
-in run 038. The command's figures stand in `runs/signoff.csv`.
+in run 039. The command's figures stand in `runs/signoff.csv`.
 
 | Target | Goal | Current kit | After the ECO | Metal change (1.4) |
 |---|---|---|---|---|
@@ -79,8 +79,8 @@ in run 038. The command's figures stand in `runs/signoff.csv`.
 | Headers per 1,000 cycles, one QP | at least 250 | 250 | 250 | 250 |
 | Beats per 1,000 cycles, long packets | at least 1000 | 1000 | 1000 | 1000 |
 | Header to write command | at most 8 cycles | 7 | 7 | 7 |
-| Coverage, lines and branches | at least 90% | 99.8% and 99.5% | 99.8% and 99.5% | 99.9% and 99.8% (with the two runs of the change) |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20; faults in the new logic 5 of 5 |
+| Coverage, lines and branches | at least 90% | 99.8% and 99.5% | 99.8% and 99.5% | 99.9% and 99.8% with the two runs of the change; the release 1.3 suite alone 99.8% and 99.5%, the same two points uncovered |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20, with or without the change's runs; faults in the new logic 5 of 5 |
 | Setup slack, func at SS | at least 0 | +35.9 ps | +12.5 ps | +12.5 ps |
 | Hold slack, func and shift at FF | at least 0 | +7.5 ps | +7.5 ps | +7.4 ps |
 | Instances of the function | about 48,000 | 52,747 routed (+9.9%) | 52,747 (+9.9%) | 52,747 (+9.9%), the change on spares |
@@ -104,8 +104,12 @@ in run 038. The command's figures stand in `runs/signoff.csv`.
 | Hand-off views read back | within 10 ps of flat | pins equal, models within 8.9 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF |
 | Layout rebuilt | byte for byte | DEF and GDS equal to run 033 | DEF and GDS equal to run 034 | DEF and GDS equal to run 037 |
 
-Every figure of the table comes from run 038 at the release commit, which
-repeated the sign-off figures of runs 033, 034 and 037. Power and IR
+Every figure of the table comes from run 039 at commit 119ad32, which
+repeated the sign-off figures of runs 033, 034 and 037. A first release
+run of the change (run 038) passed every configuration but failed one own
+check, the hash list's bad case, whose expectation was written for four
+layout files; it was fixed before run 039. CI on a clean clone of 119ad32
+with an empty home folder passed 24 of 24 steps. Power and IR
 include the specification's macro power on the SRAMs' typical-only views,
 so they are estimates.
 
@@ -143,7 +147,7 @@ The project's own equivalence runs prove the whole netlist from reset in
 functional mode (scan_en held low): `equivalence-final` on the routed
 netlist of the current kit, `equivalence-eco` on the ECO's netlist and
 `equivalence-metal` on the changed netlist, all found equivalent in run
-038. The spare flip-flops, which no RTL register matches, have their D
+039. The spare flip-flops, which no RTL register matches, have their D
 tied and no load, and every comparison passes with them in the netlist;
 in the changed netlist the used one is named as the RTL's POOL_MODE
 register.
