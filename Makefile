@@ -5,6 +5,13 @@
 
 SIGNOFF_CONFIG := signoff/alnair_rob.toml
 
+# GRADE=1200 builds and checks the 1,200 MHz grade with the same targets
+ifeq ($(GRADE),1200)
+include flow/grade_1200.mk
+else ifneq ($(GRADE),)
+$(error GRADE=$(GRADE): the only grade is 1200)
+endif
+
 include flow/flow.mk
 include flow/metal_eco.mk
 include model/model.mk
@@ -24,9 +31,11 @@ include scripts/masks.mk
 
 # Each step runs even when an earlier one failed, and the closing line counts
 # them, so one report shows every miss.
-CI_STEPS := signoff-ci signoff-metal-ci check-floorplan-bad check-design-bad xprop-bad layout-picture-bad check-kit check-kit-bad \
-            check-layout-hashes-bad place picture check-floorplan check-spares-bad check-design xprop scan-shift \
-            scan-shift-bad equivalence signoff-early final check-floorplan-final check-boundary-bad check-banned-bad check-macros-bad
+CI_STEPS := signoff-ci signoff-metal-ci signoff-1200-ci check-grade-rtl check-grade-rtl-bad check-floorplan-bad check-design-bad \
+            xprop-bad layout-picture-bad check-kit check-kit-bad check-layout-hashes-bad check-tree-bad place picture \
+            check-floorplan check-spares-bad check-design xprop scan-shift scan-shift-bad equivalence signoff-early final \
+            check-floorplan-final check-boundary-bad check-banned-bad check-macros-bad grade-place grade-check-floorplan \
+            grade-equivalence grade-signoff-early
 
 ci:
 	@bash scripts/run_steps.sh $(CI_STEPS)
@@ -38,6 +47,10 @@ signoff-ci: macro-libs
 # on the derived kit that its configuration names
 signoff-metal-ci: macro-libs kit metal-rtl
 	signoff run signoff/alnair_rob_metal_eco.toml --only lock,design,bench --out build/signoff-metal-ci
+
+# The 1,200 MHz grade's RTL and the release 1.4 bench at its period
+signoff-1200-ci: macro-libs kit metal-rtl
+	signoff run signoff/alnair_rob_1200.toml --only lock,design,bench --out build/signoff-1200-ci
 
 #------------------------------------------------------------------------------
 # Sign-off
@@ -51,12 +64,15 @@ signoff-metal-ci: macro-libs kit metal-rtl
 SIGNOFF_ARGS  ?=
 SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-signoff check-spares-bad check-boundary-bad \
                  check-design-final scan-shift-final xprop-final equivalence-final readback readback-bad check-kit check-banned \
-                 check-macros signoff-eco-run check-floorplan-eco check-design-eco scan-shift-eco xprop-eco \
-                 equivalence-eco readback-eco signoff-metal-run signoff-metal-suite13 metal-plan-bad metal-record-bad check-floorplan-metal check-used-spares-bad \
+                 check-macros check-tree check-tree-bad signoff-eco-run check-floorplan-eco check-design-eco scan-shift-eco xprop-eco \
+                 equivalence-eco readback-eco check-tree-eco signoff-metal-run signoff-metal-suite13 metal-plan-bad metal-record-bad check-floorplan-metal check-used-spares-bad \
                  check-design-metal scan-shift-metal xprop-metal equivalence-metal equivalence-metal-bad gatesim-metal \
-                 gatesim-metal-bad check-masks check-masks-bad readback-metal check-layout-hashes check-layout-hashes-bad
+                 gatesim-metal-bad check-masks check-masks-bad readback-metal signoff-1200-run check-grade-rtl check-grade-rtl-bad \
+                 grade-check-floorplan-signoff grade-check-design-final grade-scan-shift-final grade-xprop-final \
+                 grade-equivalence-final grade-equivalence-final-bad grade-check-banned grade-check-tree grade-readback \
+                 check-layout-hashes check-layout-hashes-bad
 
-signoff: macro-libs gds handoff eco-gds handoff-eco metal-synth metal-gds handoff-metal
+signoff: macro-libs gds handoff eco-gds handoff-eco metal-synth metal-gds handoff-metal grade-gds grade-handoff
 	@bash scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 signoff-run:
@@ -65,6 +81,53 @@ signoff-run:
 signoff-eco-run:
 	signoff run signoff/alnair_rob_eco.toml $(SIGNOFF_ARGS) --out build/signoff-eco
 
+signoff-1200-run:
+	signoff run signoff/alnair_rob_1200.toml $(SIGNOFF_ARGS) --out build/signoff-1200
+
 readback-eco:
 	@$(MAKE) --no-print-directory readback READBACK_VIEWS=build/handoff-eco READBACK_DEF=build/eco/6_eco.def \
 	  READBACK_KIT=build/kit READBACK_DIR=build/readback-eco
+
+#------------------------------------------------------------------------------
+# The 1,200 MHz grade
+#------------------------------------------------------------------------------
+
+# grade-TARGET runs TARGET with the grade's settings (flow/grade_1200.mk):
+# make grade-gds builds its layout in build/g1200, make grade-handoff its
+# views in build/handoff-1200, and each check of the 1,100 MHz layout runs
+# on it the same way.
+.PHONY: check-grade-rtl check-grade-rtl-bad
+
+grade-%:
+	@$(MAKE) --no-print-directory GRADE=1200 $*
+
+# The grade's units in rtl1200/ must equal the frozen units with the release
+# 1.4 change applied, every unit that the change touches must be among them,
+# and a copy with one line changed must fail.
+GRADE_RTL_DIR ?= rtl1200
+
+check-grade-rtl: metal-rtl
+	@status=0; \
+	for unit in $$(sed -n 's|^+++ b/rtl/||p' $(METAL_PATCH)); do \
+	  test -f $(GRADE_RTL_DIR)/$$unit || { echo "check-grade-rtl: $$unit, which the change touches, is not in $(GRADE_RTL_DIR)"; status=1; }; \
+	done; \
+	for file in $(GRADE_RTL_DIR)/*.sv; do \
+	  if cmp -s $$file $(METAL_RTL_DIR)/$$(basename $$file); then echo "check-grade-rtl: $$file equals the changed RTL"; \
+	  else echo "check-grade-rtl: $$file differs from $(METAL_RTL_DIR)/$$(basename $$file)"; status=1; fi; \
+	done; \
+	exit $$status
+
+check-grade-rtl-bad: metal-rtl
+	@rm -rf build/checks/grade-rtl-bad && mkdir -p build/checks/grade-rtl-bad
+	cp rtl1200/*.sv build/checks/grade-rtl-bad/
+	sed -i '0,/POOL_MODE/s/POOL_MODE/POOL_MODE_X/' build/checks/grade-rtl-bad/rob_pkg.sv
+	@rm build/checks/grade-rtl-bad/rob_pool.sv
+	@if $(MAKE) --no-print-directory check-grade-rtl GRADE_RTL_DIR=build/checks/grade-rtl-bad > build/checks/grade-rtl-bad.log 2>&1; then \
+	  cat build/checks/grade-rtl-bad.log; echo "check-grade-rtl-bad: the changed copy passed"; exit 1; fi
+	@for miss in "rob_pkg.sv differs" "rob_pool.sv, which the change touches, is not in"; do \
+	  grep -q "$$miss" build/checks/grade-rtl-bad.log || \
+	    { cat build/checks/grade-rtl-bad.log; echo "check-grade-rtl-bad: no '$$miss' failure"; exit 1; }; \
+	done
+	@grep -E "differs|not in" build/checks/grade-rtl-bad.log
+	@echo "check-grade-rtl-bad: the changed and the missing unit were found as they should"
+

@@ -188,9 +188,32 @@ set clock_max_skew      20
 set clock_max_slew      50
 set clock_cluster_size  30
 set clock_cluster_reach 100
+# Limits of the routed trees at the functional corners, in ps: the spread
+# of the register arrivals (the tree builder's 20 ps and the 20 to 25 ps
+# that it expects routing to add), their mean, and the port registers'
+# distance from that mean (section 15's 30 ps).
+set clock_tree_limits {
+  clk_core slow  50  300  30
+  clk_core fast  40  200  30
+  clk_tx   slow  20  200  30
+  clk_tx   fast  20  130  30
+}
 set sram_clock_pins     {clk rclk wclk}
 set sram_clock_buffer   BUFx4_ASAP7_75t_L
 set hold_margin         10
+set hold_cells          {}
+
+# Hold repair may also take the cells of hold_cells, which the dont-use list
+# bars for every other step.
+proc repair_hold {} {
+  if {[llength $::hold_cells]} {
+    unset_dont_use $::hold_cells
+  }
+  repair_timing -hold -hold_margin $::hold_margin
+  if {[llength $::hold_cells]} {
+    set_dont_use $::hold_cells
+  }
+}
 
 #------------------------------------------------------------------------------
 # Kit-update ECO
@@ -202,6 +225,8 @@ set hold_margin         10
 # leaves every cell that meets the limits where it is.
 set eco_setup_margin    0
 set eco_hold_margin     0
+set eco_slew_margin     0
+set eco_cap_margin      0
 
 # The derived kit's views keep the installed kit's file names.
 proc use_derived_kit {kit_dir} {
@@ -320,4 +345,14 @@ proc write_spare_list {path} {
   }
   close $out
   puts "spares: $count cells listed in $path"
+}
+
+#------------------------------------------------------------------------------
+# Speed grade
+#------------------------------------------------------------------------------
+
+# A grade's settings (flow/grade_NAME.tcl) are read last and win over the
+# ones above; make names them in FLOW_GRADE_CONFIG for a grade's layout only.
+if {[info exists ::env(FLOW_GRADE_CONFIG)] && $::env(FLOW_GRADE_CONFIG) ne ""} {
+  source $::env(FLOW_GRADE_CONFIG)
 }

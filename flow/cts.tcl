@@ -216,7 +216,7 @@ report_clocks $results_dir/4_cts.tree
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -201,7 +201,7 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
         # A port buffer may be resized here, and stays a buffer at its port.
         set kept_buffers [port_buffers]
         unset_dont_touch [get_cells $kept_buffers]
-        repair_design
+        repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
         set_dont_touch [get_cells $kept_buffers]
       }
       setup {

@@ -7,7 +7,11 @@ include tools/tools.mk
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-FLOW_DIR     := build/flow
+FLOW_DIR     ?= build/flow
+
+# The layout that sign-off, the views and the own checks take: the final
+# stage, or for a grade with an ECO stage, that stage's result
+SIGNED_LAYOUT ?= $(FLOW_DIR)/6_final
 
 export FLOW_HOME
 export FLOW_RESULTS := $(FLOW_DIR)
@@ -47,20 +51,20 @@ FORCE:
 # Synthesis
 #------------------------------------------------------------------------------
 
-RTL_FILES   := rtl/rob_pkg.sv $(filter-out rtl/rob_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FUNC    := constraints/func.sdc
+RTL_FILES   ?= rtl/rob_pkg.sv $(filter-out rtl/rob_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC    ?= constraints/func.sdc
 SDC_SHIFT   := constraints/shift.sdc
 
 LIB_DIR     := $(PLATFORM_DIR)/lib/NLDM
-SLOW_LIBS   := $(foreach vt,RVT LVT SLVT,\
+SLOW_LIBS   ?= $(foreach vt,RVT LVT SLVT,\
                  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MACRO_LIBS  := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
-SYNTH_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+SYNTH_LEFS  ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
-$(FLOW_DIR)/1_synth.inputs: FORCE
+$(FLOW_DIR)/1_synth.inputs: FORCE $(GRADE_PREREQ)
 	$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk,$(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_THREADS) $(SYNTH))
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
@@ -76,7 +80,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
 # Floorplan, scan flops and power grid
 #------------------------------------------------------------------------------
 
-FLOORPLAN_SCRIPTS := flow/config.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.txt $(PNR_HOOKS)
+FLOORPLAN_SCRIPTS := flow/config.tcl $(GRADE_CONFIG) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.txt $(PNR_HOOKS)
 
 $(FLOW_DIR)/2_floorplan.inputs: FORCE $(FLOW_DIR)/1_synth.v
 	$(call stamp,$(FLOW_DIR)/1_synth.v $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) tools/tools.mk,$(PNR) $(PNR_THREADS))
@@ -89,13 +93,13 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.inputs
 # Placement
 #------------------------------------------------------------------------------
 
-PLACE_SCRIPTS := flow/config.tcl flow/place.tcl flow/scan_stitch.tcl flow/by_pin.tcl flow/spares.tcl \
+PLACE_SCRIPTS := flow/config.tcl $(GRADE_CONFIG) flow/place.tcl flow/scan_stitch.tcl flow/by_pin.tcl flow/spares.tcl \
                  flow/report.tcl $(PNR_HOOKS)
 MACRO_LEFS    := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 # Spare cluster sites, from the floorplan's macros, fences and rows
-$(FLOW_DIR)/spare_sites.txt: $(FLOW_DIR)/2_floorplan.odb scripts/spare_plan.py flow/config.tcl
-	python3 scripts/spare_plan.py $(FLOW_DIR)/2_floorplan.def --config flow/config.tcl \
+$(FLOW_DIR)/spare_sites.txt: $(FLOW_DIR)/2_floorplan.odb scripts/spare_plan.py flow/config.tcl $(GRADE_CONFIG)
+	python3 scripts/spare_plan.py $(FLOW_DIR)/2_floorplan.def --config flow/config.tcl $(addprefix --config ,$(GRADE_CONFIG)) \
 	  $(addprefix --lef ,$(MACRO_LEFS)) --out $@
 
 $(FLOW_DIR)/3_place.inputs: FORCE $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/spare_sites.txt
@@ -111,7 +115,7 @@ $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
 # Clock trees
 #------------------------------------------------------------------------------
 
-CTS_SCRIPTS := flow/config.tcl flow/cts.tcl flow/by_pin.tcl flow/pdn.tcl flow/report.tcl $(PNR_HOOKS)
+CTS_SCRIPTS := flow/config.tcl $(GRADE_CONFIG) flow/cts.tcl flow/by_pin.tcl flow/pdn.tcl flow/report.tcl $(PNR_HOOKS)
 FAST_MACROS := $(FLOW_DIR)/macros/fakeram_256x128_fast.lib $(FLOW_DIR)/macros/fakeregfile_128x64_fast.lib
 
 # The fast corner reads the macros' typical views under a library name of
@@ -133,7 +137,7 @@ $(FLOW_DIR)/4_cts.def: $(FLOW_DIR)/4_cts.odb
 # Routing
 #------------------------------------------------------------------------------
 
-ROUTE_SCRIPTS := flow/config.tcl flow/route.tcl flow/report.tcl $(PNR_HOOKS)
+ROUTE_SCRIPTS := flow/config.tcl $(GRADE_CONFIG) flow/route.tcl flow/report.tcl $(PNR_HOOKS)
 
 $(FLOW_DIR)/5_route.inputs: FORCE $(FLOW_DIR)/4_cts.odb
 	$(call stamp,$(FLOW_DIR)/4_cts.odb $(SDC_FUNC) $(ROUTE_SCRIPTS) tools/tools.mk,$(PNR) $(PNR_THREADS))
@@ -148,7 +152,7 @@ $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/5_route.odb
 # Fill, final netlist and GDS
 #------------------------------------------------------------------------------
 
-FINAL_SCRIPTS := flow/config.tcl flow/final.tcl flow/report.tcl $(PNR_HOOKS) $(PNR_EXTRACT)
+FINAL_SCRIPTS := flow/config.tcl $(GRADE_CONFIG) flow/final.tcl flow/report.tcl $(PNR_HOOKS) $(PNR_EXTRACT)
 
 $(FLOW_DIR)/6_final.inputs: FORCE $(FLOW_DIR)/5_route.odb
 	$(call stamp,$(FLOW_DIR)/5_route.odb $(SDC_FUNC) $(FINAL_SCRIPTS) tools/tools.mk,$(PNR) $(PNR_THREADS))
@@ -163,7 +167,7 @@ $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spares.txt: $(
 # folder, and puts the cells' GDS under it. The macros have no layout in the
 # kit and stay empty cells.
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
-GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+GDS_LEFS     ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 CELL_GDS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -194,9 +198,9 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt scripts
 # scripts/derive_kit.py derives (scripts/kit.mk). Its stamp hashes the
 # derived files themselves, so a new derivation with equal content redoes
 # nothing.
-ECO_DIR     := build/eco
+ECO_DIR     ?= build/eco
 KIT_DIR     ?= build/kit
-ECO_SCRIPTS := flow/config.tcl flow/eco.tcl flow/report.tcl $(PNR_HOOKS) $(PNR_EXTRACT)
+ECO_SCRIPTS := flow/config.tcl $(GRADE_CONFIG) flow/eco.tcl flow/report.tcl $(PNR_HOOKS) $(PNR_EXTRACT)
 KIT_FILES    = $(KIT_DIR)/banned_cells.txt $(KIT_DIR)/setRC.tcl $(KIT_DIR)/rcx_patterns.rules \
                $(KIT_DIR)/lib/* $(KIT_DIR)/lef/*
 
@@ -242,31 +246,35 @@ $(ECO_DIR)/6_eco.gds: $(ECO_DIR)/6_eco.odb $(ECO_DIR)/klayout.lyt scripts/resave
 # and a Liberty model and the SDC of each mode at each corner, for the current
 # kit from the signed-off layout and for the updated kit from the ECO. The
 # models' SDC are copies of the mode's without the port drivers.
-HANDOFF_DIR     := build/handoff
+HANDOFF_DIR     ?= build/handoff
 HANDOFF_ECO_DIR := build/handoff-eco
 
 .PHONY: handoff-eco
 
 # $(call handoff_rules,folder,layout prefix,derived kit or empty,layout target)
 define handoff_rules
-$(1)/model_%.sdc: constraints/%.sdc
+$(1)/model_func.sdc: $(SDC_FUNC)
 	@mkdir -p $$(@D)
 	sed '/set_driving_cell/d' $$< > $$@
 
-$(1)/alnair_rob_%.lib: $(4) $(1)/model_func.sdc flow/handoff.tcl flow/config.tcl
+$(1)/model_shift.sdc: $(SDC_SHIFT)
+	@mkdir -p $$(@D)
+	sed '/set_driving_cell/d' $$< > $$@
+
+$(1)/alnair_rob_%.lib: $(4) $(1)/model_func.sdc flow/handoff.tcl flow/config.tcl $(GRADE_CONFIG)
 	HANDOFF_CORNER=$$* HANDOFF_DIR=$(1) HANDOFF_LAYOUT=$(2) HANDOFF_KIT=$(3) HANDOFF_SDC=$(1)/model_func.sdc \
 	$$(call pnr_run,flow/handoff.tcl,$(1)/handoff_$$*.log) || { grep -E "ERROR|Error" $(1)/handoff_$$*.log | tail -20; exit 1; }
 
 $(1)/alnair_rob.lef $(1)/alnair_rob.v $(1)/alnair_rob_func_slow.sdc: $(1)/alnair_rob_slow.lib
 $(1)/alnair_rob_func_fast.sdc: $(1)/alnair_rob_fast.lib
 
-$(1)/alnair_rob_shift_%.sdc: $(4) $(1)/model_shift.sdc flow/handoff.tcl flow/config.tcl
+$(1)/alnair_rob_shift_%.sdc: $(4) $(1)/model_shift.sdc flow/handoff.tcl flow/config.tcl $(GRADE_CONFIG)
 	HANDOFF_CORNER=$$* HANDOFF_MODE=shift HANDOFF_DIR=$(1) HANDOFF_LAYOUT=$(2) HANDOFF_KIT=$(3) \
 	HANDOFF_SDC=$(1)/model_shift.sdc \
 	$$(call pnr_run,flow/handoff.tcl,$(1)/handoff_shift_$$*.log) || { grep -E "ERROR|Error" $(1)/handoff_shift_$$*.log | tail -20; exit 1; }
 endef
 
-$(eval $(call handoff_rules,$(HANDOFF_DIR),$(FLOW_DIR)/6_final,,$(FLOW_DIR)/6_final.odb))
+$(eval $(call handoff_rules,$(HANDOFF_DIR),$(SIGNED_LAYOUT),$(HANDOFF_KIT),$(SIGNED_LAYOUT).odb))
 $(eval $(call handoff_rules,$(HANDOFF_ECO_DIR),$(ECO_DIR)/6_eco,$(KIT_DIR),$(ECO_DIR)/6_eco.odb))
 
 # $(call handoff_views,folder)
@@ -275,11 +283,11 @@ handoff_views = $(foreach corner,slow fast,$(1)/alnair_rob_$(corner).lib $(1)/al
 
 # Earlier hand-offs held one func SDC, alnair_rob.sdc, written at SS only. It
 # is removed so that no top takes it at FF.
-handoff: $(call handoff_views,$(HANDOFF_DIR)) $(FLOW_DIR)/6_final.gds
+handoff: $(call handoff_views,$(HANDOFF_DIR)) $(SIGNED_LAYOUT).gds
 	rm -f $(HANDOFF_DIR)/alnair_rob.sdc
-	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/alnair_rob.gds
-	cp $(FLOW_DIR)/6_final.spef $(HANDOFF_DIR)/alnair_rob.spef
-	cp $(FLOW_DIR)/6_final.spares.txt $(HANDOFF_DIR)/alnair_rob_spares.txt
+	cp $(SIGNED_LAYOUT).gds $(HANDOFF_DIR)/alnair_rob.gds
+	cp $(SIGNED_LAYOUT).spef $(HANDOFF_DIR)/alnair_rob.spef
+	cp $(SIGNED_LAYOUT).spares.txt $(HANDOFF_DIR)/alnair_rob_spares.txt
 	@ls $(HANDOFF_DIR)/alnair_rob*
 
 handoff-eco: $(call handoff_views,$(HANDOFF_ECO_DIR)) $(ECO_DIR)/6_eco.gds
@@ -352,7 +360,7 @@ layout-picture-bad:
 # Floorplan targets
 #------------------------------------------------------------------------------
 
-CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --config flow/config.tcl \
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py --config flow/config.tcl $(addprefix --config ,$(GRADE_CONFIG)) \
                    --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                    $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -389,7 +397,7 @@ check-spares-bad: $(FLOW_DIR)/3_place.def
 # the GDS and the abstract too. CI builds neither.
 TECH_LEF           := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 FLOORPLAN_BOUNDARY := --boundary --tech-lef $(TECH_LEF) --far-ports flow/far_ports.txt
-FLOORPLAN_DEF      ?= $(FLOW_DIR)/6_final.def
+FLOORPLAN_DEF      ?= $(SIGNED_LAYOUT).def
 FLOORPLAN_VIEWS    ?=
 
 .PHONY: check-floorplan-final check-floorplan-signoff check-floorplan-eco check-boundary-bad check-spares-bad
@@ -399,7 +407,7 @@ check-floorplan-final:
 
 check-floorplan-signoff:
 	@$(MAKE) --no-print-directory check-floorplan-final \
-	  FLOORPLAN_VIEWS="--gds $(FLOW_DIR)/6_final.gds --abstract $(HANDOFF_DIR)/alnair_rob.lef \
+	  FLOORPLAN_VIEWS="--gds $(SIGNED_LAYOUT).gds --abstract $(HANDOFF_DIR)/alnair_rob.lef \
 	  --spare-list $(HANDOFF_DIR)/alnair_rob_spares.txt"
 
 check-floorplan-eco:
@@ -429,6 +437,38 @@ check-boundary-bad:
 	@echo "check-boundary-bad: the bad layout failed as it should"
 
 #------------------------------------------------------------------------------
+# Clock trees
+#------------------------------------------------------------------------------
+
+# The routed trees against the limits of the layout settings: skew, mean
+# insertion delay and port registers' spread, at both functional corners.
+# A report with a tree too wide, a line cut short and a corner left out must
+# fail on each.
+CHECK_TREE := python3 scripts/check_tree.py --config flow/config.tcl $(addprefix --config ,$(GRADE_CONFIG))
+TREE_REPORT ?= $(SIGNED_LAYOUT).clocks.txt
+
+.PHONY: check-tree check-tree-eco check-tree-bad
+
+check-tree:
+	$(CHECK_TREE) $(TREE_REPORT)
+
+check-tree-eco:
+	@$(MAKE) --no-print-directory check-tree TREE_REPORT=$(ECO_DIR)/6_eco.clocks.txt
+
+check-tree-bad:
+	@mkdir -p $(FLOW_DIR)
+	@if $(CHECK_TREE) tests/cases/bad_clocks.txt > $(FLOW_DIR)/bad_clocks.log 2>&1; then \
+	  cat $(FLOW_DIR)/bad_clocks.log; echo "check-tree-bad: the bad report passed"; exit 1; fi
+	@for miss in "unparsed line 4:" "clk_core at slow: skew 60.0" "clk_tx at fast: not in"; do \
+	  grep -q "^MISS  $$miss" $(FLOW_DIR)/bad_clocks.log || \
+	    { cat $(FLOW_DIR)/bad_clocks.log; echo "check-tree-bad: no '$$miss' failure"; exit 1; }; \
+	done
+	@test $$(grep -c "^MISS" $(FLOW_DIR)/bad_clocks.log) -eq 3 || \
+	  { cat $(FLOW_DIR)/bad_clocks.log; echo "check-tree-bad: failures beyond the planted faults"; exit 1; }
+	@grep "^MISS" $(FLOW_DIR)/bad_clocks.log
+	@echo "check-tree-bad: the bad report failed as it should"
+
+#------------------------------------------------------------------------------
 # Equivalence and early sign-off
 #------------------------------------------------------------------------------
 
@@ -436,15 +476,43 @@ check-boundary-bad:
 # reset of both domains; the scan outputs are rewired by the layout.
 equivalence: $(FLOW_DIR)/3_place.v $(FLOW_DIR)/1_synth.v
 	TOP=alnair_rob CLOCKS="clk_core clk_tx" RESETS="rst_core_n rst_tx_n" HELD_LOW=scan_en SCAN_OUT=scan_out \
-	RTL_FILES="$(RTL_FILES)" LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
+	RTL_FILES="$(RTL_FILES)" LIBS="$$(realpath $(SLOW_LIBS)) $(MACRO_LIBS)" \
 	$(call equivalence_run,$(FLOW_DIR)/equivalence,$(FLOW_DIR)/3_place.v,$(FLOW_DIR)/1_synth.hints)
 
 # The routed netlist of the current kit against the RTL, in sign-off
 .PHONY: equivalence-final
-equivalence-final: $(FLOW_DIR)/6_final.v $(FLOW_DIR)/1_synth.v
+equivalence-final: $(SIGNED_LAYOUT).v $(FLOW_DIR)/1_synth.v
 	TOP=alnair_rob CLOCKS="clk_core clk_tx" RESETS="rst_core_n rst_tx_n" HELD_LOW=scan_en SCAN_OUT=scan_out \
-	RTL_FILES="$(RTL_FILES)" LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
-	$(call equivalence_run,$(FLOW_DIR)/equivalence-final,$(FLOW_DIR)/6_final.v,$(FLOW_DIR)/1_synth.hints)
+	RTL_FILES="$(RTL_FILES)" LIBS="$$(realpath $(SLOW_LIBS)) $(MACRO_LIBS)" \
+	$(call equivalence_run,$(FLOW_DIR)/equivalence-final,$(SIGNED_LAYOUT).v,$(FLOW_DIR)/1_synth.hints)
+
+# The routed netlist with two pass-through flip-flops fed each other's D net
+# must differ from the RTL there, and the tool's first difference must be
+# one of those bits, in the register or at txp_out. Their bits reach
+# txp_out two clk_tx cycles after reset, so the difference is shallow. Two
+# ICRC keep flip-flops swapped the same way gave no answer in 903 s, since
+# no port showed the difference within the search.
+EQUIV_FINAL_BAD_DIR  ?= $(FLOW_DIR)/equivalence-final-bad
+EQUIV_FINAL_BAD_SWAP := u_passthru.stage1_data[10]$$_SDFF_PP0_ u_passthru.stage1_data[11]$$_SDFF_PP0_
+
+.PHONY: equivalence-final-bad
+equivalence-final-bad: $(SIGNED_LAYOUT).v $(FLOW_DIR)/1_synth.v
+	@mkdir -p $(EQUIV_FINAL_BAD_DIR)
+	python3 tests/cases/bad_netlist.py $(SIGNED_LAYOUT).v --out $(EQUIV_FINAL_BAD_DIR).v --swap $(foreach name,$(EQUIV_FINAL_BAD_SWAP),'$(name)')
+	@if TOP=alnair_rob CLOCKS="clk_core clk_tx" RESETS="rst_core_n rst_tx_n" HELD_LOW=scan_en SCAN_OUT=scan_out \
+	  RTL_FILES="$(RTL_FILES)" LIBS="$$(realpath $(SLOW_LIBS)) $(MACRO_LIBS)" \
+	  $(call equivalence_run,$(EQUIV_FINAL_BAD_DIR),$(EQUIV_FINAL_BAD_DIR).v,$(FLOW_DIR)/1_synth.hints) \
+	  > $(EQUIV_FINAL_BAD_DIR).log 2>&1; then \
+	  cat $(EQUIV_FINAL_BAD_DIR).log; echo "equivalence-final-bad: the netlist with swapped inputs passed"; exit 1; fi
+	@tail -n 3 $(EQUIV_FINAL_BAD_DIR).log
+	@test "$$(cat $(EQUIV_FINAL_BAD_DIR)/verdict.txt 2>/dev/null)" = differ || \
+	  { echo "equivalence-final-bad: no difference was shown, the verdict is '$$(cat $(EQUIV_FINAL_BAD_DIR)/verdict.txt 2>/dev/null)'"; exit 1; }
+	@grep -Eq "^differs (u_passthru\.stage1_data|txp_out_data)\[1[01]\]" $(EQUIV_FINAL_BAD_DIR)/points.txt || \
+	  { cat $(EQUIV_FINAL_BAD_DIR)/points.txt; echo "equivalence-final-bad: no difference at bit 10 or 11"; exit 1; }
+	@! grep -Ev "^(differs (u_passthru\.stage1_data|txp_out_data)\[1[01]\]|truncated$$)" $(EQUIV_FINAL_BAD_DIR)/points.txt || \
+	  { echo "equivalence-final-bad: a point outside the swap differs"; exit 1; }
+	@echo "points that differ:"; head -n 20 $(EQUIV_FINAL_BAD_DIR)/points.txt
+	@echo "equivalence-final-bad: the swapped inputs were found as they should"
 
 # The ECO netlist against the RTL, with the derived kit's slow Liberty. The
 # equivalence tool runs in its own folder and takes no path through a link,
@@ -471,5 +539,8 @@ equivalence-eco: $(ECO_DIR)/6_eco.v $(FLOW_DIR)/1_synth.v
 macro-libs:
 	python3 scripts/macro_liberty.py --out build/macros $(MACRO_LIBS)
 
+EARLY_CONFIG ?= signoff/alnair_rob.toml
+EARLY_DIR    ?= build/signoff-early
+
 signoff-early: $(FLOW_DIR)/3_place.def macro-libs
-	signoff run signoff/alnair_rob.toml --early $(FLOW_DIR)/3_place.def --out build/signoff-early
+	signoff run $(EARLY_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(EARLY_DIR)

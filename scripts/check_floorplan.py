@@ -48,9 +48,13 @@ class Report:
 # Inputs
 #------------------------------------------------------------------------------
 
-def read_settings(path):
+def read_settings(paths):
+    """Scalar settings of config.tcl, and of a grade's settings read after
+    it, where a later file's setting wins."""
+    if isinstance(paths, str):
+        paths = [paths]
     settings = {}
-    for line in open(path):
+    for line in (line for path in paths for line in open(path)):
         match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
         if match and not match.group(2).startswith(("[", "{", "$")):
             settings[match.group(1)] = match.group(2)
@@ -578,7 +582,7 @@ def check_spares(design, config, sizes, classes, directions, spare_list, report,
         for role in members:
             if role not in roles:
                 report.miss(f"spare cluster {cluster} holds cells of role {role}, which the plan does not name")
-        cells = [(c["x"] + sizes[c["master"]][0] / 2, c["y"] + sizes[c["master"]][1] / 2, role)
+        cells = [(c["x"] + sizes[c["master"]][0] / 2, c["y"] + sizes[c["master"]][1] / 2, role, c["name"])
                  for role, group in members.items() for c in group if c["x"] is not None]
         if not cells:
             continue
@@ -667,11 +671,12 @@ def check_spares(design, config, sizes, classes, directions, spare_list, report,
     # Reach of every logic cell to the nearest spare of each role, and the
     # clusters wholly in reach of each unit
     buckets = {}
-    size = reach
+    size = max([reach] + [box[5] for box in floorplan.thin])
     for x, y, cluster, cells in centres:
         buckets.setdefault((int(x // size), int(y // size)), []).append((cluster, cells))
     logic_roles = [role for role, _, _ in settings["mix"]]
-    worst = (0.0, None, None)
+    worst = (0.0, None, None, reach)
+    worst_free = (0.0, None, None, reach)
     units = {}
     logic = 0
     spare_area = cell_area = 0.0
@@ -690,20 +695,36 @@ def check_spares(design, config, sizes, classes, directions, spare_list, report,
         bx, by = int(x // size), int(y // size)
         around = [(cluster, cells) for i in (-1, 0, 1) for j in (-1, 0, 1)
                   for cluster, cells in buckets.get((bx + i, by + j), [])]
-        near = [(max(abs(x - cx) + abs(y - cy) for cx, cy, _ in cells), cluster) for cluster, cells in around]
+        near = [(max(abs(x - cx) + abs(y - cy) for cx, cy, *_ in cells), cluster) for cluster, cells in around]
         for role in logic_roles:
-            distance = min((abs(x - cx) + abs(y - cy) for _, cells in around for cx, cy, cell_role in cells
+            distance = min((abs(x - cx) + abs(y - cy) for _, cells in around for cx, cy, cell_role, _ in cells
                             if cell_role == role), default=float("inf"))
-            if distance > worst[0]:
-                worst = (distance, name, role)
+            limit = floorplan.local_reach(x, y)
+            if distance - limit > worst[0] - worst[3]:
+                worst = (distance, name, role, limit)
+            if used:
+                free = min((abs(x - cx) + abs(y - cy) for _, cells in around for cx, cy, cell_role, spare in cells
+                            if cell_role == role and spare not in used), default=float("inf"))
+                if free - limit > worst_free[0] - worst_free[3]:
+                    worst_free = (free, name, role, limit)
         unit = name.split(".")[0] if name.startswith("u_") and "." in name else None
         if unit and not unit.endswith("_reset_sync"):
-            units.setdefault(unit, set()).update(cluster for d, cluster in near if d <= reach)
-    line = f"spare reach: worst {worst[0]:.2f} um from {worst[1]} to its nearest {worst[2]} spare, limit {reach:.2f} um"
-    if worst[0] > reach:
+            units.setdefault(unit, set()).update(cluster for d, cluster in near if d <= floorplan.local_reach(x, y))
+    line = (f"spare reach: worst {worst[0]:.2f} um from {worst[1]} to its nearest {worst[2]} spare, "
+            f"limit {worst[3]:.2f} um")
+    if floorplan.thin:
+        line += f" (block {reach:.2f} um, thinned boxes " + ", ".join(f"{box[5]:.2f}" for box in floorplan.thin) + " um)"
+    if worst[0] > worst[3]:
         report.miss(line)
     else:
         report.note(line)
+
+    # After a change, the reach to the spares that are still free is
+    # measured too. The plan bounds the layout before any change, so this
+    # figure is reported, not held to the limit.
+    if used:
+        report.note(f"spare reach of the free spares after the change: worst {worst_free[0]:.2f} um from "
+                    f"{worst_free[1]} to its nearest free {worst_free[2]} spare, against the plan's {worst_free[3]:.2f} um")
     gates = sum(count for role, master, count in settings["mix"] if role != "dff")
     flops = sum(count for role, master, count in settings["mix"] if role == "dff")
     needed = max(-(-int(settings["spare_fix_gates"]) // gates), -(-int(settings["spare_fix_flops"]) // flops))
@@ -845,7 +866,8 @@ def check_used_spares(design, components, directions, pins, used, reference, rep
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
-    parser.add_argument("--config", required=True, help="flow/config.tcl")
+    parser.add_argument("--config", action="append", required=True,
+                        help="flow/config.tcl, then any grade's settings, which win")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF files")
     area = parser.add_mutually_exclusive_group(required=True)
     area.add_argument("--synth-units", help="cell counts of the synthesis, whose total gives the cell area")

@@ -7,9 +7,9 @@
         check-design-final scan-shift-final xprop-final check-design-eco scan-shift-eco xprop-eco
 
 CHECKS_DIR       ?= build/checks
-CHECKS_FINAL_DIR := build/checks-final
-FINAL_DEF        := $(FLOW_DIR)/6_final.def
-FINAL_NETLIST    := $(FLOW_DIR)/6_final.v
+CHECKS_FINAL_DIR ?= build/checks-final
+FINAL_DEF        := $(SIGNED_LAYOUT).def
+FINAL_NETLIST    := $(SIGNED_LAYOUT).v
 CHECKS_ECO_DIR   := build/checks-eco
 ECO_DEF          := $(ECO_DIR)/6_eco.def
 ECO_NETLIST      := $(ECO_DIR)/6_eco.v

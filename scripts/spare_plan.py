@@ -20,17 +20,33 @@ GRID = 1.08
 # Settings
 #------------------------------------------------------------------------------
 
-def read_plan_settings(path):
-    """Spare settings of config.tcl: scalars and the cluster's mix."""
-    text = open(path).read()
+def last_match(pattern, text, flags):
+    matches = list(re.finditer(pattern, text, flags))
+    return matches[-1] if matches else None
+
+
+def read_plan_settings(paths):
+    """Spare settings of config.tcl, and of a grade's settings read after
+    it, where a later file's setting wins: scalars and the cluster's mix."""
+    if isinstance(paths, str):
+        paths = [paths]
+    path = " and ".join(paths)
+    text = "\n".join(open(name).read() for name in paths)
     settings = {}
     for name in ("spare_pitch", "spare_reach", "spare_tie", "spare_ties", "spare_fix_gates",
                  "spare_fix_flops", "macro_halo"):
-        match = re.search(r"^\s*set\s+%s\s+(\S+)\s*$" % name, text, re.M)
+        match = last_match(r"^\s*set\s+%s\s+(\S+)\s*$" % name, text, re.M)
         if not match:
             raise ValueError(f"no setting {name} in {path}")
         settings[name] = match.group(1)
-    match = re.search(r"^\s*set\s+spare_cluster\s+\{(.*?)\}", text, re.M | re.S)
+    # Optional: boxes where the lattice is thinned, each x1 y1 x2 y2, its
+    # pitch and its reach, in um
+    match = last_match(r"^\s*set\s+spare_thin\s+\{(.*?)\}", text, re.M | re.S)
+    words = match.group(1).split() if match else []
+    if len(words) % 6:
+        raise ValueError("spare_thin must hold x1 y1 x2 y2, a pitch and a reach for each box")
+    settings["thin"] = [tuple(float(word) for word in words[index:index + 6]) for index in range(0, len(words), 6)]
+    match = last_match(r"^\s*set\s+spare_cluster\s+\{(.*?)\}", text, re.M | re.S)
     if not match:
         raise ValueError(f"no setting spare_cluster in {path}")
     words = match.group(1).split()
@@ -72,6 +88,8 @@ class Floorplan:
             raise ValueError("the floorplan has no fence passthru_stage2")
         self.halo = float(settings["macro_halo"])
         self.pitch = float(settings["spare_pitch"])
+        self.reach = float(settings["spare_reach"])
+        self.thin = settings.get("thin", [])
         low, high = self.fences["passthru_stage2"][1], self.fences["passthru_stage2"][3]
         self.header = sorted(box for box in self.macros if box[3] <= low)
         self.payload = sorted(box for box in self.macros if box[1] >= high)
@@ -85,6 +103,21 @@ class Floorplan:
         if any(inside(x, y, box, self.halo + GRID / 2) for box in self.macros):
             return False
         return not any(inside(x, y, box, GRID / 2) for box in self.fences.values())
+
+    def thin_box(self, x, y):
+        """The thinned box that holds a point, or None."""
+        for box in self.thin:
+            if inside(x, y, box[:4]):
+                return box
+        return None
+
+    def local_pitch(self, x, y):
+        box = self.thin_box(x, y)
+        return box[4] if box else self.pitch
+
+    def local_reach(self, x, y):
+        box = self.thin_box(x, y)
+        return box[5] if box else self.reach
 
     def in_rows(self, x, y):
         return not any(inside(x, y, box, self.halo) for box in self.macros)
@@ -147,29 +180,34 @@ def plan_sites(floorplan):
         raise ValueError("no legal spare site in the floorplan")
     ordered = sorted(candidates.items(), key=lambda item: (item[1][1], item[1][0]))
 
+    # The lattice of the block's pitch outside the thinned boxes, and in
+    # each box a lattice of its own pitch from the box's corner
     sites = []
-    i = 0
-    while x1 + pitch / 2 + i * pitch < x2:
-        j = 0
-        while y1 + pitch / 2 + j * pitch < y2:
-            if (i + j) % 2 == 0:
-                node = (x1 + pitch / 2 + i * pitch, y1 + pitch / 2 + j * pitch)
-                if floorplan.legal(*node):
-                    site = node
-                else:
-                    site = min((manhattan(point, node), index) for index, (_, point) in enumerate(ordered))
-                    site = ordered[site[1]][1] if site[0] <= pitch / 2 else None
-                if site and site not in sites:
-                    sites.append(site)
-            j += 1
-        i += 1
+    lattices = [(x1, y1, x2, y2, pitch, None)] + [(*box[:5], box) for box in floorplan.thin]
+    for lx1, ly1, lx2, ly2, step, owner in lattices:
+        i = 0
+        while lx1 + step / 2 + i * step < lx2:
+            j = 0
+            while ly1 + step / 2 + j * step < ly2:
+                node = (lx1 + step / 2 + i * step, ly1 + step / 2 + j * step)
+                if (i + j) % 2 == 0 and floorplan.thin_box(*node) is owner:
+                    if floorplan.legal(*node):
+                        site = node
+                    else:
+                        site = min((manhattan(point, node), index) for index, (_, point) in enumerate(ordered))
+                        site = ordered[site[1]][1] if site[0] <= step / 2 else None
+                    if site and site not in sites:
+                        sites.append(site)
+                j += 1
+            i += 1
     lattice = len(sites)
 
     # Rows still out of reach, by grid cell
     def covered(point):
-        return any(manhattan(point, site) <= pitch + 1e-9 for site in sites)
+        return any(manhattan(point, site) <= floorplan.local_pitch(*point) + 1e-9 for site in sites)
 
     open_samples = {index for index, point in enumerate(samples) if not covered(point)}
+    pitch = max([pitch] + [box[4] for box in floorplan.thin])
     reach = int(pitch / GRID + 1e-9)
     cover = {}
     for index in open_samples:
@@ -179,7 +217,7 @@ def plan_sites(floorplan):
         for di in range(-reach, reach + 1):
             for dj in range(-(reach - abs(di)), reach - abs(di) + 1):
                 key = (ci + di, cj + dj)
-                if key in candidates and manhattan(candidates[key], (x, y)) <= pitch + 1e-9:
+                if key in candidates and manhattan(candidates[key], (x, y)) <= floorplan.local_pitch(x, y) + 1e-9:
                     cover.setdefault(key, set()).add(index)
     order = {key: rank for rank, (key, _) in enumerate(ordered)}
     heap = [(-len(members), order[key], key) for key, members in cover.items()]
@@ -211,7 +249,8 @@ def main():
 
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="floorplan DEF")
-    parser.add_argument("--config", required=True, help="flow/config.tcl")
+    parser.add_argument("--config", action="append", required=True,
+                        help="flow/config.tcl, then any grade's settings, which win")
     parser.add_argument("--lef", action="append", required=True, help="macro LEF files")
     parser.add_argument("--out", required=True, help="site list to write")
     args = parser.parse_args()
