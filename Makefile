@@ -131,3 +131,10 @@ check-grade-rtl-bad: metal-rtl
 	@grep -E "differs|not in" build/checks/grade-rtl-bad.log
 	@echo "check-grade-rtl-bad: the changed and the missing unit were found as they should"
 
+
+# The grade's signed-off layout, cells coloured by unit, for the README
+doc/images/alnair_rob_1200.png: build/g1200/eco/6_eco.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=build/g1200/eco/6_eco_units.png PICTURE_STYLE=units PICTURE_WIDTH=800 \
+	$(PICTURE_RUN) > build/g1200/eco/6_eco_units.picture.log 2>&1
+	@$(call picture_small,build/g1200/eco/6_eco_units.png,300000)
+	cp build/g1200/eco/6_eco_units.png $@

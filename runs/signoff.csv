@@ -21,6 +21,28 @@ alnair_rob,setup_slack_ns,0.035886
 alnair_rob,synth_cells,36327
 alnair_rob,timed_endpoints,44602
 alnair_rob,wire_length_um,626807
+alnair_rob_1200,bench_beats_per_kcycle,1000
+alnair_rob_1200,bench_core_reset_release_cycles,259
+alnair_rob_1200,bench_cycles,7963
+alnair_rob_1200,bench_event_latency_cycles,7
+alnair_rob_1200,bench_headers_per_kcycle,500
+alnair_rob_1200,bench_long_phase_end_ns,6305
+alnair_rob_1200,bench_long_phase_start_ns,3706
+alnair_rob_1200,bench_qp_headers_per_kcycle,250
+alnair_rob_1200,bench_write_latency_cycles,7
+alnair_rob_1200,cell_area_um2,7799.79
+alnair_rob_1200,core_area_um2,30785.8
+alnair_rob_1200,die_area_um2,31274.4
+alnair_rob_1200,excepted_endpoints,24
+alnair_rob_1200,exceptions,9
+alnair_rob_1200,hold_slack_ns,0.009035
+alnair_rob_1200,max_delays_ns,0.833
+alnair_rob_1200,period_ns,0.833
+alnair_rob_1200,power_mw,74.1913
+alnair_rob_1200,setup_slack_ns,0.032604
+alnair_rob_1200,synth_cells,36337
+alnair_rob_1200,timed_endpoints,44606
+alnair_rob_1200,wire_length_um,619814
 alnair_rob_eco,bench_beats_per_kcycle,1000
 alnair_rob_eco,bench_core_reset_release_cycles,259
 alnair_rob_eco,bench_cycles,7963
