@@ -39,7 +39,11 @@ reviewed the same way by a reader who had only the requirements and the
 specification, and cases N to S are that reading's findings. The
 hard-share change of release 1.4 (specification, section 18.3) and its plan
 were given to one more reader with only the requirements, the specification
-and the plan, and cases T to AE are that reading's findings.
+and the plan, and cases T to AE are that reading's findings. The plan of
+the 1,200 MHz grade (specification, section 20) went to one more reader
+with only the requirements and the specification, before the grade's first
+routed layout and after the first placement that the plan cites, and cases
+AF to AO are that reading's findings.
 
 3. Findings
 ===========
@@ -504,3 +508,93 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
        differs, and the release holds run 034's layout to its hash, so a
        netlist that differs is seen before the change.
      - ``metal-plan-bad`` and ``check-layout-hashes`` (run 039).
+   * - AF
+     - The reach outside the ICRC box was to follow from the margin left
+       after the spares are placed, but no pitch was given, and a margin
+       like release 1.3's 12.5 ps would need a pitch near 2 um. Inside the
+       box the doubled reach costs about 50 ps for two hops. Section 16.7
+       gave 2.56 um where 11.29 − 8.64 is 2.65 um.
+     - serious
+     - The pitch stays 8.64 um outside the box and 17.28 um inside it. The
+       grade keeps +32.6 ps at SS after the spares, +35.3 ps outside the
+       box, which covers the 31.2 ps of two 11.29 um hops. A fix in the box
+       takes its spares through the cluster's BUFx4. Section 16.7
+       corrected.
+     - ``grade-check-floorplan-signoff`` and sign-off's slack check (run
+       041); the specification, section 20.5.
+   * - AG
+     - The kept cycle behaviour named only three figures, and an RTL change
+       for timing (Update at r + 4, a further ICRC stage) would move the
+       command and event latencies and the verdict budget while the bench's
+       8-cycle goal still passed.
+     - serious
+     - Every cycle count of sections 2, 9, 10, 11 and 13 and of the
+       interface specification is kept exactly. No RTL change for timing
+       was made, and ``rtl1200/`` equals the release 1.4 change.
+     - ``check-grade-rtl`` and the bench at 0.833 ns (run 041).
+   * - AH
+     - The macro power was given as 32.7 mW, but 6 x 2.73 + 8 x 1.31 is
+       26.9 mW, and the grid's trigger scaled power by the clock alone.
+     - serious
+     - Corrected to 26.9 mW. The configuration keeps the Liberty copies
+       without internal and leakage power, and the grid is judged on the
+       grade's measured drop (2.22% and 2.19%).
+     - sign-off's power and drop checks (run 041).
+   * - AI
+     - Nothing showed that the hand-kept units of ``rtl1200/`` equal the
+       release 1.4 change, and the equivalence run's bad case was not
+       defined.
+     - serious
+     - ``check-grade-rtl`` holds each unit equal to the frozen unit with
+       the change applied, with a bad copy. ``equivalence-final-bad``
+       swaps two flip-flops' D nets in the routed netlist, which must
+       differ from the RTL.
+     - ``check-grade-rtl-bad`` and ``grade-equivalence-final-bad`` (run
+       041).
+   * - AJ
+     - No hand-off was planned: no views apart from release 1.4's, no
+       integration notes, and no word that the neighbours must meet the
+       tighter port budgets.
+     - serious
+     - The grade's views stand in ``build/handoff-1200/`` (``make
+       grade-handoff``), and the integration notes' section 12 gives its
+       clocks, budgets, power, drop and what differs from the 1,100 MHz
+       layout.
+     - ``grade-readback`` (run 041).
+   * - AK
+     - The tree was to be judged against run 034 with no figures and no
+       target, and the smaller leaves that the plan chose add levels and
+       insertion delay.
+     - minor
+     - The tree check holds spread, mean arrival and port spread to limits
+       in the layout settings. The smaller leaves were tried and dropped
+       for their 48 ps of insertion delay and 1,133 more hold cells, and
+       the table of section 20.6 gives both trees against run 034.
+     - ``grade-check-tree`` and ``check-tree-bad`` (runs 040 and 041).
+   * - AL
+     - The SRAM path figures rest on a typical-only view.
+     - minor
+     - Marked as estimates. The grade's SRAM read paths keep 42.5 ps at SS.
+     - sign-off's slack check (run 041).
+   * - AM
+     - Utilization and congestion on the fixed die were not derived.
+     - minor
+     - Section 20.4 gives the grade's synthesized area, 52.3% of the die at
+       freeze, 60.6% of the core placed, and the global route's overflow
+       of 34 tracks on 32 gcell edges with no edge short.
+     - ``grade-check-floorplan-signoff`` and sign-off's routing check (run
+       041).
+   * - AN
+     - Section 20.8 was cited but missing, and the grade's targets had no
+       table.
+     - minor
+     - Section 20.8 gives every target against run 041 and the list of RTL
+       changes for timing (none).
+     - the specification, section 20.8.
+   * - AO
+     - The line-rate claim holds only with headers spread over QPs, and
+       the times that follow from cycle counts change.
+     - minor
+     - Section 20.1 gives one QP's rate (line rate from 147-byte frames),
+       the FIFO's 33.3 ns and the reset release's 216 ns.
+     - the specification, section 20.1.

@@ -27,7 +27,9 @@ kit, the frozen check against the signed-off layout among them (section
 second set of views. Release 1.4 changes that updated-kit layout in metal
 only, through the spare cells, to add the POOL_MODE register (section 11):
 the changed layout of run 037 is the one that goes forward, with a third set
-of views, and the two layouts of release 1.3 stay as they are. The port formats and handshakes are given in the
+of views, and the two layouts of release 1.3 stay as they are. Release 1.5
+adds a 1,200 MHz grade of the release 1.4 function, a layout of its own on
+the updated kit with a fourth set of views (section 12). The port formats and handshakes are given in the
 Alnair-ROB interface specification, and the budgets are derived in the
 Alnair-ROB specification, section 15.
 
@@ -1315,3 +1317,156 @@ occupancy arm that the drop rule joins (Alnair-ROB Specification, section
 core reset through the test or take it as unknown. No test-pattern
 generation was run on either release; the counts come from the netlist's
 structure.
+
+12. Release 1.5: 1,200 MHz Grade
+================================
+
+12.1 Layout
+-----------
+
+Release 1.5 adds a second speed grade, with clk_core at 1,200 MHz, laid out
+anew on the updated kit from the release 1.4 function (Alnair-ROB
+Specification, section 20). Its layout is that of run 041, after its ECO
+stage, and its views are those of ``make grade-handoff`` in
+``build/handoff-1200/``. The 1,100 MHz layouts (sections 9 and 11) stay as
+they are, and the chip takes one grade or the other.
+
+The grade keeps the die, the core, every pin with its shape, edge, order
+and bit order, the fourteen macros in their places, the register map of
+section 11.2 and the cycle behaviour of release 1.4. Its cells, spares,
+clock trees and wiring are its own, so its abstract is pin for pin that of
+release 1.4 and everything inside the core differs.
+
+12.2 Clocks and budgets
+-----------------------
+
+The grade's clocks and port budgets are listed below. The neighbours keep
+the share of the clk_core period that they take at 1,100 MHz, so the parser
+and the DMA engine must meet 30 ps and 37.5 ps less at their side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Item
+     - 1,100 MHz
+     - 1,200 MHz
+   * - clk_core period
+     - 0.909 ns
+     - 0.833 ns
+   * - clk_tx period
+     - 1.0 ns
+     - 1.0 ns
+   * - clk_core input delay (outside the block)
+     - 360 ps
+     - 330 ps
+   * - clk_core output delay (outside the block)
+     - 450 ps
+     - 412.5 ps
+   * - ``txp_*`` input and output delay
+     - 450 ps
+     - 450 ps
+   * - maximum delays (resets, scan links between the clocks)
+     - 0.9 ns
+     - 0.833 ns
+   * - clk_core mean arrival at SS, sign-off
+     - 275.7 ps (run 034)
+     - 268.4 ps
+   * - clk_tx mean arrival at SS, sign-off
+     - 170.2 ps (run 034)
+     - 168.6 ps
+
+The port delays of the grade's SDC count from the register nearest the mean
+clock arrival at each corner, as section 8 describes for the 1,100 MHz
+views, so each SDC is for its corner only.
+
+12.3 Views
+----------
+
+``build/handoff-1200/`` holds the files of section 9.2 for the grade:
+``alnair_rob.gds``, ``.lef``, ``.v``, ``.spef``, the timing models
+``alnair_rob_slow.lib`` and ``alnair_rob_fast.lib``, the func and shift SDC
+at SS and FF, and the spare list. The views must not be mixed with those of
+the 1,100 MHz layouts. ``make signoff`` reads them back as it reads the
+others: on the layout of run 041 the abstract's 2,825 pins with 5,225 shapes
+equal the DEF's, both models lie within 9.8 ps of flat timing at SS and FF,
+and the func and shift SDC of each corner read back with no difference in
+any of their checks.
+
+12.4 Figures
+------------
+
+The grade against the updated-kit layout of run 034 at 1,100 MHz, from the
+sign-off reports of both, as ``scripts/compare_signoff.py`` writes them.
+Setup and hold are the worst slack of each mode at each corner.
+
+.. code-block:: text
+
+   figure                unit  run 034 run 041 change
+   setup WNS, func, SS   ps    12.5    32.6    +20.1
+   hold WNS, func, SS    ps    27.3    28.1    +0.8
+   setup WNS, func, TT   ps    183.8   173.8   -10.0
+   hold WNS, func, TT    ps    16.1    18.5    +2.5
+   setup WNS, func, FF   ps    250.5   220.6   -29.9
+   hold WNS, func, FF    ps    7.5     9.0     +1.6
+   setup WNS, shift, SS  ps    3528.4  3584.1  +55.7
+   hold WNS, shift, SS   ps    27.3    28.1    +0.8
+   setup WNS, shift, TT  ps    3668.5  3703.2  +34.7
+   hold WNS, shift, TT   ps    16.1    18.5    +2.5
+   setup WNS, shift, FF  ps    3743.9  3766.1  +22.1
+   hold WNS, shift, FF   ps    7.5     9.0     +1.6
+   IR drop, VDD          %     2.19    2.22    +0.04
+   IR drop, VDD          mV    15.3    15.6    +0.3
+   IR drop, VSS          %     2.34    2.19    -0.15
+   IR drop, VSS          mV    16.4    15.3    -1.1
+   total power           mW    71.69   74.19   +2.50
+   leakage power         mW    0.069   0.079   +0.010
+   macro power           mW    26.29   28.79   +2.50
+   cell area             um2   8011.6  7799.8  -211.8
+   placed cells                55471   53957   -1514
+   wire length           um    626806  619814  -6992
+   wire capacitance      pF    117.88  115.76  -2.12
+
+The total power is taken over each run's workload window at its own period
+(2,835 ns at 1,100 MHz, 2,599 ns at 1,200 MHz), and the macro power is the
+specification's figure at each clock (24.6 and 26.9 mW) with the switching
+power of the nets that the FIFO macros' read data drives. The total TNS is 0
+in every mode and corner of both runs. The power and drop rest on the SRAMs'
+typical-only views and are estimates.
+
+12.5 What differs from the 1,100 MHz layout
+-------------------------------------------
+
+The differences that integration sees are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 1,100 MHz (runs 034, 037)
+     - 1,200 MHz (run 041)
+   * - instances of the function
+     - 52,747
+     - 51,377
+   * - spare cells
+     - 227 clusters, 2,724 cells; 16 used by release 1.4
+     - 215 clusters, 2,580 cells, all free; a quarter of the clusters over
+       the ICRC cone
+   * - POOL_MODE
+     - a spare flip-flop, off the scan chains
+     - an ordinary scan flip-flop (``u_pool.hard_share``) on a chain
+   * - hold cells
+     - 7,511 buffers
+     - 5,702, most of them HB delay cells
+   * - SLVT share
+     - 7.0%
+     - 9.1%
+   * - clk_core tree
+     - 7 levels, skew 37.3 ps at sign-off
+     - 7 levels, skew 34.9 ps at sign-off
+
+The spare list (``alnair_rob_spares.txt``) of the grade names its own 215
+clusters. A metal change on the grade takes spares by the rules of section
+10; over the ICRC cone the clusters stand 17.28 um apart instead of 8.64 um,
+so a change there takes its spares through a cluster's BUFx4.

@@ -1652,7 +1652,7 @@ A checkerboard lattice of pitch P covers every point of the rows within P.
 A lattice point on a macro, in its halo or in a fence moves to the nearest
 legal point within P/2, and clusters are then added, each where it covers the
 most, until every row point outside the macros is within P. P = 8.64 um (32
-rows) leaves 2.56 um of the reach for the cluster's own extent and its move
+rows) leaves 2.65 um of the reach for the cluster's own extent and its move
 in legalization, and the floorplan check measures the reach on the final
 layout (worst 11.21 um, run 033). The plan gives 227 clusters, 149 on the
 lattice and 78 added along the macros and the die edges, by region as below.
@@ -2395,3 +2395,334 @@ chains through a shift simulation, a four-state simulation in which no control
 output is unknown after reset, the banned cells after the ECO, and the spare
 cells against the plan of section 16.7 in both kits. The instance count
 judges the function's cells alone, and the spares are counted apart.
+
+20. The 1,200 MHz Grade
+=======================
+
+Release 1.5 adds a faster speed grade: the same block with clk_core at
+1,200 MHz. It is a new layout on the updated kit (section 18.1), made from
+the release 1.4 function, in the outline and with the pins of release 1.4.
+The 1,100 MHz layouts of releases 1.3 and 1.4 stay as they are and still
+rebuild byte for byte.
+
+20.1 Clocks, budgets and rate
+-----------------------------
+
+The grade's clocks and port budgets are listed below. The input and output
+delays keep the neighbours' share of the clk_core period at 1,100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - Item
+     - Grade
+     - Derivation
+   * - clk_core period, func
+     - 0.833 ns
+     - 1,200 MHz
+   * - clk_tx period, func
+     - 1.0 ns
+     - unchanged, the pass-through bus stays on the transmit clock
+   * - shift period, both clocks
+     - 10 ns
+     - unchanged
+   * - uncertainty
+     - 30 ps setup, 8 ps hold
+     - unchanged
+   * - clk_core input delay
+     - 330 ps
+     - 360 / 909 of the period (39.6%)
+   * - clk_core output delay
+     - 412.5 ps
+     - 450 / 909 of the period (49.5%)
+   * - ``txp_*`` delays
+     - 450 ps in and out
+     - unchanged, on clk_tx
+   * - maximum delays
+     - 0.833 ns
+     - the reset pins and the scan links between the clocks, one clk_core
+       period
+   * - clk_core input to its register
+     - 473 ps
+     - 833 − 330 − 30
+   * - register to clk_core output
+     - 390.5 ps
+     - 833 − 412.5 − 30
+   * - SRAM read data to the Classify register
+     - about 530 ps (estimate)
+     - 833 − 240 access − 30 − flop setup
+
+The parser and the DMA engine must meet the tighter budgets at their side
+(330 ps of the period in, 412.5 ps out), and the integration notes (section
+12) say so. The SRAM figures rest on the macros' typical-only views with the
+10% derate of section 12.2, so they are estimates. The grade's SRAM paths
+keep 42.5 ps of setup at SS (read data into ``u_bitmap.word_rotated``, run
+041).
+
+One header every two cycles is 600 million headers a second. A 64-byte
+frame takes 84 bytes on the line with its preamble and gap, so 400 Gb/s
+carries 595 million of them a second, and the grade keeps line rate at the
+smallest frame when the headers are spread over QPs. One QP takes a header
+every four cycles (section 10.2), 300 million a second, which is line rate
+for frames of 147 bytes and up. At 1,100 MHz the block keeps line rate from
+72-byte frames. The times that follow from cycle counts shrink with the
+period: the payload FIFO's 40 beats cover 33.3 ns of ``wdat_ready`` low
+(36.4 ns at 1,100 MHz), and the 259 cycles of the reset release take 216 ns.
+The bench goals per 1,000 cycles are unchanged (section 19.2), and the bench
+runs at 0.833 ns so that its activity and power window are the grade's.
+
+The macro power of section 12.2 scales with the clock: 2.73 mW for each
+256x128 macro and 1.31 mW for each 128x64, 26.9 mW in all. The sign-off
+configuration keeps the run-time Liberty copies without internal and
+leakage power, so the locked figure is the whole macro power. The IR limit
+stays at 3% per rail.
+
+20.2 What the grade keeps and what is its own
+---------------------------------------------
+
+The grade keeps the die (201.096 x 155.52 um), the core and its inset,
+every pin with its shape, edge, order and bit order, and the function with
+every cycle count of sections 2, 9, 10, 11 and 13 and of the interface
+specification. The same-QP loop keeps its spacing of section 10.2 (the next
+access of a QP at r + 4 at the earliest), a write command follows its header
+within 8 cycles (7 in the bench), and a header is accepted every two cycles.
+It also keeps the register map with POOL_MODE (section 8.2), the sixteen
+scan chains and the spare cells' function (section 16.7). The sign-off
+configuration holds the ports, pins, pin order and outline to release 1.4's
+DEF.
+
+The grade's own, each decided from a report of the grade: the spare plan,
+the clock trees, the hold cells, the Vt mix and the sizing. Macro places,
+fences, channels and the supply grid were judged and kept (section 20.4).
+Its kit is the updated kit from synthesis on: the derived views and
+extraction, with the SLVT flip-flops and the xp33 cells barred.
+
+20.3 RTL
+--------
+
+The grade implements the release 1.4 function: the frozen RTL with the
+change of section 18.3. ``rtl1200/`` holds the units that the change
+touches (the package, the classifier and the pool), one module per file,
+and the grade's design description names them beside the frozen units.
+``make check-grade-rtl`` holds each of them equal to the frozen unit with
+the change applied, and fails if a unit that the change touches is missing.
+POOL_MODE is an ordinary register there (``u_pool.hard_share``), so
+synthesis maps it to a flip-flop with a scan twin, the layout puts it on a
+chain, and the synchronous core reset clears it with the other limit
+registers. Its D logic and its loads lie between scan flip-flops, so the 76
+faults that release 1.4 leaves unobserved (section 17) are within reach of
+the scan test. No ATPG is run here, so the grade's fault coverage is not
+measured.
+
+No RTL change for timing was needed. The grade closed with the physical
+levers alone at +32.6 ps of setup at SS (run 041), so no path was found
+whose logic cannot fit in 833 ps, and the cycle behaviour is that of release
+1.4 exactly.
+
+20.4 Floorplan
+--------------
+
+The grade's synthesis at 0.833 ns has 36,337 cells and 5,669 um2, against
+5,648 um2 for the frozen RTL at 0.909 ns, so the utilization at freeze is
+52.3% of the die, and 60.6% of the core is filled once placed. Its first
+placement with the floorplan of release 1.4 came out at +26.5 ps of setup at
+SS, and its worst twenty paths ran inside the ingress unit, from
+``beat_keep`` and ``beat_data`` into the ICRC's ``stage1_partial``
+registers, and from the core reset synchronizer to the control outputs. No
+macro path was among them (run 040). The grade therefore keeps the two
+bands, the macro rows and channels, and the pass-through fences of section
+16.2. Global routing of the grade ends with 34 tracks of overflow on 32
+gcell edges and no edge short of tracks, as the 1,100 MHz layout does, and
+the router leaves no violation.
+
+The supply grid is that of section 16.4, with the M5 pairs over the edge
+columns. The grade drops 2.22% on VDD and 2.19% on VSS (run 041), under the
+3% limit, so the grid is kept.
+
+20.5 Spare cells
+----------------
+
+The grade keeps the function of section 16.7: 40 gates and 4 flip-flops
+within reach of every unit, the same cluster of twelve cells, every input
+tied, the flip-flops on the clk_core tree and off the scan chains. The
+uniform lattice of release 1.3 spread the ICRC cone of the ingress unit and
+cost 21.8 ps on the current kit and 18.7 ps on the updated kit (runs 033
+and 034). The grade thins the lattice where the logic is timing-bound. Over
+the ICRC cone, the box from x = 0 to 66 um and y = 91.8 to 134 um, the
+lattice pitch is 17.28 um, which leaves a quarter of the clusters there, and
+the reach in the box is 22.58 um. Elsewhere the pitch stays 8.64 um and the
+reach 11.29 um. The plan gives 215 clusters, 2,580 cells, against 227 in
+release 1.3.
+
+The reach follows from the grade's own margin, taken once the spares are
+placed. By the hop model of section 16.7, two hops of 11.29 um cost 31.2 ps
+at SS with OCV. The grade's worst setup slack at SS is +32.6 ps, and +35.3
+ps on the worst path outside the box (run 041), so a fix outside the box
+can take the full reach on any path. Inside the box two hops of 22.58 um
+would cost about 50 ps, more than the ICRC paths keep, so a fix there takes
+its spares through the cluster's BUFx4 or from a cluster nearer than the
+reach. The floorplan check measures the reach on the final layout: the
+worst logic cell stands 11.02 um from its nearest spare of some role, and
+every unit has at least 19 clusters in reach.
+
+20.6 Clock trees
+----------------
+
+The trees are judged on skew, insertion delay and the hold and repair cells
+that they cost, against run 034. Leaves of 20 sinks within 30 um were tried
+first (run 040 and the layout before run 041): they cut the routed clk_core
+spread at SS in the final stage's report from 37.3 to 28.4 ps, but took nine levels in place of seven,
+48 ps more insertion delay, 408 more clock buffers and 1,133 more hold
+cells, and put the function over its instance target. The grade therefore
+keeps release 1.3's leaves of 30 sinks within 100 um, the BUFx16f port
+buffers, the BUFx24 root, and the SRAM clock pins on leaves of the register
+tree. The hold cells fall with the HB delay cells of section 20.7.
+
+The table below gives the trees of run 034 and of the grade, from the
+sign-off reports (skew and mean arrival at SS) and from the flow's own
+reports (the tree builder, and the routed spread of the register arrivals
+at SS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18 20
+
+   * - Figure
+     - Run 034
+     - Grade, run 041
+     - Change
+   * - clk_core levels
+     - 7
+     - 7
+     - 0
+   * - clk_core builder latency at SS, ps
+     - 274.8 to 304.2
+     - 277.9 to 303.2
+     -
+   * - clk_core builder skew, ps
+     - 29.5
+     - 25.3
+     - −4.2
+   * - clk_core routed spread at SS, ps
+     - 30.8
+     - 40.1
+     - +9.3
+   * - clk_core skew at sign-off, ps
+     - 37.3
+     - 34.9
+     - −2.4
+   * - clk_core mean arrival at sign-off, SS, ps
+     - 275.7
+     - 268.4
+     - −7.3
+   * - clk_tx mean arrival at sign-off, SS, ps
+     - 170.2
+     - 168.6
+     - −1.6
+   * - clock buffers
+     - 651
+     - 664
+     - +13
+   * - hold cells
+     - 7,511
+     - 5,702
+     - −1,809
+
+The routed spread of the flow's report is wider than run 034's by 9.3 ps,
+while sign-off's own skew figure is 2.4 ps smaller. Most of the registers
+stand behind the synthesized clock gates, whose branches the tree builder
+balances against the free ones only coarsely, and the two figures weigh
+those branches differently. Both stay within the limits of the tree check
+(section 20.8).
+
+20.7 Hold cells and the ECO stage
+---------------------------------
+
+Hold repair strung two or three BUFx4 or BUFx2 on each scan link that needed
+hold, and the function ended 11.8% over its instance target (run 040).
+Hold repair alone may now take the HB delay cells, which the dont-use list
+bars for every other step: one takes a link's hold. Freed for every step,
+they also served as weak buffers on scan-enable nets, whose slew sign-off
+then failed, and they stood between 50 ports and their port buffers. The
+stages after placement therefore hold the nets between the ports and their
+buffers, and the function has 51,377 instances, 7.0% over 48,000.
+
+The routed layout then passes through an ECO stage, the script of the
+kit-update ECO (section 18.2) on the grade's routed database, which repairs
+slew, load, setup and hold on the routed parasitics with a margin of 10% on
+slew and load. On the layout of run 041 it found nothing to repair, and its
+layout is the one signed off.
+
+20.8 Closure and sign-off
+-------------------------
+
+The grade's targets and the figures of run 041 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - Target
+     - Limit
+     - Run 041
+   * - setup slack, func, SS
+     - at least 0
+     - +32.6 ps
+   * - hold slack, func and shift, FF
+     - at least 0
+     - +9.0 ps
+   * - static IR drop per rail
+     - at most 3%
+     - 2.22% VDD, 2.19% VSS
+   * - total power, TT, workload window
+     - (estimate)
+     - 74.2 mW, 28.8 mW of it in the macros
+   * - instances of the function
+     - 48,000 within 10%
+     - 51,377 (+7.0%)
+   * - cells in all
+     - at most 96,000
+     - 53,957 placed
+   * - spare cells
+     - section 16.7 with the thinned box
+     - 215 clusters, 2,580 cells, worst reach 11.02 um
+   * - SLVT share
+     - at most 32%
+     - 9.1%
+   * - banned instances
+     - 0
+     - 0
+   * - clk_core tree at SS, routed
+     - spread 50 ps, mean 300 ps, port spread 30 ps
+     - 40.1, 245.5 and 13.7 ps
+   * - clk_core tree at FF, routed
+     - spread 40 ps, mean 200 ps, port spread 30 ps
+     - 25.8, 154.2 and 9.0 ps
+   * - clk_tx tree at SS and FF, routed
+     - spread 20 ps, mean 200 and 130 ps, port spread 30 ps
+     - 9.3 and 6.0, 156.6 and 95.9, 5.5 and 3.1 ps
+   * - bench per 1,000 cycles at 0.833 ns
+     - 500, 250, 1,000 and 8 cycles
+     - 500, 250, 1,000 and 7 cycles
+   * - RTL changes for timing
+     - each with its report
+     - none
+
+No target needed a second attempt. The worst setup paths run from
+``u_ingress.beat_keep`` into the ICRC's ``stage1_partial`` registers (+32.6
+to +42.1 ps), from the egress job pointer into the FIFO's free list (+35.3
+ps), and from the bitmap's run length into the classifier's update register
+(+36.9 ps). The worst hold endpoints are scan links in the egress unit
+(+9.0 ps at FF).
+
+The sign-off configuration ``signoff/alnair_rob_1200.toml`` includes the
+grade's locked limits, takes the derived kit as platform and corners, and
+names the grade's design description (period 0.833 ns, the release 1.4
+bench). The project's own checks run on the grade as on the other layouts:
+equivalence of the routed netlist with the grade's RTL and its bad case (two
+pass-through flip-flops with their D nets swapped must differ), the grade's
+RTL against the frozen RTL with the change, the scan shift through all 16
+chains, the four-state reset run, the floorplan and scan check with the
+spare plan, banned instances, SLVT share, utilization, the tree check, port
+buffer distances, the layout hash list and the hand-off read-back.

@@ -8,7 +8,8 @@ ring in host memory (out of order, within a 256-packet window). When the
 missing packet arrives, the run of staged packets behind it is handed to the
 DMA copy engine as copy commands. The block is flat, about 48,000 instances
 with fourteen SRAM macros, and carries the transmit path's 576-bit
-pass-through bus on its own clock.
+pass-through bus on its own clock. A second speed grade runs the same
+function at 1.2 GHz on a layout of its own.
 
 ![Routed layout of run 033, cells coloured by unit](doc/images/alnair_rob_layout.png)
 
@@ -25,6 +26,34 @@ The specification's floorplan section shows the same layout with its signal
 wiring, and `doc/images/clk_core_tree.svg` the clk_core tree by level.
 
 ## Status
+
+**Release 1.5** adds the 1,200 MHz grade: the release 1.4 function with
+clk_core at 0.833 ns, laid out anew on the updated kit in the outline and
+with the pins of release 1.4 (specification, section 20). Its RTL is the
+frozen RTL with the release 1.4 change, kept as source in `rtl1200/`, and
+`make grade-gds` builds its layout in `build/g1200/`, from synthesis on the
+derived kit to an ECO stage on the routed database (`build/g1200/eco/`).
+The grade keeps release 1.3's floorplan, thins the spare lattice over the
+ICRC cone, and lets hold repair alone take the HB delay cells. Its layout
+(run 041) ends in **SIGNOFF PASS** with setup +32.6 ps and hold +9.0 ps,
+with no RTL change for timing, and 51,377 instances of the function. The
+1,100 MHz layouts of releases 1.3 and 1.4 stay as they are and still build
+byte for byte. From a clean checkout of the release commit, with an empty
+build folder and home folder, `make signoff SIGNOFF_ARGS=--release` (run
+042) rebuilds all four layouts and their views, and runs the whole sign-off
+command on each with the release bars and every own check.
+
+![The 1,200 MHz grade's signed-off layout of run 041, cells coloured by unit](doc/images/alnair_rob_1200.png)
+
+The picture shows the grade's layout of run 041, drawn by `flow/picture.tcl`
+in the style of the first picture. The clusters of spare cells (purple)
+stand a quarter as dense over the ICRC cone of the ingress unit (cyan, west
+of the payload band). The grade's worst setup paths run there, from
+`u_ingress.beat_keep` into `u_ingress.u_icrc.stage1_partial` (+32.6 to
++42.1 ps at SS), from the egress job pointer into the FIFO's free list
+(+35.3 ps), and from the bitmap's run length into the classifier's update
+register (+36.9 ps). The worst hold endpoints are scan links in the egress
+unit (+9.0 ps at FF).
 
 **Release 1.4** is commit 119ad32. It adds limit register 3, POOL_MODE,
 whose bit 0 HARD_SHARE applies the pool's share rule at every occupancy
@@ -53,7 +82,7 @@ between the header band's third pair of macros and beside it, and the
 longest new nets run north to the payload band, where the decode signals
 are re-driven.
 
-The five releases are summarized below.
+The six releases are summarized below.
 
 | Release | Commit | Run | Current kit | After the ECO | Change |
 |---|---|---|---|---|---|
@@ -62,56 +91,64 @@ The five releases are summarized below.
 | 1.2 | 199bd11 | 028 | SIGNOFF PASS, setup +57.7 ps, hold +9.0 ps | SIGNOFF PASS, setup +31.2 ps, hold +8.8 ps | banned cells kept as dont_use and ECO frozen against the signed-off layout, clock trees of seven and four levels, M5 straps over the edge columns, func SDC at each corner, GDS without time stamps |
 | 1.3 | 04b0ea6 | 035 | SIGNOFF PASS, setup +35.9 ps, hold +7.5 ps | SIGNOFF PASS, setup +12.5 ps, hold +7.5 ps | 227 spare clusters (2,724 cells) with their list and check, clock trees on clusters of sinks |
 | 1.4 | 119ad32 | 039 | as 1.3, SIGNOFF PASS, setup +35.9 ps, hold +7.5 ps | as 1.3, SIGNOFF PASS, setup +12.5 ps, hold +7.5 ps | POOL_MODE (hard share) in metal on the updated-kit layout: SIGNOFF PASS, setup +12.5 ps, hold +7.4 ps, 16 spares used, 13 routing layers changed, no base layer |
+| 1.5 | (below) | 042 | as 1.3 | as 1.4 | the 1,200 MHz grade on the updated kit: SIGNOFF PASS, setup +32.6 ps, hold +9.0 ps at 0.833 ns, 51,377 instances, POOL_MODE scanned |
 
-Three configurations judge the three layouts. `signoff/alnair_rob.toml`
+Four configurations judge the four layouts. `signoff/alnair_rob.toml`
 judges the current-kit layout of run 033, and `signoff/alnair_rob_eco.toml`
 the kit-update ECO of run 034 on the derived kit. The third,
 `signoff/alnair_rob_metal_eco.toml`, judges the changed layout of run 037 on
 the derived kit, against the changed RTL and its synthesis, with its frozen
 check against run 034's DEF (ports, pins, pin order, outline, placement,
 clock tree and base layers kept; V7, M8, V8 and M9 held unchanged). The
-table holds each target against the measured figure of each configuration
-in run 039. The command's figures stand in `runs/signoff.csv`.
+fourth, `signoff/alnair_rob_1200.toml`, judges the 1,200 MHz grade's layout
+of run 041 on the derived kit, with its own locked limits
+(`signoff/alnair_rob_1200.limits.toml`), its design description
+(`design_1200.json`, period 0.833 ns, the release 1.4 bench) and a frozen
+check of ports, pins, pin order and outline against release 1.4's DEF. The
+table holds each target against the measured figure of each configuration;
+the first three columns are those of run 039, and the grade's those of run
+041. The command's figures stand in `runs/signoff.csv`.
 
-| Target | Goal | Current kit | After the ECO | Metal change (1.4) |
-|---|---|---|---|---|
-| Headers per 1,000 cycles, many QPs | at least 500 | 500 | 500 | 500 |
-| Headers per 1,000 cycles, one QP | at least 250 | 250 | 250 | 250 |
-| Beats per 1,000 cycles, long packets | at least 1000 | 1000 | 1000 | 1000 |
-| Header to write command | at most 8 cycles | 7 | 7 | 7 |
-| Coverage, lines and branches | at least 90% | 99.8% and 99.5% | 99.8% and 99.5% | 99.9% and 99.8% with the two runs of the change; the release 1.3 suite alone 99.8% and 99.5%, the same two points uncovered |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20, with or without the change's runs; faults in the new logic 5 of 5 |
-| Setup slack, func at SS | at least 0 | +35.9 ps | +12.5 ps | +12.5 ps |
-| Hold slack, func and shift at FF | at least 0 | +7.5 ps | +7.5 ps | +7.4 ps |
-| Instances of the function | about 48,000 | 52,747 routed (+9.9%) | 52,747 (+9.9%) | 52,747 (+9.9%), the change on spares |
-| Spare cells | 40 gates and 4 flip-flops within reach of every unit | 227 clusters, 2,724 cells, 4.9% of 55,471 instances and 4.1% of the standard-cell area; a spare of each kind within 11.29 um of every logic cell (worst 11.21 um) | the same cells, unchanged | 16 used (10 gates, 5 BUFx4, 1 flip-flop; 1 tie), 2,708 free |
-| Utilization with spares | (reported) | 60.7% of the core, 59.7% of the die | unchanged | unchanged |
-| Banned instances (xp33, SLVT flip-flops) | 0 after the ECO | 34 SLVT flip-flops | 0 | 0 |
-| SLVT share | at most 32% | 7.0% | 7.0% | 7.0% |
-| Static IR drop per rail | at most 3% | 2.15% VDD, 2.27% VSS | 2.19% VDD, 2.34% VSS | 2.19% VDD, 2.34% VSS |
-| Total power at TT, workload window | (estimate) | 70.3 mW | 71.7 mW | 71.7 mW |
-| Clock trees | as release 1.2 | clk_core 7 levels, clk_tx 4, mean arrival 268.0 and 165.5 ps at SS | unchanged, 275.7 and 170.2 ps at SS | unchanged, 275.7 and 170.2 ps at SS |
-| Frozen against the signed-off layout | nothing but the ECO's cells | (start) | 34 cells swapped and 1 resized, none added, removed or moved | against run 034: no cell added, removed, resized or moved, 36 nets routed again |
-| Mask layers against run 034 | routing layers only | (start) | (start) | M1 (pin access) to M7 and V1 to V6 differ; no base layer, no V7 to M9 |
-| Router violations, DRC, LVS | clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean |
-| Utilization at freeze | 52% | 52.2% of the die, 53.0% of the core | (frozen) | (frozen) |
-| Outline | width 1.3 x height | die 201.10 x 155.52 um, core inset 2.16 um at the south and 0.27 um at the north | unchanged | unchanged |
-| Shapes outside the die | none | none in the DEF, GDS or abstract | none | none |
-| Port buffer to pin | within 10 um, or listed | worst 4.3 um; 196 listed south pins below macros, up to 21.8 um | unchanged | unchanged |
-| Scan chains | 16, balanced | 16 of 584 to 585 flops, shift clean, no spare in a chain | the same | the same; the POOL_MODE flip-flop is on no chain |
-| Control outputs after reset | never unknown | known in every cycle | known in every cycle | known in every cycle |
-| Pin edges, bit order, macro orientation | as planned | every pin on its edge and where release 1.0 put it, 14 macros R0 or MY | pins, pin order and macros unchanged | unchanged |
-| Hand-off views read back | within 10 ps of flat | pins equal, models within 8.9 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF |
-| Layout rebuilt | byte for byte | DEF and GDS equal to run 033 | DEF and GDS equal to run 034 | DEF and GDS equal to run 037 |
+| Target | Goal | Current kit | After the ECO | Metal change (1.4) | 1,200 MHz grade (1.5) |
+|---|---|---|---|---|---|
+| Headers per 1,000 cycles, many QPs | at least 500 | 500 | 500 | 500 | 500 at 0.833 ns |
+| Headers per 1,000 cycles, one QP | at least 250 | 250 | 250 | 250 | 250 |
+| Beats per 1,000 cycles, long packets | at least 1000 | 1000 | 1000 | 1000 | 1000 |
+| Header to write command | at most 8 cycles | 7 | 7 | 7 | 7 |
+| Coverage, lines and branches | at least 90% | 99.8% and 99.5% | 99.8% and 99.5% | 99.9% and 99.8% with the two runs of the change; the release 1.3 suite alone 99.8% and 99.5%, the same two points uncovered | 99.9% and 99.8% (the release 1.4 runs included) |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20, with or without the change's runs; faults in the new logic 5 of 5 | 30 of 30, 19 of 20 |
+| Setup slack, func at SS | at least 0 | +35.9 ps | +12.5 ps | +12.5 ps | +32.6 ps at 0.833 ns |
+| Hold slack, func and shift at FF | at least 0 | +7.5 ps | +7.5 ps | +7.4 ps | +9.0 ps |
+| Instances of the function | about 48,000 | 52,747 routed (+9.9%) | 52,747 (+9.9%) | 52,747 (+9.9%), the change on spares | 51,377 routed (+7.0%) |
+| Spare cells | 40 gates and 4 flip-flops within reach of every unit | 227 clusters, 2,724 cells, 4.9% of 55,471 instances and 4.1% of the standard-cell area; a spare of each kind within 11.29 um of every logic cell (worst 11.21 um) | the same cells, unchanged | 16 used (10 gates, 5 BUFx4, 1 flip-flop; 1 tie), 2,708 free | 215 clusters, 2,580 cells, 4.8% of 53,957 instances; pitch 17.28 um over the ICRC cone, 8.64 um elsewhere; worst reach 11.02 um against 11.29 um |
+| Utilization with spares | (reported) | 60.7% of the core, 59.7% of the die | unchanged | unchanged | 60.6% of the core |
+| Banned instances (xp33, SLVT flip-flops) | 0 after the ECO | 34 SLVT flip-flops | 0 | 0 | 0 |
+| SLVT share | at most 32% | 7.0% | 7.0% | 7.0% | 9.1% |
+| Static IR drop per rail | at most 3% | 2.15% VDD, 2.27% VSS | 2.19% VDD, 2.34% VSS | 2.19% VDD, 2.34% VSS | 2.22% VDD, 2.19% VSS |
+| Total power at TT, workload window | (estimate) | 70.3 mW | 71.7 mW | 71.7 mW | 74.2 mW |
+| Clock trees | as release 1.2 | clk_core 7 levels, clk_tx 4, mean arrival 268.0 and 165.5 ps at SS | unchanged, 275.7 and 170.2 ps at SS | unchanged, 275.7 and 170.2 ps at SS | clk_core 7 levels, clk_tx 4, mean arrival 268.4 and 168.6 ps at SS; skew 34.9 ps against 37.3 ps in run 034; 5,702 hold cells against 7,511 |
+| Frozen against the signed-off layout | nothing but the ECO's cells | (start) | 34 cells swapped and 1 resized, none added, removed or moved | against run 034: no cell added, removed, resized or moved, 36 nets routed again | against release 1.4: ports, pins, pin order and outline kept |
+| Mask layers against run 034 | routing layers only | (start) | (start) | M1 (pin access) to M7 and V1 to V6 differ; no base layer, no V7 to M9 | (new layout) |
+| Router violations, DRC, LVS | clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean |
+| Utilization at freeze | 52% | 52.2% of the die, 53.0% of the core | (frozen) | (frozen) | 52.3% of the die, 53.1% of the core |
+| Outline | width 1.3 x height | die 201.10 x 155.52 um, core inset 2.16 um at the south and 0.27 um at the north | unchanged | unchanged | as release 1.4 |
+| Shapes outside the die | none | none in the DEF, GDS or abstract | none | none | none in the DEF, GDS or abstract |
+| Port buffer to pin | within 10 um, or listed | worst 4.3 um; 196 listed south pins below macros, up to 21.8 um | unchanged | unchanged | none beyond 10 um but the 196 listed south pins; port nets held after placement |
+| Scan chains | 16, balanced | 16 of 584 to 585 flops, shift clean, no spare in a chain | the same | the same; the POOL_MODE flip-flop is on no chain | 16 of 584 to 585 flops, shift clean, POOL_MODE on a chain |
+| Control outputs after reset | never unknown | known in every cycle | known in every cycle | known in every cycle | known in every cycle |
+| Pin edges, bit order, macro orientation | as planned | every pin on its edge and where release 1.0 put it, 14 macros R0 or MY | pins, pin order and macros unchanged | unchanged | as release 1.4 |
+| Hand-off views read back | within 10 ps of flat | pins equal, models within 8.9 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.8 ps, func and shift SDC exact at SS and FF |
+| Layout rebuilt | byte for byte | DEF and GDS equal to run 033 | DEF and GDS equal to run 034 | DEF and GDS equal to run 037 | DEF and GDS equal to run 041 |
 
 Every figure of the table comes from run 039 at commit 119ad32, which
 repeated the sign-off figures of runs 033, 034 and 037. A first release
 run of the change (run 038) passed every configuration but failed one own
 check, the hash list's bad case, whose expectation was written for four
 layout files; it was fixed before run 039. CI on a clean clone of 119ad32
-with an empty home folder passed 24 of 24 steps. Power and IR
-include the specification's macro power on the SRAMs' typical-only views,
-so they are estimates.
+with an empty home folder passed 24 of 24 steps. The grade's column
+comes from run 041, the whole sign-off command with `--record` and every
+own check on the grade's layout. Power and IR include the specification's
+macro power on the SRAMs' typical-only views, so they are estimates.
 
 Runs 029 to 034 explain what moved in release 1.3 against release 1.2. The
 logic moved around the spares, which cost 21.8 ps of setup on the current
@@ -131,7 +168,10 @@ spare, and a change whose signals come from three units needs re-drive
 buffers at its sources, which is the first measured figure for the reach
 that release 1.2's margin gave. The POOL_MODE flip-flop is a spare without
 a scan twin, so its 38 pins of new logic, 76 stuck-at faults, are not
-observed by scan (specification, section 17). The own equivalence run
+observed by scan (specification, section 17). In the 1,200 MHz grade
+POOL_MODE is an ordinary scan flip-flop (`u_pool.hard_share`) on a chain,
+so that logic lies between scan flip-flops; no ATPG is run here, so the
+grade's fault coverage is not measured. The own equivalence run
 proves the changed netlist equal to the changed RTL from reset. Its bad
 case compares the changed netlist one to one with run 034's netlist, which
 `equivalence-eco` proves equal to the frozen RTL, and must find the nine
@@ -147,7 +187,11 @@ The project's own equivalence runs prove the whole netlist from reset in
 functional mode (scan_en held low): `equivalence-final` on the routed
 netlist of the current kit, `equivalence-eco` on the ECO's netlist and
 `equivalence-metal` on the changed netlist, all found equivalent in run
-039. The spare flip-flops, which no RTL register matches, have their D
+039, and `grade-equivalence-final` on the grade's netlist after its ECO
+stage, found equivalent in run 041. Its bad case swaps the D nets of two
+pass-through flip-flops in the grade's routed netlist, which must differ
+from the RTL at those bits; two swapped ICRC keep flip-flops gave no
+answer in 903 s (run 041). The spare flip-flops, which no RTL register matches, have their D
 tied and no load, and every comparison passes with them in the netlist;
 in the changed netlist the used one is named as the RTL's POOL_MODE
 register.
@@ -159,7 +203,9 @@ modes, the layout to GDS with sixteen stitched scan chains and both clock
 trees, the whole sign-off command on it, the derived kit with its QA, the
 ECO with its whole sign-off, the spare cells with their list and check in
 every layout, the metal-only change with its plan, record, mask check and
-whole sign-off, and three sets of hand-off views with their read-back.
+whole sign-off, the 1,200 MHz grade with its layout, ECO stage, whole
+sign-off and own checks, and four sets of hand-off views with their
+read-back.
 What is open: the window-128 count (estimated, not synthesized;
 specification, section 13.4), and mutant 102 of the drain unit, which no
 test can reach and which the equivalence tool could neither prove nor
@@ -167,10 +213,20 @@ refute in 1200 s (run 017, `tb/README.rst`). The sign-off macro power of
 26.1 mW is the locked 24.6 mW plus 1.5 mW of switching power on the nets
 that the FIFO macros' read data drives, which the power report books to the
 driving macro (run 013); the changed layout's 26.3 mW is the same on the
-updated kit. The function's instance count stands 53 below the target's
-10%, and the spare reach was derived from release 1.2's margin; the change
-gives the first measured figure for it (above). The POOL_MODE register is
-not scannable, and the free spares' reach after the change is not measured.
+updated kit, and the grade's 28.8 mW is the locked 26.9 mW plus 1.9 mW of
+the same kind. At 1,100 MHz the function's instance count stands 53 below
+the target's 10%, and the spare reach was derived from release 1.2's
+margin; the change gives the first measured figure for it (above). In
+release 1.4 the POOL_MODE register is not scannable. The reach to the
+spares left free after the change is now measured on run 037's layout by
+the floorplan check: 16.52 um at worst, from
+`u_egress.coarse_data[308]` to its nearest free BUFx4, against the plan's
+11.29 um, which bounds the layout before a change. The spare flip-flop's
+QN net of the change runs 11.7 um, past the 9.2 um that the plan allows a
+flip-flop's hop, and its paths keep over 290 ps of setup. In the grade the
+routed spread of the clk_core register arrivals at SS in the flow's own
+report is 40.1 ps, 9.3 ps over run 034's, while sign-off's skew figure is
+2.4 ps under it (specification, section 20.6).
 
 ## Hand-off views
 
@@ -178,11 +234,14 @@ not scannable, and the free spares' reach after the change is not measured.
 signed-off layout, `make handoff-eco` the updated kit's into
 `build/handoff-eco/` from the ECO's layout and the derived kit, and `make
 handoff-metal` those of release 1.4's changed layout into
-`build/handoff-metal/`, for the updated kit. The three folders hold the same
-files, listed below; the changed layout's spare list adds a `use` column.
+`build/handoff-metal/`, for the updated kit. `make grade-handoff` writes
+those of the 1,200 MHz grade into `build/handoff-1200/` from the layout of
+its ECO stage, for the updated kit. The four folders hold the same files,
+listed below; the changed layout's spare list adds a `use` column.
 `doc/integration.rst` says what the chip team needs beside them (section 11
 for release 1.4: the register map, the masks that change and the spares used
-and left). The ECO, derivation and change scripts (`flow/eco.tcl`,
+and left; section 12 for the grade: its clocks, budgets, power and drop,
+and what differs from the 1,100 MHz layout). The ECO, derivation and change scripts (`flow/eco.tcl`,
 `scripts/derive_kit.py`, `flow/metal_eco.tcl`, `scripts/eco_plan.py`) ship in
 the repository.
 
@@ -218,8 +277,17 @@ the floorplan check with the spare plan and its bad case, the design,
 four-state and scan shift checks on the placed layout, equivalence of the placed netlist with the RTL, the sign-off
 command's early run on the placed layout, and the flow to the final stage
 for the floorplan check with its die-boundary test on the final DEF and the
-bad cases of the boundary, banned-cell, macro and layout hash checks. It prints one line
-per step and closes with the count of steps passed and failed. `.ci/run` installs what it needs and calls it.
+bad cases of the boundary, banned-cell, macro, tree and layout hash checks.
+For the 1,200 MHz grade it runs the sign-off command's lock, design and
+bench checks at 0.833 ns, the check of the grade's RTL against the release
+1.4 change with its bad case, and the grade's flow through placement with
+the floorplan check, equivalence of the placed netlist with the grade's RTL
+and the early run. It prints one line per step and closes with the count
+of steps passed and failed. `.ci/run` installs what it needs and calls it.
+CI leaves to `make signoff` the grade's tree, routing, ECO stage, GDS and
+views, the whole sign-off command on it, and the own checks on its routed
+layout (design, scan shift, four-state reset, equivalence and its bad case,
+floorplan with the views, banned cells, tree, read-back and hashes).
 
 | Target | Does |
 |---|---|
@@ -245,8 +313,11 @@ per step and closes with the count of steps passed and failed. `.ci/run` install
 | `make check-masks` | the changed GDS against run 034's, layer by layer; only routing layers may differ |
 | `make gatesim-metal` | the release 1.4 runs on the changed routed netlist, four-state |
 | `make signoff-metal-suite13` | the sign-off command's design, bench, coverage and mutant checks on the changed RTL with the release 1.3 suite alone, whose figures release 1.4 must repeat |
-| `make layout-hashes` | the SHA-256 list of the three layouts' DEF and GDS (`runs/layout_hashes.txt`), which `make signoff` checks |
-| `make signoff` | the three configurations from the layout to GDS, their views, the whole sign-off command on each, and every own check; `SIGNOFF_ARGS=--release` adds the release bars |
+| `make grade-TARGET` | TARGET with the 1,200 MHz grade's settings (`flow/grade_1200.mk`, `flow/grade_1200.tcl`), in `build/g1200/`: `grade-gds` for its layout through the ECO stage, `grade-handoff` for its views in `build/handoff-1200/`, and `grade-check-design-final` and the like for its checks |
+| `make check-grade-rtl check-grade-rtl-bad` | the grade's units in `rtl1200/` against the frozen units with `eco/hard_share.patch`, and a changed copy that must fail |
+| `make check-tree check-tree-bad` | the routed clock trees against the limits of the layout settings, and a bad report that must fail |
+| `make layout-hashes` | the SHA-256 list of the four layouts' DEF and GDS (`runs/layout_hashes.txt`), which `make signoff` checks |
+| `make signoff` | the four configurations from the layout to GDS, their views, the whole sign-off command on each, and every own check; `SIGNOFF_ARGS=--release` adds the release bars |
 
 The own checks are described in `tests/README.rst`.
 
@@ -262,14 +333,15 @@ a `SIGNOFF PASS` from the sign-off command counts as signed off.
 |---|---|
 | `doc/` | the specification, the interface specification, the integration notes and the review table |
 | `rtl/` | the RTL, one module per file |
+| `rtl1200/` | the 1,200 MHz grade's units that differ from the frozen RTL (the release 1.4 change), one module per file |
 | `models/` | simulation models of the macros and the clock-gate cell |
 | `tb/` | the self-checking testbench and its reference model |
 | `eco/` | the release 1.4 change as patches on the frozen RTL and bench, with its reason |
 | `model/` | the protocol models |
-| `constraints/` | the SDC of the func and shift modes |
-| `flow/` | the layout scripts and settings |
+| `constraints/` | the SDC of the func and shift modes, and the 1,200 MHz grade's func SDC (`func_1200.sdc`) |
+| `flow/` | the layout scripts and settings, with the 1,200 MHz grade's in `grade_1200.mk` and `grade_1200.tcl` |
 | `scripts/` | the project's own checks and flow utilities |
 | `tools/` | the tool bindings and their versions |
-| `signoff/` | the three sign-off configurations and the locked limits |
+| `signoff/` | the four sign-off configurations and the locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | inputs that the project's own checks must reject |
