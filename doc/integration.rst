@@ -1453,6 +1453,9 @@ The differences that integration sees are listed below.
      - 227 clusters, 2,724 cells; 16 used by release 1.4
      - 215 clusters, 2,580 cells, all free; a quarter of the clusters over
        the ICRC cone
+   * - worst distance to a spare of each role
+     - 11.21 um (run 034); 16.52 um to the free spares after release 1.4
+     - 11.02 um
    * - POOL_MODE
      - a spare flip-flop, off the scan chains
      - an ordinary scan flip-flop (``u_pool.hard_share``) on a chain

@@ -2644,9 +2644,9 @@ hold, and the function ended 11.8% over its instance target (run 040).
 Hold repair alone may now take the HB delay cells, which the dont-use list
 bars for every other step: one takes a link's hold. Freed for every step,
 they also served as weak buffers on scan-enable nets, whose slew sign-off
-then failed, and they stood between 50 ports and their port buffers. The
-stages after placement therefore hold the nets between the ports and their
-buffers, and the function has 51,377 instances, 7.0% over 48,000.
+then failed. Hold repair also put them between 50 ports and their port
+buffers, so the stages after placement hold the nets between the ports and
+their buffers. The function has 51,377 instances, 7.0% over 48,000.
 
 The routed layout then passes through an ECO stage, the script of the
 kit-update ECO (section 18.2) on the grade's routed database, which repairs

@@ -40,3 +40,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 039,2026-12-23,119ad32,make signoff --release,12.5,0.0,7.4,0,0,8011.6,52747,"release 1.4 from a clean checkout: all three configurations SIGNOFF PASS with the release bars (current kit +35.9/+7.5 ps, ECO +12.5/+7.5 ps, metal change +12.5/+7.4 ps with frozen passing); DEF and GDS of the three layouts equal to runs/layout_hashes.txt; 39 of 39 steps pass; frozen suite on the changed RTL repeats release 1.3's figures"
 040,2026-12-23,0288557,grade signoff (partial),31.7,0.0,10.1,34,0,8096.1,53669,"first layouts of the 1,200 MHz grade from the working tree before commit 0288557: release 1.3's floorplan kept (placed +26.5 ps); lattice thinned over the ICRC cone and tree leaves of 20 within 30 um; sign-off's logic, timing, layout, decks and project groups passed (setup +31.7, hold +10.1 ps), but the function had 53,669 instances (+11.8%); trials with HB cells for hold: 50,967 instances, and 50 ports left without their port buffer"
 041,2026-12-23,0288557,grade signoff --record,32.6,0.0,9.0,34,0,7799.8,51377,"1,200 MHz grade: HB cells for hold repair alone, port nets held, tree leaves of 30 within 100 um, ECO stage on the routed database (nothing to repair); SIGNOFF PASS (29 passed) with frozen against release 1.4's DEF; IR 2.22/2.19%; 74.19 mW; 215 spare clusters; every own check passes; recorded"
+042,2026-12-23,586e6c3,make signoff --release,32.6,0.0,9.0,34,0,7799.8,51377,"release 1.5 from a clean checkout in 85 minutes: all four configurations SIGNOFF PASS with the release bars (current kit +35.9/+7.5 ps, ECO +12.5/+7.5 ps, metal change +12.5/+7.4 ps, 1,200 MHz grade +32.6/+9.0 ps); DEF and GDS of the four layouts equal to runs/layout_hashes.txt; 54 of 54 steps pass"

@@ -31,17 +31,19 @@ wiring, and `doc/images/clk_core_tree.svg` the clk_core tree by level.
 clk_core at 0.833 ns, laid out anew on the updated kit in the outline and
 with the pins of release 1.4 (specification, section 20). Its RTL is the
 frozen RTL with the release 1.4 change, kept as source in `rtl1200/`, and
-`make grade-gds` builds its layout in `build/g1200/`, from synthesis on the
+`make grade-eco-gds` builds its layout in `build/g1200/`, from synthesis on the
 derived kit to an ECO stage on the routed database (`build/g1200/eco/`).
 The grade keeps release 1.3's floorplan, thins the spare lattice over the
 ICRC cone, and lets hold repair alone take the HB delay cells. Its layout
 (run 041) ends in **SIGNOFF PASS** with setup +32.6 ps and hold +9.0 ps,
 with no RTL change for timing, and 51,377 instances of the function. The
 1,100 MHz layouts of releases 1.3 and 1.4 stay as they are and still build
-byte for byte. From a clean checkout of the release commit, with an empty
-build folder and home folder, `make signoff SIGNOFF_ARGS=--release` (run
-042) rebuilds all four layouts and their views, and runs the whole sign-off
-command on each with the release bars and every own check.
+byte for byte. Release 1.5 is commit 586e6c3. From a clean checkout of it,
+with an empty build folder and home folder, `make signoff
+SIGNOFF_ARGS=--release` (run 042) rebuilt all four layouts and their views
+in 85 minutes, each of the four configurations ended in **SIGNOFF PASS**
+with the release bars, every own check passed (54 of 54 steps), and the DEF
+and GDS of all four layouts equal the hashes in `runs/layout_hashes.txt`.
 
 ![The 1,200 MHz grade's signed-off layout of run 041, cells coloured by unit](doc/images/alnair_rob_1200.png)
 
@@ -91,7 +93,7 @@ The six releases are summarized below.
 | 1.2 | 199bd11 | 028 | SIGNOFF PASS, setup +57.7 ps, hold +9.0 ps | SIGNOFF PASS, setup +31.2 ps, hold +8.8 ps | banned cells kept as dont_use and ECO frozen against the signed-off layout, clock trees of seven and four levels, M5 straps over the edge columns, func SDC at each corner, GDS without time stamps |
 | 1.3 | 04b0ea6 | 035 | SIGNOFF PASS, setup +35.9 ps, hold +7.5 ps | SIGNOFF PASS, setup +12.5 ps, hold +7.5 ps | 227 spare clusters (2,724 cells) with their list and check, clock trees on clusters of sinks |
 | 1.4 | 119ad32 | 039 | as 1.3, SIGNOFF PASS, setup +35.9 ps, hold +7.5 ps | as 1.3, SIGNOFF PASS, setup +12.5 ps, hold +7.5 ps | POOL_MODE (hard share) in metal on the updated-kit layout: SIGNOFF PASS, setup +12.5 ps, hold +7.4 ps, 16 spares used, 13 routing layers changed, no base layer |
-| 1.5 | (below) | 042 | as 1.3 | as 1.4 | the 1,200 MHz grade on the updated kit: SIGNOFF PASS, setup +32.6 ps, hold +9.0 ps at 0.833 ns, 51,377 instances, POOL_MODE scanned |
+| 1.5 | 586e6c3 | 042 | as 1.3 | as 1.4 | the 1,200 MHz grade on the updated kit: SIGNOFF PASS, setup +32.6 ps, hold +9.0 ps at 0.833 ns, 51,377 instances, POOL_MODE scanned |
 
 Four configurations judge the four layouts. `signoff/alnair_rob.toml`
 judges the current-kit layout of run 033, and `signoff/alnair_rob_eco.toml`
@@ -107,7 +109,7 @@ of run 041 on the derived kit, with its own locked limits
 check of ports, pins, pin order and outline against release 1.4's DEF. The
 table holds each target against the measured figure of each configuration;
 the first three columns are those of run 039, and the grade's those of run
-041. The command's figures stand in `runs/signoff.csv`.
+041, which run 042 repeated. The command's figures stand in `runs/signoff.csv`.
 
 | Target | Goal | Current kit | After the ECO | Metal change (1.4) | 1,200 MHz grade (1.5) |
 |---|---|---|---|---|---|
@@ -147,7 +149,10 @@ check, the hash list's bad case, whose expectation was written for four
 layout files; it was fixed before run 039. CI on a clean clone of 119ad32
 with an empty home folder passed 24 of 24 steps. The grade's column
 comes from run 041, the whole sign-off command with `--record` and every
-own check on the grade's layout. Power and IR include the specification's
+own check on the grade's layout, and run 042 at commit 586e6c3 repeated
+every figure of all four columns. CI with the grade's steps, on a clean
+clone with an empty home folder, passed 32 of 32 steps in about 22 minutes
+beside another run. Power and IR include the specification's
 macro power on the SRAMs' typical-only views, so they are estimates.
 
 Runs 029 to 034 explain what moved in release 1.3 against release 1.2. The
@@ -313,7 +318,7 @@ floorplan with the views, banned cells, tree, read-back and hashes).
 | `make check-masks` | the changed GDS against run 034's, layer by layer; only routing layers may differ |
 | `make gatesim-metal` | the release 1.4 runs on the changed routed netlist, four-state |
 | `make signoff-metal-suite13` | the sign-off command's design, bench, coverage and mutant checks on the changed RTL with the release 1.3 suite alone, whose figures release 1.4 must repeat |
-| `make grade-TARGET` | TARGET with the 1,200 MHz grade's settings (`flow/grade_1200.mk`, `flow/grade_1200.tcl`), in `build/g1200/`: `grade-gds` for its layout through the ECO stage, `grade-handoff` for its views in `build/handoff-1200/`, and `grade-check-design-final` and the like for its checks |
+| `make grade-TARGET` | TARGET with the 1,200 MHz grade's settings (`flow/grade_1200.mk`, `flow/grade_1200.tcl`), in `build/g1200/`: `grade-gds` for its routed layout and `grade-eco-gds` for the layout of its ECO stage, `grade-handoff` for its views in `build/handoff-1200/`, and `grade-check-design-final` and the like for its checks |
 | `make check-grade-rtl check-grade-rtl-bad` | the grade's units in `rtl1200/` against the frozen units with `eco/hard_share.patch`, and a changed copy that must fail |
 | `make check-tree check-tree-bad` | the routed clock trees against the limits of the layout settings, and a bad report that must fail |
 | `make layout-hashes` | the SHA-256 list of the four layouts' DEF and GDS (`runs/layout_hashes.txt`), which `make signoff` checks |
