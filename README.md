@@ -50,11 +50,11 @@ and GDS of all four layouts equal the hashes in `runs/layout_hashes.txt`.
 The picture shows the grade's layout of run 041, drawn by `flow/picture.tcl`
 in the style of the first picture. The clusters of spare cells (purple)
 stand a quarter as dense over the ICRC cone of the ingress unit (cyan, west
-of the payload band). The grade's worst setup paths run there, from
-`u_ingress.beat_keep` into `u_ingress.u_icrc.stage1_partial` (+32.6 to
-+42.1 ps at SS), from the egress job pointer into the FIFO's free list
-(+35.3 ps), and from the bitmap's run length into the classifier's update
-register (+36.9 ps). The worst hold endpoints are scan links in the egress
+of the payload band). The grade's worst setup paths run inside that cone,
+from `u_ingress.beat_keep` into `u_ingress.u_icrc.stage1_partial` (+32.6 to
++42.1 ps at SS), and elsewhere from the egress job pointer into the FIFO's
+free list (+35.3 ps) and from the bitmap's run length into the classifier's
+update register (+36.9 ps). The worst hold endpoints are scan links in the egress
 unit (+9.0 ps at FF).
 
 **Release 1.4** is commit 119ad32. It adds limit register 3, POOL_MODE,
