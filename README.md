@@ -151,8 +151,8 @@ with an empty home folder passed 24 of 24 steps. The grade's column
 comes from run 041, the whole sign-off command with `--record` and every
 own check on the grade's layout, and run 042 at commit 586e6c3 repeated
 every figure of all four columns. CI with the grade's steps, on a clean
-clone with an empty home folder, passed 32 of 32 steps in about 22 minutes
-beside another run. Power and IR include the specification's
+clone of 9e83001 with an empty home folder, passed 32 of 32 steps in 15
+minutes. Power and IR include the specification's
 macro power on the SRAMs' typical-only views, so they are estimates.
 
 Runs 029 to 034 explain what moved in release 1.3 against release 1.2. The
