@@ -5,11 +5,14 @@
 
 SIGNOFF_CONFIG := signoff/alnair_rob.toml
 
-# GRADE=1200 builds and checks the 1,200 MHz grade with the same targets
+# GRADE=1200 builds and checks the 1,200 MHz grade with the same targets,
+# and GRADE=lp the 1,100 MHz power and area recovery
 ifeq ($(GRADE),1200)
 include flow/grade_1200.mk
+else ifeq ($(GRADE),lp)
+include flow/grade_lp.mk
 else ifneq ($(GRADE),)
-$(error GRADE=$(GRADE): the only grade is 1200)
+$(error GRADE=$(GRADE): the layouts of their own are 1200 and lp)
 endif
 
 include flow/flow.mk
@@ -23,7 +26,7 @@ include scripts/masks.mk
 
 .DEFAULT_GOAL := ci
 
-.PHONY: ci signoff-ci signoff-metal-ci signoff signoff-run signoff-eco-run readback-eco
+.PHONY: ci signoff-ci signoff-metal-ci signoff-lp-ci signoff signoff-run signoff-eco-run signoff-lp-run readback-eco
 
 #------------------------------------------------------------------------------
 # Continuous integration
@@ -51,6 +54,10 @@ signoff-metal-ci: macro-libs kit metal-rtl
 # The 1,200 MHz grade's RTL and the release 1.4 bench at its period
 signoff-1200-ci: macro-libs kit metal-rtl
 	signoff run signoff/alnair_rob_1200.toml --only lock,design,bench --out build/signoff-1200-ci
+
+# The recovery's RTL (the release 1.4 function) and the release 1.4 bench
+signoff-lp-ci: macro-libs kit metal-rtl
+	signoff run signoff/alnair_rob_lp.toml --only lock,design,bench --out build/signoff-lp-ci
 
 #------------------------------------------------------------------------------
 # Sign-off
@@ -84,6 +91,9 @@ signoff-eco-run:
 signoff-1200-run:
 	signoff run signoff/alnair_rob_1200.toml $(SIGNOFF_ARGS) --out build/signoff-1200
 
+signoff-lp-run:
+	signoff run signoff/alnair_rob_lp.toml $(SIGNOFF_ARGS) --out build/signoff-lp
+
 readback-eco:
 	@$(MAKE) --no-print-directory readback READBACK_VIEWS=build/handoff-eco READBACK_DEF=build/eco/6_eco.def \
 	  READBACK_KIT=build/kit READBACK_DIR=build/readback-eco
@@ -100,6 +110,12 @@ readback-eco:
 
 grade-%:
 	@$(MAKE) --no-print-directory GRADE=1200 $*
+
+# lp-TARGET runs TARGET with the recovery's settings (flow/grade_lp.mk):
+# make lp-gds builds its layout in build/lp, make lp-handoff its views in
+# build/handoff-lp.
+lp-%:
+	@$(MAKE) --no-print-directory GRADE=lp $*
 
 # The grade's units in rtl1200/ must equal the frozen units with the release
 # 1.4 change applied, every unit that the change touches must be among them,
