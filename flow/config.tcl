@@ -135,6 +135,9 @@ set place_density       0.65
 set scan_chains         16
 set scan_band_height    5.40
 set scan_lockup_cell    DLLx1_ASAP7_75t_R
+# 1: the chains are stitched again along the clock trees once they are built
+# (scan_order.tcl)
+set scan_order_on_tree  0
 set signal_layers       M2-M7
 set clock_layers        M4-M7
 set port_buffer         BUFx2_ASAP7_75t_R

@@ -100,6 +100,11 @@ clock_tree_synthesis \
 
 set_dont_touch $spare_flops
 
+# A layout's settings may stitch the chains again along the built trees.
+if {$scan_order_on_tree} {
+  source flow/scan_order.tcl
+}
+
 #------------------------------------------------------------------------------
 # SRAM clock pins on the register tree
 #------------------------------------------------------------------------------

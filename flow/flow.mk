@@ -115,7 +115,7 @@ $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
 # Clock trees
 #------------------------------------------------------------------------------
 
-CTS_SCRIPTS := flow/config.tcl $(GRADE_CONFIG) flow/cts.tcl flow/by_pin.tcl flow/pdn.tcl flow/report.tcl $(PNR_HOOKS)
+CTS_SCRIPTS := flow/config.tcl $(GRADE_CONFIG) flow/cts.tcl flow/scan_order.tcl flow/by_pin.tcl flow/pdn.tcl flow/report.tcl $(PNR_HOOKS)
 FAST_MACROS := $(FLOW_DIR)/macros/fakeram_256x128_fast.lib $(FLOW_DIR)/macros/fakeregfile_128x64_fast.lib
 
 # The fast corner reads the macros' typical views under a library name of
