@@ -186,9 +186,11 @@ puts $log [format "%-12s %8d" swapped_flops $swapped_flops]
 puts $log [format "%-12s %8d" swapped_xp33 $swapped_other]
 
 # Each repair runs only for a miss of its own kind, so that cells that meet
-# every limit stay as signed off.
+# every limit stay as signed off. A layout's settings may add a recovery of
+# power and area within a setup margin (eco_recover_margin).
 set misses [misses]
-if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
+set recover [info exists ::eco_recover_margin]
+if {[tcl::mathop::+ {*}[dict values $misses]] > 0 || $recover} {
   global_route -start_incremental
 
   set step_masters [masters]
@@ -215,6 +217,39 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
     lassign [changes $step_masters $now] added resized removed
     puts $log [format "%-12s added %6d resized %6d removed %6d" $step [llength $added] [llength $resized] [llength $removed]]
     set step_masters $now
+  }
+
+  # Recovery: cells are made smaller or take a higher Vt where setup keeps
+  # the margin, and hold is mended again with the hold cells.
+  if {$recover} {
+    report_stage $eco_dir/6_eco.before_recovery
+    repair_timing -recover_power 100 -setup_margin $eco_recover_margin
+    set now [masters]
+    lassign [changes $step_masters $now] added resized removed
+    puts $log [format "%-12s added %6d resized %6d removed %6d" recover [llength $added] [llength $resized] [llength $removed]]
+    set step_masters $now
+    if {[worst_slack -min] < $eco_hold_margin} {
+      if {[llength $::hold_cells]} {
+        unset_dont_use $::hold_cells
+      }
+      repair_timing -hold -hold_margin $eco_hold_margin
+      if {[llength $::hold_cells]} {
+        set_dont_use $::hold_cells
+      }
+      set now [masters]
+      lassign [changes $step_masters $now] added resized removed
+      puts $log [format "%-12s added %6d resized %6d removed %6d" hold_after [llength $added] [llength $resized] [llength $removed]]
+      set step_masters $now
+    }
+    set after [misses]
+    if {[dict get $after slew] + [dict get $after capacitance] + [dict get $after fanout] > 0} {
+      repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+      set now [masters]
+      lassign [changes $step_masters $now] added resized removed
+      puts $log [format "%-12s added %6d resized %6d removed %6d" design_after [llength $added] [llength $resized] [llength $removed]]
+      set step_masters $now
+      misses
+    }
   }
 
   # Fill is taken out and cells are legalized only where a cell was added or
