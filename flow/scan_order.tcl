@@ -136,8 +136,9 @@ proc scan_order_is_repeater {inst} {
 }
 
 # Head: the net from the scan_in port buffer, through any repeaters, that
-# reaches the chain's first SI pin. Tail: the pin, on the way to the
-# scan_out port, that the chain's last flip-flop drives.
+# reaches the chain's first SI pin. Tail: the input of the scan_out port
+# buffer. Repeaters between the last flip-flop and that buffer may also
+# drive functional loads, so the chain is cut at the buffer itself.
 proc scan_order_head {chain} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -163,24 +164,11 @@ proc scan_order_head {chain} {
 proc scan_order_tail {chain} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set pin ""
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [scan_order_driver $net]
-    if {$driver eq ""} {
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![scan_order_is_repeater $inst]} {
-      if {$pin eq ""} {
-        error "scan_order: scan_out\[$chain\] is driven by [$inst getName] without a port buffer"
-      }
-      return $pin
-    }
-    set pin [$inst findITerm A]
-    set net [$pin getNet]
+  set driver [scan_order_driver $net]
+  if {$driver eq "" || ![scan_order_is_repeater [$driver getInst]]} {
+    error "scan_order: scan_out\[$chain\] has no port buffer"
   }
-  error "scan_order: no flip-flop found before scan_out\[$chain\]"
+  return [[$driver getInst] findITerm A]
 }
 
 set heads {}
@@ -289,6 +277,7 @@ proc scan_order_domain {inst} {
 }
 
 set latch   [$db findMaster $scan_lockup_cell]
+set chain_ends {}
 set lockups 0
 set links   0
 set same_leaf 0
@@ -325,6 +314,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous_clock  $clock
     set previous_flop   $flop
   }
+  lappend chain_ends [list $chain $length [[lindex $members 0] getName] [[lindex $members end] getName]]
   set tail [lindex $tails $chain]
   scan_order_connect $tail $previous
   [$tail getInst] setDoNotTouch $held([[$tail getInst] getName])
@@ -364,6 +354,14 @@ while {$again} {
     set again 1
   }
 }
+
+set list [open $results_dir/4_cts.scan_chains.txt w]
+puts $list [format "%-5s %6s  %-48s %s" chain flops first last]
+foreach entry $chain_ends {
+  lassign $entry chain length head tail
+  puts $list [format "%-5d %6d  %-48s %s" $chain $length $head $tail]
+}
+close $list
 
 puts "scan_order: $total flops in $scan_chains chains along the trees ([dict get $domain_count clk_tx] clk_tx,\
   [dict get $domain_count clk_core] clk_core), $lockups lockup latches ($removed_lockups before),\
