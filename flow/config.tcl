@@ -132,6 +132,8 @@ set upper_cut_pitch     0.114
 #------------------------------------------------------------------------------
 
 set place_density       0.65
+# Further options of the timing-driven placement
+set place_timing_options {}
 set scan_chains         16
 set scan_band_height    5.40
 set scan_lockup_cell    DLLx1_ASAP7_75t_R

@@ -223,7 +223,22 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0 || $recover} {
   # the margin, and hold is mended again with the hold cells.
   if {$recover} {
     report_stage $eco_dir/6_eco.before_recovery
+    set kept {}
+    if {[info exists ::eco_recover_keep]} {
+      foreach unit $::eco_recover_keep {
+        foreach inst [$block getInsts] {
+          if {[string match "$unit.*" [$inst getName]] && ![$inst isDoNotTouch]} {
+            lappend kept [$inst getName]
+          }
+        }
+      }
+      set_dont_touch [get_cells $kept]
+    }
     repair_timing -recover_power 100 -setup_margin $eco_recover_margin
+    if {[llength $kept]} {
+      unset_dont_touch [get_cells $kept]
+    }
+    puts "eco: recovery left [llength $kept] cells of [llength $::eco_recover_keep] units as they were"
     set now [masters]
     lassign [changes $step_masters $now] added resized removed
     puts $log [format "%-12s added %6d resized %6d removed %6d" recover [llength $added] [llength $resized] [llength $removed]]

@@ -123,7 +123,7 @@ dict for {edge worst} $worst_by_edge {
 #------------------------------------------------------------------------------
 
 global_connect
-global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
+global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place {*}$place_timing_options
 
 #------------------------------------------------------------------------------
 # Spare cells
