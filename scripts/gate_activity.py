@@ -122,7 +122,9 @@ def main():
         port = port_of.get(root)
         if port not in clocks:
             raise SystemExit(f"gate_activity: the clock of {inst} comes from no clock port ({root})")
+        # A clock makes two transitions a cycle, and so does an open gate.
         rate = clocks[port]
+        cycles = rate / 2
         # The tree builder buffers the gated branches too, so the gate is
         # the first ICG on the way back to the port.
         gate = None
@@ -140,7 +142,7 @@ def main():
             trace = nets[0]
         gated = gate is not None
         out = "QN" if master.startswith("SDF") or "QN" in master else "Q"
-        data = pin_activity(f"{inst}.{out}") / rate
+        data = pin_activity(f"{inst}.{out}") / cycles
         entry = units[unit]
         entry["regs"] += 1
         if gated:
@@ -153,6 +155,7 @@ def main():
         base = re.sub(r"\[\d+\]", "", inst.split("$")[0])
         group = groups[(base, gated)]
         group[0] += 1
+        group[1] += pin_activity(f"{gate[0]}.GCLK") / rate if gated else 1.0
         group[2] += data
         group[3] = port
 
@@ -161,7 +164,7 @@ def main():
     lines.append("(written by scripts/gate_activity.py from the layout's DEF and sign-off's pin activity)")
     lines.append("")
     lines.append("Open: share of cycles in which the unit's gates pass the clock, weighted by the registers behind each.")
-    lines.append("Data: share of cycles in which a register's output changes.")
+    lines.append("Data: transitions of a register's output per clock cycle, the share of cycles in which it changes.")
     lines.append("")
     lines.append(f"{'unit':18s} {'registers':>9s} {'gated':>7s} {'share':>6s} {'gates':>6s} {'open':>7s} "
                  f"{'data gated':>10s} {'data free':>10s}")
@@ -180,10 +183,17 @@ def main():
     lines.append(f"{'all':18s} {total[0]:9d} {total[1]:7d} {100 * total[1] / total[0]:5.1f}%")
     lines.append("")
     lines.append(f"Register groups by data activity (the first {args.groups})")
-    lines.append(f"{'group':52s} {'clock':8s} {'gated':6s} {'bits':>5s} {'data':>7s}")
+    lines.append(f"{'group':52s} {'clock':8s} {'gated':6s} {'bits':>5s} {'open':>7s} {'data':>7s}")
     ranked = sorted(groups.items(), key=lambda kv: -kv[1][2])
-    for (base, gated), (count, _, data, port) in ranked[:args.groups]:
-        lines.append(f"{base:52s} {port:8s} {'yes' if gated else 'no':6s} {count:5d} {100 * data / count:6.1f}%")
+    for (base, gated), (count, opened, data, port) in ranked[:args.groups]:
+        lines.append(f"{base:52s} {port:8s} {'yes' if gated else 'no':6s} {count:5d} "
+                     f"{100 * opened / count:6.1f}% {100 * data / count:6.1f}%")
+    lines.append("")
+    lines.append("Ungated registers outside the pass-through stages")
+    lines.append(f"{'group':52s} {'clock':8s} {'bits':>5s} {'data':>7s}")
+    for (base, gated), (count, opened, data, port) in sorted(groups.items()):
+        if not gated and not base.startswith("u_passthru."):
+            lines.append(f"{base:52s} {port:8s} {count:5d} {100 * data / count:6.1f}%")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
