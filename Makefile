@@ -38,7 +38,7 @@ CI_STEPS := signoff-ci signoff-metal-ci signoff-1200-ci check-grade-rtl check-gr
             xprop-bad layout-picture-bad check-kit check-kit-bad check-layout-hashes-bad check-tree-bad place picture \
             check-floorplan check-spares-bad check-design xprop scan-shift scan-shift-bad equivalence signoff-early final \
             check-floorplan-final check-boundary-bad check-banned-bad check-macros-bad grade-place grade-check-floorplan \
-            grade-equivalence grade-signoff-early
+            grade-equivalence grade-signoff-early signoff-lp-ci lp-place lp-check-floorplan lp-equivalence lp-signoff-early
 
 ci:
 	@bash scripts/run_steps.sh $(CI_STEPS)
@@ -77,9 +77,12 @@ SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-signoff check-spare
                  gatesim-metal-bad check-masks check-masks-bad readback-metal signoff-1200-run check-grade-rtl check-grade-rtl-bad \
                  grade-check-floorplan-signoff grade-check-design-final grade-scan-shift-final grade-xprop-final \
                  grade-equivalence-final grade-equivalence-final-bad grade-check-banned grade-check-tree grade-readback \
+                 signoff-lp-run lp-check-floorplan-signoff lp-check-design-final lp-scan-shift-final lp-xprop-final \
+                 lp-equivalence-final lp-equivalence-final-bad lp-check-banned lp-check-tree lp-readback \
                  check-layout-hashes check-layout-hashes-bad
 
-signoff: macro-libs gds handoff eco-gds handoff-eco metal-synth metal-gds handoff-metal grade-gds grade-handoff
+signoff: macro-libs gds handoff eco-gds handoff-eco metal-synth metal-gds handoff-metal grade-gds grade-handoff \
+         lp-gds lp-handoff
 	@bash scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 signoff-run:

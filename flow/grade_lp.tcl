@@ -9,15 +9,12 @@
 use_derived_kit $::env(FLOW_KIT)
 
 #------------------------------------------------------------------------------
-# Spare cells
+# Scan chains
 #------------------------------------------------------------------------------
 
-# The lattice of the 1,200 MHz grade: over the ICRC cone of the ingress
-# unit the pitch doubles, and the reach there doubles with it. Box x1 y1 x2
-# y2, pitch and reach in um.
-set spare_thin {
-  0.0 91.8 66.0 134.0  17.28 22.58
-}
+# Chains stitched by place joined leaves of the tree, and 2,481 of run 037's
+# hold cells stood on scan links. They are stitched again along the tree.
+set scan_order_on_tree  1
 
 #------------------------------------------------------------------------------
 # Timing repair
@@ -50,3 +47,14 @@ if {[info commands load_stage_block] eq ""} {
 
 set eco_slew_margin     10
 set eco_cap_margin      10
+
+# The ECO stage first repairs setup up to the slack that two hops of the
+# spare reach cost, then recovers power down to it.
+set eco_setup_margin    31.2
+
+# Recovery down to the setup slack that two hops of the spare reach cost
+# (31.2 ps at SS for 11.29 um), in the flow's own timing, which reads
+# setup below sign-off on the updated kit. The control units, where the
+# spare plan's fixes lie, keep the slack that routing gave them.
+set eco_recover_margin  31.2
+set eco_recover_keep    {u_pool u_classifier u_drain u_bitmap u_config u_events}
