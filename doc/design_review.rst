@@ -43,7 +43,11 @@ and the plan, and cases T to AE are that reading's findings. The plan of
 the 1,200 MHz grade (specification, section 20) went to one more reader
 with only the requirements and the specification, before the grade's first
 routed layout and after the first placement that the plan cites, and cases
-AF to AO are that reading's findings.
+AF to AO are that reading's findings. The plan of the power and area
+recovery of release 1.6 (specification, section 21) went to one more
+reader with only the requirements, the specification and the plan, before
+any layout of the recovery, and cases AP to AX are that reading's
+findings.
 
 3. Findings
 ===========
@@ -598,3 +602,75 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - Section 20.1 gives one QP's rate (line rate from 147-byte frames),
        the FIFO's 33.3 ns and the reset release's 216 ns.
      - the specification, section 20.1.
+   * - AP
+     - The levers' expected gains summed to 4.4 mW, not the 4.6 mW that
+       the power goal needs, and the grade's hold cells were counted at
+       1,200 MHz. Booked at 1,100 MHz with the clk_tx part unscaled, the
+       grade's layout gives 41.9 to 42.1 mW.
+     - serious
+     - Section 21.3 books the grade at 1,100 MHz, corrects each gain and
+       holds the hold margin and the placement density in reserve. Each
+       lever is measured on the recovery's layouts.
+     - the booking of runs 043 to 045 (``scripts/power_book.py``).
+   * - AQ
+     - The scan order's area gain was 150 um2, but 1,606 fewer hold cells
+       at the grade's 0.066 um2 a cell give about 106 um2.
+     - minor
+     - Section 21.3 gives 106 um2.
+     - the booking of run 043.
+   * - AR
+     - The 31.2 ps floor pays for the wire of a fix only. A spare gate adds
+       about 23 ps a level, so a one-level fix on a path that the recovery
+       brought to the floor fails by 12 to 20 ps.
+     - serious
+     - The recovery leaves the cells of the control units (pool,
+       classifier, drain, bitmap, configuration and events), where the
+       plan's fixes lie, as routing gave them (section 21.5). The ECO
+       stage first repairs every path up to the floor.
+     - the ECO stage's change list and sign-off's slack check (run 045).
+   * - AS
+     - Inside the grade's thinned box no margin was kept, and two hops of
+       22.58 um cost 64 ps, not the 50 ps of section 20.5.
+     - serious
+     - The recovery keeps release 1.3's uniform lattice, reach 11.29 um
+       everywhere, for 17.4 um2 more spare area.
+     - ``lp-check-floorplan-signoff`` (run 045).
+   * - AT
+     - With the chains cut along the tree, chain 0 ends on another
+       pass-through flip-flop, and the crossing entry that names release
+       1.4's last flip-flop matches nothing.
+     - minor
+     - The tree stage writes each chain's ends, and the recovery's
+       configuration names chain 0's last flip-flop in its entry.
+     - sign-off's crossing check (run 045).
+   * - AU
+     - The cuts put chain ends anywhere on the die, far from the scan
+       ports, and the walk's leaves also carry spare flip-flops and reset
+       synchronizers, which must stay off the chains.
+     - minor
+     - The walk takes SDFH flip-flops only. The scan ports keep their
+       budgets, which the flow's repair and sign-off time.
+     - ``lp-scan-shift-final``, ``lp-check-floorplan-signoff`` and
+       sign-off's slack check (run 045).
+   * - AV
+     - The gate-open and data-change shares could not both be shares of
+       cycles: the data share counted transitions against the clock's two
+       a cycle, and the ungated registers outside the pass-through stages
+       were not examined.
+     - minor
+     - ``scripts/gate_activity.py`` counts data changes per cycle and
+       lists every ungated group. Section 21.2 gives the corrected table.
+     - the gate report of run 037 and of run 045.
+   * - AW
+     - Holding the tree to one figure dropped the mean arrival, port
+       spread and fast-corner limits.
+     - minor
+     - The tree check keeps every limit of section 20.8, and the spread of
+       clk_core at SS is the one figure that the specification names.
+     - ``lp-check-tree`` (run 045).
+   * - AX
+     - The function's instance count against 48,000 and the check of the
+       RTL in ``rtl1200/`` were missing from the recovery's checks.
+     - minor
+     - Section 21.8 lists both.
+     - ``lp-check-design-final`` and ``check-grade-rtl`` (run 045).

@@ -2726,3 +2726,420 @@ RTL against the frozen RTL with the change, the scan shift through all 16
 chains, the four-state reset run, the floorplan and scan check with the
 spare plan, banned instances, SLVT share, utilization, the tree check, port
 buffer distances, the layout hash list and the hand-off read-back.
+
+21. Power and Area Recovery
+===========================
+
+Release 1.6 lays the release 1.4 function out again on the updated kit at
+1,100 MHz, for less power and cell area, in the outline and with the pins of
+release 1.4. The recovery's layout takes the place of release 1.4's changed
+layout (run 037) as the 1,100 MHz layout that goes forward. Releases 1.3, 1.4
+and 1.5 stay as they are and still rebuild byte for byte.
+
+21.1 Goals and what is kept
+---------------------------
+
+The recovery keeps every bar of the 1,100 MHz limits and adds two goals,
+measured by sign-off on the workload window of section 19.2 at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Goal
+     - Limit
+     - Run 037 (release 1.4)
+   * - standard-cell power, power less macro power
+     - at most 40.8 mW
+     - 45.40 mW
+   * - standard-cell area, spares included
+     - at most 7,600 um2
+     - 8,011.6 um2
+
+The recovery keeps the die and core of release 1.4, every pin with its
+shape, edge, order and bit order, the function of release 1.4 with every
+cycle count of sections 2, 9, 10, 11 and 13, the register map with
+POOL_MODE, the sixteen scan chains, and the spare cells' function of
+section 16.7. Its RTL is the release 1.4 function's, kept once in
+``rtl1200/`` beside the frozen units for both the 1,200 MHz grade and the
+recovery (section 20.3), so POOL_MODE is a scan flip-flop on a chain here as
+in the grade. The bench is release 1.4's, run at 0.909 ns, so that the
+workload and its power window are those of run 037. The sign-off
+configuration holds the ports, pins, pin order and outline to release 1.4's
+DEF.
+
+The recovery's own are the placement, the clock trees, the scan order, the
+hold and repair cells, the sizing and Vt mix, and the spare plan's sites,
+each decided from its own reports. The floorplan, the bands, the fences,
+the channels and the supply grid are those of section 16.
+
+21.2 Baseline by cause
+----------------------
+
+``scripts/power_book.py`` books sign-off's per-instance power report
+(``power/instances.tsv``) by cause and unit, with the area of each cause
+from the cell LEFs. A cell that repair added has no unit in its name, and
+takes the unit of the cell that drives it. Hold cells are classed by the
+end of their chain: a scan link (it ends on an SI pin), a macro pin, a port
+path (it starts after an input port's buffer or ends at an output port's
+buffer), or a functional path. The table below books run 037 and, for
+reference, the 1,200 MHz grade (run 041, at 1,200 MHz). Both sum to
+sign-off's figure of power less macro power exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Cause
+     - Cells, 037
+     - mW, 037
+     - um2, 037
+     - Cells, 041
+     - mW, 041
+     - um2, 041
+   * - clock buffers
+     - 649
+     - 4.92
+     - 148.2
+     - 662
+     - 5.33
+     - 157.5
+   * - clock gates
+     - 673
+     - 0.95
+     - 176.6
+     - 673
+     - 1.03
+     - 176.6
+   * - registers
+     - 9,355
+     - 13.41
+     - 3,410.1
+     - 9,356
+     - 13.45
+     - 3,410.9
+   * - combinational logic
+     - 25,984
+     - 12.71
+     - 2,708.1
+     - 26,312
+     - 13.73
+     - 2,769.9
+   * - hold cells
+     - 7,511
+     - 4.48
+     - 607.7
+     - 5,702
+     - 1.87
+     - 377.1
+   * - repair cells
+     - 5,797
+     - 3.88
+     - 430.7
+     - 5,888
+     - 4.73
+     - 394.5
+   * - port buffers
+     - 2,778
+     - 4.75
+     - 202.5
+     - 2,784
+     - 4.97
+     - 203.0
+   * - spare flip-flops
+     - 227
+     - 0.29
+     - 66.2
+     - 215
+     - 0.30
+     - 62.7
+   * - spare gates
+     - 2,497
+     - 0.00
+     - 261.5
+     - 2,365
+     - 0.00
+     - 247.6
+   * - total
+     - 55,471
+     - 45.40
+     - 8,011.6
+     - 53,957
+     - 45.40
+     - 7,799.8
+
+The registers' power is almost all in four units: the egress unit (6.24 mW,
+its three 512-bit data stages), the pass-through bus (3.50 mW on clk_tx),
+the ingress unit (3.12 mW) and the payload FIFO. The kit's scan flip-flop
+has no internal power on its clock pin, so a register whose data stands
+still draws almost nothing, and the registers' power follows their data.
+The hold cells of run 037, by class, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 30
+
+   * - Class
+     - Cells
+     - mW
+     - um2
+     - Cause
+   * - scan links
+     - 2,481
+     - 0.45
+     - 189.8
+     - chains stitched by place, across leaves of the tree
+   * - port paths
+     - 1,915
+     - 1.52
+     - 160.4
+     - the inputs' minimum delay of 0 ps against the registers' clock
+   * - macro pins
+     - 1,233
+     - 1.27
+     - 97.5
+     - the SRAMs' hold requirement of about 50 ps at every input
+   * - functional paths
+     - 1,882
+     - 1.24
+     - 160.1
+     - skew between branches, gated against ungated in most cases
+
+The clock gating and the data activity of the workload window come from
+``scripts/gate_activity.py``, which reads the DEF and the pin activity that
+sign-off annotates. In run 037, 7,949 of the 9,350 registers of the
+function (85.0%) stand behind a clock gate. The table below gives, for the
+register groups whose data moves most, the share of cycles in which their
+gate is open and the share of cycles in which their output changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 20 20
+
+   * - Register group
+     - Bits
+     - Gated
+     - Open, % of cycles
+     - Changes, % of cycles
+   * - ``u_passthru.stage1_data``, ``out_data``
+     - 1,024
+     - no
+     - 100
+     - 100
+   * - ``u_ingress.beat_data``
+     - 512
+     - yes
+     - 100
+     - 99.0
+   * - ``u_egress.coarse_data``, ``fine_data``
+     - 1,024
+     - yes
+     - 97.5
+     - 96.5
+   * - ``u_egress.output_data``
+     - 512
+     - yes
+     - 96.0
+     - 94.5
+   * - ``u_ingress.u_icrc.stage1_partial``
+     - 128
+     - yes
+     - 100
+     - 55.3
+   * - ``u_ingress.beat_keep``
+     - 63
+     - yes
+     - 100
+     - 1.0
+
+The bench inverts the payload and the pass-through word on every beat, so
+the wide data stages change in nearly every cycle in which they load, and
+their gates are open only in the cycles that carry a beat. The keep
+register shares its gate with the beat data and changes only on a packet's
+last beat, and since the kit's scan flip-flop draws no power on its clock
+pin, a register that loads an unchanged value costs nothing. The other
+gated units open their gates in few cycles (bitmap 1.5%, drain 5.0%,
+classifier 7.6%). The 249 ungated registers outside the pass-through stages
+are single-bit valid flags, counters and pointers, which change in at most
+28.3% of the cycles (the payload FIFO's write pointer). No register group
+was found that loads in a cycle without need, so the recovery makes no RTL
+change for power.
+
+21.3 Levers
+-----------
+
+Each lever is judged by its measured gain on the same workload and is kept
+only with it. The grade's layout of the same function, booked at 1,100 MHz,
+is the first estimate. The clk_tx part of its power (the pass-through
+registers, logic and repair cells, the txp port buffers and the clk_tx
+tree, 3.5 to 6.3 mW) stays as it is, and the rest scales by 11/12, which
+gives 41.9 to 42.1 mW, so levers beyond the grade's settings must give at
+least 1.1 to 1.3 mW. The expected gains below come from the reports named
+beside each. They are estimates until a layout measures them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Lever
+     - Expected gain
+     - Report and reasoning
+   * - HB delay cells for hold repair alone (section 20.7)
+     - 2.8 mW, 230 um2
+     - hold rows of the booking: the grade's 5,702 hold cells drew 1.87 mW
+       at 1,200 MHz (1.71 mW at 1,100 MHz) against run 037's 7,511 cells
+       and 4.48 mW
+   * - scan chains ordered on the clock tree (section 21.4)
+     - 0.2 mW, 106 um2
+     - the scan-link class of the booking; on the grade's placement the
+       tree stage's hold repair inserted 1,667 cells in place of 3,273, at
+       the grade's 0.066 um2 a hold cell
+   * - recovery stage on the routed database (section 21.5)
+     - 0.5 to 1.0 mW, 50 to 100 um2
+     - downsizing of repair and logic cells on paths with slack, and LVT to
+       RVT (4% less internal power, from the kit's tables, at most 0.15 mW
+       on run 037's 3.73 mW of LVT internal power); the stage's change list
+       and the booking
+   * - hold margin of the flow, 10 ps
+     - 0.3 mW at 5 ps (estimate)
+     - held in reserve: the port and macro classes carry most hold cells,
+       and a lower margin is tried only if the goals are missed, never
+       below 5 ps, which a chip's flat timing may take from the block
+   * - placement density
+     - 0.3 mW (estimate)
+     - held in reserve: shorter nets at a higher global placement density,
+       judged at global route on overflow and setup
+   * - clock trees (section 21.6)
+     - none planned
+     - the tree's buffers draw 4.92 mW; release 1.3's leaves are kept
+   * - spare flip-flop clocks (section 21.7)
+     - none, kept on the tree
+     - 0.29 mW in the 227 spare flip-flops
+   * - RTL change for power
+     - none
+     - section 21.2
+
+The first three levers give 3.5 to 4.0 mW and about 390 to 440 um2 against
+the 4.6 mW and 412 um2 that the goals need, so the two levers in reserve
+may be needed. The area of the spare plan rises by 17.4 um2 with the
+uniform lattice of section 21.5.
+
+21.4 Scan order on the tree
+---------------------------
+
+Once the trees are built, the chains are stitched again along them
+(``flow/scan_order.tcl``). The walk starts at each clock's port buffer,
+clk_tx first, and at each net of the tree takes the branches behind clock
+gates first, then the buffered branches, then the net's own scan
+flip-flops, each nearest first from the last flip-flop. Only the scan
+flip-flops (SDFH) are taken, so the spare flip-flops and the reset
+synchronizers, which are sinks of the same leaves, stay off the chains. A
+link then joins two flip-flops of one leaf, or the last of one leaf and the
+first of a neighbouring one, and where it joins a gated and an ungated
+flip-flop of one leaf it runs from the later clock to the earlier one. The
+order is cut into 16 chains whose lengths differ by at most one, and a
+lockup latch stands where a chain passes from clk_tx to clk_core, as
+before. The chains keep their scan ports and port buffers, and repeaters
+that drove only an SI pin of the old order are removed. On the grade's
+placement, 8,403 of the 9,351 links joined flip-flops of one leaf net.
+
+Chain 0 holds only pass-through flip-flops and ends on scan_out[0], and
+chain 1 passes from clk_tx to clk_core through the lockup latch. The stage
+writes each chain's first and last flip-flop, and the sign-off
+configuration names chain 0's last flip-flop in its crossing entry for
+scan_out[0], which sign-off's crossing check holds to the netlist. The scan
+ports keep their budgets of section 15 in the functional mode, and the
+flow's repair and sign-off time them wherever the cut puts a chain's end.
+
+21.5 Recovery stage and the margin kept
+---------------------------------------
+
+The routed database passes through the ECO stage of section 20.7, which
+repairs what the routed parasitics show, and then through a recovery step
+in the same run. The step downsizes cells and raises their Vt where setup
+at SS keeps the margin below, and hold is then mended again at FF with the
+hold cells, and slew and load again where the step broke them. Cells whose
+width changes are legalized in place and their nets routed again. A Vt
+change keeps the footprint and needs no new routing.
+
+The margin follows from the spare plan of section 16.7, applied to the
+layout's own slack after the spares are placed. The recovery keeps release
+1.3's uniform lattice (pitch 8.64 um, 227 clusters), so the reach is 11.29
+um everywhere and no region is thinned: at 1,100 MHz the ICRC cone is not
+the limit that it was at 1,200 MHz, and inside the grade's thinned box two
+hops of 22.58 um would cost 64 ps. Two hops of 11.29 um cost 31.2 ps at SS
+(run 041), so every path keeps at least 31.2 ps, and the recovery stops
+there. The step holds that margin in the flow's own timing, which read
+setup below sign-off on both routed layouts of the updated kit (24.8
+against 32.6 ps in run 041, 1.6 against 12.5 ps in run 037), so sign-off's
+slack stays above the hop cost. Its hold read within 0.2 ps of sign-off's
+(9.2 against 9.0 ps in run 041).
+
+The margin covers the wire of a fix only. Its spare gates add about 23 ps
+a level (section 16.7), which must come from the slack that the path keeps
+beyond the margin. The fixes that the spare plan is sized for lie in the
+control units (a changed drop rule in the pool, a new configuration bit),
+so the cells of the pool, classifier, drain, bitmap, configuration and
+event units are left out of the step, and their paths keep the slack that
+routing gave them. Those units draw about 0.1 mW of the 45.4 mW, so
+leaving them out costs no measurable gain. Every sign-off bar holds: setup
+at SS and hold at FF in both modes, slew, load, IR, no banned instance, and
+SLVT at most 32%.
+
+21.6 Clock trees
+----------------
+
+The trees keep release 1.3's settings (section 16.6): leaves of 30 sinks
+within 100 um, the BUFx16f port buffers, the BUFx24 root and the SRAM clock
+pins on leaves of the register tree. The clock gates are cells of the
+netlist, placed by the placer beside their registers, and the tree builder
+drives each gate as a sink and builds a tree of its own below it. The gated
+branches below the bitmap, drain and classifier gates are open in under 8%
+of the cycles, so their buffers draw little.
+
+The tree is held to one figure: the spread of the clk_core register clock
+arrivals at SS in the routed timing of the flow, gated branches included,
+at most 50 ps. Sign-off's skew stands beside it in the figures. The two
+differ because sign-off takes the skew of the clock pins at the ports'
+registers and of the launching and capturing pairs, while the flow's spread
+takes every register (run 041: 40.1 against 34.9 ps; run 034: 30.8 against
+37.3 ps). The tree check still holds every limit of section 20.8: the
+spread, the mean arrival and the port registers' spread of both clocks at
+SS and FF.
+
+21.7 Spare flip-flop clocks
+---------------------------
+
+The spare flip-flops stay on the clk_core tree. With its clock pin tied
+low, a spare flip-flop saves its share of the 0.29 mW of the 227, and the
+leaf load of its clock pin. But a register without a clock breaks
+sign-off's constrained check: on the grade's layout, a spare flip-flop
+whose clock pin was tied to its cluster's tie cell was reported as an
+unclocked register pin by the timer's setup check, which must be clean.
+A metal change would also have to route a new clock wire from the nearest
+leaf net and remove the tie, and that leaf's arrival would move by the new
+pin and wire (release 1.4's change took a spare flip-flop already on the
+tree, section 18.3). On the tree, a fix takes the flip-flop as it stands,
+with the skew of the registers around it.
+
+21.8 Closure and sign-off
+-------------------------
+
+Each idea is judged at placement or global route, with the scan flops, the
+clock gates, OCV and uncertainty in, and its power on the workload's
+activity from a sign-off power run. Routing starts only with no overflow
+and timing nearly met, and the last violations go by the ECO stage. If three
+different, well-founded attempts still miss a goal, it stays open in the
+pending list with its best figure and cause.
+
+The sign-off configuration ``signoff/alnair_rob_lp.toml`` includes the
+recovery's locked limits, takes the derived kit as platform and corners, and
+names the recovery's design description (period 0.909 ns, the release 1.4
+bench). The project's own checks run on the recovery as on the other
+layouts: equivalence of the routed netlist with the RTL and its bad case,
+the RTL of ``rtl1200/`` against the frozen RTL with the release 1.4 change,
+the scan shift through all 16 chains, the four-state reset run, the
+floorplan and scan check with the spare plan, the function's instances
+against 48,000 within 10%, banned instances, SLVT share, utilization, the
+tree, port buffer distances, the layout hash list and the hand-off
+read-back.
