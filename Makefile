@@ -77,7 +77,7 @@ SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-signoff check-spare
                  gatesim-metal-bad check-masks check-masks-bad readback-metal signoff-1200-run check-grade-rtl check-grade-rtl-bad \
                  grade-check-floorplan-signoff grade-check-design-final grade-scan-shift-final grade-xprop-final \
                  grade-equivalence-final grade-equivalence-final-bad grade-check-banned grade-check-tree grade-readback \
-                 signoff-lp-run lp-check-floorplan-signoff lp-check-design-final lp-scan-shift-final lp-xprop-final \
+                 signoff-lp-run lp-power-book lp-check-floorplan-signoff lp-check-design-final lp-scan-shift-final lp-xprop-final \
                  lp-equivalence-final lp-equivalence-final-bad lp-check-banned lp-check-tree lp-readback \
                  check-layout-hashes check-layout-hashes-bad
 
@@ -157,3 +157,10 @@ doc/images/alnair_rob_1200.png: build/g1200/eco/6_eco.def flow/picture.tcl
 	$(PICTURE_RUN) > build/g1200/eco/6_eco_units.picture.log 2>&1
 	@$(call picture_small,build/g1200/eco/6_eco_units.png,300000)
 	cp build/g1200/eco/6_eco_units.png $@
+
+# The recovery's signed-off layout, cells coloured by unit, for the README
+doc/images/alnair_rob_lp.png: build/lp/eco/6_eco.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=build/lp/eco/6_eco_units.png PICTURE_STYLE=units PICTURE_WIDTH=800 \
+	$(PICTURE_RUN) > build/lp/eco/6_eco_units.picture.log 2>&1
+	@$(call picture_small,build/lp/eco/6_eco_units.png,300000)
+	cp build/lp/eco/6_eco_units.png $@

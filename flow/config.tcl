@@ -189,6 +189,8 @@ set clock_wire_layer    M5
 set clock_port_buffer   BUFx16f_ASAP7_75t_L
 set clock_root_buffer   BUFx24_ASAP7_75t_L
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Buffer of the roots of gated branches; empty keeps the root buffer
+set clock_gated_root_buffer {}
 set clock_max_skew      20
 set clock_max_slew      50
 set clock_cluster_size  30

@@ -100,6 +100,27 @@ clock_tree_synthesis \
 
 set_dont_touch $spare_flops
 
+# The tree builder gives every gated branch a root of its own, of the root
+# buffer's size. A layout's settings may give those roots a smaller buffer.
+if {$clock_gated_root_buffer ne ""} {
+  set smaller [[ord::get_db] findMaster $clock_gated_root_buffer]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_root_buffer} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match {ICG*} [[[$iterm getInst] getMaster] getName]]} {
+        $inst swapMaster $smaller
+        incr swapped
+        break
+      }
+    }
+  }
+  puts "cts: $swapped roots of gated branches take $clock_gated_root_buffer"
+}
+
 # A layout's settings may stitch the chains again along the built trees.
 if {$scan_order_on_tree} {
   source flow/scan_order.tcl

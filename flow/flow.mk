@@ -544,3 +544,24 @@ EARLY_DIR    ?= build/signoff-early
 
 signoff-early: $(FLOW_DIR)/3_place.def macro-libs
 	signoff run $(EARLY_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(EARLY_DIR)
+
+#------------------------------------------------------------------------------
+# Power by cause
+#------------------------------------------------------------------------------
+
+# Sign-off's per-instance power of the signed layout, booked by cause and
+# unit, and the clock gating and data activity of the workload window. The
+# reports name the sign-off run that they read.
+POWER_SIGNOFF_DIR ?= build/signoff
+POWER_BOOK_DIR    ?= $(FLOW_DIR)/power
+POWER_LEFS        := $(foreach vt,R L SL,build/kit/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: power-book
+power-book:
+	@mkdir -p $(POWER_BOOK_DIR)
+	python3 scripts/power_book.py --def $(SIGNED_LAYOUT).def --instances $(POWER_SIGNOFF_DIR)/power/instances.tsv \
+	  --figures $(POWER_SIGNOFF_DIR)/report.json $(addprefix --lef ,$(POWER_LEFS)) --label "$(POWER_SIGNOFF_DIR)" \
+	  --out $(POWER_BOOK_DIR)/power_book.txt --tsv $(POWER_BOOK_DIR)/power_book.tsv
+	python3 scripts/gate_activity.py --def $(SIGNED_LAYOUT).def --activity $(POWER_SIGNOFF_DIR)/activity/activity.tcl \
+	  --label "$(POWER_SIGNOFF_DIR)" --out $(POWER_BOOK_DIR)/gate_activity.txt > /dev/null
+	@sed -n 1,12p $(POWER_BOOK_DIR)/gate_activity.txt

@@ -57,6 +57,8 @@ READBACK_DIR    := build/readback-lp
 
 BANNED_NETLIST  := $(SIGNED_LAYOUT).v
 
+POWER_SIGNOFF_DIR := build/signoff-lp
+
 EARLY_CONFIG    := signoff/alnair_rob_lp.toml
 EARLY_DIR       := build/signoff-early-lp
 

@@ -9,6 +9,24 @@
 use_derived_kit $::env(FLOW_KIT)
 
 #------------------------------------------------------------------------------
+# Placement
+#------------------------------------------------------------------------------
+
+# The timing-driven placement kept the buffers of its own repair passes,
+# 4,906 of them after placement, mostly INVx1 pairs. Without them the
+# repair after placement adds only what timing needs (run 045: 72 um2 and
+# 0.11 mW less).
+set place_timing_options {-keep_resize_below_overflow 0}
+
+#------------------------------------------------------------------------------
+# Clock trees
+#------------------------------------------------------------------------------
+
+# The tree builder gave each gated branch a BUFx24 root, 175 of them behind
+# the clock gates. A BUFx8 serves there (run 045: 0.41 mW and 62 um2 less).
+set clock_gated_root_buffer BUFx8_ASAP7_75t_L
+
+#------------------------------------------------------------------------------
 # Scan chains
 #------------------------------------------------------------------------------
 
