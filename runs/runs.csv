@@ -41,3 +41,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 040,2026-12-23,0288557,grade signoff (partial),31.7,0.0,10.1,34,0,8096.1,53669,"first layouts of the 1,200 MHz grade from the working tree before commit 0288557: release 1.3's floorplan kept (placed +26.5 ps); lattice thinned over the ICRC cone and tree leaves of 20 within 30 um; sign-off's logic, timing, layout, decks and project groups passed (setup +31.7, hold +10.1 ps), but the function had 53,669 instances (+11.8%); trials with HB cells for hold: 50,967 instances, and 50 ports left without their port buffer"
 041,2026-12-23,0288557,grade signoff --record,32.6,0.0,9.0,34,0,7799.8,51377,"1,200 MHz grade: HB cells for hold repair alone, port nets held, tree leaves of 30 within 100 um, ECO stage on the routed database (nothing to repair); SIGNOFF PASS (29 passed) with frozen against release 1.4's DEF; IR 2.22/2.19%; 74.19 mW; 215 spare clusters; every own check passes; recorded"
 042,2026-12-23,586e6c3,make signoff --release,32.6,0.0,9.0,34,0,7799.8,51377,"release 1.5 from a clean checkout in 85 minutes: all four configurations SIGNOFF PASS with the release bars (current kit +35.9/+7.5 ps, ECO +12.5/+7.5 ps, metal change +12.5/+7.4 ps, 1,200 MHz grade +32.6/+9.0 ps); DEF and GDS of the four layouts equal to runs/layout_hashes.txt; 54 of 54 steps pass"
+043,2026-12-24,d7aa0a7,lp signoff (partial),31.6,0.0,12.2,n/a,0,7654.8,51532,"first layout of the recovery from the working tree before commit d7aa0a7: grade settings, uniform spare lattice, chains stitched again along the trees, ECO stage to 31.2 ps with recovery; the chain cut moved repeaters shared with functional loads: sign-off's equiv and rtl failed (307 registers), the workload did not run on the netlist; fixed in 5323ca6"
+044,2026-12-24,d7aa0a7,lp signoff,43.8,0.0,12.5,n/a,0,7654.8,51532,"first clean layout of the recovery: every check passed but the two goals (42.996 mW against 40.8, 7,654.8 um2 against 7,600) and the record; hold cells 3,569 (scan links 14); repair cells 4.66 mW after the timed placement kept 4,906 buffers of its own repair; IR 2.13%"
+045,2026-12-24,1ad9ab0,lp levers (placement power slack),37.2,0.0,9.9,n/a,0,7521.0,50457,"levers one by one, each to the ECO stage: timed placement without its own buffers 42.883 mW 7,583.1 um2; with a 5 ps hold margin 43.010 mW (not kept); with BUFx8 roots of the gated branches 42.470 mW 7,521.0 um2 (kept); area goal met"
+046,2026-12-24,1ad9ab0,lp power pricing (placement power slack),51.2,0.0,10.4,n/a,0,7592.7,50765,"placement and repair priced on the workload's port trace (2,048 cycles): 42.375 mW for 72 um2 more; at three times the price 42.610 mW and 7,638.3 um2; not kept; SRAM clocks one level up stopped at the tree stage on 14 unclocked SRAM clock pins"
+047,2026-12-24,1ad9ab0,lp signoff --record,37.2,0.0,9.9,33,0,7521.0,50457,"the recovery's layout (layout C of run 045, rebuilt byte for byte): SIGNOFF OPEN with 28 passed and the power goal open (42.47 mW against 40.8 after three attempts); area goal met (7,521.0 um2); IR 2.35/2.11%; 68.78 mW; every own check passes; recorded"
