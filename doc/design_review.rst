@@ -611,13 +611,14 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - Section 21.3 books the grade at 1,100 MHz, corrects each gain and
        holds the hold margin and the placement density in reserve. Each
        lever is measured on the recovery's layouts.
-     - the booking of runs 043 to 045 (``scripts/power_book.py``).
+     - the booking of runs 044 to 047 (``scripts/power_book.py``). The
+       power goal stays open after three attempts.
    * - AQ
      - The scan order's area gain was 150 um2, but 1,606 fewer hold cells
        at the grade's 0.066 um2 a cell give about 106 um2.
      - minor
      - Section 21.3 gives 106 um2.
-     - the booking of run 043.
+     - the booking of run 044 (14 scan-link hold cells).
    * - AR
      - The 31.2 ps floor pays for the wire of a fix only. A spare gate adds
        about 23 ps a level, so a one-level fix on a path that the recovery
@@ -627,14 +628,14 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
        classifier, drain, bitmap, configuration and events), where the
        plan's fixes lie, as routing gave them (section 21.5). The ECO
        stage first repairs every path up to the floor.
-     - the ECO stage's change list and sign-off's slack check (run 045).
+     - the ECO stage's change list and sign-off's slack check (run 047).
    * - AS
      - Inside the grade's thinned box no margin was kept, and two hops of
        22.58 um cost 64 ps, not the 50 ps of section 20.5.
      - serious
      - The recovery keeps release 1.3's uniform lattice, reach 11.29 um
        everywhere, for 17.4 um2 more spare area.
-     - ``lp-check-floorplan-signoff`` (run 045).
+     - ``lp-check-floorplan-signoff`` (run 047).
    * - AT
      - With the chains cut along the tree, chain 0 ends on another
        pass-through flip-flop, and the crossing entry that names release
@@ -642,7 +643,7 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - minor
      - The tree stage writes each chain's ends, and the recovery's
        configuration names chain 0's last flip-flop in its entry.
-     - sign-off's crossing check (run 045).
+     - sign-off's crossing check (run 047).
    * - AU
      - The cuts put chain ends anywhere on the die, far from the scan
        ports, and the walk's leaves also carry spare flip-flops and reset
@@ -651,7 +652,7 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - The walk takes SDFH flip-flops only. The scan ports keep their
        budgets, which the flow's repair and sign-off time.
      - ``lp-scan-shift-final``, ``lp-check-floorplan-signoff`` and
-       sign-off's slack check (run 045).
+       sign-off's slack check (run 047).
    * - AV
      - The gate-open and data-change shares could not both be shares of
        cycles: the data share counted transitions against the clock's two
@@ -660,17 +661,17 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - minor
      - ``scripts/gate_activity.py`` counts data changes per cycle and
        lists every ungated group. Section 21.2 gives the corrected table.
-     - the gate report of run 037 and of run 045.
+     - the gate reports of runs 037 and 047.
    * - AW
      - Holding the tree to one figure dropped the mean arrival, port
        spread and fast-corner limits.
      - minor
      - The tree check keeps every limit of section 20.8, and the spread of
        clk_core at SS is the one figure that the specification names.
-     - ``lp-check-tree`` (run 045).
+     - ``lp-check-tree`` (run 047).
    * - AX
      - The function's instance count against 48,000 and the check of the
        RTL in ``rtl1200/`` were missing from the recovery's checks.
      - minor
      - Section 21.8 lists both.
-     - ``lp-check-design-final`` and ``check-grade-rtl`` (run 045).
+     - ``lp-check-design-final`` and ``check-grade-rtl`` (run 047).

@@ -1473,3 +1473,117 @@ The spare list (``alnair_rob_spares.txt``) of the grade names its own 215
 clusters. A metal change on the grade takes spares by the rules of section
 10; over the ICRC cone the clusters stand 17.28 um apart instead of 8.64 um,
 so a change there takes its spares through a cluster's BUFx4.
+
+13. Release 1.6: Power and Area Recovery
+========================================
+
+13.1 Layout
+-----------
+
+Release 1.6 lays the release 1.4 function out again on the updated kit at
+1,100 MHz for less power and area (Alnair-ROB Specification, section 21).
+Its layout is that of run 047, after its ECO stage, and its views are those
+of ``make lp-handoff`` in ``build/handoff-lp/``. It takes the place of
+release 1.4's changed layout (section 11) as the 1,100 MHz layout that goes
+forward. The clocks, port budgets and SDC are those of sections 7 and 8.
+
+The recovery keeps the die, the core, every pin with its shape, edge, order
+and bit order, the fourteen macros in their places, the register map of
+section 11.2 and the cycle behaviour of release 1.4, so its abstract is pin
+for pin that of release 1.4. Its cells, spares, clock trees, scan order
+and wiring are its own. The recovery meets the area goal of the
+specification and misses its power goal (42.47 mW against 40.8 mW), which
+stays open.
+
+13.2 Views
+----------
+
+``build/handoff-lp/`` holds the files of section 9.2 for the recovery:
+``alnair_rob.gds``, ``.lef``, ``.v``, ``.spef``, the timing models
+``alnair_rob_slow.lib`` and ``alnair_rob_fast.lib``, the func and shift SDC
+at SS and FF, and the spare list. ``make signoff`` reads them back as it
+reads the others (``lp-readback``, run 047): the abstract's
+2,825 pins with 5,225 shapes equal the DEF's, both models lie within 6.1
+ps of flat timing at SS and FF, and the func and shift SDC of each corner
+read back with no difference in any of their checks.
+
+13.3 Power and drop
+-------------------
+
+The recovery against release 1.4's changed layout of run 037, from the
+sign-off reports of both, as ``scripts/compare_signoff.py`` writes them.
+Setup and hold are the worst slack of each mode at each corner.
+
+.. code-block:: text
+
+   figure                unit    run 037  run 047   change
+   setup WNS, func, SS   ps         12.5     37.2    +24.7
+   hold WNS, func, SS    ps         27.3     36.4     +9.1
+   setup WNS, func, TT   ps        183.8    182.8     -1.0
+   hold WNS, func, TT    ps         16.1     20.2     +4.1
+   setup WNS, func, FF   ps        249.6    239.7     -9.9
+   hold WNS, func, FF    ps          7.4      9.9     +2.6
+   setup WNS, shift, SS  ps       3528.4   3655.1   +126.7
+   hold WNS, shift, SS   ps         27.3     36.4     +9.1
+   setup WNS, shift, TT  ps       3668.5   3747.6    +79.0
+   hold WNS, shift, TT   ps         16.1     20.2     +4.1
+   setup WNS, shift, FF  ps       3743.9   3798.8    +54.9
+   hold WNS, shift, FF   ps          7.4      9.9     +2.6
+   total power           mW        71.69    68.78    -2.91
+   standard-cell power   mW        45.40    42.47    -2.93
+   leakage power         mW        0.069    0.047   -0.022
+   macro power           mW        26.29    26.31    +0.02
+   cell area             um2      8011.6   7521.0   -490.5
+   placed cells                    55471    50457    -5014
+   wire length           um       627211   624568    -2643
+   IR drop, VDD          %          2.19     2.35    +0.16
+   IR drop, VSS          %          2.34     2.11    -0.23
+
+Both runs take the same workload window (2,835 ns at 0.909 ns) at TT. The
+macro power is the specification's 24.6 mW with the switching power of the
+nets that the FIFO macros' read data drives. The power and drop rest on
+the SRAMs' typical-only views and are estimates.
+
+13.4 What differs from release 1.4's layout
+-------------------------------------------
+
+The differences that integration sees are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.4 (run 037)
+     - Release 1.6 (run 047)
+   * - instances of the function
+     - 52,747
+     - 47,733
+   * - spare cells
+     - 227 clusters, 2,724 cells; 16 used by release 1.4
+     - 227 clusters, 2,724 cells, all free, on the same lattice
+   * - worst distance to a spare of each role
+     - 11.21 um (run 034); 16.52 um to the free spares after release 1.4
+     - 11.20 um
+   * - POOL_MODE
+     - a spare flip-flop, off the scan chains
+     - an ordinary scan flip-flop (``u_pool.hard_share``) on a chain
+   * - scan chains
+     - 16, stitched by place after global placement
+     - 16, stitched along the clock trees; chain 0 ends on
+       ``u_passthru.out_data[331]``
+   * - hold cells
+     - 7,511 buffers
+     - 2,976, most of them HB delay cells
+   * - SLVT share
+     - 7.0%
+     - 4.4%
+   * - clk_core tree
+     - 7 levels, skew 37.3 ps at sign-off
+     - 7 to 8 levels, skew 36.0 ps at sign-off; gated branches rooted on
+       BUFx8
+
+A metal change on the recovery takes spares by the rules of section 10. Its
+spare list names the same 227 clusters as release 1.3's, and none is used.
+Because the chains follow the clock tree, a test program takes the chain
+order from the recovery's netlist and not from release 1.4's.

@@ -3143,3 +3143,223 @@ floorplan and scan check with the spare plan, the function's instances
 against 48,000 within 10%, banned instances, SLVT share, utilization, the
 tree, port buffer distances, the layout hash list and the hand-off
 read-back.
+
+21.9 Results
+------------
+
+The recovery's layout is that of run 047, built from the settings of
+``flow/grade_lp.tcl``, and the whole sign-off command judged it with
+``--record``. It meets the area goal with 7,521.0 um2 and misses the power
+goal with 42.47 mW. The power goal stays open in the pending list after
+three attempts, and the recovery is not signed off on it.
+
+Each lever's measured gain is listed below, from sign-off's power and
+placement checks on the same workload window (runs 044 to 047). A lever is
+kept only where it gained.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 12 20
+
+   * - Lever
+     - Power, mW
+     - Area, um2
+     - Kept
+     - Run
+   * - the grade's settings, chains on the tree, uniform lattice, ECO
+       stage (against run 037)
+     - −2.41
+     - −356.8
+     - yes
+     - 044
+   * - of which the chains on the tree (scan-link hold cells)
+     - −0.45
+     - −189.0
+     - yes
+     - 044
+   * - timed placement keeps none of its buffers
+     - −0.11
+     - −71.7
+     - yes
+     - 045
+   * - hold margin of 5 ps
+     - +0.13
+     - +48.4
+     - no
+     - 045
+   * - BUFx8 roots of the gated branches
+     - −0.41
+     - −62.1
+     - yes
+     - 045
+   * - recovery step of the ECO stage
+     - −0.08
+     - −28.6
+     - yes
+     - 047
+   * - placement and repair priced on the port trace
+     - −0.10
+     - +71.7
+     - no
+     - 046
+   * - the same at three times the price
+     - +0.14
+     - +117.3
+     - no
+     - 046
+   * - SRAM clocks one level up
+     - (stopped)
+     - (stopped)
+     - no
+     - 046
+
+The chains' gain is that of the scan-link class of the booking (2,481 cells
+and 0.45 mW in run 037, 13 cells in run 047), and the recovery step's is
+taken between the routed layout before the ECO stage and after it. The step
+resized 1,828 cells, 1,299 of them to a smaller size, 387 to another Vt
+and 142 to a larger size, and left the worst setup slack at 31.2 ps in the
+flow's timing. At TT the leakage is 0.05 mW of the 42.5 mW, so a higher Vt
+saves only the few percent of internal power that the kit's tables give.
+
+The standard-cell power by cause is listed below against release 1.4 (run
+037) and the 1,200 MHz grade (run 041, at 1,200 MHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Cause, mW
+     - Run 037
+     - Run 041
+     - Run 047
+   * - clock buffers
+     - 4.92
+     - 5.33
+     - 4.80
+   * - clock gates
+     - 0.95
+     - 1.03
+     - 0.96
+   * - registers, egress / pass-through / ingress / rest
+     - 6.24 / 3.50 / 3.12 / 0.55
+     - 6.25 / 3.50 / 3.10 / 0.60
+     - 6.03 / 3.39 / 2.95 / 0.55
+   * - logic, egress / ingress / pass-through / FIFO / rest
+     - 5.01 / 3.42 / 3.21 / 1.01 / 0.06
+     - 5.84 / 3.77 / 3.12 / 0.92 / 0.08
+     - 5.55 / 3.45 / 2.43 / 0.70 / 0.06
+   * - hold cells, macro / port / functional / scan
+     - 1.27 / 1.52 / 1.24 / 0.45
+     - 0.75 / 0.44 / 0.36 / 0.31
+     - 0.75 / 0.53 / 0.33 / 0.00
+   * - repair cells
+     - 3.88
+     - 4.73
+     - 4.92
+   * - port buffers
+     - 4.75
+     - 4.97
+     - 4.79
+   * - spare flip-flops
+     - 0.29
+     - 0.30
+     - 0.29
+   * - total
+     - 45.40
+     - 45.40
+     - 42.47
+
+The layout's other figures against the same two runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run 037
+     - Run 041
+     - Run 047
+   * - standard-cell area, um2
+     - 8,011.6
+     - 7,799.8
+     - 7,521.0
+   * - instances of the function (against 48,000)
+     - 52,747 (+9.9%)
+     - 51,377 (+7.0%)
+     - 47,733 (−0.6%)
+   * - spare cells
+     - 2,724
+     - 2,580
+     - 2,724
+   * - hold cells
+     - 7,511
+     - 5,702
+     - 2,976
+   * - clk_core clock buffers (builder)
+     - 651
+     - 664
+     - 760
+   * - clk_core insertion at SS, sign-off mean
+     - 275.7 ps
+     - 268.4 ps
+     - 288.5 ps
+   * - clk_core skew at sign-off
+     - 37.3 ps
+     - 34.9 ps
+     - 36.0 ps
+   * - clk_core routed spread at SS, flow
+     - 30.8 ps
+     - 40.1 ps
+     - 37.9 ps
+   * - SLVT share
+     - 7.0%
+     - 9.1%
+     - 4.4%
+   * - worst distance to a spare of each role
+     - 11.21 um (run 034)
+     - 11.02 um
+     - 11.20 um
+   * - setup WNS, func, SS / TT / FF
+     - +12.5 / +183.8 / +249.6 ps
+     - +32.6 / +173.8 / +220.6 ps
+     - +37.2 / +182.8 / +239.7 ps
+   * - hold WNS, func, SS / TT / FF
+     - +27.3 / +16.1 / +7.4 ps
+     - +28.1 / +18.5 / +9.0 ps
+     - +36.4 / +20.2 / +9.9 ps
+   * - setup WNS, shift, SS / TT / FF
+     - +3,528 / +3,669 / +3,744 ps
+     - +3,584 / +3,703 / +3,766 ps
+     - +3,655 / +3,748 / +3,799 ps
+   * - hold WNS, shift, SS / TT / FF
+     - +27.3 / +16.1 / +7.4 ps
+     - +28.1 / +18.5 / +9.0 ps
+     - +36.4 / +20.2 / +9.9 ps
+   * - static IR drop, VDD / VSS
+     - 2.19% / 2.34%
+     - 2.22% / 2.19%
+     - 2.35% / 2.11%
+   * - total power at TT, macros included
+     - 71.69 mW
+     - 74.19 mW
+     - 68.78 mW
+
+The power goal is missed by 1.67 mW. What remains lies in the data paths:
+the 512-bit and 576-bit buses that change in every cycle of the window
+across the die (registers 12.9 mW, their logic and repair cells), the
+inverter that follows every scan flip-flop's QN on the way to a port (the
+kit's scan flip-flop has no Q output), and the 10 fF loads of the output
+ports, which the specification fixes. The pins, the bench's data and the
+cell library set these, and no lever of the layout reached them.
+
+The tree's figure, the spread of the clk_core register arrivals at SS in
+the flow's routed timing, is 37.9 ps against the limit of 50 ps, and
+sign-off's skew is 36.0 ps. The flow takes every register's arrival,
+gated branches included; sign-off takes the launching and capturing pairs
+and the ports' registers.
+
+The setup margin that the spare plan needs holds: sign-off's worst setup
+slack at SS is +37.2 ps, above the 31.2 ps that two hops of 11.29 um cost,
+so a fix can take the full reach on any path, and the floorplan check
+measures 11.20 um as the worst distance from a logic cell to its nearest
+spare of each role.

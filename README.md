@@ -9,7 +9,9 @@ missing packet arrives, the run of staged packets behind it is handed to the
 DMA copy engine as copy commands. The block is flat, about 48,000 instances
 with fourteen SRAM macros, and carries the transmit path's 576-bit
 pass-through bus on its own clock. A second speed grade runs the same
-function at 1.2 GHz on a layout of its own.
+function at 1.2 GHz on a layout of its own, and a third layout of the same
+function at 1.1 GHz, the power and area recovery, goes forward in place of
+release 1.4's.
 
 ![Routed layout of run 033, cells coloured by unit](doc/images/alnair_rob_layout.png)
 
@@ -26,6 +28,43 @@ The specification's floorplan section shows the same layout with its signal
 wiring, and `doc/images/clk_core_tree.svg` the clk_core tree by level.
 
 ## Status
+
+**Release 1.6** lays the release 1.4 function out again on the updated kit
+at 1,100 MHz, in the outline and with the pins of release 1.4, for less
+power and cell area (specification, section 21), and its layout goes
+forward in place of release 1.4's changed layout. `make lp-eco-gds` builds
+it in `build/lp/`, from synthesis of the RTL in `rtl1200/` and `rtl/` to the
+ECO stage, which repairs setup up to 31.2 ps and then recovers power and
+area down to it. Against release 1.4's layout (run 037) the scan chains
+follow the clock trees, hold repair alone takes the HB delay cells, the
+timed placement keeps none of its own repair's buffers, and the gated
+clock branches are rooted on BUFx8 cells. The layout of run 047 meets the
+area goal with 7,521.0 um2 of standard cells (8,011.6 in run 037, goal at
+most 7,600) and 47,733 instances of the function (0.6% under 48,000). It
+misses the power goal: the standard cells draw 42.47 mW (45.40 in run 037,
+goal at most 40.8). That goal stays open in `signoff/pending` after three
+attempts (runs 044 to 046), so **the recovery is not signed off** on it;
+every other check of the sign-off command passes (run 047), as does every
+own check. What remains is the switching of the data paths, which the pins,
+the bench's data and the kit's scan flip-flop set (section 21.9). The
+layouts of releases 1.3, 1.4 and 1.5 stay as they are and still build byte
+for byte. From a clean checkout of the release commit made beside the locked
+limits, with an empty build folder and home folder, `make signoff
+SIGNOFF_ARGS=--release` (run 048) rebuilds all five layouts and their views,
+and runs the whole sign-off command on each with the release bars and every
+own check. With the power goal open, the recovery's run cannot end in
+SIGNOFF PASS under the release bars.
+
+![The recovery's layout of run 047, cells coloured by unit](doc/images/alnair_rob_lp.png)
+
+The picture shows the recovery's layout of run 047, drawn by
+`flow/picture.tcl` in the style of the first picture, with release 1.3's
+uniform lattice of spare clusters (purple). Its worst setup paths at SS run
+from the `wcmd_ready` port into the egress command counter (+37.2 ps) and,
+inside the ICRC cone west of the payload band, from `u_ingress.beat_keep`
+into `u_ingress.u_icrc.stage1_partial` (+42.5 to +44.6 ps). Its worst hold
+endpoints at FF are the bitmap's write data into an SRAM macro (+9.9 ps)
+and the pass-through inputs into their first stage (+11.1 ps).
 
 **Release 1.5** adds the 1,200 MHz grade: the release 1.4 function with
 clk_core at 0.833 ns, laid out anew on the updated kit in the outline and
@@ -84,7 +123,7 @@ between the header band's third pair of macros and beside it, and the
 longest new nets run north to the payload band, where the decode signals
 are re-driven.
 
-The six releases are summarized below.
+The seven releases are summarized below.
 
 | Release | Commit | Run | Current kit | After the ECO | Change |
 |---|---|---|---|---|---|
@@ -94,6 +133,7 @@ The six releases are summarized below.
 | 1.3 | 04b0ea6 | 035 | SIGNOFF PASS, setup +35.9 ps, hold +7.5 ps | SIGNOFF PASS, setup +12.5 ps, hold +7.5 ps | 227 spare clusters (2,724 cells) with their list and check, clock trees on clusters of sinks |
 | 1.4 | 119ad32 | 039 | as 1.3, SIGNOFF PASS, setup +35.9 ps, hold +7.5 ps | as 1.3, SIGNOFF PASS, setup +12.5 ps, hold +7.5 ps | POOL_MODE (hard share) in metal on the updated-kit layout: SIGNOFF PASS, setup +12.5 ps, hold +7.4 ps, 16 spares used, 13 routing layers changed, no base layer |
 | 1.5 | 586e6c3 | 042 | as 1.3 | as 1.4 | the 1,200 MHz grade on the updated kit: SIGNOFF PASS, setup +32.6 ps, hold +9.0 ps at 0.833 ns, 51,377 instances, POOL_MODE scanned |
+| 1.6 | (below) | 048 | as 1.3 | as 1.4 | the recovery at 1,100 MHz on the updated kit, going forward in place of 1.4's layout: area goal met (7,521.0 um2), power goal open (42.47 mW against 40.8), every other check passing, setup +37.2 ps, hold +9.9 ps |
 
 Four configurations judge the four layouts. `signoff/alnair_rob.toml`
 judges the current-kit layout of run 033, and `signoff/alnair_rob_eco.toml`
@@ -107,40 +147,48 @@ of run 041 on the derived kit, with its own locked limits
 (`signoff/alnair_rob_1200.limits.toml`), its design description
 (`design_1200.json`, period 0.833 ns, the release 1.4 bench) and a frozen
 check of ports, pins, pin order and outline against release 1.4's DEF. The
-table holds each target against the measured figure of each configuration;
-the first three columns are those of run 039, and the grade's those of run
-041, which run 042 repeated. The command's figures stand in `runs/signoff.csv`.
+fifth, `signoff/alnair_rob_lp.toml`, judges the recovery's layout of run 047
+on the derived kit, with the recovery's locked limits
+(`signoff/alnair_rob_lp.limits.toml`: every 1,100 MHz bar and the two goals
+of power and area), its design description (`design_lp.json`, period 0.909
+ns, the release 1.4 bench) and the same frozen check. The table holds each
+target against the measured figure of each configuration; the first three
+columns are those of run 039, the grade's those of run 041, which run 042
+repeated, and the recovery's those of run 047.
+The command's figures stand in `runs/signoff.csv`.
 
-| Target | Goal | Current kit | After the ECO | Metal change (1.4) | 1,200 MHz grade (1.5) |
-|---|---|---|---|---|---|
-| Headers per 1,000 cycles, many QPs | at least 500 | 500 | 500 | 500 | 500 at 0.833 ns |
-| Headers per 1,000 cycles, one QP | at least 250 | 250 | 250 | 250 | 250 |
-| Beats per 1,000 cycles, long packets | at least 1000 | 1000 | 1000 | 1000 | 1000 |
-| Header to write command | at most 8 cycles | 7 | 7 | 7 | 7 |
-| Coverage, lines and branches | at least 90% | 99.8% and 99.5% | 99.8% and 99.5% | 99.9% and 99.8% with the two runs of the change; the release 1.3 suite alone 99.8% and 99.5%, the same two points uncovered | 99.9% and 99.8% (the release 1.4 runs included) |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20, with or without the change's runs; faults in the new logic 5 of 5 | 30 of 30, 19 of 20 |
-| Setup slack, func at SS | at least 0 | +35.9 ps | +12.5 ps | +12.5 ps | +32.6 ps at 0.833 ns |
-| Hold slack, func and shift at FF | at least 0 | +7.5 ps | +7.5 ps | +7.4 ps | +9.0 ps |
-| Instances of the function | about 48,000 | 52,747 routed (+9.9%) | 52,747 (+9.9%) | 52,747 (+9.9%), the change on spares | 51,377 routed (+7.0%) |
-| Spare cells | 40 gates and 4 flip-flops within reach of every unit | 227 clusters, 2,724 cells, 4.9% of 55,471 instances and 4.1% of the standard-cell area; a spare of each kind within 11.29 um of every logic cell (worst 11.21 um) | the same cells, unchanged | 16 used (10 gates, 5 BUFx4, 1 flip-flop; 1 tie), 2,708 free | 215 clusters, 2,580 cells, 4.8% of 53,957 instances; pitch 17.28 um over the ICRC cone, 8.64 um elsewhere; worst reach 11.02 um against 11.29 um |
-| Utilization with spares | (reported) | 60.7% of the core, 59.7% of the die | unchanged | unchanged | 60.6% of the core |
-| Banned instances (xp33, SLVT flip-flops) | 0 after the ECO | 34 SLVT flip-flops | 0 | 0 | 0 |
-| SLVT share | at most 32% | 7.0% | 7.0% | 7.0% | 9.1% |
-| Static IR drop per rail | at most 3% | 2.15% VDD, 2.27% VSS | 2.19% VDD, 2.34% VSS | 2.19% VDD, 2.34% VSS | 2.22% VDD, 2.19% VSS |
-| Total power at TT, workload window | (estimate) | 70.3 mW | 71.7 mW | 71.7 mW | 74.2 mW |
-| Clock trees | as release 1.2 | clk_core 7 levels, clk_tx 4, mean arrival 268.0 and 165.5 ps at SS | unchanged, 275.7 and 170.2 ps at SS | unchanged, 275.7 and 170.2 ps at SS | clk_core 7 levels, clk_tx 4, mean arrival 268.4 and 168.6 ps at SS; skew 34.9 ps against 37.3 ps in run 034; 5,702 hold cells against 7,511 |
-| Frozen against the signed-off layout | nothing but the ECO's cells | (start) | 34 cells swapped and 1 resized, none added, removed or moved | against run 034: no cell added, removed, resized or moved, 36 nets routed again | against release 1.4: ports, pins, pin order and outline kept |
-| Mask layers against run 034 | routing layers only | (start) | (start) | M1 (pin access) to M7 and V1 to V6 differ; no base layer, no V7 to M9 | (new layout) |
-| Router violations, DRC, LVS | clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean |
-| Utilization at freeze | 52% | 52.2% of the die, 53.0% of the core | (frozen) | (frozen) | 52.3% of the die, 53.1% of the core |
-| Outline | width 1.3 x height | die 201.10 x 155.52 um, core inset 2.16 um at the south and 0.27 um at the north | unchanged | unchanged | as release 1.4 |
-| Shapes outside the die | none | none in the DEF, GDS or abstract | none | none | none in the DEF, GDS or abstract |
-| Port buffer to pin | within 10 um, or listed | worst 4.3 um; 196 listed south pins below macros, up to 21.8 um | unchanged | unchanged | none beyond 10 um but the 196 listed south pins; port nets held after placement |
-| Scan chains | 16, balanced | 16 of 584 to 585 flops, shift clean, no spare in a chain | the same | the same; the POOL_MODE flip-flop is on no chain | 16 of 584 to 585 flops, shift clean, POOL_MODE on a chain |
-| Control outputs after reset | never unknown | known in every cycle | known in every cycle | known in every cycle | known in every cycle |
-| Pin edges, bit order, macro orientation | as planned | every pin on its edge and where release 1.0 put it, 14 macros R0 or MY | pins, pin order and macros unchanged | unchanged | as release 1.4 |
-| Hand-off views read back | within 10 ps of flat | pins equal, models within 8.9 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.8 ps, func and shift SDC exact at SS and FF |
-| Layout rebuilt | byte for byte | DEF and GDS equal to run 033 | DEF and GDS equal to run 034 | DEF and GDS equal to run 037 | DEF and GDS equal to run 041 |
+| Target | Goal | Current kit | After the ECO | Metal change (1.4) | 1,200 MHz grade (1.5) | Recovery (1.6) |
+|---|---|---|---|---|---|---|
+| Headers per 1,000 cycles, many QPs | at least 500 | 500 | 500 | 500 | 500 at 0.833 ns | 500 |
+| Headers per 1,000 cycles, one QP | at least 250 | 250 | 250 | 250 | 250 | 250 |
+| Beats per 1,000 cycles, long packets | at least 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
+| Header to write command | at most 8 cycles | 7 | 7 | 7 | 7 | 7 |
+| Coverage, lines and branches | at least 90% | 99.8% and 99.5% | 99.8% and 99.5% | 99.9% and 99.8% with the two runs of the change; the release 1.3 suite alone 99.8% and 99.5%, the same two points uncovered | 99.9% and 99.8% (the release 1.4 runs included) | 99.9% and 99.8% (the release 1.4 runs included) |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20, with or without the change's runs; faults in the new logic 5 of 5 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Setup slack, func at SS | at least 0 | +35.9 ps | +12.5 ps | +12.5 ps | +32.6 ps at 0.833 ns | +37.2 ps, above the 31.2 ps that the spare reach needs |
+| Hold slack, func and shift at FF | at least 0 | +7.5 ps | +7.5 ps | +7.4 ps | +9.0 ps | +9.9 ps |
+| Instances of the function | about 48,000 | 52,747 routed (+9.9%) | 52,747 (+9.9%) | 52,747 (+9.9%), the change on spares | 51,377 routed (+7.0%) | 47,733 routed (−0.6%) |
+| Spare cells | 40 gates and 4 flip-flops within reach of every unit | 227 clusters, 2,724 cells, 4.9% of 55,471 instances and 4.1% of the standard-cell area; a spare of each kind within 11.29 um of every logic cell (worst 11.21 um) | the same cells, unchanged | 16 used (10 gates, 5 BUFx4, 1 flip-flop; 1 tie), 2,708 free | 215 clusters, 2,580 cells, 4.8% of 53,957 instances; pitch 17.28 um over the ICRC cone, 8.64 um elsewhere; worst reach 11.02 um against 11.29 um | 227 clusters, 2,724 cells on release 1.3's lattice, 5.4% of 50,457 instances; worst reach 11.20 um against 11.29 um |
+| Utilization with spares | (reported) | 60.7% of the core, 59.7% of the die | unchanged | unchanged | 60.6% of the core | 59.7% of the core |
+| Banned instances (xp33, SLVT flip-flops) | 0 after the ECO | 34 SLVT flip-flops | 0 | 0 | 0 | 0 |
+| SLVT share | at most 32% | 7.0% | 7.0% | 7.0% | 9.1% | 4.4% |
+| Static IR drop per rail | at most 3% | 2.15% VDD, 2.27% VSS | 2.19% VDD, 2.34% VSS | 2.19% VDD, 2.34% VSS | 2.22% VDD, 2.19% VSS | 2.35% VDD, 2.11% VSS |
+| Total power at TT, workload window | (estimate) | 70.3 mW | 71.7 mW | 71.7 mW | 74.2 mW | 68.8 mW |
+| Clock trees | as release 1.2 | clk_core 7 levels, clk_tx 4, mean arrival 268.0 and 165.5 ps at SS | unchanged, 275.7 and 170.2 ps at SS | unchanged, 275.7 and 170.2 ps at SS | clk_core 7 levels, clk_tx 4, mean arrival 268.4 and 168.6 ps at SS; skew 34.9 ps against 37.3 ps in run 034; 5,702 hold cells against 7,511 | clk_core 7 to 8 levels, clk_tx 4, mean arrival 288.5 and 167.8 ps at SS; skew 36.0 ps against 37.3 ps in run 037; 2,976 hold cells against 7,511 |
+| Frozen against the signed-off layout | nothing but the ECO's cells | (start) | 34 cells swapped and 1 resized, none added, removed or moved | against run 034: no cell added, removed, resized or moved, 36 nets routed again | against release 1.4: ports, pins, pin order and outline kept | against release 1.4: ports, pins, pin order and outline kept |
+| Mask layers against run 034 | routing layers only | (start) | (start) | M1 (pin access) to M7 and V1 to V6 differ; no base layer, no V7 to M9 | (new layout) | (new layout) |
+| Router violations, DRC, LVS | clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean |
+| Utilization at freeze | 52% | 52.2% of the die, 53.0% of the core | (frozen) | (frozen) | 52.3% of the die, 53.1% of the core | 52.2% of the die, 53.0% of the core |
+| Outline | width 1.3 x height | die 201.10 x 155.52 um, core inset 2.16 um at the south and 0.27 um at the north | unchanged | unchanged | as release 1.4 | as release 1.4 |
+| Shapes outside the die | none | none in the DEF, GDS or abstract | none | none | none in the DEF, GDS or abstract | none in the DEF, GDS or abstract |
+| Port buffer to pin | within 10 um, or listed | worst 4.3 um; 196 listed south pins below macros, up to 21.8 um | unchanged | unchanged | none beyond 10 um but the 196 listed south pins; port nets held after placement | none beyond 10 um but the 196 listed south pins; port nets held after placement |
+| Scan chains | 16, balanced | 16 of 584 to 585 flops, shift clean, no spare in a chain | the same | the same; the POOL_MODE flip-flop is on no chain | 16 of 584 to 585 flops, shift clean, POOL_MODE on a chain | 16 of 584 to 585 flops along the clock trees, shift clean, POOL_MODE on a chain |
+| Control outputs after reset | never unknown | known in every cycle | known in every cycle | known in every cycle | known in every cycle | known in every cycle |
+| Pin edges, bit order, macro orientation | as planned | every pin on its edge and where release 1.0 put it, 14 macros R0 or MY | pins, pin order and macros unchanged | unchanged | as release 1.4 | as release 1.4 |
+| Hand-off views read back | within 10 ps of flat | pins equal, models within 8.9 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.8 ps, func and shift SDC exact at SS and FF | pins equal, models within 6.1 ps, func and shift SDC exact at SS and FF |
+| Layout rebuilt | byte for byte | DEF and GDS equal to run 033 | DEF and GDS equal to run 034 | DEF and GDS equal to run 037 | DEF and GDS equal to run 041 | DEF and GDS equal to run 047 |
+| Standard-cell power at TT, workload window | at most 40.8 mW (recovery) | 44.2 mW | 45.40 mW | 45.40 mW | 45.40 mW at 1,200 MHz | 42.47 mW, open after three attempts |
+| Standard-cell area, spares included | at most 7,600 um2 (recovery) | 8,011.6 um2 | 8,011.6 um2 | 8,011.6 um2 | 7,799.8 um2 | 7,521.0 um2 |
 
 Every figure of the table comes from run 039 at commit 119ad32, which
 repeated the sign-off figures of runs 033, 034 and 037. A first release
@@ -153,7 +201,10 @@ own check on the grade's layout, and run 042 at commit 586e6c3 repeated
 every figure of all four columns. CI with the grade's steps, on a clean
 clone of 9e83001 with an empty home folder, passed 32 of 32 steps in 15
 minutes. Power and IR include the specification's
-macro power on the SRAMs' typical-only views, so they are estimates.
+macro power on the SRAMs' typical-only views, so they are estimates. The
+recovery's column comes from run 047, the whole sign-off command with
+`--record` and every own check on the recovery's layout. Its goal rows are the recovery's own limits; the
+other columns show the same figures for comparison.
 
 Runs 029 to 034 explain what moved in release 1.3 against release 1.2. The
 logic moved around the spares, which cost 21.8 ps of setup on the current
@@ -211,7 +262,10 @@ every layout, the metal-only change with its plan, record, mask check and
 whole sign-off, the 1,200 MHz grade with its layout, ECO stage, whole
 sign-off and own checks, and four sets of hand-off views with their
 read-back.
-What is open: the window-128 count (estimated, not synthesized;
+What is open: the recovery's power goal (42.47 mW against 40.8 mW,
+`signoff/pending`), which three attempts missed (runs 044 to 046,
+specification section 21.9), so the recovery's sign-off ends open on it;
+the window-128 count (estimated, not synthesized;
 specification, section 13.4), and mutant 102 of the drain unit, which no
 test can reach and which the equivalence tool could neither prove nor
 refute in 1200 s (run 017, `tb/README.rst`). The sign-off macro power of
@@ -219,8 +273,8 @@ refute in 1200 s (run 017, `tb/README.rst`). The sign-off macro power of
 that the FIFO macros' read data drives, which the power report books to the
 driving macro (run 013); the changed layout's 26.3 mW is the same on the
 updated kit, and the grade's 28.8 mW is the locked 26.9 mW plus 1.9 mW of
-the same kind. At 1,100 MHz the function's instance count stands 53 below
-the target's 10%, and the spare reach was derived from release 1.2's
+the same kind. In release 1.4's layout the function's instance count stands 53 below
+the target's 10% (the recovery's stands 0.6% under 48,000), and the spare reach was derived from release 1.2's
 margin; the change gives the first measured figure for it (above). In
 release 1.4 the POOL_MODE register is not scannable. The reach to the
 spares left free after the change is now measured on run 037's layout by
@@ -241,12 +295,15 @@ signed-off layout, `make handoff-eco` the updated kit's into
 handoff-metal` those of release 1.4's changed layout into
 `build/handoff-metal/`, for the updated kit. `make grade-handoff` writes
 those of the 1,200 MHz grade into `build/handoff-1200/` from the layout of
-its ECO stage, for the updated kit. The four folders hold the same files,
+its ECO stage, for the updated kit, and `make lp-handoff` those of the
+recovery into `build/handoff-lp/`, also from the layout of its ECO stage.
+The five folders hold the same files,
 listed below; the changed layout's spare list adds a `use` column.
 `doc/integration.rst` says what the chip team needs beside them (section 11
 for release 1.4: the register map, the masks that change and the spares used
 and left; section 12 for the grade: its clocks, budgets, power and drop,
-and what differs from the 1,100 MHz layout). The ECO, derivation and change scripts (`flow/eco.tcl`,
+and what differs from the 1,100 MHz layout; section 13 for the recovery:
+its power and drop, and what differs from release 1.4's layout). The ECO, derivation and change scripts (`flow/eco.tcl`,
 `scripts/derive_kit.py`, `flow/metal_eco.tcl`, `scripts/eco_plan.py`) ship in
 the repository.
 
@@ -287,12 +344,17 @@ For the 1,200 MHz grade it runs the sign-off command's lock, design and
 bench checks at 0.833 ns, the check of the grade's RTL against the release
 1.4 change with its bad case, and the grade's flow through placement with
 the floorplan check, equivalence of the placed netlist with the grade's RTL
-and the early run. It prints one line per step and closes with the count
-of steps passed and failed. `.ci/run` installs what it needs and calls it.
-CI leaves to `make signoff` the grade's tree, routing, ECO stage, GDS and
-views, the whole sign-off command on it, and the own checks on its routed
-layout (design, scan shift, four-state reset, equivalence and its bad case,
-floorplan with the views, banned cells, tree, read-back and hashes).
+and the early run. For the recovery it runs the sign-off command's lock,
+design and bench checks on its configuration, and its flow through
+placement with the floorplan check, equivalence of the placed netlist with
+the RTL and the early run. It prints one line per step and closes with the
+count of steps passed and failed. `.ci/run` installs what it needs and calls it.
+CI leaves to `make signoff` the grade's and the recovery's trees (and the
+recovery's scan order along them), routing, ECO stages, GDS and views, the
+whole sign-off command on each, the recovery's power booking, and the own
+checks on their routed layouts (design, scan shift, four-state reset,
+equivalence and its bad case, floorplan with the views, banned cells, tree,
+read-back and hashes).
 
 | Target | Does |
 |---|---|
@@ -319,10 +381,12 @@ floorplan with the views, banned cells, tree, read-back and hashes).
 | `make gatesim-metal` | the release 1.4 runs on the changed routed netlist, four-state |
 | `make signoff-metal-suite13` | the sign-off command's design, bench, coverage and mutant checks on the changed RTL with the release 1.3 suite alone, whose figures release 1.4 must repeat |
 | `make grade-TARGET` | TARGET with the 1,200 MHz grade's settings (`flow/grade_1200.mk`, `flow/grade_1200.tcl`), in `build/g1200/`: `grade-gds` for its routed layout and `grade-eco-gds` for the layout of its ECO stage, `grade-handoff` for its views in `build/handoff-1200/`, and `grade-check-design-final` and the like for its checks |
+| `make lp-TARGET` | TARGET with the recovery's settings (`flow/grade_lp.mk`, `flow/grade_lp.tcl`), in `build/lp/`: `lp-eco-gds` for its signed layout, `lp-handoff` for its views in `build/handoff-lp/`, and `lp-check-design-final` and the like for its checks |
+| `make lp-power-book` | the recovery's sign-off power booked by cause and unit, and its clock gating and data activity (`build/lp/power/`) |
 | `make check-grade-rtl check-grade-rtl-bad` | the grade's units in `rtl1200/` against the frozen units with `eco/hard_share.patch`, and a changed copy that must fail |
 | `make check-tree check-tree-bad` | the routed clock trees against the limits of the layout settings, and a bad report that must fail |
-| `make layout-hashes` | the SHA-256 list of the four layouts' DEF and GDS (`runs/layout_hashes.txt`), which `make signoff` checks |
-| `make signoff` | the four configurations from the layout to GDS, their views, the whole sign-off command on each, and every own check; `SIGNOFF_ARGS=--release` adds the release bars |
+| `make layout-hashes` | the SHA-256 list of the five layouts' DEF and GDS (`runs/layout_hashes.txt`), which `make signoff` checks |
+| `make signoff` | the five configurations from the layout to GDS, their views, the whole sign-off command on each, and every own check; `SIGNOFF_ARGS=--release` adds the release bars |
 
 The own checks are described in `tests/README.rst`.
 
@@ -338,15 +402,15 @@ a `SIGNOFF PASS` from the sign-off command counts as signed off.
 |---|---|
 | `doc/` | the specification, the interface specification, the integration notes and the review table |
 | `rtl/` | the RTL, one module per file |
-| `rtl1200/` | the 1,200 MHz grade's units that differ from the frozen RTL (the release 1.4 change), one module per file |
+| `rtl1200/` | the units of the release 1.4 function that differ from the frozen RTL (the release 1.4 change), one module per file, for the 1,200 MHz grade and the recovery |
 | `models/` | simulation models of the macros and the clock-gate cell |
 | `tb/` | the self-checking testbench and its reference model |
 | `eco/` | the release 1.4 change as patches on the frozen RTL and bench, with its reason |
 | `model/` | the protocol models |
 | `constraints/` | the SDC of the func and shift modes, and the 1,200 MHz grade's func SDC (`func_1200.sdc`) |
-| `flow/` | the layout scripts and settings, with the 1,200 MHz grade's in `grade_1200.mk` and `grade_1200.tcl` |
+| `flow/` | the layout scripts and settings, with the 1,200 MHz grade's in `grade_1200.mk` and `grade_1200.tcl` and the recovery's in `grade_lp.mk` and `grade_lp.tcl` |
 | `scripts/` | the project's own checks and flow utilities |
 | `tools/` | the tool bindings and their versions |
-| `signoff/` | the four sign-off configurations and the locked limits |
+| `signoff/` | the five sign-off configurations, the locked limits and the list of open items (`pending`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | inputs that the project's own checks must reject |
