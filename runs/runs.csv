@@ -46,3 +46,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 045,2026-12-24,1ad9ab0,lp levers (placement power slack),37.2,0.0,9.9,n/a,0,7521.0,50457,"levers one by one, each to the ECO stage: timed placement without its own buffers 42.883 mW 7,583.1 um2; with a 5 ps hold margin 43.010 mW (not kept); with BUFx8 roots of the gated branches 42.470 mW 7,521.0 um2 (kept); area goal met"
 046,2026-12-24,1ad9ab0,lp power pricing (placement power slack),51.2,0.0,10.4,n/a,0,7592.7,50765,"placement and repair priced on the workload's port trace (2,048 cycles): 42.375 mW for 72 um2 more; at three times the price 42.610 mW and 7,638.3 um2; not kept; SRAM clocks one level up stopped at the tree stage on 14 unclocked SRAM clock pins"
 047,2026-12-24,1ad9ab0,lp signoff --record,37.2,0.0,9.9,33,0,7521.0,50457,"the recovery's layout (layout C of run 045, rebuilt byte for byte): SIGNOFF OPEN with 28 passed and the power goal open (42.47 mW against 40.8 after three attempts); area goal met (7,521.0 um2); IR 2.35/2.11%; 68.78 mW; every own check passes; recorded"
+048,2026-12-24,e8a10ba,make signoff --release,37.2,0.0,9.9,33,0,7521.0,50457,"release 1.6 from a clean checkout beside the locked limits in 110 minutes: lock compared and passing in all five configurations; releases 1.3 to 1.5 SIGNOFF PASS with the release bars; the recovery SIGNOFF FAIL on its open power goal alone (42.47 mW against 40.8, 29 passed, figures repeat run 047); DEF and GDS of the five layouts equal to runs/layout_hashes.txt; 64 of 65 steps pass"

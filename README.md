@@ -52,8 +52,14 @@ for byte. From a clean checkout of the release commit made beside the locked
 limits, with an empty build folder and home folder, `make signoff
 SIGNOFF_ARGS=--release` (run 048) rebuilds all five layouts and their views,
 and runs the whole sign-off command on each with the release bars and every
-own check. With the power goal open, the recovery's run cannot end in
-SIGNOFF PASS under the release bars.
+own check. Release 1.6 is commit e8a10ba. In run 048 the lock was compared
+and passed in all five configurations, the four of releases 1.3 to 1.5
+ended in **SIGNOFF PASS** with the release bars, and the recovery's ended in
+SIGNOFF FAIL on its open power goal alone, since the release bars let no
+item stand open; its figures repeated run 047. Every own check passed (64 of
+65 steps, the recovery's sign-off step the one failed), and the ten layout
+files equal `runs/layout_hashes.txt`. CI on a clean clone of e8a10ba with an
+empty home folder passed 37 of 37 steps in 22 minutes.
 
 ![The recovery's layout of run 047, cells coloured by unit](doc/images/alnair_rob_lp.png)
 
@@ -133,7 +139,7 @@ The seven releases are summarized below.
 | 1.3 | 04b0ea6 | 035 | SIGNOFF PASS, setup +35.9 ps, hold +7.5 ps | SIGNOFF PASS, setup +12.5 ps, hold +7.5 ps | 227 spare clusters (2,724 cells) with their list and check, clock trees on clusters of sinks |
 | 1.4 | 119ad32 | 039 | as 1.3, SIGNOFF PASS, setup +35.9 ps, hold +7.5 ps | as 1.3, SIGNOFF PASS, setup +12.5 ps, hold +7.5 ps | POOL_MODE (hard share) in metal on the updated-kit layout: SIGNOFF PASS, setup +12.5 ps, hold +7.4 ps, 16 spares used, 13 routing layers changed, no base layer |
 | 1.5 | 586e6c3 | 042 | as 1.3 | as 1.4 | the 1,200 MHz grade on the updated kit: SIGNOFF PASS, setup +32.6 ps, hold +9.0 ps at 0.833 ns, 51,377 instances, POOL_MODE scanned |
-| 1.6 | (below) | 048 | as 1.3 | as 1.4 | the recovery at 1,100 MHz on the updated kit, going forward in place of 1.4's layout: area goal met (7,521.0 um2), power goal open (42.47 mW against 40.8), every other check passing, setup +37.2 ps, hold +9.9 ps |
+| 1.6 | e8a10ba | 048 | as 1.3 | as 1.4 | the recovery at 1,100 MHz on the updated kit, going forward in place of 1.4's layout: area goal met (7,521.0 um2), power goal open (42.47 mW against 40.8), every other check passing, setup +37.2 ps, hold +9.9 ps |
 
 Four configurations judge the four layouts. `signoff/alnair_rob.toml`
 judges the current-kit layout of run 033, and `signoff/alnair_rob_eco.toml`
@@ -154,7 +160,7 @@ of power and area), its design description (`design_lp.json`, period 0.909
 ns, the release 1.4 bench) and the same frozen check. The table holds each
 target against the measured figure of each configuration; the first three
 columns are those of run 039, the grade's those of run 041, which run 042
-repeated, and the recovery's those of run 047.
+repeated, and the recovery's those of run 047, which run 048 repeated.
 The command's figures stand in `runs/signoff.csv`.
 
 | Target | Goal | Current kit | After the ECO | Metal change (1.4) | 1,200 MHz grade (1.5) | Recovery (1.6) |
