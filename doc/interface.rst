@@ -719,3 +719,137 @@ The reset values are written by the init sweep after every core reset, so a
 context of zero leaves the QP disabled. A BMP_WRITE changes neither the staged
 count nor the pool, so configuration must write bitmaps and staged counts that
 agree. Staging slots reserved by queued drain jobs are not part of either word.
+
+7. Window-128 Derivative
+========================
+
+The window-128 derivative of release 1.7 has the ports, widths, handshakes,
+neighbour rules and limit registers of the sections above, and POOL_MODE as
+in the updated-kit layout. It differs only where the window of 128 PSNs
+reaches the ports and registers, as below. The classes, runs and ring are
+given in the Alnair-ROB specification, section 22.
+
+7.1 Values at the ports
+-----------------------
+
+The ports below carry a narrower range of values. Each keeps its width, and
+the other ports carry what the sections above give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Port or field
+     - Bits
+     - Values in the derivative
+   * - ``cp_count``
+     - 9
+     - 1 to 127, so bits 8:7 are zero
+   * - ``cp_src``
+     - 64
+     - (ring << 12) + slot × S for slot 0 to 127, bits 63:52 zero
+   * - ``cp_dst``
+     - 64
+     - place + S for the first command of a run, place + (129 − first) × S
+       for the second of two
+   * - ``wcmd_addr`` of a staged packet
+     - 64
+     - (ring << 12) + (psn mod 128) × S, bits 63:52 zero
+   * - ``evt_data`` code of a packet at offset 128 to 2^23 − 1
+     - 8
+     - NAK_WINDOW (0x01)
+   * - ``evt_data`` index, bits 23:16
+     - 8
+     - the command's index as received, for CFG_BAD as for the other replies
+
+A run of R > 1 gives one copy command, or two where first + count > 128 and
+the ring wraps past slot 127. The first of two carries 128 − first slots and
+the second count − 128 + first from slot 0. A full window, with 127 packets
+staged behind the head, gives count 127.
+
+7.2 Per-QP words
+----------------
+
+The bitmap is one 128-bit word per QP, at index 0. Its bit i is set while
+the packet whose PSN mod 128 equals i is staged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 16 16 10 8 20
+
+   * - Word
+     - Bits
+     - Write
+     - Read
+     - Index
+     - Reset
+     - Side effect of a write
+   * - context
+     - 128
+     - CTX_WRITE
+     - CTX_READ
+     - ignored
+     - 0
+     - pool occupancy moves by new staged − old staged
+   * - bitmap
+     - 128
+     - BMP_WRITE
+     - BMP_READ
+     - 0
+     - 0
+     - none
+
+A BMP_WRITE or BMP_READ with an index of 1 or above gets CFG_BAD and
+changes no word, no staged count and no pool occupancy. The context word
+keeps its layout, and the staged field, 9 bits wide, holds 0 to 127 as the
+block writes it.
+
+7.3 Limit registers
+-------------------
+
+The limit registers, their indices and reset values are those of section
+6.2. A QP never has more than 127 packets staged, so a SHARE of 128 or more
+never refuses a packet, with HARD_SHARE clear or set. Below 128 it binds as
+in section 6.2.
+
+7.4 Requests on one resource
+----------------------------
+
+The outcomes of section 5 hold with slots counted modulo 128. The cases that
+the window changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Requests
+     - Resource
+     - Outcome
+   * - two packets of one QP whose PSNs differ by 128
+     - staging slot
+     - Never both staged. While the first is staged (offset 1 to 127), the
+       second is at offset 128 or above, so it is dropped with NAK_WINDOW,
+       or with DUPLICATE from 2^23.
+   * - a run's drain and a new packet of the QP in the run's slots
+     - staging slot
+     - NAK_RESERVED from the head's Update edge until the last copy
+       transfer, with the slot psn mod 128.
+   * - a release 1.4 driver's BMP_WRITE of index 1 and the QP's staged
+     - bitmap
+     - CFG_BAD, and the word keeps its staged bits, so the packets are
+       copied when the head arrives.
+   * - a ring allocated for 256 slots
+     - staging ring
+     - Slots 0 to 127 are used. Slots 128 to 255 are never written or read.
+
+7.5 Pins
+--------
+
+The derivative's pins follow section 2 by edge. Their order within an edge
+is given in the specification, section 22.10. The pass-through pins stand on
+M7 at a pitch of 0.256 um, each 0.032 um wide, with bit i at the same x on
+the north and south edges. Slot k (k = 0 to 577, from the west) has its
+left edge at x0 + 0.256 k, where slots 0 to 287 hold data bits 0 to 287,
+slots 288 and 289 clk_tx and rst_tx_n on the north edge (no pin on the
+south edge), slots 290 to 513 data bits 288 to 511 and slots 514 to 577
+control bits 0 to 63.

@@ -3363,3 +3363,347 @@ slack at SS is +37.2 ps, above the 31.2 ps that two hops of 11.29 um cost,
 so a fix can take the full reach on any path, and the floorplan check
 measures 11.20 um as the worst distance from a logic cell to its nearest
 spare of each role.
+
+22. Window-128 Derivative
+=========================
+
+Release 1.7 is a derivative of the release 1.4 function with the window and
+the reorder span at 128 PSNs, which the requirements allow after trial
+synthesis. The bitmap halves to two macros, so the block has twelve. It is
+laid out on the updated kit at 1,100 MHz, in an outline of its own set by
+its first synthesis. Level, clock, mode and port names and every port's
+width are those of release 1.4, so the parser, the DMA engine and the event
+receiver connect to it unchanged. Releases 1.3 to 1.6 are not touched.
+
+22.1 What changes and what stays
+--------------------------------
+
+The derivative differs from release 1.4 only as listed below. Every other
+rule of sections 2 to 14 holds as written, with the window read as 128.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.4
+     - Derivative
+   * - window and reorder span
+     - 256 PSNs
+     - 128 PSNs
+   * - bitmap word per QP
+     - 256 bits in two macros
+     - 128 bits in one macro
+   * - bitmap macros
+     - four fakeram_256x128, two per bank
+     - two fakeram_256x128, one per bank
+   * - macros in all
+     - 14
+     - 12
+   * - staging slot of a PSN
+     - psn mod 256
+     - psn mod 128
+   * - staging ring
+     - 256 slots of S bytes
+     - 128 slots of S bytes
+   * - run length R, copy slots
+     - 1 to 256, 1 to 255
+     - 1 to 128, 1 to 127
+   * - bitmap command index
+     - 0 or 1, above 1 CFG_BAD
+     - 0, above 0 CFG_BAD
+   * - init sweep
+     - six 256x128 macros
+     - four 256x128 macros, same 256 addresses and cycle counts
+   * - outline and pins
+     - 201.096 x 155.52 um, release 1.0 pins
+     - section 22.9 and 22.10
+   * - ports, widths, names, register map, POOL_MODE, latency, rates,
+       queues, resets, clocks, modes, scan chains
+     - as specified
+     - unchanged
+
+22.2 Classes
+------------
+
+A data header is classified by rules 1 to 12 of section 5.1 with the offset
+ranges below. Rules 1 to 6 are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 18 32
+
+   * - Rule
+     - Offset (psn − epsn) mod 2^24
+     - Class
+     - Event
+   * - 6
+     - 0
+     - in order
+     - none
+   * - 7 to 10
+     - 1 to 127, by bit and slot psn mod 128
+     - duplicate, reserved, pool or staged
+     - DUPLICATE, NAK_RESERVED, NAK_POOL or none
+   * - 11
+     - 128 to 2^23 − 1
+     - drop
+     - NAK_WINDOW
+   * - 12
+     - 2^23 to 2^24 − 1
+     - drop
+     - DUPLICATE
+
+Offset 128 is out of window although release 1.4 would stage it, and the
+event body carries the PSN and epsn as in section 9.
+
+22.3 Bitmap
+-----------
+
+Each QP has one 128-bit bitmap word. QPN bit 0 selects the bank, QPN bits
+8:1 the address, and each bank is one 256x128 macro. Bit i of the word is
+set while the packet whose PSN mod 128 equals i is staged, and the head bit
+is bit epsn mod 128.
+
+The same-QP loop keeps its stages and cycles (section 10.2): read, rotate
+the word to the head (seven stages), set, run search from the head (seven
+levels), clear the run and write back. It is complete for a header of the
+same QP four cycles later, because the next access of the QP is read at
+r + 4 at the earliest and takes the update register in its Classify cycle.
+The loop works on half the bits of release 1.4 at every stage, so its logic
+depth drops by one level in the rotation and one in the search.
+
+An in-order packet sets its head bit, and R is the number of consecutive
+set bits from the head upward, modulo 128, head included. A word with every
+bit set gives R = 128, so at most 127 slots are staged and copied. Offsets
+1 to 127 can all be staged, so the full window, every bit set once the head
+arrives, gives the longest run.
+
+BMP_WRITE and BMP_READ take index 0, the whole word, in data[127:0] and in
+the CFG_DATA body. A bitmap command with any other index, 1 included, gets
+CFG_BAD and changes nothing. A release 1.4 driver that writes the high half
+with index 1 is therefore told so. Storing nothing while acknowledging, or
+dropping the index bit and overwriting the low word of a QP with staged
+packets, would lose the staged bits, whose packets would never be copied
+and whose pool slots would never return.
+
+22.4 Runs and copy commands
+---------------------------
+
+A run of R > 1 makes one drain job of count = R − 1 slots (1 to 127) from
+slot first = (epsn + 1) mod 128. The job gives one copy command, or two
+where first + count > 128, with the values below. Order, reservation and
+the wait for earlier writes are those of section 6.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 32 20
+
+   * - Command
+     - ``cp_src``
+     - ``cp_dst``
+     - ``cp_count``
+   * - only one
+     - (ring << 12) + first × S
+     - place + S
+     - count
+   * - first of two
+     - (ring << 12) + first × S
+     - place + S
+     - 128 − first
+   * - second of two
+     - ring << 12
+     - place + (129 − first) × S
+     - count − 128 + first
+
+22.5 Staging ring and pool
+--------------------------
+
+The staging ring of a QP is 128 slots of S bytes from ring << 12, at most
+512 KiB for S = 4,096, and a staged packet is written at
+(ring << 12) + (psn mod 128) × S, modulo 2^52. PSN 128 apart share a slot,
+and the window keeps them from being staged at once. The ring wraps from
+slot 127 to slot 0, which a run that crosses it sees as two copy commands.
+The context has no ring size, so a ring that software allocates for more
+slots (a release 1.4 driver's 256) works, and its slots 128 and up are
+never written or read.
+
+The pool rules of section 7 hold unchanged, with SHARE and the other limit
+registers at their reset values. A QP's staged count is at most 127, so a
+SHARE of 128 or more never binds, with HARD_SHARE clear or set. POOL_SIZE
+and HIGH_WATER are port-wide counts and are not tied to the window.
+
+22.6 Fields
+-----------
+
+Every field that the window narrows keeps its width, at the ports, in the
+context word and in the event word, so that software and the neighbours
+see the layout of release 1.4. The values that each can carry are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Field
+     - Width
+     - Values in the derivative
+   * - ``cp_count``
+     - 9
+     - 1 to 127, bits 8:7 zero
+   * - context staged (bits 35:27)
+     - 9
+     - 0 to 127 as the block writes it; CTX_WRITE may store any value, and
+       configuration must keep it equal to the bitmap's staged bits
+   * - command index (bits 15:8)
+     - 8
+     - 0 for a bitmap command, 0 to 3 for a limit command
+   * - event index (bits 23:16)
+     - 8
+     - the command's index as received, CFG_BAD included
+   * - CFG_DATA body of BMP_READ
+     - 128
+     - the whole bitmap word
+   * - SHARE
+     - 16
+     - any value, binding only below 128
+
+22.7 Models
+-----------
+
+The ordering model (``model/ordering.m``) and the slot pipeline model
+(``model/slot_pipeline.m``) do not change. They hold the window as a
+parameter at 4, the smallest size at which a run, a reservation, a ring
+wrap and a stale read collide, and none of their rules depends on the
+window beyond its modulus. The testbench's reference model takes the window
+from its package, and the derivative's bench sets it to 128.
+
+22.8 Size
+---------
+
+The planned size of the derivative is 43,000 instances of the function in
+the routed layout, held within 10% by the project's size check, as the
+256 window is held to 48,000. The estimate starts from the recovery's
+routed layout (run 047, 47,733 instances). Its bitmap unit synthesized to
+7,143 cells, 1,235 of them flip-flops, and its search, rotation and word
+registers scale with the window, so the derivative's bitmap unit takes
+about half of them. Less about 3,566 instances the recovery's recipe gives
+44,167, within 3% of the plan. The first synthesis confirms or corrects the
+figure (section 22.11), and sign-off's cell ceiling is twice the plan,
+86,000.
+
+22.9 Outline and bands
+----------------------
+
+The outline follows from the first synthesis at 52% utilization, (cell area
++ macro area) / die area, 1.3 times as wide as tall, with the height on the
+macro grid of 2.16 um. The twelve macros take 7,865.1 um2: four 256x128 of
+1,404.48 um2 and eight 128x64 of 280.90 um2. Before synthesis the
+release 1.4 function's 5,640.9 um2 less half its bitmap unit (503.0 um2)
+gave about 5,138 um2 of cells, a die of about 25,000 um2 and 181 x 138 um.
+
+The bands of section 16.2 stay, header band south and payload band north,
+with the same data flow from west to east. Stacked from the south in a
+die 138.24 um tall, the full height divides as below, with each fence at
+the density of section 16.3 in the narrower die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Layer of the stack
+     - Height, um
+     - From y, um
+     - Release 1.4, um
+   * - south inset
+     - 2.16
+     - 0
+     - 2.16
+   * - 256x128 macros (header band)
+     - 84.00
+     - 2.16
+     - 84.00
+   * - halo, rounded up to the macro grid
+     - 2.40
+     - 86.16
+     - 2.40
+   * - stage 2 fence, 11 rows (10 in release 1.4)
+     - 2.97
+     - 88.56
+     - 2.70
+   * - payload band between the fences
+     - 43.47
+     - 91.53
+     - 61.29
+   * - stage 1 fence, 11 rows
+     - 2.97
+     - 135.00
+     - 2.70
+   * - north inset
+     - 0.27
+     - 137.97
+     - 0.27
+
+The FIFO row is 33.6 um tall, so the payload band leaves about 9.9 um of
+rows above and below it together, against 27.7 um in release 1.4. Beside
+the row, 47 um of the band's width is free. The band's rows then hold about
+3,300 um2. The ingress and ICRC (1,076.7 um2 at synthesis), the egress
+(1,628.6 um2) and the FIFO wrapper would fill most of it once the tree and
+repair are added, and the egress's 512-bit realignment would send its data
+along the FIFO row, where M6 is the only horizontal layer over the macros:
+the row's 33.6 um hold 525 M6 tracks, and 512 data bits would take most of
+them.
+
+The egress's realignment, write data registers and their ``wdat_`` pins
+therefore move to the east end of the header band. The header band holds
+four macros in two facing pairs, about 99.5 um of its width, and has about
+81 um free, 24 um more than release 1.4. With the egress there, the header
+band holds about 3,600 um2 of synthesized cells in about 9,500 um2 of rows,
+and the payload band the ingress and FIFO wrapper, about 1,100 um2 in
+about 3,300 um2. The FIFO read data then leaves the row eastward and turns
+south at its east end, where the band has no macros. Both bands' densities
+and the FIFO row's track use are read at placement and global route
+(section 22.11).
+
+Within the header band the bitmap pair lies to the west and the context
+pair to the east, both pin edges facing their channel. The loop logic
+(the classifier and the bitmap's word logic) sits in and around the
+context channel of 21.6 um, and the bitmap channel is 10.8 um wide. The
+macro row starts a quarter of the free width from the west edge, which
+leaves the hdr registers room at the west end and the egress, drain,
+events and pool the larger east end.
+
+22.10 Pins
+----------
+
+The pins keep the edges of section 16.1 and are drawn from a table that
+``scripts/pin_plan.py`` generates for the derivative's outline. The west
+edge takes ``rx_`` pins along the payload band and ``hdr_``, clk_core,
+rst_core_n and the scan inputs along the header band. The east edge takes
+every east port along the header band, ``wdat_`` at its north end beside
+the FIFO row, then ``wcmd_``, ``cp_`` and ``evt_`` southward, with
+scan_out at the south end. Pins alternate between M4 and M6, the two
+horizontal layers, as in release 1.4.
+
+The pass-through pins stand on M7 at a pitch of 0.256 um, four M7 tracks
+of 0.064 um. Release 1.4's 0.32 um spans 184.6 um for the 576 bits and the
+two clock-slot pins, more than the die is wide, and 0.31 um is no whole
+number of tracks. At 0.256 um the 578 slots span 147.7 um, centred in the
+die. Slot k from the west holds data bits 0 to 287 (k = 0 to 287), then
+clk_tx and rst_tx_n (north only), then data bits 288 to 511 and control
+bits 0 to 63, so bit i stands at the same x on both edges, in the
+neighbour's order. The interface specification gives every bit's x.
+
+22.11 Flow
+----------
+
+The derivative takes the recovery's recipe (section 21) on the updated kit:
+its repair and hold settings, the chains stitched along the tree, HB cells
+for hold alone, the BUFx8 roots of gated branches, and placement that keeps
+none of its own repair buffers. Two causes of the recovery's power were
+not tried there (section 21.9): the repair cells drew 4.92 mW, more than
+release 1.4's 3.88 mW, and clk_core's tree of 760 buffers in 7 to 8 levels
+had 288.5 ps of insertion at SS against release 1.4's 275.7 ps. The
+derivative therefore starts its tree and repair settings from the
+recovery's booking, and its power is booked by cause as the recovery's was,
+with no goal.
