@@ -47,7 +47,11 @@ AF to AO are that reading's findings. The plan of the power and area
 recovery of release 1.6 (specification, section 21) went to one more
 reader with only the requirements, the specification and the plan, before
 any layout of the recovery, and cases AP to AX are that reading's
-findings.
+findings. The window-128 derivative of release 1.7 (specification, section
+22, and interface specification, section 7) went to one more reader with
+only the requirements, the specification and the plan, before its RTL, and
+cases BC to BG are that reading's findings. Cases AY to BB were found on
+the plan before that reading.
 
 3. Findings
 ===========
@@ -675,3 +679,95 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - minor
      - Section 21.8 lists both.
      - ``lp-check-design-final`` and ``check-grade-rtl`` (run 047).
+   * - AY
+     - In an outline near 180 x 138 um the full stack (insets, the 84 um
+       header macros and their halo, two fences a row deeper each, the
+       33.6 um FIFO row) leaves the payload band 43.5 um tall with 9.9 um
+       of rows beside the FIFO row (27.7 um in release 1.4). Its logic
+       would fill about two thirds of the band once routed, and 512 data
+       bits would take more than half the M6 tracks through the row.
+     - serious
+     - The band split is derived from the full stack (specification,
+       section 22.9). The egress's realignment, write data registers and
+       ``wdat_`` pins move to the east end of the header band.
+     - both bands' densities by region and the FIFO row's global route at
+       the derivative's first placement (section 22.13).
+   * - AZ
+     - Release 1.4's pass-through pitch of 0.32 um spans 184.6 um for the
+       576 bits and the clock slot, more than the derivative's die, and
+       0.31 um is not a whole number of tracks.
+     - serious
+     - The pitch is 0.256 um, four M7 tracks, bit i at the same x north
+       and south in the neighbour's order, and the interface
+       specification, section 7.5, gives every bit's x.
+     - the derivative's pin table and its floorplan check.
+   * - BA
+     - A release 1.4 driver that writes bitmap word index 1 would either
+       be acknowledged with nothing stored or, with the index bit dropped,
+       clear the word of a QP with staged packets, which are then never
+       copied and leak their pool slots. A SHARE of 128 or more must never
+       bind.
+     - serious
+     - Index 1 and above gets CFG_BAD and changes nothing (specification,
+       section 22.3). A SHARE of 127 or more never refuses (section 22.5).
+     - the derivative's bench, a case for each.
+   * - BB
+     - The planned size of the derivative was an estimate of about 40,000
+       placed instances (section 13.4), from the bitmap unit alone.
+     - minor
+     - The planned size is 43,000 instances of the function in the routed
+       layout with the recovery's recipe (run 047's 47,733 less about 3,566
+       for half of the bitmap unit gives 44,167), held within 10% by the
+       size check. The first synthesis confirms or corrects it, and sets
+       the outline (sections 22.8 and 22.12).
+     - ``w128-check-design`` at placement, and the first synthesis.
+   * - BC
+     - The band averages hide two regions at the density that the plan
+       rejected: the payload band west of a centred FIFO row (ingress and
+       ICRC at about 70% once routed) and the header band's east end with
+       the egress (about 65%), while the header band's west end and the
+       rows beside the FIFO row stay nearly empty.
+     - serious
+     - The FIFO row closes up and moves east, the header macro row starts
+       5.4 um from the west edge, and densities are read by region
+       (section 22.9).
+     - the region densities of the derivative's first placement.
+   * - BD
+     - Moving the egress does not relieve the FIFO row: with the write
+       data from the west and each pair's read data leaving eastward,
+       every one of the eight macros carries 512 data bits on M6, against
+       525 tracks.
+     - serious
+     - Each pair's read data leaves its channel southward into the
+       egress below the row, so the row carries write data alone, 512
+       bits over its westmost macro and 128 fewer over each later one
+       (section 22.9).
+     - the derivative's global route of the first placement.
+   * - BE
+     - The egress's switching (about 11.6 mW in run 047) and all 1,028 east
+       port buffers move into the header band's east end and 86 um of
+       edge, where release 1.4's worst drop was, and the rx buffers into
+       63 um instead of about 138 um. The plan said the drop would fall.
+     - serious
+     - The first placement's drop is read by region, and the grid takes
+       M5 straps at half pitch there if it comes within 0.3 points of the
+       limit (section 22.9).
+     - sign-off's IR check on the derivative's first placement.
+   * - BF
+     - The SHARE boundary was stated wrongly. At 127 staged every slot is
+       set, so SHARE 127 never refuses either, while SHARE 126 binds; and
+       a staged count above 127 that CTX_WRITE sets is still compared.
+     - minor
+     - Specification, section 22.5, and interface specification, section
+       7.3, state it as found.
+     - the derivative's bench, SHARE cases.
+   * - BG
+     - The pin plan was not derived: the x of the pass-through bits was
+       left open, ``wdat_`` could not stand beside the FIFO row, and the
+       per-layer pitches of 1,028 east pins in 84 um and 579 rx pins in
+       43.5 um were not checked.
+     - minor
+     - Section 22.10 derives the pitches per layer, moves the rx pins to
+       y = 72 to 135 um, and the interface specification gives x0 once the
+       outline is frozen.
+     - the derivative's pin table and its floorplan check.

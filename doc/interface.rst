@@ -808,9 +808,12 @@ block writes it.
 -------------------
 
 The limit registers, their indices and reset values are those of section
-6.2. A QP never has more than 127 packets staged, so a SHARE of 128 or more
-never refuses a packet, with HARD_SHARE clear or set. Below 128 it binds as
-in section 6.2.
+6.2. While the staged counts match the bitmaps, a QP never has more than 127
+packets staged, so a SHARE of 128 or more never refuses a packet, with
+HARD_SHARE clear or set. A SHARE of 127 never refuses either, since at 127
+staged every slot is set and a new packet is a DUPLICATE. A SHARE of 126 or
+below binds as in section 6.2. A staged count above 127, which only
+CTX_WRITE can set, is compared with SHARE as in section 6.2.
 
 7.4 Requests on one resource
 ----------------------------

@@ -3529,9 +3529,14 @@ slots (a release 1.4 driver's 256) works, and its slots 128 and up are
 never written or read.
 
 The pool rules of section 7 hold unchanged, with SHARE and the other limit
-registers at their reset values. A QP's staged count is at most 127, so a
-SHARE of 128 or more never binds, with HARD_SHARE clear or set. POOL_SIZE
-and HIGH_WATER are port-wide counts and are not tied to the window.
+registers at their reset values. With staged counts that match the bitmap,
+a QP has at most 127 packets staged, so a SHARE of 128 or more never binds,
+with HARD_SHARE clear or set. A SHARE of 127 never refuses either, because
+at 127 staged every slot of the window is set and a packet is a duplicate
+(rule 7) before the pool is asked. A SHARE of 126 binds at 126 staged, for
+the one free slot. A staged count that CTX_WRITE sets above 127 is compared
+as in section 7. POOL_SIZE and HIGH_WATER are port-wide counts and are not
+tied to the window.
 
 22.6 Fields
 -----------
@@ -3566,7 +3571,8 @@ below.
      - the whole bitmap word
    * - SHARE
      - 16
-     - any value, binding only below 128
+     - any value, refusing only at 126 and below while staged counts match
+       the bitmap
 
 22.7 Models
 -----------
@@ -3645,45 +3651,118 @@ the density of section 16.3 in the narrower die.
      - 0.27
 
 The FIFO row is 33.6 um tall, so the payload band leaves about 9.9 um of
-rows above and below it together, against 27.7 um in release 1.4. Beside
-the row, 47 um of the band's width is free. The band's rows then hold about
-3,300 um2. The ingress and ICRC (1,076.7 um2 at synthesis), the egress
-(1,628.6 um2) and the FIFO wrapper would fill most of it once the tree and
-repair are added, and the egress's 512-bit realignment would send its data
-along the FIFO row, where M6 is the only horizontal layer over the macros:
-the row's 33.6 um hold 525 M6 tracks, and 512 data bits would take most of
-them.
+rows above and below it together, against 27.7 um in release 1.4. With
+release 1.4's row of 133.9 um, 47 um of the band's width would be free
+beside it, and the ingress and ICRC (1,076.7 um2 at synthesis), the egress
+(1,628.6 um2) and the FIFO wrapper would not fit once the tree and repair
+are added: run 047 grew its cells by 7,521.0 / 5,640.9 = 1.33 from
+synthesis to routing.
 
-The egress's realignment, write data registers and their ``wdat_`` pins
-therefore move to the east end of the header band. The header band holds
-four macros in two facing pairs, about 99.5 um of its width, and has about
-81 um free, 24 um more than release 1.4. With the egress there, the header
-band holds about 3,600 um2 of synthesized cells in about 9,500 um2 of rows,
-and the payload band the ingress and FIFO wrapper, about 1,100 um2 in
-about 3,300 um2. The FIFO read data then leaves the row eastward and turns
-south at its east end, where the band has no macros. Both bands' densities
-and the FIFO row's track use are read at placement and global route
-(section 22.11).
+The layout is therefore arranged by region rather than by band, as listed
+below. The egress's realignment, write data registers and ``wdat_`` pins
+move to the east end of the header band. The FIFO pairs close up to
+0.216 um apart, since their wrapper logic is small, and the row of 102.1 um
+moves east, 5.4 um from the core's east edge, above the egress. The header
+macro row starts 5.4 um from the west edge, which leaves room for the hdr
+port buffers within 10 um of their pins. Densities below are synthesized
+area times 1.33 over each region's rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 30 20
+
+   * - Region
+     - Extent, um
+     - Contents
+     - Routed density
+   * - payload band, west block
+     - 73 x 43.5
+     - rx registers, ingress, ICRC, FIFO write data
+     - about 45%
+   * - payload band, FIFO row
+     - 102 x 43.5
+     - eight FIFO macros in four facing pairs, 9.9 um of rows
+     - FIFO wrapper only
+   * - header band, west end and channels
+     - 105 x 84
+     - hdr registers, four 256x128 macros in two facing pairs, the loop
+       logic in the context channel
+     - about 40% of the rows beside the macros
+   * - header band, east end
+     - 76 x 84
+     - egress with realignment and write data, drain, events, pool,
+       configuration, every east pin
+     - about 55%
+
+Every pair of FIFO macros takes its write data from the west and gives its
+read data to the egress below. Over the westmost macro the write data of
+all four pairs pass, 512 bits, and over each later macro 128 fewer, so
+512 bits are the most that any macro carries on M6 (525 tracks across the
+row's 33.6 um), with 154 M6 and 206 M4 tracks in the rows beside the row.
+Each pair's read data leaves its channel southward on M5 and M7, across the
+stage 2 fence between the pass-through bits, into the header band's east
+end. Global routing must show the row without overflow, and the densities
+above are read per region at placement (section 22.11).
 
 Within the header band the bitmap pair lies to the west and the context
 pair to the east, both pin edges facing their channel. The loop logic
 (the classifier and the bitmap's word logic) sits in and around the
-context channel of 21.6 um, and the bitmap channel is 10.8 um wide. The
-macro row starts a quarter of the free width from the west edge, which
-leaves the hdr registers room at the west end and the egress, drain,
-events and pool the larger east end.
+context channel of 21.6 um, and the bitmap channel is 10.8 um wide.
+
+The egress's move brings its switching, about 11.6 mW in run 047, to the
+east end of the header band, and all 1,028 east port buffers into 86 um of
+edge instead of about 153 um. Release 1.4's worst drop was in its edge
+columns, and the recovery's grid dropped 2.35% against the limit of 3%.
+The first placement's drop is read by sign-off's IR check on the placed
+layout, by region, and the grid takes M5 straps at half the pitch over the
+east end and the rx edge column if the drop there comes within 0.3 points
+of the limit.
 
 22.10 Pins
 ----------
 
 The pins keep the edges of section 16.1 and are drawn from a table that
-``scripts/pin_plan.py`` generates for the derivative's outline. The west
-edge takes ``rx_`` pins along the payload band and ``hdr_``, clk_core,
-rst_core_n and the scan inputs along the header band. The east edge takes
-every east port along the header band, ``wdat_`` at its north end beside
-the FIFO row, then ``wcmd_``, ``cp_`` and ``evt_`` southward, with
-scan_out at the south end. Pins alternate between M4 and M6, the two
-horizontal layers, as in release 1.4.
+``scripts/pin_plan.py`` generates for the derivative's outline. Each edge's
+pins stand at one pitch in the order below, alternately on M4 and M6, the
+two horizontal layers, each centred on a track of its layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 14 14 16
+
+   * - Edge
+     - Ports, south to north or west to east
+     - Pins
+     - Span, um
+     - Pitch, um
+   * - west
+     - clk_core, rst_core_n, scan_en, scan_mode, scan_in, then ``hdr_``
+       along the header band, and ``rx_`` along y = 72 to 135
+     - 641
+     - 63 for rx
+     - 0.109
+   * - east
+     - scan_out, ``evt_``, ``cp_``, ``wcmd_``, ``wdat_``, along the header
+       band and the stage 2 fence, y = 2.5 to 88
+     - 1,028
+     - 85.5
+     - 0.083
+   * - north
+     - pass-through slots, section 22.10
+     - 578
+     - 147.7
+     - 0.256
+   * - south
+     - pass-through slots
+     - 576
+     - 147.7
+     - 0.256
+
+At an east pitch of 0.083 um each layer's pins stand 0.166 um apart. Snapped
+to their tracks, the M4 pins are at least three M4 tracks (0.144 um) apart
+and the M6 pins at least two M6 tracks (0.128 um), which the layers'
+spacing of 0.04 um allows. Every port buffer stands within 10 um of its pin
+(section 16.5), in a column about 3 um wide along the east edge.
 
 The pass-through pins stand on M7 at a pitch of 0.256 um, four M7 tracks
 of 0.064 um. Release 1.4's 0.32 um spans 184.6 um for the 576 bits and the
@@ -3692,7 +3771,8 @@ number of tracks. At 0.256 um the 578 slots span 147.7 um, centred in the
 die. Slot k from the west holds data bits 0 to 287 (k = 0 to 287), then
 clk_tx and rst_tx_n (north only), then data bits 288 to 511 and control
 bits 0 to 63, so bit i stands at the same x on both edges, in the
-neighbour's order. The interface specification gives every bit's x.
+neighbour's order. The interface specification gives every bit's x, once
+the outline is frozen (section 22.12).
 
 22.11 Flow
 ----------
