@@ -6,17 +6,21 @@
 SIGNOFF_CONFIG := signoff/alnair_rob.toml
 
 # GRADE=1200 builds and checks the 1,200 MHz grade with the same targets,
-# and GRADE=lp the 1,100 MHz power and area recovery
+# GRADE=lp the 1,100 MHz power and area recovery, and GRADE=w128 the
+# window-128 derivative
 ifeq ($(GRADE),1200)
 include flow/grade_1200.mk
 else ifeq ($(GRADE),lp)
 include flow/grade_lp.mk
+else ifeq ($(GRADE),w128)
+include flow/grade_w128.mk
 else ifneq ($(GRADE),)
-$(error GRADE=$(GRADE): the layouts of their own are 1200 and lp)
+$(error GRADE=$(GRADE): the layouts of their own are 1200, lp and w128)
 endif
 
 include flow/flow.mk
 include flow/metal_eco.mk
+include flow/window128.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/kit.mk

@@ -80,13 +80,15 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.inputs
 # Floorplan, scan flops and power grid
 #------------------------------------------------------------------------------
 
-FLOORPLAN_SCRIPTS := flow/config.tcl $(GRADE_CONFIG) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/pins.txt $(PNR_HOOKS)
+FLOORPLAN_TCL     ?= flow/floorplan.tcl
+PIN_TABLE         ?= flow/pins.txt
+FLOORPLAN_SCRIPTS := flow/config.tcl $(GRADE_CONFIG) $(FLOORPLAN_TCL) flow/scan_swap.tcl flow/pdn.tcl $(PIN_TABLE) $(PNR_HOOKS)
 
 $(FLOW_DIR)/2_floorplan.inputs: FORCE $(FLOW_DIR)/1_synth.v
 	$(call stamp,$(FLOW_DIR)/1_synth.v $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) tools/tools.mk,$(PNR) $(PNR_THREADS))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.inputs
-	$(call pnr_run,flow/floorplan.tcl,$(FLOW_DIR)/2_floorplan.log) || { grep -E "ERROR|Error" $(FLOW_DIR)/2_floorplan.log | tail -20; exit 1; }
+	$(call pnr_run,$(FLOORPLAN_TCL),$(FLOW_DIR)/2_floorplan.log) || { grep -E "ERROR|Error" $(FLOW_DIR)/2_floorplan.log | tail -20; exit 1; }
 	@grep -E "^floorplan:|^scan_swap:" $(FLOW_DIR)/2_floorplan.log
 
 #------------------------------------------------------------------------------

@@ -1,0 +1,52 @@
+#------------------------------------------------------------------------------
+# grade_w128.mk
+# Settings of the window-128 derivative, read when GRADE=w128
+#------------------------------------------------------------------------------
+
+# The derivative is the release 1.4 function with the window at 128, laid
+# out on the updated kit at 1,100 MHz in an outline of its own. It runs the
+# stages, scripts and checks of the other layouts with the settings below,
+# and flow/grade_w128.tcl on top of flow/config.tcl.
+
+GRADE_KIT       := build/kit
+GRADE_CONFIG    ?= flow/grade_w128.tcl
+GRADE_PREREQ    := kit
+
+FLOW_DIR        ?= build/w128
+
+# Its own floorplan and pin table: four 256x128 macros in the header band,
+# and the pins of section 22.10 of the specification.
+FLOORPLAN_TCL   := flow/floorplan_w128.tcl
+PIN_TABLE       := flow/pins_w128.txt
+
+SIGNED_LAYOUT   := $(FLOW_DIR)/6_final
+CHECKS_DIR      := build/checks-w128
+CHECKS_FINAL_DIR := build/checks-w128-final
+
+# The derivative's RTL: its own units in rtl128/, the release 1.4 function's
+# units of rtl1200/ for the rest of those, and the frozen units of rtl/.
+W128_RTL        := $(sort $(wildcard rtl128/*.sv))
+W128_BASE_RTL   := $(filter-out $(patsubst rtl128/%,rtl1200/%,$(W128_RTL)),$(sort $(wildcard rtl1200/*.sv)))
+RTL_FILES       := rtl128/rob_pkg.sv $(filter-out rtl128/rob_pkg.sv,$(W128_RTL)) $(W128_BASE_RTL) \
+                   $(filter-out rtl/rob_pkg.sv $(patsubst rtl128/%,rtl/%,$(W128_RTL)) $(patsubst rtl1200/%,rtl/%,$(W128_BASE_RTL)),\
+                     $(sort $(wildcard rtl/*.sv)))
+
+SDC_FUNC        := constraints/func.sdc
+
+# Synthesis, equivalence and the GDS take the derived kit's views, as the
+# recovery's do.
+GRADE_LIB_NAMES := $(foreach vt,RVT LVT SLVT,\
+                     $(foreach group,AO INVBUF OA SIMPLE,$(notdir $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
+                     asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SLOW_LIBS       := $(addprefix $(abspath $(GRADE_KIT))/lib/,$(GRADE_LIB_NAMES))
+SYNTH_LEFS      := $(abspath $(GRADE_KIT))/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,R L SL,$(abspath $(GRADE_KIT))/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+GDS_LEFS        := $(SYNTH_LEFS)
+
+EARLY_CONFIG    := signoff/alnair_rob_w128.toml
+EARLY_DIR       := build/signoff-early-w128
+
+export FLOW_GRADE        := w128
+export FLOW_GRADE_CONFIG := $(GRADE_CONFIG)
+export FLOW_KIT          := $(GRADE_KIT)

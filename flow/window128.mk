@@ -1,0 +1,57 @@
+#------------------------------------------------------------------------------
+# window128.mk
+# Window-128 derivative: bench copy, RTL check, sign-off steps
+#------------------------------------------------------------------------------
+
+# The derivative's bench is the release 1.4 bench (build/metal_eco/tb) with
+# eco/window128_tb.patch applied, in a copy under build/w128/tb.
+W128_DIR        := build/w128
+W128_TB_DIR     := $(W128_DIR)/tb
+W128_TB_PATCH   := eco/window128_tb.patch
+
+.PHONY: w128-tb signoff-w128-ci check-w128-rtl check-w128-rtl-bad
+
+w128-tb: $(W128_DIR)/tb.applied
+
+$(W128_DIR)/tb.applied.inputs: FORCE $(METAL_DIR)/applied
+	$(call stamp,$(addprefix $(METAL_TB_DIR)/,$(notdir $(TB_FILES))) $(W128_TB_PATCH),)
+
+$(W128_DIR)/tb.applied: $(W128_DIR)/tb.applied.inputs
+	rm -rf $(W128_TB_DIR) $(W128_DIR)/tb.copy
+	mkdir -p $(W128_DIR)/tb.copy/tb
+	cp $(addprefix $(METAL_TB_DIR)/,$(notdir $(TB_FILES))) $(W128_DIR)/tb.copy/tb/
+	patch -p1 --no-backup-if-mismatch -d $(W128_DIR)/tb.copy < $(W128_TB_PATCH)
+	mv $(W128_DIR)/tb.copy/tb $(W128_TB_DIR) && rm -r $(W128_DIR)/tb.copy
+	cd $(W128_DIR) && sha256sum tb/*.sv > tb.applied.new
+	mv $(W128_DIR)/tb.applied.new $@
+
+# The derivative's RTL, lock, design, bench, coverage and mutants
+signoff-w128-ci: macro-libs kit w128-tb
+	signoff run signoff/alnair_rob_w128.toml --only lock,design,bench,coverage,mutants --out build/signoff-w128-ci
+
+# w128-TARGET runs TARGET with the derivative's settings (flow/grade_w128.mk):
+# make w128-place places it in build/w128.
+w128-%:
+	@$(MAKE) --no-print-directory GRADE=w128 $*
+
+# Every unit of the derivative that rtl128/ does not hold must be the release
+# 1.4 function's own file: design_w128.json names rtl128/ for the units that
+# the window changes and the same files as the recovery's design_lp.json for
+# the rest, and rtl128/ holds only units that differ from the release 1.4
+# function. A description with one unit taken from elsewhere must fail.
+W128_DESIGN ?= design_w128.json
+
+check-w128-rtl: metal-rtl
+	@python3 scripts/check_derived_rtl.py --base design_lp.json --derived $(W128_DESIGN) --own rtl128 \
+	  --changed-base $(METAL_RTL_DIR)
+
+check-w128-rtl-bad: metal-rtl
+	@mkdir -p build/checks
+	sed 's|"rtl/rob_egress.sv"|"build/checks/rob_egress.sv"|' design_w128.json > build/checks/design_w128_bad.json
+	cp rtl/rob_egress.sv build/checks/rob_egress.sv && echo "// changed" >> build/checks/rob_egress.sv
+	@if $(MAKE) --no-print-directory check-w128-rtl W128_DESIGN=build/checks/design_w128_bad.json > build/checks/w128-rtl-bad.log 2>&1; then \
+	  cat build/checks/w128-rtl-bad.log; echo "check-w128-rtl-bad: a changed unit outside rtl128/ passed"; exit 1; fi
+	@grep -q "rob_egress.sv differs" build/checks/w128-rtl-bad.log || \
+	  { cat build/checks/w128-rtl-bad.log; echo "check-w128-rtl-bad: no 'rob_egress.sv differs' failure"; exit 1; }
+	@grep "differs" build/checks/w128-rtl-bad.log
+	@echo "check-w128-rtl-bad: the changed unit was found as it should"

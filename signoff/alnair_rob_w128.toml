@@ -1,0 +1,132 @@
+#------------------------------------------------------------------------------
+# alnair_rob_w128.toml
+# Sign-off configuration of the window-128 derivative (release 1.7)
+#------------------------------------------------------------------------------
+
+include = "signoff/alnair_rob_w128.limits.toml"
+design  = "design_w128.json"
+
+# The design is the release 1.4 function with the window at 128 (rtl128/
+# beside the release 1.4 function's units) at a clk_core period of 0.909 ns,
+# and its bench the release 1.4 bench with the window's cases.
+[files]
+synth = "build/w128/1_synth.v"
+def   = "build/w128/6_final.def"
+gds   = "build/w128/6_final.gds"
+
+#------------------------------------------------------------------------------
+# Derived kit
+#------------------------------------------------------------------------------
+
+# scripts/derive_kit.py writes these views from the installed kit at build
+# time. They keep every cell, mark the xp33 cells and the SLVT flip-flops
+# dont_use, and raise the routing capacitance by 10%.
+[platform]
+lef = [
+  "build/kit/lef/asap7_tech_1x_201209.lef",
+  "build/kit/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "build/kit/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+[[corner]]
+name = "SS"
+lib  = ["build/kit/lib/*_SS_*.lib*"]
+rcx  = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib  = ["build/kit/lib/*_TT_*.lib*"]
+rcx  = "build/kit/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib  = ["build/kit/lib/*_FF_*.lib*"]
+rcx  = "build/kit/rcx_patterns.rules"
+
+#------------------------------------------------------------------------------
+# Modes
+#------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+#------------------------------------------------------------------------------
+# Macros
+#------------------------------------------------------------------------------
+
+# The Liberty copies have no internal or leakage power, so that the locked
+# macro power is the whole power of each macro; scripts/macro_liberty.py makes
+# them from the kit's files.
+[[macro]]
+name  = "fakeram_256x128"
+lib   = "build/macros/fakeram_256x128.lib"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+lib   = "build/macros/fakeregfile_128x64.lib"
+model = ["models/fakeregfile_128x64.sv"]
+
+#------------------------------------------------------------------------------
+# Ports held by the interface
+#------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "wcmd_addr[52]", "wcmd_addr[53]", "wcmd_addr[54]", "wcmd_addr[55]", "wcmd_addr[56]", "wcmd_addr[57]", "wcmd_addr[58]", "wcmd_addr[59]", "wcmd_addr[60]", "wcmd_addr[61]", "wcmd_addr[62]", "wcmd_addr[63]",
+  "cp_src[52]", "cp_src[53]", "cp_src[54]", "cp_src[55]", "cp_src[56]", "cp_src[57]", "cp_src[58]", "cp_src[59]", "cp_src[60]", "cp_src[61]", "cp_src[62]", "cp_src[63]",
+  "cp_dst[52]", "cp_dst[53]", "cp_dst[54]", "cp_dst[55]", "cp_dst[56]", "cp_dst[57]", "cp_dst[58]", "cp_dst[59]", "cp_dst[60]", "cp_dst[61]", "cp_dst[62]", "cp_dst[63]",
+]
+reason = "addresses are 52 bits inside the block, and bits 63:52 of every address port are zero by the interface"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rx_tkeep[0]"]
+reason = "the byte count of a last beat is the index of its highest set keep bit plus one, and a keep of zero counts as one byte, so bit 0 never changes it"
+
+#------------------------------------------------------------------------------
+# Scan
+#------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk_tx and clk_core"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, their enables and the chains are put in by the layout flow"
+
+#------------------------------------------------------------------------------
+# Crossings
+#------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_tx_n"]
+modes  = ["shift"]
+reason = "in shift the pins bypass the synchronizers, and the tester holds them still"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_tx_n"]
+modes  = ["func"]
+reason = "asynchronous resets, asserted at once and released through two-stage synchronizers"
+
+#------------------------------------------------------------------------------
+# Power
+#------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "long_phase_start_ns"
+to_ns    = "long_phase_end_ns"
