@@ -3344,13 +3344,21 @@ The layout's other figures against the same two runs are listed below.
      - 74.19 mW
      - 68.78 mW
 
-The power goal is missed by 1.67 mW. What remains lies in the data paths:
-the 512-bit and 576-bit buses that change in every cycle of the window
-across the die (registers 12.9 mW, their logic and repair cells), the
-inverter that follows every scan flip-flop's QN on the way to a port (the
-kit's scan flip-flop has no Q output), and the 10 fF loads of the output
-ports, which the specification fixes. The pins, the bench's data and the
-cell library set these, and no lever of the layout reached them.
+The power goal is missed by 1.67 mW. Part of what remains lies in the data
+paths: the 512-bit and 576-bit buses that change in every cycle of the
+window across the die (registers 12.9 mW, their logic), the inverter that
+follows every scan flip-flop's QN on the way to a port (the kit's scan
+flip-flop has no Q output), and the 10 fF loads of the output ports, which
+the specification fixes. The pins, the bench's data and the cell library
+set these. Two more causes in the booking were not tried. The repair cells
+drew 4.92 mW, more than in release 1.4 (3.88 mW, run 037) and in the
+1,200 MHz grade (4.73 mW, run 041), although the recovery's placement kept
+none of its own repair buffers. The clk_core tree grew to 760 buffers in
+7 to 8 levels with 288.5 ps of insertion at SS, against 651 buffers and
+275.7 ps in run 037, and drew 4.80 mW, and no lever on the tree's
+structure (cluster size, buffer sizes, levels) was tried. No further run
+of the recovery was made; the window-128 derivative (section 22) starts
+its tree and repair settings from these two causes.
 
 The tree's figure, the spread of the clk_core register arrivals at SS in
 the flow's routed timing, is 37.9 ps against the limit of 50 ps, and

@@ -45,8 +45,12 @@ misses the power goal: the standard cells draw 42.47 mW (45.40 in run 037,
 goal at most 40.8). That goal stays open in `signoff/pending` after three
 attempts (runs 044 to 046), so **the recovery is not signed off** on it;
 every other check of the sign-off command passes (run 047), as does every
-own check. What remains is the switching of the data paths, which the pins,
-the bench's data and the kit's scan flip-flop set (section 21.9). The
+own check. What remains is partly the switching of the data paths, which
+the pins, the bench's data and the kit's scan flip-flop set, and partly two
+causes that were not tried: the repair cells (4.92 mW in run 047 against
+3.88 mW in run 037 and 4.73 mW in the 1,200 MHz grade) and the clk_core
+tree (760 buffers in 7 to 8 levels, 288.5 ps of insertion at SS against
+275.7 ps) (section 21.9). The
 layouts of releases 1.3, 1.4 and 1.5 stay as they are and still build byte
 for byte. From a clean checkout of the release commit made beside the locked
 limits, with an empty build folder and home folder, `make signoff
