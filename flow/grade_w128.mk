@@ -9,7 +9,8 @@
 # and flow/grade_w128.tcl on top of flow/config.tcl.
 
 GRADE_KIT       := build/kit
-GRADE_CONFIG    ?= flow/grade_w128.tcl
+# The recovery's settings first, then the derivative's, which source them.
+GRADE_CONFIG    ?= flow/grade_lp.tcl flow/grade_w128.tcl
 GRADE_PREREQ    := kit
 
 FLOW_DIR        ?= build/w128
@@ -48,5 +49,22 @@ EARLY_CONFIG    := signoff/alnair_rob_w128.toml
 EARLY_DIR       := build/signoff-early-w128
 
 export FLOW_GRADE        := w128
-export FLOW_GRADE_CONFIG := $(GRADE_CONFIG)
+export FLOW_GRADE_CONFIG := flow/grade_w128.tcl
 export FLOW_KIT          := $(GRADE_KIT)
+
+#------------------------------------------------------------------------------
+# Pin table
+#------------------------------------------------------------------------------
+
+.PHONY: pin-plan
+
+# The table is generated and committed, and rebuilt by hand when the outline
+# changes; the floorplan fails on any pin off the die's edge.
+pin-plan:
+	python3 scripts/pin_plan.py --config flow/config.tcl $(addprefix --config ,$(GRADE_CONFIG)) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  --macro fakeram_256x128=4 --macro fakeregfile_128x64=8 --ports flow/pins.txt --out $(PIN_TABLE)
+
+# Planned instances of the function in the routed layout (specification,
+# section 22.8)
+PLANNED_INSTANCES := 43000

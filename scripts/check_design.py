@@ -189,7 +189,7 @@ def is_lockup(master):
     return master.startswith("DLL")
 
 
-def check_cells(components, classes, report):
+def check_cells(components, classes, report, planned=PLANNED_INSTANCES):
     cells = []
     spares = []
     unplaced = 0
@@ -207,8 +207,8 @@ def check_cells(components, classes, report):
             cells.append(component["master"])
 
     count = len(cells)
-    offset = count / PLANNED_INSTANCES - 1
-    report.line("instances", f"{count} ({offset:+.1%} of {PLANNED_INSTANCES})",
+    offset = count / planned - 1
+    report.line("instances", f"{count} ({offset:+.1%} of {planned})",
                 abs(offset) <= INSTANCE_TOLERANCE and unplaced == 0,
                 f"{unplaced} unplaced" if unplaced else "")
 
@@ -344,6 +344,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEF files")
+    parser.add_argument("--planned", type=int, default=PLANNED_INSTANCES,
+                        help="planned instances of the function, held within 10%%")
     parser.add_argument("--chain-list", help="write each chain's flop count and inversion to this file")
     args = parser.parse_args()
 
@@ -352,7 +354,7 @@ def main():
     try:
         classes, directions = read_lef(args.lef)
         components, nets = read_def(args.def_file)
-        check_cells(components, classes, report)
+        check_cells(components, classes, report, args.planned)
         netlist = Netlist(components, nets, directions)
         chains = trace_chains(netlist, report)
         lengths = check_chains(netlist, chains, report)

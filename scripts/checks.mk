@@ -39,7 +39,7 @@ CHECK_DESIGN   := python3 scripts/check_design.py \
 
 check-design:
 	@mkdir -p $(CHECKS_DIR)
-	@$(CHECK_DESIGN) $(CHECK_DEF) > $(CHECKS_DIR)/check_design.log 2>&1; status=$$?; \
+	@$(CHECK_DESIGN) $(addprefix --planned ,$(PLANNED_INSTANCES)) $(CHECK_DEF) > $(CHECKS_DIR)/check_design.log 2>&1; status=$$?; \
 	  cat $(CHECKS_DIR)/check_design.log; exit $$status
 
 check-design-final:
