@@ -87,6 +87,11 @@ names  = [
 reason = "addresses are 52 bits inside the block, and bits 63:52 of every address port are zero by the interface"
 
 [[allow]]
+what   = "constant_output"
+names  = ["cp_count[7]", "cp_count[8]"]
+reason = "a copy command carries 1 to 127 slots in the derivative, so bits 8:7 of cp_count are zero by the interface (section 7.1)"
+
+[[allow]]
 what   = "unread_input"
 names  = ["rx_tkeep[0]"]
 reason = "the byte count of a last beat is the index of its highest set keep bit plus one, and a keep of zero counts as one byte, so bit 0 never changes it"
