@@ -13,7 +13,7 @@ source flow/grade_lp.tcl
 #------------------------------------------------------------------------------
 
 # Standard-cell area of the derivative's first synthesis, in um2
-set synth_cell_area     5138.0
+set synth_cell_area     5143.7
 
 # Pins of the derivative's outline (scripts/pin_plan.py), in um along the
 # west and east edges
@@ -21,10 +21,24 @@ set pin_table           flow/pins_w128.txt
 set pin_rx_low          72.0
 set pin_rx_high         135.0
 set pin_east_low        2.5
-set pin_east_high       88.0
+set pin_east_high       135.0
 
 # Header band: bitmap pair and context pair from 5.4 um off the west edge.
-# Payload band: the FIFO pairs closed up, 5.4 um off the east edge.
+# Payload band: the FIFO pairs closed up near the east edge. At 5.4 um the
+# row's west edge fell on the spare lattice (73.44 um), and two clusters
+# there legalized half into each region (run 050); at 7.56 um it stands
+# midway between two lattice columns.
 set ram_row_west        5.40
 set fifo_pair_gap       0.216
-set fifo_row_east       5.40
+set fifo_row_east       7.56
+
+#------------------------------------------------------------------------------
+# Power grid
+#------------------------------------------------------------------------------
+
+# With release 1.4's offset of 2.58 um the last regular M5 strap stood at
+# x = 180.78 um, 0.174 um from the east edge of this die, where its via
+# pads broke the M4 spacing of every east pin (runs 051 and 052). At 1.62 um
+# the last regular pair ends 0.88 um inside the edge, clear of the edge
+# pair, and the first starts 1.56 um from the west edge.
+set m5_strap_offset     1.620
