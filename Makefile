@@ -44,8 +44,14 @@ CI_STEPS := signoff-ci signoff-metal-ci signoff-1200-ci check-grade-rtl check-gr
             check-floorplan-final check-boundary-bad check-banned-bad check-macros-bad grade-place grade-check-floorplan \
             grade-equivalence grade-signoff-early signoff-lp-ci lp-place lp-check-floorplan lp-equivalence lp-signoff-early
 
+# The window-128 derivative's steps run beside the others, after a prelude
+# that builds the files that both read.
+CI_PRELUDE    := kit macro-libs metal-rtl w128-tb
+CI_W128_STEPS := signoff-w128-ci check-w128-rtl check-w128-rtl-bad w128-place w128-check-floorplan w128-check-design \
+                 w128-equivalence w128-signoff-early
+
 ci:
-	@bash scripts/run_steps.sh $(CI_STEPS)
+	@CI_PRELUDE="$(CI_PRELUDE)" CI_STEPS="$(CI_STEPS)" CI_W128_STEPS="$(CI_W128_STEPS)" bash scripts/run_ci.sh
 
 signoff-ci: macro-libs
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci

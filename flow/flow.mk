@@ -38,11 +38,13 @@ layout-picture: doc/images/alnair_rob_layout.png doc/images/alnair_rob_routed.pn
 # A stamp holds the hash of a stage's input files and settings. It is written
 # again only when that hash changes, so a stage is redone when the content of
 # its inputs changes, not their dates.
+# Each run writes its own temporary files, so that two makes that check the
+# same stamp at once (CI's two groups) cannot remove each other's.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.files
-	@{ cat $@.files; echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+	@temp=$@.$$$$; sha256sum $(1) > $$temp.files && { cat $$temp.files; echo '$(2)'; } | sha256sum > $$temp.new && \
+	  mv $$temp.files $@.files && \
+	  if cmp -s $$temp.new $@; then rm $$temp.new; else mv $$temp.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
 FORCE:
@@ -544,7 +546,9 @@ macro-libs:
 EARLY_CONFIG ?= signoff/alnair_rob.toml
 EARLY_DIR    ?= build/signoff-early
 
-signoff-early: $(FLOW_DIR)/3_place.def macro-libs
+EARLY_PREREQ ?= macro-libs
+
+signoff-early: $(FLOW_DIR)/3_place.def $(EARLY_PREREQ)
 	signoff run $(EARLY_CONFIG) --early $(FLOW_DIR)/3_place.def --out $(EARLY_DIR)
 
 #------------------------------------------------------------------------------

@@ -26,7 +26,9 @@ $(W128_DIR)/tb.applied: $(W128_DIR)/tb.applied.inputs
 	mv $(W128_DIR)/tb.applied.new $@
 
 # The derivative's RTL, lock, design, bench, coverage and mutants
-signoff-w128-ci: macro-libs kit w128-tb
+W128_CI_PREREQ ?= macro-libs kit
+
+signoff-w128-ci: $(W128_CI_PREREQ) w128-tb
 	signoff run signoff/alnair_rob_w128.toml --only lock,design,bench,coverage,mutants --out build/signoff-w128-ci
 
 # w128-TARGET runs TARGET with the derivative's settings (flow/grade_w128.mk):
@@ -55,3 +57,10 @@ check-w128-rtl-bad: metal-rtl
 	  { cat build/checks/w128-rtl-bad.log; echo "check-w128-rtl-bad: no 'rob_egress.sv differs' failure"; exit 1; }
 	@grep "differs" build/checks/w128-rtl-bad.log
 	@echo "check-w128-rtl-bad: the changed unit was found as it should"
+
+# The derivative's placement, cells coloured by unit, for the specification
+doc/images/alnair_rob_w128_place.png: build/w128/3_place.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=build/w128/3_place_units.png PICTURE_STYLE=units PICTURE_WIDTH=800 \
+	$(PICTURE_RUN) > build/w128/3_place_units.picture.log 2>&1
+	@$(call picture_small,build/w128/3_place_units.png,300000)
+	cp build/w128/3_place_units.png $@
