@@ -47,7 +47,7 @@ CI_STEPS := signoff-ci signoff-metal-ci signoff-1200-ci check-grade-rtl check-gr
 # The window-128 derivative's steps run beside the others, after a prelude
 # that builds the files that both read.
 CI_PRELUDE    := kit macro-libs metal-rtl w128-tb
-CI_W128_STEPS := signoff-w128-ci check-w128-rtl check-w128-rtl-bad w128-place w128-check-floorplan w128-check-design \
+CI_W128_STEPS := signoff-w128-ci check-w128-rtl check-w128-rtl-bad w128-pin-plan-bad w128-place w128-check-floorplan w128-check-design \
                  w128-equivalence w128-signoff-early
 
 ci:

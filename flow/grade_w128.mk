@@ -68,3 +68,18 @@ pin-plan:
 # Planned instances of the function in the routed layout (specification,
 # section 22.8)
 PLANNED_INSTANCES := 43000
+
+# The east pins squeezed into 57.5 um must fail the pin plan's spacing rule.
+.PHONY: pin-plan-bad
+pin-plan-bad:
+	@mkdir -p $(FLOW_DIR)
+	@echo "set pin_east_high 60.0" > $(FLOW_DIR)/pin_plan_bad.tcl
+	@if python3 scripts/pin_plan.py --config flow/config.tcl $(addprefix --config ,$(GRADE_CONFIG)) --config $(FLOW_DIR)/pin_plan_bad.tcl \
+	    --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	    --macro fakeram_256x128=4 --macro fakeregfile_128x64=8 --ports flow/pins.txt --out $(FLOW_DIR)/pins_bad.txt \
+	    > $(FLOW_DIR)/pin_plan_bad.log 2>&1; then \
+	  cat $(FLOW_DIR)/pin_plan_bad.log; echo "pin-plan-bad: east pins 0.056 um apart passed"; exit 1; fi
+	@grep -q "from the last pin of its layer" $(FLOW_DIR)/pin_plan_bad.log || \
+	  { cat $(FLOW_DIR)/pin_plan_bad.log; echo "pin-plan-bad: no spacing failure"; exit 1; }
+	@cat $(FLOW_DIR)/pin_plan_bad.log
+	@echo "pin-plan-bad: the squeezed east pins failed as they should"
