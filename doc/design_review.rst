@@ -690,8 +690,8 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - The band split is derived from the full stack (specification,
        section 22.9). The egress's realignment, write data registers and
        ``wdat_`` pins move to the east end of the header band.
-     - both bands' densities by region and the FIFO row's global route at
-       the derivative's first placement (section 22.13).
+     - the densities by region and the FIFO row's global route of the
+       derivative's placement and trial layout (run 052).
    * - AZ
      - Release 1.4's pass-through pitch of 0.32 um spans 184.6 um for the
        576 bits and the clock slot, more than the derivative's die, and
@@ -700,7 +700,8 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - The pitch is 0.256 um, four M7 tracks, bit i at the same x north
        and south in the neighbour's order, and the interface
        specification, section 7.5, gives every bit's x.
-     - the derivative's pin table and its floorplan check.
+     - ``w128-check-floorplan`` (bit order and pitch), ``w128-pin-plan-bad``
+       (run 052).
    * - BA
      - A release 1.4 driver that writes bitmap word index 1 would either
        be acknowledged with nothing stored or, with the index bit dropped,
@@ -710,7 +711,8 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - serious
      - Index 1 and above gets CFG_BAD and changes nothing (specification,
        section 22.3). A SHARE of 127 or more never refuses (section 22.5).
-     - the derivative's bench, a case for each.
+     - test=window of the derivative's bench: BMP_WRITE and BMP_READ of
+       index 1 on a QP with staged packets, and SHARE 126, 127 and 128.
    * - BB
      - The planned size of the derivative was an estimate of about 40,000
        placed instances (section 13.4), from the bitmap unit alone.
@@ -720,7 +722,8 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
        for half of the bitmap unit gives 44,167), held within 10% by the
        size check. The first synthesis confirms or corrects it, and sets
        the outline (sections 22.8 and 22.12).
-     - ``w128-check-design`` at placement, and the first synthesis.
+     - the first synthesis (run 050) and ``w128-check-design-final`` on the
+       trial layout, 42,723 instances (run 052).
    * - BC
      - The band averages hide two regions at the density that the plan
        rejected: the payload band west of a centred FIFO row (ingress and
@@ -731,7 +734,7 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - The FIFO row closes up and moves east, the header macro row starts
        5.4 um from the west edge, and densities are read by region
        (section 22.9).
-     - the region densities of the derivative's first placement.
+     - the region densities of the derivative's placement (run 052).
    * - BD
      - Moving the egress does not relieve the FIFO row: with the write
        data from the west and each pair's read data leaving eastward,
@@ -742,7 +745,9 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
        egress below the row, so the row carries write data alone, 512
        bits over its westmost macro and 128 fewer over each later one
        (section 22.9).
-     - the derivative's global route of the first placement.
+     - the global route of the derivative's trial layout, with no edge
+       over capacity along the FIFO row but one at its west edge (run
+       052).
    * - BE
      - The egress's switching (about 11.6 mW in run 047) and all 1,028 east
        port buffers move into the header band's east end and 86 um of
@@ -752,7 +757,8 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - The first placement's drop is read by region, and the grid takes
        M5 straps at half pitch there if it comes within 0.3 points of the
        limit (section 22.9).
-     - sign-off's IR check on the derivative's first placement.
+     - sign-off's IR check on the routed trial layout, 1.77% and 2.08%
+       (run 052), since it cannot read a placement (run 049).
    * - BF
      - The SHARE boundary was stated wrongly. At 127 staged every slot is
        set, so SHARE 127 never refuses either, while SHARE 126 binds; and
@@ -760,7 +766,7 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - minor
      - Specification, section 22.5, and interface specification, section
        7.3, state it as found.
-     - the derivative's bench, SHARE cases.
+     - test=window of the derivative's bench, SHARE cases.
    * - BG
      - The pin plan was not derived: the x of the pass-through bits was
        left open, ``wdat_`` could not stand beside the FIFO row, and the
@@ -770,4 +776,6 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - Section 22.10 derives the pitches per layer, moves the rx pins to
        y = 72 to 135 um, and the interface specification gives x0 once the
        outline is frozen.
-     - the derivative's pin table and its floorplan check.
+     - the derivative's pin table, its floorplan check and
+       ``w128-pin-plan-bad``; the east pins later spread to y = 135 um (run
+       051).

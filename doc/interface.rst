@@ -848,11 +848,36 @@ the window changes are listed below.
 7.5 Pins
 --------
 
-The derivative's pins follow section 2 by edge. Their order within an edge
-is given in the specification, section 22.10. The pass-through pins stand on
-M7 at a pitch of 0.256 um, each 0.032 um wide, with bit i at the same x on
-the north and south edges. Slot k (k = 0 to 577, from the west) has its
-left edge at x0 + 0.256 k, where slots 0 to 287 hold data bits 0 to 287,
-slots 288 and 289 clk_tx and rst_tx_n on the north edge (no pin on the
-south edge), slots 290 to 513 data bits 288 to 511 and slots 514 to 577
-control bits 0 to 63.
+The derivative's die is 180.954 x 138.24 um, and its pins follow section 2
+by edge, in the order and at the pitches listed below. West and east pins
+alternate between M4 and M6, each centred on a track of its layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Ports, in order from the south or the west
+     - Place
+   * - west
+     - scan_in, scan_en, scan_mode, ``hdr_``, rst_core_n, clk_core, then
+       rx_tvalid, rx_tready, rx_tlast and, for each byte b, rx_tkeep[b]
+       and rx_tdata[8b+7:8b]
+     - 0.109 um apart, ``rx_`` from y = 72 to 135 um
+   * - east
+     - scan_out, ``evt_``, ``cp_``, ``wcmd_``, then wdat_valid,
+       wdat_ready, wdat_last and, for each byte, wdat_keep and wdat_data
+     - 0.129 um apart, from y = 2.5 to 135 um
+   * - north, south
+     - pass-through slots, below
+     - M7, 0.256 um apart
+
+The pass-through pins stand on M7 at a pitch of 0.256 um, each 0.032 um
+wide, with bit i at the same x on the north and south edges. Slot k (k = 0
+to 577, from the west) has its left edge at x = 16.576 + 0.256 k um, where
+slots 0 to 287 hold data bits 0 to 287, slots 288 and 289 clk_tx and
+rst_tx_n on the north edge (no pin on the south edge), slots 290 to 513 data
+bits 288 to 511 and slots 514 to 577 control bits 0 to 63. Data bit i
+therefore stands at x = 16.576 + 0.256 i um for i up to 287 and at
+x = 17.088 + 0.256 i um from 288, and control bit j at
+x = 148.160 + 0.256 j um. ``flow/pins_w128.txt`` holds every rectangle.

@@ -1078,11 +1078,14 @@ The window width is the sizing parameter. At 256 the first synthesis gave
 36,110 cells and the placement 43,711 instances, and the clock tree and hold
 repair are expected to add about 3,000 to 5,000 (plan section 12.1), which
 lands near the block's size of 48,000 instances. A window of 128 was not
-synthesized, because the bitmap's search and the slot fields are written for
-256. Its count is estimated from the bitmap unit alone, which would shrink
-from 7,131 cells to about 3,600, so the block would come to about 40,000
-placed instances with twelve macros, further from the size. The window is
-therefore 256, and the planned size of 48,000 instances stands.
+synthesized for the first layouts, because the bitmap's search and the
+slot fields are written for 256, and its count was estimated from the
+bitmap unit alone at about 40,000 placed instances. The window is therefore
+256 in releases 1.0 to 1.6, and their planned size of 48,000 instances
+stands. The window-128 derivative of release 1.7 has since been
+synthesized (section 22.12): 32,642 cells and 5,143.7 um2, with the bitmap
+unit at 3,440 cells, and 38,861 placed and 42,723 routed instances of the
+function in its trial layout, which replaces the estimate.
 
 13.5 Pool
 ---------
@@ -3603,7 +3606,7 @@ routed layout (run 047, 47,733 instances). Its bitmap unit synthesized to
 registers scale with the window, so the derivative's bitmap unit takes
 about half of them. Less about 3,566 instances the recovery's recipe gives
 44,167, within 3% of the plan. The first synthesis confirms or corrects the
-figure (section 22.11), and sign-off's cell ceiling is twice the plan,
+figure (section 22.12), and sign-off's cell ceiling is twice the plan,
 86,000.
 
 22.9 Outline and bands
@@ -3670,7 +3673,10 @@ The layout is therefore arranged by region rather than by band, as listed
 below. The egress's realignment, write data registers and ``wdat_`` pins
 move to the east end of the header band. The FIFO pairs close up to
 0.216 um apart, since their wrapper logic is small, and the row of 102.1 um
-moves east, 5.4 um from the core's east edge, above the egress. The header
+moves east, 7.56 um from the core's east edge, above the egress. That
+margin puts the row's west edge midway between two columns of the spare
+lattice and leaves the strip east of the row room for spare sites (run
+050). The header
 macro row starts 5.4 um from the west edge, which leaves room for the hdr
 port buffers within 10 um of their pins. Densities below are synthesized
 area times 1.33 over each region's rows.
@@ -3684,7 +3690,7 @@ area times 1.33 over each region's rows.
      - Contents
      - Routed density
    * - payload band, west block
-     - 73 x 43.5
+     - 71 x 43.5
      - rx registers, ingress, ICRC, FIFO write data
      - about 45%
    * - payload band, FIFO row
@@ -3710,7 +3716,7 @@ row's 33.6 um), with 154 M6 and 206 M4 tracks in the rows beside the row.
 Each pair's read data leaves its channel southward on M5 and M7, across the
 stage 2 fence between the pass-through bits, into the header band's east
 end. Global routing must show the row without overflow, and the densities
-above are read per region at placement (section 22.11).
+above are read per region at placement (section 22.13).
 
 Within the header band the bitmap pair lies to the west and the context
 pair to the east, both pin edges facing their channel. The loop logic
@@ -3750,11 +3756,11 @@ two horizontal layers, each centred on a track of its layer.
      - 63 for rx
      - 0.109
    * - east
-     - scan_out, ``evt_``, ``cp_``, ``wcmd_``, ``wdat_``, along the header
-       band and the stage 2 fence, y = 2.5 to 88
+     - scan_out, ``evt_``, ``cp_``, ``wcmd_``, ``wdat_``, from the south
+       edge to the stage 1 fence, y = 2.5 to 135
      - 1,028
-     - 85.5
-     - 0.083
+     - 132.5
+     - 0.129
    * - north
      - pass-through slots, section 22.10
      - 578
@@ -3766,11 +3772,16 @@ two horizontal layers, each centred on a track of its layer.
      - 147.7
      - 0.256
 
-At an east pitch of 0.083 um each layer's pins stand 0.166 um apart. Snapped
-to their tracks, the M4 pins are at least three M4 tracks (0.144 um) apart
-and the M6 pins at least two M6 tracks (0.128 um), which the layers'
-spacing of 0.04 um allows. Every port buffer stands within 10 um of its pin
-(section 16.5), in a column about 3 um wide along the east edge.
+At an east pitch of 0.129 um each layer's pins stand 0.258 um apart, as on
+the west edge (0.218 um). Snapped to their tracks, the M4 pins are at least
+three M4 tracks (0.144 um) apart and the M6 pins at least two M6 tracks
+(0.128 um), and the pin plan fails on any closer pair. The east pins were
+first planned along the header band alone, 0.083 um apart. The first route
+left 224 spacing violations on M4 there (run 051), which turned out to be
+caused by a supply strap (section 22.13) rather than the pitch, and the
+pins now use the whole edge, so that the ``wdat_`` pins beside the FIFO row
+stand near its read data. Every port buffer stands within 10 um of its pin
+(section 16.5).
 
 The pass-through pins stand on M7 at a pitch of 0.256 um, four M7 tracks
 of 0.064 um. Release 1.4's 0.32 um spans 184.6 um for the 576 bits and the
@@ -3779,8 +3790,8 @@ number of tracks. At 0.256 um the 578 slots span 147.7 um, centred in the
 die. Slot k from the west holds data bits 0 to 287 (k = 0 to 287), then
 clk_tx and rst_tx_n (north only), then data bits 288 to 511 and control
 bits 0 to 63, so bit i stands at the same x on both edges, in the
-neighbour's order. The interface specification gives every bit's x, once
-the outline is frozen (section 22.12).
+neighbour's order. Slot 0 stands at x = 16.576 um in the frozen outline,
+and the interface specification gives every bit's x.
 
 22.11 Flow
 ----------
@@ -3795,3 +3806,167 @@ had 288.5 ps of insertion at SS against release 1.4's 275.7 ps. The
 derivative therefore starts its tree and repair settings from the
 recovery's booking, and its power is booked by cause as the recovery's was,
 with no goal.
+
+Both settings stay those of the recovery for part one, for the reasons
+below, and the trial layout of run 052 books them (section 22.13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Cause
+     - Recovery (run 047)
+     - Derivative, part one
+   * - clk_core tree
+     - 760 buffers, 288.5 ps at SS, drawn over 201 x 156 um
+     - Settings kept, since the insertion follows the die, which is 10%
+       narrower and 11% lower. The trial tree has 551 buffers and 267.3 ps.
+   * - repair cells
+     - 4.92 mW, not booked by net
+     - Settings kept. The trial books 4.71 mW, half of it (2.37 mW) on
+       the pass-through bus, which crosses the die from stage 1 to stage 2
+       and the south pins, so part two's repair settings start there.
+
+22.12 First synthesis
+---------------------
+
+The first synthesis of the derivative's RTL (run 050) gave the counts below,
+against the first synthesis of the 256 window (run 001) and the release 1.4
+function's synthesis for the recovery. It replaces the estimate of section
+13.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Run 001 (256)
+     - Release 1.4 function (256)
+     - Run 050 (128)
+   * - synthesized cells
+     - 36,110
+     - 36,304
+     - 32,642
+   * - flip-flops
+     - 9,243
+     - 9,355
+     - 8,813
+   * - cell area, um2
+     - 5,590.2
+     - 5,640.9
+     - 5,143.7
+   * - bitmap unit, cells
+     - 7,131 (19.7%)
+     - 7,143 (19.7%)
+     - 3,440 (10.5%)
+   * - bitmap unit, um2
+     - n/a
+     - 1,006.0
+     - 506.7
+   * - macros
+     - 14
+     - 14
+     - 12
+
+The bitmap unit shrank by 3,703 cells, a little more than half, because the
+search and rotation lose a level each besides halving. The drain lost 135
+cells and the classifier 16, and the ingress gained 211 from the different
+mapping of its ICRC cone. The planned size of 43,000 instances stands: the
+routed trial layout holds 42,723 instances of the function (run 052), 0.6%
+under it.
+
+The outline follows at 52% utilization: (5,143.7 + 7,865.1) / 0.52 =
+25,017 um2, 138.24 um tall on the macro grid, 180.954 um wide on the site
+grid, 25,015.1 um2 and 1.309 times as wide as tall.
+
+22.13 Placement and trial layout
+--------------------------------
+
+The placement at 0.909 ns, with the scan flip-flops, clock gates, OCV and
+uncertainty in, meets setup at SS with +51.8 ps and hold at FF with
++17.7 ps (run 052). Its worst paths run from the bitmap's rotated word into
+the pool's occupancy and inside the ICRC cone, as in every layout so far,
+and no RTL change was needed for timing. The placement is shown below, with
+the cells coloured by unit as in the README.
+
+.. figure:: images/alnair_rob_w128_place.png
+   :width: 100%
+
+   Placement of run 052 (180.954 x 138.24 um), cells coloured by unit.
+
+The egress (green) fills the header band's east end under the FIFO row,
+the ingress (cyan) the payload band's west block, the bitmap's word logic
+(yellow) the two channels, and the classifier (magenta) lies around the
+context pair. Densities by region, taps included (``scripts/region_density.py``),
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region
+     - Planned, routed
+     - Placed
+     - Routed trial
+   * - payload band, west block
+     - about 45%
+     - 43.0%
+     - 46.1%
+   * - payload band, FIFO row
+     - FIFO wrapper
+     - 20.9%
+     - 23.1%
+   * - header band, west end and channels
+     - about 40%
+     - 30.9%
+     - 32.7%
+   * - header band, east end
+     - about 55%
+     - 47.2%
+     - 48.2%
+
+Global routing of the trial layout left 15 gcell edges one track over their
+adjusted capacity, each with free tracks, at the south ends of the header
+macros' pin edges where the pass-through bits turn to their south pins, and
+none along the FIFO row (33 in the recovery's run 047). Detailed routing
+ended with no violation once the M5 grid's offset was moved from 2.58 um to
+1.62 um: at 2.58 um the last regular strap stood 0.174 um from the east
+edge, and its via pads broke the M4 spacing of every east pin (run 051).
+
+Sign-off's IR check cannot read a placed layout (run 049), so the drop was
+read on the routed trial, by region. The worst drop is 1.77% on VDD and
+2.08% on VSS, the header band's east end reads 1.27% and 1.91%, the rx
+edge column 1.38% and 1.88%, and no region comes within 0.3 points of the
+limit, so the grid takes no extra straps. The trial's standard cells draw
+42.10 mW of the 62.86 mW in all (run 052).
+
+22.14 RTL freeze
+----------------
+
+The derivative's RTL is frozen at commit db642c2, which adds ``rtl128/``,
+with the outline of its first synthesis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - die width x height
+     - 180.954 x 138.24 um
+   * - die area
+     - 25,015.1 um2
+   * - core
+     - 180.954 x 135.81 um from y = 2.16 um
+   * - synthesized cell area
+     - 5,143.7 um2
+   * - macro area
+     - 7,865.1 um2, twelve macros
+   * - utilization at freeze
+     - 52.0% of the die, 52.9% of the core
+   * - width over height
+     - 1.309
+
+The outline joins the derivative's locked limits as a goal on die area for
+part two. A later change of the derivative's RTL needs a reason from a
+report, a review or a failing test, recorded in ``runs/``.

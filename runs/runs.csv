@@ -47,3 +47,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 046,2026-12-24,1ad9ab0,lp power pricing (placement power slack),51.2,0.0,10.4,n/a,0,7592.7,50765,"placement and repair priced on the workload's port trace (2,048 cycles): 42.375 mW for 72 um2 more; at three times the price 42.610 mW and 7,638.3 um2; not kept; SRAM clocks one level up stopped at the tree stage on 14 unclocked SRAM clock pins"
 047,2026-12-24,1ad9ab0,lp signoff --record,37.2,0.0,9.9,33,0,7521.0,50457,"the recovery's layout (layout C of run 045, rebuilt byte for byte): SIGNOFF OPEN with 28 passed and the power goal open (42.47 mW against 40.8 after three attempts); area goal met (7,521.0 um2); IR 2.35/2.11%; 68.78 mW; every own check passes; recorded"
 048,2026-12-24,e8a10ba,make signoff --release,37.2,0.0,9.9,33,0,7521.0,50457,"release 1.6 from a clean checkout beside the locked limits in 110 minutes: lock compared and passing in all five configurations; releases 1.3 to 1.5 SIGNOFF PASS with the release bars; the recovery SIGNOFF FAIL on its open power goal alone (42.47 mW against 40.8, 29 passed, figures repeat run 047); DEF and GDS of the five layouts equal to runs/layout_hashes.txt; 64 of 65 steps pass"
+049,2026-12-24,3f5d9a3,ir probe on a placed DEF,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"sign-off's power and IR checks on the recovery's placed DEF: both fail, extraction finds no routed net; the derivative's drop is read on a routed trial (run 052)"
+050,2026-12-24,db642c2,w128 synth and place,28.3,0.0,17.4,n/a,n/a,5143.7,38018,"settings in the working tree on db642c2; first synthesis of the derivative: 32,642 cells, 5,143.7 um2, bitmap 3,440 cells; outline 180.954 x 138.24 um (52.0%); FIFO row 5.4 um from the east edge put two spare clusters across its edge, 3.24 um left no spare site, 7.56 um passes"
+051,2026-12-24,db642c2,w128 route,n/a,n/a,n/a,n/a,252,n/a,n/a,"settings in the working tree on db642c2; 224 then 252 violations on M4 at the east pins, against the via pads of the regular M5 strap at x = 180.78 um (offset 2.58 um); spreading the pins did not help; M5 offset 1.62 um"
+052,2026-12-24,a121326,w128 trial layout,40.8,0.0,10.5,15,0,6814.3,42723,"placement +51.8 ps; global route 15 edges over adjusted capacity, all with free tracks; no DRC; 42,723 instances (-0.6% of 43,000); IR 1.77/2.08%; 62.86 mW, 42.10 mW of standard cells; equivalence and early check pass"

@@ -29,6 +29,33 @@ wiring, and `doc/images/clk_core_tree.svg` the clk_core tree by level.
 
 ## Status
 
+**Release 1.7, part one** starts the window-128 derivative: the release 1.4
+function with the window and the reorder span at 128 PSNs, which the
+requirements allow, two bitmap macros instead of four (twelve in all), on
+the updated kit at 1,100 MHz in an outline of its own (specification,
+section 22; interface specification, section 7). Its RTL is `rtl128/`
+(bitmap, classifier, drain and package) beside the release 1.4 function's
+units, its bench the release 1.4 bench with `eco/window128_tb.patch`, and
+`make w128-place` builds it in `build/w128/`. The derivative's RTL is
+frozen at commit db642c2, with the outline of its first synthesis (run
+050): 32,642 cells and 5,143.7 um2 of cells, with 7,865.1 um2 of macros,
+give a die of 180.954 x 138.24 um (25,015.1 um2, 52.0%). Its designed
+floorplan places the egress at the east end of the header band under a
+FIFO row moved east, and the pins are generated for the outline, with the
+pass-through at four M7 tracks (0.256 um). Closed in part one: the
+specification and its review (cases AY to BG), the RTL and the bench
+(every run passes on the RTL, with coverage and mutants), the first
+synthesis, the placement (setup +51.8 ps, hold +17.7 ps in the flow at
+SS and FF) and a routed trial layout of it (run 052: no DRC violation,
+15 gcell edges one track over their adjusted capacity with free tracks,
+42,723 instances of the function against the plan of 43,000, IR 1.77% and
+2.08%, 42.10 mW of standard cells). Open for part two: the outline as a
+locked goal, the derivative's own tree and repair settings, its routed
+layout, the whole sign-off command, the hand-off views and release 1.7.
+The figures of part one come from commits db642c2 and a121326.
+
+![The derivative's placement of run 052, cells coloured by unit](doc/images/alnair_rob_w128_place.png)
+
 **Release 1.6** lays the release 1.4 function out again on the updated kit
 at 1,100 MHz, in the outline and with the pins of release 1.4, for less
 power and cell area (specification, section 21), and its layout goes
@@ -358,13 +385,23 @@ and the early run. For the recovery it runs the sign-off command's lock,
 design and bench checks on its configuration, and its flow through
 placement with the floorplan check, equivalence of the placed netlist with
 the RTL and the early run. It prints one line per step and closes with the
-count of steps passed and failed. `.ci/run` installs what it needs and calls it.
+count of steps passed and failed. For the window-128 derivative it runs the
+sign-off command's lock, design, bench, coverage and mutant checks on its
+configuration, the check of its units against the release 1.4 function's
+with its bad case, and its flow through placement with the floorplan and
+design (size and scan) checks, equivalence of the placed netlist with the
+RTL and the early run. These steps run beside the others, after a prelude
+that builds the derived kit, the macro views and the release 1.4 copies
+that both groups read. `.ci/run` installs what it needs and calls it.
 CI leaves to `make signoff` the grade's and the recovery's trees (and the
 recovery's scan order along them), routing, ECO stages, GDS and views, the
 whole sign-off command on each, the recovery's power booking, and the own
 checks on their routed layouts (design, scan shift, four-state reset,
 equivalence and its bad case, floorplan with the views, banned cells, tree,
-read-back and hashes).
+read-back and hashes). For the derivative it leaves its tree, routing,
+final stage, drop and power (read on the trial layout of run 052 by
+`make w128-final` and the sign-off command's power and IR checks) to be
+run by hand until part two adds its layout to `make signoff`.
 
 | Target | Does |
 |---|---|
@@ -392,6 +429,9 @@ read-back and hashes).
 | `make signoff-metal-suite13` | the sign-off command's design, bench, coverage and mutant checks on the changed RTL with the release 1.3 suite alone, whose figures release 1.4 must repeat |
 | `make grade-TARGET` | TARGET with the 1,200 MHz grade's settings (`flow/grade_1200.mk`, `flow/grade_1200.tcl`), in `build/g1200/`: `grade-gds` for its routed layout and `grade-eco-gds` for the layout of its ECO stage, `grade-handoff` for its views in `build/handoff-1200/`, and `grade-check-design-final` and the like for its checks |
 | `make lp-TARGET` | TARGET with the recovery's settings (`flow/grade_lp.mk`, `flow/grade_lp.tcl`), in `build/lp/`: `lp-eco-gds` for its signed layout, `lp-handoff` for its views in `build/handoff-lp/`, and `lp-check-design-final` and the like for its checks |
+| `make w128-TARGET` | TARGET with the window-128 derivative's settings (`flow/grade_w128.mk`, `flow/grade_w128.tcl`), in `build/w128/`: `w128-place` for its placement, `w128-final` for the trial layout, `w128-pin-plan` to generate its pin table again, `w128-check-floorplan` and the like for its checks |
+| `make w128-tb signoff-w128-ci` | the derivative's bench (`build/w128/tb`) and the sign-off command's lock, design, bench, coverage and mutant checks on it |
+| `make check-w128-rtl check-w128-rtl-bad` | the derivative's units outside `rtl128/` against the release 1.4 function's, and a changed unit that must fail |
 | `make lp-power-book` | the recovery's sign-off power booked by cause and unit, and its clock gating and data activity (`build/lp/power/`) |
 | `make check-grade-rtl check-grade-rtl-bad` | the grade's units in `rtl1200/` against the frozen units with `eco/hard_share.patch`, and a changed copy that must fail |
 | `make check-tree check-tree-bad` | the routed clock trees against the limits of the layout settings, and a bad report that must fail |
@@ -414,11 +454,12 @@ a `SIGNOFF PASS` from the sign-off command counts as signed off.
 | `rtl/` | the RTL, one module per file |
 | `rtl1200/` | the units of the release 1.4 function that differ from the frozen RTL (the release 1.4 change), one module per file, for the 1,200 MHz grade and the recovery |
 | `models/` | simulation models of the macros and the clock-gate cell |
+| `rtl128/` | the window-128 derivative's units that differ from the release 1.4 function, one module per file |
 | `tb/` | the self-checking testbench and its reference model |
-| `eco/` | the release 1.4 change as patches on the frozen RTL and bench, with its reason |
+| `eco/` | the release 1.4 change as patches on the frozen RTL and bench, with its reason, and the derivative's bench patch |
 | `model/` | the protocol models |
 | `constraints/` | the SDC of the func and shift modes, and the 1,200 MHz grade's func SDC (`func_1200.sdc`) |
-| `flow/` | the layout scripts and settings, with the 1,200 MHz grade's in `grade_1200.mk` and `grade_1200.tcl` and the recovery's in `grade_lp.mk` and `grade_lp.tcl` |
+| `flow/` | the layout scripts and settings, with the 1,200 MHz grade's in `grade_1200.mk` and `grade_1200.tcl`, the recovery's in `grade_lp.mk` and `grade_lp.tcl`, and the window-128 derivative's in `grade_w128.mk`, `grade_w128.tcl`, `window128.mk`, `floorplan_w128.tcl` and `pins_w128.txt` |
 | `scripts/` | the project's own checks and flow utilities |
 | `tools/` | the tool bindings and their versions |
 | `signoff/` | the five sign-off configurations, the locked limits and the list of open items (`pending`) |
