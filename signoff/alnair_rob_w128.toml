@@ -135,3 +135,61 @@ reason = "asynchronous resets, asserted at once and released through two-stage s
 workload = "test=workload"
 from_ns  = "long_phase_start_ns"
 to_ns    = "long_phase_end_ns"
+
+# Feed points for the drop analysis, on the package grid of the 1,100 MHz
+# layouts: a bump of each rail every 50 um, VSS bumps 25 um east of VDD ones,
+# each on a 16 um pad that feeds the M9 straps of its net beneath it at three
+# points. The derivative's die ends at x = 180.954 um, so the fourth column of
+# VSS bumps (x = 184.95 um) lies off the die and is left out.
+sources.VDD = [
+  ["M9", 9.45, 21.76], ["M9", 9.45, 27.76], ["M9", 9.45, 33.76], ["M9", 14.85, 21.76],
+  ["M9", 14.85, 27.76], ["M9", 14.85, 33.76], ["M9", 20.25, 21.76], ["M9", 20.25, 27.76],
+  ["M9", 20.25, 33.76], ["M9", 9.45, 71.76], ["M9", 9.45, 77.76], ["M9", 9.45, 83.76],
+  ["M9", 14.85, 71.76], ["M9", 14.85, 77.76], ["M9", 14.85, 83.76], ["M9", 20.25, 71.76],
+  ["M9", 20.25, 77.76], ["M9", 20.25, 83.76], ["M9", 9.45, 121.76], ["M9", 9.45, 127.76],
+  ["M9", 9.45, 133.76], ["M9", 14.85, 121.76], ["M9", 14.85, 127.76], ["M9", 14.85, 133.76],
+  ["M9", 20.25, 121.76], ["M9", 20.25, 127.76], ["M9", 20.25, 133.76], ["M9", 58.05, 21.76],
+  ["M9", 58.05, 27.76], ["M9", 58.05, 33.76], ["M9", 63.45, 21.76], ["M9", 63.45, 27.76],
+  ["M9", 63.45, 33.76], ["M9", 68.85, 21.76], ["M9", 68.85, 27.76], ["M9", 68.85, 33.76],
+  ["M9", 58.05, 71.76], ["M9", 58.05, 77.76], ["M9", 58.05, 83.76], ["M9", 63.45, 71.76],
+  ["M9", 63.45, 77.76], ["M9", 63.45, 83.76], ["M9", 68.85, 71.76], ["M9", 68.85, 77.76],
+  ["M9", 68.85, 83.76], ["M9", 58.05, 121.76], ["M9", 58.05, 127.76], ["M9", 58.05, 133.76],
+  ["M9", 63.45, 121.76], ["M9", 63.45, 127.76], ["M9", 63.45, 133.76], ["M9", 68.85, 121.76],
+  ["M9", 68.85, 127.76], ["M9", 68.85, 133.76], ["M9", 106.65, 21.76], ["M9", 106.65, 27.76],
+  ["M9", 106.65, 33.76], ["M9", 112.05, 21.76], ["M9", 112.05, 27.76], ["M9", 112.05, 33.76],
+  ["M9", 117.45, 21.76], ["M9", 117.45, 27.76], ["M9", 117.45, 33.76], ["M9", 106.65, 71.76],
+  ["M9", 106.65, 77.76], ["M9", 106.65, 83.76], ["M9", 112.05, 71.76], ["M9", 112.05, 77.76],
+  ["M9", 112.05, 83.76], ["M9", 117.45, 71.76], ["M9", 117.45, 77.76], ["M9", 117.45, 83.76],
+  ["M9", 106.65, 121.76], ["M9", 106.65, 127.76], ["M9", 106.65, 133.76], ["M9", 112.05, 121.76],
+  ["M9", 112.05, 127.76], ["M9", 112.05, 133.76], ["M9", 117.45, 121.76], ["M9", 117.45, 127.76],
+  ["M9", 117.45, 133.76], ["M9", 155.25, 21.76], ["M9", 155.25, 27.76], ["M9", 155.25, 33.76],
+  ["M9", 160.65, 21.76], ["M9", 160.65, 27.76], ["M9", 160.65, 33.76], ["M9", 166.05, 21.76],
+  ["M9", 166.05, 27.76], ["M9", 166.05, 33.76], ["M9", 155.25, 71.76], ["M9", 155.25, 77.76],
+  ["M9", 155.25, 83.76], ["M9", 160.65, 71.76], ["M9", 160.65, 77.76], ["M9", 160.65, 83.76],
+  ["M9", 166.05, 71.76], ["M9", 166.05, 77.76], ["M9", 166.05, 83.76], ["M9", 155.25, 121.76],
+  ["M9", 155.25, 127.76], ["M9", 155.25, 133.76], ["M9", 160.65, 121.76], ["M9", 160.65, 127.76],
+  ["M9", 160.65, 133.76], ["M9", 166.05, 121.76], ["M9", 166.05, 127.76], ["M9", 166.05, 133.76],
+]
+sources.VSS = [
+  ["M9", 33.75, 21.76], ["M9", 33.75, 27.76], ["M9", 33.75, 33.76], ["M9", 39.15, 21.76],
+  ["M9", 39.15, 27.76], ["M9", 39.15, 33.76], ["M9", 44.55, 21.76], ["M9", 44.55, 27.76],
+  ["M9", 44.55, 33.76], ["M9", 33.75, 71.76], ["M9", 33.75, 77.76], ["M9", 33.75, 83.76],
+  ["M9", 39.15, 71.76], ["M9", 39.15, 77.76], ["M9", 39.15, 83.76], ["M9", 44.55, 71.76],
+  ["M9", 44.55, 77.76], ["M9", 44.55, 83.76], ["M9", 33.75, 121.76], ["M9", 33.75, 127.76],
+  ["M9", 33.75, 133.76], ["M9", 39.15, 121.76], ["M9", 39.15, 127.76], ["M9", 39.15, 133.76],
+  ["M9", 44.55, 121.76], ["M9", 44.55, 127.76], ["M9", 44.55, 133.76], ["M9", 82.35, 21.76],
+  ["M9", 82.35, 27.76], ["M9", 82.35, 33.76], ["M9", 87.75, 21.76], ["M9", 87.75, 27.76],
+  ["M9", 87.75, 33.76], ["M9", 93.15, 21.76], ["M9", 93.15, 27.76], ["M9", 93.15, 33.76],
+  ["M9", 82.35, 71.76], ["M9", 82.35, 77.76], ["M9", 82.35, 83.76], ["M9", 87.75, 71.76],
+  ["M9", 87.75, 77.76], ["M9", 87.75, 83.76], ["M9", 93.15, 71.76], ["M9", 93.15, 77.76],
+  ["M9", 93.15, 83.76], ["M9", 82.35, 121.76], ["M9", 82.35, 127.76], ["M9", 82.35, 133.76],
+  ["M9", 87.75, 121.76], ["M9", 87.75, 127.76], ["M9", 87.75, 133.76], ["M9", 93.15, 121.76],
+  ["M9", 93.15, 127.76], ["M9", 93.15, 133.76], ["M9", 130.95, 21.76], ["M9", 130.95, 27.76],
+  ["M9", 130.95, 33.76], ["M9", 136.35, 21.76], ["M9", 136.35, 27.76], ["M9", 136.35, 33.76],
+  ["M9", 141.75, 21.76], ["M9", 141.75, 27.76], ["M9", 141.75, 33.76], ["M9", 130.95, 71.76],
+  ["M9", 130.95, 77.76], ["M9", 130.95, 83.76], ["M9", 136.35, 71.76], ["M9", 136.35, 77.76],
+  ["M9", 136.35, 83.76], ["M9", 141.75, 71.76], ["M9", 141.75, 77.76], ["M9", 141.75, 83.76],
+  ["M9", 130.95, 121.76], ["M9", 130.95, 127.76], ["M9", 130.95, 133.76], ["M9", 136.35, 121.76],
+  ["M9", 136.35, 127.76], ["M9", 136.35, 133.76], ["M9", 141.75, 121.76], ["M9", 141.75, 127.76],
+  ["M9", 141.75, 133.76],
+]
