@@ -3926,12 +3926,23 @@ are listed below.
      - 48.2%
 
 Global routing of the trial layout left 15 gcell edges one track over their
-adjusted capacity, each with free tracks, at the south ends of the header
-macros' pin edges where the pass-through bits turn to their south pins, and
-none along the FIFO row (33 in the recovery's run 047). Detailed routing
+adjusted capacity, each with free tracks, so none over a layer's real
+capacity (33 in the recovery's run 047). They lie in the south inset strip
+at the header macros' edges, where the wires of the txp_out pins below the
+macros run from their buffers in the channels to the pins, as in release
+1.4 (section 16.5), and one lies at the FIFO row's west edge. Zero over the
+adjusted capacity is not reached, and part two takes it up with the far
+ports' buffers. Detailed routing
 ended with no violation once the M5 grid's offset was moved from 2.58 um to
 1.62 um: at 2.58 um the last regular strap stood 0.174 um from the east
 edge, and its via pads broke the M4 spacing of every east pin (run 051).
+
+The spare lattice keeps the pitch of 8.64 um and the reach of 11.29 um of
+section 16.7, since the reach follows from the period, the updated kit's
+wire capacitance and the x1 gates of a fix, which the derivative shares
+with the recovery. The floorplan check finds 179 clusters and measures
+11.10 um as the worst distance from a logic cell to its nearest spare of
+each role (run 052).
 
 Sign-off's IR check cannot read a placed layout (run 049), so the drop was
 read on the routed trial, by region. The worst drop is 1.77% on VDD and
