@@ -52,4 +52,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 051,2026-12-24,db642c2,w128 route,n/a,n/a,n/a,n/a,252,n/a,n/a,"settings in the working tree on db642c2; 224 then 252 violations on M4 at the east pins, against the via pads of the regular M5 strap at x = 180.78 um (offset 2.58 um); spreading the pins did not help; M5 offset 1.62 um"
 052,2026-12-24,a121326,w128 trial layout,40.8,0.0,10.5,15,0,6814.3,42723,"placement +51.8 ps; global route 15 edges over adjusted capacity, all with free tracks; no DRC; 42,723 instances (-0.6% of 43,000); IR 1.77/2.08%; 62.86 mW, 42.10 mW of standard cells; equivalence and early check pass"
 053,2026-12-24,a121326,w128 gatesim and logic checks,n/a,n/a,n/a,n/a,n/a,n/a,32586,"gatesim 24 of 24, size, structure, equiv and rtl pass on the derivative's netlists; crossings failed on the chain ends at scan_out[0] and [1], listed with their reason, then passed"
-054,2026-12-24,bac7452,w128 bench on the release 1.4 RTL,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"the derivative's bench on the 256-window RTL: 10 of 12 runs fail at the first staged write, CFG_BAD of index 1 or copy command; pool and poolmode pass"
+054,2026-12-24,db642c2,w128 bench on the release 1.4 RTL,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"bench patch before its commit (without the run-lengths case); the derivative's bench on the 256-window RTL: 10 of 12 runs fail at the first staged write, CFG_BAD of index 1 or copy command; pool and poolmode pass"
