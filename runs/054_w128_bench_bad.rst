@@ -25,6 +25,6 @@ twelve runs failed, with the first miss of each:
 The pool and poolmode runs passed, since none of their packets is staged
 at an offset of 128 or more and their slots agree modulo 128 and 256 for the
 PSNs they use. The same bench passes every run on the derivative's RTL
-(runs 052 and 053). The bench was run this way before its commit, without
+(signoff-w128-ci) and netlists (run 053). It was run this way before its commit, without
 the run-lengths case, which was added later for a surviving mutant and run on the
 derivative alone.
