@@ -53,8 +53,9 @@ SS and FF) and a routed trial layout of it (run 052: no DRC violation,
 locked goal, the derivative's own tree and repair settings, its routed
 layout, the whole sign-off command, the hand-off views and release 1.7.
 The figures of part one come from commits db642c2 and a121326. CI on a
-clean clone of 5aba0a8 with an empty home folder passed 50 of 50 steps in
-15 minutes, the derivative's nine beside the others.
+clean clone of 10c7cfa with an empty home folder passed 50 of 50 steps in
+21 minutes (15 minutes on 5aba0a8), the derivative's nine beside the
+others.
 
 ![The derivative's placement of run 052, cells coloured by unit](doc/images/alnair_rob_w128_place.png)
 
