@@ -88,4 +88,10 @@ max    = 8
 
 # ---------------------------------------------------------------- outline
 
-# The outline joins at the derivative's RTL freeze, from its first synthesis.
+# 52% utilization of the derivative's first synthesis (5,143.7 um2 of cells
+# and 7,865.1 um2 of twelve macros), 1.3 times as wide as tall:
+# 180.954 x 138.24 um, 25,015.1 um2, set at its RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+min    = 24990
+max    = 25040
