@@ -65,3 +65,12 @@ proc flow_stage_allow {stage} {
     default     { error "pnr_hooks: no allowances for stage $stage" }
   }
 }
+
+# The repair also cures nets that switching neighbours could throw, with
+# inverter pairs and buffers that no limit asks for and that sign-off does
+# not time. A layout that leaves them out calls this once its floorplan is
+# built; the database keeps the setting for the later stages.
+proc flow_noise_cures {on} {
+  set_signoff_parts -noise_cures $on
+  puts "flow: noise cures [expr {$on ? {on} : {off}}] ([get_signoff_parts])"
+}
