@@ -134,3 +134,55 @@ proc pin_edge {bterm} {
                   south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
   lindex [lsort -real -index 1 -stride 2 $edges] 0
 }
+
+# Whether a pin on the die's edge lies below a macro: its centre within the
+# macro's span along the edge, or within a gap of less than half a micron
+# between two macros, with the macro touching the core's edge on that side.
+proc pin_below_macro {bterm} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set gap   [expr {round(0.5 * [$block getDefUnits])}]
+  set box   [$bterm getBBox]
+  set edge  [pin_edge $bterm]
+  if {$edge in {south north}} {
+    set at [expr {([$box xMin] + [$box xMax]) / 2}]
+  } else {
+    set at [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set mbox [$inst getBBox]
+    switch $edge {
+      south { set touches [expr {[$mbox yMin] <= [$core yMin]}] }
+      north { set touches [expr {[$mbox yMax] >= [$core yMax]}] }
+      west  { set touches [expr {[$mbox xMin] <= [$core xMin]}] }
+      east  { set touches [expr {[$mbox xMax] >= [$core xMax]}] }
+    }
+    if {!$touches} {
+      continue
+    }
+    if {$edge in {south north}} {
+      lappend spans [list [$mbox xMin] [$mbox xMax]]
+    } else {
+      lappend spans [list [$mbox yMin] [$mbox yMax]]
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  foreach span $spans {
+    lassign $span low high
+    if {$at >= $low && $at <= $high} {
+      return 1
+    }
+  }
+  for {set i 1} {$i < [llength $spans]} {incr i} {
+    set left  [lindex $spans [expr {$i - 1}] 1]
+    set right [lindex $spans $i 0]
+    if {$right - $left < $gap && $at > $left && $at < $right} {
+      return 1
+    }
+  }
+  return 0
+}

@@ -453,6 +453,13 @@ check_power_grid -net VSS -floorplanning
 #------------------------------------------------------------------------------
 
 report_design_area
+
+# The repair's cures against crosstalk put inverter pairs on the 44 um runs
+# of the pass-through bus from the stage 1 to the stage 2 fence, whose bits
+# all leave stage 1 on one clk_tx edge and have about 700 ps of slack (run
+# 052: 736 cells, 1.08 mW). The derivative leaves them out, in every stage.
+flow_noise_cures 0
+
 if {[info commands flow_stage_checks] ne ""} {
   flow_stage_checks floorplan
 }

@@ -23,6 +23,11 @@ set pin_rx_high         135.0
 set pin_east_low        2.5
 set pin_east_high       135.0
 
+# Left edge of pass-through slot 0 and the slot pitch, in um (interface
+# section 7.5); slots 288 and 289 hold clk_tx and rst_tx_n.
+set pass_through_x0     16.576
+set pass_through_pitch  0.256
+
 # Header band: bitmap pair and context pair from 5.4 um off the west edge.
 # Payload band: the FIFO pairs closed up near the east edge. At 5.4 um the
 # row's west edge fell on the spare lattice (73.44 um), and two clusters
@@ -42,3 +47,14 @@ set fifo_row_east       7.56
 # the last regular pair ends 0.88 um inside the edge, clear of the edge
 # pair, and the first starts 1.56 um from the west edge.
 set m5_strap_offset     1.620
+
+#------------------------------------------------------------------------------
+# Port buffers
+#------------------------------------------------------------------------------
+
+# The txp_out pins below the header macros have no row within 10 um. Their
+# buffers stood in the nearest channel, and their wires ran along the south
+# inset to the pins, where 15 gcell edges overflowed (run 052). They stand
+# in the stage 2 fence above their pins instead and drive them straight
+# down on M7 over the macro.
+set far_port_fence      {passthru_stage2 txp_out_*}

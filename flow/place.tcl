@@ -100,12 +100,28 @@ foreach pair $port_pairs {
 }
 set placed_pins [lsort -integer -index 0 [lsort -integer -index 1 $placed_pins]]
 
+# A grade may name a fence and a port pattern (far_port_fence): the buffers
+# of those ports whose pins lie below a macro, with no row within reach,
+# then stand in that fence's rows nearest the pin and drive it over the
+# macro, instead of from the nearest channel.
+set far_fence   ""
+set far_pattern ""
+set far_count   0
+if {[info exists far_port_fence]} {
+  lassign $far_port_fence far_fence far_pattern
+}
+
 set port_report [open $results_dir/3_place.port_buffers.txt w]
 puts $port_report [format "%-24s %-28s %-6s %9s" port buffer edge distance]
 set worst_by_edge {}
 foreach entry $placed_pins {
   lassign $entry pin_y pin_x bterm inst
   set fence    [expr {[string match {txp_in_*} [$bterm getName]] ? "passthru_stage1" : ""}]
+  if {$far_fence ne "" && [string match $far_pattern [$bterm getName]] && [pin_below_macro $bterm]} {
+    set fence $far_fence
+    [[$block findRegion $far_fence] getGroups] addInst $inst
+    incr far_count
+  }
   set distance [expr {[place_by_pin $bterm $inst $fence] / double([$block getDefUnits])}]
   set edge     [pin_edge $bterm]
   puts $port_report [format "%-24s %-28s %-6s %9.3f" [$bterm getName] [$inst getName] $edge $distance]
@@ -114,6 +130,9 @@ foreach entry $placed_pins {
   }
 }
 close $port_report
+if {$far_fence ne ""} {
+  puts "place: $far_count port buffers of $far_pattern below macros stand in $far_fence"
+}
 dict for {edge worst} $worst_by_edge {
   puts [format "place: port buffers on the %s edge, worst %.3f um (%s)" $edge {*}$worst]
 }
