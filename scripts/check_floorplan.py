@@ -157,8 +157,10 @@ def read_def(path):
         layers = re.findall(r"\+\s+LAYER\s+(\S+)", entry)
         place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         direction = re.search(r"\+\s+DIRECTION\s+(\S+)", entry)
+        shape = re.search(r"\+\s+LAYER\s+\S+\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         name = match.group(1).replace("\\", "")
         pins[name] = {
+            "left": (int(place.group(2)) + int(shape.group(1))) / units if place and shape else None,
             "net": match.group(2),
             "layers": layers,
             "special": "+ SPECIAL" in entry,
@@ -408,7 +410,7 @@ def pin_edge(pin, die):
     return edge if distances[edge] < 1.0 else "inside"
 
 
-def check_pins(design, report):
+def check_pins(design, settings, report):
     die = design["die"]
     wrong = 0
     for name, pin in design["pins"].items():
@@ -447,6 +449,27 @@ def check_pins(design, report):
         if not pin or pin["x"] is None or not (xs[middle - 1] < pin["x"] < xs[middle]):
             report.miss(f"bit order: {name} is not between pass-through bits {middle - 1} and {middle}")
     report.note(f"pass-through pins from x {xs[0]:.3f} to {xs[-1]:.3f} um, pitch {xs[1] - xs[0]:.3f} um")
+
+    # Where the layout's settings give the slots, each bit's pins have their
+    # left edges at the slot's x on both edges, the clock slots taking 288
+    # and 289.
+    if "pass_through_x0" in settings:
+        first, pitch = float(settings["pass_through_x0"]), float(settings["pass_through_pitch"])
+        off = 0
+        for index, bit in enumerate(order):
+            slot = index if index < middle else index + 2
+            planned = first + pitch * slot
+            for edge in ("txp_in_", "txp_out_"):
+                left = design["pins"][edge + bit]["left"]
+                if left is None or abs(left - planned) > 0.0005:
+                    off += 1
+                    if off <= 10:
+                        report.miss(f"pass-through x: {edge}{bit} has its left edge at "
+                                    f"{'no x' if left is None else f'{left:.3f} um'}, planned {planned:.3f} um")
+        if off > 10:
+            report.miss(f"pass-through x: {off} pins in all are off their slots")
+        elif not off:
+            report.note(f"pass-through pins on both edges at {first:.3f} + {pitch:.3f} k um")
 
 
 def check_layers(design, settings, report):
@@ -906,7 +929,7 @@ def main():
     check_utilization(design, settings, sizes, classes, synth_area, report)
     macros = check_macros(design, settings, sizes, classes, report)
     check_keepouts(design, settings, sizes, classes, macros, report)
-    check_pins(design, report)
+    check_pins(design, settings, report)
     check_layers(design, settings, report)
     check_spares(design, args.config, sizes, classes, read_lef_pins(args.lef), args.spare_list, report,
                  eco_record=args.eco_record, reference=args.reference_def)
