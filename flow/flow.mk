@@ -400,7 +400,8 @@ check-spares-bad: $(FLOW_DIR)/3_place.def
 # die and each port buffer beside its pin, and where the views are built,
 # the GDS and the abstract too. CI builds neither.
 TECH_LEF           := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-FLOORPLAN_BOUNDARY := --boundary --tech-lef $(TECH_LEF) --far-ports flow/far_ports.txt
+FAR_PORTS          ?= flow/far_ports.txt
+FLOORPLAN_BOUNDARY := --boundary --tech-lef $(TECH_LEF) --far-ports $(FAR_PORTS)
 FLOORPLAN_DEF      ?= $(SIGNED_LAYOUT).def
 FLOORPLAN_VIEWS    ?=
 

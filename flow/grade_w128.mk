@@ -20,9 +20,16 @@ FLOW_DIR        ?= build/w128
 FLOORPLAN_TCL   := flow/floorplan_w128.tcl
 PIN_TABLE       := flow/pins_w128.txt
 
-SIGNED_LAYOUT   := $(FLOW_DIR)/6_final
+# The routed layout takes the ECO stage, which repairs what the routed
+# parasitics show and recovers power within the margin that the spare plan
+# keeps, as the recovery's does; that stage's layout is the derivative's.
+ECO_DIR         := $(FLOW_DIR)/eco
+SIGNED_LAYOUT   := $(ECO_DIR)/6_eco
 CHECKS_DIR      := build/checks-w128
 CHECKS_FINAL_DIR := build/checks-w128-final
+
+# Its own list of the ports whose buffers stand far from their pins
+FAR_PORTS       := flow/far_ports_w128.txt
 
 # The derivative's RTL: its own units in rtl128/, the release 1.4 function's
 # units of rtl1200/ for the rest of those, and the frozen units of rtl/.
@@ -44,6 +51,18 @@ SYNTH_LEFS      := $(abspath $(GRADE_KIT))/lef/asap7_tech_1x_201209.lef \
                    $(foreach vt,R L SL,$(abspath $(GRADE_KIT))/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 GDS_LEFS        := $(SYNTH_LEFS)
+
+HANDOFF_DIR     := build/handoff-w128
+HANDOFF_KIT     := $(GRADE_KIT)
+
+READBACK_VIEWS  := $(HANDOFF_DIR)
+READBACK_DEF    := $(SIGNED_LAYOUT).def
+READBACK_KIT    := $(GRADE_KIT)
+READBACK_DIR    := build/readback-w128
+
+BANNED_NETLIST  := $(SIGNED_LAYOUT).v
+
+POWER_SIGNOFF_DIR := build/signoff-w128
 
 EARLY_CONFIG    := signoff/alnair_rob_w128.toml
 EARLY_DIR       := build/signoff-early-w128
@@ -83,3 +102,43 @@ pin-plan-bad:
 	  { cat $(FLOW_DIR)/pin_plan_bad.log; echo "pin-plan-bad: no spacing failure"; exit 1; }
 	@cat $(FLOW_DIR)/pin_plan_bad.log
 	@echo "pin-plan-bad: the squeezed east pins failed as they should"
+
+#------------------------------------------------------------------------------
+# Far ports
+#------------------------------------------------------------------------------
+
+.PHONY: far-ports
+
+# The list is generated from the placement's port buffer report and
+# committed, and rebuilt by hand when the placement of the port buffers
+# changes (FAR_PORTS_RUN names the run); the routed layout's floorplan check
+# fails on a listed port whose buffer stands near its pin, and on a far one
+# that the list leaves out.
+far-ports: $(FLOW_DIR)/3_place.def
+	@test -n "$(FAR_PORTS_RUN)" || { echo "far-ports: FAR_PORTS_RUN must name the run"; exit 1; }
+	python3 scripts/far_ports.py $(FLOW_DIR)/3_place.port_buffers.txt $< \
+	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  --source "the port buffer report of the placement of run $(FAR_PORTS_RUN)" --out $(FAR_PORTS)
+
+#------------------------------------------------------------------------------
+# Pass-through slots
+#------------------------------------------------------------------------------
+
+.PHONY: pin-x-bad
+
+# A placed layout with both pins of pass-through bit 5 one M7 track east of
+# their slot keeps the bit order, and must fail the floorplan check on the
+# two pins' x alone.
+pin-x-bad: $(FLOW_DIR)/3_place.def
+	python3 tests/cases/bad_pin_x.py $< $(FLOW_DIR)/bad_pin_x.def 'txp_in_data[5]' 'txp_out_data[5]'
+	@if $(CHECK_FLOORPLAN) --synth-units $(FLOW_DIR)/synth_units.txt $(FLOW_DIR)/bad_pin_x.def > $(FLOW_DIR)/bad_pin_x.log 2>&1; then \
+	  cat $(FLOW_DIR)/bad_pin_x.log; echo "pin-x-bad: the moved pin passed"; exit 1; fi
+	@for edge in in out; do \
+	  grep -q "^MISS  pass-through x: txp_$${edge}_data\[5\] has its left edge at 17.920 um, planned 17.856 um" $(FLOW_DIR)/bad_pin_x.log || \
+	    { cat $(FLOW_DIR)/bad_pin_x.log; echo "pin-x-bad: no 'pass-through x' failure for txp_$${edge}_data[5]"; exit 1; }; \
+	done
+	@test $$(grep -c "^MISS" $(FLOW_DIR)/bad_pin_x.log) -eq 2 || \
+	  { cat $(FLOW_DIR)/bad_pin_x.log; echo "pin-x-bad: failures beyond the moved pin"; exit 1; }
+	@grep "^MISS" $(FLOW_DIR)/bad_pin_x.log
+	@echo "pin-x-bad: the moved pin failed as it should"

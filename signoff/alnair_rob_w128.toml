@@ -11,8 +11,22 @@ design  = "design_w128.json"
 # and its bench the release 1.4 bench with the window's cases.
 [files]
 synth = "build/w128/1_synth.v"
-def   = "build/w128/6_final.def"
-gds   = "build/w128/6_final.gds"
+def   = "build/w128/eco/6_eco.def"
+gds   = "build/w128/eco/6_eco.gds"
+
+#------------------------------------------------------------------------------
+# Outline and pins of the RTL freeze
+#------------------------------------------------------------------------------
+
+# The derivative keeps the ports, pin shapes, pin order and outline (die and
+# core) that part one froze with its RTL: interface section 7 and the pin
+# table flow/pins_w128.txt. scripts/frozen_def.py wrote them from the
+# floorplan into a DEF of their own, and the trial layout of run 052
+# passes against it.
+[frozen]
+start  = "signoff/alnair_rob_w128.frozen.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the derivative's outline and pins are frozen with its RTL; everything inside the core is the layout's own"
 
 #------------------------------------------------------------------------------
 # Derived kit
