@@ -30,7 +30,8 @@ include scripts/masks.mk
 
 .DEFAULT_GOAL := ci
 
-.PHONY: ci signoff-ci signoff-metal-ci signoff-lp-ci signoff signoff-run signoff-eco-run signoff-lp-run readback-eco
+.PHONY: ci signoff-ci signoff-metal-ci signoff-lp-ci signoff signoff-run signoff-eco-run signoff-lp-run signoff-w128-run \
+        readback-eco
 
 #------------------------------------------------------------------------------
 # Continuous integration
@@ -47,8 +48,8 @@ CI_STEPS := signoff-ci signoff-metal-ci signoff-1200-ci check-grade-rtl check-gr
 # The window-128 derivative's steps run beside the others, after a prelude
 # that builds the files that both read.
 CI_PRELUDE    := kit macro-libs metal-rtl w128-tb
-CI_W128_STEPS := signoff-w128-ci check-w128-rtl check-w128-rtl-bad w128-pin-plan-bad w128-place w128-check-floorplan w128-check-design \
-                 w128-equivalence w128-signoff-early
+CI_W128_STEPS := signoff-w128-ci check-w128-rtl check-w128-rtl-bad w128-pin-plan-bad w128-place w128-check-floorplan w128-pin-x-bad \
+                 w128-check-design w128-equivalence w128-signoff-early w128-bench-rest w128-bench-rest-bad
 
 ci:
 	@CI_PRELUDE="$(CI_PRELUDE)" CI_STEPS="$(CI_STEPS)" CI_W128_STEPS="$(CI_W128_STEPS)" bash scripts/run_ci.sh
@@ -89,10 +90,13 @@ SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-signoff check-spare
                  grade-equivalence-final grade-equivalence-final-bad grade-check-banned grade-check-tree grade-readback \
                  signoff-lp-run lp-power-book lp-check-floorplan-signoff lp-check-design-final lp-scan-shift-final lp-xprop-final \
                  lp-equivalence-final lp-equivalence-final-bad lp-check-banned lp-check-tree lp-readback \
+                 signoff-w128-run w128-power-book w128-check-floorplan-signoff w128-check-design-final w128-scan-shift-final \
+                 w128-xprop-final w128-equivalence-final w128-equivalence-final-bad w128-check-banned w128-check-tree \
+                 w128-readback check-w128-rtl check-w128-rtl-bad w128-pin-x-bad \
                  check-layout-hashes check-layout-hashes-bad
 
 signoff: macro-libs gds handoff eco-gds handoff-eco metal-synth metal-gds handoff-metal grade-gds grade-handoff \
-         lp-gds lp-handoff
+         lp-gds lp-handoff w128-tb w128-gds w128-handoff
 	@bash scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 signoff-run:
@@ -106,6 +110,9 @@ signoff-1200-run:
 
 signoff-lp-run:
 	signoff run signoff/alnair_rob_lp.toml $(SIGNOFF_ARGS) --out build/signoff-lp
+
+signoff-w128-run:
+	signoff run signoff/alnair_rob_w128.toml $(SIGNOFF_ARGS) --out build/signoff-w128
 
 readback-eco:
 	@$(MAKE) --no-print-directory readback READBACK_VIEWS=build/handoff-eco READBACK_DEF=build/eco/6_eco.def \

@@ -115,7 +115,7 @@ readback-bad:
 # Layout hashes
 #------------------------------------------------------------------------------
 
-# The release holds the DEF and GDS of the five layouts to the hashes that the
+# The release holds the DEF and GDS of the six layouts to the hashes that the
 # list records for its run. Whoever records a release writes the list from
 # the build with make layout-hashes LAYOUT_RUN=024
 # LAYOUT_GENERATOR="make signoff SIGNOFF_ARGS=--release at commit <hash>".
@@ -123,7 +123,7 @@ LAYOUT_HASHES     ?= runs/layout_hashes.txt
 LAYOUT_HASHES_DIR ?= build/checks/layout-hashes
 LAYOUT_FILES      := build/flow/6_final.def build/flow/6_final.gds $(ECO_DIR)/6_eco.def $(ECO_DIR)/6_eco.gds \
                      $(METAL_DIR)/6_metal.def $(METAL_DIR)/6_metal.gds build/g1200/eco/6_eco.def build/g1200/eco/6_eco.gds \
-                     build/lp/eco/6_eco.def build/lp/eco/6_eco.gds
+                     build/lp/eco/6_eco.def build/lp/eco/6_eco.gds build/w128/eco/6_eco.def build/w128/eco/6_eco.gds
 LAYOUT_HASH       := python3 scripts/layout_hashes.py
 
 check-layout-hashes:
