@@ -38,6 +38,16 @@ set fifo_pair_gap       0.216
 set fifo_row_east       7.56
 
 #------------------------------------------------------------------------------
+# Clock trees
+#------------------------------------------------------------------------------
+
+# Leaves of 40 sinks in place of 30 took clk_core from 598 buffers and
+# 260 ps of mean insertion at SS to 535 and 247 ps, and the clock buffers
+# from 4.31 to 4.00 mW (run 057). A skew bound of 30 ps and leaves of 50
+# were tried and not kept.
+set clock_cluster_size  40
+
+#------------------------------------------------------------------------------
 # Power grid
 #------------------------------------------------------------------------------
 
