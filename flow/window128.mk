@@ -122,3 +122,20 @@ doc/images/alnair_rob_w128_place.png: build/w128/3_place.def flow/picture.tcl
 	$(PICTURE_RUN) > build/w128/3_place_units.picture.log 2>&1
 	@$(call picture_small,build/w128/3_place_units.png,300000)
 	cp build/w128/3_place_units.png $@
+
+# The derivative's signed layout, cells coloured by unit, for the README
+doc/images/alnair_rob_w128.png: build/w128/eco/6_eco.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=build/w128/eco/6_eco_units.png PICTURE_STYLE=units PICTURE_WIDTH=800 \
+	$(PICTURE_RUN) > build/w128/eco/6_eco_units.picture.log 2>&1
+	@$(call picture_small,build/w128/eco/6_eco_units.png,300000)
+	cp build/w128/eco/6_eco_units.png $@
+
+# Densities and the worst drop of each rail by region, of the signed layout
+# and the voltage files of its sign-off run
+W128_REGION_LEFS := $(foreach vt,R L SL,build/kit/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+.PHONY: regions-w128
+regions-w128:
+	python3 scripts/region_density.py build/w128/eco/6_eco.def $(addprefix --lef ,$(W128_REGION_LEFS)) \
+	  --drop VDD=build/signoff-w128/ir/VDD.voltage.csv --drop VSS=build/signoff-w128/ir/VSS.voltage.csv

@@ -264,7 +264,8 @@ def main():
                      f"combinational {figures['combinational_power_mw']:.3f}, leakage {figures['leakage_power_mw']:.3f}, "
                      + (f"cell area {figures['cell_area_um2']:.1f} um2" if "cell_area_um2" in figures
                         else "cell area not in this run's figures (no placement check)"))
-        if not 0 <= into_macros < 0.1 * cell_mw:
+        # The two sums agree to rounding where no net into a macro is booked
+        if not -1e-6 <= into_macros < 0.1 * cell_mw:
             raise SystemExit(f"power_book: the report's sum {sum_mw:.3f} mW and sign-off's cell power "
                              f"{cell_mw:.3f} mW differ by {into_macros:.3f} mW")
     with open(args.out, "w") as handle:

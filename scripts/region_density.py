@@ -8,9 +8,12 @@ taken from the macros and fences of a placed DEF: the payload band west of
 the FIFO row, the rows beside the FIFO row, the header band's west end and
 channels up to the east edge of the macro row, and the header band's east
 end. Cells are counted by their centre, taps and spares included, fill
-and decap left out."""
+and decap left out. With --drop, the worst static drop of each rail in each
+region is given too, from sign-off's voltage file of that rail (ir/NET.voltage.csv),
+as a share of the supply."""
 
 import argparse
+import csv
 import re
 import sys
 
@@ -36,6 +39,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--drop", action="append", default=[], metavar="RAIL=FILE",
+                        help="sign-off's voltage file of a rail, VDD or VSS")
+    parser.add_argument("--volts", type=float, default=0.7, help="supply voltage")
     args = parser.parse_args()
 
     sizes, classes = lef_sizes(args.lef)
@@ -84,6 +90,26 @@ def main():
         area = sum(a for x, y, a in cells if box[0] <= x < box[2] and box[1] <= y < box[3])
         extent = f"{box[2] - box[0]:.1f} x {box[3] - box[1]:.1f}"
         print(f"{name:<36} {extent:>16} {area:>11.1f} {rows:>10.1f} {100 * area / rows:>7.1f}%")
+
+    for item in args.drop:
+        rail, _, path = item.partition("=")
+        if rail not in ("VDD", "VSS") or not path:
+            sys.exit(f"region_density: --drop takes VDD=FILE or VSS=FILE, not {item}")
+        worst = {name: None for name in regions}
+        worst["die"] = None
+        points = 0
+        with open(path) as handle:
+            for row in csv.DictReader(handle):
+                x, y, volts = float(row["X location"]), float(row["Y location"]), float(row["Voltage"])
+                drop = (args.volts - volts if rail == "VDD" else volts) / args.volts
+                points += 1
+                for name, box in list(regions.items()) + [("die", die)]:
+                    if box[0] <= x < box[2] and box[1] <= y < box[3] and (worst[name] is None or drop > worst[name]):
+                        worst[name] = drop
+        if not points:
+            sys.exit(f"region_density: {path} holds no voltage")
+        print(f"{rail} drop, worst of {points} points: " + ", ".join(
+            f"{name} {'n/a' if value is None else f'{100 * value:.2f}%'}" for name, value in worst.items()))
     return 0
 
 
