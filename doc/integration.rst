@@ -29,9 +29,13 @@ only, through the spare cells, to add the POOL_MODE register (section 11):
 the changed layout of run 037 is the one that goes forward, with a third set
 of views, and the two layouts of release 1.3 stay as they are. Release 1.5
 adds a 1,200 MHz grade of the release 1.4 function, a layout of its own on
-the updated kit with a fourth set of views (section 12). The port formats and handshakes are given in the
-Alnair-ROB interface specification, and the budgets are derived in the
-Alnair-ROB specification, section 15.
+the updated kit with a fourth set of views (section 12). Release 1.6 lays
+the release 1.4 function out again at 1,100 MHz for less power and area, in
+place of release 1.4's layout (section 13), and release 1.7 adds the
+window-128 derivative in an outline of its own, with twelve macros (section
+14). The port formats and handshakes are given in the Alnair-ROB interface
+specification, and the budgets are derived in the Alnair-ROB specification,
+section 15.
 
 Coordinates are in um from the south-west corner of the die, and each figure
 carries the number of the run that measured it.
@@ -1587,3 +1591,130 @@ A metal change on the recovery takes spares by the rules of section 10. Its
 spare list names the same 227 clusters as release 1.3's, and none is used.
 Because the chains follow the clock tree, a test program takes the chain
 order from the recovery's netlist and not from release 1.4's.
+
+14. Release 1.7: Window-128 Derivative
+======================================
+
+14.1 Layout
+-----------
+
+Release 1.7 adds the window-128 derivative, the release 1.4 function with
+the reorder window and span at 128 PSNs, which the NIC instantiates twice
+(Alnair-ROB Specification, section 22; Alnair-ROB Interface Specification,
+section 7). Its layout is that of run 058, after its ECO stage, on the
+updated kit at 1,100 MHz, and its views are those of ``make w128-handoff``
+in ``build/handoff-w128/``. The clocks, port budgets and SDC are those of
+sections 7 and 8, unchanged. It is signed off with the release bars on its
+own configuration, ``signoff/alnair_rob_w128.toml``.
+
+14.2 What changes for an integrator of release 1.4
+--------------------------------------------------
+
+A top that instantiates release 1.4 takes the derivative with the changes
+below. Every port, width, handshake, register index and reset value of
+release 1.4 stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.4
+     - Derivative
+   * - macros
+     - 14: six 256x128, eight 128x64
+     - 12: four 256x128, eight 128x64
+   * - die
+     - 201.096 x 155.52 um
+     - 180.954 x 138.24 um (25,015.1 um2), core from y = 2.16 to 137.97 um
+   * - west pins
+     - y = 66.73 to 137.74 um (section 1.2)
+     - 0.109 um apart, ``rx_`` from y = 72 to 135 um, M4 and M6 by turns
+   * - east pins
+     - y = 26.51 to 150.44 um
+     - 0.129 um apart from y = 2.5 to 135 um, M4 and M6 by turns
+   * - pass-through pins
+     - M7, 0.32 um apart, x = 8.272 to 192.912 um
+     - M7, 0.256 um apart, slot k at x = 16.576 + 0.256 k um (left edge)
+       on both edges; ``flow/pins_w128.txt`` holds every rectangle
+   * - ``cp_count``
+     - 1 to 255
+     - 1 to 127, bits 8:7 zero
+   * - BMP_WRITE, BMP_READ
+     - indexes 0 and 1
+     - index 0; an index of 1 or above gets CFG_BAD and changes nothing
+   * - staging ring of a QP
+     - 256 slots
+     - 128 slots; slots 128 to 255 of a ring sized for 256 are never
+       touched
+   * - SHARE
+     - binds up to 255
+     - 128 and above never refuses, nor 127; 126 and below bind as before
+
+A release 1.4 driver that writes or reads bitmap index 1 gets CFG_BAD, and
+the QP's staged bits stay, so its packets are copied when the head arrives
+(interface specification, section 7.4). The outline is held by sign-off's
+frozen check against a DEF of the outline, rows, pins and macros written
+at the RTL freeze (``signoff/alnair_rob_w128.frozen.def``).
+
+14.3 Views
+----------
+
+``build/handoff-w128/`` holds the files of section 9.2 for the derivative,
+and ``make signoff`` reads them back (``w128-readback``, run 058). The
+abstract's 2,825 pins with 4,956 shapes equal the DEF's, both models lie
+within 8.0 ps of flat timing at SS and FF (``hdr_qpn[6]``), and the func and
+shift SDC of each corner read back with no difference in any of their
+5,561 and 5,568 checks. The spare list names 179 clusters, 2,148 cells, all
+free.
+
+14.4 Timing at the ports
+------------------------
+
+The worst port slacks of run 058 in flat timing with the func SDC, as the
+read-back reports them, are listed below. The port delays count from the
+register nearest the mean clock arrival at each corner, as in section 8.
+
+.. code-block:: text
+
+   group             corner  setup ps  hold ps
+   clk_core inputs   SS         +67.6    +55.3   cp_ready
+   clk_core outputs  SS         +81.2    +97.2   cp_count[0]
+   clk_tx inputs     SS        +338.4    +40.4   rst_tx_n, txp_in_ctrl[0]
+   clk_tx outputs    SS        +139.1   +147.0   txp_out_ctrl[0]
+   clk_core inputs   FF        +271.8    +25.2   cp_ready
+   clk_core outputs  FF        +232.3    +41.3   cp_count[0]
+   clk_tx inputs     FF        +428.5    +11.2   rst_tx_n, txp_in_ctrl[0]
+   clk_tx outputs    FF        +326.8    +65.5   txp_out_ctrl[0]
+
+The 218 txp_out pins below the header macros are driven by port buffers in
+the stage 2 fence, about 89 um above the pins, and the wire to each pin
+runs on M7 over the macro. The output timing above includes that wire. The
+pass-through keeps its two clk_tx cycles from pin to pin.
+
+14.5 Power and drop
+-------------------
+
+The derivative draws 61.21 mW at TT on the workload window, 40.46 mW of it
+in standard cells and 20.76 mW in the macros (specification, section
+22.20). The static drop is 1.86% on VDD and 2.15% on VSS, against 3%. The
+drop analysis feeds each rail at points on the M9 straps under the bumps of
+the 1,100 MHz layouts' package grid (a bump of each rail every 50 um, VSS
+bumps 25 um east of VDD ones, three points under each 16 um pad). The
+fourth column of VSS bumps of that grid, at x = 184.95 um, lies off this
+die and is left out, so the derivative is fed by four columns of VDD bumps
+and three of VSS. A top whose bumps stand elsewhere must run the drop
+again. The power and drop rest on the SRAMs' typical-only views and are
+estimates.
+
+14.6 Spares and metal changes
+-----------------------------
+
+A metal change on the derivative takes spares by the rules of section 10.
+The lattice has 179 clusters at a pitch of 8.64 um, none thinned, and
+every logic cell has a spare of each role within 11.15 um (limit 11.29 um).
+Sign-off's setup margin of +47.7 ps at SS gives two hops of wire a reach of
+17.0 um (specification, section 22.19). The chains follow the clock trees,
+so a test program takes the chain order from the derivative's netlist;
+chains 0 and 1 hold only pass-through flip-flops and end on
+``u_passthru.out_data[454]`` and ``[373]``.

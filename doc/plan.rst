@@ -3981,3 +3981,327 @@ with the outline of its first synthesis:
 The outline joins the derivative's locked limits as a goal on die area for
 part two. A later change of the derivative's RTL needs a reason from a
 report, a review or a failing test, recorded in ``runs/``.
+
+22.15 Layout and sign-off
+-------------------------
+
+The derivative's layout is that of run 058, built by ``make w128-eco-gds``
+from the frozen RTL through synthesis, the floorplan of section 22.9, the
+placement with the scan flip-flops, the clock trees, routing, the final
+stage and the ECO stage, whose layout is the signed one
+(``build/w128/eco/``). Sixteen scan chains of 550 to 551 flip-flops are
+stitched along the clock trees, with one lockup latch where a chain passes
+from clk_tx to clk_core, and the spare flip-flops stay off the chains. The
+whole sign-off command on ``signoff/alnair_rob_w128.toml``, in the func and
+shift modes at SS, TT and FF, ends in SIGNOFF PASS with 29 checks passed
+(run 058, with ``--record``). The main figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Run 058
+   * - setup at SS, func and shift
+     - +47.7 ps and +3,661.0 ps
+   * - hold at FF, func and shift
+     - +9.7 ps and +9.7 ps
+   * - instances of the function (plan 43,000)
+     - 42,303 (−1.6%)
+   * - standard-cell area, spares included
+     - 6,820.2 um2
+   * - SLVT share
+     - 3.3%
+   * - power at TT on the workload window, standard cells
+     - 61.21 mW, 40.46 mW
+   * - static drop, VDD and VSS
+     - 1.86% and 2.15%
+   * - die area (goal 24,990 to 25,040 um2)
+     - 25,015.1 um2
+
+The first whole run (run 055) took the trial layout of run 052 as it
+stood. It passed 27 checks and failed the electrical check on 18 hold cells
+that drove write data pins of the easternmost FIFO macro from 148 um away,
+which the trial's lack of an ECO stage left unrepaired. The ECO stage
+repairs slew and load with a margin of 10% on the routed parasitics, as
+in the recovery, and run 058 has no electrical miss.
+
+22.16 Pass-through repair and far ports
+---------------------------------------
+
+The trial's repair cells drew 4.71 mW, and half of that (2.37 mW) sat on the
+pass-through bus. Traced cell by cell (run 055), it had two causes. The
+setup repair of placement put 736 inverters in pairs on the 44 um runs from
+the stage 1 flip-flops to the stage 2 reset gates, on paths with 701 ps of
+slack at SS. They were the place-and-route tool's cures against crosstalk,
+which no limit asks for and which sign-off does not time, and every bit of
+the bus leaves stage 1 on the same clk_tx edge and settles long before the
+next one. The other cause was 201 buffers that drove the 86 um runs from the
+stage 2 fence to port buffers in the channels, for the 218 txp_out pins
+below the header macros, whose wires then ran along the south inset to the
+pins.
+
+Both are fixed where they start. The derivative's floorplan turns the
+crosstalk cures off for every later stage, and the buffers of the txp_out
+pins below the macros stand in the stage 2 fence above their pins, so that
+each drives its pin straight down on M7 over the macro. These 218 ports are
+listed in ``flow/far_ports_w128.txt`` with their buffers about 89 um from
+the pins, and every other port buffer stands within 10 um of its pin. The
+bus keeps its two clk_tx cycles from pin to pin. The pass-through's repair
+cells fell from 1,053 to 99 at placement and from 2.37 to 0.18 mW in the
+routed layout. The flip-flops and port buffers now drive the long runs
+themselves, so part of that power moved to the pass-through registers
+(3.72 to 4.37 mW) and the port buffers (4.89 to 5.18 mW). The standard
+cells drew 1.25 mW less (run 056).
+
+22.17 Clock trees
+-----------------
+
+The trees keep the recovery's port buffers, root and gated-branch roots
+(section 21.6) with leaves of 40 sinks in place of 30. Most of a tree's
+buffers drive its leaves, so the leaf size and the skew that the tree
+builder aims at were tried on the same placement (run 057). The measured
+gain of each is listed below, from sign-off's power, slack and clock
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Tree
+     - clk_core buffers
+     - Mean at SS, ps
+     - Power, mW
+     - Setup, ps
+     - Skew, ps
+     - Kept
+   * - leaves of 30 (run 056)
+     - 598
+     - 260.3
+     - 61.62
+     - +42.3
+     - 27.3
+     - no
+   * - leaves of 40
+     - 535
+     - 247.1
+     - 61.21
+     - +47.7
+     - 30.7
+     - yes
+   * - skew bound of 30 ps
+     - 521
+     - 243.3
+     - 61.06
+     - +30.1
+     - 41.8
+     - no
+   * - leaves of 50
+     - 582
+     - 258.5
+     - 61.50
+     - +36.4
+     - n/a
+     - no
+
+The mean is the flow's routed report, setup and skew are sign-off's. The
+skew bound of 30 ps saved 0.15 mW more but failed the slew limit on 13
+pins, left 30.1 ps of setup, below the 31.2 ps that the spare reach needs,
+and spread the registers by 41.8 ps. With leaves of 40 the bound no longer
+acts. Leaves of 50 took more buffers, since the builder splits clusters by
+their reach.
+
+The tree is held to one figure, the spread of the clk_core register clock
+arrivals at SS in the routed timing of the flow, gated branches included,
+at most 50 ps: 28.4 ps in run 058. Sign-off's skew is 30.7 ps. It takes the
+launching and capturing pairs and the port registers rather than every
+register, and its own extraction (section 21.6).
+
+22.18 Global routing
+--------------------
+
+The far port buffers took the global route of the derivative from 15 gcell
+edges over their adjusted capacity to 4, and after the repair's
+incremental route, which is what detailed routing starts from, from 5 to 2.
+Each is one or two tracks over the adjusted capacity with free tracks left,
+so none is over a layer's real capacity, and detailed routing ends with no
+violation. Zero is not reached.
+
+The four edges of run 058 lie in the south inset at the south-west corner
+of the context pair's east macro, on wires of the bitmap's word logic and
+the classifier from the context channel's south end to the header band's
+east end. The macro's read data pins begin at its south end, so the logic
+that reads them sits there, and its partners in the east end stand low in
+the band too. The two edges after repair lie over that macro's pin edge
+(14.8 um) and in the ICRC cone of the payload band. Two more attempts at
+the inset corner were measured and not kept (runs 056 and 057): a soft
+blockage over the south 4.32 um of both RAM channels gave 11 edges and
+cost 55 ps at placement, and a keep-out of 4.32 by 4.32 um at the east
+macros' south corners gave 5 edges before and after repair, elsewhere.
+
+22.19 Spare cells
+-----------------
+
+The derivative keeps the function of section 16.7 and the lattice of part
+one: 179 clusters of the twelve-cell cluster on the uniform pitch of
+8.64 um, 2,148 cells, 4.8% of the instances, every input tied, the
+flip-flops on the clk_core tree and off the chains. No region is thinned.
+The reach follows from the routed layout's own margin once the spares are
+placed. By the hop model of section 16.7, two hops of 11.29 um cost 31.2
+ps at SS with OCV. Sign-off's worst setup slack at SS is +47.7 ps (run
+058), at which two hops reach 17.0 um, so a fix can take the full reach of
+11.29 um on any path. The floorplan check measures the reach on the final
+layout: the worst logic cell stands 11.15 um from its nearest spare of a
+role, and every unit has at least 8 clusters within reach, 4 of which hold
+a fix of 40 gates and 4 flip-flops. The hand-off's spare list
+(``alnair_rob_spares.txt``) names every spare with its master, place and
+region.
+
+22.20 Figures against the recovery and the trial
+------------------------------------------------
+
+The derivative's layout is compared below with the recovery's layout
+(run 047) and the derivative's trial layout (run 052, judged by sign-off in
+run 055). Power is that of sign-off on the workload window at TT, booked
+by cause with ``scripts/power_book.py``; the trial's booking is that of
+run 055. Timing, skew, mean arrival, IR and area are sign-off's, the spread
+the flow's routed report, and the densities and drops by region those of
+``make regions-w128``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Recovery, run 047
+     - Trial, run 052
+     - Derivative, run 058
+   * - total power, mW
+     - 68.78
+     - 62.86
+     - 61.21
+   * - macro power, mW
+     - 26.31
+     - 20.76
+     - 20.76
+   * - standard-cell power, mW
+     - 42.47
+     - 42.10
+     - 40.46
+   * - clock buffers, mW (cells)
+     - 4.80 (832)
+     - 4.33 (617)
+     - 4.30 (593)
+   * - clock gates, mW
+     - 0.96
+     - 0.88
+     - 0.80
+   * - registers, egress / pass-through / ingress / rest, mW
+     - 6.03 / 3.39 / 2.95 / 0.55
+     - 5.70 / 3.72 / 2.95 / 0.54
+     - 5.72 / 4.37 / 2.90 / 0.54
+   * - logic, egress / ingress / pass-through / FIFO / rest, mW
+     - 5.55 / 3.45 / 2.43 / 0.70 / 0.06
+     - 5.40 / 3.65 / 2.50 / 0.82 / 0.06
+     - 5.32 / 3.55 / 2.13 / 0.77 / 0.05
+   * - hold cells, macro / port / func / scan, mW
+     - 0.75 / 0.53 / 0.33 / 0.00
+     - 0.99 / 0.46 / 0.28 / 0.00
+     - 1.01 / 0.57 / 0.27 / 0.00
+   * - hold cells, macro / port / func / scan
+     - 541 / 1,428 / 994 / 13
+     - 799 / 1,246 / 790 / 9
+     - 987 / 1,550 / 900 / 12
+   * - repair cells, all / pass-through / ingress, mW
+     - 4.92 / 2.73 / 1.98
+     - 4.71 / 2.37 / 2.03
+     - 2.74 / 0.18 / 2.23
+   * - port buffers, mW
+     - 4.79
+     - 4.89
+     - 5.18
+   * - spare flip-flops, mW
+     - 0.29
+     - 0.23
+     - 0.23
+   * - standard-cell area, um2
+     - 7,521.0
+     - 6,851.4
+     - 6,820.2
+   * - instances of the function (plan)
+     - 47,733 (48,000)
+     - 42,723 (43,000)
+     - 42,303 (43,000)
+   * - spare cells
+     - 2,724
+     - 2,148
+     - 2,148
+   * - clk_core buffers, levels
+     - 760, 7 to 8
+     - 551
+     - 535
+   * - clk_core spread at SS, flow
+     - 37.9 ps
+     - 27.4 ps
+     - 28.4 ps
+   * - clk_core skew at SS, sign-off
+     - 36.0 ps
+     - 32.0 ps
+     - 30.7 ps
+   * - clk_core mean arrival at SS, sign-off
+     - 288.5 ps
+     - 277.2 ps
+     - 265.2 ps
+   * - SLVT share
+     - 4.4%
+     - 5.1%
+     - 3.3%
+   * - setup at SS, func / shift
+     - +37.2 / +3,655.1 ps
+     - +43.1 / +3,642.4 ps
+     - +47.7 / +3,661.0 ps
+   * - setup at TT, func / shift
+     - +182.8 / +3,747.6 ps
+     - +189.7 / +3,736.0 ps
+     - +198.0 / +3,752.6 ps
+   * - setup at FF, func / shift
+     - +239.7 / +3,798.8 ps
+     - +254.9 / +3,788.2 ps
+     - +242.0 / +3,803.4 ps
+   * - hold at SS / TT / FF, func and shift
+     - +36.4 / +20.2 / +9.9 ps
+     - +35.1 / +19.2 / +9.2 ps
+     - +37.8 / +20.8 / +9.7 ps
+   * - static drop, VDD / VSS
+     - 2.35% / 2.11%
+     - 1.77% / 2.08%
+     - 1.86% / 2.15%
+   * - drop by region, VDD / VSS: payload west, FIFO row, header west and
+       channels, header east end
+     - (not read)
+     - 1.36 / 1.82%, 1.18 / 2.08%, 1.77 / 1.88%, 1.27 / 1.91%
+     - 1.40 / 1.80%, 1.16 / 2.15%, 1.55 / 1.90%, 1.35 / 1.88%
+   * - density by region: payload west, FIFO row, header west and
+       channels, header east end
+     - (other floorplan)
+     - 46.1%, 23.1%, 32.7%, 48.2%
+     - 46.6%, 22.5%, 32.8%, 48.1%
+   * - gcell edges over adjusted capacity, before and after repair
+     - 33
+     - 15 and 5
+     - 4 and 2
+   * - worst reach to a spare of each role
+     - 11.20 um
+     - 11.10 um (placed)
+     - 11.15 um
+
+The derivative draws 1.65 mW less than its trial, 1.25 mW of it from the
+pass-through's repair (section 22.16) and 0.41 mW from the tree (section
+22.17). Against the recovery its standard cells draw 2.01 mW less, with
+half the bitmap's logic and a smaller die. The repair's cures cost
+the recovery's pass-through 2.73 mW, by the same cause; its released layout
+is left as it is. The port hold cells grew with the far port buffers'
+longer port nets, and the pass-through's registers with the wires that they
+now drive. The VDD drop's worst point, 1.86%, lies outside the four regions,
+at one of the far port buffers in the stage 2 fence (x = 43.8 um), which
+drive the 89 um runs to the south pins.
