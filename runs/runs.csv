@@ -53,3 +53,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 052,2026-12-24,a121326,w128 trial layout,40.8,0.0,10.5,15,0,6814.3,42723,"placement +51.8 ps; global route 15 edges over adjusted capacity, all with free tracks; no DRC; 42,723 instances (-0.6% of 43,000); IR 1.77/2.08%; 62.86 mW, 42.10 mW of standard cells; equivalence and early check pass"
 053,2026-12-24,a121326,w128 gatesim and logic checks,n/a,n/a,n/a,n/a,n/a,n/a,32586,"gatesim 24 of 24, size, structure, equiv and rtl pass on the derivative's netlists; crossings failed on the chain ends at scan_out[0] and [1], listed with their reason, then passed"
 054,2026-12-24,db642c2,w128 bench on the release 1.4 RTL,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"bench patch before its commit (without the run-lengths case); the derivative's bench on the 256-window RTL: 10 of 12 runs fail at the first staged write, CFG_BAD of index 1 or copy command; pool and poolmode pass"
+055,2026-12-24,645a4f2,w128 first signoff (trial),43.1,0.0,9.2,15,0,6851.4,42723,"the whole command on the trial layout of run 052: 27 passed; electrical failed on 18 hold cells driving FIFO slice 7 from 148 um (no ECO stage), record on the missing row; pass-through repair traced: 736 crosstalk cures on paths with 701 ps of slack, 201 buffers on the 86 um runs"
+056,2026-12-24,7dbd0a6,w128 pass-through repair and far ports,42.3,0.0,9.8,2,0,6814.0,n/a,"settings in the working tree on 7dbd0a6; crosstalk cures off and the 218 far txp_out buffers in the stage 2 fence: pass-through repair cells 1,053 to 99 at placement, 2.37 to 0.15 mW; standard cells 42.10 to 40.85 mW; global route 15 to 2 edges (7 after repair); a soft blockage over the RAM channels' south ends gave 11 edges and -3.5 ps at placement, taken out"
+057,2026-12-24,7dbd0a6,w128 clock tree trials,47.7,0.0,9.7,4,0,6820.2,42303,"settings in the working tree on 7dbd0a6, trial settings in files of their own; on the placement of run 056: leaves of 40 (kept) 535 clk_core buffers, 61.21 mW, +47.7 ps; skew bound 30 ps 61.06 mW but slew failed on 13 pins and +30.1 ps; leaves of 50 61.50 mW; corner keep-out at the east macros' south ends 5 edges before and after repair, taken out"
+058,2026-12-24,fec5cbe,w128 signoff --record,47.7,0.0,9.7,4,0,6820.2,42303,"the derivative's layout: SIGNOFF PASS with 29 passed; 61.21 mW, 40.46 mW of standard cells; IR 1.86/2.15%; 42,303 instances (-1.6% of 43,000); 2 edges over adjusted capacity after repair (not zero); every own check passes; recorded and hashed"

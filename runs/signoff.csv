@@ -110,3 +110,25 @@ alnair_rob_metal_eco,setup_slack_ns,0.012505
 alnair_rob_metal_eco,synth_cells,36312
 alnair_rob_metal_eco,timed_endpoints,44604
 alnair_rob_metal_eco,wire_length_um,627211
+alnair_rob_w128,bench_beats_per_kcycle,1000
+alnair_rob_w128,bench_core_reset_release_cycles,259
+alnair_rob_w128,bench_cycles,7963
+alnair_rob_w128,bench_event_latency_cycles,7
+alnair_rob_w128,bench_headers_per_kcycle,500
+alnair_rob_w128,bench_long_phase_end_ns,6880
+alnair_rob_w128,bench_long_phase_start_ns,4045
+alnair_rob_w128,bench_qp_headers_per_kcycle,250
+alnair_rob_w128,bench_write_latency_cycles,7
+alnair_rob_w128,cell_area_um2,6820.2
+alnair_rob_w128,core_area_um2,24575.4
+alnair_rob_w128,die_area_um2,25015.1
+alnair_rob_w128,excepted_endpoints,30
+alnair_rob_w128,exceptions,9
+alnair_rob_w128,hold_slack_ns,0.009731
+alnair_rob_w128,max_delays_ns,0.9
+alnair_rob_w128,period_ns,0.909
+alnair_rob_w128,power_mw,61.2135
+alnair_rob_w128,setup_slack_ns,0.047727
+alnair_rob_w128,synth_cells,32642
+alnair_rob_w128,timed_endpoints,41692
+alnair_rob_w128,wire_length_um,500431
