@@ -48,7 +48,7 @@ CI_STEPS := signoff-ci signoff-metal-ci signoff-1200-ci check-grade-rtl check-gr
 # The window-128 derivative's steps run beside the others, after a prelude
 # that builds the files that both read.
 CI_PRELUDE    := kit macro-libs metal-rtl w128-tb
-CI_W128_STEPS := signoff-w128-ci check-w128-rtl check-w128-rtl-bad w128-pin-plan-bad w128-place w128-check-floorplan w128-pin-x-bad \
+CI_W128_STEPS := signoff-w128-ci check-w128-rtl check-w128-rtl-bad w128-pin-plan-bad w128-place w128-check-floorplan w128-pin-x-bad w128-pin-table-bad \
                  w128-check-design w128-equivalence w128-signoff-early w128-bench-rest w128-bench-rest-bad
 
 ci:
@@ -92,7 +92,7 @@ SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-signoff check-spare
                  lp-equivalence-final lp-equivalence-final-bad lp-check-banned lp-check-tree lp-readback \
                  signoff-w128-run w128-power-book w128-check-floorplan-signoff w128-check-design-final w128-scan-shift-final \
                  w128-xprop-final w128-equivalence-final w128-equivalence-final-bad w128-check-banned w128-check-tree \
-                 w128-readback check-w128-rtl check-w128-rtl-bad w128-pin-x-bad \
+                 w128-readback check-w128-rtl check-w128-rtl-bad w128-pin-x-bad w128-pin-table w128-pin-table-bad \
                  check-layout-hashes check-layout-hashes-bad
 
 signoff: macro-libs gds handoff eco-gds handoff-eco metal-synth metal-gds handoff-metal grade-gds grade-handoff \

@@ -287,7 +287,10 @@ handoff_views = $(foreach corner,slow fast,$(1)/alnair_rob_$(corner).lib $(1)/al
 
 # Earlier hand-offs held one func SDC, alnair_rob.sdc, written at SS only. It
 # is removed so that no top takes it at FF.
-handoff: $(call handoff_views,$(HANDOFF_DIR)) $(SIGNED_LAYOUT).gds
+# A layout may name views of its own beside these (HANDOFF_EXTRA).
+HANDOFF_EXTRA ?=
+
+handoff: $(call handoff_views,$(HANDOFF_DIR)) $(SIGNED_LAYOUT).gds $(HANDOFF_EXTRA)
 	rm -f $(HANDOFF_DIR)/alnair_rob.sdc
 	cp $(SIGNED_LAYOUT).gds $(HANDOFF_DIR)/alnair_rob.gds
 	cp $(SIGNED_LAYOUT).spef $(HANDOFF_DIR)/alnair_rob.spef

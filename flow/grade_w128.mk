@@ -54,6 +54,7 @@ GDS_LEFS        := $(SYNTH_LEFS)
 
 HANDOFF_DIR     := build/handoff-w128
 HANDOFF_KIT     := $(GRADE_KIT)
+HANDOFF_EXTRA   := $(HANDOFF_DIR)/alnair_rob_pins.txt
 
 READBACK_VIEWS  := $(HANDOFF_DIR)
 READBACK_DEF    := $(SIGNED_LAYOUT).def
@@ -142,3 +143,40 @@ pin-x-bad: $(FLOW_DIR)/3_place.def
 	  { cat $(FLOW_DIR)/bad_pin_x.log; echo "pin-x-bad: failures beyond the moved pin"; exit 1; }
 	@grep "^MISS" $(FLOW_DIR)/bad_pin_x.log
 	@echo "pin-x-bad: the moved pin failed as it should"
+
+#------------------------------------------------------------------------------
+# Pin table of the hand-off
+#------------------------------------------------------------------------------
+
+.PHONY: pin-table pin-table-bad
+
+# The hand-off's pin table is written from the signed layout's DEF, one
+# rectangle for each signal pin, the pass-through pins' x among them, and it
+# must equal the committed table from which the floorplan drew the pins.
+PIN_TABLE_DEF ?= $(SIGNED_LAYOUT).def
+PIN_TABLE_OUT ?= $(HANDOFF_DIR)/alnair_rob_pins.txt
+
+$(HANDOFF_DIR)/alnair_rob_pins.txt: $(SIGNED_LAYOUT).odb scripts/pin_table.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py $(SIGNED_LAYOUT).def --source "the derivative's signed layout, $(SIGNED_LAYOUT).def" --out $@
+
+pin-table:
+	@python3 scripts/pin_table.py $(PIN_TABLE_DEF) --source "$(PIN_TABLE_DEF)" --out $(FLOW_DIR)/pin_table_check.txt > /dev/null
+	@grep -v '^#' $(PIN_TABLE) > $(FLOW_DIR)/pin_table_planned.txt
+	@grep -v '^#' $(FLOW_DIR)/pin_table_check.txt > $(FLOW_DIR)/pin_table_layout.txt
+	@if ! diff $(FLOW_DIR)/pin_table_planned.txt $(FLOW_DIR)/pin_table_layout.txt > $(FLOW_DIR)/pin_table_check.diff; then \
+	  head -20 $(FLOW_DIR)/pin_table_check.diff; echo "pin-table: $(PIN_TABLE_DEF) differs from $(PIN_TABLE)"; exit 1; fi
+	@echo "pin-table: the $$(grep -vc '^#' $(PIN_TABLE)) pins of $(PIN_TABLE_DEF) equal $(PIN_TABLE)"
+
+# The placed DEF with both pins of pass-through bit 5 moved one M7 track
+# must differ from the table at those two pins alone.
+pin-table-bad: $(FLOW_DIR)/3_place.def
+	python3 tests/cases/bad_pin_x.py $< $(FLOW_DIR)/bad_pin_table.def 'txp_in_data[5]' 'txp_out_data[5]'
+	@if $(MAKE) --no-print-directory pin-table PIN_TABLE_DEF=$(FLOW_DIR)/bad_pin_table.def > $(FLOW_DIR)/bad_pin_table.log 2>&1; then \
+	  cat $(FLOW_DIR)/bad_pin_table.log; echo "pin-table-bad: the moved pins passed"; exit 1; fi
+	@test "$$(grep -c '^[<>]' $(FLOW_DIR)/pin_table_check.diff)" = 4 && \
+	  grep -q '^> txp_in_data\[5\] .* 17920 ' $(FLOW_DIR)/pin_table_check.diff && \
+	  grep -q '^> txp_out_data\[5\] .* 17920 ' $(FLOW_DIR)/pin_table_check.diff || \
+	  { cat $(FLOW_DIR)/bad_pin_table.log; echo "pin-table-bad: not the two moved pins alone"; exit 1; }
+	@grep '^[<>]' $(FLOW_DIR)/pin_table_check.diff
+	@echo "pin-table-bad: the moved pins failed as they should"
