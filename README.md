@@ -11,7 +11,9 @@ with fourteen SRAM macros, and carries the transmit path's 576-bit
 pass-through bus on its own clock. A second speed grade runs the same
 function at 1.2 GHz on a layout of its own, and a third layout of the same
 function at 1.1 GHz, the power and area recovery, goes forward in place of
-release 1.4's.
+release 1.4's. The window-128 derivative, with a reorder window of 128
+packets, twelve macros and a smaller outline, has a layout of its own for a
+NIC that carries two of it.
 
 ![Routed layout of run 033, cells coloured by unit](doc/images/alnair_rob_layout.png)
 
@@ -29,35 +31,47 @@ wiring, and `doc/images/clk_core_tree.svg` the clk_core tree by level.
 
 ## Status
 
-**Release 1.7, part one** starts the window-128 derivative: the release 1.4
-function with the window and the reorder span at 128 PSNs, which the
-requirements allow, two bitmap macros instead of four (twelve in all), on
-the updated kit at 1,100 MHz in an outline of its own (specification,
-section 22; interface specification, section 7). Its RTL is `rtl128/`
-(bitmap, classifier, drain and package) beside the release 1.4 function's
-units, its bench the release 1.4 bench with `eco/window128_tb.patch`, and
-`make w128-place` builds it in `build/w128/`. The derivative's RTL is
-frozen at commit db642c2, with the outline of its first synthesis (run
-050): 32,642 cells and 5,143.7 um2 of cells, with 7,865.1 um2 of macros,
-give a die of 180.954 x 138.24 um (25,015.1 um2, 52.0%). Its designed
-floorplan places the egress at the east end of the header band under a
-FIFO row moved east, and the pins are generated for the outline, with the
-pass-through at four M7 tracks (0.256 um). Closed in part one: the
-specification and its review (cases AY to BG), the RTL and the bench
-(every run passes on the RTL, with coverage and mutants), the first
-synthesis, the placement (setup +51.8 ps, hold +17.7 ps in the flow at
-SS and FF) and a routed trial layout of it (run 052: no DRC violation,
-15 gcell edges one track over their adjusted capacity with free tracks,
-42,723 instances of the function against the plan of 43,000, IR 1.77% and
-2.08%, 42.10 mW of standard cells). Open for part two: the outline as a
-locked goal, the derivative's own tree and repair settings, its routed
-layout, the whole sign-off command, the hand-off views and release 1.7.
-The figures of part one come from commits db642c2 and a121326. CI on a
-clean clone of 10c7cfa with an empty home folder passed 50 of 50 steps in
-21 minutes (15 minutes on 5aba0a8), the derivative's nine beside the
-others.
+**Release 1.7** adds the window-128 derivative: the release 1.4 function
+with the window and the reorder span at 128 PSNs, which the requirements
+allow, two bitmap macros instead of four (twelve in all), on the updated
+kit at 1,100 MHz in an outline of its own, for a NIC that instantiates it
+twice (specification, section 22; interface specification, section 7;
+integration notes, section 14). Its RTL is `rtl128/` (bitmap, classifier,
+drain and package) beside the release 1.4 function's units, frozen at
+commit db642c2, its bench the release 1.4 bench with
+`eco/window128_tb.patch`, and `make w128-eco-gds` builds its layout in
+`build/w128/`, from synthesis to the ECO stage. The outline of its first
+synthesis, 180.954 x 138.24 um (25,015.1 um2), is a locked goal, and its
+ports, pins, pin order and outline are held by sign-off's frozen check. Its
+layout (run 058) ends in **SIGNOFF PASS** with setup +47.7 ps at SS and hold
++9.7 ps at FF in both modes, 42,303 instances of the function against the
+plan of 43,000, 61.21 mW at TT on the workload window (40.46 mW in standard
+cells) and a drop of 1.86% on VDD and 2.15% on VSS. Its closure took three
+causes at their source: the router's crosstalk cures on the pass-through
+bus, which had 701 ps of slack, are left out, the 218 txp_out pins below
+the header macros are driven from the stage 2 fence above them instead of
+from the channels, and the clock tree's leaves hold 40 sinks. That took
+the pass-through's repair cells from 2.37 to 0.18 mW and the standard
+cells from 42.10 to 40.46 mW against the trial of run 052 (runs 055 to
+058). Global routing still leaves 4 gcell edges over their adjusted
+capacity, 2 after repair, each by one or two tracks with free tracks left
+(15 and 5 in the trial), so the aim of zero is not met (specification,
+section 22.18).
 
-![The derivative's placement of run 052, cells coloured by unit](doc/images/alnair_rob_w128_place.png)
+![The derivative's signed layout of run 058, cells coloured by unit](doc/images/alnair_rob_w128.png)
+
+The picture shows the derivative's layout of run 058, drawn by
+`flow/picture.tcl` in the style of the first picture. The four header
+macros stand along the south edge in two facing pairs, bitmap and context,
+with the bitmap's word logic (yellow) and the classifier (magenta) in the
+context channel, and the egress (green) fills the header band's east end
+under the FIFO row, which stands closed up near the east edge. Its worst
+setup paths at SS run inside the ICRC cone of the ingress, from
+`u_ingress.beat_keep[56]` into `u_ingress.u_icrc.stage1_partial[22]` (+47.7
+ps), and from the bitmap's rotated word into the pool's occupancy (+55.3
+ps). Its worst hold endpoints at FF are the pass-through inputs into their
+first stage (`txp_in_data[51]`, +9.7 ps).
+
 
 **Release 1.6** lays the release 1.4 function out again on the updated kit
 at 1,100 MHz, in the outline and with the pins of release 1.4, for less
@@ -163,7 +177,7 @@ between the header band's third pair of macros and beside it, and the
 longest new nets run north to the payload band, where the decode signals
 are re-driven.
 
-The seven releases are summarized below.
+The eight releases are summarized below.
 
 | Release | Commit | Run | Current kit | After the ECO | Change |
 |---|---|---|---|---|---|
@@ -174,8 +188,9 @@ The seven releases are summarized below.
 | 1.4 | 119ad32 | 039 | as 1.3, SIGNOFF PASS, setup +35.9 ps, hold +7.5 ps | as 1.3, SIGNOFF PASS, setup +12.5 ps, hold +7.5 ps | POOL_MODE (hard share) in metal on the updated-kit layout: SIGNOFF PASS, setup +12.5 ps, hold +7.4 ps, 16 spares used, 13 routing layers changed, no base layer |
 | 1.5 | 586e6c3 | 042 | as 1.3 | as 1.4 | the 1,200 MHz grade on the updated kit: SIGNOFF PASS, setup +32.6 ps, hold +9.0 ps at 0.833 ns, 51,377 instances, POOL_MODE scanned |
 | 1.6 | e8a10ba | 048 | as 1.3 | as 1.4 | the recovery at 1,100 MHz on the updated kit, going forward in place of 1.4's layout: area goal met (7,521.0 um2), power goal open (42.47 mW against 40.8), every other check passing, setup +37.2 ps, hold +9.9 ps |
+| 1.7 | 86cbd38 | 059 | as 1.3 | as 1.4 | the window-128 derivative at 1,100 MHz on the updated kit, in an outline of its own with twelve macros: SIGNOFF PASS, setup +47.7 ps, hold +9.7 ps, 42,303 instances, 61.21 mW |
 
-Four configurations judge the four layouts. `signoff/alnair_rob.toml`
+Six configurations judge the six layouts. `signoff/alnair_rob.toml`
 judges the current-kit layout of run 033, and `signoff/alnair_rob_eco.toml`
 the kit-update ECO of run 034 on the derived kit. The third,
 `signoff/alnair_rob_metal_eco.toml`, judges the changed layout of run 037 on
@@ -191,44 +206,52 @@ fifth, `signoff/alnair_rob_lp.toml`, judges the recovery's layout of run 047
 on the derived kit, with the recovery's locked limits
 (`signoff/alnair_rob_lp.limits.toml`: every 1,100 MHz bar and the two goals
 of power and area), its design description (`design_lp.json`, period 0.909
-ns, the release 1.4 bench) and the same frozen check. The table holds each
-target against the measured figure of each configuration; the first three
-columns are those of run 039, the grade's those of run 041, which run 042
-repeated, and the recovery's those of run 047, which run 048 repeated.
+ns, the release 1.4 bench) and the same frozen check. The sixth,
+`signoff/alnair_rob_w128.toml`, judges the derivative's layout of run 058
+on the derived kit, with its own locked limits
+(`signoff/alnair_rob_w128.limits.toml`: every 1,100 MHz bar and the goal
+on its die area), its design description (`design_w128.json`, period 0.909
+ns, the derivative's bench) and a frozen check of ports, pins, pin order
+and outline against the DEF of its RTL freeze
+(`signoff/alnair_rob_w128.frozen.def`, written by `scripts/frozen_def.py`).
+The table holds each target against the measured figure of each
+configuration; the first three columns are those of run 039, the grade's
+those of run 041, which run 042 repeated, the recovery's those of run 047,
+which run 048 repeated, and the derivative's those of run 058.
 The command's figures stand in `runs/signoff.csv`.
 
-| Target | Goal | Current kit | After the ECO | Metal change (1.4) | 1,200 MHz grade (1.5) | Recovery (1.6) |
-|---|---|---|---|---|---|---|
-| Headers per 1,000 cycles, many QPs | at least 500 | 500 | 500 | 500 | 500 at 0.833 ns | 500 |
-| Headers per 1,000 cycles, one QP | at least 250 | 250 | 250 | 250 | 250 | 250 |
-| Beats per 1,000 cycles, long packets | at least 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
-| Header to write command | at most 8 cycles | 7 | 7 | 7 | 7 | 7 |
-| Coverage, lines and branches | at least 90% | 99.8% and 99.5% | 99.8% and 99.5% | 99.9% and 99.8% with the two runs of the change; the release 1.3 suite alone 99.8% and 99.5%, the same two points uncovered | 99.9% and 99.8% (the release 1.4 runs included) | 99.9% and 99.8% (the release 1.4 runs included) |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20, with or without the change's runs; faults in the new logic 5 of 5 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Setup slack, func at SS | at least 0 | +35.9 ps | +12.5 ps | +12.5 ps | +32.6 ps at 0.833 ns | +37.2 ps, above the 31.2 ps that the spare reach needs |
-| Hold slack, func and shift at FF | at least 0 | +7.5 ps | +7.5 ps | +7.4 ps | +9.0 ps | +9.9 ps |
-| Instances of the function | about 48,000 | 52,747 routed (+9.9%) | 52,747 (+9.9%) | 52,747 (+9.9%), the change on spares | 51,377 routed (+7.0%) | 47,733 routed (−0.6%) |
-| Spare cells | 40 gates and 4 flip-flops within reach of every unit | 227 clusters, 2,724 cells, 4.9% of 55,471 instances and 4.1% of the standard-cell area; a spare of each kind within 11.29 um of every logic cell (worst 11.21 um) | the same cells, unchanged | 16 used (10 gates, 5 BUFx4, 1 flip-flop; 1 tie), 2,708 free | 215 clusters, 2,580 cells, 4.8% of 53,957 instances; pitch 17.28 um over the ICRC cone, 8.64 um elsewhere; worst reach 11.02 um against 11.29 um | 227 clusters, 2,724 cells on release 1.3's lattice, 5.4% of 50,457 instances; worst reach 11.20 um against 11.29 um |
-| Utilization with spares | (reported) | 60.7% of the core, 59.7% of the die | unchanged | unchanged | 60.6% of the core | 59.7% of the core |
-| Banned instances (xp33, SLVT flip-flops) | 0 after the ECO | 34 SLVT flip-flops | 0 | 0 | 0 | 0 |
-| SLVT share | at most 32% | 7.0% | 7.0% | 7.0% | 9.1% | 4.4% |
-| Static IR drop per rail | at most 3% | 2.15% VDD, 2.27% VSS | 2.19% VDD, 2.34% VSS | 2.19% VDD, 2.34% VSS | 2.22% VDD, 2.19% VSS | 2.35% VDD, 2.11% VSS |
-| Total power at TT, workload window | (estimate) | 70.3 mW | 71.7 mW | 71.7 mW | 74.2 mW | 68.8 mW |
-| Clock trees | as release 1.2 | clk_core 7 levels, clk_tx 4, mean arrival 268.0 and 165.5 ps at SS | unchanged, 275.7 and 170.2 ps at SS | unchanged, 275.7 and 170.2 ps at SS | clk_core 7 levels, clk_tx 4, mean arrival 268.4 and 168.6 ps at SS; skew 34.9 ps against 37.3 ps in run 034; 5,702 hold cells against 7,511 | clk_core 7 to 8 levels, clk_tx 4, mean arrival 288.5 and 167.8 ps at SS; skew 36.0 ps against 37.3 ps in run 037; 2,976 hold cells against 7,511 |
-| Frozen against the signed-off layout | nothing but the ECO's cells | (start) | 34 cells swapped and 1 resized, none added, removed or moved | against run 034: no cell added, removed, resized or moved, 36 nets routed again | against release 1.4: ports, pins, pin order and outline kept | against release 1.4: ports, pins, pin order and outline kept |
-| Mask layers against run 034 | routing layers only | (start) | (start) | M1 (pin access) to M7 and V1 to V6 differ; no base layer, no V7 to M9 | (new layout) | (new layout) |
-| Router violations, DRC, LVS | clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean |
-| Utilization at freeze | 52% | 52.2% of the die, 53.0% of the core | (frozen) | (frozen) | 52.3% of the die, 53.1% of the core | 52.2% of the die, 53.0% of the core |
-| Outline | width 1.3 x height | die 201.10 x 155.52 um, core inset 2.16 um at the south and 0.27 um at the north | unchanged | unchanged | as release 1.4 | as release 1.4 |
-| Shapes outside the die | none | none in the DEF, GDS or abstract | none | none | none in the DEF, GDS or abstract | none in the DEF, GDS or abstract |
-| Port buffer to pin | within 10 um, or listed | worst 4.3 um; 196 listed south pins below macros, up to 21.8 um | unchanged | unchanged | none beyond 10 um but the 196 listed south pins; port nets held after placement | none beyond 10 um but the 196 listed south pins; port nets held after placement |
-| Scan chains | 16, balanced | 16 of 584 to 585 flops, shift clean, no spare in a chain | the same | the same; the POOL_MODE flip-flop is on no chain | 16 of 584 to 585 flops, shift clean, POOL_MODE on a chain | 16 of 584 to 585 flops along the clock trees, shift clean, POOL_MODE on a chain |
-| Control outputs after reset | never unknown | known in every cycle | known in every cycle | known in every cycle | known in every cycle | known in every cycle |
-| Pin edges, bit order, macro orientation | as planned | every pin on its edge and where release 1.0 put it, 14 macros R0 or MY | pins, pin order and macros unchanged | unchanged | as release 1.4 | as release 1.4 |
-| Hand-off views read back | within 10 ps of flat | pins equal, models within 8.9 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.8 ps, func and shift SDC exact at SS and FF | pins equal, models within 6.1 ps, func and shift SDC exact at SS and FF |
-| Layout rebuilt | byte for byte | DEF and GDS equal to run 033 | DEF and GDS equal to run 034 | DEF and GDS equal to run 037 | DEF and GDS equal to run 041 | DEF and GDS equal to run 047 |
-| Standard-cell power at TT, workload window | at most 40.8 mW (recovery) | 44.2 mW | 45.40 mW | 45.40 mW | 45.40 mW at 1,200 MHz | 42.47 mW, open after three attempts |
-| Standard-cell area, spares included | at most 7,600 um2 (recovery) | 8,011.6 um2 | 8,011.6 um2 | 8,011.6 um2 | 7,799.8 um2 | 7,521.0 um2 |
+| Target | Goal | Current kit | After the ECO | Metal change (1.4) | 1,200 MHz grade (1.5) | Recovery (1.6) | Window-128 (1.7) |
+|---|---|---|---|---|---|---| --- |
+| Headers per 1,000 cycles, many QPs | at least 500 | 500 | 500 | 500 | 500 at 0.833 ns | 500 | 500 |
+| Headers per 1,000 cycles, one QP | at least 250 | 250 | 250 | 250 | 250 | 250 | 250 |
+| Beats per 1,000 cycles, long packets | at least 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
+| Header to write command | at most 8 cycles | 7 | 7 | 7 | 7 | 7 | 7 |
+| Coverage, lines and branches | at least 90% | 99.8% and 99.5% | 99.8% and 99.5% | 99.9% and 99.8% with the two runs of the change; the release 1.3 suite alone 99.8% and 99.5%, the same two points uncovered | 99.9% and 99.8% (the release 1.4 runs included) | 99.9% and 99.8% (the release 1.4 runs included) | 99.9% and 99.8% (one classifier branch that no run reaches) |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20, with or without the change's runs; faults in the new logic 5 of 5 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 (one of each proved equivalent) |
+| Setup slack, func at SS | at least 0 | +35.9 ps | +12.5 ps | +12.5 ps | +32.6 ps at 0.833 ns | +37.2 ps, above the 31.2 ps that the spare reach needs | +47.7 ps, which gives two hops of wire 17.0 um |
+| Hold slack, func and shift at FF | at least 0 | +7.5 ps | +7.5 ps | +7.4 ps | +9.0 ps | +9.9 ps | +9.7 ps |
+| Instances of the function | about 48,000 | 52,747 routed (+9.9%) | 52,747 (+9.9%) | 52,747 (+9.9%), the change on spares | 51,377 routed (+7.0%) | 47,733 routed (−0.6%) | 42,303 routed (−1.6% of 43,000) |
+| Spare cells | 40 gates and 4 flip-flops within reach of every unit | 227 clusters, 2,724 cells, 4.9% of 55,471 instances and 4.1% of the standard-cell area; a spare of each kind within 11.29 um of every logic cell (worst 11.21 um) | the same cells, unchanged | 16 used (10 gates, 5 BUFx4, 1 flip-flop; 1 tie), 2,708 free | 215 clusters, 2,580 cells, 4.8% of 53,957 instances; pitch 17.28 um over the ICRC cone, 8.64 um elsewhere; worst reach 11.02 um against 11.29 um | 227 clusters, 2,724 cells on release 1.3's lattice, 5.4% of 50,457 instances; worst reach 11.20 um against 11.29 um | 179 clusters, 2,148 cells, 4.8% of 44,451 instances, uniform lattice; worst reach 11.15 um against 11.29 um |
+| Utilization with spares | (reported) | 60.7% of the core, 59.7% of the die | unchanged | unchanged | 60.6% of the core | 59.7% of the core | 60.3% of the core |
+| Banned instances (xp33, SLVT flip-flops) | 0 after the ECO | 34 SLVT flip-flops | 0 | 0 | 0 | 0 | 0 |
+| SLVT share | at most 32% | 7.0% | 7.0% | 7.0% | 9.1% | 4.4% | 3.3% |
+| Static IR drop per rail | at most 3% | 2.15% VDD, 2.27% VSS | 2.19% VDD, 2.34% VSS | 2.19% VDD, 2.34% VSS | 2.22% VDD, 2.19% VSS | 2.35% VDD, 2.11% VSS | 1.86% VDD, 2.15% VSS, on the package grid less its fourth VSS column |
+| Total power at TT, workload window | (estimate) | 70.3 mW | 71.7 mW | 71.7 mW | 74.2 mW | 68.8 mW | 61.2 mW |
+| Clock trees | as release 1.2 | clk_core 7 levels, clk_tx 4, mean arrival 268.0 and 165.5 ps at SS | unchanged, 275.7 and 170.2 ps at SS | unchanged, 275.7 and 170.2 ps at SS | clk_core 7 levels, clk_tx 4, mean arrival 268.4 and 168.6 ps at SS; skew 34.9 ps against 37.3 ps in run 034; 5,702 hold cells against 7,511 | clk_core 7 to 8 levels, clk_tx 4, mean arrival 288.5 and 167.8 ps at SS; skew 36.0 ps against 37.3 ps in run 037; 2,976 hold cells against 7,511 | clk_core leaves of 40 sinks, 535 buffers, clk_tx 4 levels; mean arrival 265.2 ps at SS; skew 30.7 ps (flow's spread 28.4 ps); 3,449 hold cells |
+| Frozen against the signed-off layout | nothing but the ECO's cells | (start) | 34 cells swapped and 1 resized, none added, removed or moved | against run 034: no cell added, removed, resized or moved, 36 nets routed again | against release 1.4: ports, pins, pin order and outline kept | against release 1.4: ports, pins, pin order and outline kept | against its RTL freeze: ports, pins, pin order and outline kept |
+| Mask layers against run 034 | routing layers only | (start) | (start) | M1 (pin access) to M7 and V1 to V6 differ; no base layer, no V7 to M9 | (new layout) | (new layout) | (new layout) |
+| Router violations, DRC, LVS | clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean | 0, 0 beyond stock, clean |
+| Utilization at freeze | 52% | 52.2% of the die, 53.0% of the core | (frozen) | (frozen) | 52.3% of the die, 53.1% of the core | 52.2% of the die, 53.0% of the core | 52.0% of the die, 52.9% of the core |
+| Outline | width 1.3 x height | die 201.10 x 155.52 um, core inset 2.16 um at the south and 0.27 um at the north | unchanged | unchanged | as release 1.4 | as release 1.4 | die 180.954 x 138.24 um (25,015.1 um2, goal 24,990 to 25,040), core from y = 2.16 um |
+| Shapes outside the die | none | none in the DEF, GDS or abstract | none | none | none in the DEF, GDS or abstract | none in the DEF, GDS or abstract | none in the DEF, GDS or abstract |
+| Port buffer to pin | within 10 um, or listed | worst 4.3 um; 196 listed south pins below macros, up to 21.8 um | unchanged | unchanged | none beyond 10 um but the 196 listed south pins; port nets held after placement | none beyond 10 um but the 196 listed south pins; port nets held after placement | none beyond 10 um but the 218 listed txp_out pins below the header macros, buffered from the stage 2 fence (up to 89.0 um) |
+| Scan chains | 16, balanced | 16 of 584 to 585 flops, shift clean, no spare in a chain | the same | the same; the POOL_MODE flip-flop is on no chain | 16 of 584 to 585 flops, shift clean, POOL_MODE on a chain | 16 of 584 to 585 flops along the clock trees, shift clean, POOL_MODE on a chain | 16 of 550 to 551 flops along the clock trees, shift clean |
+| Control outputs after reset | never unknown | known in every cycle | known in every cycle | known in every cycle | known in every cycle | known in every cycle | known in every cycle |
+| Pin edges, bit order, macro orientation | as planned | every pin on its edge and where release 1.0 put it, 14 macros R0 or MY | pins, pin order and macros unchanged | unchanged | as release 1.4 | as release 1.4 | every pin as its table gives it, pass-through at 16.576 + 0.256 k um on both edges, 12 macros R0 or MY |
+| Hand-off views read back | within 10 ps of flat | pins equal, models within 8.9 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF | pins equal, models within 9.8 ps, func and shift SDC exact at SS and FF | pins equal, models within 6.1 ps, func and shift SDC exact at SS and FF | pins equal, models within 8.0 ps, func and shift SDC exact at SS and FF; pin table equal |
+| Layout rebuilt | byte for byte | DEF and GDS equal to run 033 | DEF and GDS equal to run 034 | DEF and GDS equal to run 037 | DEF and GDS equal to run 041 | DEF and GDS equal to run 047 | DEF and GDS equal to run 058 |
+| Standard-cell power at TT, workload window | at most 40.8 mW (recovery) | 44.2 mW | 45.40 mW | 45.40 mW | 45.40 mW at 1,200 MHz | 42.47 mW, open after three attempts | 40.46 mW (no goal) |
+| Standard-cell area, spares included | at most 7,600 um2 (recovery) | 8,011.6 um2 | 8,011.6 um2 | 8,011.6 um2 | 7,799.8 um2 | 7,521.0 um2 | 6,820.2 um2 |
 
 Every figure of the table comes from run 039 at commit 119ad32, which
 repeated the sign-off figures of runs 033, 034 and 037. A first release
@@ -244,7 +267,10 @@ minutes. Power and IR include the specification's
 macro power on the SRAMs' typical-only views, so they are estimates. The
 recovery's column comes from run 047, the whole sign-off command with
 `--record` and every own check on the recovery's layout. Its goal rows are the recovery's own limits; the
-other columns show the same figures for comparison.
+other columns show the same figures for comparison. The derivative's
+column comes from run 058, the whole sign-off command with `--record` and
+every own check on the derivative's layout; its plan is 43,000 instances,
+and it has no power or area goal.
 
 Runs 029 to 034 explain what moved in release 1.3 against release 1.2. The
 logic moved around the spares, which cost 21.8 ps of setup on the current
@@ -300,13 +326,21 @@ trees, the whole sign-off command on it, the derived kit with its QA, the
 ECO with its whole sign-off, the spare cells with their list and check in
 every layout, the metal-only change with its plan, record, mask check and
 whole sign-off, the 1,200 MHz grade with its layout, ECO stage, whole
-sign-off and own checks, and four sets of hand-off views with their
-read-back.
+sign-off and own checks, the recovery, the window-128 derivative with its
+RTL, bench, layout, ECO stage, whole sign-off and own checks, and six sets
+of hand-off views with their read-back.
 What is open: the recovery's power goal (42.47 mW against 40.8 mW,
 `signoff/pending`), which three attempts missed (runs 044 to 046,
 specification section 21.9), so the recovery's sign-off ends open on it;
-the window-128 count (estimated, not synthesized;
-specification, section 13.4), and mutant 102 of the drain unit, which no
+the recovery's pass-through carries 2.73 mW of the router's crosstalk cures,
+the cause that the derivative removed (specification, section 22.20), and
+its released layout is left as it is; the derivative's global route, which
+leaves 2 gcell edges over their adjusted capacity before detailed routing
+against the aim of zero, after three attempts (specification, section
+22.18); fault coverage, which is not measured, since no ATPG here finishes
+at this size; the classifier branch for hlen 62 or 63 with a one- or
+two-byte last beat, which no run of the derivative's bench reaches
+(`tb/README.rst`); and mutant 102 of the drain unit, which no
 test can reach and which the equivalence tool could neither prove nor
 refute in 1200 s (run 017, `tb/README.rst`). The sign-off macro power of
 26.1 mW is the locked 24.6 mW plus 1.5 mW of switching power on the nets
@@ -337,13 +371,17 @@ handoff-metal` those of release 1.4's changed layout into
 those of the 1,200 MHz grade into `build/handoff-1200/` from the layout of
 its ECO stage, for the updated kit, and `make lp-handoff` those of the
 recovery into `build/handoff-lp/`, also from the layout of its ECO stage.
-The five folders hold the same files,
+`make w128-handoff` writes those of the window-128 derivative into
+`build/handoff-w128/` from the layout of its ECO stage, with its pin table
+beside them. The six folders hold the same files,
 listed below; the changed layout's spare list adds a `use` column.
 `doc/integration.rst` says what the chip team needs beside them (section 11
 for release 1.4: the register map, the masks that change and the spares used
 and left; section 12 for the grade: its clocks, budgets, power and drop,
 and what differs from the 1,100 MHz layout; section 13 for the recovery:
-its power and drop, and what differs from release 1.4's layout). The ECO, derivation and change scripts (`flow/eco.tcl`,
+its power and drop, and what differs from release 1.4's layout; section 14
+for the derivative: what an integrator of release 1.4 changes, its views,
+its timing at the ports, its power and the feed points of its drop). The ECO, derivation and change scripts (`flow/eco.tcl`,
 `scripts/derive_kit.py`, `flow/metal_eco.tcl`, `scripts/eco_plan.py`) ship in
 the repository.
 
@@ -357,6 +395,7 @@ the repository.
 | Constraints, func, at SS and FF | `alnair_rob_func_slow.sdc`, `alnair_rob_func_fast.sdc` |
 | Constraints, shift, at SS and FF | `alnair_rob_shift_slow.sdc`, `alnair_rob_shift_fast.sdc` |
 | Spare cells | `alnair_rob_spares.txt` (instance, master, x, y, region; in the changed layout's list also use: `free` or the function given) |
+| Pin table, derivative only | `alnair_rob_pins.txt` (port, layer, status and rectangle of every signal pin, each pass-through bit's x among them, written from the signed DEF and held equal to `flow/pins_w128.txt`) |
 
 Each SDC counts its port delays from the register nearest the mean clock
 arrival at its own corner, so each is for its corner only. `make readback`
@@ -391,20 +430,21 @@ the RTL and the early run. It prints one line per step and closes with the
 count of steps passed and failed. For the window-128 derivative it runs the
 sign-off command's lock, design, bench, coverage and mutant checks on its
 configuration, the check of its units against the release 1.4 function's
-with its bad case, and its flow through placement with the floorplan and
-design (size and scan) checks, equivalence of the placed netlist with the
-RTL and the early run. These steps run beside the others, after a prelude
+with its bad case, the pin plan's bad case, its flow through placement
+with the floorplan and design (size and scan) checks and the bad cases of
+the pass-through slots and the pin table, equivalence of the placed
+netlist with the RTL and the early run, and the bench run that sign-off's
+list of twelve leaves out, with its bad case on the release 1.4 function's
+RTL. These steps run beside the others, after a prelude
 that builds the derived kit, the macro views and the release 1.4 copies
 that both groups read. `.ci/run` installs what it needs and calls it.
-CI leaves to `make signoff` the grade's and the recovery's trees (and the
-recovery's scan order along them), routing, ECO stages, GDS and views, the
-whole sign-off command on each, the recovery's power booking, and the own
-checks on their routed layouts (design, scan shift, four-state reset,
-equivalence and its bad case, floorplan with the views, banned cells, tree,
-read-back and hashes). For the derivative it leaves its tree, routing,
-final stage, drop and power (read on the trial layout of run 052 by
-`make w128-final` and the sign-off command's power and IR checks) to be
-run by hand until part two adds its layout to `make signoff`.
+CI leaves to `make signoff` the grade's, the recovery's and the
+derivative's trees (and scan order along them), routing, ECO stages, GDS
+and views, the whole sign-off command on each, the recovery's and the
+derivative's power booking, and the own checks on their routed layouts
+(design, scan shift, four-state reset, equivalence and its bad case,
+floorplan with the views, banned cells, tree, read-back, the derivative's
+pin table, and hashes).
 
 | Target | Does |
 |---|---|
@@ -432,14 +472,16 @@ run by hand until part two adds its layout to `make signoff`.
 | `make signoff-metal-suite13` | the sign-off command's design, bench, coverage and mutant checks on the changed RTL with the release 1.3 suite alone, whose figures release 1.4 must repeat |
 | `make grade-TARGET` | TARGET with the 1,200 MHz grade's settings (`flow/grade_1200.mk`, `flow/grade_1200.tcl`), in `build/g1200/`: `grade-gds` for its routed layout and `grade-eco-gds` for the layout of its ECO stage, `grade-handoff` for its views in `build/handoff-1200/`, and `grade-check-design-final` and the like for its checks |
 | `make lp-TARGET` | TARGET with the recovery's settings (`flow/grade_lp.mk`, `flow/grade_lp.tcl`), in `build/lp/`: `lp-eco-gds` for its signed layout, `lp-handoff` for its views in `build/handoff-lp/`, and `lp-check-design-final` and the like for its checks |
-| `make w128-TARGET` | TARGET with the window-128 derivative's settings (`flow/grade_w128.mk`, `flow/grade_w128.tcl`), in `build/w128/`: `w128-place` for its placement, `w128-final` for the trial layout, `w128-pin-plan` to generate its pin table again, `w128-check-floorplan` and the like for its checks |
+| `make w128-TARGET` | TARGET with the window-128 derivative's settings (`flow/grade_w128.mk`, `flow/grade_w128.tcl`), in `build/w128/`: `w128-eco-gds` for its signed layout, `w128-handoff` for its views in `build/handoff-w128/`, `w128-power-book` for its power by cause, `w128-pin-plan` and `w128-far-ports` to generate its pin table and far ports list again, `w128-check-design-final`, `w128-pin-table` and the like for its checks |
+| `make w128-bench-rest w128-bench-rest-bad` | the derivative's bench run that sign-off's list leaves out, on its RTL, and on the release 1.4 function's RTL, where it must fail |
+| `make regions-w128` | densities and the worst drop of each rail by region of the derivative's signed layout |
 | `make w128-tb signoff-w128-ci` | the derivative's bench (`build/w128/tb`) and the sign-off command's lock, design, bench, coverage and mutant checks on it |
 | `make check-w128-rtl check-w128-rtl-bad` | the derivative's units outside `rtl128/` against the release 1.4 function's, and a changed unit that must fail |
 | `make lp-power-book` | the recovery's sign-off power booked by cause and unit, and its clock gating and data activity (`build/lp/power/`) |
 | `make check-grade-rtl check-grade-rtl-bad` | the grade's units in `rtl1200/` against the frozen units with `eco/hard_share.patch`, and a changed copy that must fail |
 | `make check-tree check-tree-bad` | the routed clock trees against the limits of the layout settings, and a bad report that must fail |
-| `make layout-hashes` | the SHA-256 list of the five layouts' DEF and GDS (`runs/layout_hashes.txt`), which `make signoff` checks |
-| `make signoff` | the five configurations from the layout to GDS, their views, the whole sign-off command on each, and every own check; `SIGNOFF_ARGS=--release` adds the release bars |
+| `make layout-hashes` | the SHA-256 list of the six layouts' DEF and GDS (`runs/layout_hashes.txt`), which `make signoff` checks |
+| `make signoff` | the six configurations from the layout to GDS, their views, the whole sign-off command on each, and every own check; `SIGNOFF_ARGS=--release` adds the release bars |
 
 The own checks are described in `tests/README.rst`.
 
@@ -462,9 +504,9 @@ a `SIGNOFF PASS` from the sign-off command counts as signed off.
 | `eco/` | the release 1.4 change as patches on the frozen RTL and bench, with its reason, and the derivative's bench patch |
 | `model/` | the protocol models |
 | `constraints/` | the SDC of the func and shift modes, and the 1,200 MHz grade's func SDC (`func_1200.sdc`) |
-| `flow/` | the layout scripts and settings, with the 1,200 MHz grade's in `grade_1200.mk` and `grade_1200.tcl`, the recovery's in `grade_lp.mk` and `grade_lp.tcl`, and the window-128 derivative's in `grade_w128.mk`, `grade_w128.tcl`, `window128.mk`, `floorplan_w128.tcl` and `pins_w128.txt` |
+| `flow/` | the layout scripts and settings, with the 1,200 MHz grade's in `grade_1200.mk` and `grade_1200.tcl`, the recovery's in `grade_lp.mk` and `grade_lp.tcl`, and the window-128 derivative's in `grade_w128.mk`, `grade_w128.tcl`, `window128.mk`, `floorplan_w128.tcl`, `pins_w128.txt` and `far_ports_w128.txt` |
 | `scripts/` | the project's own checks and flow utilities |
 | `tools/` | the tool bindings and their versions |
-| `signoff/` | the five sign-off configurations, the locked limits and the list of open items (`pending`) |
+| `signoff/` | the six sign-off configurations, the locked limits, the derivative's frozen outline and pins, and the list of open items (`pending`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | inputs that the project's own checks must reject |
