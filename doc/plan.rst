@@ -4052,7 +4052,10 @@ cells fell from 1,053 to 99 at placement and from 2.37 to 0.18 mW in the
 routed layout. The flip-flops and port buffers now drive the long runs
 themselves, so part of that power moved to the pass-through registers
 (3.72 to 4.37 mW) and the port buffers (4.89 to 5.18 mW). The standard
-cells drew 1.25 mW less (run 056).
+cells drew 1.25 mW less (run 056), at a cost of 0.8 ps of setup margin at
+SS (+42.3 ps against +43.1) and with 0.6 ps more hold margin at FF (+9.8 ps
+against +9.2), while the hold cells rose from 2,844 to 3,580 where the
+inverters had held the stage 1 to stage 2 paths apart at FF.
 
 22.17 Clock trees
 -----------------
@@ -4066,13 +4069,14 @@ checks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 12 12 12 12 12
+   :widths: 24 11 11 11 11 11 11 10
 
    * - Tree
      - clk_core buffers
      - Mean at SS, ps
      - Power, mW
-     - Setup, ps
+     - Setup at SS, ps
+     - Hold at FF, ps
      - Skew, ps
      - Kept
    * - leaves of 30 (run 056)
@@ -4080,6 +4084,7 @@ checks.
      - 260.3
      - 61.62
      - +42.3
+     - +9.8
      - 27.3
      - no
    * - leaves of 40
@@ -4087,6 +4092,7 @@ checks.
      - 247.1
      - 61.21
      - +47.7
+     - +9.7
      - 30.7
      - yes
    * - skew bound of 30 ps
@@ -4094,6 +4100,7 @@ checks.
      - 243.3
      - 61.06
      - +30.1
+     - +10.4
      - 41.8
      - no
    * - leaves of 50
@@ -4101,10 +4108,11 @@ checks.
      - 258.5
      - 61.50
      - +36.4
+     - +11.5
      - n/a
      - no
 
-The mean is the flow's routed report, setup and skew are sign-off's. The
+The mean is the flow's routed report, setup, hold and skew are sign-off's. The
 skew bound of 30 ps saved 0.15 mW more but failed the slew limit on 13
 pins, left 30.1 ps of setup, below the 31.2 ps that the spare reach needs,
 and spread the registers by 41.8 ps. With leaves of 40 the bound no longer
