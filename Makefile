@@ -48,8 +48,11 @@ CI_STEPS := signoff-ci signoff-metal-ci signoff-1200-ci check-grade-rtl check-gr
 # The window-128 derivative's steps run beside the others, after a prelude
 # that builds the files that both read.
 CI_PRELUDE    := kit macro-libs metal-rtl w128-tb
+# The derivative's plan of 43,000 instances is for its routed layout, so its
+# design check runs on the layout of its ECO stage, which its short flow
+# builds within the time of the other group.
 CI_W128_STEPS := signoff-w128-ci check-w128-rtl check-w128-rtl-bad w128-pin-plan-bad w128-place w128-check-floorplan w128-pin-x-bad w128-pin-table-bad \
-                 w128-check-design w128-equivalence w128-signoff-early w128-bench-rest w128-bench-rest-bad
+                 w128-equivalence w128-signoff-early w128-bench-rest w128-bench-rest-bad w128-eco w128-check-design-final
 
 ci:
 	@CI_PRELUDE="$(CI_PRELUDE)" CI_STEPS="$(CI_STEPS)" CI_W128_STEPS="$(CI_W128_STEPS)" bash scripts/run_ci.sh

@@ -431,20 +431,22 @@ count of steps passed and failed. For the window-128 derivative it runs the
 sign-off command's lock, design, bench, coverage and mutant checks on its
 configuration, the check of its units against the release 1.4 function's
 with its bad case, the pin plan's bad case, its flow through placement
-with the floorplan and design (size and scan) checks and the bad cases of
-the pass-through slots and the pin table, equivalence of the placed
-netlist with the RTL and the early run, and the bench run that sign-off's
-list of twelve leaves out, with its bad case on the release 1.4 function's
-RTL. These steps run beside the others, after a prelude
+with the floorplan check and the bad cases of the pass-through slots and
+the pin table, equivalence of the placed netlist with the RTL and the
+early run, the bench run that sign-off's list of twelve leaves out, with
+its bad case on the release 1.4 function's RTL, and its flow through the
+ECO stage with the design (size and scan) check on the routed layout, since
+its plan of 43,000 instances is for that layout. These steps run beside the
+others, after a prelude
 that builds the derived kit, the macro views and the release 1.4 copies
 that both groups read. `.ci/run` installs what it needs and calls it.
-CI leaves to `make signoff` the grade's, the recovery's and the
-derivative's trees (and scan order along them), routing, ECO stages, GDS
-and views, the whole sign-off command on each, the recovery's and the
+CI leaves to `make signoff` the grade's and the recovery's trees (and scan
+order along them), routing and ECO stages, the three layouts' GDS and
+views, the whole sign-off command on each, the recovery's and the
 derivative's power booking, and the own checks on their routed layouts
-(design, scan shift, four-state reset, equivalence and its bad case,
-floorplan with the views, banned cells, tree, read-back, the derivative's
-pin table, and hashes).
+(design, which CI runs for the derivative, scan shift, four-state reset,
+equivalence and its bad case, floorplan with the views, banned cells, tree,
+read-back, the derivative's pin table, and hashes).
 
 | Target | Does |
 |---|---|
