@@ -57,3 +57,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 056,2026-12-24,7dbd0a6,w128 pass-through repair and far ports,42.3,0.0,9.8,2,0,6814.0,n/a,"settings in the working tree on 7dbd0a6; crosstalk cures off and the 218 far txp_out buffers in the stage 2 fence: pass-through repair cells 1,053 to 99 at placement, 2.37 to 0.15 mW; standard cells 42.10 to 40.85 mW; global route 15 to 2 edges (7 after repair); a soft blockage over the RAM channels' south ends gave 11 edges and -3.5 ps at placement, taken out"
 057,2026-12-24,7dbd0a6,w128 clock tree trials,47.7,0.0,9.7,4,0,6820.2,42303,"settings in the working tree on 7dbd0a6, trial settings in files of their own; on the placement of run 056: leaves of 40 (kept) 535 clk_core buffers, 61.21 mW, +47.7 ps; skew bound 30 ps 61.06 mW but slew failed on 13 pins and +30.1 ps; leaves of 50 61.50 mW; corner keep-out at the east macros' south ends 5 edges before and after repair, taken out"
 058,2026-12-24,fec5cbe,w128 signoff --record,47.7,0.0,9.7,4,0,6820.2,42303,"the derivative's layout: SIGNOFF PASS with 29 passed; 61.21 mW, 40.46 mW of standard cells; IR 1.86/2.15%; 42,303 instances (-1.6% of 43,000); 2 edges over adjusted capacity after repair (not zero); every own check passes; recorded and hashed"
+059,2026-12-24,6c837e7,release 1.7,47.7,0.0,9.7,4,0,6820.2,42303,"make signoff SIGNOFF_ARGS=--release from a clean checkout beside the lock, empty build and home folders, 148 minutes: lock passed in all six; releases 1.3 to 1.5 and the derivative SIGNOFF PASS with the release bars; the recovery SIGNOFF FAIL on its power goal alone (figures of run 047); 80 of 81 steps, 12 layout files equal their hashes; CI 55 of 55 in 21 minutes"

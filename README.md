@@ -72,6 +72,19 @@ ps), and from the bitmap's rotated word into the pool's occupancy (+55.3
 ps). Its worst hold endpoints at FF are the pass-through inputs into their
 first stage (`txp_in_data[51]`, +9.7 ps).
 
+From a clean checkout of the release commit made beside the locked limits,
+with an empty build folder and home folder, `make signoff
+SIGNOFF_ARGS=--release` (run 059) rebuilds all six layouts and their views,
+and runs the whole sign-off command on each with the release bars and every
+own check. Release 1.7 is commit 6c837e7. In run 059 the lock was compared
+and passed in all six configurations; the four of releases 1.3 to 1.5 and
+the derivative's ended in **SIGNOFF PASS** with the release bars (the
+derivative's with 30 passed, its figures those of run 058), and the
+recovery's ended in SIGNOFF FAIL on its open power goal alone, its figures
+repeating run 047. Every own check passed (80 of 81 steps, the recovery's
+sign-off step the one failed), and the twelve layout files equal
+`runs/layout_hashes.txt`. CI on a clean clone of 6c837e7 with an empty home
+folder passed 55 of 55 steps in 21 minutes, run beside the release run.
 
 **Release 1.6** lays the release 1.4 function out again on the updated kit
 at 1,100 MHz, in the outline and with the pins of release 1.4, for less
@@ -188,7 +201,7 @@ The eight releases are summarized below.
 | 1.4 | 119ad32 | 039 | as 1.3, SIGNOFF PASS, setup +35.9 ps, hold +7.5 ps | as 1.3, SIGNOFF PASS, setup +12.5 ps, hold +7.5 ps | POOL_MODE (hard share) in metal on the updated-kit layout: SIGNOFF PASS, setup +12.5 ps, hold +7.4 ps, 16 spares used, 13 routing layers changed, no base layer |
 | 1.5 | 586e6c3 | 042 | as 1.3 | as 1.4 | the 1,200 MHz grade on the updated kit: SIGNOFF PASS, setup +32.6 ps, hold +9.0 ps at 0.833 ns, 51,377 instances, POOL_MODE scanned |
 | 1.6 | e8a10ba | 048 | as 1.3 | as 1.4 | the recovery at 1,100 MHz on the updated kit, going forward in place of 1.4's layout: area goal met (7,521.0 um2), power goal open (42.47 mW against 40.8), every other check passing, setup +37.2 ps, hold +9.9 ps |
-| 1.7 | 28fb4a7 | 059 | as 1.3 | as 1.4 | the window-128 derivative at 1,100 MHz on the updated kit, in an outline of its own with twelve macros: SIGNOFF PASS, setup +47.7 ps, hold +9.7 ps, 42,303 instances, 61.21 mW |
+| 1.7 | 6c837e7 | 059 | as 1.3 | as 1.4 | the window-128 derivative at 1,100 MHz on the updated kit, in an outline of its own with twelve macros: SIGNOFF PASS, setup +47.7 ps, hold +9.7 ps, 42,303 instances, 61.21 mW |
 
 Six configurations judge the six layouts. `signoff/alnair_rob.toml`
 judges the current-kit layout of run 033, and `signoff/alnair_rob_eco.toml`
