@@ -145,6 +145,10 @@ set clock_layers        M4-M7
 set port_buffer         BUFx2_ASAP7_75t_R
 set reset_bypass_cells  {u_core_reset_sync.u_mode u_core_reset_sync.u_bypass u_tx_reset_sync.u_mode u_tx_reset_sync.u_bypass}
 set setup_margin        0
+# Cells whose output nets setup repair leaves as they are
+set setup_repair_held   {}
+# 0 leaves out the repair's cures against crosstalk from placement on
+set noise_cures         1
 
 #------------------------------------------------------------------------------
 # Spare cells
@@ -210,6 +214,21 @@ set sram_clock_buffer   BUFx4_ASAP7_75t_L
 set hold_margin         10
 set hold_cells          {}
 
+# Setup repair with the nets of setup_repair_held kept from it. The hold
+# ends there, and later stages may repair them again.
+proc repair_setup {margin} {
+  set held {}
+  if {[llength $::setup_repair_held]} {
+    set held [get_nets -of_objects [get_pins -filter "direction==output" $::setup_repair_held]]
+    set_dont_touch $held
+    puts "repair_setup: [llength $held] nets held"
+  }
+  repair_timing -setup -setup_margin $margin
+  if {[llength $held]} {
+    unset_dont_touch $held
+  }
+}
+
 # Hold repair may also take the cells of hold_cells, which the dont-use list
 # bars for every other step.
 proc repair_hold {} {
@@ -234,6 +253,8 @@ set eco_setup_margin    0
 set eco_hold_margin     0
 set eco_slew_margin     0
 set eco_cap_margin      0
+# 1 repairs the slew of the scan_en tree with the case analysis lifted
+set eco_scan_tree       0
 
 # The derived kit's views keep the installed kit's file names.
 proc use_derived_kit {kit_dir} {

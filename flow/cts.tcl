@@ -241,7 +241,7 @@ report_clocks $results_dir/4_cts.tree
 #------------------------------------------------------------------------------
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_hold
 detailed_placement
 check_placement -verbose

@@ -207,7 +207,7 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0 || $recover} {
         set_dont_touch [get_cells $kept_buffers]
       }
       setup {
-        repair_timing -setup -setup_margin $eco_setup_margin
+        repair_setup $eco_setup_margin
       }
       hold {
         repair_timing -hold -hold_margin $eco_hold_margin
@@ -264,6 +264,32 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0 || $recover} {
       puts $log [format "%-12s added %6d resized %6d removed %6d" design_after [llength $added] [llength $resized] [llength $removed]]
       set step_masters $now
       misses
+    }
+  }
+
+  # Both modes hold scan_en and scan_mode constant, so the repairs above do
+  # not see the slew of the scan_en tree, which sign-off checks. A layout's
+  # settings may repair that tree with the case analysis lifted, on the
+  # global routes' parasitics, which gave sign-off's slew there within 2%.
+  if {$eco_scan_tree} {
+    foreach mode {shift func} {
+      set_mode $mode
+      unset_case_analysis [get_ports {scan_en scan_mode}]
+    }
+    set_mode func
+    estimate_parasitics -global_routing
+    set scan_misses [misses]
+    if {[dict get $scan_misses slew] + [dict get $scan_misses capacitance] > 0} {
+      repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+      set now [masters]
+      lassign [changes $step_masters $now] added resized removed
+      puts $log [format "%-12s added %6d resized %6d removed %6d" scan_tree [llength $added] [llength $resized] [llength $removed]]
+      set step_masters $now
+      misses
+    }
+    foreach {mode value} {shift 1 func 0} {
+      set_mode $mode
+      set_case_analysis $value [get_ports {scan_en scan_mode}]
     }
   }
 

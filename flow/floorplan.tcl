@@ -457,6 +457,13 @@ check_power_grid -net VSS -floorplanning
 #------------------------------------------------------------------------------
 
 report_design_area
+
+# A grade may leave out the repair's cures against crosstalk (noise_cures 0)
+# for every later stage.
+if {!$noise_cures} {
+  flow_noise_cures 0
+}
+
 if {[info commands flow_stage_checks] ne ""} {
   flow_stage_checks floorplan
 }

@@ -408,6 +408,20 @@ FLOORPLAN_BOUNDARY := --boundary --tech-lef $(TECH_LEF) --far-ports $(FAR_PORTS)
 FLOORPLAN_DEF      ?= $(SIGNED_LAYOUT).def
 FLOORPLAN_VIEWS    ?=
 
+.PHONY: far-ports
+
+# The list is generated from the placement's port buffer report and
+# committed, and rebuilt by hand when the placement of the port buffers
+# changes (FAR_PORTS_RUN names the run); the routed layout's floorplan check
+# fails on a listed port whose buffer stands near its pin, and on a far one
+# that the list leaves out.
+far-ports: $(FLOW_DIR)/3_place.def
+	@test -n "$(FAR_PORTS_RUN)" || { echo "far-ports: FAR_PORTS_RUN must name the run"; exit 1; }
+	python3 scripts/far_ports.py $(FLOW_DIR)/3_place.port_buffers.txt $< \
+	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  --source "the port buffer report of the placement of run $(FAR_PORTS_RUN)" --out $(FAR_PORTS)
+
 .PHONY: check-floorplan-final check-floorplan-signoff check-floorplan-eco check-boundary-bad check-spares-bad
 
 check-floorplan-final:
@@ -575,3 +589,23 @@ power-book:
 	python3 scripts/gate_activity.py --def $(SIGNED_LAYOUT).def --activity $(POWER_SIGNOFF_DIR)/activity/activity.tcl \
 	  --label "$(POWER_SIGNOFF_DIR)" --out $(POWER_BOOK_DIR)/gate_activity.txt > /dev/null
 	@sed -n 1,12p $(POWER_BOOK_DIR)/gate_activity.txt
+
+# Repair and hold cells of the signed layout with their paths, booked by
+# path on the per-instance power of its sign-off run
+.PHONY: repair-book
+repair-book:
+	@mkdir -p $(POWER_BOOK_DIR)
+	REPAIR_LAYOUT=$(SIGNED_LAYOUT) REPAIR_OUT=$(POWER_BOOK_DIR)/repair_cells.tsv REPAIR_KIT=$(HANDOFF_KIT) \
+	$(call pnr_run,flow/repair_cells.tcl,$(POWER_BOOK_DIR)/repair_cells.log) || { tail -20 $(POWER_BOOK_DIR)/repair_cells.log; exit 1; }
+	python3 scripts/repair_book.py $(POWER_BOOK_DIR)/repair_cells.tsv $(POWER_SIGNOFF_DIR)/power/instances.tsv \
+	  --label "$(SIGNED_LAYOUT) and $(POWER_SIGNOFF_DIR)" > $(POWER_BOOK_DIR)/repair_book.txt
+	@cat $(POWER_BOOK_DIR)/repair_book.txt
+
+# Densities and the worst drop of each rail by region, of the signed layout
+# and the voltage files of its sign-off run (make lp-regions)
+REGION_LEFS := $(foreach vt,R L SL,build/kit/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+
+.PHONY: regions
+regions:
+	python3 scripts/region_density.py $(SIGNED_LAYOUT).def $(addprefix --lef ,$(REGION_LEFS)) \
+	  --drop VDD=$(POWER_SIGNOFF_DIR)/ir/VDD.voltage.csv --drop VSS=$(POWER_SIGNOFF_DIR)/ir/VSS.voltage.csv

@@ -1,19 +1,20 @@
 #------------------------------------------------------------------------------
 # grade_lp.mk
-# Settings of the 1,100 MHz power and area recovery (release 1.6), read
-# when GRADE=lp
+# Settings of the 1,100 MHz power and area recovery, read when GRADE=lp
 #------------------------------------------------------------------------------
 
 # The recovery is a new layout of the release 1.4 function on the updated
 # kit at 1,100 MHz. Like the 1,200 MHz grade it runs the same stages,
 # scripts and checks as the first layout, with the settings below: its own
 # build folders, the release 1.4 function's RTL, the func SDC of 1,100 MHz,
-# the derived kit's views, and flow/grade_lp.tcl on top of flow/config.tcl.
-# The Makefile reads this file before the others, which keep these names
+# the derived kit's views, and flow/grade_lp_respin.tcl (release 1.8's
+# levers over release 1.6's flow/grade_lp.tcl) on top of flow/config.tcl.
+# Release 1.6's layout builds from its release commit. The Makefile reads this file before the others, which keep these names
 # only where they are not set here.
 
 GRADE_KIT       := build/kit
-GRADE_CONFIG    ?= flow/grade_lp.tcl
+# Release 1.6's recipe first, then release 1.8's levers, which source it.
+GRADE_CONFIG    ?= flow/grade_lp.tcl flow/grade_lp_respin.tcl
 GRADE_PREREQ    := kit
 
 FLOW_DIR        ?= build/lp
@@ -25,6 +26,8 @@ FLOW_DIR        ?= build/lp
 ECO_DIR         := $(FLOW_DIR)/eco
 SIGNED_LAYOUT   := $(ECO_DIR)/6_eco
 CHECKS_DIR      := build/checks-lp
+# Its own list of the ports whose buffers stand far from their pins
+FAR_PORTS       := flow/far_ports_lp.txt
 CHECKS_FINAL_DIR := build/checks-lp-final
 
 # The release 1.4 function's RTL, kept in one place for every layout that
@@ -63,5 +66,5 @@ EARLY_CONFIG    := signoff/alnair_rob_lp.toml
 EARLY_DIR       := build/signoff-early-lp
 
 export FLOW_GRADE        := lp
-export FLOW_GRADE_CONFIG := $(GRADE_CONFIG)
+export FLOW_GRADE_CONFIG := flow/grade_lp_respin.tcl
 export FLOW_KIT   := $(GRADE_KIT)

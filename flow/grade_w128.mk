@@ -105,24 +105,6 @@ pin-plan-bad:
 	@echo "pin-plan-bad: the squeezed east pins failed as they should"
 
 #------------------------------------------------------------------------------
-# Far ports
-#------------------------------------------------------------------------------
-
-.PHONY: far-ports
-
-# The list is generated from the placement's port buffer report and
-# committed, and rebuilt by hand when the placement of the port buffers
-# changes (FAR_PORTS_RUN names the run); the routed layout's floorplan check
-# fails on a listed port whose buffer stands near its pin, and on a far one
-# that the list leaves out.
-far-ports: $(FLOW_DIR)/3_place.def
-	@test -n "$(FAR_PORTS_RUN)" || { echo "far-ports: FAR_PORTS_RUN must name the run"; exit 1; }
-	python3 scripts/far_ports.py $(FLOW_DIR)/3_place.port_buffers.txt $< \
-	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
-	  --macro-lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
-	  --source "the port buffer report of the placement of run $(FAR_PORTS_RUN)" --out $(FAR_PORTS)
-
-#------------------------------------------------------------------------------
 # Pass-through slots
 #------------------------------------------------------------------------------
 

@@ -169,7 +169,7 @@ foreach inst [$block getInsts] {
 }
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 detailed_placement
 improve_placement
 estimate_parasitics -placement

@@ -42,7 +42,7 @@ report_stage $results_dir/5_route.grt_before
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/5_route.congestion_repair.rpt

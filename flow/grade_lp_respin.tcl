@@ -1,0 +1,39 @@
+#------------------------------------------------------------------------------
+# grade_lp_respin.tcl
+# Recovery layout settings of release 1.8, read after config.tcl
+#------------------------------------------------------------------------------
+
+# Release 1.8 lays the recovery out again on release 1.6's recipe, with the
+# levers below that its power booking showed and measured one at a time.
+source flow/grade_lp.tcl
+
+#------------------------------------------------------------------------------
+# Port buffers
+#------------------------------------------------------------------------------
+
+# The buffers of the 314 txp_out pins below the header macros stood in the
+# channels, 196 of them more than 10 um from their pins, and 181 repair
+# buffers drove them from the stage 2 fence over 90 um (0.90 mW in run
+# 047). They stand in the stage 2 fence above their pins instead and drive
+# the pins straight down over the macros, 88.7 um (run 060, trial B).
+set far_port_fence      {passthru_stage2 txp_out_*}
+
+#------------------------------------------------------------------------------
+# Timing repair
+#------------------------------------------------------------------------------
+
+# The placement's setup repair put 1,152 inverters, in pairs, on the 38 um
+# runs from the stage 1 flip-flops to the stage 2 gates, whose paths have
+# about 700 ps of slack at SS (1.81 mW in run 047). Setup repair leaves
+# those nets alone; hold repair still takes them (run 060, trial D).
+set setup_repair_held   {u_passthru.stage1_*/*}
+
+#------------------------------------------------------------------------------
+# ECO stage
+#------------------------------------------------------------------------------
+
+# With the two levers above, an INVx1 of the scan_en tree drove 53 um, and
+# sign-off read 0.373 ns of slew at its loads against 0.32, where the
+# flow's repairs see a constant (run 061, trial G). The ECO stage repairs
+# that tree with the case analysis lifted.
+set eco_scan_tree       1
