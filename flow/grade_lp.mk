@@ -9,8 +9,9 @@
 # build folders, the release 1.4 function's RTL, the func SDC of 1,100 MHz,
 # the derived kit's views, and flow/grade_lp_respin.tcl (release 1.8's
 # levers over release 1.6's flow/grade_lp.tcl) on top of flow/config.tcl.
-# Release 1.6's layout builds from its release commit. The Makefile reads this file before the others, which keep these names
-# only where they are not set here.
+# Release 1.6's layout builds from its release commit. The Makefile reads
+# this file before the others, which keep these names only where they are
+# not set here.
 
 GRADE_KIT       := build/kit
 # Release 1.6's recipe first, then release 1.8's levers, which source it.
