@@ -74,20 +74,20 @@ alnair_rob_lp,bench_long_phase_end_ns,6880
 alnair_rob_lp,bench_long_phase_start_ns,4045
 alnair_rob_lp,bench_qp_headers_per_kcycle,250
 alnair_rob_lp,bench_write_latency_cycles,7
-alnair_rob_lp,cell_area_um2,7521.05
-alnair_rob_lp,cell_power_mw,42.4704
+alnair_rob_lp,cell_area_um2,7514.36
+alnair_rob_lp,cell_power_mw,40.9412
 alnair_rob_lp,core_area_um2,30785.8
 alnair_rob_lp,die_area_um2,31274.4
 alnair_rob_lp,excepted_endpoints,24
 alnair_rob_lp,exceptions,9
-alnair_rob_lp,hold_slack_ns,0.009926
+alnair_rob_lp,hold_slack_ns,0.010397
 alnair_rob_lp,max_delays_ns,0.9
 alnair_rob_lp,period_ns,0.909
-alnair_rob_lp,power_mw,68.7787
-alnair_rob_lp,setup_slack_ns,0.0372
+alnair_rob_lp,power_mw,67.2202
+alnair_rob_lp,setup_slack_ns,0.055416
 alnair_rob_lp,synth_cells,36304
 alnair_rob_lp,timed_endpoints,44606
-alnair_rob_lp,wire_length_um,624568
+alnair_rob_lp,wire_length_um,617794
 alnair_rob_metal_eco,bench_beats_per_kcycle,1000
 alnair_rob_metal_eco,bench_core_reset_release_cycles,259
 alnair_rob_metal_eco,bench_cycles,7963
