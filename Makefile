@@ -171,14 +171,16 @@ check-grade-rtl-bad: metal-rtl
 	@echo "check-grade-rtl-bad: the changed and the missing unit were found as they should"
 
 
-# The grade's signed-off layout, cells coloured by unit, for the README
+# The grade's signed-off layout, cells coloured by unit, for the release document
 doc/images/alnair_rob_1200.png: build/g1200/eco/6_eco.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=build/g1200/eco/6_eco_units.png PICTURE_STYLE=units PICTURE_WIDTH=800 \
 	$(PICTURE_RUN) > build/g1200/eco/6_eco_units.picture.log 2>&1
 	@$(call picture_small,build/g1200/eco/6_eco_units.png,300000)
 	cp build/g1200/eco/6_eco_units.png $@
 
-# The recovery's signed-off layout, cells coloured by unit, for the README
+# The recovery's signed-off layout, cells coloured by unit, for the release
+# document (release 1.6's picture, of run 047, is alnair_rob_lp_release_1_6.png,
+# drawn by this rule at e8a10ba)
 doc/images/alnair_rob_lp.png: build/lp/eco/6_eco.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=build/lp/eco/6_eco_units.png PICTURE_STYLE=units PICTURE_WIDTH=800 \
 	$(PICTURE_RUN) > build/lp/eco/6_eco_units.picture.log 2>&1

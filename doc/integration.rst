@@ -1478,26 +1478,28 @@ clusters. A metal change on the grade takes spares by the rules of section
 10; over the ICRC cone the clusters stand 17.28 um apart instead of 8.64 um,
 so a change there takes its spares through a cluster's BUFx4.
 
-13. Release 1.6: Power and Area Recovery
-========================================
+13. Releases 1.6 and 1.8: Power and Area Recovery
+=================================================
 
 13.1 Layout
 -----------
 
-Release 1.6 lays the release 1.4 function out again on the updated kit at
+The recovery lays the release 1.4 function out again on the updated kit at
 1,100 MHz for less power and area (Alnair-ROB Specification, section 21).
-Its layout is that of run 047, after its ECO stage, and its views are those
-of ``make lp-handoff`` in ``build/handoff-lp/``. It takes the place of
-release 1.4's changed layout (section 11) as the 1,100 MHz layout that goes
-forward. The clocks, port budgets and SDC are those of sections 7 and 8.
+It takes the place of release 1.4's changed layout (section 11) as the
+1,100 MHz layout that goes forward. Release 1.8's layout, that of run 062
+after its ECO stage, replaces release 1.6's of run 047, and its views are
+those of ``make lp-handoff`` in ``build/handoff-lp/``. Release 1.6's layout
+builds from its release commit e8a10ba. The clocks, port budgets and SDC
+are those of sections 7 and 8.
 
-The recovery keeps the die, the core, every pin with its shape, edge, order
+Both layouts keep the die, the core, every pin with its shape, edge, order
 and bit order, the fourteen macros in their places, the register map of
-section 11.2 and the cycle behaviour of release 1.4, so its abstract is pin
-for pin that of release 1.4. Its cells, spares, clock trees, scan order
-and wiring are its own. The recovery meets the area goal of the
-specification and misses its power goal (42.47 mW against 40.8 mW), which
-stays open.
+section 11.2 and the cycle behaviour of release 1.4, so their abstracts are
+pin for pin that of release 1.4. Their cells, spares, clock trees, scan
+order and wiring are their own. The recovery meets the area goal of the
+specification and misses its power goal (40.94 mW in release 1.8 and
+42.47 mW in release 1.6, against at most 40.8 mW), which stays open.
 
 13.2 Views
 ----------
@@ -1506,91 +1508,114 @@ stays open.
 ``alnair_rob.gds``, ``.lef``, ``.v``, ``.spef``, the timing models
 ``alnair_rob_slow.lib`` and ``alnair_rob_fast.lib``, the func and shift SDC
 at SS and FF, and the spare list. ``make signoff`` reads them back as it
-reads the others (``lp-readback``, run 047): the abstract's
-2,825 pins with 5,225 shapes equal the DEF's, both models lie within 6.1
-ps of flat timing at SS and FF, and the func and shift SDC of each corner
-read back with no difference in any of their checks.
+reads the others (``lp-readback``, run 062): the abstract's 2,825 pins with
+5,225 shapes equal the DEF's, both models lie within 7.1 ps of flat timing
+at SS and FF, and the func and shift SDC of each corner read back with no
+difference in any of their checks.
 
 13.3 Power and drop
 -------------------
 
-The recovery against release 1.4's changed layout of run 037, from the
-sign-off reports of both, as ``scripts/compare_signoff.py`` writes them.
-Setup and hold are the worst slack of each mode at each corner.
+Release 1.8's layout against release 1.6's and release 1.4's, from the
+sign-off reports of runs 037, 047 and 062. Setup and hold are the worst
+slack of each mode at each corner.
 
 .. code-block:: text
 
-   figure                unit    run 037  run 047   change
-   setup WNS, func, SS   ps         12.5     37.2    +24.7
-   hold WNS, func, SS    ps         27.3     36.4     +9.1
-   setup WNS, func, TT   ps        183.8    182.8     -1.0
-   hold WNS, func, TT    ps         16.1     20.2     +4.1
-   setup WNS, func, FF   ps        249.6    239.7     -9.9
-   hold WNS, func, FF    ps          7.4      9.9     +2.6
-   setup WNS, shift, SS  ps       3528.4   3655.1   +126.7
-   hold WNS, shift, SS   ps         27.3     36.4     +9.1
-   setup WNS, shift, TT  ps       3668.5   3747.6    +79.0
-   hold WNS, shift, TT   ps         16.1     20.2     +4.1
-   setup WNS, shift, FF  ps       3743.9   3798.8    +54.9
-   hold WNS, shift, FF   ps          7.4      9.9     +2.6
-   total power           mW        71.69    68.78    -2.91
-   standard-cell power   mW        45.40    42.47    -2.93
-   leakage power         mW        0.069    0.047   -0.022
-   macro power           mW        26.29    26.31    +0.02
-   cell area             um2      8011.6   7521.0   -490.5
-   placed cells                    55471    50457    -5014
-   wire length           um       627211   624568    -2643
-   IR drop, VDD          %          2.19     2.35    +0.16
-   IR drop, VSS          %          2.34     2.11    -0.23
+   figure                unit    run 037  run 047  run 062   change 047 to 062
+   setup WNS, func, SS   ps         12.5     37.2     55.4    +18.2
+   hold WNS, func, SS    ps         27.3     36.4     37.1     +0.7
+   setup WNS, func, TT   ps        183.8    182.8    203.6    +20.8
+   hold WNS, func, TT    ps         16.1     20.2     22.0     +1.8
+   setup WNS, func, FF   ps        249.6    239.7    254.1    +14.4
+   hold WNS, func, FF    ps          7.4      9.9     10.4     +0.5
+   setup WNS, shift, SS  ps       3528.4   3655.1   3680.4    +25.3
+   hold WNS, shift, SS   ps         27.3     36.4     37.1     +0.7
+   setup WNS, shift, TT  ps       3668.5   3747.6   3765.6    +18.0
+   hold WNS, shift, TT   ps         16.1     20.2     22.0     +1.8
+   setup WNS, shift, FF  ps       3743.9   3798.8   3813.0    +14.2
+   hold WNS, shift, FF   ps          7.4      9.9     10.4     +0.5
+   total power           mW        71.69    68.78    67.22    -1.56
+   standard-cell power   mW        45.40    42.47    40.94    -1.53
+   leakage power         mW        0.069    0.047    0.051   +0.004
+   macro power           mW        26.29    26.31    26.28    -0.03
+   cell area             um2      8011.6   7521.0   7514.4     -6.6
+   placed cells                    55471    50457    49599     -858
+   wire length           um       627211   624568   617794    -6774
+   IR drop, VDD          %          2.19     2.35     2.07    -0.28
+   IR drop, VSS          %          2.34     2.11     2.11     0.00
 
-Both runs take the same workload window (2,835 ns at 0.909 ns) at TT. The
-macro power is the specification's 24.6 mW with the switching power of the
-nets that the FIFO macros' read data drives. The power and drop rest on
-the SRAMs' typical-only views and are estimates.
+All three runs take the same workload window (2,835 ns at 0.909 ns) at TT.
+The macro power is the specification's 24.6 mW with the switching power of
+the nets that the FIFO macros' read data drives. The power and drop rest on
+the SRAMs' typical-only views and are estimates. The worst VDD drop of
+release 1.8 lies in the FIFO row (2.07%), the worst VSS drop in the payload
+band's west block (2.11%).
 
-13.4 What differs from release 1.4's layout
--------------------------------------------
+13.4 What differs for an integrator
+-----------------------------------
 
 The differences that integration sees are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 24 25 25 26
 
    * - Item
      - Release 1.4 (run 037)
      - Release 1.6 (run 047)
+     - Release 1.8 (run 062)
    * - instances of the function
      - 52,747
      - 47,733
+     - 46,875
    * - spare cells
      - 227 clusters, 2,724 cells; 16 used by release 1.4
      - 227 clusters, 2,724 cells, all free, on the same lattice
+     - as release 1.6
    * - worst distance to a spare of each role
      - 11.21 um (run 034); 16.52 um to the free spares after release 1.4
      - 11.20 um
+     - 11.10 um
    * - POOL_MODE
      - a spare flip-flop, off the scan chains
      - an ordinary scan flip-flop (``u_pool.hard_share``) on a chain
+     - as release 1.6
    * - scan chains
      - 16, stitched by place after global placement
      - 16, stitched along the clock trees; chain 0 ends on
        ``u_passthru.out_data[331]``
+     - 16, stitched along the clock trees; chain 0 ends on
+       ``u_passthru.out_data[251]``
+   * - txp_out port buffers below the header macros
+     - in the channels, up to 12.8 um from their pins
+     - as release 1.4
+     - 314 in the stage 2 fence above the macros, 88.7 to 88.9 um from
+       their pins
    * - hold cells
      - 7,511 buffers
      - 2,976, most of them HB delay cells
+     - 3,497, most of them HB delay cells
    * - SLVT share
      - 7.0%
      - 4.4%
+     - 5.7%
    * - clk_core tree
      - 7 levels, skew 37.3 ps at sign-off
      - 7 to 8 levels, skew 36.0 ps at sign-off; gated branches rooted on
        BUFx8
+     - 6 to 7 levels, 719 buffers, skew 39.6 ps at sign-off; gated
+       branches rooted on BUFx8
 
-A metal change on the recovery takes spares by the rules of section 10. Its
-spare list names the same 227 clusters as release 1.3's, and none is used.
-Because the chains follow the clock tree, a test program takes the chain
-order from the recovery's netlist and not from release 1.4's.
+The txp_out outputs of release 1.8 leave their port buffers in the stage 2
+fence and run over the header macros to the south pins, so their
+clock-to-output delays differ from release 1.6's. The timing models carry
+them, and the budgets of section 8 hold at both corners. A metal change on
+the recovery takes spares by the rules of section 10. Its spare list names
+the same 227 clusters as release 1.3's, and none is used. Because the
+chains follow the clock tree, a test program takes the chain order from
+the recovery's netlist of its release, and not from release 1.4's or
+release 1.6's.
 
 14. Release 1.7: Window-128 Derivative
 ======================================

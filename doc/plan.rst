@@ -3359,9 +3359,10 @@ drew 4.92 mW, more than in release 1.4 (3.88 mW, run 037) and in the
 none of its own repair buffers. The clk_core tree grew to 760 buffers in
 7 to 8 levels with 288.5 ps of insertion at SS, against 651 buffers and
 275.7 ps in run 037, and drew 4.80 mW, and no lever on the tree's
-structure (cluster size, buffer sizes, levels) was tried. No further run
-of the recovery was made; the window-128 derivative (section 22) starts
-its tree and repair settings from these two causes.
+structure (cluster size, buffer sizes, levels) was tried. The window-128
+derivative (section 22) started its tree and repair settings from these
+two causes, and release 1.8 took them back to the recovery (sections 21.10
+and 21.11).
 
 The tree's figure, the spread of the clk_core register arrivals at SS in
 the flow's routed timing, is 37.9 ps against the limit of 50 ps, and
@@ -3374,6 +3375,251 @@ slack at SS is +37.2 ps, above the 31.2 ps that two hops of 11.29 um cost,
 so a fix can take the full reach on any path, and the floorplan check
 measures 11.20 um as the worst distance from a logic cell to its nearest
 spare of each role.
+
+21.10 Release 1.8: causes and levers
+------------------------------------
+
+Release 1.8 lays the recovery out again from the same RTL, limits, bench,
+outline and pins, as a fourth attempt at its power goal, and its layout
+takes the place of run 047's. Release 1.6's layout still builds from its
+release commit e8a10ba. Before any change, run 047's layout was rebuilt
+and its repair and hold cells were listed with the path each one serves
+(``flow/repair_cells.tcl``) and joined with sign-off's per-instance power
+(``scripts/repair_book.py``, run 060). Four groups held most of the
+repair cells' 4.92 mW:
+
+- 1,152 INVx1 cells in pairs on the 576 runs of 38 um from the stage 1
+  flip-flops to the stage 2 gates (1.81 mW). The placement's setup repair
+  put them in, in the pass that buffered the design's 195 failing
+  endpoints, on paths that had 695 ps of slack before it. They are not
+  crosstalk cures, and they stayed with those cures left out.
+- 181 buffers that drove the far txp_out port buffers in the channels from
+  the stage 2 fence, over 92 um (0.90 mW). The 196 listed south pins had
+  their buffers 10.1 to 12.8 um away.
+- 171 buffers on the payload's write data, from the inverter after each
+  ``beat_data`` flip-flop's QN to its FIFO slice's pin, 88 um on the
+  median (1.12 mW, of which 0.99 mW is the switching of the runs). The
+  register feeds both the ICRC cone and one of eight slices 180 um apart,
+  which the RTL fixes. The ICRC cone's own setup repair and the
+  ``beat_keep`` fan-out carried 0.15 mW.
+- The tree's 760 clk_core buffers ended in 440 leaf buffers at level 7,
+  with the registers at levels 7 and 8, behind 636 clock gates at level 6.
+
+Each lever was measured alone on the same synthesized netlist, through the
+ECO stage, by sign-off's power, electrical and slack checks, and kept only
+for its gain. The levers and what each cost in setup and hold are listed
+below (runs 060 and 061).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 12 12 22
+
+   * - Lever
+     - Standard cells, mW
+     - Setup SS, ps
+     - Hold FF, ps
+     - Kept
+   * - none (run 047)
+     - 42.47
+     - +37.2
+     - +9.9
+     - (release 1.6)
+   * - crosstalk cures left out
+     - 42.48
+     - +41.5
+     - +9.2
+     - no, slew failed on 4 pins
+   * - far txp_out port buffers in the stage 2 fence
+     - 41.88
+     - +40.0
+     - +11.9
+     - yes
+   * - setup repair kept off the stage 1 nets
+     - 42.13
+     - +42.8
+     - +7.1
+     - yes
+   * - leaves of 40 sinks
+     - 42.82
+     - +30.1
+     - +8.1
+     - no, setup under 31.2 ps, area 7,620.4 um2
+   * - both kept levers and leaves of 40
+     - 41.35
+     - +35.1
+     - +12.4
+     - no
+   * - both kept levers
+     - 40.94
+     - +55.5
+     - +10.4
+     - yes, with the scan_en tree repaired
+
+With both levers the scan_en tree carried an INVx1 over 53 um, whose
+loads sign-off read at 0.373 ns of slew against 0.32. Both modes hold
+scan_en constant, so no repair after placement saw it. The ECO stage of
+the recovery repairs that tree with the case analysis lifted, on the
+global routes' parasitics, with the stage's 10% margins (6 cells added and
+7 resized). Its power recovery changed no cell. In run 047 it resized
+1,828 cells only while the flow's setup slack came down from 32.7 ps to
+the 31.2 ps margin; the new layout comes to it with 43.1 ps, and none of
+its passes found a move within the margin.
+
+The far port buffers stand 88.7 to 88.9 um from their pins, above the
+header macros, so the 314 txp_out pins below the macros are listed as far
+ports with that reason. The pass-through still takes two clk_tx cycles
+from pin to pin, and sign-off's port budgets hold.
+
+21.11 Release 1.8: results
+--------------------------
+
+The layout of run 062 is compared below with run 047 and with the
+window-128 derivative's run 058 (section 22.20), on sign-off's figures on
+the workload window at TT, booked by cause with ``scripts/power_book.py``.
+Timing, skew, mean arrival and IR are sign-off's, the spread the flow's
+routed report, and the densities and drops by region those of ``make
+lp-regions``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Recovery, run 047
+     - Recovery, run 062
+     - Derivative, run 058
+   * - total power, mW
+     - 68.78
+     - 67.22
+     - 61.21
+   * - macro power, mW
+     - 26.31
+     - 26.28
+     - 20.76
+   * - standard-cell power, mW (goal at most 40.8)
+     - 42.47
+     - 40.94
+     - 40.46
+   * - clock buffers, mW (cells)
+     - 4.80 (832)
+     - 4.77 (785)
+     - 4.30 (593)
+   * - clock gates, mW
+     - 0.96
+     - 0.88
+     - 0.80
+   * - registers, egress / pass-through / ingress / rest, mW
+     - 6.03 / 3.39 / 2.95 / 0.55
+     - 5.98 / 4.64 / 2.97 / 0.55
+     - 5.72 / 4.37 / 2.90 / 0.54
+   * - logic, egress / ingress / pass-through / FIFO / rest, mW
+     - 5.55 / 3.45 / 2.43 / 0.70 / 0.06
+     - 5.54 / 3.47 / 1.77 / 0.66 / 0.06
+     - 5.32 / 3.55 / 2.13 / 0.77 / 0.05
+   * - hold cells, macro / port / func / scan, mW
+     - 0.75 / 0.53 / 0.33 / 0.00
+     - 0.77 / 0.43 / 0.55 / 0.00
+     - 1.01 / 0.57 / 0.27 / 0.00
+   * - hold cells, macro / port / func / scan
+     - 541 / 1,428 / 994 / 13
+     - 746 / 1,063 / 1,674 / 14
+     - 987 / 1,550 / 900 / 12
+   * - repair cells, all, mW (cells)
+     - 4.92 (4,580)
+     - 2.19 (3,117)
+     - 2.74
+   * - repair cells on the stage 1 runs / far port drivers / FIFO write
+       data, mW
+     - 1.81 / 0.90 / 1.74
+     - 0.00 / 0.01 / 1.80
+     - (not read)
+   * - port buffers, mW
+     - 4.79
+     - 5.42
+     - 5.18
+   * - spare flip-flops, mW
+     - 0.29
+     - 0.30
+     - 0.23
+   * - standard-cell area, um2 (goal at most 7,600)
+     - 7,521.0
+     - 7,514.4
+     - 6,820.2
+   * - instances of the function (plan)
+     - 47,733 (48,000)
+     - 46,875 (48,000)
+     - 42,303 (43,000)
+   * - spare cells, worst reach
+     - 2,724, 11.20 um
+     - 2,724, 11.10 um
+     - 2,148, 11.15 um
+   * - clk_core buffers, levels of the registers
+     - 760, 7 to 8
+     - 719, 6 to 7
+     - 535
+   * - clk_core spread at SS, flow
+     - 37.9 ps
+     - 40.2 ps
+     - 28.4 ps
+   * - clk_core skew at SS, sign-off
+     - 36.0 ps
+     - 39.6 ps
+     - 30.7 ps
+   * - clk_core mean arrival at SS, sign-off
+     - 288.5 ps
+     - 279.2 ps
+     - 265.2 ps
+   * - SLVT share
+     - 4.4%
+     - 5.7%
+     - 3.3%
+   * - setup at SS, func / shift
+     - +37.2 / +3,655.1 ps
+     - +55.4 / +3,680.4 ps
+     - +47.7 / +3,661.0 ps
+   * - setup at TT, func / shift
+     - +182.8 / +3,747.6 ps
+     - +203.6 / +3,765.6 ps
+     - +198.0 / +3,752.6 ps
+   * - setup at FF, func / shift
+     - +239.7 / +3,798.8 ps
+     - +254.1 / +3,813.0 ps
+     - +242.0 / +3,803.4 ps
+   * - hold at SS / TT / FF, func and shift
+     - +36.4 / +20.2 / +9.9 ps
+     - +37.1 / +22.0 / +10.4 ps
+     - +37.8 / +20.8 / +9.7 ps
+   * - static drop, VDD / VSS
+     - 2.35% / 2.11%
+     - 2.07% / 2.11%
+     - 1.86% / 2.15%
+   * - drop by region, VDD / VSS: payload west, FIFO row, header west and
+       channels, header east end
+     - (not read)
+     - 2.02 / 2.11%, 2.07 / 1.53%, 1.53 / 0.95%, 1.42 / 0.85%
+     - 1.40 / 1.80%, 1.16 / 2.15%, 1.55 / 1.90%, 1.35 / 1.88%
+   * - density by region: payload west, FIFO row, header west and
+       channels, header east end
+     - (not read)
+     - 51.1%, 37.4%, 28.6%, 41.5%
+     - 46.6%, 22.5%, 32.8%, 48.1%
+   * - gcell edges over adjusted capacity, before and after repair
+     - 33
+     - 10 and 10
+     - 4 and 2
+
+The standard cells come to 40.94 mW, 0.14 mW over the goal, so the goal
+stays open in the pending list after this fourth attempt and the recovery
+is not signed off on it. The repair cells that the levers took out left
+the switching of their runs to the drivers: the stage 1 flip-flops now
+drive the 38 um runs (pass-through registers 3.39 to 4.64 mW) and the far
+port buffers the 89 um runs (port buffers 4.79 to 5.42 mW). What limits
+the figure now is the data's own switching over the die: the pass-through's
+576 bits from the north fence to the south pins, the payload's write data
+over 88 um to the eight FIFO slices, the egress's 512-bit buses (11.5 mW of
+registers and logic) and the clk_core tree. The setup margin that the
+spare plan needs holds with +55.4 ps at SS against 31.2 ps, and the worst
+distance from a logic cell to its nearest spare of each role is 11.10 um.
 
 22. Window-128 Derivative
 =========================

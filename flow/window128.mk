@@ -123,7 +123,7 @@ doc/images/alnair_rob_w128_place.png: build/w128/3_place.def flow/picture.tcl
 	@$(call picture_small,build/w128/3_place_units.png,300000)
 	cp build/w128/3_place_units.png $@
 
-# The derivative's signed layout, cells coloured by unit, for the README
+# The derivative's signed layout, cells coloured by unit, for the release document
 doc/images/alnair_rob_w128.png: build/w128/eco/6_eco.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=build/w128/eco/6_eco_units.png PICTURE_STYLE=units PICTURE_WIDTH=800 \
 	$(PICTURE_RUN) > build/w128/eco/6_eco_units.picture.log 2>&1
