@@ -23,7 +23,7 @@ recovery out again for power.
 1.1 History
 -----------
 
-The eight releases are summarized below, each with its commit and release
+The nine releases are summarized below, each with its commit and release
 run, the sign-off of the current-kit layout and of the layout after the ECO,
 and its change.
 
@@ -95,6 +95,14 @@ and its change.
      - the window-128 derivative at 1,100 MHz on the updated kit, in an outline
        of its own with twelve macros: SIGNOFF PASS, setup +47.7 ps, hold +9.7
        ps, 42,303 instances, 61.21 mW
+   * - 1.8
+     - 8412ce2
+     - 063
+     - as 1.3
+     - as 1.4
+     - the recovery laid out again from its measured causes: power goal still
+       open (40.94 mW against 40.8), every other check passing, setup
+       +55.4 ps, hold +10.4 ps, 7,514.4 um2
 
 2. Sign-off Configurations and Results
 ======================================
@@ -946,6 +954,22 @@ The picture is drawn by ``flow/picture.tcl`` in the style of the picture of
 section 3.1. The far txp_out port buffers stand in the stage 2 fence, the
 grey band across the middle, above the header macros.
 
+8.4 Release run
+---------------
+
+From a clean checkout of the release commit made beside the locked limits,
+with an empty build folder and home folder, ``make signoff
+SIGNOFF_ARGS=--release`` (run 063, 159 minutes) rebuilt all six layouts and
+their views, and ran the whole sign-off command on each with the release
+bars and every own check. The lock was compared and passed in all six
+configurations. Releases 1.3 to 1.5 and the derivative ended in **SIGNOFF
+PASS**, and the recovery in SIGNOFF FAIL on its open power goal alone, with
+every other check passing and the figures of run 062. Every own check
+passed (80 of 81 steps), and the twelve layout files equal
+``runs/layout_hashes.txt``. CI on a clean clone of 8412ce2 with an empty
+home folder passed 55 of 55 steps in 23 minutes. Release 1.6's layout was
+not rebuilt from its release commit in this run.
+
 9. Equivalence
 ==============
 
@@ -1162,9 +1186,11 @@ Every make target of the project is listed below.
        ``grade-check-design-final`` and the like for its checks
    * - ``make lp-TARGET``
      - TARGET with the recovery's settings (``flow/grade_lp.mk``,
-       ``flow/grade_lp.tcl``), in ``build/lp/``: ``lp-eco-gds`` for its signed
-       layout, ``lp-handoff`` for its views in ``build/handoff-lp/``, and
-       ``lp-check-design-final`` and the like for its checks
+       ``flow/grade_lp_respin.tcl`` over ``flow/grade_lp.tcl``), in
+       ``build/lp/``: ``lp-eco-gds`` for its signed layout, ``lp-handoff`` for
+       its views in ``build/handoff-lp/``, ``lp-far-ports`` to generate its far
+       ports list again, and ``lp-check-design-final`` and the like for its
+       checks
    * - ``make w128-TARGET``
      - TARGET with the window-128 derivative's settings
        (``flow/grade_w128.mk``, ``flow/grade_w128.tcl``), in ``build/w128/``:
@@ -1188,6 +1214,13 @@ Every make target of the project is listed below.
    * - ``make lp-power-book``
      - the recovery's sign-off power booked by cause and unit, and its clock
        gating and data activity (``build/lp/power/``)
+   * - ``make lp-repair-book``
+     - the recovery's repair and hold cells with their paths
+       (``flow/repair_cells.tcl``), booked by path on sign-off's power
+       (``build/lp/power/repair_book.txt``)
+   * - ``make lp-regions``
+     - densities and the worst drop of each rail by region of the recovery's
+       signed layout
    * - ``make check-grade-rtl check-grade-rtl-bad``
      - the grade's units in ``rtl1200/`` against the frozen units with
        ``eco/hard_share.patch``, and a changed copy that must fail
@@ -1240,7 +1273,9 @@ The folders of the repository are listed below.
    * - ``flow/``
      - the layout scripts and settings, with the 1,200 MHz grade's in
        ``grade_1200.mk`` and ``grade_1200.tcl``, the recovery's in
-       ``grade_lp.mk`` and ``grade_lp.tcl``, and the window-128 derivative's in
+       ``grade_lp.mk``, ``grade_lp.tcl`` (release 1.6), ``grade_lp_respin.tcl``
+       (release 1.8) and ``far_ports_lp.txt``, the read of repair cells in
+       ``repair_cells.tcl``, and the window-128 derivative's in
        ``grade_w128.mk``, ``grade_w128.tcl``, ``window128.mk``,
        ``floorplan_w128.tcl``, ``pins_w128.txt`` and ``far_ports_w128.txt``
    * - ``scripts/``

@@ -61,3 +61,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 060,2026-12-24,8a66c8d,recovery read and levers (trials),n/a,n/a,n/a,n/a,n/a,n/a,n/a,"run 047's layout rebuilt byte for byte and read: pass-through 1,152 INVx1 pairs from the placement's setup repair on paths with 665 ps median slack (1.81 mW), 181 far txp_out drivers (0.90 mW), ingress repair mostly FIFO write data runs of 88 um (1.12 mW, 0.99 of it the runs' switching); levers alone, standard cells against 42.47 mW: crosstalk cures off 42.48 and slew failed on 4 pins (not kept), far txp_out buffers in the stage 2 fence 41.88 (kept), setup repair off the stage 1 nets 42.13 (kept), leaves of 40 42.82 with +30.1 ps and 7620.4 um2 (not kept)"
 061,2026-12-24,8a66c8d,recovery levers together,55.4,0.0,10.4,10,0,7514.4,n/a,"settings in the working tree on 8a66c8d; F (both kept levers and leaves of 40) 41.35 mW and +35.1 ps, not kept; G (both kept levers) 40.94 mW and +55.5 ps, electrical failed on 16 pins of the scan_en tree (0.373 ns); the ECO stage repairs that tree with the case analysis lifted (6 added, 7 resized): electrical passes, 40.941 mW, 0.141 mW over the goal; 10 gcell edges over adjusted capacity before and after repair (33 in run 047)"
 062,2026-12-24,7558a82,recovery signoff --record,55.4,0.0,10.4,10,0,7514.4,46875,"the recovery's release 1.8 layout: 27 passed, goals open on 40.941 mW (0.141 over the goal after four attempts), crossings failed on chain 0's entry naming release 1.6's last flop, renamed to the new chain end and passed alone; every own check passes; recorded and hashed"
+063,2026-12-25,8412ce2,release 1.8,55.4,0.0,10.4,10,0,7514.4,46875,"make signoff SIGNOFF_ARGS=--release from a clean checkout beside the lock, empty build and home folders, 159 minutes: lock passed in all six; releases 1.3 to 1.5 and the derivative SIGNOFF PASS with the release bars; the recovery SIGNOFF FAIL on its power goal alone (40.941 mW, figures of run 062); 80 of 81 steps, 12 layout files equal their hashes; CI 55 of 55 in 23 minutes"

@@ -79,19 +79,20 @@ What is open:
 
 ## Release
 
-Release 1.7 is commit 6c837e7, and its figures come from run 059.
+Release 1.8 is commit 8412ce2, and its figures come from runs 062 and 063.
 
-Run 059 ran `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+Run 063 ran `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
 the release commit made beside the locked limits, with an empty build folder
 and home folder. It rebuilt all six layouts and their views, and ran the
 whole sign-off command on each with the release bars and every own check.
 The lock passed in all six configurations. Releases 1.3 to 1.5 and the
-derivative ended in **SIGNOFF PASS** (the derivative with 30 passed and the
-figures of run 058), and the recovery in SIGNOFF FAIL on its open power goal
-alone, its figures repeating run 047. Every own check passed (80 of 81
-steps, the recovery's sign-off step the one failed), and the twelve layout
-files equal `runs/layout_hashes.txt`. CI on a clean clone of 6c837e7 with an
-empty home folder passed 55 of 55 steps in 21 minutes, beside the release run.
+derivative ended in **SIGNOFF PASS**, and the recovery in SIGNOFF FAIL on
+its open power goal alone, its figures repeating run 062. Every own check
+passed (80 of 81 steps, the recovery's sign-off step the one failed), and
+the twelve layout files equal `runs/layout_hashes.txt`. CI on a clean clone
+of 8412ce2 with an empty home folder passed 55 of 55 steps in 23 minutes,
+beside the release run. Earlier releases and their runs are listed in
+[doc/releases.rst](doc/releases.rst).
 
 ## Building and testing
 
