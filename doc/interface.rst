@@ -433,7 +433,8 @@ waits one slot inside the block, and no header is accepted at the next
 acceptance edge. This is the case for a header accepted two cycles after a
 header of the same QP. From the
 acceptance of a configuration header until its last command has been issued,
-``hdr_ready`` stays low, so configuration takes effect in stream order.
+``hdr_ready`` stays low, so configuration takes effect in stream order. A
+dropped configuration packet does not hold ``hdr_ready``.
 
 3.4 Write commands and write data
 ---------------------------------
@@ -444,8 +445,9 @@ order, each command's data ending with ``wdat_last``. The two channels are
 independent. The block presents each of them without waiting for the other,
 so the data of a command may be accepted before or after the command, and the
 DMA engine may accept either first. With every output ready and no earlier
-payload still being read, ``wdat_valid`` for a command's first beat rises 4
-cycles after its ``wcmd_valid``.
+payload still being read or skipped, where each skip takes one cycle,
+``wdat_valid`` for a command's first beat rises 4 cycles after its
+``wcmd_valid``.
 
 3.5 Copy commands
 -----------------
@@ -600,7 +602,10 @@ correct.
      - drain queue
      - Queued jobs keep their source, destination and size, and their slots
        stay reserved until their last copy transfer. The pool moves only by
-       the difference in staged count.
+       the difference in staged count. Reservations cover slot numbers, so a
+       CTX_WRITE must not give the QP a ring and size under which one of its
+       slots overlaps a queued job's source slots. Packets staged before a
+       CTX_WRITE are copied from the ring and size that it writes.
    * - the init sweep and the first header
      - context, bitmap
      - No header is accepted before the sweep ends.

@@ -457,7 +457,8 @@ is written to the host.
 
 ``hdr_ready`` is held low from the acceptance of a configuration header until
 the configuration unit reports the end of the packet, so configuration takes
-effect in stream order. The classifier issues a command's read at a read edge
+effect in stream order. A dropped configuration packet does not hold
+``hdr_ready``. The classifier issues a command's read at a read edge
 and completes the command handshake (``cmd_ready``) one edge later. The end
 of the packet (``cfg_done``) is registered. It pulses in the cycle after the
 edge of the last command's handshake, or after the edge that takes a last
@@ -1127,7 +1128,7 @@ all, and the depths below add room for entries that wait on the east edge.
    * - Drain
      - run of 1 to 255 slots
      - r + 3
-     - 4
+     - 4, and the job whose last copy command is presented
      - 3 reserved, since the Update edge comes a cycle earlier, and 1 for a
        job waiting for its write data or ``cp_ready``
    * - Event
