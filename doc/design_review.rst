@@ -51,7 +51,9 @@ findings. The window-128 derivative of release 1.7 (specification, section
 22, and interface specification, section 7) went to one more reader with
 only the requirements, the specification and the plan, before its RTL, and
 cases BC to BG are that reading's findings. Cases AY to BB were found on
-the plan before that reading.
+the plan before that reading. Case BH was found after release 1.8, when the
+project's macro models were compared with the kit's, and changed the egress
+and the FIFO wrapper of every layout.
 
 3. Findings
 ===========
@@ -604,7 +606,7 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
        the times that follow from cycle counts change.
      - minor
      - Section 20.1 gives one QP's rate (line rate from 147-byte frames),
-       the FIFO's 33.3 ns and the reset release's 216 ns.
+       the FIFO's 32.5 ns and the reset release's 216 ns.
      - the specification, section 20.1.
    * - AP
      - The levers' expected gains summed to 4.4 mW, not the 4.6 mW that
@@ -779,3 +781,21 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - the derivative's pin table, its floorplan check and
        ``w128-pin-plan-bad``; the east pins later spread to y = 135 um (run
        051).
+   * - BH
+     - The kit's models of both macro families make the read output
+       unknown after every edge without an access, and the Liberty has no
+       condition on its read arc. The egress took a FIFO word into the
+       coarse register only when the skid register drained, one or more
+       edges after the read. With the output register held by
+       ``wdat_ready`` or by the configuration unit, a long configuration
+       packet gave CFG_BAD with pattern bytes, and write data carried
+       them with no error event.
+     - serious
+     - Section 10.5: while the pipeline is held, the FIFO reads the same
+       entry again on every cycle and frees it only when the coarse
+       register takes it (section 13.3 counts the extra cycle). The
+       models of section 12.2 drive unknown as the kit's do. The bitmap
+       and context reads take their word in the cycle after the read.
+     - test=workload, pool, icrc, config and backpressure with both seeds,
+       which fail on the RTL without the change and pass with it (run
+       064), and the four-state and gate-level runs on the same models.

@@ -734,6 +734,10 @@ egress job is queued. It realigns the payload by hlen and sends it on
 ``wdat``. The beats of a dropped packet, or of one with L = 0, are skipped by
 moving the read pointer, which takes one cycle and no FIFO read. The payload
 of a configuration packet goes to the configuration unit instead of ``wdat``.
+While the output and skid registers are both full, the realignment pipeline
+is held. A beat that was read just before is then read again from the same
+entry on every held cycle, because the macros keep a read word for one cycle
+only, and its entry is freed when the pipeline takes it.
 The conditions under which ``rx_tready`` falls are given in the interface
 specification, section 3.2.
 
@@ -1017,7 +1021,10 @@ The fourteen macros are listed below.
 Access time is 218 ps, 240 ps with the 10% derate that sign-off applies, and
 setup is 50 ps. Every signal pin is on the left edge of the macro on M4. The
 macros' Liberty is typical-only, so every figure that rests on it is an
-estimate.
+estimate. A read word is defined only in the cycle after its read, and the
+block takes it into a register in that cycle or reads it again. The
+simulation models of both macros in ``models/``, like the kit's own, make
+the read output unknown at every clock edge without an access.
 
 For the IR check each 256x128 macro is taken at 2.5 mW and each 128x64 at
 1.2 mW, 24.6 mW in all. Sign-off adds this figure to the power of the macro's
@@ -1060,11 +1067,12 @@ descriptor.
 A header is accepted only after its packet's last beat, so the FIFO must hold
 a whole packet of 72 beats. At the full beat rate it also fills while the
 packet is decided, from its last beat to the first FIFO read of its payload.
-That time is budgeted at 16 cycles: 6 for the verdict, 1 for the acceptance
-edge, 7 to the Command stage with the wait, and 2 to the first read. The peak
-is then 72 + 16 = 88 beats, and the remaining 40 beats absorb 40 cycles of
+That time is budgeted at 17 cycles: 6 for the verdict, 1 for the acceptance
+edge, 7 to the Command stage with the wait, 2 to the first read, and 1 until
+the realignment pipeline takes the beat and its entry is freed. The peak
+is then 72 + 17 = 89 beats, and the remaining 39 beats absorb 39 cycles of
 ``wdat_ready`` low at the full beat rate before ``rx_tready`` falls. With 65-beat
-packets, the largest that the workload sends, the margin is 47 beats.
+packets, the largest that the workload sends, the margin is 46 beats.
 
 13.4 Window and macros
 ----------------------
@@ -1283,7 +1291,10 @@ The RTL is frozen at commit 001d660. The first synthesis of the full RTL gave
 5,590 um2 of cells, which set the die at 201.096 x 155.52 um, 31,274 um2. The
 locked limits hold the die area between 31,250 and 31,300 um2, through the
 kit-update ECO. A later RTL change needs a reason from a report, a review or
-a failing test, recorded in ``runs/``.
+a failing test, recorded in ``runs/``. The one such change, the repeated
+FIFO read of section 10.5, rests on the bench runs that failed with the
+macro models of section 12.2 (run 064), and every layout was laid out again
+with it.
 
 The core spans the die's width and is inset by whole rows from its south and
 north edges, so that no shape of the block lies outside the die. A row's rail
@@ -2471,8 +2482,8 @@ smallest frame when the headers are spread over QPs. One QP takes a header
 every four cycles (section 10.2), 300 million a second, which is line rate
 for frames of 147 bytes and up. At 1,100 MHz the block keeps line rate from
 72-byte frames. The times that follow from cycle counts shrink with the
-period: the payload FIFO's 40 beats cover 33.3 ns of ``wdat_ready`` low
-(36.4 ns at 1,100 MHz), and the 259 cycles of the reset release take 216 ns.
+period: the payload FIFO's 39 beats cover 32.5 ns of ``wdat_ready`` low
+(35.5 ns at 1,100 MHz), and the 259 cycles of the reset release take 216 ns.
 The bench goals per 1,000 cycles are unchanged (section 19.2), and the bench
 runs at 0.833 ns so that its activity and power window are the grade's.
 

@@ -1,10 +1,9 @@
 Release 1.4: hard share
 =======================
 
-The one functional change after release 1.3, made in metal through the spare
-cells of the updated-kit layout. It applies to the frozen RTL (the units in
-rtl/, unchanged since the freeze), and make builds the changed design from
-it under build/metal_eco/rtl. No other RTL edit is allowed by the freeze.
+The functional change of release 1.4, made in metal through the spare cells
+of the updated-kit layout. It applies to the units in rtl/, and make builds
+the changed design from it under build/metal_eco/rtl.
 
 Reason: the share of a QP is enforced only above HIGH_WATER, so a dozen lossy
 QPs, each staging most of its 256-packet window, can fill the pool to the

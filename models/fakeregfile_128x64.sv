@@ -24,9 +24,13 @@ module fakeregfile_128x64 (
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
 
+  // As in the kit's models, the read word is defined only in the cycle after
+  // its read. Any edge without a read makes the output unknown.
   always_ff @(posedge rclk) begin
     if (ren_in)
       rdata_out <= mem[raddr_in];
+    else
+      rdata_out <= 'x;
   end
 
 endmodule

@@ -135,6 +135,8 @@ module alnair_rob
   logic [511:0] fifo_wr_data;
   logic [7:0]   fifo_free;
   logic         fifo_rd_en;
+  logic         fifo_rd_repeat;
+  logic         fifo_rd_release;
   logic [511:0] fifo_rd_data;
   logic         fifo_skip_valid;
   logic [6:0]   fifo_skip_beats;
@@ -170,6 +172,8 @@ module alnair_rob
     .wr_data    (fifo_wr_data),
     .free       (fifo_free),
     .rd_en      (fifo_rd_en),
+    .rd_repeat  (fifo_rd_repeat),
+    .rd_release (fifo_rd_release),
     .rd_data    (fifo_rd_data),
     .skip_valid (fifo_skip_valid),
     .skip_beats (fifo_skip_beats)
@@ -350,6 +354,8 @@ module alnair_rob
     .write_issued    (write_issued),
     .write_done      (write_done),
     .fifo_rd_en      (fifo_rd_en),
+    .fifo_rd_repeat  (fifo_rd_repeat),
+    .fifo_rd_release (fifo_rd_release),
     .fifo_rd_data    (fifo_rd_data),
     .fifo_skip_valid (fifo_skip_valid),
     .fifo_skip_beats (fifo_skip_beats),

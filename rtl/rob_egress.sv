@@ -19,6 +19,8 @@ module rob_egress
 
   // payload FIFO
   output logic         fifo_rd_en,
+  output logic         fifo_rd_repeat,
+  output logic         fifo_rd_release,
   input  logic [511:0] fifo_rd_data,
   output logic         fifo_skip_valid,
   output logic [6:0]   fifo_skip_beats,
@@ -284,8 +286,8 @@ module rob_egress
   logic [6:0]    beat_index;
   beat_control_t read_control;
 
-  // The pipeline moves only while the skid register is empty. A read is issued
-  // only on such a cycle, and the FIFO holds its read data until the next read.
+  // The pipeline moves only while the skid register is empty, and a read is
+  // issued only on such a cycle.
   assign advance    = !skid_valid;
   assign head_skip  = head.kind != JOB_WRITE && head.kind != JOB_CONFIG;
   assign read_issue = advance && head_valid && !head_skip;
@@ -344,6 +346,12 @@ module rob_egress
       fine_valid   <= coarse_valid;
     end
   end
+
+  // The macros keep a read word for one cycle only. While the pipeline is
+  // held with a word read, the FIFO reads that entry again on every cycle, and
+  // frees it only once the coarse register has taken it.
+  assign fifo_rd_repeat  = read_valid && !advance;
+  assign fifo_rd_release = read_valid && advance;
 
   always_ff @(posedge clk) begin
     if (advance && read_issue)
