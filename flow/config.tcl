@@ -149,6 +149,10 @@ set setup_margin        0
 set setup_repair_held   {}
 # 0 leaves out the repair's cures against crosstalk from placement on
 set noise_cures         1
+# 1 repairs the slew of the scan_en tree on the global routes with the case
+# analysis lifted. Without it sign-off read up to 0.373 ns there against
+# 0.32 (runs 061 and 065).
+set route_scan_tree     1
 
 #------------------------------------------------------------------------------
 # Spare cells
@@ -253,8 +257,9 @@ set eco_setup_margin    0
 set eco_hold_margin     0
 set eco_slew_margin     0
 set eco_cap_margin      0
-# 1 repairs the slew of the scan_en tree with the case analysis lifted
-set eco_scan_tree       0
+# 1 repairs the slew of the scan_en tree with the case analysis lifted, as
+# route_scan_tree does, since the derived kit's capacitance raises it again
+set eco_scan_tree       1
 
 # The derived kit's views keep the installed kit's file names.
 proc use_derived_kit {kit_dir} {

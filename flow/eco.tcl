@@ -271,12 +271,17 @@ if {[tcl::mathop::+ {*}[dict values $misses]] > 0 || $recover} {
   # not see the slew of the scan_en tree, which sign-off checks. A layout's
   # settings may repair that tree with the case analysis lifted, on the
   # global routes' parasitics, which gave sign-off's slew there within 2%.
+  # The recovery may resize cells whose pins then leave their global routes,
+  # so the incremental session is closed and opened again to route them
+  # before the estimate.
   if {$eco_scan_tree} {
     foreach mode {shift func} {
       set_mode $mode
       unset_case_analysis [get_ports {scan_en scan_mode}]
     }
     set_mode func
+    global_route -end_incremental
+    global_route -start_incremental
     estimate_parasitics -global_routing
     set scan_misses [misses]
     if {[dict get $scan_misses slew] + [dict get $scan_misses capacitance] > 0} {

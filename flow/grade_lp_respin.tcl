@@ -27,13 +27,3 @@ set far_port_fence      {passthru_stage2 txp_out_*}
 # about 700 ps of slack at SS (1.81 mW in run 047). Setup repair leaves
 # those nets alone; hold repair still takes them (run 060, trial D).
 set setup_repair_held   {u_passthru.stage1_*/*}
-
-#------------------------------------------------------------------------------
-# ECO stage
-#------------------------------------------------------------------------------
-
-# With the two levers above, an INVx1 of the scan_en tree drove 53 um, and
-# sign-off read 0.373 ns of slew at its loads against 0.32, where the
-# flow's repairs see a constant (run 061, trial G). The ECO stage repairs
-# that tree with the case analysis lifted.
-set eco_scan_tree       1

@@ -44,6 +44,22 @@ global_route -start_incremental
 repair_design
 repair_setup $setup_margin
 repair_hold
+
+# Both modes hold scan_en and scan_mode constant, so the repairs above do
+# not see the slew of the scan_en tree, which sign-off checks.
+if {$route_scan_tree} {
+  foreach mode {shift func} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+  }
+  set_mode func
+  repair_design
+  foreach {mode value} {shift 1 func 0} {
+    set_mode $mode
+    set_case_analysis $value [get_ports {scan_en scan_mode}]
+  }
+}
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/5_route.congestion_repair.rpt
 
