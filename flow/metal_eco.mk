@@ -87,7 +87,7 @@ $(METAL_DIR)/6_metal.edits.txt: $(METAL_DIR)/6_metal.plan.inputs
 .PHONY: metal-plan-bad
 metal-plan-bad: $(METAL_DIR)/6_metal.plan.inputs
 	@mkdir -p $(METAL_DIR)/plan-bad
-	sed 's/^point index1 \( *\S* *\)_6248_ /point index1 \1_6247_ /' $(METAL_CHANGE) > $(METAL_DIR)/plan-bad/driver.eco
+	sed 's/^point index1 \( *\S* *\)_07177_ /point index1 \1_07176_ /' $(METAL_CHANGE) > $(METAL_DIR)/plan-bad/driver.eco
 	@! cmp -s $(METAL_CHANGE) $(METAL_DIR)/plan-bad/driver.eco || { echo "metal-plan-bad: no driver was changed"; exit 1; }
 	@for case in driver gates; do \
 	  limit=$(word 1,$(SPARE_FIX)); change=$(METAL_DIR)/plan-bad/driver.eco; \
@@ -98,7 +98,7 @@ metal-plan-bad: $(METAL_DIR)/6_metal.plan.inputs
 	    --nets $(METAL_DIR)/plan-bad/$$case.nets.txt > $(METAL_DIR)/plan-bad/$$case.log 2>&1; then \
 	    cat $(METAL_DIR)/plan-bad/$$case.log; echo "metal-plan-bad: the $$case case was planned"; exit 1; fi; \
 	done
-	@grep -q "point index1: net _4391_ is driven by _6248_" $(METAL_DIR)/plan-bad/driver.log || \
+	@grep -q "point index1: net _04607_ is driven by _07177_" $(METAL_DIR)/plan-bad/driver.log || \
 	  { cat $(METAL_DIR)/plan-bad/driver.log; echo "metal-plan-bad: no driver failure"; exit 1; }
 	@grep -Eq "[0-9]+ gates and 1 flip-flops, over the plan's 8 and 4" $(METAL_DIR)/plan-bad/gates.log || \
 	  { cat $(METAL_DIR)/plan-bad/gates.log; echo "metal-plan-bad: no gate count failure"; exit 1; }
@@ -202,15 +202,15 @@ equivalence-metal: $(METAL_DIR)/6_metal.named.v $(METAL_DIR)/1_synth.v
 # fail, at the new points alone. From the reset the comparison with the
 # frozen RTL gives no answer (a command reaches the classifier only after
 # its packet passes the ICRC, Alnair-ROB Specification, section 8.1), so the
-# reference is run 034's netlist, which equivalence-eco proves equal to the
-# frozen RTL, and the registers are compared one to one by name, the spare
-# flip-flop with its unused self. The run must find a difference, list every
-# point that differs, and each must be the change's: the spare flip-flop
-# that holds POOL_MODE, the command-kind register (index 3 is CFG_BAD in the
-# frozen RTL, section 8.2), the drop rule's register and the two that a
-# drop steers (class_stage, bitmap_op[0]), and the event body's bit 0 (the
-# read of index 3). EQUIV_BAD_NETLIST names the netlist under test; run
-# 034's own netlist there must fail this check.
+# reference is the kit-update ECO's netlist, which equivalence-eco proves
+# equal to the frozen RTL, and the registers are compared one to one by
+# name, the spare flip-flop with its unused self. The run must find a
+# difference, list every point that differs, and each must be the change's:
+# the spare flip-flop that holds POOL_MODE, the command-kind register (index
+# 3 is CFG_BAD in the frozen RTL, section 8.2), the drop rule's register and
+# the two that a drop steers (class_stage, bitmap_op[0]), and the event
+# body's bit 0 (the read of index 3). EQUIV_BAD_NETLIST names the netlist
+# under test; the ECO's own netlist there must fail this check.
 EQUIV_BAD_NETLIST ?= $(METAL_DIR)/6_metal.v
 EQUIV_BAD_DIR     ?= $(METAL_DIR)/equivalence-bad
 EQUIV_BAD_POINTS  := u_classifier\.(access_kind\[[0-3]\]|class_pool_drop|class_stage|bitmap_op\[0\]|event_body\[0\])

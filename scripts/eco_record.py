@@ -159,7 +159,7 @@ def main():
 
     # Slack through each pin of the change
     lines.append("")
-    lines.append("Slack through each moved or new pin, ps (before: run 034's routed wires; planned: placement")
+    lines.append("Slack through each moved or new pin, ps (before: the kit-update ECO's routed wires; planned: placement")
     lines.append("estimate after the joins; after: extracted from the changed layout)")
     lines.append(f"  {'pin':<42} {'corner':<10} {'kind':<5} {'before':>8} {'planned':>8} {'after':>8}")
     pins = []

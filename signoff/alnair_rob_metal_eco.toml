@@ -50,8 +50,8 @@ rcx  = "build/kit/rcx_patterns.rules"
 #------------------------------------------------------------------------------
 
 # The change is metal only: it starts from the kit-update ECO's signed-off
-# DEF (run 034), unedited, and keeps its ports, pins, outline, every cell in
-# its place, the clock tree and the base layers. New wires stand only on the
+# DEF, unedited, and keeps its ports, pins, outline, every cell in its
+# place, the clock tree and the base layers. New wires stand only on the
 # signal layers, M1 to M7 with V1 to V6, so the layers listed here, which
 # carry the power grid above them, stay as they were.
 [frozen]
