@@ -69,3 +69,8 @@ if {[info commands load_stage_block] eq ""} {
 # stage repairs slew and load with a margin of 10%, in percent of the limit.
 set eco_slew_margin     10
 set eco_cap_margin      10
+
+# Sign-off read 2.1 ps less hold than this stage's extraction at a FIFO
+# macro's write address pin (-1.2 ps against +0.9 ps at FF, run 065), so the
+# stage repairs hold below a margin of 5 ps.
+set eco_hold_margin     5
