@@ -216,7 +216,10 @@ set clock_tree_limits {
 set sram_clock_pins     {clk rclk wclk}
 set sram_clock_buffer   BUFx4_ASAP7_75t_L
 set hold_margin         10
-set hold_cells          {}
+# Hold repair alone takes the HB delay cells, as in the grade, the recovery
+# and the derivative. With buffers alone it put 6,912 hold buffers in the
+# layout, and the function ended 11.0% over its instance target (run 065).
+set hold_cells          {HB*xp67_ASAP7_75t_*}
 
 # Setup repair with the nets of setup_repair_held kept from it. The hold
 # ends there, and later stages may repair them again.
