@@ -1946,24 +1946,26 @@ macros' origins and orientations to the signed-off DEF.
 ----------------------
 
 Release 1.4 adds limit register 3, POOL_MODE (sections 7 and 8.2), in metal
-only, on the updated-kit layout of run 034, whose base layers are taken as
-released. Cells, places, die, pins, pin order, macros and the clock tree stay
-as run 034 left them, and the current-kit layout and the kit-update ECO stay
-at release 1.3. The changed RTL is the frozen RTL with
+only, on the updated-kit layout of the kit-update ECO, whose base layers are
+taken as released. Cells, places, die, pins, pin order, macros and the clock
+tree stay as the ECO left them. The changed RTL is the RTL of ``rtl/`` with
 ``eco/hard_share.patch``, which carries its reason, and the changed design's
-testbench is the frozen one with ``eco/hard_share_tb.patch``. ``make
+testbench is the release 1.3 one with ``eco/hard_share_tb.patch``. ``make
 metal-rtl`` applies both to copies under ``build/metal_eco``, and ``make
-metal-synth`` synthesizes the changed RTL with the frozen design's script and
-settings. The change has its own sign-off configuration,
+metal-synth`` synthesizes the changed RTL with the release 1.3 design's
+script and settings. The change has its own sign-off configuration,
 ``signoff/alnair_rob_metal_eco.toml``, with the locked limits and the derived
 kit of section 18.2, and its own hand-off views (integration notes, section
-11).
+11). Since the repeated FIFO read of section 10.5 every layout was laid out
+again, and the change was made again on the new ECO layout (run 065). Its
+gate list against run 034's netlist is kept as
+``flow/hard_share_run034.eco``, which no build reads.
 
-The change needs the gates below, written against the run-034 netlist in
+The change needs the gates below, written against the ECO's netlist in
 ``flow/hard_share.eco``. They form the write enable of index 3 from the
 class registers, the new flip-flop with its synchronous reset, the OR of
-HARD_SHARE into the occupancy side of the drop rule, the read of bit 0 at
-index 3, and the wider limit-index decode.
+HARD_SHARE into the occupancy side of the drop rule, and the read of bit 0
+at index 3. The wider limit-index decode needs no gate.
 
 .. list-table::
    :header-rows: 1
@@ -1975,12 +1977,15 @@ index 3, and the wider limit-index decode.
    * - index3_n
      - NAND2
      - not (class index bits 1 and 0)
-   * - write3
-     - NOR2
-     - LIM_WRITE in Classify at index 3
-   * - write3_n
+   * - index3
      - INV
-     - its complement, for the hold arm of the mux
+     - class index bits 1 and 0
+   * - write3_n
+     - NAND2
+     - not (LIM_WRITE in Classify at index 3)
+   * - write3
+     - INV
+     - LIM_WRITE in Classify at index 3
    * - mode_next_n
      - AO22
      - next HARD_SHARE, inverted: data bit 0 on a write, else the register
@@ -1995,8 +2000,7 @@ index 3, and the wider limit-index decode.
      - HARD_SHARE, true
    * - crowded_mode
      - AO22
-     - (occupancy[15] and not high_water[15]) or HARD_SHARE, the most
-       significant arm of the occupancy compare
+     - (occupancy >= HIGH_WATER) or HARD_SHARE
    * - read3
      - NOR2
      - LIM_READ in Classify at index 3
@@ -2006,17 +2010,24 @@ index 3, and the wider limit-index decode.
 
 The points that the gates join are nets of the netlist, each checked by the
 planner against its driving instance and master, so that the change cannot
-land on another netlist. Synthesis folded the drop rule into the
-classifier. The compare ``occupancy >= HIGH_WATER`` ends in the two inputs of
-an OA21 whose third input is the share compare, so crowded_mode replaces its
-most significant arm and the share compare, which follows the context read,
-gains no gate. The limit-index decode needs no gate: the index test of both
-limit opcodes ends in one OR5, which drives a single inverter into the
-command-kind decode and whose one input is ``index[1] and index[0]``, and
-tying that input low turns ``index <= 2`` into ``index <= 3``. The bitmap
-commands take their index test from another OR5 (index bits 7 to 1). The pool's write enables and the event-body mux decode both index bits
-in full, so none of them relied on index 3 never occurring. The equivalence
-runs below prove all of this for the whole netlist.
+land on another netlist. They were found by their meaning: a simulation of
+the netlist's logic on random register values was compared with the RTL's
+functions of the same registers. Synthesis folded the drop rule into the
+classifier. The compare ``occupancy >= HIGH_WATER`` ends in an AO21 whose
+one load is an arm of the AO331 that forms the drop, and the share compare,
+which follows the context read, enters that gate on other pins, so
+crowded_mode takes the AO21's place at that pin and the share compare gains
+no gate. The index test of both limit opcodes is one AND5, whose inputs are
+the opcode terms, ``index[7:2] == 0`` in two parts and a NAND2 of
+``index[1]`` and ``index[0]``. The NAND2's pin takes another input of the
+same AND5 (index bits 7 and 3 clear), which turns ``index <= 2`` into
+``index <= 3`` without a gate or a tie; a simulation of the decode with
+forced command words gave index 3 of both limit opcodes the command kind of
+index 2, and left every other command kind as it was. The bitmap commands
+take their index test from another net (index bits 7 to 1). The pool's
+write enables and the event-body mux decode both index bits in full, so
+none of them relied on index 3 never occurring. The equivalence runs below
+prove all of this for the whole netlist.
 
 ``scripts/eco_plan.py`` takes each gate onto the free spare of its role
 nearest the cells that it joins, the gates with most fixed neighbours first,
@@ -2025,9 +2036,8 @@ spare is nearer. A gate whose output takes a moved pin stands beside that
 pin's cell, so that the old path it joins keeps its wire. Where a point's
 driver stands further from its new load than the spare reach of section
 16.7, a spare BUFx4 beside that driver re-drives the point, and the net's
-other paths see only a short stub. The plan then needs the fourteen gates,
-one flip-flop and one tie below, of the spare plan's 40 gates and 4
-flip-flops.
+other paths see only a short stub. The plan then needs the fifteen gates and
+one flip-flop below, of the spare plan's 40 gates and 4 flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -2039,294 +2049,197 @@ flip-flops.
      - y (um)
      - Region
    * - index3_n
-     - spare_077_nand2_0
-     - 137.70
-     - 66.15
+     - spare_071_nand2_0
+     - 143.37
+     - 61.29
      - header_channel_3
-   * - write3
-     - spare_077_nor2_0
-     - 137.70
-     - 67.50
-     - header_channel_3
-   * - write3_n
+   * - index3
      - spare_068_inv_0
      - 141.53
      - 58.05
      - header_channel_3
+   * - write3_n
+     - spare_068_nand2_0
+     - 141.21
+     - 58.05
+     - header_channel_3
+   * - write3
+     - spare_058_inv_0
+     - 138.13
+     - 49.14
+     - header_channel_3
    * - mode_next_n
-     - spare_058_mux2_0
-     - 138.46
-     - 49.68
+     - spare_049_mux2_0
+     - 142.78
+     - 41.04
      - header_channel_3
    * - mode_d
-     - spare_058_nor2_0
-     - 137.70
-     - 50.22
+     - spare_049_nor2_0
+     - 141.37
+     - 41.04
      - header_channel_3
    * - hard_share
-     - spare_058_dff_0
-     - 138.94
-     - 49.68
+     - spare_049_dff_0
+     - 143.26
+     - 41.04
      - header_channel_3
    * - hard_share_p
-     - spare_049_inv_0
-     - 141.53
-     - 40.77
+     - spare_033_inv_0
+     - 143.05
+     - 26.73
      - header_channel_3
    * - crowded_mode
-     - spare_039_mux2_0
-     - 138.46
-     - 32.13
+     - spare_033_mux2_0
+     - 144.94
+     - 27.27
      - header_channel_3
    * - read3
-     - spare_071_nor2_0
-     - 143.53
-     - 61.56
+     - spare_068_nor2_0
+     - 141.37
+     - 58.32
      - header_channel_3
    * - body0
      - spare_021_mux2_0
      - 168.70
-     - 15.12
+     - 14.31
      - header_east
    * - re-drive of class_index[0]
-     - spare_132_buf4_0
-     - 134.24
-     - 101.25
+     - spare_118_buf4_0
+     - 152.50
+     - 92.61
      - payload_middle
-   * - re-drive of not limit_write
-     - spare_122_buf4_0
-     - 143.26
-     - 93.69
-     - payload_middle
-   * - re-drive of not limit_wdata[0]
-     - spare_020_buf4_0
-     - 138.56
-     - 14.31
+   * - re-drive of class_index[1]
+     - spare_039_buf4_0
+     - 138.89
+     - 32.13
      - header_channel_3
-   * - re-drive of the core reset
-     - spare_071_buf4_0
-     - 145.42
-     - 61.29
+   * - re-drive of limit_write
+     - spare_088_buf4_0
+     - 143.05
+     - 75.33
+     - header_channel_3
+   * - re-drive of not limit_wdata[0]
+     - spare_030_buf4_0
+     - 143.05
+     - 22.95
      - header_channel_3
    * - re-drive of not LIM_READ
-     - spare_116_buf4_0
-     - 143.05
-     - 92.07
-     - payload_middle
-   * - tie of the decode
-     - spare_121_tie_0
-     - 193.05
-     - 92.88
-     - payload_east
+     - spare_084_buf4_0
+     - 145.42
+     - 73.98
+     - header_channel_3
 
-The change touches 36 nets: 15 new ones, the nine points (five of them
-now loaded by a re-drive buffer alone, and the OR5's old input left with
-only its driver), the tie nets of the eleven clusters whose spares it uses,
-which lose those inputs, and the tie net of cluster 121, which gains the OR5
-input. The control signals that the change joins lie between x 133 and
-195 um and y 14 and 101 um, so several new nets run longer than the spare
-reach, up to 73 um (``eco_read3``). The reach bounds the distance of every
-logic cell to its nearest spare, not the span of a change whose signals come
-from three units, and the re-drive buffers keep those lengths off the
-existing paths.
+The change touches 37 nets: 16 new ones, the ten points (five of them now
+loaded by a re-drive buffer alone, and the NAND2's output left with only its
+driver), and the tie nets of the eleven clusters whose spares it uses, which
+lose those inputs. The control signals that the change joins lie between x
+141 and 192 um and y 11 and 96 um, so several new nets run longer than the
+spare reach, up to 71 um (``eco_read3``). The reach bounds the distance of
+every logic cell to its nearest spare, not the span of a change whose
+signals come from three units, and the re-drive buffers keep those lengths
+off the existing paths.
 
 The planner's timing is the slack through each moved pin, each point's
 driver and each new gate, at SS and FF in both modes: before the joins on
-run 034's routed wires, after the joins on the placement estimate, and on
-the routed and extracted change (the record of run 037). The functional
-mode's figures for the changed paths are below, in ps.
+the ECO's routed wires, after the joins on the placement estimate, and on
+the routed and extracted change (the record of run 065). The functional
+mode's figures for the changed paths are below, in ps, from the flow's own
+timing, which has no OCV.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 12 12 12 12
+   :widths: 46 18 18 18
 
-   * - Path through
-     - SS setup
-     - SS hold
-     - FF setup
-     - FF hold
-   * - OA21 arm (drop rule), today
-     - 517.5
-     - 158.3
-     - 684.7
-     - 79.1
-   * - OA21 arm (drop rule), planned
-     - 375.3
-     - 193.3
-     - 623.8
-     - 96.0
-   * - OA21 arm (drop rule), routed, run 037
-     - 362.2
-     - 186.5
-     - 623.2
-     - 92.2
-   * - D of event_body[0] (read of bit 0), today
-     - 188.0
-     - 124.0
-     - 512.2
-     - 48.1
-   * - D of event_body[0] (read of bit 0), planned
-     - 139.3
-     - 129.8
-     - 478.7
-     - 46.4
-   * - D of event_body[0] (read of bit 0), routed, run 037
-     - 104.9
-     - 154.8
-     - 478.8
-     - 60.2
-   * - D of the new flip-flop, planned
-     - 314.0
-     - 114.4
-     - 599.2
-     - 50.9
-   * - D of the new flip-flop, routed, run 037
-     - 291.4
-     - 125.9
-     - 585.5
-     - 52.6
-   * - class_context[0] (limit data bit 0), today
-     - 88.4
-     - 112.6
-     - 437.3
-     - 58.1
-   * - class_context[0] (limit data bit 0), planned
-     - 79.8
-     - 114.4
-     - 414.3
-     - 50.9
-   * - class_context[0] (limit data bit 0), routed, run 037
-     - 61.9
-     - 136.5
-     - 424.3
-     - 67.7
-   * - not limit_write (u_pool OR4), today
-     - 152.6
-     - 253.2
-     - 526.4
-     - 124.5
-   * - not limit_write (u_pool OR4), planned
-     - 146.3
-     - 235.4
-     - 522.6
-     - 112.6
-   * - not limit_write (u_pool OR4), routed, run 037
-     - 133.4
-     - 263.1
-     - 517.3
-     - 129.1
-   * - class index bit 1 (INV), today
-     - 219.0
-     - 305.0
-     - 533.6
-     - 155.6
-   * - class index bit 1 (INV), planned
-     - 185.0
-     - 317.1
-     - 519.1
-     - 151.4
-   * - class index bit 1 (INV), routed, run 037
-     - 157.3
-     - 322.9
-     - 512.3
-     - 163.3
-   * - class index bit 0 (buffer), today
-     - 156.5
-     - 171.9
-     - 511.9
-     - 83.9
-   * - class index bit 0 (buffer), planned
-     - 165.2
-     - 167.5
-     - 507.8
-     - 79.0
-   * - class index bit 0 (buffer), routed, run 037
-     - 123.4
-     - 179.3
-     - 492.7
-     - 87.9
-   * - not LIM_READ in Classify, today
-     - 145.3
-     - 205.3
-     - 511.4
-     - 80.2
-   * - not LIM_READ in Classify, planned
-     - 144.2
-     - 203.5
-     - 511.9
-     - 75.7
-   * - not LIM_READ in Classify, routed, run 037
-     - 104.9
-     - 222.1
-     - 493.9
-     - 87.3
-   * - core reset (buffer), today
-     - 273.0
-     - 369.0
-     - 570.7
-     - 182.0
-   * - core reset (buffer), planned
-     - 248.4
-     - 281.4
-     - 546.2
-     - 147.0
-   * - core reset (buffer), routed, run 037
-     - 253.9
-     - 270.2
-     - 561.1
-     - 133.6
+   * - Path through, SS setup / FF hold
+     - before
+     - planned
+     - routed
+   * - AO331 arm (drop rule)
+     - 93.2 / 78.7
+     - 43.1 / 95.3
+     - 31.4 / 94.4
+   * - D of event_body[0] (read of bit 0)
+     - 195.2 / 41.2
+     - 44.8 / 44.1
+     - 26.8 / 52.9
+   * - D of the new flip-flop
+     - (none)
+     - 35.1 / 43.7
+     - 34.9 / 50.3
+   * - class_context[0] (limit data bit 0)
+     - 103.8 / 44.4
+     - 72.8 / 43.7
+     - 75.5 / 50.3
+   * - limit_write (u_pool AND4)
+     - 252.1 / 113.7
+     - 259.9 / 110.6
+     - 250.9 / 114.6
+   * - class index bit 1 (INV)
+     - 227.8 / 124.3
+     - 177.0 / 153.0
+     - 185.3 / 130.3
+   * - class index bit 0 (INV)
+     - 292.5 / 224.4
+     - 35.1 / 239.0
+     - 26.8 / 234.4
+   * - not LIM_READ in Classify
+     - 185.9 / 114.8
+     - 160.6 / 110.5
+     - 119.7 / 119.6
+   * - core reset (buffer)
+     - 216.9 / 183.8
+     - 174.4 / 209.7
+     - 200.5 / 187.6
+   * - AND5 of the limit-index decode
+     - 250.3 / 117.4
+     - 247.2 / 104.9
+     - 242.5 / 111.2
 
-The drop rule loses 155 ps of its 517 ps margin once routed, since
-HARD_SHARE reaches it from a register over 58 um of wire, and the share
-compare keeps its path as it was. The read of bit 0 costs 83 ps at SS,
-34 ps more than planned, on the route of its old input into body0. Every
-path through the change keeps over 60 ps of setup at SS and over 50 ps of
-hold at FF, so no further buffer is needed. The OR5 input is tied after the
-change and carries no path. Before the re-drive buffers, the tap on
-``class_context[0]`` alone cost its other paths 71 ps and the tap on the OR4
-85 ps (run 036), which the buffers brought to 26 and 19 ps (run 037).
+The drop rule loses 62 ps of its 93 ps margin once routed, since HARD_SHARE
+reaches it from a register over 39 um of wire, and the read of bit 0 loses
+168 ps on the 71 um run of ``eco_read3``; the index bit 0 path ends there
+too. Every path through the change keeps over 26 ps of setup at SS and over
+50 ps of hold at FF in the flow's timing, and sign-off's slack check, with
+OCV, passes on the changed layout (run 065), so no further buffer is
+needed.
 
-The stage (``flow/metal_eco.tcl``, ``make metal-eco``) reads run 034's
+The stage (``flow/metal_eco.tcl``, ``make metal-eco``) reads the ECO's
 routed database, joins the spares' pins as the plan gives them, frees them
-from their tie nets and destroys the wires of the 36 touched nets. Because
-the router also moves neighbouring wires and clock trunks when it repairs
-its markers, every other net is then made a special net with its wires and
-vias as special shapes (``scripts/hold_nets.py``), and the router routes only
-the touched nets, on M1 to M7 with the signal layers of section 16.
-The routed nets are spliced back into the joined DEF, so every other net
-keeps its wiring byte for byte. The final session extracts the layout with
-the derived rules and writes the DEF, GDS, netlist, parasitics, the spare
-list with its use column and the record of the change
+from their tie nets and destroys the wires of the touched nets. Because the
+router also moves neighbouring wires and clock trunks when it repairs its
+markers, every other net is then made a special net with its wires and vias
+as special shapes (``scripts/hold_nets.py``), and the router routes only the
+touched nets, on M1 to M7 with the signal layers of section 16. The routed
+nets are spliced back into the joined DEF, so every other net keeps its
+wiring byte for byte. The final session extracts the layout with the
+derived rules and writes the DEF, GDS, netlist, parasitics, the spare list
+with its use column and the record of the change
 (``build/metal_eco/6_metal.record.txt``), which ``scripts/eco_record.py``
-writes: each used spare with its function and pins, each touched net with its
-wire before and after, the slack through every probe before, planned and
-after, and the stage's setup and hold before and after. It fails if any cell
-was added, removed, resized or moved. No cell is. A hold or setup repair
-would use spares only, and none was needed.
+writes: each used spare with its function and pins, each touched net with
+its wire before and after, the slack through every probe before, planned
+and after, and the stage's setup and hold before and after. It fails if any
+cell was added, removed, resized or moved. No cell is. A hold or setup
+repair would use spares only, and none was needed.
 
 ``equivalence-metal`` proves the changed layout's netlist equal to the
 changed RTL from reset in functional mode, with the spare flip-flop named
 as its RTL register (``scripts/name_registers.py``), and its bad case
-compares the same netlist with the frozen RTL, which must fail at the new
-points. From the reset that comparison gives no answer: a command reaches
-the classifier only after its packet passes the ICRC (section 8.1), and no
-relation between the registers was found within 1200 s. The bad case
-therefore takes as reference run 034's netlist, which ``equivalence-eco``
-proves equal to the frozen RTL from reset, and compares the registers one
-to one by name, the spare flip-flop with its unused self in run 034. It
-must end with a difference, list every point that differs, and each must be
-the change's: the spare flip-flop that holds POOL_MODE, the command-kind
-register ``u_classifier.access_kind`` (index 3 is CFG_BAD in the frozen
-RTL), the drop rule's register ``class_pool_drop`` and the two registers
-that a drop steers (``class_stage``, ``bitmap_op[0]``), and bit 0 of the
-event body (the read of index 3). Run 037 found these nine points and no
-other. With run 034's netlist in place of the changed one, the comparison
-finds them equal and the check fails, as it must. Compared with the frozen
-RTL itself pair by pair, the run names the command-kind register as the
-only point that differs, but ends without a verdict, because the new
-register has no partner there; and with the changed RTL the same pairing
-goes astray on 7,737 points, so that form is not used.
-``check-masks`` compares the GDS with run 034's layer by layer
+compares the same netlist with the RTL without the change, which must fail
+at the new points. From the reset that comparison gives no answer: a
+command reaches the classifier only after its packet passes the ICRC
+(section 8.1), and no relation between the registers was found within
+1200 s (release 1.4). The bad case therefore takes as reference the ECO's
+netlist, which ``equivalence-eco`` proves equal to the RTL from reset, and
+compares the registers one to one by name, the spare flip-flop with its
+unused self. It must end with a difference, list every point that differs,
+and each must be the change's: the spare flip-flop that holds POOL_MODE,
+the command-kind register ``u_classifier.access_kind`` (index 3 is CFG_BAD
+without the change), the drop rule's register ``class_pool_drop`` and the
+two registers that a drop steers (``class_stage``, ``bitmap_op[0]``), and
+bit 0 of the event body (the read of index 3). Run 065 found these nine
+points and no other. With the ECO's netlist in place of the changed one,
+the comparison finds them equal and the check fails, as it must.
+``check-masks`` compares the GDS with the ECO's layer by layer
 (``scripts/check_masks.py``), and any base layer or grid layer that differs
 fails it. ``check-floorplan-metal`` holds the unused spares to the plan of
 section 16.7 and the used ones to the record.

@@ -29,7 +29,7 @@ its log.
    check_design: PASS
    scan_shift: PASS, 16 chains, 1234 shift cycles
    xprop: PASS
-   eqcheck: equivalent                         (routed netlist against the RTL)
+   equivalence: equivalent                     (routed netlist against the RTL)
    readback: PASS
    readback-bad: the bad views failed as they should
    check_kit: 0 of 12 checks failed
@@ -44,7 +44,7 @@ its log.
    slvt_share             3.1% (1629 of 52300)                 PASS
    scan_shift: PASS, 16 chains, 1234 shift cycles
    xprop: PASS
-   eqcheck: equivalent                         (ECO netlist against the RTL)
+   equivalence: equivalent                     (ECO netlist against the RTL)
    readback: PASS
    failed steps: signoff-eco-run
    22 passed, 1 failed

@@ -24,7 +24,7 @@ configurations and every own check. The lines below are taken from its log.
    check_design: PASS
    scan_shift: PASS, 16 chains, 1234 shift cycles
    xprop: PASS
-   [eqcheck] Verdict: EQUIVALENT (exit 0)      (routed netlist against the RTL)
+   equivalence: EQUIVALENT (exit 0)          (routed netlist against the RTL)
    func slow: no difference in any of 5567 checks
    func fast: no difference in any of 5567 checks
    shift slow: no difference in any of 5572 checks
@@ -39,7 +39,7 @@ configurations and every own check. The lines below are taken from its log.
    check_floorplan: PASS                       (ECO DEF, GDS, abstract)
    scan_shift: PASS, 16 chains, 1234 shift cycles
    xprop: PASS
-   [eqcheck] Verdict: EQUIVALENT (exit 0)      (ECO netlist against the RTL)
+   equivalence: EQUIVALENT (exit 0)          (ECO netlist against the RTL)
    readback: PASS
    equal 0bd86b0d5723c23b...  build/flow/6_final.def
    equal cf7ded65d6e957fc...  build/flow/6_final.gds
