@@ -8,19 +8,19 @@ alnair_rob,bench_long_phase_end_ns,6880
 alnair_rob,bench_long_phase_start_ns,4045
 alnair_rob,bench_qp_headers_per_kcycle,250
 alnair_rob,bench_write_latency_cycles,7
-alnair_rob,cell_area_um2,8011.7
+alnair_rob,cell_area_um2,8066.55
 alnair_rob,core_area_um2,30785.8
 alnair_rob,die_area_um2,31274.4
 alnair_rob,excepted_endpoints,24
 alnair_rob,exceptions,9
-alnair_rob,hold_slack_ns,0.007542
+alnair_rob,hold_slack_ns,0.007016
 alnair_rob,max_delays_ns,0.9
 alnair_rob,period_ns,0.909
-alnair_rob,power_mw,70.3316
-alnair_rob,setup_slack_ns,0.035886
-alnair_rob,synth_cells,36327
-alnair_rob,timed_endpoints,44602
-alnair_rob,wire_length_um,626807
+alnair_rob,power_mw,70.9076
+alnair_rob,setup_slack_ns,0.030855
+alnair_rob,synth_cells,36612
+alnair_rob,timed_endpoints,44634
+alnair_rob,wire_length_um,636386
 alnair_rob_1200,bench_beats_per_kcycle,1000
 alnair_rob_1200,bench_core_reset_release_cycles,259
 alnair_rob_1200,bench_cycles,7963
@@ -30,19 +30,19 @@ alnair_rob_1200,bench_long_phase_end_ns,6305
 alnair_rob_1200,bench_long_phase_start_ns,3706
 alnair_rob_1200,bench_qp_headers_per_kcycle,250
 alnair_rob_1200,bench_write_latency_cycles,7
-alnair_rob_1200,cell_area_um2,7799.79
+alnair_rob_1200,cell_area_um2,7841.94
 alnair_rob_1200,core_area_um2,30785.8
 alnair_rob_1200,die_area_um2,31274.4
 alnair_rob_1200,excepted_endpoints,24
 alnair_rob_1200,exceptions,9
-alnair_rob_1200,hold_slack_ns,0.009035
+alnair_rob_1200,hold_slack_ns,0.010488
 alnair_rob_1200,max_delays_ns,0.833
 alnair_rob_1200,period_ns,0.833
-alnair_rob_1200,power_mw,74.1913
-alnair_rob_1200,setup_slack_ns,0.032604
-alnair_rob_1200,synth_cells,36337
-alnair_rob_1200,timed_endpoints,44606
-alnair_rob_1200,wire_length_um,619814
+alnair_rob_1200,power_mw,75.0015
+alnair_rob_1200,setup_slack_ns,0.036373
+alnair_rob_1200,synth_cells,36635
+alnair_rob_1200,timed_endpoints,44618
+alnair_rob_1200,wire_length_um,629632
 alnair_rob_eco,bench_beats_per_kcycle,1000
 alnair_rob_eco,bench_core_reset_release_cycles,259
 alnair_rob_eco,bench_cycles,7963
@@ -52,19 +52,19 @@ alnair_rob_eco,bench_long_phase_end_ns,6880
 alnair_rob_eco,bench_long_phase_start_ns,4045
 alnair_rob_eco,bench_qp_headers_per_kcycle,250
 alnair_rob_eco,bench_write_latency_cycles,7
-alnair_rob_eco,cell_area_um2,8011.58
+alnair_rob_eco,cell_area_um2,8066.55
 alnair_rob_eco,core_area_um2,30785.8
 alnair_rob_eco,die_area_um2,31274.4
 alnair_rob_eco,excepted_endpoints,24
 alnair_rob_eco,exceptions,9
-alnair_rob_eco,hold_slack_ns,0.007463
+alnair_rob_eco,hold_slack_ns,0.007312
 alnair_rob_eco,max_delays_ns,0.9
 alnair_rob_eco,period_ns,0.909
-alnair_rob_eco,power_mw,71.6902
-alnair_rob_eco,setup_slack_ns,0.012505
-alnair_rob_eco,synth_cells,36327
-alnair_rob_eco,timed_endpoints,44602
-alnair_rob_eco,wire_length_um,626806
+alnair_rob_eco,power_mw,72.2748
+alnair_rob_eco,setup_slack_ns,0.014105
+alnair_rob_eco,synth_cells,36612
+alnair_rob_eco,timed_endpoints,44634
+alnair_rob_eco,wire_length_um,636386
 alnair_rob_lp,bench_beats_per_kcycle,1000
 alnair_rob_lp,bench_core_reset_release_cycles,259
 alnair_rob_lp,bench_cycles,7963
@@ -74,20 +74,20 @@ alnair_rob_lp,bench_long_phase_end_ns,6880
 alnair_rob_lp,bench_long_phase_start_ns,4045
 alnair_rob_lp,bench_qp_headers_per_kcycle,250
 alnair_rob_lp,bench_write_latency_cycles,7
-alnair_rob_lp,cell_area_um2,7514.36
-alnair_rob_lp,cell_power_mw,40.9412
+alnair_rob_lp,cell_area_um2,7590.17
+alnair_rob_lp,cell_power_mw,41.7978
 alnair_rob_lp,core_area_um2,30785.8
 alnair_rob_lp,die_area_um2,31274.4
 alnair_rob_lp,excepted_endpoints,24
 alnair_rob_lp,exceptions,9
-alnair_rob_lp,hold_slack_ns,0.010397
+alnair_rob_lp,hold_slack_ns,0.01318
 alnair_rob_lp,max_delays_ns,0.9
 alnair_rob_lp,period_ns,0.909
-alnair_rob_lp,power_mw,67.2202
-alnair_rob_lp,setup_slack_ns,0.055416
-alnair_rob_lp,synth_cells,36304
-alnair_rob_lp,timed_endpoints,44606
-alnair_rob_lp,wire_length_um,617794
+alnair_rob_lp,power_mw,68.0786
+alnair_rob_lp,setup_slack_ns,0.045367
+alnair_rob_lp,synth_cells,36524
+alnair_rob_lp,timed_endpoints,44618
+alnair_rob_lp,wire_length_um,620249
 alnair_rob_metal_eco,bench_beats_per_kcycle,1000
 alnair_rob_metal_eco,bench_core_reset_release_cycles,259
 alnair_rob_metal_eco,bench_cycles,7963
@@ -119,16 +119,16 @@ alnair_rob_w128,bench_long_phase_end_ns,6880
 alnair_rob_w128,bench_long_phase_start_ns,4045
 alnair_rob_w128,bench_qp_headers_per_kcycle,250
 alnair_rob_w128,bench_write_latency_cycles,7
-alnair_rob_w128,cell_area_um2,6820.2
+alnair_rob_w128,cell_area_um2,6793.71
 alnair_rob_w128,core_area_um2,24575.4
 alnair_rob_w128,die_area_um2,25015.1
 alnair_rob_w128,excepted_endpoints,30
 alnair_rob_w128,exceptions,9
-alnair_rob_w128,hold_slack_ns,0.009731
+alnair_rob_w128,hold_slack_ns,0.010881
 alnair_rob_w128,max_delays_ns,0.9
 alnair_rob_w128,period_ns,0.909
-alnair_rob_w128,power_mw,61.2135
-alnair_rob_w128,setup_slack_ns,0.047727
-alnair_rob_w128,synth_cells,32642
-alnair_rob_w128,timed_endpoints,41692
-alnair_rob_w128,wire_length_um,500431
+alnair_rob_w128,power_mw,61.2204
+alnair_rob_w128,setup_slack_ns,0.034197
+alnair_rob_w128,synth_cells,32688
+alnair_rob_w128,timed_endpoints,41724
+alnair_rob_w128,wire_length_um,504914
