@@ -200,7 +200,10 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # Buffer of the roots of gated branches; empty keeps the root buffer
 set clock_gated_root_buffer {}
 set clock_max_skew      20
-set clock_max_slew      50
+# A gated branch of six bitmap registers spread over 69 um, hung on its
+# root alone, read 56.0 ps of clock slew at TT with the 50 ps target and
+# 60.9 ps on the updated kit, against the limit of 60 ps (run 065).
+set clock_max_slew      45
 set clock_cluster_size  30
 set clock_cluster_reach 100
 # Limits of the routed trees at the functional corners, in ps: the spread

@@ -29,7 +29,9 @@ set spare_thin {
 # 20 within 30 um cut the routed clk_core skew at SS from 37.3 to 28.4 ps,
 # but took 9 levels in place of 7, 48 ps more insertion delay, 408 more
 # clock buffers and 1,133 more hold cells, and put the function over its
-# instance target.
+# instance target. The grade's trees keep the slew target of 50 ps, at
+# which their clock pins read at most 36.1 ps at TT (run 065).
+set clock_max_slew      50
 
 #------------------------------------------------------------------------------
 # Timing repair

@@ -26,6 +26,11 @@ set place_timing_options {-keep_resize_below_overflow 0}
 # the clock gates. A BUFx8 serves there (run 045: 0.41 mW and 62 um2 less).
 set clock_gated_root_buffer BUFx8_ASAP7_75t_L
 
+# These trees keep the slew target of 50 ps, at which their clock pins read
+# at most 34.3 ps at TT in the recovery and 37.0 ps in the derivative (run
+# 065).
+set clock_max_slew      50
+
 #------------------------------------------------------------------------------
 # Scan chains
 #------------------------------------------------------------------------------
