@@ -2155,53 +2155,53 @@ timing, which has no OCV.
      - planned
      - routed
    * - AO331 arm (drop rule)
-     - 93.2 / 78.7
-     - 43.1 / 95.3
-     - 31.4 / 94.4
+     - 91.1 / 69.4
+     - 29.6 / 89.8
+     - 31.8 / 84.5
    * - D of event_body[0] (read of bit 0)
-     - 195.2 / 41.2
-     - 44.8 / 44.1
-     - 26.8 / 52.9
+     - 157.3 / 44.0
+     - 85.5 / 40.4
+     - 85.2 / 56.6
    * - D of the new flip-flop
      - (none)
-     - 35.1 / 43.7
-     - 34.9 / 50.3
+     - 69.2 / 51.7
+     - 85.7 / 57.6
    * - class_context[0] (limit data bit 0)
-     - 103.8 / 44.4
-     - 72.8 / 43.7
-     - 75.5 / 50.3
+     - 102.0 / 26.6
+     - 82.0 / 25.5
+     - 81.7 / 35.3
    * - limit_write (u_pool AND4)
-     - 252.1 / 113.7
-     - 259.9 / 110.6
-     - 250.9 / 114.6
+     - 262.1 / 111.8
+     - 253.1 / 112.1
+     - 267.0 / 112.5
    * - class index bit 1 (INV)
-     - 227.8 / 124.3
-     - 177.0 / 153.0
-     - 185.3 / 130.3
+     - 208.7 / 141.5
+     - 120.5 / 177.5
+     - 171.6 / 148.7
    * - class index bit 0 (INV)
-     - 292.5 / 224.4
-     - 35.1 / 239.0
-     - 26.8 / 234.4
+     - 341.1 / 203.9
+     - 69.2 / 219.8
+     - 85.7 / 209.2
    * - not LIM_READ in Classify
-     - 185.9 / 114.8
-     - 160.6 / 110.5
-     - 119.7 / 119.6
+     - 190.0 / 83.3
+     - 172.5 / 81.5
+     - 136.6 / 85.6
    * - core reset (buffer)
-     - 216.9 / 183.8
-     - 174.4 / 209.7
-     - 200.5 / 187.6
+     - 140.3 / 205.1
+     - 119.9 / 225.2
+     - 131.5 / 201.6
    * - AND5 of the limit-index decode
-     - 250.3 / 117.4
-     - 247.2 / 104.9
-     - 242.5 / 111.2
+     - 255.2 / 118.8
+     - 235.2 / 106.9
+     - 254.7 / 108.5
 
-The drop rule loses 62 ps of its 93 ps margin once routed, since HARD_SHARE
-reaches it from a register over 39 um of wire, and the read of bit 0 loses
-168 ps on the 71 um run of ``eco_read3``; the index bit 0 path ends there
-too. Every path through the change keeps over 26 ps of setup at SS and over
-50 ps of hold at FF in the flow's timing, and sign-off's slack check, with
-OCV, passes on the changed layout (run 065), so no further buffer is
-needed.
+The drop rule loses 59 ps of its 91 ps margin once routed, since
+HARD_SHARE reaches it from a register over 40 um of wire, and the read of
+bit 0 loses 72 ps on the 71 um run of ``eco_read3``. The tap on
+``class_context[0]`` costs its other paths 20 ps. Every path through the
+change keeps over 31 ps of setup at SS and over 35 ps of hold at FF in the
+flow's timing, and sign-off's slack check, with OCV, passes on the changed
+layout (run 065), so no further buffer is needed.
 
 The stage (``flow/metal_eco.tcl``, ``make metal-eco``) reads the ECO's
 routed database, joins the spares' pins as the plan gives them, frees them
