@@ -54,6 +54,11 @@ rcx  = "build/kit/rcx_patterns.rules"
 [frozen]
 start = "build/flow/6_final.def"
 keep  = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
+# The ECO's setup repair sized this buffer from BUFx3 to BUFx6f, and the
+# legalizer, which may move only new and resized cells, moved it one site
+# west (0.216 um) to make room for the wider cell (run 065).
+except = ["rebuffer18209"]
+reason = "resized for setup by the ECO and moved one site to fit its wider master"
 
 #------------------------------------------------------------------------------
 # Modes
