@@ -8,19 +8,19 @@ alnair_rob,bench_long_phase_end_ns,6880
 alnair_rob,bench_long_phase_start_ns,4045
 alnair_rob,bench_qp_headers_per_kcycle,250
 alnair_rob,bench_write_latency_cycles,7
-alnair_rob,cell_area_um2,8066.55
+alnair_rob,cell_area_um2,7925.99
 alnair_rob,core_area_um2,30785.8
 alnair_rob,die_area_um2,31274.4
 alnair_rob,excepted_endpoints,24
 alnair_rob,exceptions,9
-alnair_rob,hold_slack_ns,0.007016
+alnair_rob,hold_slack_ns,0.01038
 alnair_rob,max_delays_ns,0.9
 alnair_rob,period_ns,0.909
-alnair_rob,power_mw,70.9076
-alnair_rob,setup_slack_ns,0.030855
+alnair_rob,power_mw,68.4416
+alnair_rob,setup_slack_ns,0.020276
 alnair_rob,synth_cells,36612
 alnair_rob,timed_endpoints,44634
-alnair_rob,wire_length_um,636386
+alnair_rob,wire_length_um,632851
 alnair_rob_1200,bench_beats_per_kcycle,1000
 alnair_rob_1200,bench_core_reset_release_cycles,259
 alnair_rob_1200,bench_cycles,7963
@@ -52,19 +52,19 @@ alnair_rob_eco,bench_long_phase_end_ns,6880
 alnair_rob_eco,bench_long_phase_start_ns,4045
 alnair_rob_eco,bench_qp_headers_per_kcycle,250
 alnair_rob_eco,bench_write_latency_cycles,7
-alnair_rob_eco,cell_area_um2,8066.55
+alnair_rob_eco,cell_area_um2,7926.61
 alnair_rob_eco,core_area_um2,30785.8
 alnair_rob_eco,die_area_um2,31274.4
 alnair_rob_eco,excepted_endpoints,24
 alnair_rob_eco,exceptions,9
-alnair_rob_eco,hold_slack_ns,0.007312
+alnair_rob_eco,hold_slack_ns,0.008666
 alnair_rob_eco,max_delays_ns,0.9
 alnair_rob_eco,period_ns,0.909
-alnair_rob_eco,power_mw,72.2748
-alnair_rob_eco,setup_slack_ns,0.014105
+alnair_rob_eco,power_mw,69.8217
+alnair_rob_eco,setup_slack_ns,0.008998
 alnair_rob_eco,synth_cells,36612
 alnair_rob_eco,timed_endpoints,44634
-alnair_rob_eco,wire_length_um,636386
+alnair_rob_eco,wire_length_um,632979
 alnair_rob_lp,bench_beats_per_kcycle,1000
 alnair_rob_lp,bench_core_reset_release_cycles,259
 alnair_rob_lp,bench_cycles,7963
@@ -97,19 +97,19 @@ alnair_rob_metal_eco,bench_long_phase_end_ns,6880
 alnair_rob_metal_eco,bench_long_phase_start_ns,4045
 alnair_rob_metal_eco,bench_qp_headers_per_kcycle,250
 alnair_rob_metal_eco,bench_write_latency_cycles,7
-alnair_rob_metal_eco,cell_area_um2,8011.58
+alnair_rob_metal_eco,cell_area_um2,7857.4
 alnair_rob_metal_eco,core_area_um2,30785.8
 alnair_rob_metal_eco,die_area_um2,31274.4
 alnair_rob_metal_eco,excepted_endpoints,24
 alnair_rob_metal_eco,exceptions,9
-alnair_rob_metal_eco,hold_slack_ns,0.007376
+alnair_rob_metal_eco,hold_slack_ns,0.006068
 alnair_rob_metal_eco,max_delays_ns,0.9
 alnair_rob_metal_eco,period_ns,0.909
-alnair_rob_metal_eco,power_mw,71.693
-alnair_rob_metal_eco,setup_slack_ns,0.012505
-alnair_rob_metal_eco,synth_cells,36312
-alnair_rob_metal_eco,timed_endpoints,44604
-alnair_rob_metal_eco,wire_length_um,627211
+alnair_rob_metal_eco,power_mw,69.7305
+alnair_rob_metal_eco,setup_slack_ns,0.020961
+alnair_rob_metal_eco,synth_cells,36574
+alnair_rob_metal_eco,timed_endpoints,44636
+alnair_rob_metal_eco,wire_length_um,632226
 alnair_rob_w128,bench_beats_per_kcycle,1000
 alnair_rob_w128,bench_core_reset_release_cycles,259
 alnair_rob_w128,bench_cycles,7963
