@@ -7,11 +7,6 @@
 include = "signoff/alnair_rob.limits.toml"
 design  = "design_metal_eco.json"
 
-# The equivalence of the changed layout with its own synthesis left two ICRC
-# registers undecided at the stock time-outs, other ones in each run, since
-# that synthesis built the ICRC trees apart from the layout's (run 065).
-patience = 4
-
 # The design is the changed RTL (the frozen units with
 # eco/hard_share.patch), and the synthesized netlist is that RTL's,
 # built with the frozen one's script and settings.
