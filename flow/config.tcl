@@ -166,6 +166,8 @@ set route_scan_tree     1
 # own extent.
 set spare_pitch         8.64
 set spare_reach         11.29
+# 1 moves a placed cell beyond the reach towards its spare
+set reach_moves         0
 set spare_fix_gates     40
 set spare_fix_flops     4
 set spare_tie           TIELOx1_ASAP7_75t_R
@@ -223,6 +225,10 @@ set hold_margin         10
 # and the derivative. With buffers alone it put 6,912 hold buffers in the
 # layout, and the function ended 11.0% over its instance target (run 065).
 set hold_cells          {HB*xp67_ASAP7_75t_*}
+# 1 keeps hold repair off the nets between the ports and their buffers. With
+# the HB cells, hold repair put one between wcmd_ready and its port buffer
+# (run 065).
+set port_nets_held      1
 
 # Setup repair with the nets of setup_repair_held kept from it. The hold
 # ends there, and later stages may repair them again.
@@ -343,6 +349,20 @@ proc load_stage {odb} {
   source $::rc_script
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+
+  # The nets between the ports and their port buffers are held after
+  # placement, so that hold repair puts no cell on them.
+  if {$::port_nets_held} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set net [$bterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"
+          && [$bterm getName] ni {clk_core clk_tx}} {
+        lappend nets [$net getName]
+      }
+    }
+    set_dont_touch [get_nets $nets]
+  }
 }
 
 # Hold repair covers the shift mode beside the functional one: the scan

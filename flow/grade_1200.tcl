@@ -43,6 +43,10 @@ set clock_max_slew      50
 # for every step, they also served as weak buffers on scan-enable nets.
 set hold_cells {HB*xp67_ASAP7_75t_*}
 
+# The grade's hold repair may take the nets between the ports and their
+# buffers, as in its closed layout (run 065).
+set port_nets_held      0
+
 # With the HB cells free, hold repair put them on the nets between 50 ports
 # and their port buffers, so each stage after placement holds those nets.
 # The clock ports are left to the tree stage, which splits their nets.

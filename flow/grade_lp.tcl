@@ -46,23 +46,9 @@ set scan_order_on_tree  1
 # Hold repair alone takes the HB delay cells, as in the 1,200 MHz grade.
 set hold_cells {HB*xp67_ASAP7_75t_*}
 
-# The nets between the ports and their port buffers are held after
-# placement, so that hold repair puts no cell on them.
-if {[info commands load_stage_block] eq ""} {
-  rename load_stage load_stage_block
-  proc load_stage {odb} {
-    load_stage_block $odb
-    set nets {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      set net [$bterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"
-          && [$bterm getName] ni {clk_core clk_tx}} {
-        lappend nets [$net getName]
-      }
-    }
-    set_dont_touch [get_nets $nets]
-  }
-}
+# The placement left a slew buffer of the FIFO write data 11.50 um from its
+# nearest NAND2 spare, in a channel of the FIFO row (run 065).
+set reach_moves         1
 
 #------------------------------------------------------------------------------
 # ECO stage

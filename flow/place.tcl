@@ -172,6 +172,79 @@ estimate_parasitics -placement
 repair_setup $setup_margin
 detailed_placement
 improve_placement
+
+# A cell that placement leaves further from a spare of some role than the
+# spare reach is moved towards that spare and legalized again, so that a
+# metal fix there keeps its setup margin.
+if {$reach_moves} {
+  set units [$block getDefUnits]
+  set bucket [expr {$spare_reach * $units}]
+  set spare_centres [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_[0-9]+_([a-z0-9]+)_[0-9]+$} [$inst getName] -> role]} {
+      set box [$inst getBBox]
+      set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+      set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+      dict lappend spare_centres [list [expr {int($cx / $bucket)}] [expr {int($cy / $bucket)}]] [list $role $cx $cy]
+    }
+  }
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"
+          || [string match spare_* [$inst getName]] || [string match {TAP*} [$master getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set bx [expr {int($x / $bucket)}]
+      set by [expr {int($y / $bucket)}]
+      set nearest [dict create]
+      foreach i {-1 0 1} {
+        foreach j {-1 0 1} {
+          set key [list [expr {$bx + $i}] [expr {$by + $j}]]
+          if {![dict exists $spare_centres $key]} {
+            continue
+          }
+          foreach spare [dict get $spare_centres $key] {
+            lassign $spare role cx cy
+            set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {![dict exists $nearest $role] || $distance < [lindex [dict get $nearest $role] 0]} {
+              dict set nearest $role [list $distance $cx $cy]
+            }
+          }
+        }
+      }
+      set dx 0
+      set dy 0
+      dict for {role found} $nearest {
+        lassign $found distance cx cy
+        set excess [expr {$distance - ($spare_reach - 0.5) * $units}]
+        if {$excess <= 0 || $distance <= $spare_reach * $units} {
+          continue
+        }
+        set step_x [expr {min(abs($cx - $x), $excess)}]
+        set step_y [expr {$excess - $step_x}]
+        set dx [expr {$cx > $x ? $step_x : -$step_x}]
+        set dy [expr {$cy > $y ? $step_y : -$step_y}]
+        break
+      }
+      if {$dx != 0 || $dy != 0} {
+        lassign [$inst getLocation] lx ly
+        $inst setLocation [expr {int($lx + $dx)}] [expr {int($ly + $dy)}]
+        incr moved
+      }
+    }
+    puts "place: pass $pass moved $moved cells towards their spares"
+    if {$moved == 0} {
+      break
+    }
+    detailed_placement
+  }
+}
+
 estimate_parasitics -placement
 
 #------------------------------------------------------------------------------
