@@ -1764,10 +1764,10 @@ which has no scan twin, so it is on no chain, and shift and capture can
 neither set nor read it. Its stuck-at faults are then not observed by scan,
 and neither are those of the logic that only it reads or whose effect only it
 passes on. These are the pins of write3, write3_n, mode_next_n, mode_d, the
-flip-flop (CLK, D, QN), hard_share_p, index3_n and read3, the five re-drive
-buffers, the HARD_SHARE inputs of crowded_mode (B1, B2) and both inputs of
-body0's read arm (A1, A2), which the register gates. That is 38 pins, or 76
-stuck-at faults. In capture the
+flip-flop (CLK, D, QN), hard_share_p, index3_n, index3 and read3, the five
+re-drive buffers, the HARD_SHARE inputs of crowded_mode (B1, B2) and both
+inputs of body0's read arm (A1, A2), which the register gates. That is 40
+pins, or 80 stuck-at faults. In capture the
 register holds whatever it last loaded, so a test-pattern generator takes it
 as unknown unless the core reset is held through the test. An unknown
 HARD_SHARE also hides the stuck-at-1 faults of the occupancy arm that
@@ -2585,7 +2585,10 @@ layout is the one signed off.
 20.8 Closure and sign-off
 -------------------------
 
-The grade's targets and the figures of run 041 are listed below.
+The grade's targets and the figures of run 041 are listed below. Release
+1.9 lays the grade out again with the repeated FIFO read of section 10.5
+and an ECO hold margin of 5 ps (run 065), and its figures stand in the
+release document.
 
 .. list-table::
    :header-rows: 1
@@ -3398,6 +3401,12 @@ from pin to pin, and sign-off's port budgets hold.
 21.11 Release 1.8: results
 --------------------------
 
+Release 1.9 lays the recovery out again with the repeated FIFO read of
+section 10.5 and the same settings (run 065). It draws 41.80 mW of
+standard cells for 7,590.2 um2, so the power goal stays open, and its
+figures stand in the release document. The figures below are release
+1.8's.
+
 The layout of run 062 is compared below with run 047 and with the
 window-128 derivative's run 058 (section 22.20), on sign-off's figures on
 the workload window at TT, booked by cause with ``scripts/power_book.py``.
@@ -4156,7 +4165,9 @@ report, a review or a failing test, recorded in ``runs/``.
 22.15 Layout and sign-off
 -------------------------
 
-The derivative's layout is that of run 058, built by ``make w128-eco-gds``
+Release 1.9 lays the derivative out again with the repeated FIFO read of
+section 10.5 and the same settings (run 065), and its figures stand in the
+release document. Release 1.7's layout was that of run 058, built by ``make w128-eco-gds``
 from the frozen RTL through synthesis, the floorplan of section 22.9, the
 placement with the scan flip-flops, the clock trees, routing, the final
 stage and the ECO stage, whose layout is the signed one

@@ -16,14 +16,15 @@ judged by a sign-off configuration of its own. Release 1.3 placed the
 function around spare cells on the current kit and carried it to the updated
 kit by the kit-update ECO. Release 1.4 changed the updated-kit layout in
 metal only, release 1.5 added a 1,200 MHz grade, release 1.6 laid the
-release 1.4 function out again at 1,100 MHz for less power and area, and
-release 1.7 added the window-128 derivative, and release 1.8 lays the
-recovery out again for power.
+release 1.4 function out again at 1,100 MHz for less power and area,
+release 1.7 added the window-128 derivative, and release 1.8 laid the
+recovery out again for power. Release 1.9 mends the payload FIFO's read and
+lays all six layouts out again with it.
 
 1.1 History
 -----------
 
-The nine releases are summarized below, each with its commit and release
+The ten releases are summarized below, each with its commit and release
 run, the sign-off of the current-kit layout and of the layout after the ECO,
 and its change.
 
@@ -103,6 +104,15 @@ and its change.
      - the recovery laid out again from its measured causes: power goal still
        open (40.94 mW against 40.8), every other check passing, setup
        +55.4 ps, hold +10.4 ps, 7,514.4 um2
+   * - 1.9
+     - RELEASE_COMMIT
+     - 066
+     - SIGNOFF PASS, setup +20.3 ps, hold +10.4 ps
+     - SIGNOFF PASS, setup +9.0 ps, hold +8.7 ps
+     - the FIFO word read again while the egress is held, and every layout
+       laid out again with it: the metal change made again on the new ECO
+       layout, the grade and the derivative SIGNOFF PASS, the recovery's
+       power goal open at 41.80 mW
 
 2. Sign-off Configurations and Results
 ======================================
@@ -473,12 +483,13 @@ way on the updated kit, and the grade's 28.8 mW is the locked 26.9 mW plus
 Release 1.3 is commit 04b0ea6, released by run 035. The current-kit layout
 of run 033 and the kit-update ECO of run 034 carry release 1.3, with no
 POOL_MODE, and still build byte for byte from the frozen RTL (commit
-001d660). The routed layout of run 033 is shown below.
+001d660). The routed current-kit layout of release 1.9 (run 065) is shown
+below.
 
 .. figure:: images/alnair_rob_layout.png
    :width: 100%
 
-   Routed layout of run 033, cells coloured by unit.
+   Routed layout of run 065, cells coloured by unit.
 
 The picture is drawn by ``flow/picture.tcl`` with the standard cells
 coloured by unit (legend below the die). The eight FIFO macros of the
@@ -525,13 +536,13 @@ to copies under ``build/metal_eco``.
 4.2 Layout of the change
 ------------------------
 
-The part of the changed layout of run 037 that the change touches is shown
-below.
+The part of the changed layout of release 1.9 (run 065) that the change
+touches is shown below.
 
 .. figure:: images/alnair_rob_metal_change.png
    :width: 100%
 
-   The metal-only change of run 037, used spares and their new wires marked.
+   The metal-only change of run 065, used spares and their new wires marked.
 
 The picture is drawn by ``flow/picture.tcl`` (style ``change``). The 16
 used spares are red, their new wires yellow, the free spares purple, the
@@ -551,7 +562,9 @@ section 11.7). Its nets run up to 71.6 um, against the spare reach of 11.29
 um. That reach bounds the distance from any logic cell to its nearest spare,
 and a change whose signals come from three units needs re-drive buffers at
 its sources. This is the first measured figure for the reach that release
-1.2's margin gave.
+1.2's margin gave. Made again in release 1.9 on the new kit-update ECO
+layout, the change needs ten gates, one flip-flop and five re-drive
+buffers, and its nets run up to 71 um (specification, section 18.3).
 
 The reach to the spares left free after the change is measured on run 037's
 layout by the floorplan check. It is 16.52 um at worst, from
@@ -564,7 +577,8 @@ recovery's stands 0.6% under 48,000).
 
 The POOL_MODE flip-flop is a spare without a scan twin, so in release 1.4
 the POOL_MODE register is not scannable. Its 38 pins of new logic, 76
-stuck-at faults, are not observed by scan (specification, section 17). In
+stuck-at faults (40 and 80 in release 1.9's change), are not observed by
+scan (specification, section 17). In
 the 1,200 MHz grade POOL_MODE is an ordinary scan flip-flop
 (``u_pool.hard_share``) on a chain, so that logic lies between scan
 flip-flops. No ATPG is run here, so the grade's fault coverage is not
@@ -610,12 +624,12 @@ skew figure is 2.4 ps under it (specification, section 20.6).
 5.2 Picture
 -----------
 
-The grade's layout of run 041 is shown below.
+The grade's layout of release 1.9 (run 065) is shown below.
 
 .. figure:: images/alnair_rob_1200.png
    :width: 100%
 
-   The 1,200 MHz grade's signed-off layout of run 041, cells coloured by
+   The 1,200 MHz grade's signed-off layout of run 065, cells coloured by
    unit.
 
 The picture is drawn by ``flow/picture.tcl`` in the style of the picture of
@@ -827,12 +841,12 @@ adjusted capacity before detailed routing, so the aim of zero is not met
 7.3 Picture
 -----------
 
-The derivative's layout of run 058 is shown below.
+The derivative's layout of release 1.9 (run 065) is shown below.
 
 .. figure:: images/alnair_rob_w128.png
    :width: 100%
 
-   The derivative's signed layout of run 058, cells coloured by unit.
+   The derivative's signed layout of run 065, cells coloured by unit.
 
 The picture is drawn by ``flow/picture.tcl`` in the style of the picture of
 section 3.1. The four header macros stand along the south edge in two facing
@@ -943,12 +957,12 @@ over the die, which moved to the drivers when the repair cells left
 8.3 Picture
 -----------
 
-The recovery's layout of run 062 is shown below.
+The recovery's layout of release 1.9 (run 065) is shown below.
 
 .. figure:: images/alnair_rob_lp.png
    :width: 100%
 
-   The recovery's layout of run 062, cells coloured by unit.
+   The recovery's layout of run 065, cells coloured by unit.
 
 The picture is drawn by ``flow/picture.tcl`` in the style of the picture of
 section 3.1. The far txp_out port buffers stand in the stage 2 fence, the
@@ -970,8 +984,65 @@ passed (80 of 81 steps), and the twelve layout files equal
 home folder passed 55 of 55 steps in 23 minutes. Release 1.6's layout was
 not rebuilt from its release commit in this run.
 
-9. Equivalence
-==============
+9. Release 1.9: FIFO Read Mended
+================================
+
+9.1 Change
+----------
+
+The macros keep a read word for one cycle only, and the kit's models make
+the read output unknown after every edge without an access. While the
+output and skid registers of the egress are full, the payload FIFO now
+reads the same entry again on every held cycle and frees it only when the
+coarse register takes it (specification, sections 10.5, 12.2 and 13.3).
+Rates and latencies are those of release 1.8. The simulation models of both
+macros in ``models/`` drive unknown as the kit's do, so the bench, the
+four-state run and the gate-level runs see a word taken too late. On the
+RTL of release 1.8 with these models, six of the twelve bench runs fail
+(run 064).
+
+9.2 Layouts
+-----------
+
+Every layout was laid out once with the change, with its unchanged limits,
+bench, outline and pins, and signed off again with its own checks and
+views (run 065). The settings changed in five places, each for a sign-off
+or own-check miss of the new layouts:
+
+- the route stage and the ECO stage of every layout repair the slew of the
+  scan_en tree with the case analysis lifted (0.338 ns against 0.32 in the
+  current-kit layout without it);
+- hold repair of the current-kit layout takes the HB delay cells, as the
+  other layouts' already did, which keeps its function at 52,519 instances
+  (+9.4%) instead of 53,258 (+11.0% of 48,000);
+- the current-kit clock trees are built to a slew of 45 ps, since a gated
+  branch spread over 69 um read 60.9 ps at TT on the updated kit with the
+  target of 50 ps, against the limit of 60 ps;
+- the grade's ECO stage repairs hold below 5 ps (a miss of 1.2 ps at FF);
+- the crossing entries of the recovery's and the derivative's chain ends
+  name their new last flops.
+
+The metal-only change of release 1.4 was made again on the new kit-update
+ECO layout. Its points were found again on the new netlist, and it takes
+fifteen gates and the spare flip-flop (specification, section 18.3). The
+gate list against run 034's netlist stays as ``flow/hard_share_run034.eco``,
+which no build reads. The layouts of releases 1.3 to 1.8 build from their
+release commits, the last of them 22f6ff4.
+
+9.3 Pictures
+------------
+
+The pictures of sections 3.1, 4.2, 5.2, 7.3 and 8.3 are drawn again from
+the layouts of run 065 in the same styles, and their captions name that
+run. Release 1.6's picture of run 047 in section 6.3 is kept as it was.
+
+9.4 Release run
+---------------
+
+RELEASE_RUN_TEXT
+
+10. Equivalence
+===============
 
 The command's comparison of the routed netlist with the RTL (its ``rtl``
 check) leaves 128 of its 31,650 compare points on 20,000 random cycles
@@ -1017,10 +1088,10 @@ The spare flip-flops, which no RTL register matches, have their D tied and
 no load, and every comparison passes with them in the netlist. In the
 changed netlist the used one is named as the RTL's POOL_MODE register.
 
-10. Hand-off Views
+11. Hand-off Views
 ==================
 
-10.1 Targets
+11.1 Targets
 ------------
 
 Each layout's views are written by a target of its own, as listed below.
@@ -1063,7 +1134,7 @@ drop). The ECO, derivation and change scripts (``flow/eco.tcl``,
 ``scripts/derive_kit.py``, ``flow/metal_eco.tcl``, ``scripts/eco_plan.py``)
 ship in the repository.
 
-10.2 Files
+11.2 Files
 ----------
 
 The six folders hold the same files, listed below. The changed layout's
@@ -1097,7 +1168,7 @@ spare list adds a ``use`` column.
        signal pin, each pass-through bit's x among them, written from the
        signed DEF and held equal to ``flow/pins_w128.txt``)
 
-10.3 Constraints and read-back
+11.3 Constraints and read-back
 ------------------------------
 
 Each SDC counts its port delays from the register nearest the mean clock
@@ -1111,7 +1182,7 @@ without time stamps, so a rebuild of the same layout gives the same file,
 and the floorplan check holds it and the abstract inside the die. The
 abstract's SIZE box equals the die.
 
-11. Make Targets
+12. Make Targets
 ================
 
 Every make target of the project is listed below.
@@ -1162,8 +1233,8 @@ Every make target of the project is listed below.
      - the plan of the change: gates, spares, nets and planned timing
        (``build/metal_eco/6_metal.plan.txt``)
    * - ``make metal-eco metal-gds``
-     - the metal-only change on run 034's routed database, its record, DEF, GDS
-       and netlist
+     - the metal-only change on the kit-update ECO's routed database, its
+       record, DEF, GDS and netlist
    * - ``make handoff-metal``
      - the changed layout's views in ``build/handoff-metal/``
    * - ``make equivalence-metal equivalence-metal-bad``
@@ -1235,7 +1306,7 @@ Every make target of the project is listed below.
        sign-off command on each, and every own check;
        ``SIGNOFF_ARGS=--release`` adds the release bars
 
-12. Repository Contents
+13. Repository Contents
 =======================
 
 The folders of the repository are listed below.

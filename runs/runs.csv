@@ -62,3 +62,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 061,2026-12-24,8a66c8d,recovery levers together,55.4,0.0,10.4,10,0,7514.4,n/a,"settings in the working tree on 8a66c8d; F (both kept levers and leaves of 40) 41.35 mW and +35.1 ps, not kept; G (both kept levers) 40.94 mW and +55.5 ps, electrical failed on 16 pins of the scan_en tree (0.373 ns); the ECO stage repairs that tree with the case analysis lifted (6 added, 7 resized): electrical passes, 40.941 mW, 0.141 mW over the goal; 10 gcell edges over adjusted capacity before and after repair (33 in run 047)"
 062,2026-12-24,7558a82,recovery signoff --record,55.4,0.0,10.4,10,0,7514.4,46875,"the recovery's release 1.8 layout: 27 passed, goals open on 40.941 mW (0.141 over the goal after four attempts), crossings failed on chain 0's entry naming release 1.6's last flop, renamed to the new chain end and passed alone; every own check passes; recorded and hashed"
 063,2026-12-25,8412ce2,release 1.8,55.4,0.0,10.4,10,0,7514.4,46875,"make signoff SIGNOFF_ARGS=--release from a clean checkout beside the lock, empty build and home folders, 159 minutes: lock passed in all six; releases 1.3 to 1.5 and the derivative SIGNOFF PASS with the release bars; the recovery SIGNOFF FAIL on its power goal alone (40.941 mW, figures of run 062); 80 of 81 steps, 12 layout files equal their hashes; CI 55 of 55 in 23 minutes"
+064,2026-12-25,c0cd020,bench on the RTL before and after the FIFO mend,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"macro models that make the read word unknown after an edge without an access; sign-off's bench on release 1.8's RTL: 6 of 12 runs fail (workload, pool, icrc, config, backpressure with both seeds) on configuration replies and write data; with the repeated FIFO read 12 of 12 pass with release 1.8's figures; coverage and mutants pass"
+065,2026-12-25,9096197,six layouts signoff --record,20.3,0.0,10.4,24,0,7926.0,52519,"figures of the current-kit layout; every layout laid out again with the repeated FIFO read; scan_en tree repaired with the case analysis lifted (route and ECO stages), HB hold cells and 45 ps clock trees in the current-kit layout, ECO hold margin 5 ps in the grade, metal change on new points; kit-update ECO +9.0 ps, grade +36.4 ps, recovery +45.4 ps and 41.80 mW (goal open), derivative +34.2 ps; three runs killed for lack of memory and run again"

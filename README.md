@@ -14,30 +14,32 @@ forward in place of release 1.4's). The window-128 derivative, with a
 reorder window of 128 packets, twelve macros and a smaller outline, has a
 layout of its own for a NIC that carries two of it.
 
-![Routed layout of run 033, cells coloured by unit](doc/images/alnair_rob_layout.png)
+![Routed layout of run 065, cells coloured by unit](doc/images/alnair_rob_layout.png)
 
-Routed layout of run 033 (release 1.3, current kit), drawn by
-`flow/picture.tcl` with the standard cells coloured by unit.
+Routed layout of run 065 (current kit), drawn by `flow/picture.tcl` with the
+standard cells coloured by unit.
 
 ## Results
 
 Six sign-off configurations in [signoff/](signoff/) judge the six layouts
-against their locked limits (`signoff/*.limits.toml`). Each figure below
-carries the run that made it, and runs 039, 042, 048 and 059 repeated them
-from clean checkouts. Power and IR drop include the specification's macro
-power on the SRAMs' typical-only views, so they are estimates. The release
+against their locked limits (`signoff/*.limits.toml`). Release 1.9 mends the
+payload FIFO's read (specification, section 10.5) and lays every layout out
+again with it. Each figure below comes from run 065, the whole sign-off
+command with `--record` on each layout, and run 066 repeated them from a
+clean checkout. Power and IR drop include the specification's macro power
+on the SRAMs' typical-only views, so they are estimates. The release
 history, the full table, the detail of each layout, the hand-off views and
 the repository's contents are given in [doc/releases.rst](doc/releases.rst).
 
 | Configuration | Layout | Run | Setup, func at SS | Hold at FF | Instances of the function | IR drop, VDD and VSS | Power at TT | Standard-cell power | Standard-cell area | Die area | Sign-off |
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | Target | | | at least 0 | at least 0 | about 48,000 (43,000 for the derivative) | at most 3% | (estimate) | at most 40.8 mW (recovery) | at most 7,600 um2 (recovery) | 31,250 to 31,300 um2 (derivative 24,990 to 25,040) | SIGNOFF PASS |
-| `alnair_rob` | first layout, release 1.3, current kit | 033 | +35.9 ps | +7.5 ps | 52,747 (+9.9%) | 2.15%, 2.27% | 70.3 mW | 44.2 mW | 8,011.6 um2 | 31,274.4 um2 | SIGNOFF PASS |
-| `alnair_rob_eco` | kit-update ECO, release 1.3, updated kit | 034 | +12.5 ps | +7.5 ps | 52,747 (+9.9%) | 2.19%, 2.34% | 71.7 mW | 45.40 mW | 8,011.6 um2 | 31,274.4 um2 | SIGNOFF PASS |
-| `alnair_rob_metal_eco` | metal-only change, release 1.4 | 037 | +12.5 ps | +7.4 ps | 52,747 (+9.9%) | 2.19%, 2.34% | 71.7 mW | 45.40 mW | 8,011.6 um2 | 31,274.4 um2 | SIGNOFF PASS |
-| `alnair_rob_1200` | 1,200 MHz grade, release 1.5 | 041 | +32.6 ps at 0.833 ns | +9.0 ps | 51,377 (+7.0%) | 2.22%, 2.19% | 74.2 mW | 45.40 mW | 7,799.8 um2 | 31,274.4 um2 | SIGNOFF PASS |
-| `alnair_rob_lp` | 1,100 MHz power and area recovery, release 1.8 (release 1.6's of run 047 in [doc/releases.rst](doc/releases.rst)) | 062 | +55.4 ps | +10.4 ps | 46,875 (−2.3%) | 2.07%, 2.11% | 67.2 mW | 40.94 mW, open | 7,514.4 um2 | 31,274.4 um2 | not signed off, power goal open |
-| `alnair_rob_w128` | window-128 derivative, release 1.7 | 058 | +47.7 ps | +9.7 ps | 42,303 (−1.6%) | 1.86%, 2.15% | 61.2 mW | 40.46 mW (no goal) | 6,820.2 um2 | 25,015.1 um2 | SIGNOFF PASS |
+| `alnair_rob` | current kit | 065 | +20.3 ps | +10.4 ps | 52,519 (+9.4%) | 2.11%, 1.96% | 68.4 mW | 42.28 mW | 7,926.0 um2 | 31,274.4 um2 | SIGNOFF PASS |
+| `alnair_rob_eco` | kit-update ECO, updated kit | 065 | +9.0 ps | +8.7 ps | 52,519 (+9.4%) | 2.14%, 2.02% | 69.8 mW | 43.52 mW | 7,926.6 um2 | 31,274.4 um2 | SIGNOFF PASS |
+| `alnair_rob_metal_eco` | metal-only change of release 1.4 | 065 | METAL_SETUP | METAL_HOLD | 52,519 (+9.4%) | METAL_IR | METAL_POWER | METAL_CELL | METAL_AREA | 31,274.4 um2 | not signed off, equivalence undecided (tool) |
+| `alnair_rob_1200` | 1,200 MHz grade | 065 | +36.4 ps at 0.833 ns | +10.5 ps | 51,649 (+7.6%) | 2.75%, 2.27% | 75.0 mW | 46.14 mW | 7,841.9 um2 | 31,274.4 um2 | SIGNOFF PASS |
+| `alnair_rob_lp` | 1,100 MHz power and area recovery | 065 | +45.4 ps | +13.2 ps | 47,640 (−0.7%) | 2.38%, 2.10% | 68.1 mW | 41.80 mW, open | 7,590.2 um2 | 31,274.4 um2 | not signed off, power goal open |
+| `alnair_rob_w128` | window-128 derivative | 065 | +34.2 ps | +10.9 ps | 42,113 (−2.1%) | 1.85%, 2.10% | 61.2 mW | 40.42 mW (no goal) | 6,793.7 um2 | 25,015.1 um2 | SIGNOFF PASS |
 
 In every configuration the bench gives 500 headers per 1,000 cycles over
 many QPs (at least 500), 250 for one QP (at least 250), 1000 beats of long
@@ -48,28 +50,36 @@ and a clean LVS, and rebuilds byte for byte.
 ## Status
 
 What is closed: the specification and interface, the review table, both
-protocol models, the frozen RTL and the change as a patch on it, the
-testbench with its figures, coverage and mutants, the constraints of both
-modes, the derived kit with its QA, the spare cells with their list and
-check in every layout, and six sets of hand-off views with their read-back.
-The whole sign-off command is closed on the current-kit layout (sixteen
-stitched scan chains, both clock trees), the ECO, the metal-only change
-(plan, record and mask check), the grade and the derivative (ECO stages,
-own checks, and the derivative's RTL and bench), and on the recovery apart
-from its power goal.
+protocol models, the RTL with its one change after the freeze, the release
+1.4 change as a patch on it, the testbench with its figures, coverage and
+mutants, the constraints of both modes, the derived kit with its QA, the
+spare cells with their list and check in every layout, and six sets of
+hand-off views with their read-back. The whole sign-off command is closed
+on the current-kit layout (sixteen stitched scan chains, both clock trees),
+the ECO, the grade and the derivative (ECO stages, own checks, and the
+derivative's RTL and bench), on the metal-only change apart from the
+command's equivalence check (plan, record and mask check), and on the
+recovery apart from its power goal.
 
 What is open:
 
-- The recovery's standard-cell power goal, 40.94 mW against at most 40.8 mW
+- The recovery's standard-cell power goal, 41.80 mW against at most 40.8 mW
   after four attempts, stays open in [signoff/pending](signoff/pending), so
-  **the recovery is not signed off**. Release 1.8's layout (run 062) took
-  the pass-through's repair cells out at their causes (42.47 to 40.94 mW),
-  and what limits it now is the data's own switching over the die
-  (specification, section 21.11). Every other check passes on its layout,
-  as does every own check.
-- The derivative's global route leaves 2 gcell edges over their adjusted
-  capacity before detailed routing, after three attempts, so the aim of
-  zero is not met (specification, section 22.18).
+  **the recovery is not signed off**. Release 1.8's layout drew 40.94 mW on
+  the RTL before the FIFO mend. Laid out again with it and the same
+  settings, the layout grew by 765 cells and drew 0.86 mW more (run 065,
+  specification, section 21.11). Every other check passes on its layout, as
+  does every own check.
+- The sign-off command's equivalence check leaves two ICRC registers of
+  the metal-only change undecided against the changed RTL's own synthesis,
+  a fault of the command that stands open in
+  [signoff/pending](signoff/pending), so **the metal-only change is not
+  signed off** by the command. The project's own equivalence run proves the
+  changed layout's whole netlist equal to the changed RTL from reset, and
+  every other check of the command passes on it.
+- The derivative's global route leaves 7 gcell edges over their adjusted
+  capacity before detailed routing (2 in release 1.7), so the aim of zero is
+  not met (specification, section 22.18).
 - Fault coverage is not measured, since no ATPG here finishes at this size.
 - The classifier branch for hlen 62 or 63 with a one- or two-byte last beat
   is reached by no run of the derivative's bench ([tb/README.rst](tb/README.rst)).
@@ -77,21 +87,21 @@ What is open:
   equivalence checker could neither prove nor refute it in 1200 s (run 017,
   [tb/README.rst](tb/README.rst)).
 
+The metal-only change was made again on the new kit-update ECO layout.
+Its gate list against run 034's netlist, `flow/hard_share_run034.eco`,
+stays in the tree outside the build and CI, and runs as
+`flow/hard_share.eco` at commit 22f6ff4 (release 1.8), which also rebuilds
+the layouts of releases 1.3 to 1.8.
+
 ## Release
 
-Release 1.8 is commit 8412ce2, and its figures come from runs 062 and 063.
+Release 1.9 is commit RELEASE_COMMIT, and its figures come from runs 065
+and 066.
 
-Run 063 ran `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
-the release commit made beside the locked limits, with an empty build folder
-and home folder. It rebuilt all six layouts and their views, and ran the
-whole sign-off command on each with the release bars and every own check.
-The lock passed in all six configurations. Releases 1.3 to 1.5 and the
-derivative ended in **SIGNOFF PASS**, and the recovery in SIGNOFF FAIL on
-its open power goal alone, its figures repeating run 062. Every own check
-passed (80 of 81 steps, the recovery's sign-off step the one failed), and
-the twelve layout files equal `runs/layout_hashes.txt`. CI on a clean clone
-of 8412ce2 with an empty home folder passed 55 of 55 steps in 23 minutes,
-beside the release run. Earlier releases and their runs are listed in
+Run 066 ran `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+commit RUN_COMMIT (the release's flow, settings and records, before these
+documents) made beside the locked limits, with an empty build folder and
+home folder. RELEASE_RESULT Earlier releases and their runs are listed in
 [doc/releases.rst](doc/releases.rst).
 
 ## Building and testing
@@ -142,7 +152,7 @@ The main targets are listed below, and every other one in
 | `make signoff` | the six configurations from the layout to GDS, their views, the whole sign-off command on each, and every own check; `SIGNOFF_ARGS=--release` adds the release bars |
 | `make synth floorplan place cts route final gds` | the flow stages of the current-kit layout, each redone only when its inputs change |
 | `make kit eco` | the updated kit derived from the installed one (`build/kit/`), and the kit-update ECO on the signed-off database (`build/eco/`) |
-| `make metal-eco metal-gds` | the metal-only change on run 034's routed database, its record, DEF, GDS and netlist |
+| `make metal-eco metal-gds` | the metal-only change on the kit-update ECO's routed database, its record, DEF, GDS and netlist |
 | `make grade-eco-gds lp-eco-gds w128-eco-gds` | the layouts of the grade, the recovery and the derivative to their ECO stage, in `build/g1200/`, `build/lp/` and `build/w128/` |
 | `make handoff handoff-eco handoff-metal grade-handoff lp-handoff w128-handoff` | the views of the six layouts, in `build/handoff/`, `build/handoff-eco/`, `build/handoff-metal/`, `build/handoff-1200/`, `build/handoff-lp/` and `build/handoff-w128/` |
 | `make readback` | the views read back at a small top level and in flat timing |
