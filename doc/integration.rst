@@ -9,25 +9,30 @@ Alnair-ROB Integration Notes
 
 Alnair-ROB (top module ``alnair_rob``) is the receive ordering and
 reorder-buffer block of one port of a 400GbE RoCEv2 NIC, in ASAP7. It is one
-flat level of 52,747 instances of the function and 2,724 spare cells as
-routed in run 033, against the 48,000 of
+flat level of 52,518 instances of the function and 2,724 spare cells as
+routed in run 066, against the 48,000 of
 the plan, with 14 SRAM macros. The receive path runs on clk_core at 1.1 GHz,
 and the transmit path's 576-bit pass-through bus crosses the block from north
-to south on its own clock, clk_tx, at 1.0 GHz. The layout of run 033 (release
-1.3) is signed off on the current ASAP7 kit, and ``make signoff`` with the
-release bars passed on the same layout in run 035. Its die, pins and macro
+to south on its own clock, clk_tx, at 1.0 GHz. The layout of run 066 (release
+1.9) is signed off on the current ASAP7 kit. Its die, pins and macro
 placement are those of release 1.2, its cells are placed anew around the
 spare cells of section 10, and its core is inset from the die, so that
 nothing of the block lies outside its outline (section 2.2).
 
-The kit-update ECO of run 034 (xp33 cells and SLVT flip-flops banned, 10%
+Release 1.9 lays every layout out again with the repeated FIFO read of the
+Alnair-ROB Specification, section 10.5, and makes the metal-only change of
+release 1.4 again on the new kit-update ECO layout, so every layout figure
+below is that of run 066 unless the text names an older run.
+
+The kit-update ECO of run 066 (xp33 cells and SLVT flip-flops banned, 10%
 more routing-layer capacitance) passes every sign-off check on the updated
 kit, the frozen check against the signed-off layout among them (section
-9.2). It keeps the outline, pins, ports, placement and clock trees, and has a
-second set of views. Release 1.4 changes that updated-kit layout in metal
-only, through the spare cells, to add the POOL_MODE register (section 11):
-the changed layout of run 037 is the one that goes forward, with a third set
-of views, and the two layouts of release 1.3 stay as they are. Release 1.5
+9.2). It keeps the outline, pins, ports, clock trees and, but for one
+resized buffer, the placement, and has a second set of views. Release 1.4
+changes that updated-kit layout in metal only, through the spare cells, to
+add the POOL_MODE register (section 11): the changed layout of run 066 is
+the one that goes forward, with a third set of views, and the current-kit
+layout and the kit-update ECO keep the release 1.3 function. Release 1.5
 adds a 1,200 MHz grade of the release 1.4 function, a layout of its own on
 the updated kit with a fourth set of views (section 12). Release 1.6 lays
 the release 1.4 function out again at 1,100 MHz for less power and area, in
@@ -84,7 +89,7 @@ Every pin lies on the die boundary. West and east pins alternate between M4
 (0.084 x 0.024 um) and M6 (0.069 x 0.032 um). North and south pins are on
 M7 (0.032 x 0.070 um). The bus groups sit on the edges below, with the span
 of their pin centres in the final layout of run 013, which release 1.1 (run
-021) keeps pin for pin.
+021) and the layouts of run 066 keep pin for pin.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +194,8 @@ straight down. clk_tx and rst_tx_n take the two slots between bits 287 and
      - 172.752 to 192.912
 
 The neighbours on the transmit path must use the same order. The floorplan
-check found every pin on its edge and the bits in order on runs 013 and 021.
+check found every pin on its edge and the bits in order on runs 013, 021 and
+066.
 
 2. Supply
 =========
@@ -332,18 +338,18 @@ below.
    * - Run
      - Rail
      - Worst drop
-   * - 033, current kit
+   * - 066, current kit
      - VDD
-     - 2.15%, 15.1 mV at (200.58, 133.65)
-   * - 033, current kit
+     - 2.11%, 14.8 mV at (38.04, 2.43)
+   * - 066, current kit
      - VSS
-     - 2.27%, 15.9 mV at (1.05, 117.18)
-   * - 034, updated kit
+     - 1.96%, 13.7 mV at (1.05, 117.18)
+   * - 066, updated kit
      - VDD
-     - 2.19%, 15.3 mV at (200.58, 133.65)
-   * - 034, updated kit
+     - 2.13%, 14.9 mV at (38.04, 2.43)
+   * - 066, updated kit
      - VSS
-     - 2.34%, 16.4 mV at (1.05, 117.18)
+     - 2.03%, 14.2 mV at (1.05, 117.18)
 
 The figure holds only for this bump pattern. A package with other bump
 positions, pitch or pad size needs the analysis again, with the feed points
@@ -367,39 +373,39 @@ without cell delays, so glitch power is not included.
      - Run
      - Basis
    * - Total
-     - 70.3 mW
-     - 033
+     - 68.5 mW
+     - 066
      - estimate, includes the macros
    * - Macros
-     - 26.1 mW
-     - 033
+     - 26.2 mW
+     - 066
      - estimate, see below
    * - Clock network
-     - 5.8 mW
-     - 033
+     - 6.3 mW
+     - 066
      - cells
    * - Registers
-     - 13.6 mW
-     - 033
+     - 12.5 mW
+     - 066
      - cells, the spare flip-flops' clock pins among them
    * - Combinational logic
-     - 24.9 mW
-     - 033
+     - 23.5 mW
+     - 066
      - cells
    * - Leakage
-     - 0.070 mW
-     - 033
+     - 0.044 mW
+     - 066
      - standard cells only, spares included
    * - Energy over the window
-     - 199 nJ in 2,835 ns
-     - 033
+     - 194 nJ in 2,835 ns
+     - 066
      - estimate, includes the macros
 
 The four groups from the clock network to the macros add up to the total.
 The SRAM Liberty views of the kit are typical only, and sign-off reads copies
 of them without internal and leakage power. The macro power is therefore the
 specification's figure of 2.5 mW per 256x128 macro and 1.2 mW per 128x64
-macro, 24.6 mW in all, plus 1.5 mW of switching on the nets that the FIFO
+macro, 24.6 mW in all, plus 1.6 mW of switching on the nets that the FIFO
 macros' read data drives, which the report books to the macros. The total,
 the macro figure, the energy and the IR drop of section 3 rest on that figure
 and are estimates. The macros' own leakage is not known apart from it. Power
@@ -435,9 +441,9 @@ functional signal crosses between them. In shift the tester drives both at
 The uncertainty is 30 ps for setup and 8 ps for hold in both modes. Each
 clock pin drives a BUFx16f beside it, with nothing else on the pin's net, and
 that buffer drives the trunk to the tree's root near the centre of the
-sinks. clk_core has seven levels from the pin to its registers and clk_tx
-four. The final stage report of the run 033 layout gives the insertion
-delays below, from the clock pin to the register clock pins.
+sinks. clk_core has seven to nine levels from the pin to its registers
+and clk_tx four. The final stage report of the run 066 layout gives the
+insertion delays below, from the clock pin to the register clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -452,39 +458,39 @@ delays below, from the clock pin to the register clock pins.
      - Port registers spread (ps)
    * - SS
      - clk_core
-     - 16,282
-     - 234.6 to 262.8
-     - 248.2
-     - 28.2
-     - 11.3
+     - 16,296
+     - 258.0 to 292.3
+     - 269.5
+     - 34.3
+     - 13.9
    * - SS
      - clk_tx
      - 2,303
-     - 147.3 to 157.6
-     - 153.6
-     - 10.2
-     - 6.3
+     - 155.9 to 164.7
+     - 159.9
+     - 8.8
+     - 4.8
    * - FF
      - clk_core
-     - 16,282
-     - 146.2 to 170.6
-     - 156.8
-     - 24.4
-     - 9.9
+     - 16,296
+     - 156.7 to 178.5
+     - 165.1
+     - 21.8
+     - 11.6
    * - FF
      - clk_tx
      - 2,303
-     - 90.0 to 96.0
-     - 93.1
-     - 6.0
-     - 3.2
+     - 92.6 to 101.9
+     - 96.8
+     - 9.2
+     - 5.1
 
 The sign-off clock check, with its own extraction, puts the mean arrival at
 the port registers a little later, as below. The updated kit's figures come
-from the ECO's sign-off (run 034). The current kit's port skew is at most
-16.2 ps, and its clock slew at most 34.9 ps at TT. The clk_core tree's mean
-arrival at SS is 8.8 ps earlier than in release 1.2 and clk_tx's 15.4 ps
-earlier, so a top balanced to release 1.2 must be balanced again.
+from the ECO's sign-off (run 066). The current kit's port skew is at most
+14.9 ps, and its clock slew at most 32.8 ps at TT. The clk_core tree's mean
+arrival at SS is 23.4 ps later than in release 1.3 (run 033) and clk_tx's
+7.1 ps later, so a top balanced to release 1.3 must be balanced again.
 
 .. list-table::
    :header-rows: 1
@@ -496,20 +502,20 @@ earlier, so a top balanced to release 1.2 must be balanced again.
      - clk_core mean, updated kit (ps)
      - clk_tx mean, updated kit (ps)
    * - SS
-     - 268.0
-     - 165.5
-     - 275.7
-     - 170.2
+     - 291.4
+     - 172.6
+     - 298.5
+     - 177.7
    * - TT
-     - 204.7
-     - 123.9
-     - 210.6
-     - 127.5
+     - 219.5
+     - 128.9
+     - 224.9
+     - 132.7
    * - FF
-     - 168.7
-     - 100.1
-     - 173.6
-     - 102.9
+     - 178.2
+     - 104.0
+     - 182.5
+     - 107.0
 
 The port budgets of section 8 count from the mean clock arrival at the
 block's port registers, not from the clock pin. The top's tree must
@@ -517,7 +523,7 @@ therefore clock the neighbours' port registers at that arrival, which means
 balancing the block's insertion delay at each corner. An early or late
 arrival at a neighbour moves directly into the budget of its interface. The
 Liberty models of section 9 carry the insertion delay in their port arcs
-(clk_core to ``wdat_data[0]`` takes about 460 ps at SS), so a top-level
+(clk_core to ``wdat_data[0]`` takes about 490 ps at SS), so a top-level
 analysis with propagated clocks accounts for it. In shift both clocks are
 timed in phase at the block's pins, and the skew that the top may add
 between the two pins is not given in the repository.
@@ -561,11 +567,12 @@ at which the pin is high.
      - every clk_core port unaffected
 
 The testbench measured 259 edges from the release of rst_core_n to
-``rx_tready`` in run 013. rst_core_n must also reset the parser's side of
-``rx`` and ``hdr``, the DMA engine's side of ``wcmd``, ``wdat`` and ``cp``,
-and the event receiver's side of ``evt`` (interface specification, section
-4). Neither specification requires an order between the two resets. Each may
-be asserted and released alone, with its own clock running.
+``rx_tready`` in run 013, and sign-off's bench again in run 066. rst_core_n
+must also reset the parser's side of ``rx`` and ``hdr``, the DMA engine's
+side of ``wcmd``, ``wdat`` and ``cp``, and the event receiver's side of
+``evt`` (interface specification, section 4). Neither specification requires
+an order between the two resets. Each may be asserted and released alone,
+with its own clock running.
 
 The path from each reset pin to its synchronizer is bounded to 0.9 ns in
 func, without clock latency, and has no hold check. In shift, scan_mode
@@ -590,7 +597,7 @@ The scan ports are listed below.
      - in
      - 1
      - west
-     - shift enable, 0 in func, also the SE of the 673 clock gates
+     - shift enable, 0 in func, also the SE of the 675 clock gates
    * - scan_mode
      - in
      - 1
@@ -610,7 +617,7 @@ The scan ports are listed below.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains were stitched
 by location after placement, with the clk_tx flops first, so that only one
 chain passes between the domains. The chains of the routed layout are listed
-below, from the own checks on run 035. No spare is in a chain.
+below, from the own checks on run 066. No spare is in a chain.
 
 .. list-table::
    :header-rows: 1
@@ -629,23 +636,23 @@ below, from the own checks on run 035. No spare is in a chain.
      - clk_tx, then clk_core through the lockup latch ``scan_lockup_1_0``
        (DLLx1, on the launching clock)
      - yes
-   * - 2 to 5
+   * - 2 to 12
      - 585
      - clk_core
      - yes
-   * - 6 to 15
+   * - 13 to 15
      - 584
      - clk_core
      - no
 
-The chains hold 9,350 SDFH flops. An inverting chain has an odd number of
+The chains hold 9,357 SDFH flops. An inverting chain has an odd number of
 inversions, so its output is the complement of the bit shifted in a chain
 length earlier. The four reset synchronizer flops are outside the chains.
 
 In shift the tester must hold scan_en and scan_mode at 1, drive clk_core and
 clk_tx at 100 MHz in phase, and keep both reset pins steady. Inputs and
 outputs are timed at 30% of the 10 ns period. The shift simulation of the
-routed netlist passed on all 16 chains in run 035. In func, scan_en and
+routed netlist passed on all 16 chains in run 066. In func, scan_en and
 scan_mode must be 0, and ``scan_out[i]`` follows the last register of chain
 i, so it is unknown after reset and must not be used. A capture mode
 (scan_en low with scan_mode high) is neither constrained nor checked, and
@@ -713,20 +720,20 @@ block signed off with the slacks below.
      - Run
    * - func setup
      - SS
-     - +47.4 ps
-     - 013
+     - +19.5 ps
+     - 066
    * - func hold
      - FF
-     - +9.6 ps
-     - 013
+     - +10.5 ps
+     - 066
    * - shift setup
      - SS
-     - +3,547 ps
-     - 014
+     - +3,583 ps
+     - 066
    * - shift hold
      - FF
-     - +9.6 ps
-     - 014
+     - +10.5 ps
+     - 066
 
 9. Views
 ========
@@ -735,7 +742,7 @@ block signed off with the slacks below.
 ---------------
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the
-final layout of run 033. They are for the current ASAP7 kit.
+final layout of run 066. They are for the current ASAP7 kit.
 
 .. list-table::
    :header-rows: 1
@@ -795,39 +802,42 @@ session on the layout. The read-back counts port delays from the clock
 port, and it finds that the models fold the register's clock latency into
 the bounds set with ``set_max_delay -ignore_clock_latency`` (the resets and
 the scan crossings), so a top that bounds those ports must allow for about
-150 to 260 ps of latency at SS.
+150 to 270 ps of latency at SS.
 
 Each SDC counts its clocks' port delays from the register nearest the mean
 clock arrival at the corner at which it was written, so a top must use the
-``_slow`` files at SS and the ``_fast`` files at FF, in both modes. One
-func SDC written at SS put ``scan_out[4]`` to ``scan_out[6]`` up to 15.9 ps
-off at FF, and one shift SDC up to 16 ps. The read-back runs each SDC in
-flat timing with the hand-off netlist and SPEF at its corner, and holds it
-to the layout with the project's own SDC of that mode: it must read
-cleanly, its clocks and case analysis must be equal, and every port's slack
-and each clock's worst register-to-register slack must lie within 10 ps.
-The netlist must link with no cell that lacks a timing view. The read-back
-reads the abstract, both models, the SDC of both modes at both corners, the
-netlist and the SPEF. The GDS is a copy of the file that sign-off reads, and
-the floorplan check holds it, with the abstract, inside the die. Its
-SHA-256, with the DEF's, is listed in ``runs/layout_hashes.txt``.
+``_slow`` files at SS and the ``_fast`` files at FF, in both modes. In
+release 1.3 one func SDC written at SS put ``scan_out[4]`` to
+``scan_out[6]`` up to 15.9 ps off at FF, and one shift SDC up to 16 ps. The
+read-back runs each SDC in flat timing with the hand-off netlist and SPEF at
+its corner, and holds it to the layout with the project's own SDC of that
+mode: it must read cleanly, its clocks and case analysis must be equal, and
+every port's slack and each clock's worst register-to-register slack must
+lie within 10 ps. The netlist must link with no cell that lacks a timing
+view. The read-back reads the abstract, both models, the SDC of both modes
+at both corners, the netlist and the SPEF. The GDS is a copy of the file
+that sign-off reads, and the floorplan check holds it, with the abstract,
+inside the die. Its SHA-256, with the DEF's, is listed in
+``runs/layout_hashes.txt``.
 
 9.2 Updated kit
 ---------------
 
 ``make handoff-eco`` writes the same set of views into
-``build/handoff-eco/`` from the ECO database of run 034 and the kit that
+``build/handoff-eco/`` from the ECO database of run 066 and the kit that
 ``scripts/derive_kit.py`` derives (xp33 cells and SLVT flip-flops kept but
 marked ``dont_use``, 10% more routing capacitance). The ECO's views are for
 the updated kit, and the views of section 9.1 are for the current kit, so
 the two sets must not be mixed. The ECO keeps the outline, the pins, the
-ports, the placement, the clock trees and the fourteen macros, so sections
-1, 2, 6 and 7 hold for both kits, and the abstracts of the two sets have the
-same pins. The ECO's netlist holds no banned cell. ``make signoff`` reads
-the updated kit's views back in the same way as the current ones.
+ports, the clock trees, the fourteen macros and the place of every cell but
+one buffer that its setup repair widened (``rebuffer18209``, one site west),
+and adds 8 buffers to the scan_en tree, so sections 1, 2, 6 and 7 hold for
+both kits, and the abstracts of the two sets have the same pins. The ECO's
+netlist holds no banned cell. ``make signoff`` reads the updated kit's views
+back in the same way as the current ones.
 
 The figures that change with the kit are given below, from the sign-off
-reports of run 033 (current kit) and run 034 (updated kit).
+reports of run 066 on the current-kit layout and on the kit-update ECO.
 
 .. list-table::
    :header-rows: 1
@@ -838,36 +848,36 @@ reports of run 033 (current kit) and run 034 (updated kit).
      - Updated kit
      - Unit
    * - Setup slack, func, SS
-     - +35.9
-     - +12.5
+     - +19.5
+     - +11.7
      - ps
    * - Hold slack, func and shift, FF
-     - +7.5
-     - +7.5
+     - +10.5
+     - +8.6
      - ps
    * - Static IR drop, VDD
-     - 2.15
-     - 2.19
+     - 2.11
+     - 2.13
      - %
    * - Static IR drop, VSS
-     - 2.27
-     - 2.34
+     - 1.96
+     - 2.03
      - %
    * - Total power at TT, workload window
-     - 70.33
-     - 71.69
+     - 68.47
+     - 69.83
      - mW
    * - Leakage power at TT
-     - 0.070
-     - 0.069
+     - 0.044
+     - 0.044
      - mW
    * - Mean clock arrival at SS, clk_core and clk_tx
-     - 268.0 and 165.5
-     - 275.7 and 170.2
+     - 291.4 and 172.6
+     - 298.5 and 177.7
      - ps
    * - SLVT share of instances
-     - 7.0
-     - 7.0
+     - 3.3
+     - 3.2
      - %
 
 The power, IR and macro figures of both kits rest on the SRAMs' typical-only
@@ -934,18 +944,24 @@ add no pin, so the abstract and the pin list hold for a changed layout.
 Release 1.4 adds limit register 3, POOL_MODE, whose bit 0 HARD_SHARE applies
 the pool's share rule at every occupancy (Alnair-ROB Specification, sections
 7, 8.2 and 18.3). It is made in metal only, through the spare cells of
-section 10, on the updated-kit layout of run 034, whose base layers are
-taken as released. That layout, changed, is the one that goes forward, and
+section 10, on the updated-kit layout of the kit-update ECO of run 066,
+whose base layers are taken as released. In release 1.9 the change is made
+again on that new layout, as the specification's section 18.3 gives it.
+That layout, changed, is the one that goes forward, and
 its views are those of ``make handoff-metal`` in ``build/handoff-metal/``.
-The current-kit layout of run 033 (section 9.1) and the kit-update ECO of
-run 034 (section 9.2) stay at release 1.3 and carry no POOL_MODE.
+The current-kit layout (section 9.1) and the kit-update ECO (section 9.2)
+of run 066 keep the release 1.3 function and carry no POOL_MODE.
 
 The change keeps the die, every pin and the pin order, the fourteen macros,
-every cell and its place, and the clock trees of run 034. Sections 1, 2, 5,
+every cell and its place, and the clock trees of the ECO. Sections 1, 2, 5,
 6 and 8 therefore hold for the changed layout as they stand, and its
-abstract is pin for pin that of run 034. Run 037 signed the changed layout
-off on the updated kit, with the frozen check against run 034's DEF
-passing.
+abstract is pin for pin that of the ECO. In run 066 the changed layout
+passed every check of the sign-off command on the updated kit but its
+equivalence check, the frozen check against the ECO's DEF among them. That
+check leaves two registers of the ICRC undecided against the changed RTL's
+own synthesis, a fault of the command that stands open, so the changed
+layout is not signed off by the command. The project's own equivalence run
+proves its whole netlist equal to the changed RTL from reset.
 
 11.2 Register map
 -----------------
@@ -992,9 +1008,9 @@ from the answer at index 3.
 11.3 Masks
 ----------
 
-``make check-masks`` compares the changed GDS with run 034's, layer by
+``make check-masks`` compares the changed GDS with the ECO's, layer by
 layer (``scripts/check_masks.py``): every cell placement is the same, and
-only routing layers differ. The layers that differ, from run 037's layout,
+only routing layers differ. The layers that differ, from run 066's layouts,
 are:
 
 .. list-table::
@@ -1008,69 +1024,69 @@ are:
      - Area that differs, um2
    * - M1 drawing (pin access)
      - 19/0
-     - 1,701,182
-     - 1,701,202
+     - 1,700,909
+     - 1,700,934
      - 0.0000
    * - M2 drawing
      - 20/0
-     - 700,274
-     - 700,411
-     - 1.2676
+     - 703,296
+     - 703,408
+     - 1.1480
    * - V1 drawing
      - 21/0
-     - 2,235,150
-     - 2,235,170
-     - 0.0603
+     - 2,232,891
+     - 2,232,916
+     - 0.0593
    * - V2 drawing
      - 25/0
-     - 287,978
-     - 288,044
-     - 0.0687
+     - 289,856
+     - 289,907
+     - 0.0755
    * - M3 drawing
      - 30/0
-     - 549,183
-     - 549,372
-     - 2.6974
+     - 553,660
+     - 553,827
+     - 3.0470
    * - V3 drawing
      - 35/0
-     - 137,412
-     - 137,471
-     - 0.0315
+     - 138,490
+     - 138,550
+     - 0.0328
    * - M4 drawing
      - 40/0
-     - 274,088
-     - 274,245
-     - 1.2239
+     - 277,858
+     - 277,986
+     - 0.9828
    * - V4 drawing
      - 45/0
-     - 110,716
-     - 110,757
-     - 0.0282
+     - 111,874
+     - 111,895
+     - 0.0213
    * - M5 drawing
      - 50/0
-     - 198,435
-     - 198,541
-     - 4.5036
+     - 202,436
+     - 202,500
+     - 3.5998
    * - V5 drawing
      - 55/0
-     - 40,291
-     - 40,309
-     - 0.0200
+     - 41,227
+     - 41,241
+     - 0.0261
    * - M6 drawing
      - 60/0
-     - 97,533
-     - 97,576
-     - 3.0446
+     - 101,739
+     - 101,751
+     - 3.1373
    * - V6 drawing
      - 65/0
-     - 28,203
-     - 28,213
-     - 0.0102
+     - 29,887
+     - 29,882
+     - 0.0133
    * - M7 drawing
      - 70/0
-     - 40,339
-     - 40,354
-     - 0.7172
+     - 42,990
+     - 42,982
+     - 2.1894
 
 No base layer differs: wells, fins, Gate, GCut, Active, the implants and
 threshold layers, LIG, LISD, V0, SDT and the cell boundaries are equal shape
@@ -1083,11 +1099,11 @@ and V1 to V6.
 11.4 Spares used and left
 -------------------------
 
-The change used 16 of the 2,724 spare cells: 15 carry its logic and one tie
-cell gives a constant low for a cut input. They stand in clusters 020 to 132,
-in header_channel_3, header_east, payload_middle and payload_east. The
-changed layout's spare list marks each with its function in the ``use``
-column; every other spare is ``free``.
+The change used 16 of the 2,724 spare cells: ten gates, one flip-flop and
+five re-drive buffers, and no tie cell. They stand in clusters 021 to 118,
+in header_channel_3, header_east and payload_middle. The changed layout's
+spare list marks each with its function in the ``use`` column; every other
+spare is ``free``.
 
 .. list-table::
    :header-rows: 1
@@ -1097,77 +1113,79 @@ column; every other spare is ``free``.
      - Master
      - At (um)
      - Function
-   * - spare_077_nand2_0
+   * - spare_071_nand2_0
      - NAND2x1
-     - 137.70, 66.15
+     - 143.37, 61.29
      - index3_n
-   * - spare_077_nor2_0
-     - NOR2x1
-     - 137.70, 67.50
-     - write3
    * - spare_068_inv_0
      - INVx1
      - 141.53, 58.05
+     - index3
+   * - spare_068_nand2_0
+     - NAND2x1
+     - 141.21, 58.05
      - write3_n
-   * - spare_058_mux2_0
-     - AO22x1
-     - 138.46, 49.68
-     - mode_next_n
-   * - spare_058_nor2_0
-     - NOR2x1
-     - 137.70, 50.22
-     - mode_d
-   * - spare_058_dff_0
-     - DFFHQNx1
-     - 138.94, 49.68
-     - hard_share, the POOL_MODE register
-   * - spare_049_inv_0
+   * - spare_058_inv_0
      - INVx1
-     - 141.53, 40.77
-     - hard_share_p
-   * - spare_039_mux2_0
+     - 138.13, 49.14
+     - write3
+   * - spare_049_mux2_0
      - AO22x1
-     - 138.46, 32.13
-     - crowded_mode
-   * - spare_071_nor2_0
+     - 142.78, 41.04
+     - mode_next_n
+   * - spare_049_nor2_0
      - NOR2x1
-     - 143.53, 61.56
+     - 141.37, 41.04
+     - mode_d
+   * - spare_049_dff_0
+     - DFFHQNx1
+     - 143.26, 41.04
+     - hard_share, the POOL_MODE register
+   * - spare_033_inv_0
+     - INVx1
+     - 143.05, 26.73
+     - hard_share_p
+   * - spare_033_mux2_0
+     - AO22x1
+     - 144.94, 27.27
+     - crowded_mode
+   * - spare_068_nor2_0
+     - NOR2x1
+     - 141.37, 58.32
      - read3
    * - spare_021_mux2_0
      - AO22x1
-     - 168.70, 15.12
+     - 168.70, 14.31
      - body0
-   * - spare_020_buf4_0
+   * - spare_118_buf4_0
      - BUFx4
-     - 138.56, 14.31
-     - re-drive of limit data bit 0
-   * - spare_071_buf4_0
-     - BUFx4
-     - 145.42, 61.29
-     - re-drive of the core reset
-   * - spare_116_buf4_0
-     - BUFx4
-     - 143.05, 92.07
-     - re-drive of the LIM_READ decode
-   * - spare_122_buf4_0
-     - BUFx4
-     - 143.26, 93.69
-     - re-drive of the limit write decode
-   * - spare_132_buf4_0
-     - BUFx4
-     - 134.24, 101.25
+     - 152.50, 92.61
      - re-drive of class index bit 0
-   * - spare_121_tie_0
-     - TIELOx1
-     - 193.05, 92.88
-     - constant low for the cut input of the index decode
+   * - spare_039_buf4_0
+     - BUFx4
+     - 138.89, 32.13
+     - re-drive of class index bit 1
+   * - spare_088_buf4_0
+     - BUFx4
+     - 143.05, 75.33
+     - re-drive of the limit write decode
+   * - spare_030_buf4_0
+     - BUFx4
+     - 143.05, 22.95
+     - re-drive of limit data bit 0, inverted
+   * - spare_084_buf4_0
+     - BUFx4
+     - 145.42, 73.98
+     - re-drive of the LIM_READ decode, inverted
 
-Left for later changes are 2,708 spares: 227 each of AOI21, OAI21, XOR2,
-XNOR2 and BUFx2, 226 DFFHQNx1 and 226 NAND2x1, 225 INVx1, 224 each of NOR2
-and AO22, 222 BUFx4 and 226 tie cells. Clusters 020, 039, 049, 058, 068, 071 and 077 in
-header_channel_3 have given up one to three cells each. The floorplan check
-measures the spare reach to every spare, used ones included, so the reach
-that the free spares leave is not measured or reported.
+Left for later changes are 2,708 spares: 227 each of AOI21, BUFx2, OAI21,
+TIELOx1, XNOR2 and XOR2, 226 DFFHQNx1, 225 each of NAND2x1 and NOR2x1, 224
+each of AO22 and INVx1 and 222 BUFx4. Clusters 030, 033, 039, 049, 058, 068,
+071, 084 and 088 in header_channel_3 have given up one to three cells each.
+The floorplan check measures the spare reach to every spare, used ones
+included (11.21 um at worst), and the reach that the free spares leave:
+16.79 um at worst, from ``hold14859`` to its nearest free NAND2, against the
+plan's 11.29 um.
 
 11.5 Views
 ----------
@@ -1175,75 +1193,73 @@ that the free spares leave is not measured or reported.
 ``make handoff-metal`` writes the views of the changed layout into
 ``build/handoff-metal/``: the same files as sections 9.1 and 9.2 list, for
 the updated kit, and the spare list with its ``use`` column. The views are
-for the updated kit and must not be mixed with those of section 9.1.
-``make signoff`` reads them back as it reads the others (``make
-readback-metal``): on the layout of run 037 the abstract's 2,825 pins with 5,225 shapes
-equal the DEF's, both models lie within 9.5 ps of flat timing at SS and FF,
-and the func and shift SDC of each corner read back with no difference in
-any of their 5,567 and 5,572 checks.
+for the updated kit and must not be mixed with those of section 9.1. ``make
+signoff`` reads them back as it reads the others (``make readback-metal``):
+on the layout of run 066 the abstract's 2,825 pins with 5,225 shapes equal
+the DEF's, both models lie within 6.8 ps of flat timing at SS and FF, and
+the func and shift SDC of each corner read back with no difference in any of
+their 5,567 and 5,572 checks.
 
 11.6 Figures before and after
 -----------------------------
 
-The changed layout against run 034's, from the sign-off reports of the
-kit-update ECO (run 034, judged again on its unchanged layout in this
-release's session with the same figures) and of the changed layout (run
-037), as ``scripts/compare_signoff.py`` writes them. Setup and hold are the
-worst slack of each mode at each corner.
+The changed layout against the kit-update ECO's, from the sign-off reports
+of both layouts in run 066, as ``scripts/compare_signoff.py`` writes them.
+Setup and hold are the worst slack of each mode at each corner.
 
 .. code-block:: text
 
    figure                unit  before  after   change
-   setup WNS, func, SS   ps    12.5    12.5    +0.0
+   setup WNS, func, SS   ps    11.7    11.7    +0.0
    setup TNS, func, SS   ps    0.0     0.0     +0.0
-   hold WNS, func, SS    ps    27.3    27.3    +0.0
+   hold WNS, func, SS    ps    32.6    32.6    +0.0
    hold TNS, func, SS    ps    0.0     0.0     +0.0
-   setup WNS, func, TT   ps    183.8   183.8   -0.0
+   setup WNS, func, TT   ps    180.4   180.0   -0.4
    setup TNS, func, TT   ps    0.0     0.0     +0.0
-   hold WNS, func, TT    ps    16.1    16.1    +0.0
+   hold WNS, func, TT    ps    20.9    20.9    +0.0
    hold TNS, func, TT    ps    0.0     0.0     +0.0
-   setup WNS, func, FF   ps    250.5   249.6   -0.9
+   setup WNS, func, FF   ps    242.9   242.9   +0.0
    setup TNS, func, FF   ps    0.0     0.0     +0.0
-   hold WNS, func, FF    ps    7.5     7.4     -0.1
+   hold WNS, func, FF    ps    8.6     8.6     +0.0
    hold TNS, func, FF    ps    0.0     0.0     +0.0
-   setup WNS, shift, SS  ps    3528.4  3528.4  +0.0
+   setup WNS, shift, SS  ps    3573.0  3573.0  +0.0
    setup TNS, shift, SS  ps    0.0     0.0     +0.0
-   hold WNS, shift, SS   ps    27.3    27.3    +0.0
+   hold WNS, shift, SS   ps    32.6    32.6    +0.0
    hold TNS, shift, SS   ps    0.0     0.0     +0.0
-   setup WNS, shift, TT  ps    3668.5  3668.5  -0.0
+   setup WNS, shift, TT  ps    3693.9  3693.9  +0.0
    setup TNS, shift, TT  ps    0.0     0.0     +0.0
-   hold WNS, shift, TT   ps    16.1    16.1    +0.0
+   hold WNS, shift, TT   ps    20.9    20.9    +0.0
    hold TNS, shift, TT   ps    0.0     0.0     +0.0
-   setup WNS, shift, FF  ps    3743.9  3743.9  -0.0
+   setup WNS, shift, FF  ps    3762.3  3762.3  +0.0
    setup TNS, shift, FF  ps    0.0     0.0     +0.0
-   hold WNS, shift, FF   ps    7.5     7.4     -0.1
+   hold WNS, shift, FF   ps    8.6     8.6     +0.0
    hold TNS, shift, FF   ps    0.0     0.0     +0.0
-   IR drop, VDD          %     2.19    2.19    +0.00
-   IR drop, VDD          mV    15.3    15.3    +0.0
-   IR drop, VSS          %     2.34    2.34    +0.00
-   IR drop, VSS          mV    16.4    16.4    +0.0
-   total power           mW    71.69   71.69   +0.00
-   leakage power         mW    0.069   0.069   -0.000
-   macro power           mW    26.29   26.29   +0.00
-   cell area             um2   8011.6  8011.6  +0.0
-   placed cells                55471   55471   +0
-   wire length           um    626806  627211  +405
-   wire capacitance      pF    117.88  118.00  +0.12
+   IR drop, VDD          %     2.13    2.13    +0.00
+   IR drop, VDD          mV    14.9    14.9    +0.0
+   IR drop, VSS          %     2.03    2.03    +0.00
+   IR drop, VSS          mV    14.2    14.2    +0.0
+   total power           mW    69.83   69.83   +0.00
+   leakage power         mW    0.044   0.044   -0.000
+   macro power           mW    26.32   26.32   +0.00
+   cell area             um2   7926.6  7926.6  +0.0
+   placed cells                55250   55250   +0
+   wire length           um    633439  633780  +341
+   wire capacitance      pF    118.73  118.81  +0.08
 
-The change moves no figure of the block by more than 1 ps: the new paths
-keep their margins (section 11.7), the 405 um of new wire add 0.12 pF, and
-the total power rises by 0.003 mW in the workload window. The instances stay as
-they were, 55,471 placed cells: 52,747 of the function, 16 spares that the
-change used and 2,708 spares left free. The power and IR figures rest on
-the SRAMs' typical-only views and the specification's macro power, as
-before, and are estimates.
+The largest change of a worst slack is 0.4 ps (setup, func, TT, from +180.4
+to +180.0 ps): the new paths keep their margins (section 11.7), the 341 um
+of new wire add 0.08 pF, and the total power rises by 0.000 mW in the
+workload window. The instances stay as they were, 55,250 placed cells:
+52,526 of the function, 16 spares that the change used and 2,708 spares left
+free. The power and IR figures rest on the SRAMs' typical-only views and the
+specification's macro power, as before, and are estimates.
 
 11.7 New paths
 --------------
 
 The slack through each pin that the change joins or adds, from the change's
-record (``build/metal_eco/6_metal.record.txt``, run 037): before the change
-on run 034's routed wires, and after it on the changed layout's extraction,
+record (``build/metal_eco/6_metal.record.txt``, run 066): before the change
+on the ECO's routed wires, and after it on the changed layout's extraction,
 in the layout flow's timing in the functional mode, in ps. Sign-off's own
 timing of the whole block is that of section 11.6.
 
@@ -1257,68 +1273,73 @@ timing of the whole block is that of section 11.6.
      - FF setup, before / after
      - FF hold, before / after
    * - drop rule (occupancy arm with HARD_SHARE)
-     - 517.5 / 362.2
-     - 158.3 / 186.5
-     - 684.7 / 623.2
-     - 79.1 / 92.2
+     - 89.7 / 29.8
+     - 152.1 / 190.8
+     - 491.2 / 462.3
+     - 69.9 / 85.0
    * - event body bit 0 (read of index 3)
-     - 188.0 / 104.9
-     - 124.0 / 154.8
-     - 512.2 / 478.8
-     - 48.1 / 60.2
+     - 166.1 / 95.7
+     - 119.4 / 151.4
+     - 482.7 / 449.3
+     - 43.8 / 56.0
    * - D of the POOL_MODE flip-flop
-     - new / 291.4
-     - new / 125.9
-     - new / 585.5
-     - new / 52.6
+     - new / 93.8
+     - new / 140.0
+     - new / 456.6
+     - new / 59.0
    * - limit data bit 0 (class_context[0])
-     - 88.4 / 61.9
-     - 112.6 / 136.5
-     - 437.3 / 424.3
-     - 58.1 / 67.7
-   * - limit write decode (pool OR4)
-     - 152.6 / 133.4
-     - 253.2 / 263.1
-     - 526.4 / 517.3
-     - 124.5 / 129.1
+     - 106.3 / 83.1
+     - 67.0 / 89.2
+     - 436.3 / 425.0
+     - 26.1 / 36.1
+   * - limit write decode (pool AND4)
+     - 268.6 / 269.9
+     - 230.5 / 229.1
+     - 581.3 / 580.8
+     - 111.6 / 112.2
    * - class index bit 1
-     - 219.0 / 157.3
-     - 305.0 / 322.9
-     - 533.6 / 512.3
-     - 155.6 / 163.3
+     - 215.7 / 178.7
+     - 294.0 / 309.0
+     - 539.8 / 530.9
+     - 141.4 / 148.8
    * - class index bit 0
-     - 156.5 / 123.4
-     - 171.9 / 179.3
-     - 511.9 / 492.7
-     - 83.9 / 87.9
+     - 344.8 / 93.8
+     - 356.0 / 365.4
+     - 576.2 / 456.6
+     - 201.0 / 206.6
    * - LIM_READ decode
-     - 145.3 / 104.9
-     - 205.3 / 222.1
-     - 511.4 / 493.9
-     - 80.2 / 87.3
+     - 205.5 / 137.8
+     - 191.7 / 202.8
+     - 549.4 / 513.8
+     - 81.0 / 84.3
    * - core reset into the new flip-flop
-     - 273.0 / 253.9
-     - 369.0 / 270.2
-     - 570.7 / 561.1
-     - 182.0 / 133.6
+     - 139.9 / 130.7
+     - 398.2 / 393.3
+     - 500.7 / 495.7
+     - 203.5 / 200.0
+   * - limit-index decode (the AND5 pin that moves)
+     - 254.3 / 264.7
+     - 248.8 / 228.7
+     - 564.2 / 565.6
+     - 114.0 / 103.8
 
-The new wire runs up to 71.6 um on a single net (``eco_read3``), against
+The new wire runs up to 71.0 um on a single net (``eco_read3``), against
 the spare reach of 11.29 um, because the signals that the change joins come
-from three units, over about 60 um by 90 um of the core. This is the first measured
-figure for the reach that release 1.2's margin gave: a change across units
-needs re-drive buffers at its sources, and five spare BUFx4 served here.
+from three units, over about 50 um by 85 um of the core. As in release 1.4,
+a change across units needs re-drive buffers at its sources, and five spare
+BUFx4 served here.
 
 11.8 Scan
 ---------
 
 The POOL_MODE flip-flop is a spare DFFHQNx1, which has no scan twin, so it
 is on no chain, and the chains of section 7 are unchanged. Shift and capture
-can neither set nor read it. The stuck-at faults of the 38 pins of the new
-logic that only it reads or passes on, 76 faults, are not observed by scan,
-and while it holds a one or is unknown it also hides the stuck-at-1 faults of the
-occupancy arm that the drop rule joins (Alnair-ROB Specification, section
-17). In capture it holds its last value, so a test program must hold the
-core reset through the test or take it as unknown. No test-pattern
+can neither set nor read it. The stuck-at faults of the 40 pins of the new
+logic that only it reads or passes on, 80 faults, are not observed by scan,
+and while it holds a one or is unknown it also hides the stuck-at-1 faults
+of the occupancy arm that the drop rule joins (Alnair-ROB Specification,
+section 17). In capture it holds its last value, so a test program must hold
+the core reset through the test or take it as unknown. No test-pattern
 generation was run on either release; the counts come from the netlist's
 structure.
 
@@ -1330,7 +1351,7 @@ structure.
 
 Release 1.5 adds a second speed grade, with clk_core at 1,200 MHz, laid out
 anew on the updated kit from the release 1.4 function (Alnair-ROB
-Specification, section 20). Its layout is that of run 041, after its ECO
+Specification, section 20). Its layout is that of run 066, after its ECO
 stage, and its views are those of ``make grade-handoff`` in
 ``build/handoff-1200/``. The 1,100 MHz layouts (sections 9 and 11) stay as
 they are, and the chip takes one grade or the other.
@@ -1374,11 +1395,11 @@ and the DMA engine must meet 30 ps and 37.5 ps less at their side.
      - 0.9 ns
      - 0.833 ns
    * - clk_core mean arrival at SS, sign-off
-     - 275.7 ps (run 034)
-     - 268.4 ps
+     - 298.5 ps (kit-update ECO)
+     - 301.0 ps
    * - clk_tx mean arrival at SS, sign-off
-     - 170.2 ps (run 034)
-     - 168.6 ps
+     - 177.7 ps (kit-update ECO)
+     - 164.7 ps
 
 The port delays of the grade's SDC count from the register nearest the mean
 clock arrival at each corner, as section 8 describes for the 1,100 MHz
@@ -1392,50 +1413,51 @@ views, so each SDC is for its corner only.
 ``alnair_rob_slow.lib`` and ``alnair_rob_fast.lib``, the func and shift SDC
 at SS and FF, and the spare list. The views must not be mixed with those of
 the 1,100 MHz layouts. ``make signoff`` reads them back as it reads the
-others: on the layout of run 041 the abstract's 2,825 pins with 5,225 shapes
-equal the DEF's, both models lie within 9.8 ps of flat timing at SS and FF,
+others: on the layout of run 066 the abstract's 2,825 pins with 5,225 shapes
+equal the DEF's, both models lie within 0.6 ps of flat timing at SS and FF,
 and the func and shift SDC of each corner read back with no difference in
-any of their checks.
+any of their 5,567 and 5,572 checks.
 
 12.4 Figures
 ------------
 
-The grade against the updated-kit layout of run 034 at 1,100 MHz, from the
-sign-off reports of both, as ``scripts/compare_signoff.py`` writes them.
-Setup and hold are the worst slack of each mode at each corner.
+The grade against the updated-kit layout of the kit-update ECO at 1,100
+MHz, from the sign-off reports of both in run 066, as
+``scripts/compare_signoff.py`` writes them. Setup and hold are the worst
+slack of each mode at each corner.
 
 .. code-block:: text
 
-   figure                unit  run 034 run 041 change
-   setup WNS, func, SS   ps    12.5    32.6    +20.1
-   hold WNS, func, SS    ps    27.3    28.1    +0.8
-   setup WNS, func, TT   ps    183.8   173.8   -10.0
-   hold WNS, func, TT    ps    16.1    18.5    +2.5
-   setup WNS, func, FF   ps    250.5   220.6   -29.9
-   hold WNS, func, FF    ps    7.5     9.0     +1.6
-   setup WNS, shift, SS  ps    3528.4  3584.1  +55.7
-   hold WNS, shift, SS   ps    27.3    28.1    +0.8
-   setup WNS, shift, TT  ps    3668.5  3703.2  +34.7
-   hold WNS, shift, TT   ps    16.1    18.5    +2.5
-   setup WNS, shift, FF  ps    3743.9  3766.1  +22.1
-   hold WNS, shift, FF   ps    7.5     9.0     +1.6
-   IR drop, VDD          %     2.19    2.22    +0.04
-   IR drop, VDD          mV    15.3    15.6    +0.3
-   IR drop, VSS          %     2.34    2.19    -0.15
-   IR drop, VSS          mV    16.4    15.3    -1.1
-   total power           mW    71.69   74.19   +2.50
-   leakage power         mW    0.069   0.079   +0.010
-   macro power           mW    26.29   28.79   +2.50
-   cell area             um2   8011.6  7799.8  -211.8
-   placed cells                55471   53957   -1514
-   wire length           um    626806  619814  -6992
-   wire capacitance      pF    117.88  115.76  -2.12
+   figure                unit  ECO     grade   change
+   setup WNS, func, SS   ps    11.7    36.4    +24.7
+   hold WNS, func, SS    ps    32.6    30.5    -2.1
+   setup WNS, func, TT   ps    180.4   157.4   -23.0
+   hold WNS, func, TT    ps    20.9    19.1    -1.8
+   setup WNS, func, FF   ps    242.9   216.0   -26.8
+   hold WNS, func, FF    ps    8.6     10.5    +1.9
+   setup WNS, shift, SS  ps    3573.0  3565.0  -8.0
+   hold WNS, shift, SS   ps    32.6    30.5    -2.1
+   setup WNS, shift, TT  ps    3693.9  3689.8  -4.1
+   hold WNS, shift, TT   ps    20.9    19.1    -1.8
+   setup WNS, shift, FF  ps    3762.3  3757.3  -5.0
+   hold WNS, shift, FF   ps    8.6     10.5    +1.9
+   IR drop, VDD          %     2.13    2.75    +0.62
+   IR drop, VDD          mV    14.9    19.3    +4.4
+   IR drop, VSS          %     2.03    2.27    +0.25
+   IR drop, VSS          mV    14.2    15.9    +1.7
+   total power           mW    69.83   75.00   +5.18
+   leakage power         mW    0.044   0.078   +0.034
+   macro power           mW    26.32   28.86   +2.54
+   cell area             um2   7926.6  7841.9  -84.7
+   placed cells                55250   54229   -1021
+   wire length           um    633439  629632  -3807
+   wire capacitance      pF    118.73  118.36  -0.37
 
 The total power is taken over each run's workload window at its own period
 (2,835 ns at 1,100 MHz, 2,599 ns at 1,200 MHz), and the macro power is the
 specification's figure at each clock (24.6 and 26.9 mW) with the switching
 power of the nets that the FIFO macros' read data drives. The total TNS is 0
-in every mode and corner of both runs. The power and drop rest on the SRAMs'
+in every mode and corner of both layouts. The power and drop rest on the SRAMs'
 typical-only views and are estimates.
 
 12.5 What differs from the 1,100 MHz layout
@@ -1448,30 +1470,30 @@ The differences that integration sees are listed below.
    :widths: 30 35 35
 
    * - Item
-     - 1,100 MHz (runs 034, 037)
-     - 1,200 MHz (run 041)
+     - 1,100 MHz (run 066, kit-update ECO and release 1.4's change)
+     - 1,200 MHz (run 066)
    * - instances of the function
-     - 52,747
-     - 51,377
+     - 52,526
+     - 51,649
    * - spare cells
      - 227 clusters, 2,724 cells; 16 used by release 1.4
      - 215 clusters, 2,580 cells, all free; a quarter of the clusters over
        the ICRC cone
    * - worst distance to a spare of each role
-     - 11.21 um (run 034); 16.52 um to the free spares after release 1.4
-     - 11.02 um
+     - 11.21 um; 16.79 um to the free spares after release 1.4
+     - 11.20 um
    * - POOL_MODE
      - a spare flip-flop, off the scan chains
      - an ordinary scan flip-flop (``u_pool.hard_share``) on a chain
    * - hold cells
-     - 7,511 buffers
-     - 5,702, most of them HB delay cells
+     - 6,079, most of them HB delay cells
+     - 5,893, most of them HB delay cells
    * - SLVT share
-     - 7.0%
-     - 9.1%
+     - 3.2%
+     - 10.1%
    * - clk_core tree
-     - 7 levels, skew 37.3 ps at sign-off
-     - 7 levels, skew 34.9 ps at sign-off
+     - 7 to 9 levels, skew 38.0 ps at the ECO's sign-off
+     - 7 to 8 levels, skew 37.1 ps at sign-off
 
 The spare list (``alnair_rob_spares.txt``) of the grade names its own 215
 clusters. A metal change on the grade takes spares by the rules of section
@@ -1487,19 +1509,22 @@ so a change there takes its spares through a cluster's BUFx4.
 The recovery lays the release 1.4 function out again on the updated kit at
 1,100 MHz for less power and area (Alnair-ROB Specification, section 21).
 It takes the place of release 1.4's changed layout (section 11) as the
-1,100 MHz layout that goes forward. Release 1.8's layout, that of run 062
-after its ECO stage, replaces release 1.6's of run 047, and its views are
-those of ``make lp-handoff`` in ``build/handoff-lp/``. Release 1.6's layout
-builds from its release commit e8a10ba. The clocks, port budgets and SDC
-are those of sections 7 and 8.
+1,100 MHz layout that goes forward. Release 1.9's layout, that of run 066
+after its ECO stage, lays release 1.8's settings out again with the
+repeated FIFO read and replaces release 1.8's of run 062, which replaced
+release 1.6's of run 047. Its views are those of ``make lp-handoff`` in
+``build/handoff-lp/``. Release 1.6's layout builds from its release commit
+e8a10ba, and release 1.8's from its release commit 8412ce2. The clocks,
+port budgets and SDC are those of sections 7 and 8.
 
-Both layouts keep the die, the core, every pin with its shape, edge, order
-and bit order, the fourteen macros in their places, the register map of
-section 11.2 and the cycle behaviour of release 1.4, so their abstracts are
-pin for pin that of release 1.4. Their cells, spares, clock trees, scan
-order and wiring are their own. The recovery meets the area goal of the
-specification and misses its power goal (40.94 mW in release 1.8 and
-42.47 mW in release 1.6, against at most 40.8 mW), which stays open.
+The recovery's layouts keep the die, the core, every pin with its shape,
+edge, order and bit order, the fourteen macros in their places, the
+register map of section 11.2 and the cycle behaviour of release 1.4, so
+their abstracts are pin for pin that of release 1.4. Their cells, spares,
+clock trees, scan order and wiring are their own. The recovery meets the
+area goal of the specification and misses its power goal (41.80 mW in
+release 1.9, 40.94 mW in release 1.8 and 42.47 mW in release 1.6, against
+at most 40.8 mW), which stays open.
 
 13.2 Views
 ----------
@@ -1508,49 +1533,56 @@ specification and misses its power goal (40.94 mW in release 1.8 and
 ``alnair_rob.gds``, ``.lef``, ``.v``, ``.spef``, the timing models
 ``alnair_rob_slow.lib`` and ``alnair_rob_fast.lib``, the func and shift SDC
 at SS and FF, and the spare list. ``make signoff`` reads them back as it
-reads the others (``lp-readback``, run 062): the abstract's 2,825 pins with
-5,225 shapes equal the DEF's, both models lie within 7.1 ps of flat timing
-at SS and FF, and the func and shift SDC of each corner read back with no
-difference in any of their checks.
+reads the others (``lp-readback``, on the layout of run 066): the
+abstract's 2,825 pins with 5,225 shapes equal the DEF's, both models lie
+within 0.7 ps of flat timing at SS and FF, and the func and shift SDC of
+each corner read back with no difference in any of their 5,567 and 5,572
+checks.
 
 13.3 Power and drop
 -------------------
 
-Release 1.8's layout against release 1.6's and release 1.4's, from the
-sign-off reports of runs 037, 047 and 062. Setup and hold are the worst
-slack of each mode at each corner.
+Release 1.9's layout against the earlier recovery layouts of releases 1.8
+and 1.6 (runs 062 and 047), which it replaces, and against release 1.4's
+changed layout as it stood before release 1.9 (run 037), from the sign-off
+reports of runs 037, 047, 062 and 066. These older columns are those of the
+earlier releases' layouts, and section 11.6 gives release 1.4's changed
+layout of run 066. Each column names the release and the run, and the last
+gives the change from release 1.8 to release 1.9. Setup and hold are the
+worst slack of each mode at each corner.
 
 .. code-block:: text
 
-   figure                unit    run 037  run 047  run 062   change 047 to 062
-   setup WNS, func, SS   ps         12.5     37.2     55.4    +18.2
-   hold WNS, func, SS    ps         27.3     36.4     37.1     +0.7
-   setup WNS, func, TT   ps        183.8    182.8    203.6    +20.8
-   hold WNS, func, TT    ps         16.1     20.2     22.0     +1.8
-   setup WNS, func, FF   ps        249.6    239.7    254.1    +14.4
-   hold WNS, func, FF    ps          7.4      9.9     10.4     +0.5
-   setup WNS, shift, SS  ps       3528.4   3655.1   3680.4    +25.3
-   hold WNS, shift, SS   ps         27.3     36.4     37.1     +0.7
-   setup WNS, shift, TT  ps       3668.5   3747.6   3765.6    +18.0
-   hold WNS, shift, TT   ps         16.1     20.2     22.0     +1.8
-   setup WNS, shift, FF  ps       3743.9   3798.8   3813.0    +14.2
-   hold WNS, shift, FF   ps          7.4      9.9     10.4     +0.5
-   total power           mW        71.69    68.78    67.22    -1.56
-   standard-cell power   mW        45.40    42.47    40.94    -1.53
-   leakage power         mW        0.069    0.047    0.051   +0.004
-   macro power           mW        26.29    26.31    26.28    -0.03
-   cell area             um2      8011.6   7521.0   7514.4     -6.6
-   placed cells                    55471    50457    49599     -858
-   wire length           um       627211   624568   617794    -6774
-   IR drop, VDD          %          2.19     2.35     2.07    -0.28
-   IR drop, VSS          %          2.34     2.11     2.11     0.00
+   figure                unit   1.4/037  1.6/047  1.8/062  1.9/066  change
+   setup WNS, func, SS   ps        12.5     37.2     55.4     42.4  -13.0
+   hold WNS, func, SS    ps        27.3     36.4     37.1     35.6  -1.5
+   setup WNS, func, TT   ps       183.8    182.8    203.6    171.2  -32.4
+   hold WNS, func, TT    ps        16.1     20.2     22.0     23.0  +1.0
+   setup WNS, func, FF   ps       249.6    239.7    254.1    229.0  -25.1
+   hold WNS, func, FF    ps         7.4      9.9     10.4     11.8  +1.4
+   setup WNS, shift, SS  ps      3528.4   3655.1   3680.4   3640.1  -40.3
+   hold WNS, shift, SS   ps        27.3     36.4     37.1     35.6  -1.5
+   setup WNS, shift, TT  ps      3668.5   3747.6   3765.6   3735.7  -29.9
+   hold WNS, shift, TT   ps        16.1     20.2     22.0     23.0  +1.0
+   setup WNS, shift, FF  ps      3743.9   3798.8   3813.0   3788.9  -24.1
+   hold WNS, shift, FF   ps         7.4      9.9     10.4     11.8  +1.4
+   total power           mW       71.69    68.78    67.22    68.03  +0.81
+   standard-cell power   mW       45.40    42.47    40.94    41.73  +0.79
+   leakage power         mW       0.069    0.047    0.051    0.048  -0.003
+   macro power           mW       26.29    26.31    26.28    26.29  +0.01
+   cell area             um2     8011.6   7521.0   7514.4   7575.0  +60.6
+   placed cells                   55471    50457    49599    50523  +924
+   wire length           um      627211   624568   617794   620709  +2915
+   IR drop, VDD          %         2.19     2.35     2.07     2.11  +0.04
+   IR drop, VSS          %         2.34     2.11     2.11     2.12  +0.01
 
-All three runs take the same workload window (2,835 ns at 0.909 ns) at TT.
+All four runs take the same workload window (2,835 ns at 0.909 ns) at TT.
 The macro power is the specification's 24.6 mW with the switching power of
 the nets that the FIFO macros' read data drives. The power and drop rest on
 the SRAMs' typical-only views and are estimates. The worst VDD drop of
 release 1.8 lies in the FIFO row (2.07%), the worst VSS drop in the payload
-band's west block (2.11%).
+band's west block (2.11%); those of release 1.9 lie in the FIFO row (2.11%)
+and at the west edge beside the payload band (2.12%).
 
 13.4 What differs for an integrator
 -----------------------------------
@@ -1559,27 +1591,32 @@ The differences that integration sees are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 25 25 26
+   :widths: 16 21 21 21 21
 
    * - Item
-     - Release 1.4 (run 037)
+     - Release 1.4's change (run 066)
      - Release 1.6 (run 047)
      - Release 1.8 (run 062)
+     - Release 1.9 (run 066)
    * - instances of the function
-     - 52,747
+     - 52,526
      - 47,733
      - 46,875
+     - 47,640
    * - spare cells
      - 227 clusters, 2,724 cells; 16 used by release 1.4
      - 227 clusters, 2,724 cells, all free, on the same lattice
      - as release 1.6
+     - as release 1.6
    * - worst distance to a spare of each role
-     - 11.21 um (run 034); 16.52 um to the free spares after release 1.4
+     - 11.21 um; 16.79 um to the free spares after release 1.4
      - 11.20 um
      - 11.10 um
+     - 11.50 um, over the plan's 11.29 um
    * - POOL_MODE
      - a spare flip-flop, off the scan chains
      - an ordinary scan flip-flop (``u_pool.hard_share``) on a chain
+     - as release 1.6
      - as release 1.6
    * - scan chains
      - 16, stitched by place after global placement
@@ -1587,35 +1624,43 @@ The differences that integration sees are listed below.
        ``u_passthru.out_data[331]``
      - 16, stitched along the clock trees; chain 0 ends on
        ``u_passthru.out_data[251]``
+     - 16, stitched along the clock trees; chain 0 ends on
+       ``u_passthru.stage1_data[205]``
    * - txp_out port buffers below the header macros
-     - in the channels, up to 12.8 um from their pins
+     - in the channels, up to 21.8 um from their pins
      - as release 1.4
      - 314 in the stage 2 fence above the macros, 88.7 to 88.9 um from
        their pins
+     - 314 in the stage 2 fence above the macros, 88.7 to 88.9 um from
+       their pins
    * - hold cells
-     - 7,511 buffers
+     - 6,079, most of them HB delay cells
      - 2,976, most of them HB delay cells
      - 3,497, most of them HB delay cells
+     - 3,802, most of them HB delay cells
    * - SLVT share
-     - 7.0%
+     - 3.2%
      - 4.4%
      - 5.7%
+     - 4.6%
    * - clk_core tree
-     - 7 levels, skew 37.3 ps at sign-off
+     - 7 to 9 levels, skew 38.0 ps at the ECO's sign-off
      - 7 to 8 levels, skew 36.0 ps at sign-off; gated branches rooted on
        BUFx8
      - 6 to 7 levels, 719 buffers, skew 39.6 ps at sign-off; gated
        branches rooted on BUFx8
+     - 6 to 9 levels, 774 buffers, skew 39.3 ps at sign-off; gated
+       branches rooted on BUFx8
 
-The txp_out outputs of release 1.8 leave their port buffers in the stage 2
-fence and run over the header macros to the south pins, so their
-clock-to-output delays differ from release 1.6's. The timing models carry
-them, and the budgets of section 8 hold at both corners. A metal change on
-the recovery takes spares by the rules of section 10. Its spare list names
-the same 227 clusters as release 1.3's, and none is used. Because the
-chains follow the clock tree, a test program takes the chain order from
-the recovery's netlist of its release, and not from release 1.4's or
-release 1.6's.
+The txp_out outputs of releases 1.8 and 1.9 leave their port buffers in the
+stage 2 fence and run over the header macros to the south pins, so their
+clock-to-output delays differ from those of releases 1.4 and 1.6. The timing
+models carry them, and the budgets of section 8 hold at both corners. A
+metal change on the recovery takes spares by the rules of section 10. Its
+spare list names the same 227 clusters as release 1.3's, and none is used.
+Because the chains follow the clock tree, a test program takes the chain
+order from the recovery's netlist of its release, and not from release 1.4's
+or an earlier release's.
 
 14. Release 1.7: Window-128 Derivative
 ======================================
@@ -1626,11 +1671,11 @@ release 1.6's.
 Release 1.7 adds the window-128 derivative, the release 1.4 function with
 the reorder window and span at 128 PSNs, which the NIC instantiates twice
 (Alnair-ROB Specification, section 22; Alnair-ROB Interface Specification,
-section 7). Its layout is that of run 058, after its ECO stage, on the
+section 7). Its layout is that of run 066, after its ECO stage, on the
 updated kit at 1,100 MHz, and its views are those of ``make w128-handoff``
 in ``build/handoff-w128/``. The clocks, port budgets and SDC are those of
-sections 7 and 8, unchanged. It is signed off with the release bars on its
-own configuration, ``signoff/alnair_rob_w128.toml``.
+sections 7 and 8, unchanged. It is signed off on its own configuration,
+``signoff/alnair_rob_w128.toml``.
 
 14.2 What changes for an integrator of release 1.4
 --------------------------------------------------
@@ -1686,31 +1731,32 @@ at the RTL freeze (``signoff/alnair_rob_w128.frozen.def``).
 ----------
 
 ``build/handoff-w128/`` holds the files of section 9.2 for the derivative,
-and ``make signoff`` reads them back (``w128-readback``, run 058). The
-abstract's 2,825 pins with 4,956 shapes equal the DEF's, both models lie
-within 8.0 ps of flat timing at SS and FF (``hdr_qpn[6]``), and the func and
-shift SDC of each corner read back with no difference in any of their
-5,561 and 5,568 checks. The spare list names 179 clusters, 2,148 cells, all
-free.
+and ``make signoff`` reads them back (``w128-readback``, on the layout of
+run 066). The abstract's 2,825 pins with 4,956 shapes equal the DEF's, both
+models lie within 8.4 ps of flat timing at SS and FF (``hdr_config``), and
+the func and shift SDC of each corner read back with no difference in any of
+their 5,561 and 5,568 checks. The spare list names 179 clusters, 2,148
+cells, all free.
 
 14.4 Timing at the ports
 ------------------------
 
-The worst port slacks of run 058 in flat timing with the func SDC, as the
-read-back reports them, are listed below. The port delays count from the
-register nearest the mean clock arrival at each corner, as in section 8.
+The worst port slacks of the layout of run 066 in flat timing with the func
+SDC, as the read-back reports them, are listed below. The port delays count
+from the register nearest the mean clock arrival at each corner, as in
+section 8.
 
 .. code-block:: text
 
    group             corner  setup ps  hold ps
-   clk_core inputs   SS         +67.6    +55.3   cp_ready
-   clk_core outputs  SS         +81.2    +97.2   cp_count[0]
-   clk_tx inputs     SS        +338.4    +40.4   rst_tx_n, txp_in_ctrl[0]
-   clk_tx outputs    SS        +139.1   +147.0   txp_out_ctrl[0]
-   clk_core inputs   FF        +271.8    +25.2   cp_ready
-   clk_core outputs  FF        +232.3    +41.3   cp_count[0]
-   clk_tx inputs     FF        +428.5    +11.2   rst_tx_n, txp_in_ctrl[0]
-   clk_tx outputs    FF        +326.8    +65.5   txp_out_ctrl[0]
+   clk_core inputs   SS         +35.9    +54.0   cp_ready
+   clk_core outputs  SS         +39.3    +90.8   cp_count[0]
+   clk_tx inputs     SS        +316.2    +53.6   rst_tx_n, txp_in_ctrl[0]
+   clk_tx outputs    SS        +148.2   +154.8   txp_out_ctrl[0]
+   clk_core inputs   FF        +245.9    +19.0   cp_ready
+   clk_core outputs  FF        +223.0    +35.7   cp_count[0]
+   clk_tx inputs     FF        +419.5    +15.5   rst_tx_n, txp_in_ctrl[0]
+   clk_tx outputs    FF        +348.5    +72.7   txp_out_ctrl[0]
 
 The 218 txp_out pins below the header macros are driven by port buffers in
 the stage 2 fence, about 89 um above the pins, and the wire to each pin
@@ -1720,26 +1766,27 @@ pass-through keeps its two clk_tx cycles from pin to pin.
 14.5 Power and drop
 -------------------
 
-The derivative draws 61.21 mW at TT on the workload window, 40.46 mW of it
-in standard cells and 20.76 mW in the macros (specification, section
-22.20). The static drop is 1.86% on VDD and 2.15% on VSS, against 3%. The
-drop analysis feeds each rail at points on the M9 straps under the bumps of
-the 1,100 MHz layouts' package grid (a bump of each rail every 50 um, VSS
-bumps 25 um east of VDD ones, three points under each 16 um pad). The
-fourth column of VSS bumps of that grid, at x = 184.95 um, lies off this
-die and is left out, so the derivative is fed by four columns of VDD bumps
-and three of VSS. A top whose bumps stand elsewhere must run the drop
-again. The power and drop rest on the SRAMs' typical-only views and are
-estimates.
+The derivative draws 61.22 mW at TT on the workload window, 40.42 mW of it
+in standard cells and 20.80 mW in the macros (run 066; release 1.7's figures
+are in the specification, section 22.20). The static drop is 1.85% on VDD
+and 2.10% on VSS, against 3%. The drop analysis feeds each rail at points on
+the M9 straps under the bumps of the 1,100 MHz layouts' package grid (a bump
+of each rail every 50 um, VSS bumps 25 um east of VDD ones, three points
+under each 16 um pad). The fourth column of VSS bumps of that grid, at
+x = 184.95 um, lies off this die and is left out, so the derivative is fed
+by four columns of VDD bumps and three of VSS. A top whose bumps stand
+elsewhere must run the drop again. The power and drop rest on the SRAMs'
+typical-only views and are estimates.
 
 14.6 Spares and metal changes
 -----------------------------
 
 A metal change on the derivative takes spares by the rules of section 10.
 The lattice has 179 clusters at a pitch of 8.64 um, none thinned, and
-every logic cell has a spare of each role within 11.15 um (limit 11.29 um).
-Sign-off's setup margin of +47.7 ps at SS gives two hops of wire a reach of
-17.0 um (specification, section 22.19). The chains follow the clock trees,
-so a test program takes the chain order from the derivative's netlist;
-chains 0 and 1 hold only pass-through flip-flops and end on
-``u_passthru.out_data[454]`` and ``[373]``.
+every logic cell has a spare of each role within 11.21 um (limit 11.29 um).
+Sign-off's setup margin of +34.2 ps at SS gives two hops of wire a reach of
+12.3 um by the hop model of the specification, section 16.7 (section 22.19
+gives release 1.7's margin). The chains follow the clock trees, so a test
+program takes the chain order from the derivative's netlist; chains 0 and 1
+hold only pass-through flip-flops and end on
+``u_passthru.stage1_data[500]`` and ``[70]``.

@@ -3402,8 +3402,8 @@ from pin to pin, and sign-off's port budgets hold.
 --------------------------
 
 Release 1.9 lays the recovery out again with the repeated FIFO read of
-section 10.5 and the same settings (run 065). It draws 41.80 mW of
-standard cells for 7,590.2 um2, so the power goal stays open, and its
+section 10.5 and the same settings (run 065). It draws 41.73 mW of
+standard cells for 7,575.0 um2 (run 066), so the power goal stays open, and its
 figures stand in the release document. The figures below are release
 1.8's.
 

@@ -105,14 +105,14 @@ and its change.
        open (40.94 mW against 40.8), every other check passing, setup
        +55.4 ps, hold +10.4 ps, 7,514.4 um2
    * - 1.9
-     - RELEASE_COMMIT
+     - 178c779
      - 066
-     - SIGNOFF PASS, setup +20.3 ps, hold +10.4 ps
-     - SIGNOFF PASS, setup +9.0 ps, hold +8.7 ps
+     - SIGNOFF PASS, setup +19.5 ps, hold +10.5 ps
+     - SIGNOFF PASS, setup +11.7 ps, hold +8.6 ps
      - the FIFO word read again while the egress is held, and every layout
        laid out again with it: the metal change made again on the new ECO
-       layout, the grade and the derivative SIGNOFF PASS, the recovery's
-       power goal open at 41.80 mW
+       layout (equivalence undecided by the command), the grade and the
+       derivative SIGNOFF PASS, the recovery's power goal open at 41.73 mW
 
 2. Sign-off Configurations and Results
 ======================================
@@ -120,8 +120,9 @@ and its change.
 2.1 Configurations
 ------------------
 
-Six configurations judge the six layouts, as listed below. The command's
-figures stand in ``runs/signoff.csv``.
+Six configurations judge the six layouts of release 1.9, all of them laid
+out in run 065, as listed below. The command's figures stand in
+``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -133,36 +134,38 @@ figures stand in ``runs/signoff.csv``.
      - Design description
      - Frozen check
    * - ``signoff/alnair_rob.toml``
-     - current-kit layout of run 033 (release 1.3)
+     - current-kit layout of run 065 (release 1.9)
      - ``signoff/alnair_rob.limits.toml``
      - ``design.json``
      - none, the signed-off layout that the ECO is held to
    * - ``signoff/alnair_rob_eco.toml``
-     - kit-update ECO of run 034 (release 1.3), on the derived kit
+     - kit-update ECO of run 065 (release 1.9), on the derived kit
      - ``signoff/alnair_rob.limits.toml``
      - ``design.json``
-     - against the signed-off layout, nothing changed but the ECO's cells
+     - against the signed-off layout, nothing changed but the ECO's cells;
+       one buffer that the ECO resizes moves one site and is listed
    * - ``signoff/alnair_rob_metal_eco.toml``
-     - changed layout of run 037 (release 1.4), on the derived kit, against the
-       changed RTL and its synthesis
+     - metal-only change of release 1.4, made on the ECO's layout of run 065
+       (release 1.9), on the derived kit, against the changed RTL and its
+       synthesis
      - ``signoff/alnair_rob.limits.toml``
      - ``design_metal_eco.json``
-     - against run 034's DEF: ports, pins, pin order, outline, placement, clock
-       tree and base layers kept, and V7, M8, V8 and M9 held unchanged
+     - against the kit-update ECO's DEF: ports, pins, pin order, outline,
+       placement, clock tree and base layers kept, and V7, M8, V8 and M9 held
+       unchanged
    * - ``signoff/alnair_rob_1200.toml``
-     - 1,200 MHz grade of run 041 (release 1.5), on the derived kit
+     - 1,200 MHz grade of run 065 (release 1.9), on the derived kit
      - ``signoff/alnair_rob_1200.limits.toml``, its own
      - ``design_1200.json`` (period 0.833 ns, the release 1.4 bench)
-     - against release 1.4's DEF: ports, pins, pin order and outline
+     - against the metal change's DEF: ports, pins, pin order and outline
    * - ``signoff/alnair_rob_lp.toml``
-     - recovery of run 062 (release 1.8; release 1.6's of run 047), on the
-       derived kit
+     - power and area recovery of run 065 (release 1.9), on the derived kit
      - ``signoff/alnair_rob_lp.limits.toml`` (every 1,100 MHz bar and the two
        goals of power and area)
      - ``design_lp.json`` (period 0.909 ns, the release 1.4 bench)
      - the same as the grade's
    * - ``signoff/alnair_rob_w128.toml``
-     - window-128 derivative of run 058 (release 1.7), on the derived kit
+     - window-128 derivative of run 065 (release 1.9), on the derived kit
      - ``signoff/alnair_rob_w128.limits.toml`` (every 1,100 MHz bar and the
        goal on its die area)
      - ``design_w128.json`` (period 0.909 ns, the derivative's bench)
@@ -174,12 +177,8 @@ figures stand in ``runs/signoff.csv``.
 -----------------------
 
 Each target is given below against the measured figure of each
-configuration. The first three columns are those of run 039, which repeated
-the sign-off figures of runs 033, 034 and 037. The grade's are those of run
-041, which run 042 repeated, the recovery's those of release 1.6's layout
-of run 047, which run 048 repeated, and the derivative's those of run 058.
-Release 1.8's layout of the recovery has its figures in section 8.2 and in
-the specification, section 21.11. The last two rows are the
+configuration. A figure without a run number is one of run 065, and
+section 2.3 gives the sources of the others. The last two rows are the
 recovery's own goals, and the other columns show the same figures for
 comparison.
 
@@ -191,10 +190,10 @@ comparison.
      - Goal
      - Current kit
      - After the ECO
-     - Metal change (1.4)
-     - 1,200 MHz grade (1.5)
-     - Recovery (1.6)
-     - Window-128 (1.7)
+     - Metal change
+     - 1,200 MHz grade
+     - Recovery
+     - Window-128
    * - Headers per 1,000 cycles, many QPs
      - at least 500
      - 500
@@ -232,7 +231,7 @@ comparison.
      - 99.8% and 99.5%
      - 99.8% and 99.5%
      - 99.9% and 99.8% with the two runs of the change; the release 1.3 suite
-       alone 99.8% and 99.5%, the same two points uncovered
+       alone 99.8% and 99.5%, the same two points uncovered (run 039)
      - 99.9% and 99.8% (the release 1.4 runs included)
      - 99.9% and 99.8% (the release 1.4 runs included)
      - 99.9% and 99.8% (one classifier branch that no run reaches)
@@ -240,132 +239,138 @@ comparison.
      - 26 of 30, 14 of 20 control
      - 30 of 30, 19 of 20
      - 30 of 30, 19 of 20
-     - 30 of 30, 19 of 20, with or without the change's runs; faults in the new
-       logic 5 of 5
+     - 30 of 30, 19 of 20, and the same without the change's runs (run 039);
+       faults in the new logic 5 of 5
      - 30 of 30, 19 of 20
      - 30 of 30, 19 of 20
      - 30 of 30, 20 of 20 (one of each proved equivalent)
    * - Setup slack, func at SS
      - at least 0
-     - +35.9 ps
-     - +12.5 ps
-     - +12.5 ps
-     - +32.6 ps at 0.833 ns
-     - +37.2 ps, above the 31.2 ps that the spare reach needs
-     - +47.7 ps, which gives two hops of wire 17.0 um
+     - +19.5 ps (run 066)
+     - +11.7 ps (run 066)
+     - +11.7 ps (run 066)
+     - +36.4 ps at 0.833 ns
+     - +42.4 ps, above the 31.2 ps that the spare reach needs (run 066)
+     - +34.2 ps, above the 31.2 ps that the spare reach needs
    * - Hold slack, func and shift at FF
      - at least 0
-     - +7.5 ps
-     - +7.5 ps
-     - +7.4 ps
-     - +9.0 ps
-     - +9.9 ps
-     - +9.7 ps
+     - +10.5 ps (run 066)
+     - +8.6 ps (run 066)
+     - +8.6 ps (run 066)
+     - +10.5 ps
+     - +11.8 ps (run 066)
+     - +10.9 ps
    * - Instances of the function
      - about 48,000
-     - 52,747 routed (+9.9%)
-     - 52,747 (+9.9%)
-     - 52,747 (+9.9%), the change on spares
-     - 51,377 routed (+7.0%)
-     - 47,733 routed (−0.6%)
-     - 42,303 routed (−1.6% of 43,000)
+     - 52,518 routed, +9.4% (run 066)
+     - 52,526, +9.4% (run 066)
+     - 52,526, +9.4%, the change on spares (run 066)
+     - 51,649 routed (+7.6%)
+     - 47,799 routed, −0.4% (run 066)
+     - 42,113 routed (−2.1% of 43,000)
    * - Spare cells
      - 40 gates and 4 flip-flops within reach of every unit
-     - 227 clusters, 2,724 cells, 4.9% of 55,471 instances and 4.1% of the
-       standard-cell area; a spare of each kind within 11.29 um of every logic
-       cell (worst 11.21 um)
+     - 227 clusters, 2,724 cells; 4.9% of 55,471 instances and 4.1% of the
+       standard-cell area, and a spare of each kind within 11.29 um of every
+       logic cell, worst 11.21 um (run 039)
      - the same cells, unchanged
-     - 16 used (10 gates, 5 BUFx4, 1 flip-flop; 1 tie), 2,708 free
-     - 215 clusters, 2,580 cells, 4.8% of 53,957 instances; pitch 17.28 um over
-       the ICRC cone, 8.64 um elsewhere; worst reach 11.02 um against 11.29 um
-     - 227 clusters, 2,724 cells on release 1.3's lattice, 5.4% of 50,457
-       instances; worst reach 11.20 um against 11.29 um
-     - 179 clusters, 2,148 cells, 4.8% of 44,451 instances, uniform lattice;
-       worst reach 11.15 um against 11.29 um
+     - 16 used (10 gates, 5 BUFx4, 1 flip-flop; no tie), 2,708 free
+     - 215 clusters, 2,580 cells, 4.8% of 54,229 instances and 4.0% of the
+       standard-cell area; pitch 17.28 um over the ICRC cone, 8.64 um
+       elsewhere; worst reach 11.20 um against 11.29 um (run 066)
+     - 227 clusters, 2,724 cells on release 1.3's lattice; 5.4% of 50,457
+       instances, worst reach 11.20 um against 11.29 um (run 047)
+     - 179 clusters, 2,148 cells, 4.9% of 44,261 instances, uniform lattice;
+       worst reach 11.15 um against 11.29 um (run 058)
    * - Utilization with spares
      - (reported)
-     - 60.7% of the core, 59.7% of the die
-     - unchanged
-     - unchanged
-     - 60.6% of the core
-     - 59.7% of the core
-     - 60.3% of the core
+     - 60.7% of the core, 59.7% of the die (run 039)
+     - unchanged (run 039)
+     - unchanged (run 039)
+     - 60.8% of the core
+     - 59.7% of the core (run 047)
+     - 60.2% of the core
    * - Banned instances (xp33, SLVT flip-flops)
      - 0 after the ECO
-     - 34 SLVT flip-flops
-     - 0
-     - 0
-     - 0
-     - 0
-     - 0
+     - 32 SLVT flip-flops, which the ECO swaps
+     - 0 (run 039)
+     - 0 (run 039)
+     - 0 (run 041)
+     - 0 (run 047)
+     - 0 (run 058)
    * - SLVT share
      - at most 32%
-     - 7.0%
-     - 7.0%
-     - 7.0%
-     - 9.1%
-     - 4.4%
-     - 3.3%
+     - 7.0% (run 039)
+     - 7.0% (run 039)
+     - 7.0% (run 039)
+     - 10.1% (run 066)
+     - 4.4% (run 047)
+     - 3.3% (run 058)
    * - Static IR drop per rail
      - at most 3%
-     - 2.15% VDD, 2.27% VSS
-     - 2.19% VDD, 2.34% VSS
-     - 2.19% VDD, 2.34% VSS
-     - 2.22% VDD, 2.19% VSS
-     - 2.35% VDD, 2.11% VSS
-     - 1.86% VDD, 2.15% VSS, on the package grid less its fourth VSS column
+     - 2.11% VDD, 1.96% VSS (run 066)
+     - 2.13% VDD, 2.03% VSS (run 066)
+     - 2.13% VDD, 2.03% VSS (run 066)
+     - 2.75% VDD, 2.27% VSS
+     - 2.11% VDD, 2.12% VSS (run 066)
+     - 1.85% VDD, 2.10% VSS, on the package grid less its fourth VSS column
    * - Total power at TT, workload window
      - (estimate)
-     - 70.3 mW
-     - 71.7 mW
-     - 71.7 mW
-     - 74.2 mW
-     - 68.8 mW
+     - 68.5 mW (run 066)
+     - 69.8 mW (run 066)
+     - 69.8 mW (run 066)
+     - 75.0 mW
+     - 68.0 mW (run 066)
      - 61.2 mW
    * - Clock trees
      - as release 1.2
-     - clk_core 7 levels, clk_tx 4, mean arrival 268.0 and 165.5 ps at SS
-     - unchanged, 275.7 and 170.2 ps at SS
-     - unchanged, 275.7 and 170.2 ps at SS
-     - clk_core 7 levels, clk_tx 4, mean arrival 268.4 and 168.6 ps at SS; skew
-       34.9 ps against 37.3 ps in run 034; 5,702 hold cells against 7,511
-     - clk_core 7 to 8 levels, clk_tx 4, mean arrival 288.5 and 167.8 ps at SS;
-       skew 36.0 ps against 37.3 ps in run 037; 2,976 hold cells against 7,511
-     - clk_core leaves of 40 sinks, 535 buffers, clk_tx 4 levels; mean arrival
-       265.2 ps at SS; skew 30.7 ps (flow's spread 28.4 ps); 3,449 hold cells
+     - clk_core 9 levels, clk_tx 4, 6,079 hold cells; mean arrival 268.0 and
+       165.5 ps at SS (run 039)
+     - unchanged; mean arrival 275.7 and 170.2 ps at SS (run 039)
+     - unchanged; mean arrival 275.7 and 170.2 ps at SS (run 039)
+     - clk_core 8 levels, clk_tx 4, mean arrival 301.0 and 164.7 ps at SS;
+       skew 37.1 ps; 5,893 hold cells, 601 of them from the ECO stage
+     - clk_core 9 levels, clk_tx 4, 3,991 hold cells; mean arrival 288.5 and
+       167.8 ps at SS, skew 36.0 ps (run 047)
+     - clk_core leaves of 40 sinks, 588 buffers in 9 levels, clk_tx 4 levels;
+       mean arrival 301.1 ps at SS; skew 29.9 ps (flow's spread 26.2 ps);
+       3,186 hold cells
    * - Frozen against the signed-off layout
      - nothing but the ECO's cells
      - (start)
-     - 34 cells swapped and 1 resized, none added, removed or moved
-     - against run 034: no cell added, removed, resized or moved, 36 nets
-       routed again
-     - against release 1.4: ports, pins, pin order and outline kept
-     - against release 1.4: ports, pins, pin order and outline kept
+     - 32 SLVT flip-flops swapped, 23 cells resized and 8 added on the
+       scan_en tree, none removed; one resized buffer moved one site, listed
+     - against the ECO's layout: no cell added, removed, resized or moved;
+       36 nets routed again (run 039)
+     - against the metal change: ports, pins, pin order and outline kept
+     - against the metal change: ports, pins, pin order and outline kept
+       (run 047)
      - against its RTL freeze: ports, pins, pin order and outline kept
-   * - Mask layers against run 034
+   * - Mask layers against the ECO's layout
      - routing layers only
      - (start)
      - (start)
      - M1 (pin access) to M7 and V1 to V6 differ; no base layer, no V7 to M9
+       (run 039, against run 034)
      - (new layout)
      - (new layout)
      - (new layout)
    * - Router violations, DRC, LVS
      - clean
+     - 0, 0 beyond stock, clean (run 039)
+     - 0, 0 beyond stock, clean (run 039)
+     - 0, 0 beyond stock, clean (run 039)
      - 0, 0 beyond stock, clean
-     - 0, 0 beyond stock, clean
-     - 0, 0 beyond stock, clean
-     - 0, 0 beyond stock, clean
-     - 0, 0 beyond stock, clean
+     - 0, 0 beyond stock, clean (run 047)
      - 0, 0 beyond stock, clean
    * - Utilization at freeze
      - 52%
-     - 52.2% of the die, 53.0% of the core
+     - 52.2% of the die, 53.0% of the core (run 039)
      - (frozen)
      - (frozen)
-     - 52.3% of the die, 53.1% of the core
-     - 52.2% of the die, 53.0% of the core
-     - 52.0% of the die, 52.9% of the core
+     - 52.3% of the die, 53.2% of the core (run 066)
+     - 52.2% of the die, 53.0% of the core (run 047)
+     - 52.0% of the die, 52.9% of the core (run 058)
    * - Outline
      - width 1.3 x height
      - die 201.10 x 155.52 um, core inset 2.16 um at the south and 0.27 um at
@@ -378,101 +383,131 @@ comparison.
        y = 2.16 um
    * - Shapes outside the die
      - none
-     - none in the DEF, GDS or abstract
-     - none
-     - none
-     - none in the DEF, GDS or abstract
-     - none in the DEF, GDS or abstract
-     - none in the DEF, GDS or abstract
+     - none in the DEF, GDS or abstract (run 039)
+     - none (run 039)
+     - none (run 039)
+     - none in the DEF, GDS or abstract (run 066)
+     - none in the DEF, GDS or abstract (run 047)
+     - none in the DEF, GDS or abstract (run 058)
    * - Port buffer to pin
      - within 10 um, or listed
      - worst 4.3 um; 196 listed south pins below macros, up to 21.8 um
-     - unchanged
-     - unchanged
+       (run 039)
+     - unchanged (run 039)
+     - unchanged (run 039)
+     - none beyond 10 um but the 196 listed south pins, up to 21.8 um; port
+       nets held after placement (run 066)
      - none beyond 10 um but the 196 listed south pins; port nets held after
-       placement
-     - none beyond 10 um but the 196 listed south pins; port nets held after
-       placement
+       placement (run 047)
      - none beyond 10 um but the 218 listed txp_out pins below the header
-       macros, buffered from the stage 2 fence (up to 89.0 um)
+       macros, buffered from the stage 2 fence, up to 89.0 um (run 058)
    * - Scan chains
      - 16, balanced
-     - 16 of 584 to 585 flops, shift clean, no spare in a chain
-     - the same
-     - the same; the POOL_MODE flip-flop is on no chain
-     - 16 of 584 to 585 flops, shift clean, POOL_MODE on a chain
-     - 16 of 584 to 585 flops along the clock trees, shift clean, POOL_MODE on
-       a chain
-     - 16 of 550 to 551 flops along the clock trees, shift clean
+     - 16 of 584 to 585 flops, shift clean, no spare in a chain (run 039)
+     - the same (run 039)
+     - the same; the POOL_MODE flip-flop is on no chain (run 039)
+     - 16 of 584 to 585 flops (run 066); shift clean, POOL_MODE on a chain
+       (run 041)
+     - 16 of 584 to 585 flops along the clock trees; POOL_MODE on a chain and
+       shift clean (run 047)
+     - 16 of 551 flops along the clock trees; shift clean (run 058)
    * - Control outputs after reset
      - never unknown
-     - known in every cycle
-     - known in every cycle
-     - known in every cycle
-     - known in every cycle
-     - known in every cycle
-     - known in every cycle
+     - known in every cycle (run 039)
+     - known in every cycle (run 039)
+     - known in every cycle (run 039)
+     - known in every cycle (run 041)
+     - known in every cycle (run 047)
+     - known in every cycle (run 058)
    * - Pin edges, bit order, macro orientation
      - as planned
      - every pin on its edge and where release 1.0 put it, 14 macros R0 or MY
+       (run 039)
      - pins, pin order and macros unchanged
-     - unchanged
+     - unchanged (run 039)
      - as release 1.4
-     - as release 1.4
+     - as release 1.4 (run 047)
      - every pin as its table gives it, pass-through at 16.576 + 0.256 k um on
-       both edges, 12 macros R0 or MY
+       both edges, 12 macros R0 or MY (run 058)
    * - Hand-off views read back
      - within 10 ps of flat
      - pins equal, models within 8.9 ps, func and shift SDC exact at SS and FF
+       (run 039)
      - pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF
+       (run 039)
      - pins equal, models within 9.5 ps, func and shift SDC exact at SS and FF
+       (run 039)
      - pins equal, models within 9.8 ps, func and shift SDC exact at SS and FF
+       (run 041)
      - pins equal, models within 6.1 ps, func and shift SDC exact at SS and FF
+       (run 047)
      - pins equal, models within 8.0 ps, func and shift SDC exact at SS and FF;
-       pin table equal
+       pin table equal (run 058)
    * - Layout rebuilt
      - byte for byte
-     - DEF and GDS equal to run 033
-     - DEF and GDS equal to run 034
-     - DEF and GDS equal to run 037
-     - DEF and GDS equal to run 041
-     - DEF and GDS equal to run 047
-     - DEF and GDS equal to run 058
+     - DEF and GDS equal to run 065 (run 066)
+     - DEF and GDS equal to run 065 (run 066)
+     - DEF and GDS equal to run 065 (run 066)
+     - DEF and GDS equal to run 065 (run 066)
+     - DEF and GDS equal to run 065 (run 066)
+     - DEF and GDS equal to run 065 (run 066)
    * - Standard-cell power at TT, workload window
      - at most 40.8 mW (recovery)
-     - 44.2 mW
-     - 45.40 mW
-     - 45.40 mW
-     - 45.40 mW at 1,200 MHz
-     - 42.47 mW, open after three attempts
-     - 40.46 mW (no goal)
+     - 42.29 mW (run 066)
+     - 43.51 mW (run 066)
+     - 43.51 mW (run 066)
+     - 46.14 mW at 1,200 MHz
+     - 41.73 mW, open (run 066)
+     - 40.42 mW (no goal)
    * - Standard-cell area, spares included
      - at most 7,600 um2 (recovery)
-     - 8,011.6 um2
-     - 8,011.6 um2
-     - 8,011.6 um2
-     - 7,799.8 um2
-     - 7,521.0 um2
-     - 6,820.2 um2
+     - 7,925.9 um2 (run 066)
+     - 7,926.6 um2 (run 066)
+     - 7,926.6 um2 (run 066)
+     - 7,841.9 um2
+     - 7,575.0 um2 (run 066)
+     - 6,793.7 um2
 
 2.3 Sources of the figures
 --------------------------
 
-Every figure of the first three columns comes from run 039 at commit
-119ad32. The grade's column comes from run 041, the whole sign-off command
-with ``--record`` and every own check on the grade's layout, and run 042 at
-commit 586e6c3 repeated every figure of all four columns. The recovery's
-column comes from run 047 and the derivative's from run 058, each the whole
-sign-off command with ``--record`` and every own check on its layout. The
-derivative's plan is 43,000 instances, and it has no power or area goal.
+The figures without a run number come from run 065 on the layouts whose DEF
+and GDS stand in ``runs/layout_hashes.txt``. The grade's and the
+derivative's are those of the whole sign-off command with ``--record`` on
+their layouts. For the current kit, the ECO, the metal change and the
+recovery, run 065 gives the bench, coverage, mutant and fault figures,
+which rest on the RTL and the bench alone, the ECO's frozen check, and the
+layout flow's reports of the tree levels, the spare lists, the scan chains
+that follow the trees and the changes of the ECO and the metal change. The
+hold cells are counted in each layout's DEF, and the instances of the
+function are the placed instances less the spare list. The ECO's frozen
+check lists one buffer, which the ECO resizes for setup and the legalizer
+moves one site west to fit the wider cell. The derivative's plan is 43,000
+instances, and it has no power or area goal.
+
+The whole sign-off command has not yet ended on the listed layouts of the
+current kit, the ECO, the metal change and the recovery, and of the
+project's own checks only the grade's RTL, floorplan and design checks have
+run on the layouts of release 1.9. Where a figure needs one of these, the
+table keeps the figure of the earlier layout, from run 039 in the first
+three columns, run 041 for the grade, run 047 for the recovery and run 058
+for the derivative. The metal change's equivalence check leaves two ICRC
+registers undecided, which stands open in ``signoff/pending`` as a fault of
+the command.
+
+Run 066 is ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout,
+with an empty build folder and home folder. It rebuilt the twelve layout
+files equal to ``runs/layout_hashes.txt``. In it the grade's sign-off ended
+in SIGNOFF PASS with the release bars and every figure of run 065, and the
+grade's RTL, floorplan and design checks passed.
 
 Power and IR drop include the specification's macro power on the SRAMs'
 typical-only views, so they are estimates. The sign-off macro power of
 26.1 mW is the locked 24.6 mW plus 1.5 mW of switching power on the nets
 that the FIFO macros' read data drives, which the power report books to the
 driving macro (run 013). The changed layout's 26.3 mW is made up the same
-way on the updated kit, and the grade's 28.8 mW is the locked 26.9 mW plus
-1.9 mW of the same kind.
+way on the updated kit, and the grade's 28.9 mW in run 065 is the locked
+26.9 mW plus 2.0 mW of the same kind.
 
 3. Release 1.3: Spare Cells and Kit-Update ECO
 ==============================================
@@ -1006,21 +1041,28 @@ RTL of release 1.8 with these models, six of the twelve bench runs fail
 
 Every layout was laid out once with the change, with its unchanged limits,
 bench, outline and pins, and signed off again with its own checks and
-views (run 065). The settings changed in five places, each for a sign-off
-or own-check miss of the new layouts:
+views (run 065). The settings changed in seven places, each for a
+sign-off, own-check or CI miss of the new layouts:
 
 - the route stage and the ECO stage of every layout repair the slew of the
   scan_en tree with the case analysis lifted (0.338 ns against 0.32 in the
   current-kit layout without it);
 - hold repair of the current-kit layout takes the HB delay cells, as the
-  other layouts' already did, which keeps its function at 52,519 instances
+  other layouts' already did, which keeps its function at 52,518 instances
   (+9.4%) instead of 53,258 (+11.0% of 48,000);
 - the current-kit clock trees are built to a slew of 45 ps, since a gated
   branch spread over 69 um read 60.9 ps at TT on the updated kit with the
   target of 50 ps, against the limit of 60 ps;
+- hold repair of every layout but the grade keeps off the nets between the
+  ports and their buffers, where an HB cell had taken wcmd_ready's port
+  buffer's place;
+- the recovery's and the derivative's placement moves a cell beyond the
+  spare reach towards its spare (one cell in the recovery, 11.50 um against
+  11.29 um);
 - the grade's ECO stage repairs hold below 5 ps (a miss of 1.2 ps at FF);
 - the crossing entries of the recovery's and the derivative's chain ends
-  name their new last flops.
+  name their new last flops, and the kit-update ECO's frozen check lists
+  the one buffer that its setup repair sized and the legalizer moved.
 
 The metal-only change of release 1.4 was made again on the new kit-update
 ECO layout. Its points were found again on the new netlist, and it takes
@@ -1039,7 +1081,16 @@ run. Release 1.6's picture of run 047 in section 6.3 is kept as it was.
 9.4 Release run
 ---------------
 
-RELEASE_RUN_TEXT
+From a clean checkout of 178c779 made beside the locked limits, with an
+empty build folder and home folder, run 066 ran the targets and steps of
+``make signoff`` with ``SIGNOFF_ARGS=--release`` in 97 minutes, the layouts
+by ``make -j3`` and the steps in two groups side by side. The current-kit
+layout, the ECO, the grade and the derivative ended in **SIGNOFF PASS**.
+The metal-only change ended in SIGNOFF FAIL on its equivalence check alone,
+which leaves two ICRC registers undecided, and the recovery on its open
+power goal alone (41.73 mW). 79 of 81 steps passed, every own check among
+them, and the twelve layout files equal ``runs/layout_hashes.txt``. CI on a
+clean clone of 178c779 passed 55 of 55 steps.
 
 10. Equivalence
 ===============

@@ -64,3 +64,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 063,2026-12-25,8412ce2,release 1.8,55.4,0.0,10.4,10,0,7514.4,46875,"make signoff SIGNOFF_ARGS=--release from a clean checkout beside the lock, empty build and home folders, 159 minutes: lock passed in all six; releases 1.3 to 1.5 and the derivative SIGNOFF PASS with the release bars; the recovery SIGNOFF FAIL on its power goal alone (40.941 mW, figures of run 062); 80 of 81 steps, 12 layout files equal their hashes; CI 55 of 55 in 23 minutes"
 064,2026-12-25,c0cd020,bench on the RTL before and after the FIFO mend,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"macro models that make the read word unknown after an edge without an access; sign-off's bench on release 1.8's RTL: 6 of 12 runs fail (workload, pool, icrc, config, backpressure with both seeds) on configuration replies and write data; with the repeated FIFO read 12 of 12 pass with release 1.8's figures; coverage and mutants pass"
 065,2026-12-25,9096197,six layouts signoff --record,20.3,0.0,10.4,24,0,7926.0,52519,"figures of the current-kit layout; every layout laid out again with the repeated FIFO read; scan_en tree repaired with the case analysis lifted (route and ECO stages), HB hold cells and 45 ps clock trees in the current-kit layout, ECO hold margin 5 ps in the grade, metal change on new points; kit-update ECO +9.0 ps, grade +36.4 ps, recovery +45.4 ps and 41.80 mW (goal open), derivative +34.2 ps; three runs killed for lack of memory and run again"
+066,2026-12-25,178c779,release 1.9,19.5,0.0,10.5,24,0,7925.9,52518,"make signoff's targets and steps with --release from a clean checkout beside the lock, empty build and home folders, layouts by make -j3 and the steps in two parallel groups, 97 minutes: lock passed in all six; current kit, ECO, grade and derivative SIGNOFF PASS; metal change SIGNOFF FAIL on its equivalence alone (two ICRC registers undecided, tool row); recovery SIGNOFF FAIL on its power goal alone (41.73 mW); 79 of 81 steps, 12 layout files equal their hashes; CI 55 of 55 in 28 minutes"

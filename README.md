@@ -24,9 +24,9 @@ standard cells coloured by unit.
 Six sign-off configurations in [signoff/](signoff/) judge the six layouts
 against their locked limits (`signoff/*.limits.toml`). Release 1.9 mends the
 payload FIFO's read (specification, section 10.5) and lays every layout out
-again with it. Each figure below comes from run 065, the whole sign-off
-command with `--record` on each layout, and run 066 repeated them from a
-clean checkout. Power and IR drop include the specification's macro power
+again with it. Each figure below comes from run 066, the sign-off command
+with the release bars on each layout from a clean checkout, whose grade and
+derivative figures repeat run 065's. Power and IR drop include the specification's macro power
 on the SRAMs' typical-only views, so they are estimates. The release
 history, the full table, the detail of each layout, the hand-off views and
 the repository's contents are given in [doc/releases.rst](doc/releases.rst).
@@ -34,11 +34,11 @@ the repository's contents are given in [doc/releases.rst](doc/releases.rst).
 | Configuration | Layout | Run | Setup, func at SS | Hold at FF | Instances of the function | IR drop, VDD and VSS | Power at TT | Standard-cell power | Standard-cell area | Die area | Sign-off |
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | Target | | | at least 0 | at least 0 | about 48,000 (43,000 for the derivative) | at most 3% | (estimate) | at most 40.8 mW (recovery) | at most 7,600 um2 (recovery) | 31,250 to 31,300 um2 (derivative 24,990 to 25,040) | SIGNOFF PASS |
-| `alnair_rob` | current kit | 065 | +20.3 ps | +10.4 ps | 52,519 (+9.4%) | 2.11%, 1.96% | 68.4 mW | 42.28 mW | 7,926.0 um2 | 31,274.4 um2 | SIGNOFF PASS |
-| `alnair_rob_eco` | kit-update ECO, updated kit | 065 | +9.0 ps | +8.7 ps | 52,519 (+9.4%) | 2.14%, 2.02% | 69.8 mW | 43.52 mW | 7,926.6 um2 | 31,274.4 um2 | SIGNOFF PASS |
-| `alnair_rob_metal_eco` | metal-only change of release 1.4 | 065 | METAL_SETUP | METAL_HOLD | 52,519 (+9.4%) | METAL_IR | METAL_POWER | METAL_CELL | METAL_AREA | 31,274.4 um2 | not signed off, equivalence undecided (tool) |
+| `alnair_rob` | current kit | 066 | +19.5 ps | +10.5 ps | 52,518 (+9.4%) | 2.11%, 1.96% | 68.5 mW | 42.29 mW | 7,925.9 um2 | 31,274.4 um2 | SIGNOFF PASS |
+| `alnair_rob_eco` | kit-update ECO, updated kit | 066 | +11.7 ps | +8.6 ps | 52,526 (+9.4%) | 2.13%, 2.03% | 69.8 mW | 43.51 mW | 7,926.6 um2 | 31,274.4 um2 | SIGNOFF PASS |
+| `alnair_rob_metal_eco` | metal-only change of release 1.4 | 066 | +11.7 ps | +8.6 ps | 52,526 (+9.4%) | 2.13%, 2.03% | 69.8 mW | 43.51 mW | 7,926.6 um2 | 31,274.4 um2 | not signed off, equivalence undecided (tool) |
 | `alnair_rob_1200` | 1,200 MHz grade | 065 | +36.4 ps at 0.833 ns | +10.5 ps | 51,649 (+7.6%) | 2.75%, 2.27% | 75.0 mW | 46.14 mW | 7,841.9 um2 | 31,274.4 um2 | SIGNOFF PASS |
-| `alnair_rob_lp` | 1,100 MHz power and area recovery | 065 | +45.4 ps | +13.2 ps | 47,640 (−0.7%) | 2.38%, 2.10% | 68.1 mW | 41.80 mW, open | 7,590.2 um2 | 31,274.4 um2 | not signed off, power goal open |
+| `alnair_rob_lp` | 1,100 MHz power and area recovery | 066 | +42.4 ps | +11.8 ps | 47,799 (−0.4%) | 2.11%, 2.12% | 68.0 mW | 41.73 mW, open | 7,575.0 um2 | 31,274.4 um2 | not signed off, power goal open |
 | `alnair_rob_w128` | window-128 derivative | 065 | +34.2 ps | +10.9 ps | 42,113 (−2.1%) | 1.85%, 2.10% | 61.2 mW | 40.42 mW (no goal) | 6,793.7 um2 | 25,015.1 um2 | SIGNOFF PASS |
 
 In every configuration the bench gives 500 headers per 1,000 cycles over
@@ -63,11 +63,11 @@ recovery apart from its power goal.
 
 What is open:
 
-- The recovery's standard-cell power goal, 41.80 mW against at most 40.8 mW
+- The recovery's standard-cell power goal, 41.73 mW against at most 40.8 mW
   after four attempts, stays open in [signoff/pending](signoff/pending), so
   **the recovery is not signed off**. Release 1.8's layout drew 40.94 mW on
   the RTL before the FIFO mend. Laid out again with it and the same
-  settings, the layout grew by 765 cells and drew 0.86 mW more (run 065,
+  settings, the layout grew by 924 cells and drew 0.79 mW more (run 066,
   specification, section 21.11). Every other check passes on its layout, as
   does every own check.
 - The sign-off command's equivalence check leaves two ICRC registers of
@@ -95,13 +95,21 @@ the layouts of releases 1.3 to 1.8.
 
 ## Release
 
-Release 1.9 is commit RELEASE_COMMIT, and its figures come from runs 065
-and 066.
+Release 1.9 is commit 178c779 (flow, settings and records) with the
+documents that follow it, and its figures come from runs 065 and 066.
 
-Run 066 ran `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
-commit RUN_COMMIT (the release's flow, settings and records, before these
-documents) made beside the locked limits, with an empty build folder and
-home folder. RELEASE_RESULT Earlier releases and their runs are listed in
+Run 066 ran the targets and steps of `make signoff` with
+`SIGNOFF_ARGS=--release` from a clean checkout of 178c779 made beside the
+locked limits, with an empty build folder and home folder, in 97 minutes:
+the layouts and views by `make -j3`, then the steps in two groups side by
+side, so it was not one `make signoff` call. The current-kit layout, the ECO,
+the grade and the derivative ended in **SIGNOFF PASS** with the release
+bars. The metal-only change ended in SIGNOFF FAIL on its equivalence check
+alone (30 passed) and the recovery on its power goal alone (29 passed), both
+open items. 79 of 81 steps passed, every own check among them, and the
+twelve layout files equal `runs/layout_hashes.txt`. CI on a clean clone of
+178c779 with an empty home folder passed 55 of 55 steps in 28 minutes.
+Earlier releases and their runs are listed in
 [doc/releases.rst](doc/releases.rst).
 
 ## Building and testing
