@@ -799,3 +799,18 @@ passed. The runs named test=NAME are the testbench runs with that plusarg.
      - test=workload, pool, icrc, config and backpressure with both seeds,
        which fail on the RTL without the change and pass with it (run
        064), and the four-state and gate-level runs on the same models.
+   * - BI
+     - While the pipeline was held with a FIFO word read, a dropped packet
+       or one with L = 0 queued behind the held beat was still skipped,
+       and its beats were freed at once although the held entry before
+       them in the ring was not. As the FIFO filled, the next packet's
+       beat was written into the held entry, and the repeated read sent
+       another packet's bytes as write data with no error event.
+     - serious
+     - Section 10.5: beats skipped while a read entry is outstanding are
+       freed together with it, so the free count never reaches past an
+       entry that may be read again. Rates, latencies and the budget of
+       section 13.3 are unchanged.
+     - the held-beat case of test=backpressure, which fails with both
+       seeds on the RTL without the change and passes with it in the
+       benches of release 1.3, release 1.4 and the derivative (run 067).

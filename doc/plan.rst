@@ -737,7 +737,10 @@ of a configuration packet goes to the configuration unit instead of ``wdat``.
 While the output and skid registers are both full, the realignment pipeline
 is held. A beat that was read just before is then read again from the same
 entry on every held cycle, because the macros keep a read word for one cycle
-only, and its entry is freed when the pipeline takes it.
+only, and its entry is freed when the pipeline takes it. Skips go on while
+the pipeline is held, but the beats skipped after a read entry lie behind it
+in the ring, so they are freed together with it, and no write reaches an
+entry while its word can still be read again.
 The conditions under which ``rx_tready`` falls are given in the interface
 specification, section 3.2.
 

@@ -1258,6 +1258,8 @@ module alnair_rob_tb;
     bench.cp_ready.set(100);
     bench.evt_ready.set(100);
     bench.rx_idle_percent = 0;
+
+    held_beat_case();
   endtask
 
   // No header is accepted while four runs wait in the drain queue, so a copy
@@ -1368,6 +1370,36 @@ module alnair_rob_tb;
     if (bench.model.copies.size() > 0)
       rob_log::fail("held copy of QP 51 not issued within 200 cycles of cp_ready rising with traffic stopped");
     wait_idle("held copy released");
+  endtask
+
+  // While the realignment pipeline is held with a beat read, the FIFO reads
+  // that beat's entry again, so no write may reach the entry. A dropped packet
+  // behind the beat is skipped meanwhile, and the two packets after it fill
+  // the FIFO. One of the head lengths ends on the held beat.
+  task automatic held_beat_case();
+    rob_command_t commands[$];
+    rob_packet    packet;
+    int           psn;
+
+    note_case("held beat: QP 62 heads of 3 to 7 beats with wdat_ready low, each followed by a one-beat packet with a bad ICRC and two 64-beat packets that fill the FIFO");
+    commands.push_back(context_write(62, new_context(62, 7, 0)));
+    send_commands(commands);
+    wait_idle("held beat setup");
+
+    psn = 0;
+    for (int beats = 3; beats <= 7; beats++) begin
+      bench.wdat_ready.hold_low = 1;
+      void'(send_data(62, psn, 64 * beats - 44));
+      packet = random_packet(bench.random, 62, psn + 1, 8);
+      corrupt(packet, bench.random);
+      bench.send(packet);
+      void'(send_data(62, psn + 1, 4052));
+      void'(send_data(62, psn + 2, 4052));
+      cycles(400);
+      bench.wdat_ready.set(100);
+      wait_idle("held beat");
+      psn += 3;
+    end
   endtask
 
   //----------------------------------------------------------------------------
