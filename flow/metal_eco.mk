@@ -82,12 +82,25 @@ $(METAL_DIR)/6_metal.edits.txt: $(METAL_DIR)/6_metal.plan.inputs
 	  --spares $(ECO_DIR)/6_eco.spares.txt --max-gates $(word 1,$(SPARE_FIX)) --max-flops $(word 2,$(SPARE_FIX)) \
 	  --reach $(SPARE_REACH) --plan $(METAL_DIR)/6_metal.plan.txt --edits $@ --nets $(METAL_DIR)/6_metal.nets.txt
 
+# The change's points and moved pins found again on a kit-update ECO layout
+# that was laid out anew: POINTS_FROM names a folder with the 6_eco.v and
+# 6_eco.def that the change was written for. The result is taken into the
+# change by hand, and the equivalence run of the changed layout proves it.
+POINTS_FROM ?=
+.PHONY: metal-points
+metal-points: $(ECO_DIR)/6_eco.odb
+	@test -n "$(POINTS_FROM)" || { echo "metal-points: POINTS_FROM must name the old layout's folder"; exit 1; }
+	@mkdir -p $(METAL_DIR)
+	python3 scripts/find_points.py $(METAL_CHANGE) --old-netlist $(POINTS_FROM)/6_eco.v --old-def $(POINTS_FROM)/6_eco.def \
+	  --new-netlist $(ECO_DIR)/6_eco.v --new-def $(ECO_DIR)/6_eco.def --liberty $(wildcard $(KIT_DIR)/lib/*_TT_*.lib*) \
+	  --out $(METAL_DIR)/hard_share.found.eco --report $(METAL_DIR)/hard_share.points.txt
+
 # A change whose point names another driver, and one with more gates than
 # the spare plan allows, must each stop the planner.
 .PHONY: metal-plan-bad
 metal-plan-bad: $(METAL_DIR)/6_metal.plan.inputs
 	@mkdir -p $(METAL_DIR)/plan-bad
-	sed 's/^point index1 \( *\S* *\)_07177_ /point index1 \1_07176_ /' $(METAL_CHANGE) > $(METAL_DIR)/plan-bad/driver.eco
+	sed 's/^point index1 \( *\S* *\)_06773_ /point index1 \1_06772_ /' $(METAL_CHANGE) > $(METAL_DIR)/plan-bad/driver.eco
 	@! cmp -s $(METAL_CHANGE) $(METAL_DIR)/plan-bad/driver.eco || { echo "metal-plan-bad: no driver was changed"; exit 1; }
 	@for case in driver gates; do \
 	  limit=$(word 1,$(SPARE_FIX)); change=$(METAL_DIR)/plan-bad/driver.eco; \
@@ -98,7 +111,7 @@ metal-plan-bad: $(METAL_DIR)/6_metal.plan.inputs
 	    --nets $(METAL_DIR)/plan-bad/$$case.nets.txt > $(METAL_DIR)/plan-bad/$$case.log 2>&1; then \
 	    cat $(METAL_DIR)/plan-bad/$$case.log; echo "metal-plan-bad: the $$case case was planned"; exit 1; fi; \
 	done
-	@grep -q "point index1: net _04607_ is driven by _07177_" $(METAL_DIR)/plan-bad/driver.log || \
+	@grep -q "point index1: net _04607_ is driven by _06773_" $(METAL_DIR)/plan-bad/driver.log || \
 	  { cat $(METAL_DIR)/plan-bad/driver.log; echo "metal-plan-bad: no driver failure"; exit 1; }
 	@grep -Eq "[0-9]+ gates and 1 flip-flops, over the plan's 8 and 4" $(METAL_DIR)/plan-bad/gates.log || \
 	  { cat $(METAL_DIR)/plan-bad/gates.log; echo "metal-plan-bad: no gate count failure"; exit 1; }
