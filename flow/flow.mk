@@ -248,33 +248,41 @@ $(ECO_DIR)/6_eco.gds: $(ECO_DIR)/6_eco.odb $(ECO_DIR)/klayout.lyt scripts/resave
 
 # The views that chip integration takes: GDS, abstract LEF, netlist, SPEF,
 # and a Liberty model and the SDC of each mode at each corner, for the current
-# kit from the signed-off layout and for the updated kit from the ECO. The
-# models' SDC are copies of the mode's without the port drivers.
+# kit from the signed-off layout and for the updated kit from the ECO.
 HANDOFF_DIR     ?= build/handoff
 HANDOFF_ECO_DIR := build/handoff-eco
 
 .PHONY: handoff-eco
 
+# The port delays of each mode count from the register nearest the mean
+# clock arrival, which the SDC picks as it is read. Where a tree's registers
+# fall into two groups either side of the mean, the port drivers alone move
+# the pick to the other group (clk_tx of the recovery, 11.2 ps). So a session
+# of the mode's whole SDC picks the register as the read-back's reference
+# does, and the model's SDC names it and leaves the drivers out.
 # $(call handoff_rules,folder,layout prefix,derived kit or empty,layout target)
 define handoff_rules
-$(1)/model_func.sdc: $(SDC_FUNC)
-	@mkdir -p $$(@D)
-	sed '/set_driving_cell/d' $$< > $$@
+.PRECIOUS: $(1)/picked_%.sdc $(1)/model_%.sdc
 
-$(1)/model_shift.sdc: $(SDC_SHIFT)
+$(1)/picked_%.sdc: $(4) $(SDC_FUNC) $(SDC_SHIFT) flow/handoff_reference.tcl flow/config.tcl $(GRADE_CONFIG)
 	@mkdir -p $$(@D)
-	sed '/set_driving_cell/d' $$< > $$@
+	HANDOFF_CORNER=$$(lastword $$(subst _, ,$$*)) HANDOFF_LAYOUT=$(2) HANDOFF_KIT=$(3) HANDOFF_OUT=$$@ \
+	HANDOFF_SDC=$$(if $$(filter func_%,$$*),$(SDC_FUNC),$(SDC_SHIFT)) \
+	$$(call pnr_run,flow/handoff_reference.tcl,$(1)/picked_$$*.log) || { grep -E "ERROR|Error" $(1)/picked_$$*.log | tail -20; exit 1; }
 
-$(1)/alnair_rob_%.lib: $(4) $(1)/model_func.sdc flow/handoff.tcl flow/config.tcl $(GRADE_CONFIG)
-	HANDOFF_CORNER=$$* HANDOFF_DIR=$(1) HANDOFF_LAYOUT=$(2) HANDOFF_KIT=$(3) HANDOFF_SDC=$(1)/model_func.sdc \
+$(1)/model_%.sdc: $(1)/picked_%.sdc scripts/model_sdc.py
+	python3 scripts/model_sdc.py $$(if $$(filter func_%,$$*),$(SDC_FUNC),$(SDC_SHIFT)) --picked $$< --out $$@
+
+$(1)/alnair_rob_%.lib: $(4) $(1)/model_func_%.sdc flow/handoff.tcl flow/config.tcl $(GRADE_CONFIG)
+	HANDOFF_CORNER=$$* HANDOFF_DIR=$(1) HANDOFF_LAYOUT=$(2) HANDOFF_KIT=$(3) HANDOFF_SDC=$(1)/model_func_$$*.sdc \
 	$$(call pnr_run,flow/handoff.tcl,$(1)/handoff_$$*.log) || { grep -E "ERROR|Error" $(1)/handoff_$$*.log | tail -20; exit 1; }
 
 $(1)/alnair_rob.lef $(1)/alnair_rob.v $(1)/alnair_rob_func_slow.sdc: $(1)/alnair_rob_slow.lib
 $(1)/alnair_rob_func_fast.sdc: $(1)/alnair_rob_fast.lib
 
-$(1)/alnair_rob_shift_%.sdc: $(4) $(1)/model_shift.sdc flow/handoff.tcl flow/config.tcl $(GRADE_CONFIG)
+$(1)/alnair_rob_shift_%.sdc: $(4) $(1)/model_shift_%.sdc flow/handoff.tcl flow/config.tcl $(GRADE_CONFIG)
 	HANDOFF_CORNER=$$* HANDOFF_MODE=shift HANDOFF_DIR=$(1) HANDOFF_LAYOUT=$(2) HANDOFF_KIT=$(3) \
-	HANDOFF_SDC=$(1)/model_shift.sdc \
+	HANDOFF_SDC=$(1)/model_shift_$$*.sdc \
 	$$(call pnr_run,flow/handoff.tcl,$(1)/handoff_shift_$$*.log) || { grep -E "ERROR|Error" $(1)/handoff_shift_$$*.log | tail -20; exit 1; }
 endef
 
