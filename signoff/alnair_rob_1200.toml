@@ -131,7 +131,7 @@ reason = "in shift the pins bypass the synchronizers, and the tester holds them 
 
 [[crossing]]
 scheme = "other"
-from   = ["u_passthru.stage1_data[8]"]
+from   = ["u_passthru.stage1_data[9]"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "the first chain holds only pass-through flops and ends on scan_out[0], which carries shift data alone and is unused in functional mode"

@@ -54,11 +54,6 @@ rcx  = "build/kit/rcx_patterns.rules"
 [frozen]
 start = "build/flow/6_final.def"
 keep  = ["ports", "pins", "pin_order", "outline", "logic", "placement", "clock_tree"]
-# The ECO's setup repair sized this buffer from BUFx3 to BUFx6f, and the
-# legalizer, which may move only new and resized cells, moved it one site
-# west (0.216 um) to make room for the wider cell (run 065).
-except = ["rebuffer18209"]
-reason = "resized for setup by the ECO and moved one site to fit its wider master"
 
 #------------------------------------------------------------------------------
 # Modes
@@ -134,7 +129,7 @@ reason = "in shift the pins bypass the synchronizers, and the tester holds them 
 
 [[crossing]]
 scheme = "other"
-from   = ["u_passthru.stage1_data[8]"]
+from   = ["u_passthru.stage1_data[9]"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "the first chain holds only pass-through flops and ends on scan_out[0], which carries shift data alone and is unused in functional mode"

@@ -137,10 +137,10 @@ reason = "in shift the pins bypass the synchronizers, and the tester holds them 
 
 [[crossing]]
 scheme = "other"
-from   = ["u_passthru.stage1_data[500]", "u_passthru.stage1_data[70]"]
+from   = ["u_passthru.out_data[230]", "u_passthru.stage1_data[384]"]
 to     = ["scan_out"]
 modes  = ["func"]
-reason = "the first two chains hold only pass-through flops and end on scan_out[0] and scan_out[1], which carry shift data alone and are unused in functional mode; the tree stage's chain list of the derivative's layout (run 065) names their last flops"
+reason = "the first two chains hold only pass-through flops and end on scan_out[0] and scan_out[1], which carry shift data alone and are unused in functional mode; the tree stage's chain list of the derivative's layout (run 067) names their last flops"
 
 [[crossing]]
 scheme = "reset"
