@@ -43,6 +43,12 @@ set clock_max_slew      50
 # for every step, they also served as weak buffers on scan-enable nets.
 set hold_cells {HB*xp67_ASAP7_75t_*}
 
+# Laid out again with the FIFO mend, the grade's function came to 52,960
+# instances (+10.3% of its target), most of the rise in hold cells on the
+# rx_tdata input registers, 1,651 against the current kit's 953. Hold repair
+# before the ECO stage keeps a margin of 8 ps, and the ECO stage its own.
+set hold_margin         8
+
 # The grade's hold repair may take the nets between the ports and their
 # buffers, as in its closed layout (run 065).
 set port_nets_held      0

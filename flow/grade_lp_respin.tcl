@@ -19,6 +19,15 @@ source flow/grade_lp.tcl
 set far_port_fence      {passthru_stage2 txp_out_*}
 
 #------------------------------------------------------------------------------
+# Clock trees
+#------------------------------------------------------------------------------
+
+# Laid out again with the FIFO mend, the BUFx8 roots of the gated branches
+# put the clk_core tree's mean latency at SS at 301.1 ps against the limit of
+# 300 ps. The roots take a BUFx12.
+set clock_gated_root_buffer BUFx12_ASAP7_75t_L
+
+#------------------------------------------------------------------------------
 # Timing repair
 #------------------------------------------------------------------------------
 
