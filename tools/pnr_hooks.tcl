@@ -66,6 +66,15 @@ proc flow_stage_allow {stage} {
   }
 }
 
+# The router times two inputs of a gate that carry one signal as switching
+# together, and its timing model takes every two inputs that one port reaches
+# so, also where the port's paths meet again far apart (hdr_config at the
+# AO21 of header[16], 66 ps apart at SS). Sign-off times inputs one by one,
+# so the views and their read-back do too.
+proc flow_signoff_inputs {} {
+  set_joint_inputs 0
+}
+
 # The repair also cures nets that switching neighbours could throw, with
 # inverter pairs and buffers that no limit asks for and that sign-off does
 # not time. A layout that leaves them out calls this once its floorplan is
