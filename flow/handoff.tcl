@@ -39,6 +39,10 @@ set_propagated_clock [all_clocks]
 source $rc_script
 read_spef $layout.spef
 
+if {[info commands flow_signoff_inputs] ne ""} {
+  flow_signoff_inputs
+}
+
 #------------------------------------------------------------------------------
 # Views
 #------------------------------------------------------------------------------

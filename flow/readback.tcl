@@ -31,6 +31,13 @@ foreach lib $corner_libs {
   read_liberty $lib
 }
 
+# The sessions time gate inputs as the views were written.
+proc signoff_inputs {} {
+  if {[info commands flow_signoff_inputs] ne ""} {
+    flow_signoff_inputs
+  }
+}
+
 if {$step eq "top"} {
 
   #----------------------------------------------------------------------------
@@ -99,6 +106,7 @@ if {$step eq "top"} {
 
   read_sdc $::env(READBACK_TOP_SDC)
   set_propagated_clock [all_clocks]
+  signoff_inputs
   foreach port [get_ports *] {
     puts $report "port [get_full_name $port] [get_property $port direction]\
       [get_property $port slack_max] [get_property $port slack_min]"
@@ -118,6 +126,7 @@ if {$step eq "top"} {
   read_sdc $func_sdc
   set_propagated_clock [all_clocks]
   read_spef $::env(READBACK_SPEF)
+  signoff_inputs
 
   # Worst slack in ps from a port to the registers that it reaches, or from
   # the registers to an output port. A bound with -ignore_clock_latency leaves
@@ -208,6 +217,8 @@ if {$step eq "top"} {
     read_spef $::env(READBACK_SPEF)
     write_sdc -map_hpins [file rootname $::env(READBACK_OUT)].sdc
   }
+
+  signoff_inputs
 
   # Clocks
   foreach clock [all_clocks] {

@@ -17,10 +17,9 @@ TOP = "alnair_rob_top"
 BLOCK = "alnair_rob"
 
 # The views of the signed-off layout and of the kit-update ECO agree with
-# their flat layouts within 2.5 ps, but for four header inputs whose setup
-# the model reads up to 6.9 ps (SS) and 4.4 ps (FF) pessimistic. The
-# tolerance leaves room for those, and stays below what a lost derate costs
-# the outputs (17 to 31 ps at SS). The SDC of each mode is written at each
+# their flat layouts within 0.8 ps, both sides timing gate inputs one by one
+# as sign-off does. The tolerance stays below what a lost derate costs the
+# outputs (17 to 31 ps at SS). The SDC of each mode is written at each
 # corner, since its port delays count from the register nearest that corner's
 # mean clock arrival, and reads back exactly at both. One SDC from SS put
 # clk_core outputs up to 16 ps off at FF, in either mode.
