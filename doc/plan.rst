@@ -1294,10 +1294,12 @@ The RTL is frozen at commit 001d660. The first synthesis of the full RTL gave
 5,590 um2 of cells, which set the die at 201.096 x 155.52 um, 31,274 um2. The
 locked limits hold the die area between 31,250 and 31,300 um2, through the
 kit-update ECO. A later RTL change needs a reason from a report, a review or
-a failing test, recorded in ``runs/``. The one such change, the repeated
-FIFO read of section 10.5, rests on the bench runs that failed with the
-macro models of section 12.2 (run 064), and every layout was laid out again
-with it.
+a failing test, recorded in ``runs/``. Two such changes were made, both to
+the payload FIFO of section 10.5: the repeated read of a held word, which
+rests on the bench runs that failed with the macro models of section 12.2
+(run 064), and the freeing of skipped beats together with a held one, which
+rests on the held-beat case of test=backpressure (run 067). Every layout
+was laid out again after each.
 
 The core spans the die's width and is inset by whole rows from its south and
 north edges, so that no shape of the block lies outside the die. A row's rail
@@ -1959,10 +1961,12 @@ metal-synth`` synthesizes the changed RTL with the release 1.3 design's
 script and settings. The change has its own sign-off configuration,
 ``signoff/alnair_rob_metal_eco.toml``, with the locked limits and the derived
 kit of section 18.2, and its own hand-off views (integration notes, section
-11). Since the repeated FIFO read of section 10.5 every layout was laid out
-again, and the change was made again on the new ECO layout (run 065). Its
-gate list against run 034's netlist is kept as
-``flow/hard_share_run034.eco``, which no build reads.
+11). Since the FIFO changes of section 10.5 every layout was laid out again,
+and the change was made again on each new ECO layout (runs 065 and 067). Its
+points are found on a new netlist by ``scripts/find_points.py`` (``make
+metal-points``), which matches each point's function of the registers on
+the old and the new netlist. Its gate list against run 034's netlist is kept
+as ``flow/hard_share_run034.eco``, which no build reads.
 
 The change needs the gates below, written against the ECO's netlist in
 ``flow/hard_share.eco``. They form the write enable of index 3 from the
@@ -2590,8 +2594,11 @@ layout is the one signed off.
 
 The grade's targets and the figures of run 041 are listed below. Release
 1.9 lays the grade out again with the repeated FIFO read of section 10.5
-and an ECO hold margin of 5 ps (run 065), and its figures stand in the
-release document.
+and an ECO hold margin of 5 ps (run 065). Release 1.10 lays it out again
+with skipped beats freed together with a held one, and hold repair before
+the ECO stage keeps 8 ps of margin in place of 10 ps, which holds the
+function at 52,483 instances (+9.3%) where 10 ps gave 52,960 (+10.3%, run
+067). The figures of both stand in the release document.
 
 .. list-table::
    :header-rows: 1
@@ -3406,9 +3413,13 @@ from pin to pin, and sign-off's port budgets hold.
 
 Release 1.9 lays the recovery out again with the repeated FIFO read of
 section 10.5 and the same settings (run 065). It draws 41.73 mW of
-standard cells for 7,575.0 um2 (run 066), so the power goal stays open, and its
-figures stand in the release document. The figures below are release
-1.8's.
+standard cells for 7,575.0 um2 (run 066). Release 1.10 lays it out again
+with skipped beats freed together with a held one, and the gated branches'
+roots take a BUFx12 in place of the BUFx8 of release 1.6, since the BUFx8
+roots put the clk_core tree's mean latency at SS at 301.1 ps against the
+300 ps of section 20.8 (297.9 ps with the BUFx12). It draws 41.42 mW for
+7,574.6 um2 (run 067), so the power goal stays open, and its figures stand
+in the release document. The figures below are release 1.8's.
 
 The layout of run 062 is compared below with run 047 and with the
 window-128 derivative's run 058 (section 22.20), on sign-off's figures on
@@ -4168,9 +4179,9 @@ report, a review or a failing test, recorded in ``runs/``.
 22.15 Layout and sign-off
 -------------------------
 
-Release 1.9 lays the derivative out again with the repeated FIFO read of
-section 10.5 and the same settings (run 065), and its figures stand in the
-release document. Release 1.7's layout was that of run 058, built by ``make w128-eco-gds``
+Releases 1.9 and 1.10 lay the derivative out again with the FIFO changes
+of section 10.5 and the same settings (runs 065 and 067), and its figures
+stand in the release document. Release 1.7's layout was that of run 058, built by ``make w128-eco-gds``
 from the frozen RTL through synthesis, the floorplan of section 22.9, the
 placement with the scan flip-flops, the clock trees, routing, the final
 stage and the ECO stage, whose layout is the signed one
