@@ -9,28 +9,31 @@ Alnair-ROB Integration Notes
 
 Alnair-ROB (top module ``alnair_rob``) is the receive ordering and
 reorder-buffer block of one port of a 400GbE RoCEv2 NIC, in ASAP7. It is one
-flat level of 52,518 instances of the function and 2,724 spare cells as
-routed in run 066, against the 48,000 of
+flat level of 50,866 instances of the function and 2,724 spare cells as
+routed in run 067, against the 48,000 of
 the plan, with 14 SRAM macros. The receive path runs on clk_core at 1.1 GHz,
 and the transmit path's 576-bit pass-through bus crosses the block from north
-to south on its own clock, clk_tx, at 1.0 GHz. The layout of run 066 (release
-1.9) is signed off on the current ASAP7 kit. Its die, pins and macro
+to south on its own clock, clk_tx, at 1.0 GHz. The layout of run 067 (release
+1.10) is signed off on the current ASAP7 kit. Its die, pins and macro
 placement are those of release 1.2, its cells are placed anew around the
 spare cells of section 10, and its core is inset from the die, so that
 nothing of the block lies outside its outline (section 2.2).
 
-Release 1.9 lays every layout out again with the repeated FIFO read of the
-Alnair-ROB Specification, section 10.5, and makes the metal-only change of
-release 1.4 again on the new kit-update ECO layout, so every layout figure
-below is that of run 066 unless the text names an older run.
+Release 1.9 laid every layout out again with the repeated FIFO read of the
+Alnair-ROB Specification, section 10.5, and made the metal-only change of
+release 1.4 again on the new kit-update ECO layout. In release 1.10 the
+beats skipped while a read FIFO word is held are freed together with that
+word (the same section), and every layout is laid out again, the metal-only
+change included, so every layout figure below is that of run 067 unless the
+text names an older run.
 
-The kit-update ECO of run 066 (xp33 cells and SLVT flip-flops banned, 10%
+The kit-update ECO of run 067 (xp33 cells and SLVT flip-flops banned, 10%
 more routing-layer capacitance) passes every sign-off check on the updated
 kit, the frozen check against the signed-off layout among them (section
-9.2). It keeps the outline, pins, ports, clock trees and, but for one
-resized buffer, the placement, and has a second set of views. Release 1.4
+9.2). It keeps the outline, pins, ports, clock trees and placement, swaps
+27 SLVT flip-flops for LVT ones, and has a second set of views. Release 1.4
 changes that updated-kit layout in metal only, through the spare cells, to
-add the POOL_MODE register (section 11): the changed layout of run 066 is
+add the POOL_MODE register (section 11): the changed layout of run 067 is
 the one that goes forward, with a third set of views, and the current-kit
 layout and the kit-update ECO keep the release 1.3 function. Release 1.5
 adds a 1,200 MHz grade of the release 1.4 function, a layout of its own on
@@ -89,7 +92,7 @@ Every pin lies on the die boundary. West and east pins alternate between M4
 (0.084 x 0.024 um) and M6 (0.069 x 0.032 um). North and south pins are on
 M7 (0.032 x 0.070 um). The bus groups sit on the edges below, with the span
 of their pin centres in the final layout of run 013, which release 1.1 (run
-021) and the layouts of run 066 keep pin for pin.
+021) and the layouts of run 067 keep pin for pin.
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +197,8 @@ straight down. clk_tx and rst_tx_n take the two slots between bits 287 and
      - 172.752 to 192.912
 
 The neighbours on the transmit path must use the same order. The floorplan
-check found every pin on its edge and the bits in order on runs 013, 021 and
-066.
+check found every pin on its edge and the bits in order on runs 013, 021,
+066 and 067.
 
 2. Supply
 =========
@@ -338,18 +341,18 @@ below.
    * - Run
      - Rail
      - Worst drop
-   * - 066, current kit
+   * - 067, current kit
      - VDD
-     - 2.11%, 14.8 mV at (38.04, 2.43)
-   * - 066, current kit
+     - 2.11%, 14.8 mV at (200.58, 133.65)
+   * - 067, current kit
      - VSS
-     - 1.96%, 13.7 mV at (1.05, 117.18)
-   * - 066, updated kit
+     - 2.00%, 14.0 mV at (4.00, 120.42)
+   * - 067, updated kit
      - VDD
-     - 2.13%, 14.9 mV at (38.04, 2.43)
-   * - 066, updated kit
+     - 2.14%, 15.0 mV at (200.58, 133.65)
+   * - 067, updated kit
      - VSS
-     - 2.03%, 14.2 mV at (1.05, 117.18)
+     - 2.05%, 14.4 mV at (4.00, 120.42)
 
 The figure holds only for this bump pattern. A package with other bump
 positions, pitch or pad size needs the analysis again, with the feed points
@@ -373,32 +376,32 @@ without cell delays, so glitch power is not included.
      - Run
      - Basis
    * - Total
-     - 68.5 mW
-     - 066
+     - 68.3 mW
+     - 067
      - estimate, includes the macros
    * - Macros
      - 26.2 mW
-     - 066
+     - 067
      - estimate, see below
    * - Clock network
-     - 6.3 mW
-     - 066
+     - 6.2 mW
+     - 067
      - cells
    * - Registers
-     - 12.5 mW
-     - 066
+     - 13.0 mW
+     - 067
      - cells, the spare flip-flops' clock pins among them
    * - Combinational logic
-     - 23.5 mW
-     - 066
+     - 22.9 mW
+     - 067
      - cells
    * - Leakage
-     - 0.044 mW
-     - 066
+     - 0.048 mW
+     - 067
      - standard cells only, spares included
    * - Energy over the window
      - 194 nJ in 2,835 ns
-     - 066
+     - 067
      - estimate, includes the macros
 
 The four groups from the clock network to the macros add up to the total.
@@ -441,8 +444,8 @@ functional signal crosses between them. In shift the tester drives both at
 The uncertainty is 30 ps for setup and 8 ps for hold in both modes. Each
 clock pin drives a BUFx16f beside it, with nothing else on the pin's net, and
 that buffer drives the trunk to the tree's root near the centre of the
-sinks. clk_core has seven to nine levels from the pin to its registers
-and clk_tx four. The final stage report of the run 066 layout gives the
+sinks. clk_core has six to eight levels from the pin to its registers
+and clk_tx four. The final stage report of the run 067 layout gives the
 insertion delays below, from the clock pin to the register clock pins.
 
 .. list-table::
@@ -458,39 +461,41 @@ insertion delays below, from the clock pin to the register clock pins.
      - Port registers spread (ps)
    * - SS
      - clk_core
-     - 16,296
-     - 258.0 to 292.3
-     - 269.5
-     - 34.3
-     - 13.9
+     - 16,314
+     - 256.7 to 284.6
+     - 268.8
+     - 27.8
+     - 12.1
    * - SS
      - clk_tx
      - 2,303
-     - 155.9 to 164.7
-     - 159.9
-     - 8.8
-     - 4.8
+     - 166.0 to 181.5
+     - 174.2
+     - 15.5
+     - 8.2
    * - FF
      - clk_core
-     - 16,296
-     - 156.7 to 178.5
-     - 165.1
-     - 21.8
-     - 11.6
+     - 16,314
+     - 156.1 to 175.1
+     - 165.9
+     - 19.0
+     - 9.8
    * - FF
      - clk_tx
      - 2,303
-     - 92.6 to 101.9
-     - 96.8
-     - 9.2
-     - 5.1
+     - 105.6 to 121.0
+     - 113.3
+     - 15.4
+     - 7.7
 
 The sign-off clock check, with its own extraction, puts the mean arrival at
 the port registers a little later, as below. The updated kit's figures come
-from the ECO's sign-off (run 066). The current kit's port skew is at most
-14.9 ps, and its clock slew at most 32.8 ps at TT. The clk_core tree's mean
-arrival at SS is 23.4 ps later than in release 1.3 (run 033) and clk_tx's
-7.1 ps later, so a top balanced to release 1.3 must be balanced again.
+from the ECO's sign-off (run 067). The current kit's port skew is at most
+12.7 ps, and its clock slew at most 39.7 ps at TT. At SS the clk_core tree's
+mean arrival is 21.6 ps later than in release 1.3 (run 033) and 1.8 ps
+earlier than in release 1.9 (run 066), and clk_tx's is 22.6 ps and 15.5 ps
+later than in those releases, so a top balanced to either of them must be
+balanced again.
 
 .. list-table::
    :header-rows: 1
@@ -502,20 +507,20 @@ arrival at SS is 23.4 ps later than in release 1.3 (run 033) and clk_tx's
      - clk_core mean, updated kit (ps)
      - clk_tx mean, updated kit (ps)
    * - SS
-     - 291.4
-     - 172.6
-     - 298.5
-     - 177.7
+     - 289.6
+     - 188.1
+     - 298.7
+     - 194.2
    * - TT
-     - 219.5
-     - 128.9
-     - 224.9
-     - 132.7
+     - 218.8
+     - 146.2
+     - 225.7
+     - 151.1
    * - FF
-     - 178.2
-     - 104.0
-     - 182.5
-     - 107.0
+     - 178.1
+     - 122.0
+     - 183.8
+     - 126.2
 
 The port budgets of section 8 count from the mean clock arrival at the
 block's port registers, not from the clock pin. The top's tree must
@@ -567,7 +572,7 @@ at which the pin is high.
      - every clk_core port unaffected
 
 The testbench measured 259 edges from the release of rst_core_n to
-``rx_tready`` in run 013, and sign-off's bench again in run 066. rst_core_n
+``rx_tready`` in run 013, and sign-off's bench again in run 067. rst_core_n
 must also reset the parser's side of ``rx`` and ``hdr``, the DMA engine's
 side of ``wcmd``, ``wdat`` and ``cp``, and the event receiver's side of
 ``evt`` (interface specification, section 4). Neither specification requires
@@ -617,7 +622,7 @@ The scan ports are listed below.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains were stitched
 by location after placement, with the clk_tx flops first, so that only one
 chain passes between the domains. The chains of the routed layout are listed
-below, from the own checks on run 066. No spare is in a chain.
+below, from the own checks on run 067. No spare is in a chain.
 
 .. list-table::
    :header-rows: 1
@@ -628,31 +633,31 @@ below, from the own checks on run 066. No spare is in a chain.
      - Clock
      - Inverting
    * - 0
-     - 585
+     - 586
      - clk_tx (pass-through flops only)
-     - yes
+     - no
    * - 1
-     - 585
+     - 586
      - clk_tx, then clk_core through the lockup latch ``scan_lockup_1_0``
        (DLLx1, on the launching clock)
-     - yes
-   * - 2 to 12
+     - no
+   * - 2 to 5
+     - 586
+     - clk_core
+     - no
+   * - 6 to 15
      - 585
      - clk_core
      - yes
-   * - 13 to 15
-     - 584
-     - clk_core
-     - no
 
-The chains hold 9,357 SDFH flops. An inverting chain has an odd number of
+The chains hold 9,366 SDFH flops. An inverting chain has an odd number of
 inversions, so its output is the complement of the bit shifted in a chain
 length earlier. The four reset synchronizer flops are outside the chains.
 
 In shift the tester must hold scan_en and scan_mode at 1, drive clk_core and
 clk_tx at 100 MHz in phase, and keep both reset pins steady. Inputs and
 outputs are timed at 30% of the 10 ns period. The shift simulation of the
-routed netlist passed on all 16 chains in run 066. In func, scan_en and
+routed netlist passed on all 16 chains in run 067. In func, scan_en and
 scan_mode must be 0, and ``scan_out[i]`` follows the last register of chain
 i, so it is unknown after reset and must not be used. A capture mode
 (scan_en low with scan_mode high) is neither constrained nor checked, and
@@ -720,20 +725,20 @@ block signed off with the slacks below.
      - Run
    * - func setup
      - SS
-     - +19.5 ps
-     - 066
+     - +30.3 ps
+     - 067
    * - func hold
      - FF
-     - +10.5 ps
-     - 066
+     - +8.9 ps
+     - 067
    * - shift setup
      - SS
-     - +3,583 ps
-     - 066
+     - +3,512 ps
+     - 067
    * - shift hold
      - FF
-     - +10.5 ps
-     - 066
+     - +8.9 ps
+     - 067
 
 9. Views
 ========
@@ -742,7 +747,7 @@ block signed off with the slacks below.
 ---------------
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the
-final layout of run 066. They are for the current ASAP7 kit.
+final layout of run 067. They are for the current ASAP7 kit.
 
 .. list-table::
    :header-rows: 1
@@ -791,53 +796,56 @@ the DEF of the layout and the abstract hold them. A top that needs the
 block's physical cells (for its own LVS, for example) must take them from
 the GDS.
 
-Each Liberty model was built in a session of its own corner. The models
-leave out the path exceptions given with ``-to`` (the scan bounds between
-the two clocks and their hold false paths), so they can be tighter than the
-block's SDC on those paths. ``make signoff`` builds the views and reads them
-back at a small top level (``make readback``): the block is placed there
-from its abstract, its pins equal the layout's, and every port's worst setup
-and hold slack to or from registers at SS and FF lies within 10 ps of a flat
-session on the layout. The read-back counts port delays from the clock
-port, and it finds that the models fold the register's clock latency into
-the bounds set with ``set_max_delay -ignore_clock_latency`` (the resets and
-the scan crossings), so a top that bounds those ports must allow for about
-150 to 270 ps of latency at SS.
+Each Liberty model was built in a session of its own corner, which times the
+inputs of a gate one by one, as sign-off does. The models leave out the path
+exceptions given with ``-to`` (the scan bounds between the two clocks and
+their hold false paths), so they can be tighter than the block's SDC on
+those paths. ``make signoff`` builds the views and reads them back at a
+small top level (``make readback``): the block is placed there from its
+abstract, its pins equal the layout's, and every port's worst setup and hold
+slack to or from registers at SS and FF lies within 10 ps of a flat session
+on the layout. The read-back counts port delays from the clock port, and it
+finds that the models fold the register's clock latency into the bounds set
+with ``set_max_delay -ignore_clock_latency`` (the resets and the scan
+crossings), so a top that bounds those ports must allow for about 170 to
+270 ps of latency at SS.
 
 Each SDC counts its clocks' port delays from the register nearest the mean
 clock arrival at the corner at which it was written, so a top must use the
-``_slow`` files at SS and the ``_fast`` files at FF, in both modes. In
-release 1.3 one func SDC written at SS put ``scan_out[4]`` to
-``scan_out[6]`` up to 15.9 ps off at FF, and one shift SDC up to 16 ps. The
-read-back runs each SDC in flat timing with the hand-off netlist and SPEF at
-its corner, and holds it to the layout with the project's own SDC of that
-mode: it must read cleanly, its clocks and case analysis must be equal, and
-every port's slack and each clock's worst register-to-register slack must
-lie within 10 ps. The netlist must link with no cell that lacks a timing
-view. The read-back reads the abstract, both models, the SDC of both modes
-at both corners, the netlist and the SPEF. The GDS is a copy of the file
-that sign-off reads, and the floorplan check holds it, with the abstract,
-inside the die. Its SHA-256, with the DEF's, is listed in
+``_slow`` files at SS and the ``_fast`` files at FF, in both modes. That
+register is picked in a session that reads the mode's whole SDC, as the
+read-back picks its reference. In release 1.3 one func SDC written at SS put
+``scan_out[4]`` to ``scan_out[6]`` up to 15.9 ps off at FF, and one shift
+SDC up to 16 ps. The read-back runs each SDC in flat timing with the
+hand-off netlist and SPEF at its corner, with the inputs of a gate timed one
+by one, and holds it to the layout with the project's own SDC of that mode:
+it must read cleanly, its clocks and case analysis must be equal, and every
+port's slack and each clock's worst register-to-register slack must lie
+within 10 ps. The netlist must link with no cell that lacks a timing view.
+The read-back reads the abstract, both models, the SDC of both modes at both
+corners, the netlist and the SPEF. The GDS is a copy of the file that
+sign-off reads, and the floorplan check holds it, with the abstract, inside
+the die. Its SHA-256, with the DEF's, is listed in
 ``runs/layout_hashes.txt``.
 
 9.2 Updated kit
 ---------------
 
 ``make handoff-eco`` writes the same set of views into
-``build/handoff-eco/`` from the ECO database of run 066 and the kit that
+``build/handoff-eco/`` from the ECO database of run 067 and the kit that
 ``scripts/derive_kit.py`` derives (xp33 cells and SLVT flip-flops kept but
 marked ``dont_use``, 10% more routing capacitance). The ECO's views are for
 the updated kit, and the views of section 9.1 are for the current kit, so
 the two sets must not be mixed. The ECO keeps the outline, the pins, the
-ports, the clock trees, the fourteen macros and the place of every cell but
-one buffer that its setup repair widened (``rebuffer18209``, one site west),
-and adds 8 buffers to the scan_en tree, so sections 1, 2, 6 and 7 hold for
-both kits, and the abstracts of the two sets have the same pins. The ECO's
-netlist holds no banned cell. ``make signoff`` reads the updated kit's views
-back in the same way as the current ones.
+ports, the clock trees, the fourteen macros and the place of every cell, and
+changes no cell but 27 SLVT flip-flops, which it swaps for their LVT
+versions, so sections 1, 2, 6 and 7 hold for both kits, and the abstracts of
+the two sets have the same pins. The ECO's netlist holds no banned cell.
+``make signoff`` reads the updated kit's views back in the same way as the
+current ones.
 
 The figures that change with the kit are given below, from the sign-off
-reports of run 066 on the current-kit layout and on the kit-update ECO.
+reports of run 067 on the current-kit layout and on the kit-update ECO.
 
 .. list-table::
    :header-rows: 1
@@ -848,36 +856,36 @@ reports of run 066 on the current-kit layout and on the kit-update ECO.
      - Updated kit
      - Unit
    * - Setup slack, func, SS
-     - +19.5
-     - +11.7
+     - +30.3
+     - +11.0
      - ps
    * - Hold slack, func and shift, FF
-     - +10.5
-     - +8.6
+     - +8.9
+     - +9.3
      - ps
    * - Static IR drop, VDD
      - 2.11
-     - 2.13
+     - 2.14
      - %
    * - Static IR drop, VSS
-     - 1.96
-     - 2.03
+     - 2.00
+     - 2.05
      - %
    * - Total power at TT, workload window
-     - 68.47
-     - 69.83
+     - 68.32
+     - 69.66
      - mW
    * - Leakage power at TT
-     - 0.044
-     - 0.044
+     - 0.048
+     - 0.047
      - mW
    * - Mean clock arrival at SS, clk_core and clk_tx
-     - 291.4 and 172.6
-     - 298.5 and 177.7
+     - 289.6 and 188.1
+     - 298.7 and 194.2
      - ps
    * - SLVT share of instances
-     - 3.3
-     - 3.2
+     - 4.5
+     - 4.4
      - %
 
 The power, IR and macro figures of both kits rest on the SRAMs' typical-only
@@ -944,21 +952,23 @@ add no pin, so the abstract and the pin list hold for a changed layout.
 Release 1.4 adds limit register 3, POOL_MODE, whose bit 0 HARD_SHARE applies
 the pool's share rule at every occupancy (Alnair-ROB Specification, sections
 7, 8.2 and 18.3). It is made in metal only, through the spare cells of
-section 10, on the updated-kit layout of the kit-update ECO of run 066,
-whose base layers are taken as released. In release 1.9 the change is made
-again on that new layout, as the specification's section 18.3 gives it.
-That layout, changed, is the one that goes forward, and
-its views are those of ``make handoff-metal`` in ``build/handoff-metal/``.
-The current-kit layout (section 9.1) and the kit-update ECO (section 9.2)
-of run 066 keep the release 1.3 function and carry no POOL_MODE.
+section 10, on the updated-kit layout of the kit-update ECO of run 067,
+whose base layers are taken as released. In release 1.9 the change was made
+again on the new ECO layout, and in release 1.10 it is made again on that of
+run 067, with its points found anew on the new netlist, as the
+specification's section 18.3 gives it. That layout, changed, is the one that
+goes forward, and its views are those of ``make handoff-metal`` in
+``build/handoff-metal/``. The current-kit layout (section 9.1) and the
+kit-update ECO (section 9.2) of run 067 keep the release 1.3 function and
+carry no POOL_MODE.
 
 The change keeps the die, every pin and the pin order, the fourteen macros,
 every cell and its place, and the clock trees of the ECO. Sections 1, 2, 5,
 6 and 8 therefore hold for the changed layout as they stand, and its
-abstract is pin for pin that of the ECO. In run 066 the changed layout
+abstract is pin for pin that of the ECO. In run 067 the changed layout
 passed every check of the sign-off command on the updated kit but its
 equivalence check, the frozen check against the ECO's DEF among them. That
-check leaves two registers of the ICRC undecided against the changed RTL's
+check leaves 113 registers of the ICRC undecided against the changed RTL's
 own synthesis, a fault of the command that stands open, so the changed
 layout is not signed off by the command. The project's own equivalence run
 proves its whole netlist equal to the changed RTL from reset.
@@ -1010,7 +1020,7 @@ from the answer at index 3.
 
 ``make check-masks`` compares the changed GDS with the ECO's, layer by
 layer (``scripts/check_masks.py``): every cell placement is the same, and
-only routing layers differ. The layers that differ, from run 066's layouts,
+only routing layers differ. The layers that differ, from run 067's layouts,
 are:
 
 .. list-table::
@@ -1024,69 +1034,69 @@ are:
      - Area that differs, um2
    * - M1 drawing (pin access)
      - 19/0
-     - 1,700,909
-     - 1,700,934
+     - 1,694,742
+     - 1,694,763
      - 0.0000
    * - M2 drawing
      - 20/0
-     - 703,296
-     - 703,408
-     - 1.1480
+     - 688,489
+     - 688,607
+     - 1.0729
    * - V1 drawing
      - 21/0
-     - 2,232,891
-     - 2,232,916
-     - 0.0593
+     - 2,231,618
+     - 2,231,639
+     - 0.0561
    * - V2 drawing
      - 25/0
-     - 289,856
-     - 289,907
-     - 0.0755
+     - 283,862
+     - 283,917
+     - 0.0774
    * - M3 drawing
      - 30/0
-     - 553,660
-     - 553,827
-     - 3.0470
+     - 540,637
+     - 540,802
+     - 3.3056
    * - V3 drawing
      - 35/0
-     - 138,490
-     - 138,550
-     - 0.0328
+     - 135,663
+     - 135,719
+     - 0.0363
    * - M4 drawing
      - 40/0
-     - 277,858
-     - 277,986
-     - 0.9828
+     - 268,986
+     - 269,146
+     - 1.8666
    * - V4 drawing
      - 45/0
-     - 111,874
-     - 111,895
-     - 0.0213
+     - 109,453
+     - 109,498
+     - 0.0397
    * - M5 drawing
      - 50/0
-     - 202,436
-     - 202,500
-     - 3.5998
+     - 193,063
+     - 193,224
+     - 6.8473
    * - V5 drawing
      - 55/0
-     - 41,227
-     - 41,241
-     - 0.0261
+     - 39,010
+     - 39,047
+     - 0.0346
    * - M6 drawing
      - 60/0
-     - 101,739
-     - 101,751
-     - 3.1373
+     - 92,354
+     - 92,429
+     - 7.8642
    * - V6 drawing
      - 65/0
-     - 29,887
-     - 29,882
-     - 0.0133
+     - 26,141
+     - 26,154
+     - 0.0215
    * - M7 drawing
      - 70/0
-     - 42,990
-     - 42,982
-     - 2.1894
+     - 37,219
+     - 37,239
+     - 1.2645
 
 No base layer differs: wells, fins, Gate, GCut, Active, the implants and
 threshold layers, LIG, LISD, V0, SDT and the cell boundaries are equal shape
@@ -1100,10 +1110,10 @@ and V1 to V6.
 -------------------------
 
 The change used 16 of the 2,724 spare cells: ten gates, one flip-flop and
-five re-drive buffers, and no tie cell. They stand in clusters 021 to 118,
-in header_channel_3, header_east and payload_middle. The changed layout's
-spare list marks each with its function in the ``use`` column; every other
-spare is ``free``.
+five re-drive buffers, and no tie cell. They stand in clusters 004 to 121,
+in header_channel_2, header_channel_3, header_east, payload_middle and
+payload_east. The changed layout's spare list marks each with its function
+in the ``use`` column; every other spare is ``free``.
 
 .. list-table::
    :header-rows: 1
@@ -1113,79 +1123,80 @@ spare is ``free``.
      - Master
      - At (um)
      - Function
-   * - spare_071_nand2_0
+   * - spare_084_nand2_0
      - NAND2x1
-     - 143.37, 61.29
+     - 143.37, 74.25
      - index3_n
-   * - spare_068_inv_0
+   * - spare_088_inv_0
      - INVx1
-     - 141.53, 58.05
+     - 141.53, 75.06
      - index3
-   * - spare_068_nand2_0
+   * - spare_088_nand2_0
      - NAND2x1
-     - 141.21, 58.05
+     - 141.10, 75.33
      - write3_n
-   * - spare_058_inv_0
+   * - spare_077_inv_0
      - INVx1
-     - 138.13, 49.14
+     - 138.08, 65.61
      - write3
-   * - spare_049_mux2_0
+   * - spare_068_mux2_0
      - AO22x1
-     - 142.78, 41.04
+     - 142.78, 58.32
      - mode_next_n
-   * - spare_049_nor2_0
+   * - spare_071_nor2_0
      - NOR2x1
-     - 141.37, 41.04
+     - 143.53, 61.29
      - mode_d
-   * - spare_049_dff_0
+   * - spare_068_dff_0
      - DFFHQNx1
-     - 143.26, 41.04
+     - 143.26, 58.32
      - hard_share, the POOL_MODE register
-   * - spare_033_inv_0
+   * - spare_052_inv_0
      - INVx1
-     - 143.05, 26.73
+     - 143.69, 44.01
      - hard_share_p
-   * - spare_033_mux2_0
+   * - spare_077_mux2_0
      - AO22x1
-     - 144.94, 27.27
+     - 138.46, 67.23
      - crowded_mode
    * - spare_068_nor2_0
      - NOR2x1
      - 141.37, 58.32
      - read3
-   * - spare_021_mux2_0
+   * - spare_004_mux2_0
      - AO22x1
-     - 168.70, 14.31
+     - 166.54, 3.78
      - body0
-   * - spare_118_buf4_0
+   * - spare_087_buf4_0
      - BUFx4
-     - 152.50, 92.61
+     - 91.21, 74.79
      - re-drive of class index bit 0
-   * - spare_039_buf4_0
+   * - spare_121_buf4_0
      - BUFx4
-     - 138.89, 32.13
+     - 194.89, 92.61
      - re-drive of class index bit 1
-   * - spare_088_buf4_0
+   * - spare_116_buf4_0
      - BUFx4
-     - 143.05, 75.33
+     - 143.05, 93.15
      - re-drive of the limit write decode
    * - spare_030_buf4_0
      - BUFx4
-     - 143.05, 22.95
+     - 143.42, 23.22
      - re-drive of limit data bit 0, inverted
-   * - spare_084_buf4_0
+   * - spare_102_buf4_0
      - BUFx4
-     - 145.42, 73.98
+     - 138.73, 87.21
      - re-drive of the LIM_READ decode, inverted
 
 Left for later changes are 2,708 spares: 227 each of AOI21, BUFx2, OAI21,
 TIELOx1, XNOR2 and XOR2, 226 DFFHQNx1, 225 each of NAND2x1 and NOR2x1, 224
-each of AO22 and INVx1 and 222 BUFx4. Clusters 030, 033, 039, 049, 058, 068,
-071, 084 and 088 in header_channel_3 have given up one to three cells each.
-The floorplan check measures the spare reach to every spare, used ones
-included (11.21 um at worst), and the reach that the free spares leave:
-16.79 um at worst, from ``hold14859`` to its nearest free NAND2, against the
-plan's 11.29 um.
+each of AO22 and INVx1 and 222 BUFx4. Clusters 030, 052, 068, 071, 077, 084,
+088 and 102 in header_channel_3 have given up one to three cells each, and
+clusters 004, 087, 116 and 121 one cell each. The floorplan check measures
+the spare reach to every spare, used ones included (11.20 um at worst), and
+the reach that the free spares leave: 16.55 um at worst, from
+``u_classifier._3820_`` to its nearest free NOR2, against the plan's
+11.29 um.
 
 11.5 Views
 ----------
@@ -1195,8 +1206,8 @@ plan's 11.29 um.
 the updated kit, and the spare list with its ``use`` column. The views are
 for the updated kit and must not be mixed with those of section 9.1. ``make
 signoff`` reads them back as it reads the others (``make readback-metal``):
-on the layout of run 066 the abstract's 2,825 pins with 5,225 shapes equal
-the DEF's, both models lie within 6.8 ps of flat timing at SS and FF, and
+on the layout of run 067 the abstract's 2,825 pins with 5,225 shapes equal
+the DEF's, both models lie within 0.8 ps of flat timing at SS and FF, and
 the func and shift SDC of each corner read back with no difference in any of
 their 5,567 and 5,572 checks.
 
@@ -1204,53 +1215,53 @@ their 5,567 and 5,572 checks.
 -----------------------------
 
 The changed layout against the kit-update ECO's, from the sign-off reports
-of both layouts in run 066, as ``scripts/compare_signoff.py`` writes them.
+of both layouts in run 067, as ``scripts/compare_signoff.py`` writes them.
 Setup and hold are the worst slack of each mode at each corner.
 
 .. code-block:: text
 
    figure                unit  before  after   change
-   setup WNS, func, SS   ps    11.7    11.7    +0.0
+   setup WNS, func, SS   ps    11.0    11.1    +0.2
    setup TNS, func, SS   ps    0.0     0.0     +0.0
-   hold WNS, func, SS    ps    32.6    32.6    +0.0
+   hold WNS, func, SS    ps    33.0    33.0    +0.0
    hold TNS, func, SS    ps    0.0     0.0     +0.0
-   setup WNS, func, TT   ps    180.4   180.0   -0.4
+   setup WNS, func, TT   ps    184.6   184.7   +0.1
    setup TNS, func, TT   ps    0.0     0.0     +0.0
-   hold WNS, func, TT    ps    20.9    20.9    +0.0
+   hold WNS, func, TT    ps    18.9    18.9    +0.0
    hold TNS, func, TT    ps    0.0     0.0     +0.0
-   setup WNS, func, FF   ps    242.9   242.9   +0.0
+   setup WNS, func, FF   ps    240.9   240.8   -0.0
    setup TNS, func, FF   ps    0.0     0.0     +0.0
-   hold WNS, func, FF    ps    8.6     8.6     +0.0
+   hold WNS, func, FF    ps    9.3     9.3     -0.0
    hold TNS, func, FF    ps    0.0     0.0     +0.0
-   setup WNS, shift, SS  ps    3573.0  3573.0  +0.0
+   setup WNS, shift, SS  ps    3497.4  3497.3  -0.0
    setup TNS, shift, SS  ps    0.0     0.0     +0.0
-   hold WNS, shift, SS   ps    32.6    32.6    +0.0
+   hold WNS, shift, SS   ps    33.0    33.0    +0.0
    hold TNS, shift, SS   ps    0.0     0.0     +0.0
-   setup WNS, shift, TT  ps    3693.9  3693.9  +0.0
+   setup WNS, shift, TT  ps    3648.3  3648.3  -0.0
    setup TNS, shift, TT  ps    0.0     0.0     +0.0
-   hold WNS, shift, TT   ps    20.9    20.9    +0.0
+   hold WNS, shift, TT   ps    18.9    18.9    +0.0
    hold TNS, shift, TT   ps    0.0     0.0     +0.0
-   setup WNS, shift, FF  ps    3762.3  3762.3  +0.0
+   setup WNS, shift, FF  ps    3733.1  3733.1  -0.0
    setup TNS, shift, FF  ps    0.0     0.0     +0.0
-   hold WNS, shift, FF   ps    8.6     8.6     +0.0
+   hold WNS, shift, FF   ps    9.3     9.3     -0.0
    hold TNS, shift, FF   ps    0.0     0.0     +0.0
-   IR drop, VDD          %     2.13    2.13    +0.00
-   IR drop, VDD          mV    14.9    14.9    +0.0
-   IR drop, VSS          %     2.03    2.03    +0.00
-   IR drop, VSS          mV    14.2    14.2    +0.0
-   total power           mW    69.83   69.83   +0.00
-   leakage power         mW    0.044   0.044   -0.000
-   macro power           mW    26.32   26.32   +0.00
-   cell area             um2   7926.6  7926.6  +0.0
-   placed cells                55250   55250   +0
-   wire length           um    633439  633780  +341
-   wire capacitance      pF    118.73  118.81  +0.08
+   IR drop, VDD          %     2.14    2.14    +0.00
+   IR drop, VDD          mV    15.0    15.0    +0.0
+   IR drop, VSS          %     2.05    2.05    +0.00
+   IR drop, VSS          mV    14.4    14.4    +0.0
+   total power           mW    69.66   69.67   +0.00
+   leakage power         mW    0.047   0.047   -0.000
+   macro power           mW    26.30   26.30   +0.00
+   cell area             um2   7778.9  7778.9  +0.0
+   placed cells                53590   53590   +0
+   wire length           um    609571  610070  +499
+   wire capacitance      pF    114.70  114.82  +0.12
 
-The largest change of a worst slack is 0.4 ps (setup, func, TT, from +180.4
-to +180.0 ps): the new paths keep their margins (section 11.7), the 341 um
-of new wire add 0.08 pF, and the total power rises by 0.000 mW in the
-workload window. The instances stay as they were, 55,250 placed cells:
-52,526 of the function, 16 spares that the change used and 2,708 spares left
+The largest change of a worst slack is 0.2 ps (setup, func, SS, from +11.0
+to +11.1 ps): the new paths keep their margins (section 11.7), the 499 um
+of new wire add 0.12 pF, and the total power rises by 0.002 mW in the
+workload window. The instances stay as they were, 53,590 placed cells:
+50,866 of the function, 16 spares that the change used and 2,708 spares left
 free. The power and IR figures rest on the SRAMs' typical-only views and the
 specification's macro power, as before, and are estimates.
 
@@ -1258,7 +1269,7 @@ specification's macro power, as before, and are estimates.
 --------------
 
 The slack through each pin that the change joins or adds, from the change's
-record (``build/metal_eco/6_metal.record.txt``, run 066): before the change
+record (``build/metal_eco/6_metal.record.txt``, run 067): before the change
 on the ECO's routed wires, and after it on the changed layout's extraction,
 in the layout flow's timing in the functional mode, in ps. Sign-off's own
 timing of the whole block is that of section 11.6.
@@ -1273,59 +1284,59 @@ timing of the whole block is that of section 11.6.
      - FF setup, before / after
      - FF hold, before / after
    * - drop rule (occupancy arm with HARD_SHARE)
-     - 89.7 / 29.8
-     - 152.1 / 190.8
-     - 491.2 / 462.3
-     - 69.9 / 85.0
+     - 115.0 / 53.9
+     - 165.8 / 198.7
+     - 498.5 / 469.3
+     - 66.6 / 81.9
    * - event body bit 0 (read of index 3)
-     - 166.1 / 95.7
-     - 119.4 / 151.4
-     - 482.7 / 449.3
-     - 43.8 / 56.0
+     - 134.4 / 59.1
+     - 129.7 / 163.1
+     - 447.9 / 412.1
+     - 55.9 / 71.7
    * - D of the POOL_MODE flip-flop
-     - new / 93.8
-     - new / 140.0
-     - new / 456.6
-     - new / 59.0
+     - new / 161.0
+     - new / 127.3
+     - new / 505.6
+     - new / 53.8
    * - limit data bit 0 (class_context[0])
-     - 106.3 / 83.1
-     - 67.0 / 89.2
-     - 436.3 / 425.0
-     - 26.1 / 36.1
+     - 54.1 / 43.6
+     - 101.7 / 111.3
+     - 432.5 / 427.1
+     - 46.7 / 51.1
    * - limit write decode (pool AND4)
-     - 268.6 / 269.9
-     - 230.5 / 229.1
-     - 581.3 / 580.8
-     - 111.6 / 112.2
+     - 202.5 / 180.4
+     - 250.7 / 264.1
+     - 542.5 / 533.2
+     - 124.4 / 131.3
    * - class index bit 1
-     - 215.7 / 178.7
-     - 294.0 / 309.0
-     - 539.8 / 530.9
-     - 141.4 / 148.8
+     - 202.8 / 139.5
+     - 135.9 / 143.8
+     - 525.0 / 495.2
+     - 59.2 / 63.1
    * - class index bit 0
-     - 344.8 / 93.8
-     - 356.0 / 365.4
-     - 576.2 / 456.6
-     - 201.0 / 206.6
+     - 164.9 / 99.8
+     - 231.7 / 242.7
+     - 495.3 / 460.6
+     - 120.8 / 126.7
    * - LIM_READ decode
-     - 205.5 / 137.8
-     - 191.7 / 202.8
-     - 549.4 / 513.8
-     - 81.0 / 84.3
+     - 108.9 / 65.7
+     - 232.7 / 225.9
+     - 479.5 / 459.6
+     - 106.5 / 103.3
    * - core reset into the new flip-flop
-     - 139.9 / 130.7
-     - 398.2 / 393.3
-     - 500.7 / 495.7
-     - 203.5 / 200.0
+     - 272.8 / 257.4
+     - 391.2 / 392.0
+     - 553.3 / 544.2
+     - 209.4 / 207.1
    * - limit-index decode (the AND5 pin that moves)
-     - 254.3 / 264.7
-     - 248.8 / 228.7
-     - 564.2 / 565.6
-     - 114.0 / 103.8
+     - 246.0 / 225.9
+     - 242.0 / 228.0
+     - 555.6 / 542.7
+     - 106.6 / 103.3
 
-The new wire runs up to 71.0 um on a single net (``eco_read3``), against
-the spare reach of 11.29 um, because the signals that the change joins come
-from three units, over about 50 um by 85 um of the core. As in release 1.4,
+The new wire runs up to 92.5 um on a single net (``eco_hard_share``),
+against the spare reach of 11.29 um, because the cells that the change
+joins lie over about 105 um by 95 um of the core. As in release 1.4,
 a change across units needs re-drive buffers at its sources, and five spare
 BUFx4 served here.
 
@@ -1351,7 +1362,7 @@ structure.
 
 Release 1.5 adds a second speed grade, with clk_core at 1,200 MHz, laid out
 anew on the updated kit from the release 1.4 function (Alnair-ROB
-Specification, section 20). Its layout is that of run 066, after its ECO
+Specification, section 20). Its layout is that of run 067, after its ECO
 stage, and its views are those of ``make grade-handoff`` in
 ``build/handoff-1200/``. The 1,100 MHz layouts (sections 9 and 11) stay as
 they are, and the chip takes one grade or the other.
@@ -1395,11 +1406,11 @@ and the DMA engine must meet 30 ps and 37.5 ps less at their side.
      - 0.9 ns
      - 0.833 ns
    * - clk_core mean arrival at SS, sign-off
-     - 298.5 ps (kit-update ECO)
-     - 301.0 ps
+     - 298.7 ps (kit-update ECO)
+     - 302.6 ps
    * - clk_tx mean arrival at SS, sign-off
-     - 177.7 ps (kit-update ECO)
-     - 164.7 ps
+     - 194.2 ps (kit-update ECO)
+     - 174.0 ps
 
 The port delays of the grade's SDC count from the register nearest the mean
 clock arrival at each corner, as section 8 describes for the 1,100 MHz
@@ -1413,7 +1424,7 @@ views, so each SDC is for its corner only.
 ``alnair_rob_slow.lib`` and ``alnair_rob_fast.lib``, the func and shift SDC
 at SS and FF, and the spare list. The views must not be mixed with those of
 the 1,100 MHz layouts. ``make signoff`` reads them back as it reads the
-others: on the layout of run 066 the abstract's 2,825 pins with 5,225 shapes
+others: on the layout of run 067 the abstract's 2,825 pins with 5,225 shapes
 equal the DEF's, both models lie within 0.6 ps of flat timing at SS and FF,
 and the func and shift SDC of each corner read back with no difference in
 any of their 5,567 and 5,572 checks.
@@ -1422,36 +1433,36 @@ any of their 5,567 and 5,572 checks.
 ------------
 
 The grade against the updated-kit layout of the kit-update ECO at 1,100
-MHz, from the sign-off reports of both in run 066, as
+MHz, from the sign-off reports of both in run 067, as
 ``scripts/compare_signoff.py`` writes them. Setup and hold are the worst
 slack of each mode at each corner.
 
 .. code-block:: text
 
    figure                unit  ECO     grade   change
-   setup WNS, func, SS   ps    11.7    36.4    +24.7
-   hold WNS, func, SS    ps    32.6    30.5    -2.1
-   setup WNS, func, TT   ps    180.4   157.4   -23.0
-   hold WNS, func, TT    ps    20.9    19.1    -1.8
-   setup WNS, func, FF   ps    242.9   216.0   -26.8
-   hold WNS, func, FF    ps    8.6     10.5    +1.9
-   setup WNS, shift, SS  ps    3573.0  3565.0  -8.0
-   hold WNS, shift, SS   ps    32.6    30.5    -2.1
-   setup WNS, shift, TT  ps    3693.9  3689.8  -4.1
-   hold WNS, shift, TT   ps    20.9    19.1    -1.8
-   setup WNS, shift, FF  ps    3762.3  3757.3  -5.0
-   hold WNS, shift, FF   ps    8.6     10.5    +1.9
-   IR drop, VDD          %     2.13    2.75    +0.62
-   IR drop, VDD          mV    14.9    19.3    +4.4
-   IR drop, VSS          %     2.03    2.27    +0.25
-   IR drop, VSS          mV    14.2    15.9    +1.7
-   total power           mW    69.83   75.00   +5.18
-   leakage power         mW    0.044   0.078   +0.034
-   macro power           mW    26.32   28.86   +2.54
-   cell area             um2   7926.6  7841.9  -84.7
-   placed cells                55250   54229   -1021
-   wire length           um    633439  629632  -3807
-   wire capacitance      pF    118.73  118.36  -0.37
+   setup WNS, func, SS   ps    11.0    32.9    +22.0
+   hold WNS, func, SS    ps    33.0    25.8    -7.3
+   setup WNS, func, TT   ps    184.6   166.0   -18.6
+   hold WNS, func, TT    ps    18.9    16.0    -2.9
+   setup WNS, func, FF   ps    240.9   224.4   -16.5
+   hold WNS, func, FF    ps    9.3     8.9     -0.4
+   setup WNS, shift, SS  ps    3497.4  3508.3  +11.0
+   hold WNS, shift, SS   ps    33.0    25.8    -7.3
+   setup WNS, shift, TT  ps    3648.3  3653.7  +5.3
+   hold WNS, shift, TT   ps    18.9    16.0    -2.9
+   setup WNS, shift, FF  ps    3733.1  3732.7  -0.5
+   hold WNS, shift, FF   ps    9.3     8.9     -0.4
+   IR drop, VDD          %     2.14    2.25    +0.11
+   IR drop, VDD          mV    15.0    15.8    +0.8
+   IR drop, VSS          %     2.05    2.27    +0.21
+   IR drop, VSS          mV    14.4    15.9    +1.5
+   total power           mW    69.66   75.57   +5.90
+   leakage power         mW    0.047   0.073   +0.025
+   macro power           mW    26.30   28.74   +2.44
+   cell area             um2   7778.9  7919.2  +140.4
+   placed cells                53590   55063   +1473
+   wire length           um    609571  615148  +5577
+   wire capacitance      pF    114.70  116.70  +2.01
 
 The total power is taken over each run's workload window at its own period
 (2,835 ns at 1,100 MHz, 2,599 ns at 1,200 MHz), and the macro power is the
@@ -1470,30 +1481,30 @@ The differences that integration sees are listed below.
    :widths: 30 35 35
 
    * - Item
-     - 1,100 MHz (run 066, kit-update ECO and release 1.4's change)
-     - 1,200 MHz (run 066)
+     - 1,100 MHz (run 067, kit-update ECO and release 1.4's change)
+     - 1,200 MHz (run 067)
    * - instances of the function
-     - 52,526
-     - 51,649
+     - 50,866
+     - 52,483
    * - spare cells
      - 227 clusters, 2,724 cells; 16 used by release 1.4
      - 215 clusters, 2,580 cells, all free; a quarter of the clusters over
        the ICRC cone
    * - worst distance to a spare of each role
-     - 11.21 um; 16.79 um to the free spares after release 1.4
-     - 11.20 um
+     - 11.20 um; 16.55 um to the free spares after release 1.4
+     - 11.15 um
    * - POOL_MODE
      - a spare flip-flop, off the scan chains
      - an ordinary scan flip-flop (``u_pool.hard_share``) on a chain
    * - hold cells
-     - 6,079, most of them HB delay cells
-     - 5,893, most of them HB delay cells
+     - 5,687, most of them HB delay cells
+     - 6,198, most of them HB delay cells
    * - SLVT share
-     - 3.2%
-     - 10.1%
+     - 4.4%
+     - 9.0%
    * - clk_core tree
-     - 7 to 9 levels, skew 38.0 ps at the ECO's sign-off
-     - 7 to 8 levels, skew 37.1 ps at sign-off
+     - 6 to 8 levels, skew 34.5 ps at the ECO's sign-off
+     - 6 to 8 levels, skew 36.3 ps at sign-off
 
 The spare list (``alnair_rob_spares.txt``) of the grade names its own 215
 clusters. A metal change on the grade takes spares by the rules of section
@@ -1510,21 +1521,24 @@ The recovery lays the release 1.4 function out again on the updated kit at
 1,100 MHz for less power and area (Alnair-ROB Specification, section 21).
 It takes the place of release 1.4's changed layout (section 11) as the
 1,100 MHz layout that goes forward. Release 1.9's layout, that of run 066
-after its ECO stage, lays release 1.8's settings out again with the
-repeated FIFO read and replaces release 1.8's of run 062, which replaced
-release 1.6's of run 047. Its views are those of ``make lp-handoff`` in
+after its ECO stage, laid release 1.8's settings out again with the
+repeated FIFO read and replaced release 1.8's of run 062, which replaced
+release 1.6's of run 047. Release 1.10's layout, that of run 067 after its
+ECO stage, lays the same settings out again with the skipped beats freed
+together with a held word, roots the gated clock branches on BUFx12, and
+replaces release 1.9's. Its views are those of ``make lp-handoff`` in
 ``build/handoff-lp/``. Release 1.6's layout builds from its release commit
-e8a10ba, and release 1.8's from its release commit 8412ce2. The clocks,
-port budgets and SDC are those of sections 7 and 8.
+e8a10ba, release 1.8's from 8412ce2 and release 1.9's from 178c779. The
+clocks, port budgets and SDC are those of sections 7 and 8.
 
 The recovery's layouts keep the die, the core, every pin with its shape,
 edge, order and bit order, the fourteen macros in their places, the
 register map of section 11.2 and the cycle behaviour of release 1.4, so
 their abstracts are pin for pin that of release 1.4. Their cells, spares,
 clock trees, scan order and wiring are their own. The recovery meets the
-area goal of the specification and misses its power goal (41.80 mW in
-release 1.9, 40.94 mW in release 1.8 and 42.47 mW in release 1.6, against
-at most 40.8 mW), which stays open.
+area goal of the specification and misses its power goal (41.42 mW in
+release 1.10, 41.73 mW in release 1.9, 40.94 mW in release 1.8 and
+42.47 mW in release 1.6, against at most 40.8 mW), which stays open.
 
 13.2 Views
 ----------
@@ -1533,7 +1547,7 @@ at most 40.8 mW), which stays open.
 ``alnair_rob.gds``, ``.lef``, ``.v``, ``.spef``, the timing models
 ``alnair_rob_slow.lib`` and ``alnair_rob_fast.lib``, the func and shift SDC
 at SS and FF, and the spare list. ``make signoff`` reads them back as it
-reads the others (``lp-readback``, on the layout of run 066): the
+reads the others (``lp-readback``, on the layout of run 067): the
 abstract's 2,825 pins with 5,225 shapes equal the DEF's, both models lie
 within 0.7 ps of flat timing at SS and FF, and the func and shift SDC of
 each corner read back with no difference in any of their 5,567 and 5,572
@@ -1542,47 +1556,49 @@ checks.
 13.3 Power and drop
 -------------------
 
-Release 1.9's layout against the earlier recovery layouts of releases 1.8
-and 1.6 (runs 062 and 047), which it replaces, and against release 1.4's
-changed layout as it stood before release 1.9 (run 037), from the sign-off
-reports of runs 037, 047, 062 and 066. These older columns are those of the
-earlier releases' layouts, and section 11.6 gives release 1.4's changed
-layout of run 066. Each column names the release and the run, and the last
-gives the change from release 1.8 to release 1.9. Setup and hold are the
-worst slack of each mode at each corner.
+Release 1.10's layout against the earlier recovery layouts of releases 1.9,
+1.8 and 1.6 (runs 066, 062 and 047), which it replaces, and against release
+1.4's changed layout as it stood before release 1.9 (run 037), from the
+sign-off reports of runs 037, 047, 062, 066 and 067. These older columns are
+those of the earlier releases' layouts, and section 11.6 gives release
+1.4's changed layout of run 067. Each column names the release and the run,
+and the last gives the change from release 1.9 to release 1.10. Setup and
+hold are the worst slack of each mode at each corner.
 
 .. code-block:: text
 
-   figure                unit   1.4/037  1.6/047  1.8/062  1.9/066  change
-   setup WNS, func, SS   ps        12.5     37.2     55.4     42.4  -13.0
-   hold WNS, func, SS    ps        27.3     36.4     37.1     35.6  -1.5
-   setup WNS, func, TT   ps       183.8    182.8    203.6    171.2  -32.4
-   hold WNS, func, TT    ps        16.1     20.2     22.0     23.0  +1.0
-   setup WNS, func, FF   ps       249.6    239.7    254.1    229.0  -25.1
-   hold WNS, func, FF    ps         7.4      9.9     10.4     11.8  +1.4
-   setup WNS, shift, SS  ps      3528.4   3655.1   3680.4   3640.1  -40.3
-   hold WNS, shift, SS   ps        27.3     36.4     37.1     35.6  -1.5
-   setup WNS, shift, TT  ps      3668.5   3747.6   3765.6   3735.7  -29.9
-   hold WNS, shift, TT   ps        16.1     20.2     22.0     23.0  +1.0
-   setup WNS, shift, FF  ps      3743.9   3798.8   3813.0   3788.9  -24.1
-   hold WNS, shift, FF   ps         7.4      9.9     10.4     11.8  +1.4
-   total power           mW       71.69    68.78    67.22    68.03  +0.81
-   standard-cell power   mW       45.40    42.47    40.94    41.73  +0.79
-   leakage power         mW       0.069    0.047    0.051    0.048  -0.003
-   macro power           mW       26.29    26.31    26.28    26.29  +0.01
-   cell area             um2     8011.6   7521.0   7514.4   7575.0  +60.6
-   placed cells                   55471    50457    49599    50523  +924
-   wire length           um      627211   624568   617794   620709  +2915
-   IR drop, VDD          %         2.19     2.35     2.07     2.11  +0.04
-   IR drop, VSS          %         2.34     2.11     2.11     2.12  +0.01
+   figure               unit  1.4/037  1.6/047  1.8/062  1.9/066 1.10/067  change
+   setup WNS, func, SS  ps       12.5     37.2     55.4     42.4     37.5  -4.9
+   hold WNS, func, SS   ps       27.3     36.4     37.1     35.6     34.9  -0.7
+   setup WNS, func, TT  ps      183.8    182.8    203.6    171.2    176.7  +5.5
+   hold WNS, func, TT   ps       16.1     20.2     22.0     23.0     22.0  -1.0
+   setup WNS, func, FF  ps      249.6    239.7    254.1    229.0    243.4  +14.4
+   hold WNS, func, FF   ps        7.4      9.9     10.4     11.8     12.4  +0.6
+   setup WNS, shift, SS ps     3528.4   3655.1   3680.4   3640.1   3528.3  -111.8
+   hold WNS, shift, SS  ps       27.3     36.4     37.1     35.6     34.9  -0.7
+   setup WNS, shift, TT ps     3668.5   3747.6   3765.6   3735.7   3660.9  -74.8
+   hold WNS, shift, TT  ps       16.1     20.2     22.0     23.0     22.0  -1.0
+   setup WNS, shift, FF ps     3743.9   3798.8   3813.0   3788.9   3736.5  -52.4
+   hold WNS, shift, FF  ps        7.4      9.9     10.4     11.8     12.4  +0.6
+   total power          mW      71.69    68.78    67.22    68.03    67.72  -0.31
+   standard-cell power  mW      45.40    42.47    40.94    41.73    41.42  -0.31
+   leakage power        mW      0.069    0.047    0.051    0.048    0.045  -0.003
+   macro power          mW      26.29    26.31    26.28    26.29    26.29  0.00
+   cell area            um2    8011.6   7521.0   7514.4   7575.0   7574.6  -0.4
+   placed cells                 55471    50457    49599    50523    50795  +272
+   wire length          um     627211   624568   617794   620709   611027  -9682
+   IR drop, VDD         %        2.19     2.35     2.07     2.11     2.13  +0.02
+   IR drop, VSS         %        2.34     2.11     2.11     2.12     2.17  +0.05
 
-All four runs take the same workload window (2,835 ns at 0.909 ns) at TT.
+All five runs take the same workload window (2,835 ns at 0.909 ns) at TT.
 The macro power is the specification's 24.6 mW with the switching power of
 the nets that the FIFO macros' read data drives. The power and drop rest on
 the SRAMs' typical-only views and are estimates. The worst VDD drop of
 release 1.8 lies in the FIFO row (2.07%), the worst VSS drop in the payload
-band's west block (2.11%); those of release 1.9 lie in the FIFO row (2.11%)
-and at the west edge beside the payload band (2.12%).
+band's west block (2.11%). Those of release 1.9 lie in the FIFO row (2.11%)
+and at the west edge beside the payload band (2.12%), and those of release
+1.10 in the FIFO row (2.13%) and at the west edge beside the payload band
+(2.17%).
 
 13.4 What differs for an integrator
 -----------------------------------
@@ -1591,31 +1607,36 @@ The differences that integration sees are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 14 18 17 17 17 17
 
    * - Item
-     - Release 1.4's change (run 066)
+     - Release 1.4's change (run 067)
      - Release 1.6 (run 047)
      - Release 1.8 (run 062)
      - Release 1.9 (run 066)
+     - Release 1.10 (run 067)
    * - instances of the function
-     - 52,526
+     - 50,866
      - 47,733
      - 46,875
-     - 47,640
+     - 47,799
+     - 48,071
    * - spare cells
      - 227 clusters, 2,724 cells; 16 used by release 1.4
      - 227 clusters, 2,724 cells, all free, on the same lattice
      - as release 1.6
      - as release 1.6
+     - as release 1.6
    * - worst distance to a spare of each role
-     - 11.21 um; 16.79 um to the free spares after release 1.4
+     - 11.20 um; 16.55 um to the free spares after release 1.4
      - 11.20 um
      - 11.10 um
      - 11.50 um, over the plan's 11.29 um
+     - 11.10 um
    * - POOL_MODE
      - a spare flip-flop, off the scan chains
      - an ordinary scan flip-flop (``u_pool.hard_share``) on a chain
+     - as release 1.6
      - as release 1.6
      - as release 1.6
    * - scan chains
@@ -1626,6 +1647,8 @@ The differences that integration sees are listed below.
        ``u_passthru.out_data[251]``
      - 16, stitched along the clock trees; chain 0 ends on
        ``u_passthru.stage1_data[205]``
+     - 16, stitched along the clock trees; chain 0 ends on
+       ``u_passthru.out_data[288]``
    * - txp_out port buffers below the header macros
      - in the channels, up to 21.8 um from their pins
      - as release 1.4
@@ -1633,26 +1656,32 @@ The differences that integration sees are listed below.
        their pins
      - 314 in the stage 2 fence above the macros, 88.7 to 88.9 um from
        their pins
+     - 314 in the stage 2 fence above the macros, 88.7 to 88.9 um from
+       their pins
    * - hold cells
-     - 6,079, most of them HB delay cells
+     - 5,687, most of them HB delay cells
      - 2,976, most of them HB delay cells
      - 3,497, most of them HB delay cells
      - 3,802, most of them HB delay cells
+     - 4,178, most of them HB delay cells
    * - SLVT share
-     - 3.2%
+     - 4.4%
      - 4.4%
      - 5.7%
      - 4.6%
+     - 4.4%
    * - clk_core tree
-     - 7 to 9 levels, skew 38.0 ps at the ECO's sign-off
+     - 6 to 8 levels, skew 34.5 ps at the ECO's sign-off
      - 7 to 8 levels, skew 36.0 ps at sign-off; gated branches rooted on
        BUFx8
      - 6 to 7 levels, 719 buffers, skew 39.6 ps at sign-off; gated
        branches rooted on BUFx8
      - 6 to 9 levels, 774 buffers, skew 39.3 ps at sign-off; gated
        branches rooted on BUFx8
+     - 7 to 8 levels, 634 buffers, skew 30.8 ps at sign-off; gated
+       branches rooted on BUFx12
 
-The txp_out outputs of releases 1.8 and 1.9 leave their port buffers in the
+The txp_out outputs of releases 1.8 to 1.10 leave their port buffers in the
 stage 2 fence and run over the header macros to the south pins, so their
 clock-to-output delays differ from those of releases 1.4 and 1.6. The timing
 models carry them, and the budgets of section 8 hold at both corners. A
@@ -1671,7 +1700,7 @@ or an earlier release's.
 Release 1.7 adds the window-128 derivative, the release 1.4 function with
 the reorder window and span at 128 PSNs, which the NIC instantiates twice
 (Alnair-ROB Specification, section 22; Alnair-ROB Interface Specification,
-section 7). Its layout is that of run 066, after its ECO stage, on the
+section 7). Its layout is that of run 067, after its ECO stage, on the
 updated kit at 1,100 MHz, and its views are those of ``make w128-handoff``
 in ``build/handoff-w128/``. The clocks, port budgets and SDC are those of
 sections 7 and 8, unchanged. It is signed off on its own configuration,
@@ -1732,16 +1761,16 @@ at the RTL freeze (``signoff/alnair_rob_w128.frozen.def``).
 
 ``build/handoff-w128/`` holds the files of section 9.2 for the derivative,
 and ``make signoff`` reads them back (``w128-readback``, on the layout of
-run 066). The abstract's 2,825 pins with 4,956 shapes equal the DEF's, both
-models lie within 8.4 ps of flat timing at SS and FF (``hdr_config``), and
-the func and shift SDC of each corner read back with no difference in any of
-their 5,561 and 5,568 checks. The spare list names 179 clusters, 2,148
-cells, all free.
+run 067). The abstract's 2,825 pins with 4,956 shapes equal the DEF's, both
+models lie within 0.6 ps of flat timing at SS and FF (``wdat_data[185]``),
+and the func and shift SDC of each corner read back with no difference in
+any of their 5,561 and 5,568 checks. The spare list names 179 clusters,
+2,148 cells, all free.
 
 14.4 Timing at the ports
 ------------------------
 
-The worst port slacks of the layout of run 066 in flat timing with the func
+The worst port slacks of the layout of run 067 in flat timing with the func
 SDC, as the read-back reports them, are listed below. The port delays count
 from the register nearest the mean clock arrival at each corner, as in
 section 8.
@@ -1749,14 +1778,14 @@ section 8.
 .. code-block:: text
 
    group             corner  setup ps  hold ps
-   clk_core inputs   SS         +35.9    +54.0   cp_ready
-   clk_core outputs  SS         +39.3    +90.8   cp_count[0]
-   clk_tx inputs     SS        +316.2    +53.6   rst_tx_n, txp_in_ctrl[0]
-   clk_tx outputs    SS        +148.2   +154.8   txp_out_ctrl[0]
-   clk_core inputs   FF        +245.9    +19.0   cp_ready
-   clk_core outputs  FF        +223.0    +35.7   cp_count[0]
-   clk_tx inputs     FF        +419.5    +15.5   rst_tx_n, txp_in_ctrl[0]
-   clk_tx outputs    FF        +348.5    +72.7   txp_out_ctrl[0]
+   clk_core inputs   SS         +68.7    +43.9   cp_ready
+   clk_core outputs  SS         +46.9   +102.3   cp_count[0]
+   clk_tx inputs     SS        +335.3    +39.9   rst_tx_n, txp_in_ctrl[0]
+   clk_tx outputs    SS        +192.2   +155.4   txp_out_ctrl[0]
+   clk_core inputs   FF        +268.4    +12.1   cp_ready
+   clk_core outputs  FF        +226.1    +38.3   cp_count[0]
+   clk_tx inputs     FF        +427.2    +11.7   rst_tx_n, txp_in_ctrl[0]
+   clk_tx outputs    FF        +364.8    +73.0   txp_out_ctrl[0]
 
 The 218 txp_out pins below the header macros are driven by port buffers in
 the stage 2 fence, about 89 um above the pins, and the wire to each pin
@@ -1766,10 +1795,10 @@ pass-through keeps its two clk_tx cycles from pin to pin.
 14.5 Power and drop
 -------------------
 
-The derivative draws 61.22 mW at TT on the workload window, 40.42 mW of it
-in standard cells and 20.80 mW in the macros (run 066; release 1.7's figures
-are in the specification, section 22.20). The static drop is 1.85% on VDD
-and 2.10% on VSS, against 3%. The drop analysis feeds each rail at points on
+The derivative draws 61.32 mW at TT on the workload window, 40.54 mW of it
+in standard cells and 20.78 mW in the macros (run 067; release 1.7's figures
+are in the specification, section 22.20). The static drop is 1.93% on VDD
+and 2.29% on VSS, against 3%. The drop analysis feeds each rail at points on
 the M9 straps under the bumps of the 1,100 MHz layouts' package grid (a bump
 of each rail every 50 um, VSS bumps 25 um east of VDD ones, three points
 under each 16 um pad). The fourth column of VSS bumps of that grid, at
@@ -1784,9 +1813,9 @@ typical-only views and are estimates.
 A metal change on the derivative takes spares by the rules of section 10.
 The lattice has 179 clusters at a pitch of 8.64 um, none thinned, and
 every logic cell has a spare of each role within 11.21 um (limit 11.29 um).
-Sign-off's setup margin of +34.2 ps at SS gives two hops of wire a reach of
-12.3 um by the hop model of the specification, section 16.7 (section 22.19
+Sign-off's setup margin of +41.5 ps at SS gives two hops of wire a reach of
+14.9 um by the hop model of the specification, section 16.7 (section 22.19
 gives release 1.7's margin). The chains follow the clock trees, so a test
 program takes the chain order from the derivative's netlist; chains 0 and 1
 hold only pass-through flip-flops and end on
-``u_passthru.stage1_data[500]`` and ``[70]``.
+``u_passthru.out_data[230]`` and ``u_passthru.stage1_data[384]``.
