@@ -66,3 +66,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances,note
 065,2026-12-25,9096197,six layouts signoff --record,20.3,0.0,10.4,24,0,7926.0,52519,"figures of the current-kit layout; every layout laid out again with the repeated FIFO read; scan_en tree repaired with the case analysis lifted (route and ECO stages), HB hold cells and 45 ps clock trees in the current-kit layout, ECO hold margin 5 ps in the grade, metal change on new points; kit-update ECO +9.0 ps, grade +36.4 ps, recovery +45.4 ps and 41.80 mW (goal open), derivative +34.2 ps; three runs killed for lack of memory and run again"
 066,2026-12-25,178c779,release 1.9,19.5,0.0,10.5,24,0,7925.9,52518,"make signoff's targets and steps with --release from a clean checkout beside the lock, empty build and home folders, layouts by make -j3 and the steps in two parallel groups, 97 minutes: lock passed in all six; current kit, ECO, grade and derivative SIGNOFF PASS; metal change SIGNOFF FAIL on its equivalence alone (two ICRC registers undecided, tool row); recovery SIGNOFF FAIL on its power goal alone (41.73 mW); 79 of 81 steps, 12 layout files equal their hashes; CI 55 of 55 in 28 minutes"
 067,2026-12-25,f140469,skipped beats freed with a held one; six layouts signoff --record,30.3,0.0,8.9,17,0,7778.9,50866,"figures of the current-kit layout; the held-beat case of test=backpressure fails with both seeds on release 1.9's RTL in the benches of releases 1.3 and 1.4 and the derivative and passes with the mend; every layout laid out again: metal change points found again by scripts/find_points.py, chain-end crossing entries renewed, ECO frozen exception taken out, grade hold margin 8 ps before its ECO stage (52,960 to 52,483 instances), recovery gated roots BUFx12 (mean latency 301.1 to 297.9 ps), hand-off reference registers picked from the whole SDC and gate inputs timed one by one in views and read-back; kit-update ECO +11.0 ps, grade +32.9 ps, recovery +37.5 ps and 41.42 mW (goal open), derivative +41.5 ps; metal change equivalence 113 registers undecided (tool row)"
+068,2026-12-25,a1a4766,release 1.10,30.3,0.0,8.9,17,0,7778.9,50866,"make signoff's targets and steps with --release from a clean checkout beside the lock, empty build and home folders, layouts by make -j3 and the steps in two parallel groups, 80 minutes: lock passed in all six; current kit, ECO, grade and derivative SIGNOFF PASS; metal change SIGNOFF FAIL on its equivalence alone (5 ICRC registers undecided, tool row); recovery SIGNOFF FAIL on its power goal alone (41.42 mW); 79 of 81 steps, 12 layout files equal their hashes; figures equal run 067's"

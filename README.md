@@ -14,32 +14,34 @@ forward in place of release 1.4's). The window-128 derivative, with a
 reorder window of 128 packets, twelve macros and a smaller outline, has a
 layout of its own for a NIC that carries two of it.
 
-![Routed layout of run 065, cells coloured by unit](doc/images/alnair_rob_layout.png)
+![Routed layout of run 067, cells coloured by unit](doc/images/alnair_rob_layout.png)
 
-Routed layout of run 065 (current kit), drawn by `flow/picture.tcl` with the
+Routed layout of run 067 (current kit), drawn by `flow/picture.tcl` with the
 standard cells coloured by unit.
 
 ## Results
 
 Six sign-off configurations in [signoff/](signoff/) judge the six layouts
-against their locked limits (`signoff/*.limits.toml`). Release 1.9 mends the
-payload FIFO's read (specification, section 10.5) and lays every layout out
-again with it. Each figure below comes from run 066, the sign-off command
-with the release bars on each layout from a clean checkout, whose grade and
-derivative figures repeat run 065's. Power and IR drop include the specification's macro power
-on the SRAMs' typical-only views, so they are estimates. The release
-history, the full table, the detail of each layout, the hand-off views and
-the repository's contents are given in [doc/releases.rst](doc/releases.rst).
+against their locked limits (`signoff/*.limits.toml`). Release 1.10 mends
+the payload FIFO so that beats skipped while a read word is held are freed
+together with it (specification, section 10.5), and lays every layout out
+again with it. Each figure below comes from run 067, the whole sign-off
+command on each layout with `--record`, which run 068 repeated with the
+release bars on a clean checkout. Power and IR drop include the
+specification's macro power on the SRAMs' typical-only views, so they are
+estimates. The release history, the full table, the detail of each layout,
+the hand-off views and the repository's contents are given in
+[doc/releases.rst](doc/releases.rst).
 
 | Configuration | Layout | Run | Setup, func at SS | Hold at FF | Instances of the function | IR drop, VDD and VSS | Power at TT | Standard-cell power | Standard-cell area | Die area | Sign-off |
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | Target | | | at least 0 | at least 0 | about 48,000 (43,000 for the derivative) | at most 3% | (estimate) | at most 40.8 mW (recovery) | at most 7,600 um2 (recovery) | 31,250 to 31,300 um2 (derivative 24,990 to 25,040) | SIGNOFF PASS |
-| `alnair_rob` | current kit | 066 | +19.5 ps | +10.5 ps | 52,518 (+9.4%) | 2.11%, 1.96% | 68.5 mW | 42.29 mW | 7,925.9 um2 | 31,274.4 um2 | SIGNOFF PASS |
-| `alnair_rob_eco` | kit-update ECO, updated kit | 066 | +11.7 ps | +8.6 ps | 52,526 (+9.4%) | 2.13%, 2.03% | 69.8 mW | 43.51 mW | 7,926.6 um2 | 31,274.4 um2 | SIGNOFF PASS |
-| `alnair_rob_metal_eco` | metal-only change of release 1.4 | 066 | +11.7 ps | +8.6 ps | 52,526 (+9.4%) | 2.13%, 2.03% | 69.8 mW | 43.51 mW | 7,926.6 um2 | 31,274.4 um2 | not signed off, equivalence undecided (tool) |
-| `alnair_rob_1200` | 1,200 MHz grade | 065 | +36.4 ps at 0.833 ns | +10.5 ps | 51,649 (+7.6%) | 2.75%, 2.27% | 75.0 mW | 46.14 mW | 7,841.9 um2 | 31,274.4 um2 | SIGNOFF PASS |
-| `alnair_rob_lp` | 1,100 MHz power and area recovery | 066 | +42.4 ps | +11.8 ps | 47,799 (−0.4%) | 2.11%, 2.12% | 68.0 mW | 41.73 mW, open | 7,575.0 um2 | 31,274.4 um2 | not signed off, power goal open |
-| `alnair_rob_w128` | window-128 derivative | 065 | +34.2 ps | +10.9 ps | 42,113 (−2.1%) | 1.85%, 2.10% | 61.2 mW | 40.42 mW (no goal) | 6,793.7 um2 | 25,015.1 um2 | SIGNOFF PASS |
+| `alnair_rob` | current kit | 067 | +30.3 ps | +8.9 ps | 50,866 (+6.0%) | 2.11%, 2.00% | 68.3 mW | 42.16 mW | 7,778.9 um2 | 31,274.4 um2 | SIGNOFF PASS |
+| `alnair_rob_eco` | kit-update ECO, updated kit | 067 | +11.0 ps | +9.3 ps | 50,866 (+6.0%) | 2.14%, 2.05% | 69.7 mW | 43.37 mW | 7,778.9 um2 | 31,274.4 um2 | SIGNOFF PASS |
+| `alnair_rob_metal_eco` | metal-only change of release 1.4 | 067 | +11.1 ps | +9.3 ps | 50,866 (+6.0%) | 2.14%, 2.05% | 69.7 mW | 43.37 mW | 7,778.9 um2 | 31,274.4 um2 | not signed off, equivalence undecided (tool) |
+| `alnair_rob_1200` | 1,200 MHz grade | 067 | +32.9 ps at 0.833 ns | +8.9 ps | 52,483 (+9.3%) | 2.25%, 2.27% | 75.6 mW | 46.83 mW | 7,919.2 um2 | 31,274.4 um2 | SIGNOFF PASS |
+| `alnair_rob_lp` | 1,100 MHz power and area recovery | 067 | +37.5 ps | +12.4 ps | 48,071 (+0.1%) | 2.13%, 2.17% | 67.7 mW | 41.42 mW, open | 7,574.6 um2 | 31,274.4 um2 | not signed off, power goal open |
+| `alnair_rob_w128` | window-128 derivative | 067 | +41.5 ps | +11.0 ps | 42,095 (−2.1%) | 1.93%, 2.29% | 61.3 mW | 40.54 mW (no goal) | 6,829.0 um2 | 25,015.1 um2 | SIGNOFF PASS |
 
 In every configuration the bench gives 500 headers per 1,000 cycles over
 many QPs (at least 500), 250 for one QP (at least 250), 1000 beats of long
@@ -50,7 +52,7 @@ and a clean LVS, and rebuilds byte for byte.
 ## Status
 
 What is closed: the specification and interface, the review table, both
-protocol models, the RTL with its one change after the freeze, the release
+protocol models, the RTL with its two changes after the freeze, the release
 1.4 change as a patch on it, the testbench with its figures, coverage and
 mutants, the constraints of both modes, the derived kit with its QA, the
 spare cells with their list and check in every layout, and six sets of
@@ -63,23 +65,23 @@ recovery apart from its power goal.
 
 What is open:
 
-- The recovery's standard-cell power goal, 41.73 mW against at most 40.8 mW
+- The recovery's standard-cell power goal, 41.42 mW against at most 40.8 mW
   after four attempts, stays open in [signoff/pending](signoff/pending), so
   **the recovery is not signed off**. Release 1.8's layout drew 40.94 mW on
-  the RTL before the FIFO mend. Laid out again with it and the same
-  settings, the layout grew by 924 cells and drew 0.79 mW more (run 066,
-  specification, section 21.11). Every other check passes on its layout, as
-  does every own check.
-- The sign-off command's equivalence check leaves two ICRC registers of
-  the metal-only change undecided against the changed RTL's own synthesis,
-  a fault of the command that stands open in
+  the RTL before the FIFO changes, release 1.9's 41.73 mW (specification,
+  section 21.11). Every other check passes on its layout, as does every own
+  check.
+- The sign-off command's equivalence check leaves ICRC registers of the
+  metal-only change undecided against the changed RTL's own synthesis (113
+  in run 067 and 5 in run 068 on the same netlist, two in run 066), a fault of the command that stands open in
   [signoff/pending](signoff/pending), so **the metal-only change is not
   signed off** by the command. The project's own equivalence run proves the
   changed layout's whole netlist equal to the changed RTL from reset, and
   every other check of the command passes on it.
-- The derivative's global route leaves 7 gcell edges over their adjusted
-  capacity before detailed routing (2 in release 1.7), so the aim of zero is
-  not met (specification, section 22.18).
+- The global routes leave gcell edges over their adjusted capacity before
+  detailed routing (17 in the current kit, 19 in the grade, 10 in the
+  recovery and 5 in the derivative), so the aim of zero is not met
+  (specification, section 22.18). Detailed routing ends with no violation.
 - Fault coverage is not measured, since no ATPG here finishes at this size.
 - The classifier branch for hlen 62 or 63 with a one- or two-byte last beat
   is reached by no run of the derivative's bench ([tb/README.rst](tb/README.rst)).
@@ -87,29 +89,31 @@ What is open:
   equivalence checker could neither prove nor refute it in 1200 s (run 017,
   [tb/README.rst](tb/README.rst)).
 
-The metal-only change was made again on the new kit-update ECO layout.
-Its gate list against run 034's netlist, `flow/hard_share_run034.eco`,
-stays in the tree outside the build and CI, and runs as
-`flow/hard_share.eco` at commit 22f6ff4 (release 1.8), which also rebuilds
-the layouts of releases 1.3 to 1.8.
+The metal-only change was made again on the new kit-update ECO layout, on
+points that `scripts/find_points.py` (`make metal-points`) found again by
+their function. Its earlier gate lists stay in the tree outside the build
+and CI: `flow/hard_share_run066.eco` runs as `flow/hard_share.eco` at commit
+8962e6c (release 1.9), and `flow/hard_share_run034.eco` at commit 22f6ff4
+(release 1.8), which also rebuilds the layouts of releases 1.3 to 1.8.
 
 ## Release
 
-Release 1.9 is commit 178c779 (flow, settings and records) with the
-documents that follow it, and its figures come from runs 065 and 066.
+Release 1.10 is commit a1a4766 (flow, settings and records) with the
+documents that follow it, and its figures come from runs 067 and 068.
 
-Run 066 ran the targets and steps of `make signoff` with
-`SIGNOFF_ARGS=--release` from a clean checkout of 178c779 made beside the
-locked limits, with an empty build folder and home folder, in 97 minutes:
+Run 068 ran the targets and steps of `make signoff` with
+`SIGNOFF_ARGS=--release` from a clean checkout of a1a4766 made beside the
+locked limits, with an empty build folder and home folder, in 80 minutes:
 the layouts and views by `make -j3`, then the steps in two groups side by
-side, so it was not one `make signoff` call. The current-kit layout, the ECO,
-the grade and the derivative ended in **SIGNOFF PASS** with the release
+side, so it was not one `make signoff` call. The current-kit layout, the
+ECO, the grade and the derivative ended in **SIGNOFF PASS** with the release
 bars. The metal-only change ended in SIGNOFF FAIL on its equivalence check
-alone (30 passed) and the recovery on its power goal alone (29 passed), both
-open items. 79 of 81 steps passed, every own check among them, and the
-twelve layout files equal `runs/layout_hashes.txt`. CI on a clean clone of
-178c779 with an empty home folder passed 55 of 55 steps in 28 minutes.
-Earlier releases and their runs are listed in
+alone (30 passed) and the recovery on its power goal alone (29 passed),
+both open items. 79 of 81 steps passed, every own check among them, the
+twelve layout files equal `runs/layout_hashes.txt`, and every figure equals
+run 067's. CI on a clean clone of d92e233, which adds only documents and
+log excerpts to the release commit, with an empty home folder passed 55 of 55 steps in 17
+minutes. Earlier releases and their runs are listed in
 [doc/releases.rst](doc/releases.rst).
 
 ## Building and testing
